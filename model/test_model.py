@@ -1,0 +1,301 @@
+import random
+import sys
+import traceback
+
+import dfu_model as model
+import gen_vectors
+from dfu_model import DECIMAL64, DECIMAL128, Operand
+
+passed = 0
+failed = 0
+
+
+def check(name, condition, detail=""):
+    global passed, failed
+    if condition:
+        passed += 1
+    else:
+        failed += 1
+        print(f"FAIL {name} {detail}")
+
+
+def run(name, function):
+    # a crash counts as a failure of its group
+    global failed
+    try:
+        function()
+    except Exception:
+        failed += 1
+        print(f"FAIL {name} raised")
+        traceback.print_exc()
+
+
+# encodings typed in from the standard's definition
+KNOWN_ENCODINGS = [
+    (DECIMAL64, 0x2238000000000001, Operand(0, "finite", 1, 398)),
+    (DECIMAL64, 0xA238000000000000, Operand(1, "finite", 0, 398)),
+    (DECIMAL64, 0x2238000000000010, Operand(0, "finite", 10, 398)),
+    (DECIMAL64, 0x77FCFF3FCFF3FCFF, Operand(0, "finite", 9999999999999999, 767)),
+    (DECIMAL64, 0x0000000000000001, Operand(0, "finite", 1, 0)),
+    (DECIMAL64, 0x7800000000000000, Operand(0, "infinity")),
+    (DECIMAL64, 0xF800000000000000, Operand(1, "infinity")),
+    (DECIMAL64, 0x7C00000000000000, Operand(0, "quiet", 0)),
+    (DECIMAL64, 0x7C000000000000A3, Operand(0, "quiet", 123)),
+    (DECIMAL64, 0xFE000000000000A3, Operand(1, "signaling", 123)),
+    (DECIMAL128, 0x22080000000000000000000000000001, Operand(0, "finite", 1, 6176)),
+    (DECIMAL128, 0xA2080000000000000000000000000000, Operand(1, "finite", 0, 6176)),
+    (DECIMAL128, 0x77FFCFF3FCFF3FCFF3FCFF3FCFF3FCFF, Operand(0, "finite", 10 ** 34 - 1, 12287)),
+    (DECIMAL128, 0x78000000000000000000000000000000, Operand(0, "infinity")),
+    (DECIMAL128, 0xFC0000000000000000000000000000A3, Operand(1, "quiet", 123)),
+]
+
+KNOWN_DECLETS = [(0x000, 0), (0x009, 9), (0x080, 100), (0x2D5, 555), (0x3CF, 789), (0x06E, 888), (0x0FF, 999)]
+NONCANONICAL_EXAMPLES = [(0x16E, 888), (0x26E, 888), (0x36E, 888), (0x3FF, 999), (0x17F, 899), (0x2FF, 999)]
+
+
+def test_codec():
+    for fmt, bits, operand in KNOWN_ENCODINGS:
+        check(f"decode {bits:x}", model.decode(bits, fmt) == operand, model.decode(bits, fmt))
+        check(f"encode {bits:x}", model.encode(operand, fmt) == bits, hex(model.encode(operand, fmt)))
+    for declet, value in KNOWN_DECLETS:
+        check(f"declet {value:03d}", model.declet_value(declet) == value and model.declet_from_value(value) == declet)
+    for declet, value in NONCANONICAL_EXAMPLES:
+        check(f"noncanonical declet {declet:x}", model.declet_value(declet) == value
+              and not model.is_canonical_declet(declet))
+    check("infinity ignores trailing bits", model.decode(0x78FFFFFFFFFFFFFF, DECIMAL64) == Operand(0, "infinity"))
+    check("nan ignores continuation bits", model.decode(0x7D80000000000001, DECIMAL64) == Operand(0, "quiet", 1))
+
+
+def test_declets():
+    canonical = [declet for declet in range(1024) if model.is_canonical_declet(declet)]
+    check("1000 canonical declets", len(canonical) == 1000, len(canonical))
+    check("every value once among canonical declets",
+          sorted(model.declet_value(declet) for declet in canonical) == list(range(1000)))
+    for declet in range(1024):
+        value = model.declet_value(declet)
+        again = model.declet_from_value(value)
+        if model.is_canonical_declet(declet):
+            check(f"declet round trip {declet:x}", again == declet)
+        else:
+            # the 24 redundant codes: v w x s t all 1, p q not both 0
+            check(f"redundant declet {declet:x}", declet & 0x6E == 0x6E and declet & 0x300 != 0
+                  and again == declet & 0xFF, hex(again))
+    check("24 redundant declets", len(model.NONCANONICAL_DECLETS) == 24)
+    silent = model.silent_declet_flips()
+    check("single-bit declet flips to a canonical declet of equal value mod 9", silent == 640, silent)
+
+
+def test_operand_round_trip():
+    generator = random.Random(11)
+    for fmt in (DECIMAL64, DECIMAL128):
+        for _ in range(2000):
+            operand = Operand(generator.randint(0, 1), "finite", gen_vectors.draw_coefficient(generator, fmt),
+                              generator.randint(0, fmt.exponent_max))
+            bits = model.encode(operand, fmt)
+            check("operand round trip", model.decode(bits, fmt) == operand, operand)
+            value = model.to_decimal(operand, fmt)
+            check("decimal round trip", model.from_decimal(value, fmt) == operand, operand)
+
+
+def test_prediction_random():
+    # the hardware-style prediction and datapath against the reference, drawn and raw random operands
+    generator = random.Random(12)
+    for fmt in (DECIMAL64, DECIMAL128):
+        operations = list(gen_vectors.OPCODES[fmt])
+        for index in range(6000):
+            operation = generator.choice(operations)
+            if index % 4 == 3:
+                a, b = generator.getrandbits(fmt.width), generator.getrandbits(fmt.width)
+            else:
+                a, b = gen_vectors.draw_pair(generator, fmt, operation)
+            opcode = gen_vectors.opcode(fmt, operation)
+            rounding = generator.randint(0, 4)
+            try:
+                model.check_vector(opcode, rounding, a, b)
+                check("prediction", True)
+            except AssertionError as error:
+                check("prediction", False, str(error))
+
+
+def wrong_sign_predictor(alignment, residues_left, residues_right):
+    # the rule that subtracts the subtrahend's dropped digits and ignores the borrow
+    return (residues_left - residues_right - alignment.drop_r9) % 9
+
+
+def test_review_cases():
+    fmt = DECIMAL128
+    a = model.finite(0, 9876543210987654321098765432109876, 5, fmt)
+    b = model.finite(0, 1234567890123456789012345678901235, 0, fmt)
+    result = model.check_vector(model.SUB128, model.RM_NEAREST_EVEN, model.encode(a, fmt), model.encode(b, fmt))
+    check("dropped digits: result residue 3", result.r9 == 3, result.r9)
+    alignment, rounded = model.datapath(model.SUB128, model.RM_NEAREST_EVEN, a, b)
+    window = wrong_sign_predictor(alignment, model.coefficient_residue(a.coefficient),
+                                  model.coefficient_residue(b.coefficient))
+    wrong = (window - rounded.drop_r9 + rounded.increment) % 9
+    check("dropped digits: the wrong-sign rule predicts 2", wrong == 2, wrong)
+
+    fmt = DECIMAL64
+    top = model.finite(0, 9999999999999999, 369, fmt)
+    bits = model.encode(top, fmt)
+    result = model.check_vector(model.ADD64, model.RM_TOWARD_ZERO, bits, bits)
+    check("overflow toward zero gives the largest finite", result.data == bits and result.r9 == 0 and result.r3 == 2)
+    alignment, rounded = model.datapath(model.ADD64, model.RM_TOWARD_ZERO, top, top)
+    residues = model.operand_residues(top)
+    window = model.predict_window(model.OP_ADD, fmt, residues, residues, alignment)
+    ordinary = ((window[0] - rounded.drop_r9 + rounded.increment) % 9,
+                (window[1] + rounded.shift + rounded.carry - rounded.fold) % 3)
+    check("overflow: an ordinary rounding prediction gives 1 and 0", ordinary == (1, 0), ordinary)
+    for rounding in range(5):
+        for sign in (0, 1):
+            for fmt, opcode in ((DECIMAL64, model.ADD64), (DECIMAL128, model.ADD128), (DECIMAL64, model.MUL64)):
+                largest = model.finite(sign, 10 ** fmt.digits - 1, fmt.exponent_max - fmt.bias, fmt)
+                other = model.finite(0, 2, 0, fmt) if opcode == model.MUL64 else largest
+                result = model.check_vector(opcode, rounding, model.encode(largest, fmt), model.encode(other, fmt))
+                substituted = model.overflow_to_largest(rounding, sign)
+                expected = (0, 2) if substituted else (model.RESIDUE_SKIPPED, model.RESIDUE_SKIPPED)
+                check(f"overflow residues {opcode:x} {rounding} {sign}", (result.r9, result.r3) == expected
+                      and result.flags == model.FLAG_OVERFLOW | model.FLAG_INEXACT)
+
+
+def test_register_file():
+    # a decimal128 written in two halves has no usable stored residue
+    fmt = DECIMAL128
+    value = model.encode(model.finite(0, 10 ** 15, 0, fmt), fmt)
+    registers = model.RegisterFile()
+    registers.write(2, 10, value)
+    registers.write(1, 10, value)
+    check("half residues are 0", registers.residues[10][0] == 0 and registers.residues[11][0] == 0)
+    bits, residues, usable = registers.read(10, fmt)
+    check("halves read as decimal128", bits == value and not usable and residues == (1, fmt.bias % 3))
+    registers.write(3, 21, value)
+    bits, residues, usable = registers.read(21, fmt)
+    check("whole pair read as decimal128", bits == value and usable and residues == (1, fmt.bias % 3))
+    bits, residues, usable = registers.read(20, DECIMAL64)
+    check("half of a pair read as decimal64", bits == value >> 64 and not usable
+          and residues == model.operand_residues(model.decode(value >> 64, DECIMAL64)))
+    registers.write(1, 20, 0x2238000000000007)
+    bits, residues, usable = registers.read(21, DECIMAL64)
+    check("decimal64 write read back", bits == 0x2238000000000007 and usable and residues == (7, 398 % 3))
+    bits, residues, usable = registers.read(20, fmt)
+    check("pair with a rewritten half", not usable)
+
+
+def test_injection_detected():
+    # every single-bit flip of a finite result's BCD register changes a residue
+    for opcode, rounding, a, b in gen_vectors.inject_vectors():
+        fmt = model.opcode_format(opcode)
+        result = model.execute(opcode, rounding, a, b)
+        for field, width in ((0, 4 * fmt.digits), (1, fmt.continuation_bits + 2)):
+            for index in range(width + 2):
+                data, regenerated = model.inject(result.value, fmt, field, index)
+                if index >= width:
+                    check("flip beyond the field", data == result.data and regenerated == (result.r9, result.r3))
+                else:
+                    check(f"flip {fmt.name} {field} {index}", regenerated != (result.r9, result.r3))
+
+
+def parse_file(name, text):
+    lines = text.splitlines()
+    seed = gen_vectors.FILES[name][0]
+    check(f"{name} header", lines and lines[0] == f"// generated by model/gen_vectors.py, seed {seed}", lines[:1])
+    vectors = []
+    terminated = False
+    for number, line in enumerate(lines[1:], start=2):
+        if line.startswith("//"):
+            continue
+        if terminated:
+            check(f"{name}:{number} after terminator", False, line)
+            continue
+        if line == gen_vectors.TERMINATOR:
+            terminated = True
+            continue
+        if len(line) != 104 or any(character not in "0123456789abcdef" for character in line):
+            check(f"{name}:{number} unparsed line", False, line)
+            continue
+        vectors.append(int(line, 16))
+    check(f"{name} terminator", terminated)
+    check(f"{name} size", 0 < len(vectors) <= gen_vectors.MAX_VECTORS, len(vectors))
+    return vectors
+
+
+def fields(vector):
+    return {
+        "opcode": vector >> 412 & 0xF, "rounding": vector >> 408 & 0xF,
+        "a": vector >> 280 & (2 ** 128 - 1), "b": vector >> 152 & (2 ** 128 - 1),
+        "data": vector >> 24 & (2 ** 128 - 1), "flags": vector >> 16 & 0xFF,
+        "r9": vector >> 8 & 0xFF, "r3": vector & 0xFF,
+    }
+
+
+def test_files():
+    built = gen_vectors.build_files()
+    parsed = {}
+    for name in gen_vectors.FILES:
+        path = gen_vectors.CASES / name
+        if not path.exists():
+            check(f"{name} exists", False)
+            continue
+        text = path.read_text()
+        check(f"{name} matches its generator", text == built[name])
+        parsed[name] = [fields(vector) for vector in parse_file(name, text)]
+        for entry in parsed[name]:
+            label = f"{name} vector {entry['opcode']:x} {entry['rounding']}"
+            try:
+                result = model.check_vector(entry["opcode"], entry["rounding"], entry["a"], entry["b"])
+            except (AssertionError, ValueError) as error:
+                check(label, False, str(error))
+                continue
+            fmt = model.opcode_format(entry["opcode"])
+            narrow = fmt is DECIMAL128 or (entry["a"] >> 64 == 0 and entry["b"] >> 64 == 0)
+            check(label, narrow and (entry["data"], entry["flags"], entry["r9"], entry["r3"])
+                  == (result.data, result.flags, result.r9, result.r3))
+    if len(parsed) == len(gen_vectors.FILES):
+        check_file_contents(parsed)
+
+
+def has(entries, **wanted):
+    return any(all(entry[key] == value for key, value in wanted.items()) for entry in entries)
+
+
+def check_file_contents(parsed):
+    review_a = model.encode(model.finite(0, 9876543210987654321098765432109876, 5, DECIMAL128), DECIMAL128)
+    review_b = model.encode(model.finite(0, 1234567890123456789012345678901235, 0, DECIMAL128), DECIMAL128)
+    check("dropped-digit review case present", has(parsed["effsub.vec"], opcode=model.SUB128, rounding=0,
+                                                   a=review_a, b=review_b, r9=3))
+    top = model.encode(model.finite(0, 9999999999999999, 369, DECIMAL64), DECIMAL64)
+    check("overflow review case present", has(parsed["overflow.vec"], opcode=model.ADD64, rounding=1,
+                                              a=top, b=top, r9=0, r3=2))
+    for opcode in (model.ADD64, model.ADD128, model.MUL64):
+        fmt = model.opcode_format(opcode)
+        for rounding in range(5):
+            for sign in (0, 1):
+                present = any(entry["opcode"] == opcode and entry["rounding"] == rounding
+                              and entry["flags"] & model.FLAG_OVERFLOW and entry["data"] >> (fmt.width - 1) == sign
+                              for entry in parsed["overflow.vec"])
+                check(f"overflow {opcode:x} {rounding} {sign}", present)
+    clamp = [model.datapath(entry["opcode"], entry["rounding"],
+                            model.decode(entry["a"], DECIMAL64), model.decode(entry["b"], DECIMAL64))[1]
+             for entry in parsed["clamp.vec"] if entry["opcode"] == model.MUL64]
+    check("folded products present", sum(rounded.fold > 0 for rounded in clamp) >= 50)
+    check("clamped zero products present", sum(rounded.zero_clamp for rounded in clamp) >= 50)
+    underflows = sum(entry["flags"] & model.FLAG_UNDERFLOW > 0 for entry in parsed["subnormal.vec"])
+    check("underflow present", underflows >= 50, underflows)
+    inject = parsed["inject.vec"]
+    check("inject has 20 vectors", len(inject) == 20)
+    for entry in inject:
+        check("inject result equals its operand", entry["data"] == entry["a"] and entry["flags"] == 0)
+
+
+def main():
+    for name, function in (("codec", test_codec), ("declets", test_declets),
+                           ("operand round trip", test_operand_round_trip),
+                           ("random prediction", test_prediction_random), ("review cases", test_review_cases),
+                           ("register file", test_register_file), ("injection", test_injection_detected),
+                           ("vector files", test_files)):
+        run(name, function)
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed or not passed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
