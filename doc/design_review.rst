@@ -1,0 +1,100 @@
+==========================
+Longspur-DFU Design Review
+==========================
+
+The plan was reviewed before any design work, by reviewers who had only the requirements and the plan. They worked
+concrete cases through it step by step, recomputed its budgets and reported only faults that they could show, each with
+a worked failing case. The plan was then corrected. The table keeps each finding with its severity, the change made
+(or, for R11, the reason for none) and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 10^15 as decimal128 is loaded by two 64-bit writebacks. Bits 59:50 are a coefficient declet in decimal128 but
+       combination and exponent continuation bits in decimal64, so both halves get coefficient residue 0 while the
+       pair has residue 1. A decimal128 add of the pair and +0 flags a correct result, and every retry fails the same
+       way.
+     - high
+     - Each register keeps a format flag. An operand read in the other format than it was written in gets residues
+       regenerated from its decoded read data, and the specification lists its storage as unchecked.
+     - testbench run ``regfile``
+   * - R2
+     - decimal128 9876543210987654321098765432109876E5 minus 1234567890123456789012345678901235E0, ties to even. The
+       result has residue 3, but the plan predicted 2, because it subtracted the subtrahend's dropped digits (235)
+       instead of adding them back and ignored the borrow of a nonzero sticky.
+     - high
+     - Dropped digits enter with their operand's sign in the effective operation, and the window's borrow or
+       increment enters as an adjustment of -1, 0 or +1. The reference model follows the same rule.
+     - testbench run ``vectors``, effective-subtraction file
+   * - R3
+     - decimal64 9999999999999999E369 + 9999999999999999E369 toward zero. The result is the largest finite number,
+       with residues 0 and 2, but the plan predicted 1 and 0 and flagged a correct result. The same held for the other
+       directed overflows, for clamped zeros and for the exponent of an overflow to infinity.
+     - high
+     - The rounder's substitution selects and adjustment counts drive the predictor, which takes the substituted
+       value's residues. Infinities and NaNs skip both comparisons.
+     - testbench run ``vectors``, overflow and clamp files
+   * - R4
+     - With the flip applied in ``dfu_pack`` in cycle 11, the regenerator reads the unflipped BCD result register while
+       the flipped value leaves on the port, and all 224 injections go unflagged.
+     - medium
+     - The flip is applied at the D input of the BCD result register in ``dfu_round``, so the encoder and the
+       regenerator both see it.
+     - testbench run ``inject`` (inject_missed = 0)
+   * - R5
+     - A digit 8 (1000) with bit 2 flipped becomes 1100, weight 12. A reduction that treats codes above 9 as
+       don't-care reads it as 8 and misses the error.
+     - medium
+     - ``dfu_residue_gen`` reduces all 16 codes at their binary weight.
+     - testbench run ``inject``, every coefficient bit under digit values 0 to 9
+   * - R6
+     - The injector is armed once, so the toggle is 1 and the core copy follows. A core reset alone clears the copy,
+       and in the first cycle after it an injection is armed that nobody wrote. An AXI reset alone does the reverse.
+     - medium
+     - The core copy of a toggle follows it in every cycle with no reset of its own, and events are masked while
+       either registered reset is active and for one aclk period after the AXI reset.
+     - testbench runs ``core_reset`` and ``axi_reset``
+   * - R7
+     - Case analysis held scan_en at 0 in func and at 1 in shift. Sign-off fails an inserted enable that keeps one
+       value in every mode, and with every clock gate's test enable at 1 the timer passes no edge, so every gated
+       register is untimed in shift and its hold is never repaired.
+     - high
+     - scan_en is free and timed in shift, and held at 0 only in func.
+     - sign-off timing in mode shift, scan shift simulation
+   * - R8
+     - The kit's macro view carries 1.345 pJ on each edge of both clocks, 5.2 mW per macro at 960 MHz, and sign-off
+       adds the 2 mW to it. Four macros would draw 28.7 mW instead of 8 mW, and the drop would be computed from that.
+     - high
+     - The flow gives sign-off a run-time copy of the view without its internal power groups, so the 2 mW stands
+       alone.
+     - sign-off power report (8 mW for the four macros)
+   * - R9
+     - The plan said sign-off bounds the netlist at the locked 100,000 cells, but it allows 1.5 times that, 150,000,
+       and a 140,000-cell netlist would need about 85% utilization of the planned core.
+     - medium
+     - The statement was corrected. The lock stays at twice the estimate, and the outline fixed at RTL freeze from the
+       measured count at 46% utilization is the binding bound.
+     - synthesis cell count in runs/, utilization script
+   * - R10
+     - A clock root at the northeast centroid makes the branch back to the west port registers and macros 382 um
+       long instead of 295 um through the centre, about 28 ps of the 350 ps cap. Gates driving banks of 7 to 144 bits
+       spread arrivals by 40 to 50 ps before any wire, against an 80 ps skew cap.
+     - medium
+     - The trunk ends at the core's centre, and the tree is balanced to the register pins through every gate, with
+       alike gate loads and delay buffers on early leaves. The 52 ps window of the port registers is stated.
+     - clock insertion and skew script, sign-off clocks check
+   * - R11
+     - The block sits under the core's top level, so a block that signs off at 2.9% static drop would leave no room
+       for the drop above it.
+     - not adopted
+     - M9 is the top metal and the chip's bumps land on the block's own M9 straps, so no level lies between bump and
+       block. Sign-off is fed at the bump sites, the measured drop covers the whole path from bump to cell, and the 3%
+       stands.
+     - sign-off ir check at the bump feed points

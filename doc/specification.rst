@@ -1,0 +1,838 @@
+==========================
+Longspur-DFU Specification
+==========================
+
+Longspur-DFU is the decimal floating-point unit of the server core. It executes IEEE 754-2008 decimal64 and
+decimal128 addition, subtraction and quiet comparison, and decimal64 multiplication, on operands in densely packed
+decimal (DPD) encoding. Every operation takes exactly 12 cycles from issue to result, and a new operation of any kind
+can be issued in every cycle. Every finite result is checked by a mod-9 residue of its coefficient and a mod-3 residue
+of its exponent, both predicted from the operand residues. The outcome of that check leaves on the check port 2 cycles
+after the result, so the core's recovery unit learns of an error before the checkpoint.
+
+The unit keeps its own copy of the core's 128 floating-point registers in four 64 x 64 SRAM macros, written from the
+core's writeback bus. An AXI4-Lite port holds the check enable, an error log and a single-bit result error injector.
+The chip contains 16 cores with one unit each. The unit is hardened flat as one ASAP7 macro (top module ``dfu``) and
+closed at 960 MHz. Decimal128 multiplication and all division are sequenced by the core's microcode outside the unit.
+
+The ports, their cycle timing, the register map and the outcome of requests that meet on one resource are given in the
+Longspur-DFU Interface document.
+
+
+Function
+========
+
+Formats
+-------
+
+Operands and results use the decimal interchange formats of IEEE 754-2008 (clause 3.5) in DPD encoding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Parameter
+     - decimal64
+     - decimal128
+   * - Precision p (digits)
+     - 16
+     - 34
+   * - emax
+     - 384
+     - 6144
+   * - Exponent bias
+     - 398
+     - 6176
+   * - Biased exponent
+     - 0 to 767
+     - 0 to 12287
+   * - Smallest quantum exponent (Etiny)
+     - -398
+     - -6176
+   * - Largest quantum exponent
+     - 369
+     - 6111
+   * - NaN payload (digits)
+     - 15
+     - 33
+   * - Register use
+     - any one register
+     - an even/odd pair
+
+Operations
+----------
+
+The opcode ``iss_op[3:0]`` holds the format in bit 3 (0 for decimal64, 1 for decimal128) and the operation in bits 1
+and 0. Bit 2 must be 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - iss_op
+     - Name
+     - Operation
+   * - 0000
+     - ADD64
+     - A + B, decimal64
+   * - 0001
+     - SUB64
+     - A - B, decimal64
+   * - 0010
+     - CMP64
+     - quiet compare of A with B, decimal64
+   * - 0011
+     - MUL64
+     - A x B, decimal64
+   * - 1000
+     - ADD128
+     - A + B, decimal128
+   * - 1001
+     - SUB128
+     - A - B, decimal128
+   * - 1010
+     - CMP128
+     - quiet compare of A with B, decimal128
+   * - 1011, x1xx
+     -
+     - reserved
+
+Every operation takes its rounding direction from ``iss_rm[2:0]`` (IEEE 754-2008 clause 4.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - iss_rm
+     - Rounding direction
+     - Python ``decimal`` constant
+   * - 000
+     - to nearest, ties to even (roundTiesToEven)
+     - ROUND_HALF_EVEN
+   * - 001
+     - toward zero (roundTowardZero)
+     - ROUND_DOWN
+   * - 010
+     - toward +infinity (roundTowardPositive)
+     - ROUND_CEILING
+   * - 011
+     - toward -infinity (roundTowardNegative)
+     - ROUND_FLOOR
+   * - 100
+     - to nearest, ties away from zero (roundTiesToAway)
+     - ROUND_HALF_UP
+   * - 101, 110, 111
+     - reserved
+     -
+
+An issue with a reserved opcode or a reserved rounding direction is discarded. It produces no result and no check flag,
+and it sets the sticky ``illegal`` bit of the STATUS register. Because every operation has the same latency, the
+discarded issue only leaves its own result slot empty and takes no slot from any other operation.
+
+Arithmetic model
+----------------
+
+The arithmetic of addition, subtraction and multiplication is defined by Python's ``decimal`` module with the contexts
+below and the rounding constant of the issue. This model is normative. It fixes the result coefficient and exponent
+(the preferred exponent of IEEE 754-2008 clause 5.2), the rounding, overflow, underflow, subnormal results, clamping
+(fold-down of the exponent), the sign of zero results, NaN propagation with payload and sign, and the exception flags.
+The reference model of the testbench computes with these contexts.
+
+.. code-block:: python
+
+   decimal64  = Context(prec=16, Emax=384,  Emin=-383,  clamp=1, traps=[])
+   decimal128 = Context(prec=34, Emax=6144, Emin=-6143, clamp=1, traps=[])
+
+.. list-table:: Exception flags (``res_flags``)
+   :header-rows: 1
+   :widths: 10 25 30 35
+
+   * - Bit
+     - Flag
+     - Python signal
+     - IEEE 754-2008
+   * - 0
+     - inexact
+     - Inexact
+     - clause 7.6
+   * - 1
+     - underflow
+     - Underflow
+     - clause 7.5
+   * - 2
+     - overflow
+     - Overflow
+     - clause 7.4
+   * - 3
+     - division by zero
+     - never raised, always 0
+     - clause 7.3
+   * - 4
+     - invalid operation
+     - InvalidOperation
+     - clause 7.2
+
+Underflow is raised only for a result that is tiny and inexact, with tininess detected before rounding, as clause 7.5
+requires for decimal formats and as Python does. Python's Clamped, Rounded and Subnormal signals have no output.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Operation
+     - res_data
+     - res_flags
+   * - ADD64, SUB64, MUL64
+     - decimal64 result in [63:0], [127:64] zero
+     - as the model raises them
+   * - ADD128, SUB128
+     - decimal128 result in [127:0]
+     - as the model raises them
+   * - CMP64, CMP128
+     - compare outcome in [3:0], [127:4] zero
+     - invalid only
+
+The compare outcome is one-hot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - res_data bit
+     - Outcome
+     - Condition
+   * - 0
+     - less
+     - A < B
+   * - 1
+     - equal
+     - A = B, with +0 equal to -0 and equal infinities equal
+   * - 2
+     - greater
+     - A > B
+   * - 3
+     - unordered
+     - A or B is a NaN
+
+The compare is quiet (IEEE 754-2008 clause 5.11), so its only flag is invalid, raised for a signaling NaN operand.
+Internally the compare runs as a subtraction A - B in the issued format and rounding direction. Its rounded difference
+never leaves the unit and its flags are dropped, but it is residue-checked exactly like a subtraction result.
+
+Operand decoding and result encoding
+------------------------------------
+
+Operands are decoded as IEEE 754-2008 clause 3.5.2 says. The 24 non-canonical declets decode to digits 8 or 9. An
+infinity ignores its trailing bits. A NaN keeps its sign, and its payload is the decoded trailing significand (15
+digits for decimal64, 33 for decimal128).
+
+Results are always encoded canonically. Every declet is canonical. An infinity has combination field 11110 and every
+other bit except the sign 0. A quiet NaN has combination field 11111, the next bit 0, the remaining exponent
+continuation bits 0 and its payload in canonical declets.
+
+The default NaN, produced by an invalid operation such as infinity minus infinity or zero times infinity, is positive
+with payload 0. A signaling NaN operand gives its own payload, quieted, and raises invalid. Otherwise the first NaN in
+the order A signaling, B signaling, A quiet, B quiet gives the payload and the sign, as Python does.
+
+Special values, subnormals and clamping
+---------------------------------------
+
+Infinities, NaNs, zeros and subnormal operands are handled in hardware at the full rate. Overflow gives an infinity or
+the largest finite number of the format, by the rounding direction and sign (clause 7.4). Results below the normal
+range are subnormal down to Etiny, and are rounded at Etiny. A result whose exponent would exceed the largest quantum
+exponent has its coefficient padded with zeros and its exponent reduced (Python's ``clamp=1``), and the exponent of a
+zero result is clamped into the format's quantum exponent range. All of these follow the model exactly.
+
+
+Pipeline
+========
+
+The unit is one pipeline of fixed length. A stage register sK is loaded at the clock edge that ends cycle K, where cycle
+0 is the cycle in which the issue is on the port. The add and multiply paths meet at the rounding stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 33 28 30
+
+   * - Cycle
+     - Add, subtract, compare
+     - Multiply
+     - Checker
+   * - 0
+     - issue and writeback on the port, port registers (s0)
+     - same
+     -
+   * - 1
+     - opcode decode and reserved-code discard, macro read addresses, macros read at the end of the cycle (s1)
+     - same
+     - stored residues and their usable bits (s1)
+   * - 2
+     - macro data out, DPD decode of both operands (s2)
+     - same
+     -
+   * - 3, 4
+     - exponent difference, swap, alignment shift, sticky (s3, s4)
+     - multiples of the multiplicand (s3), carry-save tree (s4)
+     - residues of operands read in the other format (s4), residue of the dropped digits
+   * - 5, 6
+     - 36-digit BCD add or subtract (s5 to s8)
+     - carry-save tree to two rows (s5, s6)
+     - prediction of the sum or product residue
+   * - 7, 8
+     - digit count, round position, compare outcome (s8)
+     - final 32-digit BCD add (s7, s8)
+     -
+   * - 9, 10
+     - rounding, exponent adjustment, BCD result register (s10), where the injector's flip is applied
+     - same
+     - residue of the digits dropped by rounding, predicted result residues
+   * - 11
+     - DPD encode into the result port register (s11)
+     - same
+     - regeneration from the BCD result register, first cycle (s11)
+   * - 12
+     - result on the port
+     - same
+     - regeneration, second cycle (s12)
+   * - 13
+     -
+     -
+     - residue comparison into the check port register (s13)
+   * - 14
+     -
+     -
+     - check flag on the port
+
+Every operation returns its result in cycle t + 12 for an issue in cycle t, and its check flag in cycle t + 14, two
+cycles after the result. The checkpoint waits 4 cycles for a check flag, so the flag has 2 cycles of margin.
+
+Both paths take the same number of cycles to the rounding stage and only one operation is issued in a cycle, so at most
+one operation enters rounding in a cycle and results leave in issue order, at most one per cycle. The multiply array
+reduces D = 16 multiplier digits per pass, which is the whole decimal64 multiplier in one pass. The multiply spacing of
+16/D cycles is therefore one cycle, and no sequence of issues can break it. The unit has no issue ready and needs none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Figure
+     - Design value
+     - Bound
+   * - Add, subtract and compare results per cycle
+     - 1
+     - at least 1
+   * - Multiplier digits per pass (D)
+     - 16
+     - 8 to 16
+   * - Multiply spacing (cycles)
+     - 1
+     - 16/D
+   * - Issue to result, every operation (cycles)
+     - 12
+     - at most 12
+   * - Result to check flag (cycles)
+     - 2
+     - at most 4
+
+
+Register file
+=============
+
+The unit keeps 128 registers, r0 to r127. Even registers are kept in an even macro and odd registers in an odd macro,
+at row ``tag[6:1]``. Operand port A has its own even and odd macro and so has operand port B, so that both operands of
+any operation, two decimal128 pairs included, are read in one cycle. A decimal64 operand names any register. A
+decimal128 operand names a pair by its even register r(2k), which holds the high-order 64 bits (sign and combination
+field), and r(2k+1) holds the low-order 64 bits. Bit 0 of a decimal128 source tag is ignored.
+
+All four macros are written together from the writeback port. ``wb_en[1]`` writes r(2 x wb_tag[6:1]) from
+``wb_data[127:64]`` and ``wb_en[0]`` writes r(2 x wb_tag[6:1] + 1) from ``wb_data[63:0]``. Both enables together write
+a decimal128 pair, and one enable writes a decimal64 value.
+
+Each register also keeps 6 residue bits and one format flag in flops beside the macros, generated from the written data
+(see Residue check). The macros are written at the clock edge that ends cycle w + 1 for a writeback in cycle w. The
+residue generator takes two more cycles, so the residue flops and format flags are written at the edge that ends cycle
+w + 3. An issue in cycle t reads the macros and samples the residue flops at the edge that ends cycle t + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Issue cycle t, writeback in cycle w
+     - Operand read
+     - Check
+   * - t <= w
+     - old value, old residues
+     - correct
+   * - t = w + 1 or w + 2
+     - new value, old residues
+     - may flag a correct result
+   * - t >= w + 3
+     - new value, new residues
+     - correct
+
+The core must therefore leave 3 cycles between a writeback and the first issue that names the register. At t = w the
+read and the write of one macro row fall on the same clock edge, and the macro returns the old content. Before a
+register is first written its content is undefined, and the core writes every register before it names it. Writebacks
+are applied in order, one per cycle, so the later of two writebacks to one register wins.
+
+
+Residue check
+=============
+
+The check follows the mod-9/mod-3 scheme of "Self Checking in Current Floating-Point Units" (Lipetz and Schwarz),
+sections IV, VI and VII. The coefficient is checked by its residue modulo 9 and the biased exponent by its residue
+modulo 3. A shift by whole decimal digits leaves the mod-9 residue unchanged, because 10 is 1 modulo 9, so alignment,
+normalization and zero padding need no correction.
+
+Residues
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 13 75
+
+   * - Residue
+     - Bits
+     - Definition
+   * - r9
+     - 4
+     - (sum of the coefficient's 4-bit digit codes, each at its binary weight 0 to 15) mod 9, range 0 to 8
+   * - r3
+     - 2
+     - (biased exponent) mod 3, range 0 to 2
+
+For a BCD coefficient r9 is the sum of its decimal digits modulo 9. The generator (``dfu_residue_gen``) reduces every
+one of the 16 codes of a digit at its binary weight, unlike the reduction in section VI of the reference, which treats
+codes above 9 as don't-care. A single-bit error changes a digit's weighted value by 1, 2, 4 or 8 and a binary exponent
+by a power of two, and neither is a multiple of 9 or of 3, so every single-bit error in the BCD result register changes
+r9 or r3. Infinities and NaNs have no residues that are used.
+
+Operand residues
+----------------
+
+Every register keeps the residues of the value last written to it, with a format flag:
+
+* A writeback with one half-enable takes the 64-bit value as a decimal64, and sets that register's format flag to 0.
+* A writeback with both half-enables takes the 128-bit value as a decimal128, sets both format flags to 1 and keeps the
+  decimal128 residues with the even register.
+
+The residues of a pair must be generated over the whole decimal128 value, because the halves do not split at the
+fields of a decimal128. The declet in bits 69:60 of a decimal128 straddles the two registers, and bits 59:50, a
+coefficient declet of the decimal128, are combination and exponent continuation bits when the odd register is taken as
+a decimal64. An operand read in the format it was written in (a decimal64 read of a register with
+format flag 0, or a decimal128 read of a pair whose two flags are 1) takes its stored residues. Any other read (a pair
+written in two halves, or one half of a pair read as decimal64) regenerates the operand's residues from the decoded
+operand in cycles 3 and 4. The arithmetic on such an operand is still checked, but an error in its storage or in its
+DPD decoding is not.
+
+Prediction
+----------
+
+The checker predicts the residues of every finite result from the operand residues and from the shift, dropped-digit
+and adjustment information of the datapath, and never from the result. All sums below are taken modulo 9 for r9 and
+modulo 3 for r3.
+
+For addition, subtraction and compare, L is the operand with the larger exponent and R the other. L is shifted left as
+far as its leading zeros and the exponent difference allow, plus two guard digits, and R is shifted right by the rest
+of the difference. The 37-digit window W holds the unrounded sum. Digits of R that fall below the window are dropped,
+with d their digit sum modulo 9, and set the sticky bit. In an effective subtraction with a nonzero sticky the window
+subtracts one more unit (the borrow b), so that the true value lies strictly between W and W + 1 unit in the last
+place. The dropped digits enter with the sign that R has in the effective operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Predicted r9 of the window
+   * - Effective addition, W = L + R_kept
+     - r9(L) + r9(R) - d
+   * - Effective subtraction, W = L - R_kept - b
+     - r9(L) - r9(R) + d - b
+   * - Effective subtraction, complemented, W = R_kept - L
+     - r9(R) - d - r9(L), with b = 0
+   * - Multiply, exact 32-digit product P
+     - r9(A) x r9(B)
+
+The rounder keeps the leading digits of W or P and may add one unit in the last place (the increment i, 0 or 1). With
+e the digit sum modulo 9 of the digits it drops, the predicted result residue is r9(W) - e + i. A carry out of the
+increment gives the next power of ten, whose residue the rule already yields, and a subnormal shift only changes which
+digits are dropped.
+
+The exponent residue is predicted from the operand residues and the datapath's shift and adjustment counts. For
+addition, subtraction and compare the alignment supplies (exponent of W - exponent of R) mod 3, which is added to the
+r3 of R. For multiplication the biased product exponent is the sum of the biased operand exponents minus the bias 398,
+which is 2 modulo 3, so its r3 is r3(A) + r3(B) + 1. The rounder then adds the number of digits it removed, one more
+on a carry out of rounding, and subtracts the reduction of a clamp.
+
+Where the rounder substitutes a value, its selects drive the predictor, which then takes the substituted value's
+residues. The largest finite number (on overflow under a directed rounding) has r9 = 0 and r3 = 2 in both formats. A
+zero with a clamped exponent has r9 = 0 and the r3 of the clamped exponent. A correct result therefore never raises a
+check error, provided the core keeps the writeback distance of the Register file section. Results that are infinities or
+NaNs skip both comparisons, which includes every compare with a NaN or an infinity operand and every overflow to
+infinity.
+
+Regeneration and comparison
+---------------------------
+
+The result's residues are regenerated from the BCD result register, before DPD encoding, in cycles 11 and 12, and
+compared with the prediction in cycle 13. The encoded result would not serve, because DPD does not carry digits at
+their binary weight. Of the 10,000 single-bit changes of the 1,000 canonical declets, 640 give another canonical declet
+with the same value modulo 9. The DPD encoder and the result port register are therefore outside the check.
+
+Check enable and error log
+--------------------------
+
+The check flag ``chk_err`` is 1 when checking is enabled (CTRL.check_enable) and either residue differs. Every result
+has exactly one check flag, whether checking is enabled or not, except across a core reset. When ``chk_err`` is 1,
+STATUS.error is set, ERROR_COUNT increments and saturates at 65535, and, if no error has been logged since the last
+clear, ERROR_LOG records the result's tag and its predicted and regenerated residues. With checking disabled the flag
+stays 0 and nothing is recorded. The error state lives in the core clock domain, because a one-cycle error pulse of the
+core clock can fall between two edges of the AXI clock. The fields are given in the Longspur-DFU Interface document,
+section Register map.
+
+Error injector
+--------------
+
+The injector exercises the check. Once armed, it inverts one bit of the BCD result register of the next finite add,
+subtract or multiply result of the chosen format. The flip is made at the D input of that register in ``dfu_round``, so
+both the DPD encoder and the regenerator see it. The flipped result leaves on the result port as a real fault would,
+and the check flags it 2 cycles later when checking is enabled.
+
+The bit is named by format, field and index. Coefficient bit 4k + j is bit j of decimal digit k, with digit 0 the least
+significant, giving 64 coefficient bits for decimal64 and 136 for decimal128. Exponent bit n is bit n of the binary
+biased exponent, 10 bits wide for decimal64 and 14 for decimal128. These are 224 bit positions in all. An index beyond
+the field's width inverts nothing. A coefficient flip can make a digit code above 9, which the encoder turns into DPD
+through its logic alone, so the port value is then not a meaningful number. An exponent flip can likewise leave the
+format's exponent range. Compare results are never injected.
+
+
+Resets
+======
+
+Each domain has its own synchronous, active-low reset, registered at its port. The core domain (``rst_n`` on ``clk``)
+is in reset from the cycle after ``rst_n`` is first sampled low up to and including the cycle in which it is first
+sampled high again, and the AXI domain (``s_axi_aresetn`` on ``aclk``) likewise.
+
+A core reset alone discards the operations in flight, ignores issues and writebacks presented during the reset, clears
+the error status, count and log and disarms the injector. The macros are not reset, so the registers keep their content
+and residues only for writebacks made 3 or more cycles before the reset began. CTRL and INJECT keep their values. An AXI
+reset alone returns CTRL and INJECT to their reset values and drops a pending AXI response, while the core domain runs
+on undisturbed. The arm and clear requests cross to the core domain as toggles, and a reset of either domain alone
+neither fires nor loses one. No port accepts a transfer while the logic behind it is in reset, apart from one boundary
+case of the registered AXI ready outputs. The cycle-level behaviour, and the first cycle after each reset, are given in
+the Longspur-DFU Interface document, section Resets.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - Clock
+     - Port
+     - Functional period
+     - Shift period
+   * - Core clock
+     - clk
+     - 1041.667 ps (960 MHz)
+     - 10 ns
+   * - AXI4-Lite clock
+     - aclk
+     - 2083.333 ps (480 MHz)
+     - 10 ns
+
+``aclk`` is a synchronous divide-by-two of the core clock, made at the core's clock tap, and every rising edge of
+``aclk`` coincides with a rising edge of ``clk``. Both clocks are created on their own ports with aligned waveforms,
+and paths between them are ordinary timed paths with no synchronizer and no clock group. There are no asynchronous
+clocks.
+
+There are two timing modes. In ``func`` the clocks run at their functional periods and ``scan_en`` is held at 0 by case
+analysis. In ``shift`` both clocks run at 100 MHz in phase and ``scan_en`` is a free, timed input under the shift
+budget. It is not held at 1 in ``shift``, because sign-off fails an inserted enable that keeps one value in every
+mode, and because a clock gate whose test enable is held at 1 passes no edge in the timer, which would leave every gated
+register untimed in shift with its hold never repaired (Longspur-DFU Design Review, finding R7).
+
+Every register bank that loads only when its stage is valid is clocked through ``dfu_clock_gate``, a wrapper of the
+kit's integrated clock gate with its test enable on ``scan_en``. The valid chain and small control registers run on the
+free clock.
+
+
+Scan
+====
+
+The design is full scan in 12 chains of balanced length, shifted at 100 MHz. The scan flops are swapped in after the
+floorplan and stitched by placement after a first global placement, so ``scan_out`` is tied to 0 in the RTL and the
+chains exist only in the layout. At the planned 15,000 scan flops a chain holds about 1,250 flops and takes 12.5 us to
+load (plan estimate). The kit's scan flops have only an inverted output, so the chains invert and the polarity at
+``scan_out`` depends on the number of flops in the chain. A chain that passes from ``aclk`` flops to ``clk`` flops has a
+lockup latch at that point. No chain ends on a macro input.
+
+
+Physical design
+===============
+
+Size
+----
+
+The plan sizes the block before synthesis from 50,000 placed cells. The outline is fixed at RTL freeze from the measured
+synthesized area (cells plus the four macros) at 46% utilization, in a rectangle of 1.5 to 1, wide east-west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Quantity
+     - Plan estimate
+     - Measured
+   * - Scan flops
+     - 15,000 at 0.36 um2 = 5,400 um2
+     - set at RTL freeze
+   * - Other cells
+     - 35,000 at 0.09 um2 = 3,150 um2
+     - set at RTL freeze
+   * - Standard-cell area
+     - 8,550 um2, taken as 8,600 um2
+     - set at RTL freeze
+   * - Macros (4 x 8.36 um x 28 um)
+     - 936 um2
+     - 936 um2
+   * - Core area at 46%
+     - (8,600 + 936) / 0.46 = 20,730 um2
+     - set at RTL freeze
+   * - Core outline at 1.5:1
+     - 176.3 um x 117.6 um, taken as 177 um x 118 um
+     - set at RTL freeze
+
+The measured outline replaces the plan's figures in this table at RTL freeze, and the floorplan scripts take it from
+there. Sign-off's own size check is a bound on the synthesized netlist, at most 1.5 times the locked setting of 100,000
+cells (twice the estimate, because synthesis settings alone move the count by half). The binding bound on size is the
+outline.
+
+Floorplan
+---------
+
+Data flows from west to east. The issue and writeback port registers sit in a strip along the west edge. The four
+macros stand in one column just east of that strip, mirrored so that their pins face east toward the logic, each with a
+halo clear of logic. Operand registers and DPD decoders sit just east of the macros. The multiply array with its
+carry-save tree takes the centre and the northeast, and the add path runs along the southern half. Rounding, encoding,
+the residue regenerator and the result and check port registers sit along the east edge. The AXI registers, the
+injector and the scan ports sit in a strip along the south edge.
+
+The column of four macros is 4 x 28 um = 112 um tall against a planned core height of 118 um, which leaves 6 um for the
+halos. If the measured outline is too short for one column with its halos, the macros stand in two columns of two, each
+facing east, with a routing channel between them. The choice is made with the outline at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Edge
+     - Ports
+     - Signal pins
+   * - West
+     - iss_* (29), wb_* (137)
+     - 166
+   * - East
+     - res_* (141), chk_* (9)
+     - 150
+   * - South
+     - s_axi_* and s_axi_aresetn (107), scan_* (25)
+     - 132
+   * - Southwest corner
+     - clk, aclk, rst_n
+     - 3
+
+Pins are placed by interface on their edges, on M4 to M7, and the scripts find them by query. The densest edge, the
+west, carries 166 pins on about 118 um.
+
+Clock tree
+----------
+
+The clock pins enter at the southwest corner, while most flops sit far to the northeast in the multiply array and the
+residue trees. A trunk of strong buffers on M6 and M7, at double width and spacing, runs from the ``clk`` pin to the
+centre of the core. From the centre a balanced tree covers the whole core, so the port registers and macros beside the
+pin are not the longest branch. The longest path from the pin through the centre to a corner is half the perimeter,
+about 295 um on the planned outline.
+
+The tree is balanced to the register clock pins through the clock gates, not only to the gates. Each gate has its own
+subtree, gate loads are kept alike, and early leaf nets get delay buffers, because gates that drive banks from 7 to 144
+bits would otherwise spread the arrivals by 40 to 50 ps before any wire. The four macro clock pins are balanced with the
+registers. Clock buffers may be SLVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Clock target
+     - Limit
+     - Measured by
+   * - Insertion delay, every core clock sink, slow corner
+     - 350 ps
+     - the project's clock script
+   * - Skew, every core clock sink, slow corner
+     - 80 ps
+     - the project's clock script
+   * - Port registers from the mean clock arrival, every corner
+     - 52 ps (5% of the period)
+     - sign-off's clocks check
+
+The ``aclk`` tree is small and runs along the south edge.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry power only. Standard-cell rails are on M1 and M2, with straps on M5 and M6
+over the rows and across the macros, whose supply pins are on M4. A mesh on M8 and M9 feeds the straps. M9 is the top
+metal, and the chip's bumps land on the block's own M9 straps. VDD bumps and VSS bumps each lie on a 50 um square grid,
+with the VSS grid offset by 25 um in x and in y from the VDD grid, and each bump is a 16 um square pad. About eight
+bumps of each net fall on the planned outline (20,730 um2 / 2,500 um2, plan estimate). The position of the bump grid
+relative to the outline is set with the outline at RTL freeze. The M9 straps are aligned with the bump columns so that
+each pad lies over a strap of its own net.
+
+Sign-off is fed at the bump sites, with its source points on the M9 straps under each pad, so the measured static drop
+covers the whole path from bump to cell and no other level lies between. The drop is at most 3% on each rail, which is
+19 mV at the slow corner's 0.63 V.
+
+Each SRAM macro is taken at 2 mW, 8 mW for the four. The kit's timing view of the macro carries a placeholder internal
+power of 1.345 pJ on each clock edge, about 5.2 mW per macro at 960 MHz, to which sign-off would add the 2 mW. The flow
+therefore gives sign-off a run-time copy of that view, in the build folder, without its internal power groups. Figures
+that rest on the macro's typical-only view are estimates.
+
+Timing budget
+-------------
+
+Timing is signed off at SS, 0.63 V, 100 C with 5% on-chip variation on cells and nets, and hold also at FF. The setup
+uncertainty is 30 ps and the hold uncertainty 10 ps. SLVT cells may make up at most 35% of the cells.
+
+.. list-table:: Register-to-register stage at SS
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - ps
+     - Source
+   * - Clock period
+     - 1041.667
+     - target
+   * - Setup uncertainty
+     - -30
+     - target
+   * - Capture flop setup
+     - -30
+     - kit library at SS, estimate
+   * - Local skew between launch and capture
+     - -20
+     - plan estimate
+   * - Left for clock-to-output, logic and wire, derated
+     - 961.7
+     -
+   * - The same without the 5% late derate (961.7 / 1.05)
+     - 915.9
+     -
+   * - Launch flop clock-to-output
+     - -70
+     - kit library at SS, estimate
+   * - Left for logic and wire in one stage
+     - about 845
+     - plan estimate
+
+Cycle 2 holds the macro read, whose typical-only view gives 218 ps from the read clock and carries sign-off's 10% derate
+for such views, about 240 ps. The operand select and the DPD decode then have (961.7 - 240) / 1.05, about 690 ps.
+
+Port budgets count from the mean clock arrival at the port registers. The table gives the time left inside the block for
+each interface, which is the period less the external delay and the setup uncertainty. An input path must fit the wire
+and buffers from the pin to the port register and the register's setup in it, and an output path the register's
+clock-to-output and the wire to the pin. In the worst case a port register's clock lies 52 ps from the mean arrival, and
+the 5% derate applies to the path inside the block, so both come out of the time left.
+
+.. list-table:: Port budgets in func
+   :header-rows: 1
+   :widths: 30 12 18 20 20
+
+   * - Interface
+     - Clock
+     - External delay (ps)
+     - Left in the block (ps)
+     - Covers
+   * - Issue inputs (iss_*)
+     - clk
+     - 470
+     - 541.7
+     - pin to port register, setup
+   * - Writeback inputs (wb_*)
+     - clk
+     - 570
+     - 441.7
+     - pin to port register, setup
+   * - Result outputs (res_*)
+     - clk
+     - 520
+     - 491.7
+     - clock-to-output, register to pin
+   * - Check outputs (chk_*)
+     - clk
+     - 420
+     - 591.7
+     - clock-to-output, register to pin
+   * - AXI4-Lite inputs and outputs (s_axi_*, s_axi_aresetn)
+     - aclk
+     - 830
+     - 1223.3
+     - pin to register, or register to pin
+   * - rst_n, scan_en, scan_in
+     - clk
+     - 470
+     - 541.7
+     - pin to first register, setup
+   * - scan_out
+     - clk
+     - 420
+     - 591.7
+     - register to pin
+
+``s_axi_aresetn`` is timed with the AXI budget, because its name matches that interface's entry in the locked limits
+first. In ``shift`` every port has 4 ns each way against the 10 ns period, 40% of it. Every port is timed with a BUFx4
+driver and a 5 fF load.
+
+
+Known gaps
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Gap
+     - Consequence and reason
+   * - Operand read in the other format
+     - An error in the storage or DPD decoding of such an operand is not detected, because its residues are regenerated
+       from the decoded operand. A pair written with both half-enables in one writeback is not affected.
+   * - DPD encoder and result port register
+     - Outside the check, because the regenerator reads the BCD result register and DPD cannot be checked by mod 9
+       (640 of 10,000 single-bit declet changes keep the residue).
+   * - Infinities and NaNs
+     - Skip both comparisons, including every compare with a NaN or an infinity operand, so their coefficient,
+       payload and exponent fields are not checked.
+   * - Sign, class, flags and compare outcome
+     - Not covered by residues. A wrong sign, a wrong choice between a finite and a special result, a wrong flag or a
+       wrong compare outcome passes the check.
+   * - Shift counts and control
+     - A shift by whole digits leaves r9 unchanged, and the prediction takes the dropped digits and the exponent
+       offsets from the datapath itself, so a wrong alignment or normalization shift count is not detected. The
+       reference (section VII) notes that controls are usually checked separately, and this unit does not check them.
+   * - Writeback within 2 cycles of an issue
+     - An issue in cycle w + 1 or w + 2 reads the new value with the old residues and may flag a correct result. The
+       core keeps a distance of 3 cycles.
+   * - Division-by-zero flag
+     - Always 0, because the unit performs no division.
+
+
+References
+==========
+
+* IEEE Standard for Floating-Point Arithmetic, IEEE 754-2008.
+* "Self Checking in Current Floating-Point Units" (Lipetz and Schwarz).
