@@ -1,0 +1,344 @@
+module dfu_addpath_tb;
+
+  import dfu_pkg::*;
+
+  localparam int LATENCY = 6;
+  localparam int MAX_VECTORS = 100000;
+
+  logic clk = 1'b0;
+  logic reset = 1'b1;
+  logic scan_en = 1'b0;
+
+  always #520 clk = ~clk;
+
+  // s2 operand bundle
+  logic s2_valid = 1'b0;
+  logic [1:0] s2_op;
+  logic s2_fmt;
+  logic [2:0] s2_rm;
+  logic s2_a_sign;
+  logic [1:0] s2_a_class;
+  logic [13:0] s2_a_exp;
+  logic [135:0] s2_a_coef;
+  logic s2_b_sign;
+  logic [1:0] s2_b_class;
+  logic [13:0] s2_b_exp;
+  logic [135:0] s2_b_coef;
+
+  // private interface between the two units
+  logic s4_valid;
+  logic [1:0] s4_op;
+  logic s4_fmt;
+  logic [2:0] s4_rm;
+  logic [1:0] s4_kind;
+  logic s4_sign;
+  logic s4_sign_fixed;
+  logic s4_invalid;
+  logic [3:0] s4_cmp;
+  logic [135:0] s4_left;
+  logic [143:0] s4_right;
+  logic [135:0] s4_dropped;
+  logic s4_sticky;
+  logic s4_sub;
+  logic s4_swap;
+  logic [1:0] s4_exp_off_r3;
+  logic signed [15:0] s4_exp;
+  logic signed [15:0] s4_pref_exp;
+
+  // s8 bundle
+  logic s8_valid;
+  logic [1:0] s8_op;
+  logic s8_fmt;
+  logic [2:0] s8_rm;
+  logic [1:0] s8_kind;
+  logic s8_sign;
+  logic s8_invalid;
+  logic [147:0] s8_coef;
+  logic [5:0] s8_coef_digits;
+  logic signed [15:0] s8_exp;
+  logic signed [15:0] s8_pref_exp;
+  logic s8_sticky;
+  logic [3:0] s8_cmp;
+  logic s8_chk_swap;
+  logic s8_chk_sub;
+  logic s8_chk_neg;
+  logic s8_chk_borrow;
+  logic [3:0] s8_chk_drop_r9;
+  logic [1:0] s8_chk_exp_off_r3;
+
+  dfu_align u_align (.*);
+  dfu_bcd_add u_bcd_add (.*);
+
+  // vectors
+  typedef struct {
+    logic [1:0] op;
+    logic fmt;
+    logic [2:0] rm;
+    logic a_sign;
+    logic [1:0] a_class;
+    logic [13:0] a_exp;
+    logic [135:0] a_coef;
+    logic b_sign;
+    logic [1:0] b_class;
+    logic [13:0] b_exp;
+    logic [135:0] b_coef;
+    logic [1:0] kind;
+    logic sign;
+    logic invalid;
+    logic [147:0] coef;
+    logic [15:0] exp;
+    logic [15:0] pref_exp;
+    logic sticky;
+    logic [3:0] cmp;
+    logic swap;
+    logic sub;
+    logic neg;
+    logic borrow;
+    logic [3:0] drop_r9;
+    logic [1:0] exp_off_r3;
+    logic [7:0] digits;
+  } vector_t;
+
+  vector_t vectors[MAX_VECTORS];
+  int vector_count;
+
+  task automatic load_vectors(input string path);
+    int fd;
+    int fields;
+    vector_t v;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("cannot open %s", path);
+      $display("UNIT FAIL");
+      $fatal(1);
+    end
+    vector_count = 0;
+    while (!$feof(fd) && vector_count < MAX_VECTORS) begin
+      fields = $fscanf(fd, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
+                       v.op, v.fmt, v.rm, v.a_sign, v.a_class, v.a_exp, v.a_coef,
+                       v.b_sign, v.b_class, v.b_exp, v.b_coef, v.kind, v.sign, v.invalid,
+                       v.coef, v.exp, v.pref_exp, v.sticky, v.cmp, v.swap, v.sub, v.neg,
+                       v.borrow, v.drop_r9, v.exp_off_r3, v.digits);
+      if (fields == 26) begin
+        vectors[vector_count] = v;
+        vector_count++;
+      end else if (fields > 0) begin
+        $display("unparsed vector line after %0d vectors", vector_count);
+        $display("UNIT FAIL");
+        $fatal(1);
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  // residues
+  function automatic int digit_residue(input logic [147:0] digits);
+    int total;
+    total = 0;
+    for (int digit = 0; digit < 37; digit++) begin
+      total += int'(digits[4*digit +: 4]);
+    end
+    return total % 9;
+  endfunction
+
+  function automatic int modulo(input int value, input int base);
+    int remainder;
+    remainder = value % base;
+    return remainder < 0 ? remainder + base : remainder;
+  endfunction
+
+  // scoreboard
+  int issued_index[$];
+  longint issued_cycle[$];
+  longint cycle = 0;
+  int errors = 0;
+  int checked = 0;
+  int residue_checked = 0;
+  int count_sticky = 0;
+  int count_neg = 0;
+  int count_zero = 0;
+  int count_special = 0;
+
+  task automatic fail(input string what, input int index);
+    errors++;
+    if (errors <= 20) begin
+      $display("mismatch %s on vector %0d (op %0d fmt %0d rm %0d)", what, index,
+               vectors[index].op, vectors[index].fmt, vectors[index].rm);
+    end
+  endtask
+
+  task automatic check_output();
+    int index;
+    longint when;
+    vector_t v;
+    int r9_a;
+    int r9_b;
+    int r9_left;
+    int r9_right;
+    int predicted;
+    int right_exp;
+    if (issued_index.size() == 0) begin
+      errors++;
+      $display("result with nothing issued at cycle %0d", cycle);
+      return;
+    end
+    index = issued_index.pop_front();
+    when = issued_cycle.pop_front();
+    v = vectors[index];
+    checked++;
+    if (cycle - when != longint'(LATENCY)) fail("latency", index);
+    if (s8_op !== v.op || s8_fmt !== v.fmt || s8_rm !== v.rm) fail("control", index);
+    if (s8_kind !== v.kind) fail("kind", index);
+    if (s8_sign !== v.sign) fail("sign", index);
+    if (s8_invalid !== v.invalid) fail("invalid", index);
+    if (s8_coef !== v.coef) fail("coefficient window", index);
+    if (s8_coef_digits !== v.digits[5:0]) fail("digit count", index);
+    if (s8_exp !== v.exp) fail("exponent", index);
+    if (s8_pref_exp !== v.pref_exp) fail("preferred exponent", index);
+    if (s8_sticky !== v.sticky) fail("sticky", index);
+    if (s8_cmp !== v.cmp) fail("compare outcome", index);
+    if (s8_chk_swap !== v.swap || s8_chk_sub !== v.sub || s8_chk_neg !== v.neg
+        || s8_chk_borrow !== v.borrow) fail("checker flags", index);
+    if (s8_chk_drop_r9 !== v.drop_r9) fail("dropped digit residue", index);
+    if (s8_chk_exp_off_r3 !== v.exp_off_r3) fail("exponent offset residue", index);
+
+    // the checker's rule, from the unit's own outputs and the operand digits
+    if (v.op != OP_MUL && v.kind == KIND_FINITE) begin
+      r9_a = digit_residue({12'd0, v.a_coef});
+      r9_b = digit_residue({12'd0, v.b_coef});
+      r9_left = s8_chk_swap ? r9_b : r9_a;
+      r9_right = s8_chk_swap ? r9_a : r9_b;
+      right_exp = s8_chk_swap ? int'(v.a_exp) : int'(v.b_exp);
+      if (!s8_chk_sub) begin
+        predicted = r9_left + r9_right - int'(s8_chk_drop_r9);
+      end else if (s8_chk_neg) begin
+        predicted = r9_right - r9_left;
+      end else begin
+        predicted = r9_left - r9_right + int'(s8_chk_drop_r9) - int'(s8_chk_borrow);
+      end
+      if (modulo(predicted, 9) != digit_residue(s8_coef)) fail("window residue rule", index);
+      if (modulo(int'(s8_exp) - right_exp, 3) != int'(s8_chk_exp_off_r3)) fail("exponent residue rule", index);
+      if (s8_chk_neg && s8_chk_borrow) fail("negative window with a borrow", index);
+      residue_checked++;
+      count_sticky += int'(s8_sticky);
+      count_neg += int'(s8_chk_neg);
+      count_zero += int'(s8_coef == '0 && !s8_sticky);
+    end else begin
+      count_special += int'(v.kind != KIND_FINITE);
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (s8_valid === 1'b1) begin
+      check_output();
+    end else if (s8_valid !== 1'b0) begin
+      errors++;
+      $display("s8_valid unknown at cycle %0d", cycle);
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // stimulus: vectors with random bubbles, garbage data in the bubbles; inputs change at the
+  // falling edge to keep clear of the sampling edge in every simulator
+  task automatic drive_idle();
+    s2_valid = 1'b0;
+    s2_op = 2'($urandom);
+    s2_fmt = 1'($urandom);
+    s2_rm = 3'($urandom);
+    s2_a_sign = 1'($urandom);
+    s2_a_class = 2'($urandom);
+    s2_a_exp = 14'($urandom);
+    s2_a_coef = {$urandom, $urandom, $urandom, $urandom, 8'($urandom)};
+    s2_b_sign = 1'($urandom);
+    s2_b_class = 2'($urandom);
+    s2_b_exp = 14'($urandom);
+    s2_b_coef = {$urandom, $urandom, $urandom, $urandom, 8'($urandom)};
+  endtask
+
+  task automatic drive_vector(input int index);
+    vector_t v;
+    v = vectors[index];
+    s2_valid = 1'b1;
+    s2_op = v.op;
+    s2_fmt = v.fmt;
+    s2_rm = v.rm;
+    s2_a_sign = v.a_sign;
+    s2_a_class = v.a_class;
+    s2_a_exp = v.a_exp;
+    s2_a_coef = v.a_coef;
+    s2_b_sign = v.b_sign;
+    s2_b_class = v.b_class;
+    s2_b_exp = v.b_exp;
+    s2_b_coef = v.b_coef;
+    issued_index.push_back(index);
+    issued_cycle.push_back(cycle);
+  endtask
+
+  string path;
+  int next;
+  int reset_at;
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", path)) begin
+      path = "build/addpath/vectors.txt";
+    end
+    load_vectors(path);
+    $display("%0d vectors from %s", vector_count, path);
+    if (vector_count == 0) begin
+      $display("UNIT FAIL");
+      $fatal(1);
+    end
+    reset_at = vector_count / 2;
+
+    drive_idle();
+    repeat (4) @(negedge clk);
+    reset = 1'b0;
+
+    next = 0;
+    while (next < vector_count) begin
+      @(negedge clk);
+      if (next == reset_at) begin
+        // a reset with operations in flight: they must vanish, and are issued again after it
+        reset = 1'b1;
+        drive_idle();
+        repeat (3) @(negedge clk);
+        if (issued_index.size() != 0) begin
+          next = issued_index[0];
+        end
+        issued_index.delete();
+        issued_cycle.delete();
+        reset = 1'b0;
+        reset_at = -1;
+        continue;
+      end
+      if (next < 200 || $urandom_range(99) < 80) begin
+        drive_vector(next);
+        next++;
+      end else begin
+        drive_idle();
+      end
+    end
+    @(negedge clk);
+    drive_idle();
+    repeat (LATENCY + 3) @(negedge clk);
+
+    if (issued_index.size() != 0) begin
+      errors++;
+      $display("%0d results never came out", issued_index.size());
+    end
+    $display("checked %0d results, %0d against the residue rule (%0d sticky, %0d negative, %0d exact zero, %0d special)",
+             checked, residue_checked, count_sticky, count_neg, count_zero, count_special);
+    if (errors == 0 && checked >= vector_count) begin
+      $display("UNIT PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("UNIT FAIL");
+      $error("add path unit check failed");
+    end
+    $finish;
+  end
+
+endmodule

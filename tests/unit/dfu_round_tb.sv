@@ -1,0 +1,316 @@
+module dfu_round_tb;
+  import dfu_pkg::*;
+
+  `include "round_vectors.svh"
+
+  typedef struct packed {
+    logic [1:0]   op;
+    logic         fmt;
+    logic [2:0]   rm;
+    logic [1:0]   kind;
+    logic         sign;
+    logic         invalid;
+    logic [147:0] coef;
+    logic [15:0]  exp;
+    logic [15:0]  pref;
+    logic         sticky;
+    logic [3:0]   cmp;
+    logic [127:0] prod;
+    logic         swap;
+    logic         sub;
+    logic         neg;
+    logic         borrow;
+    logic [3:0]   drop_r9;
+    logic [1:0]   exp_off_r3;
+    logic [135:0] a_coef;
+    logic [13:0]  a_exp;
+    logic [135:0] b_coef;
+    logic [13:0]  b_exp;
+    logic [3:0]   a_r9;
+    logic [1:0]   a_r3;
+    logic [3:0]   b_r9;
+    logic [1:0]   b_r3;
+    logic [1:0]   x_kind;
+    logic         x_sign;
+    logic [135:0] x_coef;
+    logic [13:0]  x_exp;
+    logic [4:0]   x_flags;
+    logic [3:0]   x_cmp;
+    logic [3:0]   x_r9;
+    logic [1:0]   x_r3;
+    logic [3:0]   x_w_r9;
+    logic [1:0]   x_w_r3;
+    logic         x_max;
+  } vector_t;
+
+  logic [VECTOR_BITS-1:0] vectors [VECTOR_COUNT];
+
+  logic clk = 1'b0;
+  logic reset = 1'b1;
+  always #5 clk = ~clk;
+
+  // stimulus
+  logic               s8_valid = 1'b0;
+  vector_t            s8_vector;
+  logic               inj_armed = 1'b0;
+  logic               inj_fmt = 1'b0;
+  logic               inj_field = 1'b0;
+  logic [7:0]         inj_index = 8'd0;
+
+  logic               inj_applied;
+  logic               s10_valid;
+  logic [1:0]         s10_op;
+  logic               s10_fmt;
+  logic [1:0]         s10_kind;
+  logic               s10_sign;
+  logic [135:0]       s10_coef;
+  logic [13:0]        s10_exp;
+  logic [4:0]         s10_flags;
+  logic [3:0]         s10_cmp;
+  logic [3:0]         s10_chk_drop_r9;
+  logic               s10_chk_inc;
+  logic [1:0]         s10_chk_adj_r3;
+  logic               s10_chk_max;
+
+  dfu_round dut (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(1'b0),
+    .s8_valid(s8_valid),
+    .s8_op(s8_vector.op),
+    .s8_fmt(s8_vector.fmt),
+    .s8_rm(s8_vector.rm),
+    .s8_kind(s8_vector.kind),
+    .s8_sign(s8_vector.sign),
+    .s8_invalid(s8_vector.invalid),
+    .s8_coef(s8_vector.op == OP_MUL && s8_vector.kind == KIND_FINITE ? 148'd0 : s8_vector.coef),
+    .s8_exp(s8_vector.exp),
+    .s8_pref_exp(s8_vector.pref),
+    .s8_sticky(s8_vector.sticky),
+    .s8_cmp(s8_vector.cmp),
+    .s8_mul_prod(s8_vector.prod),
+    .inj_armed(inj_armed),
+    .inj_fmt(inj_fmt),
+    .inj_field(inj_field),
+    .inj_index(inj_index),
+    .inj_applied(inj_applied),
+    .s10_valid(s10_valid),
+    .s10_op(s10_op),
+    .s10_fmt(s10_fmt),
+    .s10_kind(s10_kind),
+    .s10_sign(s10_sign),
+    .s10_coef(s10_coef),
+    .s10_exp(s10_exp),
+    .s10_flags(s10_flags),
+    .s10_cmp(s10_cmp),
+    .s10_chk_drop_r9(s10_chk_drop_r9),
+    .s10_chk_inc(s10_chk_inc),
+    .s10_chk_adj_r3(s10_chk_adj_r3),
+    .s10_chk_max(s10_chk_max)
+  );
+
+  // expected results follow the vectors two cycles behind
+  int pipe_index [8:10];
+  logic pipe_valid [8:10];
+  int errors = 0;
+  int checked = 0;
+  int flipped = 0;
+  int applied_pulses = 0;
+  int count_inexact = 0;
+  int count_underflow = 0;
+  int count_overflow = 0;
+  int count_largest = 0;
+  int count_zero = 0;
+  int count_special = 0;
+  int count_increment = 0;
+
+  // expected flip of the current injection target
+  logic [135:0] flip_coef;
+  logic [13:0]  flip_exp;
+  logic         expect_flip_pending = 1'b0;
+
+  function automatic logic eligible(vector_t v);
+    return (v.x_kind == KIND_FINITE) && (v.op != OP_CMP) && (v.fmt == inj_fmt);
+  endfunction
+
+  task automatic check_result(int index, logic flip);
+    vector_t v;
+    logic [135:0] coef;
+    logic [13:0] exp;
+    int r9;
+    int r3;
+    v = vector_t'(vectors[index]);
+    coef = v.x_coef ^ (flip ? flip_coef : 136'd0);
+    exp = v.x_exp ^ (flip ? flip_exp : 14'd0);
+    checked++;
+    if (s10_op != v.op || s10_fmt != v.fmt || s10_kind != v.x_kind || s10_sign != v.x_sign || s10_flags != v.x_flags || s10_cmp != v.x_cmp) begin
+      errors++;
+      if (errors < 20) $display("MISMATCH vector %0d control: kind %0d/%0d sign %0d/%0d flags %b/%b cmp %b/%b", index, s10_kind, v.x_kind, s10_sign, v.x_sign, s10_flags, v.x_flags, s10_cmp, v.x_cmp);
+    end
+    if (v.x_kind != KIND_INF && (s10_coef != coef || (v.x_kind == KIND_FINITE && s10_exp != exp))) begin
+      errors++;
+      if (errors < 20) $display("MISMATCH vector %0d value: coef %h/%h exp %0d/%0d", index, s10_coef, coef, s10_exp, exp);
+    end
+    if (v.x_kind == KIND_INF && s10_coef != 136'd0) begin
+      errors++;
+      if (errors < 20) $display("MISMATCH vector %0d infinity coefficient %h", index, s10_coef);
+    end
+    if (v.x_kind == KIND_FINITE) begin
+      if (s10_chk_max != v.x_max) begin
+        errors++;
+        if (errors < 20) $display("MISMATCH vector %0d largest select %0d/%0d", index, s10_chk_max, v.x_max);
+      end
+      if (!v.x_max) begin
+        r9 = (int'(v.x_w_r9) + 9 - int'(s10_chk_drop_r9) + int'(s10_chk_inc)) % 9;
+        r3 = (int'(v.x_w_r3) + int'(s10_chk_adj_r3)) % 3;
+        if (r9 != int'(v.x_r9) || r3 != int'(v.x_r3)) begin
+          errors++;
+          if (errors < 20) $display("MISMATCH vector %0d residues %0d %0d, result %0d %0d", index, r9, r3, v.x_r9, v.x_r3);
+        end
+      end
+      if (v.x_coef == 136'd0) count_zero++;
+      if (s10_chk_inc) count_increment++;
+    end else begin
+      count_special++;
+    end
+    if (v.x_flags[FLAG_INEXACT]) count_inexact++;
+    if (v.x_flags[FLAG_UNDERFLOW]) count_underflow++;
+    if (v.x_flags[FLAG_OVERFLOW]) count_overflow++;
+    if (v.x_max) count_largest++;
+  endtask
+
+  // flip of the injector target: bit 4k+j of the coefficient or bit i of the exponent
+  task automatic set_target(logic fmt, logic field, int index);
+    inj_fmt = fmt;
+    inj_field = field;
+    inj_index = 8'(index);
+    flip_coef = '0;
+    flip_exp = '0;
+    if (!field && index < (fmt ? 136 : 64)) flip_coef[index] = 1'b1;
+    if (field && index < (fmt ? 14 : 10)) flip_exp[index] = 1'b1;
+  endtask
+
+  int next_vector = 0;
+  logic injecting = 1'b0;
+
+  always @(posedge clk) begin
+    logic flip;
+    if (!reset) begin
+      if (s10_valid !== pipe_valid[10]) begin
+        errors++;
+        $display("MISMATCH valid %b expected %b", s10_valid, pipe_valid[10]);
+      end
+      if (pipe_valid[10]) begin
+        flip = 1'b0;
+        if (injecting && expect_flip_pending && eligible(vector_t'(vectors[pipe_index[10]]))) begin
+          flip = 1'b1;
+          expect_flip_pending = 1'b0;
+          flipped++;
+        end
+        check_result(pipe_index[10], flip);
+      end
+      if (inj_applied) begin
+        applied_pulses++;
+        inj_armed <= 1'b0;
+      end
+    end
+    pipe_index[10] <= pipe_index[9];
+    pipe_valid[10] <= pipe_valid[9];
+    pipe_index[9] <= pipe_index[8];
+    pipe_valid[9] <= pipe_valid[8];
+  end
+
+  task automatic issue(int index);
+    s8_valid <= 1'b1;
+    s8_vector <= vector_t'(vectors[index]);
+    pipe_index[8] <= index;
+    pipe_valid[8] <= 1'b1;
+  endtask
+
+  task automatic bubble();
+    s8_valid <= 1'b0;
+    s8_vector <= vector_t'(vectors[$urandom_range(VECTOR_COUNT - 1)]);
+    pipe_valid[8] <= 1'b0;
+  endtask
+
+  task automatic drain();
+    repeat (4) begin
+      @(posedge clk);
+      bubble();
+    end
+  endtask
+
+  string path;
+  int injections = 0;
+  int expected_flips = 0;
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", path)) path = "round_vectors.hex";
+    $readmemh(path, vectors);
+    pipe_valid[8] = 1'b0;
+    pipe_valid[9] = 1'b0;
+    pipe_valid[10] = 1'b0;
+    s8_vector = '0;
+    repeat (3) @(posedge clk);
+    reset <= 1'b0;
+
+    // every vector, with a bubble now and then
+    while (next_vector < VECTOR_COUNT) begin
+      @(posedge clk);
+      if ($urandom_range(9) == 0) begin
+        bubble();
+      end else begin
+        issue(next_vector);
+        next_vector++;
+      end
+    end
+    drain();
+
+    // injector: every bit of both fields and formats, and indices past each field
+    injecting = 1'b1;
+    for (int fmt = 0; fmt < 2; fmt++) begin
+      for (int field = 0; field < 2; field++) begin
+        for (int index = 0; index < 256; index++) begin
+          if (index > (field ? 15 : 137) && index != 255) continue;
+          @(posedge clk);
+          set_target(fmt[0], field[0], index);
+          inj_armed <= 1'b1;
+          expect_flip_pending = 1'b1;
+          injections++;
+          expected_flips++;
+          // results stream back to back until the flip lands, and some more behind it
+          for (int n = 0; n < 12; n++) begin
+            @(posedge clk);
+            issue($urandom_range(VECTOR_COUNT - 1));
+          end
+          drain();
+          while (expect_flip_pending) begin
+            @(posedge clk);
+            issue($urandom_range(VECTOR_COUNT - 1));
+            drain();
+          end
+        end
+      end
+    end
+    drain();
+
+    if (applied_pulses != injections) begin
+      errors++;
+      $display("MISMATCH injector pulses %0d for %0d arms", applied_pulses, injections);
+    end
+    if (flipped != expected_flips) begin
+      errors++;
+      $display("MISMATCH injected results %0d for %0d arms", flipped, expected_flips);
+    end
+    $display("checked %0d results: inexact %0d underflow %0d overflow %0d largest %0d zero %0d increment %0d special %0d", checked, count_inexact, count_underflow, count_overflow, count_largest, count_zero, count_increment, count_special);
+    $display("injections %0d, flipped results %0d, pulses %0d", injections, flipped, applied_pulses);
+    if (errors == 0) begin
+      $display("UNIT PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("UNIT FAIL");
+    end
+    $finish;
+  end
+
+endmodule
