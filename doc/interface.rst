@@ -335,11 +335,13 @@ AXI4-Lite
      - read data ready
 
 The slave has no ``prot`` signals. A write is accepted at an aclk edge at which ``s_axi_awvalid``, ``s_axi_wvalid``,
-``s_axi_awready`` and ``s_axi_wready`` are all high. The slave raises ``s_axi_awready`` and ``s_axi_wready`` together,
-and only while both valids are high, no write response is pending and neither domain is in reset. ``s_axi_bvalid`` rises
-in the aclk cycle after the acceptance and holds until ``s_axi_bready`` is high at an aclk edge. A read is accepted at
-an aclk edge at which ``s_axi_arvalid`` and ``s_axi_arready`` are high. ``s_axi_arready`` is high only while no read
-response is pending and neither domain is in reset. ``s_axi_rvalid`` rises in the aclk cycle after the acceptance with
+``s_axi_awready`` and ``s_axi_wready`` are all high. The slave raises ``s_axi_awready`` and ``s_axi_wready`` together
+for one aclk cycle, in the aclk cycle after the one in which it sees both valids high with no write response pending
+and neither domain in reset, so an unhindered write is accepted at the end of its second aclk cycle.
+``s_axi_bvalid`` rises in the aclk cycle after the acceptance and holds until ``s_axi_bready`` is high at an aclk edge.
+A read is accepted at an aclk edge at which ``s_axi_arvalid`` and ``s_axi_arready`` are high. ``s_axi_arready`` is high
+whenever no read response is pending and neither domain is in reset, also before ``s_axi_arvalid`` rises, so an
+unhindered read is accepted at the end of its first aclk cycle. ``s_axi_rvalid`` rises in the aclk cycle after the acceptance with
 the data and holds until ``s_axi_rready`` is high at an aclk edge. The ready outputs are registers, so the master must
 hold its valids until the handshake, as AXI4-Lite requires. Every response is OKAY.
 
@@ -697,8 +699,11 @@ in which ``rst_n`` is first sampled high again. The AXI domain is in reset likew
    * - AXI port
      - Accepts no transfer while the core is in reset, apart from the first aclk cycle described below. A response
        already pending completes normally.
-   * - Arm or clear accepted before the reset and not yet carried out
-     - Carried out once, never lost and never repeated. No reset makes up a request.
+   * - Arm or clear accepted before the reset and not yet carried out, or accepted in the first aclk cycle that
+       overlaps the reset
+     - Carried out once, never lost and never repeated. A request that reaches the core domain while it is in reset
+       waits there and is carried out in cycle e + 1 (an arm then arms the injector after the reset has disarmed it).
+       No reset makes up a request.
    * - First cycle after the reset (e + 1)
      - An issue or a writeback presented in cycle e + 1 is taken, and the result of such an issue leaves in cycle
        e + 13. An AXI transfer presented then is accepted by the ordinary handshake (see below).

@@ -503,7 +503,7 @@ and the check flags it 2 cycles later when checking is enabled.
 The bit is named by format, field and index. Coefficient bit 4k + j is bit j of decimal digit k, with digit 0 the least
 significant, giving 64 coefficient bits for decimal64 and 136 for decimal128. Exponent bit n is bit n of the binary
 biased exponent, 10 bits wide for decimal64 and 14 for decimal128. These are 224 bit positions in all. An index beyond
-the field's width inverts nothing. A coefficient flip can make a digit code above 9, which the encoder turns into DPD
+the field's width inverts nothing but still uses up the arm. A coefficient flip can make a digit code above 9, which the encoder turns into DPD
 through its logic alone, so the port value is then not a meaningful number. An exponent flip can likewise leave the
 format's exponent range. Compare results are never injected.
 

@@ -125,19 +125,28 @@ module dfu_axi_regs (
   end
 
   // core-side copies
-  // The toggle copies follow in every cycle and have no reset, so a reset of one domain alone makes up no request.
-  // The AXI reset is seen one core cycle late, which masks the cycle after a toggle is reset but lets a toggle flipped
-  // at the last edge before that reset through.
+  // The toggle copies have no reset, so a reset of one domain alone makes up no request. They hold while the core is
+  // in reset, so a request accepted then is applied in the first cycle after it. While the AXI reset is seen they
+  // follow the toggles back to 0 under the event mask. The AXI reset is seen one core cycle late, which masks the
+  // cycle after a toggle is reset but lets a toggle flipped at the last edge before that reset through.
   logic arm_seen;
   logic clear_seen;
   logic areset_seen;
+  logic copy_follow;
   logic event_mask;
   logic arm_event;
   logic clear_event;
 
+  assign copy_follow = !reset || areset_seen;
+
   always_ff @(posedge clk) begin
-    arm_seen <= arm_toggle;
-    clear_seen <= clear_toggle;
+    if (copy_follow) begin
+      arm_seen <= arm_toggle;
+      clear_seen <= clear_toggle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     areset_seen <= areset;
     check_enable <= ctrl_check_enable;
     inj_fmt <= inject_fmt;
