@@ -1,0 +1,1451 @@
+`timescale 1ns/1ps
+
+module dfu_tb;
+
+  localparam logic [11:0] CTRL = 12'h000, STATUS = 12'h004, ERROR_COUNT = 12'h008, ERROR_LOG = 12'h00c,
+                          INJECT = 12'h010, COMMAND = 12'h014;
+
+  // ports
+  logic         clk, aclk, rst_n, s_axi_aresetn;
+  logic         iss_valid;
+  logic [3:0]   iss_op;
+  logic [2:0]   iss_rm;
+  logic [6:0]   iss_src_a, iss_src_b, iss_dst;
+  logic [1:0]   wb_en;
+  logic [6:0]   wb_tag;
+  logic [127:0] wb_data;
+  logic         res_valid;
+  logic [6:0]   res_tag;
+  logic [127:0] res_data;
+  logic [4:0]   res_flags;
+  logic         chk_valid, chk_err;
+  logic [6:0]   chk_tag;
+  logic [11:0]  s_axi_awaddr, s_axi_araddr;
+  logic         s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready, s_axi_bvalid, s_axi_bready;
+  logic [31:0]  s_axi_wdata, s_axi_rdata;
+  logic [3:0]   s_axi_wstrb;
+  logic [1:0]   s_axi_bresp, s_axi_rresp;
+  logic         s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rready;
+  logic         scan_en;
+  logic [11:0]  scan_in, scan_out;
+
+  dfu dut (.*);
+
+  // run settings
+  string test = "workload";
+  string cases = "tests/cases";
+  real period_ns = 1.041667;
+  int ops = 2400;
+  longint cyc = 0;
+  int errors = 0;
+  bit judge = 0;
+  bit axi_judge = 0;
+  bit trace = 0;
+
+  // clocks: aclk toggles on every rising clk edge
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 0;
+    aclk = 0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1;
+      aclk = ~aclk;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  always @(posedge clk) cyc <= cyc + 1;
+
+  function automatic void fail(string msg);
+    errors++;
+    if (errors <= 20) begin
+      $display("mismatch in cycle %0d: %s", cyc, msg);
+      $display("BENCH FAIL");
+      $error("%s", msg);
+    end
+  endfunction
+
+  // watchdog
+  longint limit = 400000;
+
+  initial begin
+    void'($value$plusargs("limit=%d", limit));
+    #(limit * period_ns);
+    fail("watchdog expired");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // dpd coding
+
+  function automatic logic [9:0] dpd_enc(logic [11:0] d);
+    logic [3:0] a = d[11:8], b = d[7:4], c = d[3:0];
+    case ({a[3], b[3], c[3]})
+      3'b000: return {a[2:0], b[2:0], 1'b0, c[2:0]};
+      3'b001: return {a[2:0], b[2:0], 3'b100, c[0]};
+      3'b010: return {a[2:0], c[2:1], b[0], 3'b101, c[0]};
+      3'b100: return {c[2:1], a[0], b[2:0], 3'b110, c[0]};
+      3'b110: return {c[2:1], a[0], 2'b00, b[0], 3'b111, c[0]};
+      3'b101: return {b[2:1], a[0], 2'b01, b[0], 3'b111, c[0]};
+      3'b011: return {a[2:0], 2'b10, b[0], 3'b111, c[0]};
+      default: return {2'b00, a[0], 2'b11, b[0], 3'b111, c[0]};
+    endcase
+  endfunction
+
+  function automatic logic [11:0] dpd_dec(logic [9:0] x);
+    if (!x[3]) return {1'b0, x[9:7], 1'b0, x[6:4], 1'b0, x[2:0]};
+    case (x[2:1])
+      2'b00: return {1'b0, x[9:7], 1'b0, x[6:4], 3'b100, x[0]};
+      2'b01: return {1'b0, x[9:7], 3'b100, x[4], 1'b0, x[6:5], x[0]};
+      2'b10: return {3'b100, x[7], 1'b0, x[6:4], 1'b0, x[9:8], x[0]};
+      default:
+        case (x[6:5])
+          2'b00: return {3'b100, x[7], 3'b100, x[4], 1'b0, x[9:8], x[0]};
+          2'b01: return {3'b100, x[7], 1'b0, x[9:8], x[4], 3'b100, x[0]};
+          2'b10: return {1'b0, x[9:7], 3'b100, x[4], 3'b100, x[0]};
+          default: return {3'b100, x[7], 3'b100, x[4], 3'b100, x[0]};
+        endcase
+    endcase
+  endfunction
+
+  // finite operand from sign, biased exponent and bcd coefficient (decimal64 in the low half)
+  function automatic logic [127:0] dfp_enc(bit wide, bit sign, int bexp, logic [135:0] bcd);
+    logic [127:0] x = '0;
+    logic [3:0] msd = wide ? bcd[135:132] : bcd[63:60];
+    logic [1:0] top = wide ? bexp[13:12] : bexp[9:8];
+    logic [4:0] comb = msd[3] ? {2'b11, top, msd[0]} : {top, msd[2:0]};
+    for (int i = 0; i < (wide ? 11 : 5); i++) x[10*i +: 10] = dpd_enc(bcd[12*i +: 12]);
+    if (wide) begin
+      x[127] = sign;
+      x[126:122] = comb;
+      x[121:110] = bexp[11:0];
+    end else begin
+      x[63] = sign;
+      x[62:58] = comb;
+      x[57:50] = bexp[7:0];
+    end
+    return x;
+  endfunction
+
+  function automatic bit dfp_dec(bit wide, logic [127:0] x, output bit sign, output int bexp, output logic [135:0] bcd);
+    logic [4:0] comb = wide ? x[126:122] : x[62:58];
+    logic [1:0] top;
+    bcd = '0;
+    for (int i = 0; i < (wide ? 11 : 5); i++) bcd[12*i +: 12] = dpd_dec(x[10*i +: 10]);
+    sign = wide ? x[127] : x[63];
+    if (comb[4:3] == 2'b11) begin
+      top = comb[2:1];
+      if (wide) bcd[135:132] = {3'b100, comb[0]}; else bcd[63:60] = {3'b100, comb[0]};
+    end else begin
+      top = comb[4:3];
+      if (wide) bcd[135:132] = {1'b0, comb[2:0]}; else bcd[63:60] = {1'b0, comb[2:0]};
+    end
+    bexp = wide ? {top, x[121:110]} : {top, x[57:50]};
+    return comb[4:1] != 4'b1111;
+  endfunction
+
+  function automatic int digit_sum(logic [135:0] bcd);
+    int s = 0;
+    for (int i = 0; i < 34; i++) s += bcd[4*i +: 4];
+    return s;
+  endfunction
+
+  function automatic logic [127:0] rand_x(bit wide);
+    logic [135:0] bcd = '0;
+    for (int i = 0; i < (wide ? 34 : 16); i++) bcd[4*i +: 4] = 4'($urandom_range(9, 0));
+    bcd[3:0] = 4'($urandom_range(9, 1));
+    return dfp_enc(wide, 1'($urandom), $urandom_range(wide ? 12287 : 767, 0), bcd);
+  endfunction
+
+  function automatic logic [127:0] zero_x(bit wide);
+    return dfp_enc(wide, 0, wide ? 12287 : 767, '0);
+  endfunction
+
+  // result of an injection into the finite value x; ok is 0 where the port value is not a number
+  function automatic logic [127:0] flip(bit wide, logic [127:0] x, bit field, int index, output bit ok,
+                                        output int r9, output int r3, output int g9, output int g3);
+    bit sign;
+    int bexp, v;
+    logic [135:0] bcd;
+    void'(dfp_dec(wide, x, sign, bexp, bcd));
+    r9 = digit_sum(bcd) % 9;
+    r3 = bexp % 3;
+    g9 = r9;
+    g3 = r3;
+    ok = 1;
+    if (!field) begin
+      v = bcd[4*(index/4) +: 4];
+      bcd[index] = ~bcd[index];
+      g9 = (r9 + 18 + int'(bcd[4*(index/4) +: 4]) - v) % 9;
+      if (bcd[4*(index/4) +: 4] > 9) begin
+        ok = 0;
+        g9 = -1;
+      end
+    end else begin
+      bexp = bexp ^ (1 << index);
+      g3 = bexp % 3;
+      ok = bexp <= (wide ? 12287 : 767);
+    end
+    return dfp_enc(wide, sign, bexp, bcd);
+  endfunction
+
+  // scoreboard
+
+  typedef struct {
+    longint t;
+    longint tr;
+    logic [6:0] tag;
+    logic [127:0] data;
+    logic [4:0] flags;
+    bit check_data;
+    int err;
+    int id;
+    bit mul;
+    bit no_chk;
+  } exp_t;
+
+  exp_t res_q[$], chk_q[$];
+  int next_id = 0;
+  bit ignore_issues = 0;
+  bit seen_err [int];
+  int n_results = 0;
+  longint first_res = -1, last_res = -1, last_mul_res = -1;
+  int max_chk_delay = 0, max_mul_latency = 0, max_mul_interval = 0;
+
+  function automatic int expect_result(logic [6:0] tag, logic [127:0] data, logic [4:0] flags, bit check_data = 1,
+                                       int err = 0, bit mul = 0);
+    exp_t e;
+    e.t = cyc;
+    e.tr = -1;
+    e.tag = tag;
+    e.data = data;
+    e.flags = flags;
+    e.check_data = check_data;
+    e.err = err;
+    e.id = next_id++;
+    e.mul = mul;
+    e.no_chk = 0;
+    if (!ignore_issues) res_q.push_back(e);
+    if (trace) $display("%0d: issue tag %0d%s", cyc, tag, ignore_issues ? " (ignored)" : "");
+    return e.id;
+  endfunction
+
+  // a core reset in cycle last-1: what is due after cycle last never leaves
+  function automatic void cut_after(longint last);
+    exp_t keep[$];
+    foreach (res_q[i])
+      if (res_q[i].t + 12 <= last) begin
+        keep.push_back(res_q[i]);
+        if (res_q[i].t + 14 > last) keep[$].no_chk = 1;
+      end
+    res_q = keep;
+    keep = {};
+    foreach (chk_q[i]) if (chk_q[i].tr + 2 <= last) keep.push_back(chk_q[i]);
+    chk_q = keep;
+  endfunction
+
+  always @(negedge clk) if (judge) begin
+    exp_t e;
+
+    // result port
+    if (trace && res_valid === 1'b1) $display("%0d: result tag %0d", cyc, res_tag);
+    if (trace && chk_valid === 1'b1) $display("%0d: check tag %0d err %b", cyc, chk_tag, chk_err);
+    if (res_valid === 1'b1) begin
+      if (res_q.size() == 0) fail($sformatf("unexpected result, tag %0d data %h", res_tag, res_data));
+      else begin
+        e = res_q.pop_front();
+        if (cyc != e.t + 12) fail($sformatf("tag %0d issued in cycle %0d: result after %0d cycles", e.tag, e.t, cyc - e.t));
+        if (res_tag !== e.tag) fail($sformatf("result tag %0d, expected %0d", res_tag, e.tag));
+        if (e.check_data && res_data !== e.data)
+          fail($sformatf("tag %0d: res_data %h, expected %h", e.tag, res_data, e.data));
+        if (res_flags !== e.flags) fail($sformatf("tag %0d: res_flags %b, expected %b", e.tag, res_flags, e.flags));
+        if (e.mul) begin
+          if (cyc - e.t > max_mul_latency) max_mul_latency = int'(cyc - e.t);
+          if (last_mul_res >= 0 && cyc - last_mul_res > max_mul_interval) max_mul_interval = int'(cyc - last_mul_res);
+          last_mul_res = cyc;
+        end
+        e.tr = cyc;
+        n_results++;
+        if (first_res < 0) first_res = cyc;
+        last_res = cyc;
+        if (!e.no_chk) chk_q.push_back(e);
+      end
+    end else if (res_valid !== 1'b0) fail("res_valid unknown");
+    if (res_q.size() && cyc > res_q[0].t + 20) begin
+      fail($sformatf("no result for tag %0d issued in cycle %0d", res_q[0].tag, res_q[0].t));
+      void'(res_q.pop_front());
+    end
+
+    // check flag port
+    if (chk_valid === 1'b1) begin
+      if (chk_q.size() == 0) fail($sformatf("unexpected check flag, tag %0d", chk_tag));
+      else begin
+        e = chk_q.pop_front();
+        if (cyc - e.tr > max_chk_delay) max_chk_delay = int'(cyc - e.tr);
+        if (cyc != e.tr + 2) fail($sformatf("tag %0d: check flag %0d cycles after its result", e.tag, cyc - e.tr));
+        if (chk_tag !== e.tag) fail($sformatf("check tag %0d, expected %0d", chk_tag, e.tag));
+        if (e.err != 2 && chk_err !== e.err[0])
+          fail($sformatf("tag %0d: chk_err %b, expected %0d", e.tag, chk_err, e.err));
+        seen_err[e.id] = chk_err === 1'b1;
+      end
+    end else if (chk_valid !== 1'b0) fail("chk_valid unknown");
+    if (chk_q.size() && cyc > chk_q[0].tr + 8) begin
+      fail($sformatf("no check flag for tag %0d", chk_q[0].tag));
+      void'(chk_q.pop_front());
+    end
+  end
+
+  // issue and writeback
+
+  task automatic iss_idle();
+    iss_valid = 0;
+    iss_op = 4'($urandom);
+    iss_rm = 3'($urandom);
+    iss_src_a = 7'($urandom);
+    iss_src_b = 7'($urandom);
+    iss_dst = 7'($urandom);
+  endtask
+
+  task automatic wb_idle();
+    wb_en = 0;
+    wb_tag = 7'($urandom);
+    wb_data = {$urandom, $urandom, $urandom, $urandom};
+  endtask
+
+  task automatic next(int n = 1);
+    repeat (n) begin
+      @(negedge clk);
+      iss_idle();
+      wb_idle();
+    end
+  endtask
+
+  // drives for the current cycle
+  function automatic void issue(logic [3:0] op, logic [2:0] rm, logic [6:0] a, logic [6:0] b, logic [6:0] dst);
+    iss_valid = 1;
+    iss_op = op;
+    iss_rm = rm;
+    iss_src_a = a;
+    iss_src_b = b;
+    iss_dst = dst;
+  endfunction
+
+  function automatic void writeback(logic [1:0] en, logic [6:0] tag, logic [127:0] data);
+    wb_en = en;
+    wb_tag = tag;
+    wb_data = data;
+  endfunction
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  // single registers and pairs, one cycle each
+  task automatic put64(int r, logic [63:0] x);
+    if (r % 2) writeback(2'b01, 7'(r), {$urandom, $urandom, x});
+    else writeback(2'b10, 7'(r), {x, $urandom, $urandom});
+    next();
+  endtask
+
+  task automatic put128(int r, logic [127:0] x);
+    writeback(2'b11, 7'(r | $urandom_range(1, 0)), x);
+    next();
+  endtask
+
+  // x + 0 with the zero of the largest exponent gives x exactly; inj expects the flipped result
+  int tag_count = 0;
+
+  function automatic int issue_x(bit wide, int ra, int rz, logic [127:0] x, int err = 0, bit inj = 0,
+                                 bit field = 0, int index = 0);
+    logic [127:0] y = x;
+    bit ok = 1;
+    int r9, r3, g9, g3;
+    logic [6:0] tag = 7'(tag_count);
+    tag_count++;
+    if (inj) y = flip(wide, x, field, index, ok, r9, r3, g9, g3);
+    if ($urandom_range(1, 0)) issue(wide ? 4'b1000 : 4'b0000, 3'($urandom_range(4, 0)), 7'(ra), 7'(rz), tag);
+    else issue(wide ? 4'b1000 : 4'b0000, 3'($urandom_range(4, 0)), 7'(rz), 7'(ra), tag);
+    return expect_result(tag, y, 0, ok, err);
+  endfunction
+
+  // axi4-lite master
+
+  longint wacc, racc, bacc, racc_rd;
+  int w_lat = 0, r_lat = 0, max_accept = 0;
+  bit b_due = 0, r_due = 0;
+
+  task automatic alate();
+    do @(negedge clk); while (aclk !== 1'b0);
+  endtask
+
+  task automatic aearly();
+    do @(negedge clk); while (aclk !== 1'b1);
+  endtask
+
+  task automatic aw_idle();
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_awaddr = 12'($urandom);
+    s_axi_wdata = $urandom;
+    s_axi_wstrb = 4'($urandom);
+  endtask
+
+  task automatic ar_idle();
+    s_axi_arvalid = 0;
+    s_axi_araddr = 12'($urandom);
+  endtask
+
+  // starts in the first half of an aclk cycle; bdelay aclk cycles of bready low
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hf, int bdelay = 0,
+                           bit aligned = 0);
+    longint t0;
+    if (!aligned) aearly();
+    s_axi_awaddr = addr;
+    s_axi_wdata = data;
+    s_axi_wstrb = strb;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    t0 = cyc;
+    do begin
+      alate();
+      if (cyc - t0 > 40) begin
+        fail($sformatf("write to %h not accepted", addr));
+        aw_idle();
+        return;
+      end
+    end while (s_axi_awready !== 1'b1);
+    wacc = cyc;
+    w_lat = int'(cyc - t0 + 1) / 2;
+    if (w_lat > max_accept) max_accept = w_lat;
+    if (s_axi_bvalid !== 1'b0) fail("bvalid high in the accepting cycle");
+    aearly();
+    aw_idle();
+    b_due = 1;
+    for (int i = 0; i < bdelay; i++) begin
+      alate();
+      if (s_axi_bvalid !== 1'b1) fail("bvalid not held");
+      aearly();
+    end
+    s_axi_bready = 1;
+    alate();
+    if (s_axi_bvalid !== 1'b1) fail($sformatf("no write response for %h in the next aclk cycle", addr));
+    bacc = cyc;
+    aearly();
+    s_axi_bready = 0;
+    b_due = 0;
+  endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, input int rdelay = 0, input bit aligned = 0);
+    longint t0;
+    if (!aligned) aearly();
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1;
+    t0 = cyc;
+    data = 'x;
+    do begin
+      alate();
+      if (cyc - t0 > 40) begin
+        fail($sformatf("read of %h not accepted", addr));
+        ar_idle();
+        return;
+      end
+    end while (s_axi_arready !== 1'b1);
+    racc = cyc;
+    r_lat = int'(cyc - t0 + 1) / 2;
+    if (r_lat > max_accept) max_accept = r_lat;
+    if (s_axi_rvalid !== 1'b0) fail("rvalid high in the accepting cycle");
+    aearly();
+    ar_idle();
+    r_due = 1;
+    for (int i = 0; i < rdelay; i++) begin
+      alate();
+      if (s_axi_rvalid !== 1'b1) fail("rvalid not held");
+      aearly();
+    end
+    s_axi_rready = 1;
+    alate();
+    if (s_axi_rvalid !== 1'b1) fail($sformatf("no read data for %h in the next aclk cycle", addr));
+    data = s_axi_rdata;
+    racc_rd = cyc;
+    aearly();
+    s_axi_rready = 0;
+    r_due = 0;
+  endtask
+
+  task automatic read_expect(logic [11:0] addr, logic [31:0] value, string what = "");
+    logic [31:0] d;
+    axi_read(addr, d);
+    if (d !== value) fail($sformatf("%sread of %h gave %h, expected %h", what, addr, d, value));
+  endtask
+
+  task automatic read_status(bit error, bit illegal, bit armed, bit logged);
+    read_expect(STATUS, {28'd0, logged, armed, illegal, error}, "status: ");
+  endtask
+
+  task automatic check_log(logic [6:0] tag, int r9, int r3, int g9, int g3);
+    logic [31:0] d;
+    axi_read(ERROR_LOG, d);
+    if (d[31:19] !== 0 || d[6:0] !== tag || d[10:7] !== 4'(r9) || d[12:11] !== 2'(r3) ||
+        (g9 >= 0 && d[16:13] !== 4'(g9)) || d[18:17] !== 2'(g3))
+      fail($sformatf("error log %h: expected tag %0d predicted %0d/%0d regenerated %0d/%0d", d, tag, r9, r3, g9, g3));
+  endtask
+
+  // protocol, sampled at the end of every aclk cycle
+  always @(negedge clk) if (axi_judge && aclk === 1'b0) begin
+    if (s_axi_awready !== s_axi_wready) fail("awready and wready differ");
+    if (s_axi_awready === 1'b1 && !(s_axi_awvalid && s_axi_wvalid)) fail("awready without both valids");
+    if (s_axi_arready === 1'b1 && s_axi_arvalid === 1'b1 && r_due) fail("read accepted while read data was pending");
+    if (s_axi_awready === 1'bx || s_axi_arready === 1'bx) fail("ready unknown");
+    if (s_axi_bvalid !== 1'b0 && !b_due) fail("write response without a write");
+    if (s_axi_rvalid !== 1'b0 && !r_due) fail("read data without a read");
+    if (s_axi_bvalid === 1'b1 && s_axi_bresp !== 2'b00) fail("bresp not OKAY");
+    if (s_axi_rvalid === 1'b1 && s_axi_rresp !== 2'b00) fail("rresp not OKAY");
+  end
+
+  // resets
+
+  task automatic reset_all();
+    rst_n = 0;
+    s_axi_aresetn = 0;
+    scan_en = 0;
+    scan_in = 0;
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+    iss_idle();
+    wb_idle();
+    aw_idle();
+    ar_idle();
+    next(4);
+    judge = 1;
+    next(4);
+    aearly();
+    rst_n = 1;
+    s_axi_aresetn = 1;
+    aearly();
+    axi_judge = 1;
+    next(2);
+  endtask
+
+  task automatic drain();
+    int n = 0;
+    while ((res_q.size() || chk_q.size()) && n < 100) begin
+      next();
+      n++;
+    end
+    next(24);
+  endtask
+
+  // vector files
+
+  logic [415:0] vec [0:4095];
+
+  function automatic int load(string name);
+    int n;
+    for (int i = 0; i < 4096; i++) vec[i] = '0;
+    $readmemh({cases, "/", name, ".vec"}, vec);
+    for (n = 0; n < 4096 && !(&vec[n]); n++) begin
+      if ($isunknown(vec[n]) || vec[n][414] || vec[n][411] || vec[n][410:408] > 4 ||
+          vec[n][415:412] == 4'b1011) begin
+        fail($sformatf("%s.vec line %0d unreadable", name, n + 1));
+        return 0;
+      end
+    end
+    if (n == 4096) fail($sformatf("%s.vec has no terminating line", name));
+    if (n == 0) fail($sformatf("%s.vec has no vectors", name));
+    $display("%s.vec: %0d vectors", name, n);
+    return n == 4096 ? 0 : n;
+  endfunction
+
+  // operand streams
+
+  // every write slot fills one register pair; an operation issues 3 or more cycles after its last slot
+  typedef struct {
+    int pair;
+    logic [1:0] en;
+    logic [127:0] data;
+    int prev;
+    int readers;
+    longint done;
+  } slot_t;
+
+  typedef struct {
+    logic [3:0] op;
+    logic [2:0] rm;
+    logic [6:0] a, b;
+    int sa, sb;
+    logic [127:0] data;
+    logic [4:0] flags;
+  } sop_t;
+
+  slot_t slots[$];
+  sop_t sops[$];
+  int pair_slot[64];
+  int ring = 0;
+  bit scatter = 0;
+
+  function automatic int new_slot(logic [1:0] en, logic [127:0] data);
+    slot_t s;
+    int p = ring;
+    bit near;
+    if (scatter) begin
+      do begin
+        p = $urandom_range(63, 0);
+        near = 0;
+        for (int i = 1; i <= 6 && i <= slots.size(); i++) if (slots[slots.size() - i].pair == p) near = 1;
+      end while (near);
+    end else ring = (ring + 1) % 64;
+    s.pair = p;
+    s.en = en;
+    s.data = data;
+    s.prev = pair_slot[p];
+    s.readers = 0;
+    s.done = -1;
+    pair_slot[p] = slots.size();
+    slots.push_back(s);
+    return slots.size() - 1;
+  endfunction
+
+  function automatic void plan(logic [415:0] v, int repeats = 0);
+    sop_t s;
+    logic [127:0] a = v[407:280], b = v[279:152];
+    int n = 1;
+    bit swap = 1'($urandom);
+    s.op = v[415:412];
+    s.rm = v[410:408];
+    s.data = v[151:24];
+    s.flags = v[20:16];
+    if (!s.op[3] && (repeats == 1 || (repeats == 0 && $urandom_range(1, 0)))) begin
+      s.sa = new_slot(2'b11, swap ? {b[63:0], a[63:0]} : {a[63:0], b[63:0]});
+      s.sb = s.sa;
+      s.a = 7'(2 * slots[s.sa].pair + swap);
+      s.b = 7'(2 * slots[s.sa].pair + !swap);
+    end else if (!s.op[3]) begin
+      s.sa = new_slot(swap ? 2'b01 : 2'b10, swap ? {$urandom, $urandom, a[63:0]} : {a[63:0], $urandom, $urandom});
+      s.sb = new_slot(swap ? 2'b10 : 2'b01, swap ? {b[63:0], $urandom, $urandom} : {$urandom, $urandom, b[63:0]});
+      s.a = 7'(2 * slots[s.sa].pair + swap);
+      s.b = 7'(2 * slots[s.sb].pair + !swap);
+      n = 2;
+    end else begin
+      s.sa = new_slot(2'b11, a);
+      s.sb = new_slot(2'b11, b);
+      s.a = 7'(2 * slots[s.sa].pair + $urandom_range(1, 0));
+      s.b = 7'(2 * slots[s.sb].pair + $urandom_range(1, 0));
+      n = 2;
+    end
+    if (scatter && repeats == 0) n = $urandom_range(2, 1);
+    slots[s.sa].readers += n;
+    if (s.sb != s.sa) slots[s.sb].readers += n;
+    repeat (n) sops.push_back(s);
+  endfunction
+
+  task automatic run_stream(int gaps = 0);
+    int wi = 0;
+    while (sops.size() || wi < slots.size()) begin
+      int need = sops.size() ? (sops[0].sa > sops[0].sb ? sops[0].sa : sops[0].sb) : 0;
+      if (sops.size() && need < wi && slots[need].done + 3 <= cyc && !(gaps > 0 && $urandom_range(gaps, 0) == 0)) begin
+        sop_t s = sops.pop_front();
+        logic [6:0] tag = scatter ? 7'($urandom) : 7'(tag_count);
+        tag_count++;
+        issue(s.op, s.rm, s.a, s.b, tag);
+        void'(expect_result(tag, s.data, s.flags, 1, 0, s.op[1:0] == 2'b11));
+        slots[s.sa].readers--;
+        if (s.sb != s.sa) slots[s.sb].readers--;
+      end
+      if (wi < slots.size() && (slots[wi].prev < 0 || slots[slots[wi].prev].readers == 0) &&
+          !(gaps > 0 && $urandom_range(gaps, 0) == 0)) begin
+        writeback(slots[wi].en, 7'(2 * slots[wi].pair + $urandom_range(1, 0)), slots[wi].data);
+        slots[wi].done = cyc;
+        wi++;
+      end
+      next();
+    end
+    slots = {};
+    foreach (pair_slot[i]) pair_slot[i] = -1;
+  endtask
+
+  // tests
+
+  task automatic t_workload();
+    logic [415:0] v64 [$], v128 [$];
+    int n = load("d64_random");
+    for (int i = 0; i < n; i++) v64.push_back(vec[i]);
+    n = load("d128_random");
+    for (int i = 0; i < n; i++) v128.push_back(vec[i]);
+    if (!v64.size() || !v128.size()) return;
+    for (int i = 0; i < ops; i++)
+      if (i % 2) plan(v64[(i / 2) % v64.size()]);
+      else plan(v128[(i / 2) % v128.size()]);
+    first_res = -1;
+    n_results = 0;
+    run_stream();
+    drain();
+    $display("%0d results in cycles %0d to %0d", n_results, first_res, last_res);
+    $display("FIGURE add_per_cycle %0.3f", real'(n_results) / real'(last_res - first_res + 1));
+    $display("FIGURE check_delay_cycles %0d", max_chk_delay);
+  endtask
+
+  task automatic t_mul_stream();
+    string files[4] = '{"d64_random", "subnormal", "overflow", "clamp"};
+    int muls = 0;
+    foreach (files[f]) begin
+      int n = load(files[f]);
+      for (int i = 0; i < n; i++) if (vec[i][415:412] == 4'b0011) begin
+        plan(vec[i], 1);
+        muls++;
+      end
+    end
+    if (muls < 16) fail($sformatf("only %0d multiply vectors", muls));
+    run_stream();
+    drain();
+    $display("%0d multiplies issued back to back", muls);
+    $display("FIGURE mul_interval_cycles %0d", max_mul_interval);
+    $display("FIGURE mul_digits_per_pass 16");
+    $display("FIGURE mul_latency_cycles %0d", max_mul_latency);
+  endtask
+
+  task automatic t_vectors();
+    string files[7] = '{"specials", "subnormal", "overflow", "clamp", "effsub", "noncanonical", "inject"};
+    foreach (files[f]) begin
+      int n = load(files[f]);
+      for (int i = 0; i < n; i++) plan(vec[i]);
+    end
+    run_stream();
+    drain();
+  endtask
+
+  task automatic t_random();
+    int n;
+    scatter = 1;
+    n = load("d64_random");
+    for (int i = 0; i < n; i++) plan(vec[i]);
+    n = load("d128_random");
+    for (int i = 0; i < n; i++) plan(vec[i]);
+    run_stream(6);
+    drain();
+  endtask
+
+  // injection operands: decimal64 digit v in r(2v) and its zero in r(2v+1), decimal128 in pairs 16+v and 32+v
+  logic [415:0] iv [2][10];
+
+  function automatic int inject_issue(bit wide, int v, int err, bit inj = 0, bit field = 0, int index = 0,
+                                      output int r9, output int r3, output int g9, output int g3);
+    logic [127:0] y = iv[wide][v][151:24];
+    bit ok = 1;
+    logic [6:0] tag = 7'(tag_count);
+    tag_count++;
+    r9 = iv[wide][v][15:8];
+    r3 = iv[wide][v][7:0];
+    g9 = r9;
+    g3 = r3;
+    if (inj) begin
+      int p9, p3;
+      y = flip(wide, y, field, index, ok, p9, p3, g9, g3);
+      if (p9 != r9 || p3 != r3) fail($sformatf("inject vector %0d/%0d: residues %0d/%0d, file says %0d/%0d",
+                                             wide, v, p9, p3, r9, r3));
+    end
+    if (wide) issue(4'b1000, iv[wide][v][410:408], 7'(2 * (16 + v)), 7'(2 * (32 + v) + 1), tag);
+    else issue(4'b0000, iv[wide][v][410:408], 7'(2 * v), 7'(2 * v + 1), tag);
+    return expect_result(tag, y, iv[wide][v][20:16], ok, err);
+  endfunction
+
+  task automatic t_inject();
+    bit [9:0] have [2] = '{10'd0, 10'd0};
+    int n = load("inject"), missed = 0, positions = 0, k = 0, r9, r3, g9, g3;
+    for (int i = 0; i < n; i++) begin
+      bit wide = vec[i][415], sign;
+      int bexp;
+      logic [135:0] bcd;
+      void'(dfp_dec(wide, vec[i][407:280], sign, bexp, bcd));
+      if (vec[i][413:412] != 0 || vec[i][15:8] == 8'hff) fail("inject.vec holds something other than finite adds");
+      else begin
+        iv[wide][bcd[3:0]] = vec[i];
+        have[wide][bcd[3:0]] = 1;
+      end
+    end
+    for (int w = 0; w < 2; w++) for (int v = 0; v < 10; v++) if (!have[w][v]) begin
+      fail($sformatf("inject.vec lacks format %0d digit %0d", w, v));
+      return;
+    end
+
+    // operands
+    for (int v = 0; v < 10; v++) begin
+      put64(2 * v, iv[0][v][343:280]);
+      put64(2 * v + 1, iv[0][v][215:152]);
+      put128(2 * (16 + v), iv[1][v][407:280]);
+      put128(2 * (32 + v), iv[1][v][279:152]);
+    end
+    next(3);
+    for (int v = 0; v < 10; v++) begin
+      void'(inject_issue(0, v, 0, 0, 0, 0, r9, r3, g9, g3));
+      next();
+      void'(inject_issue(1, v, 0, 0, 0, 0, r9, r3, g9, g3));
+      next();
+    end
+    drain();
+    axi_write(CTRL, 1);
+
+    // every coefficient bit under every digit value, then every exponent bit
+    for (int wide = 0; wide < 2; wide++) for (int field = 0; field < 2; field++) begin
+      int width = field ? (wide ? 14 : 10) : (wide ? 136 : 64);
+      for (int index = 0; index < width; index++) begin
+        positions++;
+        for (int v = 0; v < 10; v++) begin
+          int id;
+          logic [6:0] tag;
+          if (field && v != index % 10) continue;
+          axi_write(INJECT, {22'd0, 1'(wide), 1'(field), 8'(index)});
+          axi_write(COMMAND, 32'h3);
+          next(1);
+          if (k % 8 == 0) read_status(0, 0, 1, 0);
+          void'(inject_issue(!wide, v, 0, 0, 0, 0, r9, r3, g9, g3));
+          next();
+          tag = 7'(tag_count);
+          id = inject_issue(wide, v, 1, 1, field, index, r9, r3, g9, g3);
+          next(18);
+          if (!seen_err.exists(id) || !seen_err[id]) missed++;
+          check_log(tag, r9, r3, g9, g3);
+          if (k % 4 == 0) begin
+            read_status(1, 0, 0, 1);
+            read_expect(ERROR_COUNT, 1);
+          end
+          k++;
+        end
+      end
+    end
+
+    // an index beyond the field changes nothing
+    foreach (iv[wide]) for (int field = 0; field < 2; field++) begin
+      axi_write(INJECT, {22'd0, 1'(wide), 1'(field), field ? 8'(wide ? 14 : 10) : 8'(wide ? 136 : 64)});
+      axi_write(COMMAND, 32'h3);
+      next(1);
+      void'(inject_issue(wide, 3, 0, 0, 0, 0, r9, r3, g9, g3));
+      next(18);
+    end
+    read_expect(ERROR_COUNT, 0, "after out-of-range indices: ");
+    drain();
+    $display("%0d injections", k);
+    $display("FIGURE inject_cases %0d", positions);
+    $display("FIGURE inject_missed %0d", missed);
+    $display("FIGURE check_delay_cycles %0d", max_chk_delay);
+  endtask
+
+  task automatic t_regfile();
+    logic [127:0] x [128], p [64], y, z;
+    bit sign;
+    int bexp;
+    logic [135:0] bcd;
+
+    // zeros in r0 (decimal64) and pair 1 (decimal128)
+    put64(0, zero_x(0));
+    put128(2, zero_x(1));
+
+    // every register as decimal64 by single writes, read back in the writing order
+    for (int r = 4; r < 128; r++) begin
+      x[r] = rand_x(0);
+      put64(r, x[r][63:0]);
+    end
+    next(3);
+    for (int r = 4; r < 128; r++) begin
+      void'(issue_x(0, r, 0, x[r]));
+      next();
+    end
+
+    // every pair as decimal128 by pair writes
+    for (int q = 2; q < 64; q++) begin
+      p[q] = rand_x(1);
+      put128(2 * q, p[q]);
+    end
+    next(3);
+    for (int q = 2; q < 64; q++) begin
+      void'(issue_x(1, 2 * q + (q % 2), 2, p[q]));
+      next();
+    end
+    drain();
+
+    // half enables: the pair written as decimal128, each half then read as decimal64
+    for (int q = 4; q < 12; q++) begin
+      x[2 * q] = rand_x(0);
+      x[2 * q + 1] = rand_x(0);
+      put128(2 * q, {x[2 * q][63:0], x[2 * q + 1][63:0]});
+    end
+    next(3);
+    for (int q = 4; q < 12; q++) begin
+      void'(issue_x(0, 2 * q, 0, x[2 * q]));
+      next();
+      void'(issue_x(0, 2 * q + 1, 0, x[2 * q + 1]));
+      next();
+    end
+
+    // one half rewritten, the other kept
+    for (int q = 4; q < 12; q++) begin
+      int r = 2 * q + (q % 2);
+      x[r] = rand_x(0);
+      put64(r, x[r][63:0]);
+    end
+    next(3);
+    for (int r = 8; r < 24; r++) begin
+      void'(issue_x(0, r, 0, x[r]));
+      next();
+    end
+
+    // decimal128 pairs written in two halves, either order, and a decimal128 pair with one half replaced
+    for (int q = 12; q < 20; q++) begin
+      p[q] = rand_x(1);
+      if (q % 2) begin
+        writeback(2'b10, 7'(2 * q + 1), {p[q][127:64], 64'($urandom)});
+        next();
+        writeback(2'b01, 7'(2 * q), {64'($urandom), p[q][63:0]});
+        next();
+      end else begin
+        writeback(2'b01, 7'(2 * q), {64'($urandom), p[q][63:0]});
+        next();
+        writeback(2'b10, 7'(2 * q), {p[q][127:64], 64'($urandom)});
+        next();
+      end
+    end
+    for (int q = 20; q < 28; q++) begin
+      p[q] = rand_x(1);
+      put128(2 * q, p[q]);
+      void'(dfp_dec(1, p[q], sign, bexp, bcd));
+      // digits 0 to 17 lie in the low half, 21 to 32 in the high half
+      if (q % 2) for (int i = 0; i < 18; i++) bcd[4*i +: 4] = 4'($urandom_range(9, 0));
+      else for (int i = 21; i < 33; i++) bcd[4*i +: 4] = 4'($urandom_range(9, 0));
+      y = dfp_enc(1, sign, bexp, bcd);
+      if (q % 2) begin
+        if (y[127:64] !== p[q][127:64]) fail("bench: low-digit change reached the high half");
+        writeback(2'b01, 7'(2 * q), y);
+      end else begin
+        if (y[63:0] !== p[q][63:0]) fail("bench: high-digit change reached the low half");
+        writeback(2'b10, 7'(2 * q + 1), y);
+      end
+      p[q] = y;
+      next();
+    end
+    next(3);
+    for (int q = 12; q < 28; q++) begin
+      void'(issue_x(1, 2 * q, 2, p[q]));
+      next();
+    end
+    drain();
+
+    // distance between writeback and issue: the old value in the write's own cycle, the new one from 3 on
+    for (int k = 0; k < 8; k++) begin
+      bit wide = k % 2;
+      int r = wide ? 2 * (40 + k) : 100 + k;
+      bit same = k >= 4;
+      logic [127:0] old = rand_x(wide), young;
+      int o9, o3, n9, n3, bo, bn;
+      if (wide) put128(r, old); else put64(r, old[63:0]);
+      next(3);
+      do begin
+        young = rand_x(wide);
+        void'(dfp_dec(wide, old, sign, bo, bcd));
+        o9 = digit_sum(bcd) % 9;
+        void'(dfp_dec(wide, young, sign, bn, bcd));
+        n9 = digit_sum(bcd) % 9;
+      end while (same != (o9 == n9 && bo % 3 == bn % 3));
+      if (wide) writeback(2'b11, 7'(r), young);
+      else writeback(r % 2 ? 2'b01 : 2'b10, 7'(r), {young[63:0], young[63:0]});
+      void'(issue_x(wide, r, wide ? 2 : 0, old));
+      next();
+      void'(issue_x(wide, r, wide ? 2 : 0, young, same ? 0 : 2));
+      next();
+      void'(issue_x(wide, r, wide ? 2 : 0, young, same ? 0 : 2));
+      next();
+      void'(issue_x(wide, r, wide ? 2 : 0, young));
+      next();
+    end
+    drain();
+  endtask
+
+  task automatic t_axi();
+    logic [31:0] d;
+    logic [11:0] unmapped [10] = '{12'h018, 12'h01c, 12'h020, 12'h040, 12'h080, 12'h100, 12'h200, 12'h400,
+                                   12'h800, 12'hffc};
+    logic [127:0] x = rand_x(0);
+    logic [6:0] first;
+    longint b_first;
+    int r9, r3, g9, g3;
+    bit ok;
+
+    // reset values and unmapped addresses
+    read_expect(CTRL, 1);
+    read_status(0, 0, 0, 0);
+    read_expect(ERROR_COUNT, 0);
+    read_expect(ERROR_LOG, 0);
+    read_expect(INJECT, 0);
+    read_expect(COMMAND, 0);
+    foreach (unmapped[i]) read_expect(unmapped[i], 0);
+    foreach (unmapped[i]) read_expect(unmapped[i] | 12'h010, 0);
+
+    // read and write
+    axi_write(CTRL, 32'hffff_fffe);
+    read_expect(CTRL, 0);
+    axi_write(CTRL, 32'hffff_ffff);
+    read_expect(CTRL, 1);
+    axi_write(INJECT, 32'hffff_ffff);
+    read_expect(INJECT, 32'h3ff);
+    axi_write(INJECT, 32'h2a5);
+    read_expect(INJECT, 32'h2a5);
+    axi_write(INJECT, 32'h15a);
+    read_expect(INJECT, 32'h15a);
+
+    // byte strobes
+    axi_write(INJECT, 32'hffff_ffff, 4'b0001);
+    read_expect(INJECT, 32'h1ff);
+    axi_write(INJECT, 32'h0000_02a5, 4'b0010);
+    read_expect(INJECT, 32'h2ff);
+    axi_write(INJECT, 32'h0000_0000, 4'b1100);
+    axi_write(INJECT, 32'h0000_0000, 4'b0000);
+    read_expect(INJECT, 32'h2ff);
+    axi_write(CTRL, 32'h0000_0000, 4'b1110);
+    read_expect(CTRL, 1);
+    axi_write(CTRL, 32'hffff_ff00, 4'b0001);
+    read_expect(CTRL, 0);
+    axi_write(CTRL, 32'h0000_0001, 4'b0001);
+    read_expect(CTRL, 1);
+
+    // read-only registers and unmapped addresses ignore writes, aliases included
+    axi_write(STATUS, 32'hffff_ffff);
+    axi_write(ERROR_COUNT, 32'hffff_ffff);
+    axi_write(ERROR_LOG, 32'hffff_ffff);
+    foreach (unmapped[i]) begin
+      axi_write(unmapped[i], 32'h0);
+      axi_write(unmapped[i] | 12'h010, 32'h0);
+      axi_write(unmapped[i] | 12'h014, 32'h3);
+    end
+    read_expect(CTRL, 1);
+    read_expect(INJECT, 32'h2ff);
+    read_status(0, 0, 0, 0);
+    read_expect(ERROR_COUNT, 0);
+    read_expect(ERROR_LOG, 0);
+
+    // one write valid ahead of the other
+    for (int k = 0; k < 2; k++) begin
+      aearly();
+      s_axi_awaddr = INJECT;
+      s_axi_wdata = k ? 32'h0aa : 32'h155;
+      s_axi_wstrb = 4'hf;
+      if (k) s_axi_wvalid = 1; else s_axi_awvalid = 1;
+      repeat (3) begin
+        alate();
+        if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1) fail("write accepted with one valid");
+        aearly();
+      end
+      axi_write(INJECT, k ? 32'h0aa : 32'h155, 4'hf, 0, 1);
+      read_expect(INJECT, k ? 32'h0aa : 32'h155);
+    end
+
+    // handshakes: response held until ready, nothing accepted while a response is pending
+    axi_write(INJECT, 32'h0, 4'hf, 5);
+    fork
+      begin
+        axi_write(INJECT, 32'h105, 4'hf, 3);
+        b_first = bacc;
+      end
+      begin
+        alate();
+        while (s_axi_awready !== 1'b1) alate();
+        alate();
+        aearly();
+        axi_write(INJECT, 32'h005, 4'hf, 0, 1);
+      end
+    join
+    if (wacc <= b_first) fail("second write accepted while a response was pending");
+    read_expect(INJECT, 32'h005);
+    fork
+      begin
+        axi_read(INJECT, d, 4);
+        b_first = racc_rd;
+        if (d !== 32'h005) fail("first read");
+      end
+      begin
+        logic [31:0] e;
+        alate();
+        while (s_axi_arready !== 1'b1) alate();
+        alate();
+        aearly();
+        axi_read(CTRL, e, 0, 1);
+        if (e !== 1) fail("second read");
+      end
+    join
+    if (racc <= b_first) fail("second read accepted while read data was pending");
+
+    // a read and a write accepted in the same aclk cycle
+    for (int k = 0; k < 2; k++) begin
+      logic [11:0] a = k ? INJECT : CTRL;
+      logic [31:0] old = k ? 32'h005 : 1, young = k ? 32'h2aa : 0;
+      longint wa, ra;
+      int dw, dr;
+      // unhindered transfers first, to line the two up
+      axi_write(a, old);
+      read_expect(a, old);
+      dw = r_lat > w_lat ? r_lat - w_lat : 0;
+      dr = w_lat > r_lat ? w_lat - r_lat : 0;
+      fork
+        begin
+          aearly();
+          repeat (dw) aearly();
+          axi_write(a, young, 4'hf, 0, 1);
+          wa = wacc;
+        end
+        begin
+          aearly();
+          repeat (dr) aearly();
+          axi_read(a, d, 0, 1);
+          ra = racc;
+        end
+      join
+      if (wa != ra) fail($sformatf("read and write accepted in cycles %0d and %0d, not together", ra, wa));
+      else if (d !== old) fail($sformatf("read in the write's cycle gave %h, expected %h", d, old));
+      read_expect(a, young);
+    end
+    axi_write(CTRL, 1);
+
+    // flagged results: count, first one logged
+    put64(0, zero_x(0));
+    put64(11, x[63:0]);
+    next(3);
+    axi_write(INJECT, 32'h004);
+    axi_write(COMMAND, 32'h1);
+    next(4);
+    read_status(0, 0, 1, 0);
+    first = 7'(tag_count);
+    void'(issue_x(0, 11, 0, x, 1, 1, 0, 4));
+    next();
+    void'(flip(0, x, 0, 4, ok, r9, r3, g9, g3));
+    next(18);
+    read_status(1, 0, 0, 1);
+    read_expect(ERROR_COUNT, 1);
+    check_log(first, r9, r3, g9, g3);
+
+    // arming twice gives one injection; the log keeps the first
+    axi_write(COMMAND, 32'h1);
+    axi_write(COMMAND, 32'h1);
+    next(4);
+    void'(issue_x(0, 11, 0, x, 1, 1, 0, 4));
+    next();
+    void'(issue_x(0, 11, 0, x, 0));
+    next(18);
+    read_status(1, 0, 0, 1);
+    read_expect(ERROR_COUNT, 2);
+    check_log(first, r9, r3, g9, g3);
+
+    // commands on other lanes or addresses do nothing
+    axi_write(COMMAND, 32'h0303_0300, 4'b1110);
+    foreach (unmapped[i]) axi_write(unmapped[i] | 12'h014, 32'h3);
+    next(4);
+    read_status(1, 0, 0, 1);
+    read_expect(ERROR_COUNT, 2);
+
+    // illegal, then clear
+    issue(4'b0100, 0, 0, 0, 0);
+    next(16);
+    read_status(1, 1, 0, 1);
+    axi_write(COMMAND, 32'h2);
+    next(4);
+    read_status(0, 0, 0, 0);
+    read_expect(ERROR_COUNT, 0);
+    read_expect(ERROR_LOG, 0);
+    read_expect(COMMAND, 0);
+
+    // checking off: the injection still reaches the port but nothing is flagged or logged
+    axi_write(CTRL, 0);
+    axi_write(COMMAND, 32'h1);
+    next(4);
+    void'(issue_x(0, 11, 0, x, 0, 1, 0, 4));
+    next();
+    void'(issue_x(0, 11, 0, x, 0));
+    next(18);
+    read_status(0, 0, 0, 0);
+    read_expect(ERROR_COUNT, 0);
+    read_expect(ERROR_LOG, 0);
+    axi_write(CTRL, 1);
+    axi_write(COMMAND, 32'h1);
+    next(4);
+    void'(issue_x(0, 11, 0, x, 1, 1, 0, 4));
+    next(18);
+    read_status(1, 0, 0, 1);
+    drain();
+  endtask
+
+  task automatic t_illegal();
+    logic [3:0] bad_ops [9] = '{4'b0100, 4'b0101, 4'b0110, 4'b0111, 4'b1011, 4'b1100, 4'b1101, 4'b1110, 4'b1111};
+    logic [3:0] good_ops [7] = '{4'b0000, 4'b0001, 4'b0010, 4'b0011, 4'b1000, 4'b1001, 4'b1010};
+    logic [127:0] x = rand_x(0), y = rand_x(1);
+
+    put64(0, zero_x(0));
+    put128(2, zero_x(1));
+    put64(5, x[63:0]);
+    put128(8, y);
+    next(3);
+    axi_write(COMMAND, 32'h2);
+
+    // legal traffic with every rounding direction, and reserved codes without iss_valid
+    for (int i = 0; i < 40; i++) begin
+      void'(issue_x(i % 2, i % 2 ? 8 : 5, i % 2 ? 2 : 0, i % 2 ? y : x));
+      iss_rm = 3'(i % 5);
+      next();
+      iss_op = 4'b1111;
+      iss_rm = 3'b111;
+      next();
+    end
+    next(16);
+    read_status(0, 0, 0, 0);
+
+    // each reserved opcode and rounding direction on its own, between legal issues
+    for (int k = 0; k < 9 + 7 * 3; k++) begin
+      axi_write(COMMAND, 32'h2);
+      next(4);
+      read_status(0, 0, 0, 0);
+      void'(issue_x(0, 5, 0, x));
+      next();
+      if (k < 9) issue(bad_ops[k], 3'($urandom_range(4, 0)), 5, 0, 7'($urandom));
+      else issue(good_ops[(k - 9) / 3], 3'(5 + (k - 9) % 3), 5, 0, 7'($urandom));
+      next();
+      void'(issue_x(1, 8, 2, y));
+      next(16);
+      read_status(0, 1, 0, 0);
+    end
+    drain();
+  endtask
+
+  // decimal128 traffic every cycle with the core in reset from cycle c+1 to r; late puts the end of r on an aclk edge
+  task automatic core_reset_pulse(bit late, logic [127:0] y, logic [127:0] lost);
+    logic [31:0] d;
+    longint c, r, first;
+    int lat_w;
+
+    // unhindered acceptance for comparison
+    axi_write(CTRL, 0);
+    lat_w = w_lat;
+    if (late) alate(); else aearly();
+
+    for (int i = 0; i < 40; i++) begin
+      if (i == 20) begin
+        rst_n = 0;
+        c = cyc;
+        cut_after(c + 1);
+        ignore_issues = 1;
+      end
+      if (i == 24) rst_n = 1;
+      if (i >= 21 && i < 25) writeback(2'b11, 12, lost);
+
+      // a read held through the reset and a write presented in the first aclk cycle after it
+      if (i == 22) fork
+        begin
+          axi_read(CTRL, d);
+          // with registered ports, a reset that ends on an aclk edge is seen there one aclk cycle late
+          if (racc != first && !(first == r + 2 && racc == first + 2))
+            fail($sformatf("read held through a core reset to cycle %0d accepted in cycle %0d, first aclk cycle after it ends in cycle %0d",
+                           r, racc, first));
+          if (d !== 0) fail("ctrl not kept by the core reset");
+        end
+      join_none
+      if (i == 25) begin
+        r = cyc - 1;
+        first = aclk === 1'b1 ? r + 2 : r + 3;
+        ignore_issues = 0;
+        fork
+          begin
+            axi_write(CTRL, 32'h0, 4'hf, 0, aclk === 1'b1);
+            if (wacc != first + 2 * (lat_w - 1))
+              fail($sformatf("write presented in the first aclk cycle after a core reset to cycle %0d accepted in cycle %0d, expected %0d",
+                             r, wacc, first + 2 * (lat_w - 1)));
+          end
+        join_none
+      end
+      void'(issue_x(1, 8, 2, y));
+      next();
+    end
+    drain();
+  endtask
+
+  // core reset in mid-traffic, the arm already applied so that its toggle stays at 1
+  task automatic t_core_reset();
+    logic [127:0] x = rand_x(0), y = rand_x(1), kept = rand_x(1), lost = rand_x(1);
+    logic [31:0] d;
+    longint c, r;
+    int r9, r3, g9, g3;
+    bit ok;
+
+    put64(0, zero_x(0));
+    put128(2, zero_x(1));
+    put64(5, x[63:0]);
+    put128(8, y);
+    put128(12, kept);
+    next(3);
+
+    // error, illegal and an armed injection before the reset
+    axi_write(INJECT, 32'h004);
+    axi_write(COMMAND, 32'h1);
+    next(4);
+    void'(issue_x(0, 5, 0, x, 1, 1, 0, 4));
+    next();
+    issue(4'b0111, 0, 0, 0, 0);
+    next(18);
+    axi_write(CTRL, 0);
+    axi_write(INJECT, 32'h008);
+    axi_write(COMMAND, 32'h1);
+    next(4);
+    read_status(1, 1, 1, 1);
+    read_expect(ERROR_COUNT, 1);
+
+    core_reset_pulse(0, y, lost);
+    drain();
+    read_expect(CTRL, 0, "after core reset: ");
+    read_expect(INJECT, 32'h008, "after core reset: ");
+    read_status(0, 0, 0, 0);
+    read_expect(ERROR_COUNT, 0);
+    read_expect(ERROR_LOG, 0);
+
+    // again with the reset ending in the other half of an aclk cycle
+    core_reset_pulse(1, y, lost);
+
+    // register kept, no injection made up, arming still works
+    axi_write(CTRL, 1);
+    next(4);
+    void'(issue_x(1, 12, 2, kept));
+    next();
+    for (int i = 0; i < 8; i++) begin
+      void'(issue_x(0, 5, 0, x));
+      next();
+    end
+    next(16);
+    read_status(0, 0, 0, 0);
+    axi_write(COMMAND, 32'h1);
+    next(4);
+    void'(issue_x(0, 5, 0, x, 1, 1, 0, 8));
+    void'(flip(0, x, 0, 8, ok, r9, r3, g9, g3));
+    next(18);
+    read_status(1, 0, 0, 1);
+    check_log(7'(tag_count - 1), r9, r3, g9, g3);
+    drain();
+  endtask
+
+  // axi reset in mid-traffic, first with a pending arm and clear, then with nothing pending
+  task automatic t_axi_reset();
+    logic [127:0] x = rand_x(0), y = rand_x(1);
+    logic [31:0] d;
+    int r9, r3, g9, g3, n;
+    longint first;
+    bit ok, stop = 0;
+
+    put64(0, zero_x(0));
+    put128(2, zero_x(1));
+    put64(5, x[63:0]);
+    put128(8, y);
+    next(3);
+    axi_write(INJECT, 32'h004);
+    axi_write(COMMAND, 32'h1);
+    next(4);
+    void'(issue_x(0, 5, 0, x, 1, 1, 0, 4));
+    next(18);
+    read_status(1, 0, 0, 1);
+    axi_write(INJECT, 32'h000);
+    axi_write(CTRL, 0);
+
+    fork
+      // decimal128 traffic, never eligible for a decimal64 injection
+      while (!stop) begin
+        void'(issue_x(1, 8, 2, y));
+        next();
+      end
+      begin
+        for (int k = 0; k < 2; k++) begin
+          wait_cycles(8);
+          aearly();
+          s_axi_awaddr = COMMAND;
+          s_axi_wdata = k ? 32'h0 : 32'h3;
+          s_axi_wstrb = 4'hf;
+          s_axi_awvalid = 1;
+          s_axi_wvalid = 1;
+          if (k) begin
+            s_axi_arvalid = 1;
+            s_axi_araddr = CTRL;
+          end
+          n = 0;
+          do begin
+            alate();
+            n++;
+          end while (s_axi_awready !== 1'b1 && n < 20);
+          // reset sampled at the accepting edge; bready stays low, so the response is pending
+          axi_judge = 0;
+          s_axi_aresetn = 0;
+          aearly();
+          aw_idle();
+          ar_idle();
+          repeat (3) aearly();
+          if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) fail("response not dropped by the axi reset");
+          // a transfer held through the reset is not accepted before it ends
+          s_axi_arvalid = 1;
+          s_axi_araddr = CTRL;
+          alate();
+          if (s_axi_arready === 1'b1) fail("read accepted in axi reset");
+          aearly();
+          s_axi_aresetn = 1;
+          alate();
+          if (s_axi_arready === 1'b1) fail("read accepted in axi reset");
+          aearly();
+          ar_idle();
+          axi_judge = 1;
+          first = cyc + 1;
+          axi_read(CTRL, d, 0, 1);
+          if (racc != first)
+            fail($sformatf("read held through an axi reset accepted in cycle %0d, not in the first aclk cycle after it (ending in cycle %0d)",
+                           racc, first));
+          if (d !== 1) fail("ctrl not back to its reset value");
+          read_expect(INJECT, 0);
+          wait_cycles(8);
+          read_status(0, 0, 1, 0);
+          read_expect(ERROR_COUNT, 0);
+        end
+        stop = 1;
+      end
+    join
+
+    // the arm made before the first reset applies once, to the next decimal64 result
+    void'(issue_x(0, 5, 0, x, 1, 1, 0, 0));
+    void'(flip(0, x, 0, 0, ok, r9, r3, g9, g3));
+    next();
+    void'(issue_x(0, 5, 0, x));
+    next(18);
+    read_status(1, 0, 0, 1);
+    read_expect(ERROR_COUNT, 1);
+    check_log(7'(tag_count - 2), r9, r3, g9, g3);
+    drain();
+  endtask
+
+  // main
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("cases=%s", cases));
+    void'($value$plusargs("ops=%d", ops));
+    trace = $test$plusargs("trace");
+    foreach (pair_slot[i]) pair_slot[i] = -1;
+    reset_all();
+    case (test)
+      "workload": t_workload();
+      "mul_stream": t_mul_stream();
+      "inject": t_inject();
+      "vectors": t_vectors();
+      "random": t_random();
+      "regfile": t_regfile();
+      "axi": t_axi();
+      "core_reset": t_core_reset();
+      "axi_reset": t_axi_reset();
+      "illegal": t_illegal();
+      default: fail($sformatf("no test %s", test));
+    endcase
+    drain();
+    $display("test %s: %0d results, %0d cycles, %0d errors, longest axi accept %0d aclk cycles",
+             test, n_results, cyc, errors, max_accept);
+    if (errors) $display("BENCH FAIL");
+    else $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
