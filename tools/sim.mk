@@ -1,0 +1,10 @@
+# simulation: poppy, four-state, compiled and run in one call
+SIM_TOOL := poppy
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+
+# $(1) top module, $(2) file list; netlists run on the kit's cell models without their specify blocks
+simulate = $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --timescale 1ns/1ps -nospecify --top $(1) -f $(2)
+
+# $(1) top module, $(2) source files, $(3) plusargs; the RTL and the testbench, four-state
+simulate_rtl = $(SIM_TOOL) sim --seed $(SIM_SEED) --top $(1) $(2) $(3)
