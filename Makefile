@@ -1,0 +1,185 @@
+DESIGN ?= dfu
+DESIGN_TOP ?= dfu
+THREADS ?= 4
+BUILD_DIR ?= build/$(DESIGN)
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+
+# kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_LIBS = $(foreach kind,SIMPLE AO OA INVBUF,$(foreach vt,LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_2*.lib.gz))) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+MACRO_LIB_SOURCE = $(LIB_DIR)/fakeregfile_64x64.lib
+MACRO_LIB = $(BUILD_DIR)/views/fakeregfile_64x64.lib
+
+# synthesis: LVT and SLVT, flip-flops with a scan twin only, and the platform's congestion bars
+SYNTH_LIBS = $(CELL_LIBS) $(MACRO_LIB)
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* SDF* DFF*_SL
+
+# layout
+SLOW_LIBS = $(CELL_LIBS) $(MACRO_LIB)
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DFF*_SL SDF*_SL
+CORE_UTILIZATION ?= 0.46
+CORE_ASPECT ?= 1.5
+PORT_STRIP_WIDTH ?= 12.0
+MACRO_HALO_X ?= 4.0
+MACRO_HALO_Y ?= 2.0
+SCAN_CHAINS ?= 12
+PLACE_DENSITY ?= 0.62
+
+include tools/tools.mk
+include scripts/checks.mk
+
+export DESIGN_TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SYNTH_LIBS SYNTH_DONT_USE SYNTH_EFFORT RTL_FILES FUNC_SDC \
+  SHIFT_SDC SLOW_LIBS PNR_DONT_USE CORE_UTILIZATION CORE_ASPECT PORT_STRIP_WIDTH MACRO_HALO_X MACRO_HALO_Y \
+  SCAN_CHAINS PLACE_DENSITY EQ_WALL_SECONDS
+
+STAMPS = $(BUILD_DIR)/stamps
+LOGS = $(BUILD_DIR)/logs
+REPORTS = $(BUILD_DIR)/reports
+STAMP = scripts/content_stamp.sh
+LOGGED = scripts/run_logged.sh
+FLOW_DIR = flow
+export FLOW_DIR
+
+.DEFAULT_GOAL := all
+.PHONY: all synth floorplan place timing-placed equivalence early check-floorplan picture clean FORCE check-placed model-test bench signoff-function ci
+.DELETE_ON_ERROR:
+
+all: timing-placed check-floorplan picture
+
+# macro view without its placeholder internal power, for the flow and sign-off
+$(MACRO_LIB): $(MACRO_LIB_SOURCE) scripts/macro_liberty.py
+	@mkdir -p $(dir $@)
+	scripts/macro_liberty.py $< $@
+
+# synthesis
+synth: $(BUILD_DIR)/1_synth.v
+
+$(STAMPS)/1_synth: FORCE
+	@STAMP_SETTINGS="$(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(DESIGN_TOP)" $(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) \
+	  tools/tools.mk $(MACRO_LIB_SOURCE) scripts/macro_liberty.py
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/1_synth $(MACRO_LIB)
+	@mkdir -p $(BUILD_DIR)/synth
+	SYNTH_OUT_DIR=$(BUILD_DIR)/synth $(LOGGED) $(LOGS)/1_synth.log $(synthesize)
+	cp $(BUILD_DIR)/synth/synth.v $@
+	@cat $(BUILD_DIR)/synth/synth_counts.txt
+
+# layout stages: each reads the database of the one before and writes its own database and DEF
+define stage
+$(STAMPS)/$(1): $(2) FORCE
+	@STAMP_SETTINGS="$(3) $(PNR_DONT_USE) $(SLOW_LIBS)" $(STAMP) $$@ $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/$(4) $(2) $(FUNC_SDC) tools/tools.mk $(MACRO_LIB)
+
+$(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1) $(MACRO_LIB)
+	STAGE_DB=$(BUILD_DIR)/$(1).odb STAGE_DEF=$(BUILD_DIR)/$(1).def PREVIOUS_DB=$(2) \
+	  $(LOGGED) $(LOGS)/$(1).log $(call layout,$(FLOW_DIR)/$(4))
+endef
+
+NETLIST = $(BUILD_DIR)/1_synth.v
+FLOORPLAN_RECORD = $(BUILD_DIR)/floorplan.txt
+SCAN_RECORD = $(BUILD_DIR)/scan_chains.txt
+export NETLIST FLOORPLAN_RECORD SCAN_RECORD
+
+$(eval $(call stage,2_1_floorplan,$(BUILD_DIR)/1_synth.v,$(CORE_UTILIZATION) $(CORE_ASPECT) $(PORT_STRIP_WIDTH) $(MACRO_HALO_X) $(MACRO_HALO_Y),floorplan.tcl))
+$(eval $(call stage,2_2_power_grid,$(BUILD_DIR)/2_1_floorplan.odb,,power_grid.tcl))
+$(eval $(call stage,2_3_scan_swap,$(BUILD_DIR)/2_2_power_grid.odb,,scan_swap.tcl))
+$(eval $(call stage,3_1_global_place,$(BUILD_DIR)/2_3_scan_swap.odb,$(PLACE_DENSITY),global_place.tcl))
+$(eval $(call stage,3_2_scan_stitch,$(BUILD_DIR)/3_1_global_place.odb,$(SCAN_CHAINS),scan_stitch.tcl))
+$(eval $(call stage,3_3_detail_place,$(BUILD_DIR)/3_2_scan_stitch.odb,,detail_place.tcl))
+
+floorplan: $(BUILD_DIR)/2_3_scan_swap.odb
+place: $(BUILD_DIR)/3_3_detail_place.odb
+
+# placed timing at the slow corner, one report for each mode
+timing-placed: $(REPORTS)/timing_placed.txt
+
+$(STAMPS)/timing_placed: $(BUILD_DIR)/3_3_detail_place.odb FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/timing.tcl $(BUILD_DIR)/3_3_detail_place.odb $(FUNC_SDC) $(SHIFT_SDC)
+
+$(REPORTS)/timing_placed_%.summary: $(STAMPS)/timing_placed
+	@mkdir -p $(REPORTS)
+	MODE=$* PREVIOUS_DB=$(BUILD_DIR)/3_3_detail_place.odb REPORT_DIR=$(REPORTS) \
+	  $(LOGGED) $(LOGS)/timing_placed_$*.log $(call layout,$(FLOW_DIR)/timing.tcl)
+
+$(REPORTS)/timing_placed.txt: $(REPORTS)/timing_placed_func.summary $(REPORTS)/timing_placed_shift.summary
+	cat $^ > $@
+	@grep -v '^path' $@
+
+# the project's own check of the floorplan and scan targets on the placed design
+check-floorplan: $(BUILD_DIR)/3_3_detail_place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/3_3_detail_place.def --netlist $(BUILD_DIR)/1_synth.v \
+	  --lef $(TECH_LEF) $(CELL_LEFS) --record $(FLOORPLAN_RECORD) --flow $(FLOW_DIR) --chains $(SCAN_CHAINS) \
+	  --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) --port-strip $(PORT_STRIP_WIDTH)
+
+# equivalence of the synthesized netlist and the RTL
+equivalence: $(BUILD_DIR)/equivalence/pass
+
+$(STAMPS)/reference: FORCE
+	@$(STAMP) $@ $(RTL_FILES) tools/tools.mk $(MACRO_LIB_SOURCE)
+
+$(BUILD_DIR)/equivalence/reference.v: $(STAMPS)/reference $(MACRO_LIB)
+	@mkdir -p $(dir $@)
+	$(LOGGED) $(LOGS)/reference.log $(call reference,$@)
+
+$(STAMPS)/equivalence: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/equivalence/reference.v FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/equivalence/reference.v $(EQUIVALENCE_SCRIPT)
+
+$(BUILD_DIR)/equivalence/pass: $(STAMPS)/equivalence
+	$(LOGGED) $(LOGS)/equivalence.log $(equivalence) $(BUILD_DIR)/equivalence/run $(BUILD_DIR)/1_synth.v \
+	  $(BUILD_DIR)/equivalence/reference.v $(BUILD_DIR)/synth/stages
+	@tail -n 1 $(LOGS)/equivalence.log
+	touch $@
+
+# early sign-off on the placed DEF
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+early: $(BUILD_DIR)/3_3_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_3_detail_place.def
+
+# picture of the placed layout
+picture: $(BUILD_DIR)/$(DESIGN)_placed.png
+
+$(BUILD_DIR)/$(DESIGN)_placed.png: $(BUILD_DIR)/3_3_detail_place.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD_DIR)/3_3_detail_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(LOGGED) $(LOGS)/picture.log openroad -exit -no_init -no_splash flow/picture.tcl
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+# the constraints, macros and supplies of the placed design, one mode at a time
+check-placed: $(REPORTS)/check_placed_func.log $(REPORTS)/check_placed_shift.log
+
+$(REPORTS)/check_placed_%.log: $(BUILD_DIR)/3_3_detail_place.odb flow/check_placed.tcl FORCE
+	@mkdir -p $(REPORTS)
+	MODE=$* MODE_SDC=$(if $(filter func,$*),$(FUNC_SDC),$(SHIFT_SDC)) PREVIOUS_DB=$(BUILD_DIR)/3_3_detail_place.odb \
+	  $(LOGGED) $@ $(call layout,$(FLOW_DIR)/check_placed.tcl)
+	@python3 scripts/check_placed_log.py $@
+
+# reference model and its vectors
+model-test:
+	python3 model/test_model.py
+
+# the testbench under the simulator, every run
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=",1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+bench: $(foreach run,$(BENCH_RUNS),$(BUILD_DIR)/bench/$(run).log)
+
+$(BUILD_DIR)/bench/%.log: FORCE
+	@mkdir -p $(dir $@)
+	$(call simulate_rtl,dfu_tb,$(RTL_MODELS) $(RTL_FILES) tb/dfu_tb.sv,+test=$* +period_ns=1.041667) > $@ 2>&1 || true
+	@tail -n 1 $@ | grep -qx 'BENCH PASS' || { tail -n 5 $@; exit 1; }
+	@echo "bench $*: BENCH PASS"
+
+# sign-off's function checks, and its early check of the placed design
+SIGNOFF_JOBS ?= 12
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# what continuous integration runs on every landing
+ci: model-test bench signoff-function place check-placed equivalence early check-floorplan scan-shift reset-x slvt-share

@@ -1,0 +1,41 @@
+# checks of scan shift, reset and threshold mix, on the settings of the top-level Makefile
+include tools/sim.mk
+
+CHECKS_DIR ?= build/checks
+CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS ?= rtl/sim/fakeregfile_64x64.sv
+RTL_MODELS ?= rtl/sim/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS)
+PLACED_DEF ?= $(BUILD_DIR)/3_3_detail_place.def
+
+# the ready and response outputs are 0 from the second aclk cycle of a reset (Longspur-DFU Interface, section
+# Resets), and with both resets low from time 0 that aclk cycle begins at clk cycle 4
+RESET_KNOWN_CYCLE ?= 4
+
+# the specification's limit on SLVT cells, in percent of the standard cells
+SLVT_LIMIT ?= 35
+
+.PHONY: scan-shift reset-x slvt-share
+
+# scan shift through every chain of the placed, stitched netlist
+scan-shift: $(BUILD_DIR)/3_3_detail_place.odb
+	@mkdir -p $(CHECKS_DIR)/scan
+	python3 scripts/scan_shift_check.py --def $(PLACED_DEF) --lef $(TECH_LEF) $(CELL_LEFS) --record $(SCAN_RECORD) \
+	  --chains $(SCAN_CHAINS) --kit $(CELL_MODEL_DIR) --macro-model $(MACRO_MODELS) --bench tests/scan/scan_shift_tb.sv \
+	  --work $(CHECKS_DIR)/scan --write-netlist "$(call layout,scripts/def_netlist.tcl)" \
+	  --filelist $(CHECKS_DIR)/scan/simulation.f \
+	  --simulate "$(call simulate,scan_shift_tb,$(CHECKS_DIR)/scan/simulation.f)"
+
+# reset from an unknown state, synthesized netlist and RTL
+reset-x: $(BUILD_DIR)/1_synth.v
+	@mkdir -p $(CHECKS_DIR)/reset
+	python3 scripts/reset_check.py --netlist $(BUILD_DIR)/1_synth.v --rtl $(RTL_FILES) $(RTL_MODELS) \
+	  --kit $(CELL_MODEL_DIR) --macro-model $(MACRO_MODELS) --bench tests/scan/reset_tb.sv --work $(CHECKS_DIR)/reset \
+	  --limit $(RESET_KNOWN_CYCLE) \
+	  --netlist-filelist $(CHECKS_DIR)/reset/netlist.f \
+	  --simulate-netlist "$(call simulate,reset_tb,$(CHECKS_DIR)/reset/netlist.f)" \
+	  --rtl-filelist $(CHECKS_DIR)/reset/rtl.f \
+	  --simulate-rtl "$(call simulate,reset_tb,$(CHECKS_DIR)/reset/rtl.f)"
+
+# share of SLVT cells in the placed design
+slvt-share: $(BUILD_DIR)/3_3_detail_place.odb
+	python3 scripts/slvt_share.py --design $(PLACED_DEF) --lef $(CELL_LEFS) --limit $(SLVT_LIMIT)
