@@ -32,5 +32,10 @@ what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every AXI4-Lite response is OKAY, as the interface document states"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from aclk flops to clk flops, as the specification's scan section states"
+
 [power]
 mode = "func"
