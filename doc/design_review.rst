@@ -58,8 +58,10 @@ a worked failing case. The plan was then corrected. The table keeps each finding
      - The injector is armed once, so the toggle is 1 and the core copy follows. A core reset alone clears the copy,
        and in the first cycle after it an injection is armed that nobody wrote. An AXI reset alone does the reverse.
      - medium
-     - The core copy of a toggle follows it in every cycle with no reset of its own, and events are masked while
-       either registered reset is active and for one aclk period after the AXI reset.
+     - The core copy of a toggle has no reset of its own. It follows the toggle while the core runs and holds while
+       the core is in reset, so a request is carried out after that reset rather than lost. Events are masked while
+       either registered reset is active, and the AXI reset is seen one core cycle late so that the cycle in which
+       the reset toggle reaches the core is masked.
      - testbench runs ``core_reset`` and ``axi_reset``
    * - R7
      - Case analysis held scan_en at 0 in func and at 1 in shift. Sign-off fails an inserted enable that keeps one
