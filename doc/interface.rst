@@ -145,7 +145,7 @@ An issue that names a register written in cycle w reads the following.
      - correct
    * - t = w + 1 or w + 2
      - new value, old residues
-     - may be raised on a correct result
+     - predicted from the old residues, so raised on a finite result when old and new residues differ
    * - t >= w + 3
      - new value, new residues
      - correct
@@ -641,8 +641,9 @@ Requests that meet
    * - A writeback in cycle w and an issue that names the same register in cycle w
      - The issue reads the old value and the old residues.
    * - A writeback in cycle w and an issue that names the same register in cycle w + 1 or w + 2
-     - The issue reads the new value with the old residues, and its check flag may be raised on a correct result. The
-       core must not do this.
+     - The issue reads the new value with the old residues. Its result is computed from the new value and its check
+       flag is raised (checking enabled, finite result) when the old and new residues differ. The core must not do
+       this.
    * - A writeback in cycle w and an issue that names the same register in cycle w + 3 or later
      - The issue reads the new value and the new residues.
    * - Two writebacks to one register

@@ -366,7 +366,7 @@ w + 3. An issue in cycle t reads the macros and samples the residue flops at the
      - correct
    * - t = w + 1 or w + 2
      - new value, old residues
-     - may flag a correct result
+     - the prediction uses the old residues, so a finite result is flagged when they differ from the new ones
    * - t >= w + 3
      - new value, new residues
      - correct
@@ -825,8 +825,8 @@ Known gaps
        offsets from the datapath itself, so a wrong alignment or normalization shift count is not detected. The
        reference (section VII) notes that controls are usually checked separately, and this unit does not check them.
    * - Writeback within 2 cycles of an issue
-     - An issue in cycle w + 1 or w + 2 reads the new value with the old residues and may flag a correct result. The
-       core keeps a distance of 3 cycles.
+     - An issue in cycle w + 1 or w + 2 reads the new value with the old residues, so its correct result is flagged
+       when the two residues differ. The core keeps a distance of 3 cycles.
    * - Division-by-zero flag
      - Always 0, because the unit performs no division.
 

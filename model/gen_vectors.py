@@ -420,6 +420,46 @@ def effsub_vectors(seed):
     return vectors
 
 
+def dropped_vectors(seed):
+    generator = random.Random(seed)
+    vectors = []
+
+    # decimal64 products of full coefficients far below the subnormal range, so that rounding drops 16 to 34 of
+    # their 31 or 32 digits; every third product has large coefficients, to vary its leading digits
+    fmt = DECIMAL64
+    for rounding in range(5):
+        for sign in (0, 1):
+            for index in range(80):
+                dropped = generator.randint(16, 34)
+                exponent_a = generator.randint(-fmt.bias, -dropped)
+                exponent_b = -fmt.bias - dropped - exponent_a
+                if index % 3:
+                    coefficient_a = draw_coefficient(generator, fmt, fmt.digits)
+                    coefficient_b = draw_coefficient(generator, fmt, fmt.digits)
+                else:
+                    coefficient_a = generator.randint(7 * 10 ** 15, 10 ** 16 - 1)
+                    coefficient_b = generator.randint(7 * 10 ** 15, 10 ** 16 - 1)
+                a = number(sign, coefficient_a, exponent_a, fmt)
+                b = number(generator.randint(0, 1), coefficient_b, exponent_b, fmt)
+                vectors.append((model.MUL64, rounding, a, b))
+
+    # sums of full coefficients far apart, in the normal range and at the bottom of the subnormal range; rounding
+    # drops up to 21 digits of a decimal64 window and 3 of a decimal128 one, and alignment drops the rest
+    for fmt, count, largest_difference in ((DECIMAL64, 60, 40), (DECIMAL128, 40, 72)):
+        for rounding in range(5):
+            for sign in (0, 1):
+                for index in range(count):
+                    difference = generator.randint(fmt.digits - 3, largest_difference)
+                    low = -fmt.bias if index % 2 else generator.randint(-fmt.bias, 0)
+                    left = number(sign, draw_coefficient(generator, fmt, fmt.digits), low + difference, fmt)
+                    right = number(generator.randint(0, 1), draw_coefficient(generator, fmt, fmt.digits), low, fmt)
+                    operation = generator.choice([model.OP_ADD, model.OP_SUB, model.OP_ADD, model.OP_SUB,
+                                                  model.OP_CMP])
+                    a, b = (left, right) if generator.randint(0, 1) else (right, left)
+                    vectors.append((opcode(fmt, operation), rounding, a, b))
+    return vectors
+
+
 def noncanonical_vectors(seed):
     generator = random.Random(seed)
     vectors = []
@@ -517,6 +557,7 @@ FILES = {
     "effsub.vec": (7, effsub_vectors),
     "noncanonical.vec": (8, noncanonical_vectors),
     "inject.vec": (9, lambda seed: inject_vectors()),
+    "dropped.vec": (10, dropped_vectors),
 }
 
 

@@ -284,6 +284,29 @@ def check_file_contents(parsed):
     check("inject has 20 vectors", len(inject) == 20)
     for entry in inject:
         check("inject result equals its operand", entry["data"] == entry["a"] and entry["flags"] == 0)
+    drops = [dropped_digits(entry) for entry in parsed["dropped.vec"]]
+    deep = sum(len(digits) >= 30 for digits in drops)
+    check("rounding drops 30 or more digits", deep >= 200, deep)
+    # every pairing of the base-3 digits (high and low) of two neighbouring dropped digits, 16 to 31
+    for first in range(16, 32, 2):
+        pairs = [(digits[first] % 9, digits[first + 1] % 9) for digits in drops if len(digits) > first + 1]
+        highs = {(one // 3, two // 3) for one, two in pairs}
+        lows = {(one % 3, two % 3) for one, two in pairs}
+        check(f"dropped digits {first} and {first + 1}", len(highs) == 9 and len(lows) == 9, (highs, lows))
+
+
+def dropped_digits(entry):
+    # digits of the window or product that rounding drops, least significant first
+    fmt = model.opcode_format(entry["opcode"])
+    a = model.decode(model.operand_bits(entry["a"], fmt), fmt)
+    b = model.decode(model.operand_bits(entry["b"], fmt), fmt)
+    if not (a.is_finite and b.is_finite):
+        return []
+    alignment, rounded = model.datapath(entry["opcode"], entry["rounding"], a, b)
+    if rounded.kind != "finite" or rounded.largest or rounded.zero_clamp:
+        return []
+    window = a.coefficient * b.coefficient if alignment is None else alignment.window
+    return [window // 10 ** position % 10 for position in range(min(rounded.shift, model.WINDOW_DIGITS))]
 
 
 def main():

@@ -370,6 +370,47 @@ module dfu_tb;
     return expect_result(tag, y, 0, ok, err);
   endfunction
 
+  // x + 0 with x on the named port
+  function automatic int issue_on(bit port_b, bit wide, int r, int rz, logic [127:0] x, int err = 0);
+    logic [6:0] tag = 7'(tag_count);
+    tag_count++;
+    if (port_b) issue(wide ? 4'b1000 : 4'b0000, 3'($urandom_range(4, 0)), 7'(rz), 7'(r), tag);
+    else issue(wide ? 4'b1000 : 4'b0000, 3'($urandom_range(4, 0)), 7'(r), 7'(rz), tag);
+    return expect_result(tag, x, 0, 1, err);
+  endfunction
+
+  // r9 and r3 of a finite value in one number
+  function automatic int residues(bit wide, logic [127:0] x);
+    bit sign;
+    int bexp;
+    logic [135:0] bcd;
+    void'(dfp_dec(wide, x, sign, bexp, bcd));
+    return 3 * (digit_sum(bcd) % 9) + bexp % 3;
+  endfunction
+
+  function automatic logic [127:0] rand_other(bit wide, logic [127:0] old);
+    logic [127:0] y;
+    do y = rand_x(wide); while (residues(wide, y) == residues(wide, old));
+    return y;
+  endfunction
+
+  // decimal128 value with the digits of one register redrawn: digits 0 to 17 lie in the odd register, 21 to 32 in
+  // the even one
+  function automatic logic [127:0] redraw_half(logic [127:0] x, bit even);
+    bit sign;
+    int bexp;
+    logic [135:0] bcd;
+    logic [127:0] y;
+    void'(dfp_dec(1, x, sign, bexp, bcd));
+    do begin
+      if (even) for (int i = 21; i < 33; i++) bcd[4*i +: 4] = 4'($urandom_range(9, 0));
+      else for (int i = 0; i < 18; i++) bcd[4*i +: 4] = 4'($urandom_range(9, 0));
+      y = dfp_enc(1, sign, bexp, bcd);
+    end while (residues(1, y) == residues(1, x));
+    if (even ? y[63:0] !== x[63:0] : y[127:64] !== x[127:64]) fail("bench: a redrawn half reached the other register");
+    return y;
+  endfunction
+
   // axi4-lite master
 
   longint wacc, racc, bacc, racc_rd;
@@ -687,7 +728,7 @@ module dfu_tb;
   endtask
 
   task automatic t_mul_stream();
-    string files[4] = '{"d64_random", "subnormal", "overflow", "clamp"};
+    string files[5] = '{"d64_random", "subnormal", "overflow", "clamp", "dropped"};
     int muls = 0;
     foreach (files[f]) begin
       int n = load(files[f]);
@@ -706,7 +747,7 @@ module dfu_tb;
   endtask
 
   task automatic t_vectors();
-    string files[7] = '{"specials", "subnormal", "overflow", "clamp", "effsub", "noncanonical", "inject"};
+    string files[8] = '{"specials", "subnormal", "overflow", "clamp", "effsub", "noncanonical", "inject", "dropped"};
     foreach (files[f]) begin
       int n = load(files[f]);
       for (int i = 0; i < n; i++) plan(vec[i]);
@@ -950,14 +991,127 @@ module dfu_tb;
       else writeback(r % 2 ? 2'b01 : 2'b10, 7'(r), {young[63:0], young[63:0]});
       void'(issue_x(wide, r, wide ? 2 : 0, old));
       next();
-      void'(issue_x(wide, r, wide ? 2 : 0, young, same ? 0 : 2));
+      void'(issue_x(wide, r, wide ? 2 : 0, young, same ? 0 : 1));
       next();
-      void'(issue_x(wide, r, wide ? 2 : 0, young, same ? 0 : 2));
+      void'(issue_x(wide, r, wide ? 2 : 0, young, same ? 0 : 1));
       next();
       void'(issue_x(wide, r, wide ? 2 : 0, young));
       next();
     end
     drain();
+
+    // pairs with one register rewritten alone, read as decimal128 on each port
+    for (int even = 0; even < 2; even++) begin
+      for (int q = 2; q < 64; q++) begin
+        p[q] = rand_x(1);
+        put128(2 * q, p[q]);
+      end
+      for (int q = 2; q < 64; q++) begin
+        p[q] = redraw_half(p[q], even);
+        writeback(even ? 2'b10 : 2'b01, 7'(2 * q + $urandom_range(1, 0)), p[q]);
+        next();
+      end
+      next(3);
+      for (int q = 2; q < 64; q++) begin
+        void'(issue_on(1, 1, 2 * q + $urandom_range(1, 0), 2, p[q]));
+        next();
+        void'(issue_on(0, 1, 2 * q + $urandom_range(1, 0), 2, p[q]));
+        next();
+      end
+    end
+
+    // both halves of every pair read as decimal64 on each port
+    for (int q = 2; q < 64; q++) begin
+      x[2 * q] = rand_x(0);
+      x[2 * q + 1] = rand_x(0);
+      put128(2 * q, {x[2 * q][63:0], x[2 * q + 1][63:0]});
+    end
+    next(3);
+    for (int r = 4; r < 128; r++) begin
+      void'(issue_on(1, 0, r, 0, x[r]));
+      next();
+      void'(issue_on(0, 0, r, 0, x[r]));
+      next();
+    end
+    drain();
+
+    // every register and pair at distances 1, 2 and 3 on each port, with the zeros moved out of the way
+    distance_sweep(0, 64, 127, 0);
+    distance_sweep(1, 32, 63, 2);
+    put64(125, zero_x(0));
+    put128(126, zero_x(1));
+    next(3);
+    distance_sweep(0, 0, 63, 125);
+    distance_sweep(1, 0, 31, 126);
+    drain();
+
+    // nothing flagged with checking disabled, or on an infinite or NaN result
+    axi_write(CTRL, 0);
+    for (int k = 0; k < 8; k++) begin
+      bit wide = k % 2;
+      int r = wide ? 2 * (16 + k) : 64 + k;
+      logic [127:0] old = rand_x(wide), young = rand_other(wide, old);
+      if (wide) put128(r, old); else put64(r, old[63:0]);
+      next(3);
+      if (wide) writeback(2'b11, 7'(r), young);
+      else writeback(r % 2 ? 2'b01 : 2'b10, 7'(r), {young[63:0], young[63:0]});
+      next();
+      void'(issue_on(k % 4 >= 2, wide, r, wide ? 126 : 125, young));
+      next();
+      void'(issue_on(k % 4 < 2, wide, r, wide ? 126 : 125, young));
+      next();
+    end
+    drain();
+    axi_write(CTRL, 1);
+    for (int k = 0; k < 8; k++) begin
+      bit wide = k % 2;
+      int r = wide ? 2 * (24 + k) : 80 + k;
+      logic [127:0] old = rand_x(wide), young = '0;
+      if (wide) young[127:122] = {1'(k / 2), 4'b1111, 1'(k / 4)};
+      else young[63:58] = {1'(k / 2), 4'b1111, 1'(k / 4)};
+      if (wide) put128(r, old); else put64(r, old[63:0]);
+      next(3);
+      if (wide) writeback(2'b11, 7'(r), young);
+      else writeback(r % 2 ? 2'b01 : 2'b10, 7'(r), {young[63:0], young[63:0]});
+      next();
+      void'(issue_on(k % 4 >= 2, wide, r, wide ? 126 : 125, young));
+      next();
+      void'(issue_on(k % 4 < 2, wide, r, wide ? 126 : 125, young));
+      next();
+    end
+    drain();
+  endtask
+
+  // registers (decimal64) or pairs (decimal128) first to last, each rewritten with new residues twice and read at
+  // distances 1, 2 and 3, once on each port; the read at distance 3 falls in the cycle of the next writeback
+  task automatic distance_sweep(bit wide, int first, int last, int rz);
+    logic [127:0] v [128], young, seen;
+    int seen_r = -1;
+    bit seen_b;
+    for (int r = first; r <= last; r++) begin
+      v[r] = rand_x(wide);
+      if (wide) put128(2 * r, v[r]); else put64(r, v[r][63:0]);
+    end
+    next(3);
+    for (int r = first; r <= last; r++) for (int port_b = 0; port_b < 2; port_b++) begin
+      int name = wide ? 2 * r + $urandom_range(1, 0) : r;
+      young = rand_other(wide, v[r]);
+      if (wide) writeback(2'b11, 7'(name), young);
+      else if (r % 2) writeback(2'b01, 7'(r), {$urandom, $urandom, young[63:0]});
+      else writeback(2'b10, 7'(r), {young[63:0], $urandom, $urandom});
+      if (seen_r >= 0) void'(issue_on(seen_b, wide, seen_r, rz, seen));
+      next();
+      void'(issue_on(port_b, wide, name, rz, young, 1));
+      next();
+      void'(issue_on(port_b, wide, name, rz, young, 1));
+      next();
+      v[r] = young;
+      seen = young;
+      seen_r = name;
+      seen_b = port_b;
+    end
+    void'(issue_on(seen_b, wide, seen_r, rz, seen));
+    next();
   endtask
 
   task automatic t_axi();
