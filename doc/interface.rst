@@ -425,9 +425,10 @@ a 5 fF load, and every minimum external delay is 0.
 Register map
 ============
 
-The registers are 32 bits wide at byte addresses on ``s_axi_awaddr`` and ``s_axi_araddr``. The whole 12-bit address is
-decoded, and any other address reads 0 and ignores writes. A byte lane whose ``s_axi_wstrb`` bit is low is not written.
-Bits not listed read 0 and ignore writes.
+The registers are 32 bits wide at byte addresses on ``s_axi_awaddr`` and ``s_axi_araddr``. Bits 11 to 2 of the
+address select the register and bits 1 and 0, the byte within the word, are ignored, so an access at an unaligned
+address reaches the register of its word. Any other word reads 0 and ignores writes. A byte lane whose
+``s_axi_wstrb`` bit is low is not written. Bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
