@@ -1,0 +1,158 @@
+===========================
+Longspur-DFU Verification
+===========================
+
+The unit is verified against a reference model at the ports, by a self-checking testbench written from the
+specification, and by sign-off's function and logic checks on the RTL and on the synthesized and final netlists. The
+RTL authors' unit benches and the project's own scan and reset checks add to this. Figures below name the run that
+gave them.
+
+Reference model
+===============
+
+``model/dfu_model.py`` computes every result, flag, compare outcome and predicted residue bit for bit. The arithmetic
+is Python's ``decimal`` module in the contexts of the specification, and the DPD codec and the residue rules are the
+model's own. For every vector it writes, the generator also runs the hardware's way of predicting the residues
+(window, dropped digits, borrow, rounding, substitutions) and refuses to write when that prediction differs from the
+residues of the correct result. ``python3 model/test_model.py`` checks typed-in IEEE 754-2008 encodings, all 1,024
+declets, random round trips, the prediction over random cases and the review's failing cases, and that every vector
+file is exactly what the generator writes now (31,839 passed, 0 failed, at commit ``c4b11e5``).
+
+.. list-table:: Vector files in tests/cases
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - File
+     - Vectors
+     - Content
+   * - d64_random, d128_random
+     - 1,500 each
+     - random operations of every kind and rounding direction across the exponent range
+   * - specials
+     - 1,050
+     - zeros, infinities, quiet and signaling NaNs with payloads, in every pairing
+   * - subnormal
+     - 560
+     - results below the normal range, exact and inexact, and underflow to zero
+   * - overflow
+     - 330
+     - overflow in every direction and sign, both formats and multiply, compares whose difference overflows
+   * - clamp
+     - 340
+     - multiply results with a folded-down exponent and zero results with a clamped exponent
+   * - effsub
+     - 877
+     - effective subtractions with exponent differences 0 to 40, sticky digits, compares, zero left operands
+   * - noncanonical
+     - 324
+     - operands with non-canonical declets and infinities with nonzero trailing bits
+   * - dropped
+     - 1,800
+     - deep subnormal products and wide alignments that round off 16 to 34 digits of random coefficients
+   * - inject
+     - 20
+     - the injection operands, every coefficient digit equal to v for v = 0 to 9 in each format
+
+Testbench
+=========
+
+``tb/dfu_tb.sv`` drives the ports only. Every result is checked for data, flags, tag, its exact cycle t + 12 and its
+order, and every check flag for tag, its cycle t + 14 and ``chk_err``; any result or check flag that nobody expects
+fails the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - What it checks
+   * - workload
+     - a sustained mixed stream of both formats, an issue and a writeback in every cycle; gives the activity for power
+       and the figure ``add_per_cycle``
+   * - mul_stream
+     - back-to-back decimal64 multiplies; ``mul_interval_cycles``, ``mul_latency_cycles``, ``mul_digits_per_pass``
+   * - inject
+     - 2,024 injections at 224 bit positions, every coefficient bit under digit values 0 to 9 and every exponent
+       bit, each flagged within the bound with the error log's residues as predicted; ``inject_cases``,
+       ``inject_missed``, ``check_delay_cycles``
+   * - vectors
+     - every directed vector file
+   * - random
+     - both random files with random gaps, registers, tags and repeats
+   * - regfile
+     - half-enables, pairs written in halves and read whole, halves of pairs read alone on both ports, and every
+       register and pair rewritten at writeback-to-issue distances 0 to 3 with the outcome the specification gives
+   * - axi
+     - every register, reset values, byte strobes, unmapped addresses, a read and a write in one cycle, clear, arm,
+       check enable off
+   * - core_reset
+     - rst_n alone in mid-traffic with a pending request, then an issue and an AXI access in the first cycle after it
+   * - axi_reset
+     - s_axi_aresetn alone in mid-traffic with a pending arm and clear, then an AXI access in the first aclk cycle after it
+   * - illegal
+     - every reserved opcode and rounding direction
+
+.. list-table:: Figures (sign-off run ``full1``)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Limit
+   * - add_per_cycle
+     - 1
+     - at least 1
+   * - mul_digits_per_pass
+     - 16
+     - 8 to 16
+   * - mul_interval_cycles x mul_digits_per_pass
+     - 16
+     - at most 16
+   * - mul_latency_cycles
+     - 12
+     - at most 12
+   * - check_delay_cycles
+     - 2
+     - at most 4
+   * - inject_cases
+     - 224
+     - at least 224
+   * - inject_missed
+     - 0
+     - 0
+
+Sign-off function and logic checks
+==================================
+
+In the whole sign-off run ``full1`` the bench passed all ten runs, coverage reached 1,046 of 1,046 lines and 390 of
+390 branches, and gatesim passed every run on the synthesized and on the final netlist from three random starts and
+from all ones. The final netlist was proved equal to the synthesized one and to the RTL (6,320 of 6,324 register next
+states by proof, the rest over 64 random runs of 20,000 cycles with no difference).
+
+The mutant check caught 26 of 30 mutants drawn over all modules and 20 of 20 in control logic. Four survive:
+
+- A lost reset on ``u_mul_multiples.s3_mul_valid`` or ``u_align.s3_valid``, and the multiply valid widened to
+  compares. These bits only enable the clock gates of data registers in plain shift pipelines, whose loads never
+  overwrite data that a valid operation still needs, and the result and check valids come from the separate issue
+  chain. Their only effect is power. No test at the ports can see them.
+- A mod-9 adder term of the rounding dropped-digit tree for window digits 32 and 33. Those digits are nonzero and
+  dropped by rounding only in results that the unit cannot produce: a product fills digits 0 to 31, and an addition
+  whose window reaches digit 32 drops at most 21 digits in decimal64 and 3 in decimal128 (derived from the window rule
+  and seen in 120,000 random model cases).
+
+Unit benches and own checks
+===========================
+
+``tests/unit/`` holds the RTL authors' benches of DPD decode and encode, the register file, the AXI registers, the add
+path, the multiply array, the rounder and the checker. ``make scan-shift`` shifts a pattern through all 12 chains of
+the placed netlist, ``make reset-x`` runs the four-state reset of the synthesized netlist and the RTL, and
+``make slvt-share`` counts the SLVT cells.
+
+Not verified
+============
+
+- The scan capture cycle and toggling of ``scan_en`` in simulation; the scan shift check uses no cell delays.
+- ERROR_COUNT saturation at the top level (the AXI unit bench covers it).
+- An early issue at distance 1 or 2 whose writeback changes the register's format, and NaN payloads in those cases.
+- Both resets together, and the reset check under traffic (it runs idle).
+- Timing of the macro, whose views are typical only; paths through it are estimates.
