@@ -18,3 +18,7 @@ equivalence = $(EQUIVALENCE_SCRIPT)
 # the target under the tool's own name
 .PHONY: eqcheck
 eqcheck: equivalence
+
+# layout hooks: the router's own commands, which the scripts in flow/ call by proc
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
