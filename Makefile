@@ -16,6 +16,8 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/
   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 CELL_LIBS = $(foreach kind,SIMPLE AO OA INVBUF,$(foreach vt,LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_2*.lib.gz))) \
   $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+FAST_CELL_LIBS = $(foreach kind,SIMPLE AO OA INVBUF,$(foreach vt,LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_FF_nldm_2*.lib.gz))) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib
 MACRO_LIB_SOURCE = $(LIB_DIR)/fakeregfile_64x64.lib
 MACRO_LIB = $(BUILD_DIR)/views/fakeregfile_64x64.lib
 
@@ -25,21 +27,26 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 
 # layout
 SLOW_LIBS = $(CELL_LIBS) $(MACRO_LIB)
+FAST_LIBS = $(FAST_CELL_LIBS) $(MACRO_LIB)
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DFF*_SL SDF*_SL
 CORE_UTILIZATION ?= 0.46
 CORE_ASPECT ?= 1.5
+# outline frozen at RTL freeze, from the 46% utilization of the measured design at 1.5:1
+CORE_WIDTH ?= 142.236
+CORE_HEIGHT ?= 95.040
 PORT_STRIP_WIDTH ?= 12.0
 MACRO_HALO_X ?= 4.0
 MACRO_HALO_Y ?= 2.0
 SCAN_CHAINS ?= 12
 PLACE_DENSITY ?= 0.62
+BUMP_PITCH ?= 50
 
 include tools/tools.mk
 include scripts/checks.mk
 
 export DESIGN_TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SYNTH_LIBS SYNTH_DONT_USE SYNTH_EFFORT RTL_FILES FUNC_SDC \
-  SHIFT_SDC SLOW_LIBS PNR_DONT_USE CORE_UTILIZATION CORE_ASPECT PORT_STRIP_WIDTH MACRO_HALO_X MACRO_HALO_Y \
-  SCAN_CHAINS PLACE_DENSITY EQ_WALL_SECONDS
+  SHIFT_SDC SLOW_LIBS FAST_LIBS PNR_DONT_USE CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT PORT_STRIP_WIDTH MACRO_HALO_X MACRO_HALO_Y \
+  SCAN_CHAINS PLACE_DENSITY EQ_WALL_SECONDS BUMP_PITCH
 
 STAMPS = $(BUILD_DIR)/stamps
 LOGS = $(BUILD_DIR)/logs
@@ -88,8 +95,8 @@ FLOORPLAN_RECORD = $(BUILD_DIR)/floorplan.txt
 SCAN_RECORD = $(BUILD_DIR)/scan_chains.txt
 export NETLIST FLOORPLAN_RECORD SCAN_RECORD
 
-$(eval $(call stage,2_1_floorplan,$(BUILD_DIR)/1_synth.v,$(CORE_UTILIZATION) $(CORE_ASPECT) $(PORT_STRIP_WIDTH) $(MACRO_HALO_X) $(MACRO_HALO_Y),floorplan.tcl))
-$(eval $(call stage,2_2_power_grid,$(BUILD_DIR)/2_1_floorplan.odb,,power_grid.tcl))
+$(eval $(call stage,2_1_floorplan,$(BUILD_DIR)/1_synth.v,$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_WIDTH) $(CORE_HEIGHT) $(PORT_STRIP_WIDTH) $(MACRO_HALO_X) $(MACRO_HALO_Y),floorplan.tcl))
+$(eval $(call stage,2_2_power_grid,$(BUILD_DIR)/2_1_floorplan.odb,$(BUMP_PITCH),power_grid.tcl))
 $(eval $(call stage,2_3_scan_swap,$(BUILD_DIR)/2_2_power_grid.odb,,scan_swap.tcl))
 $(eval $(call stage,3_1_global_place,$(BUILD_DIR)/2_3_scan_swap.odb,$(PLACE_DENSITY),global_place.tcl))
 $(eval $(call stage,3_2_scan_stitch,$(BUILD_DIR)/3_1_global_place.odb,$(SCAN_CHAINS),scan_stitch.tcl))
@@ -147,11 +154,133 @@ early: $(BUILD_DIR)/3_3_detail_place.odb
 picture: $(BUILD_DIR)/$(DESIGN)_placed.png
 
 $(BUILD_DIR)/$(DESIGN)_placed.png: $(BUILD_DIR)/3_3_detail_place.odb flow/picture.tcl
-	PICTURE_DEF=$(BUILD_DIR)/3_3_detail_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(BUILD_DIR)/3_3_detail_place.def PICTURE=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  $(LOGGED) $(LOGS)/picture.log openroad -exit -no_init -no_splash flow/picture.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# layout after placement: each stage reads the database before it with the slow corner, or with both
+CLOCK_TRUNK_CELL ?= BUFx16f_ASAP7_75t_SL
+CLOCK_TRUNK_BUFFERS ?= 2
+CLOCK_TRUNK_WIDTH ?= 0.16
+CLOCK_TRUNK_SPACING ?= 0.072
+CLOCK_BUFFERS ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CLOCK_MAX_SKEW ?= 40
+CLOCK_DELAY_CELL ?= BUFx4_ASAP7_75t_L
+CLOCK_ALIGN_OFFSET ?= 15
+HOLD_MARGIN ?= 10
+ROUTE_LAYER_ADJUSTMENT ?= 0.3
+FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export CLOCK_TRUNK_CELL CLOCK_TRUNK_BUFFERS CLOCK_TRUNK_WIDTH CLOCK_TRUNK_SPACING CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_DELAY_CELL CLOCK_ALIGN_OFFSET HOLD_MARGIN \
+  ROUTE_LAYER_ADJUSTMENT FILL_CELLS
+
+define late_stage
+$(STAMPS)/$(1): $(2) $(5) FORCE
+	@STAMP_SETTINGS="$(3) $(6) $(PNR_DONT_USE) $(SLOW_LIBS) $(FAST_LIBS)" $(STAMP) $$@ $(FLOW_DIR)/corners.tcl \
+	  $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/$(4) $(2) $(5) $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk \
+	  $(LAYOUT_HOOKS) $(MACRO_LIB)
+
+$(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1) $(MACRO_LIB)
+	@mkdir -p $(REPORTS)
+	STAGE=$(1) CORNERS="$(6)" STAGE_DB=$(BUILD_DIR)/$(1).odb STAGE_DEF=$(BUILD_DIR)/$(1).def PREVIOUS_DB=$(2) \
+	  SPEF=$(5) REPORT_DIR=$(REPORTS) $(LOGGED) $(LOGS)/$(1).log $(call layout,$(FLOW_DIR)/$(4))
+endef
+
+$(eval $(call late_stage,4_1_clock_tree,$(BUILD_DIR)/3_3_detail_place.odb,$(CLOCK_TRUNK_CELL) $(CLOCK_TRUNK_BUFFERS) $(CLOCK_TRUNK_WIDTH) $(CLOCK_TRUNK_SPACING) $(CLOCK_BUFFERS) $(CLOCK_MAX_SKEW) $(CLOCK_DELAY_CELL) $(CLOCK_ALIGN_OFFSET),clock_tree.tcl,,slow))
+$(eval $(call late_stage,4_2_clock_repair,$(BUILD_DIR)/4_1_clock_tree.odb,$(HOLD_MARGIN),cts_repair.tcl,,slow fast))
+$(eval $(call late_stage,5_1_global_route,$(BUILD_DIR)/4_2_clock_repair.odb,$(HOLD_MARGIN) $(ROUTE_LAYER_ADJUSTMENT),global_route.tcl,,slow fast))
+$(eval $(call late_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb,$(FILL_CELLS),detail_route.tcl,,slow fast))
+$(eval $(call late_stage,5_3_eco,$(BUILD_DIR)/5_2_detail_route.odb,$(HOLD_MARGIN) $(FILL_CELLS),eco.tcl,$(BUILD_DIR)/5_2_detail_route.spef,slow fast))
+
+.PHONY: clock-tree clock-repair global-route detail-route eco final clock-check clock-check-routed timing-routed bumps gds
+clock-tree: $(BUILD_DIR)/4_1_clock_tree.odb
+clock-repair: $(BUILD_DIR)/4_2_clock_repair.odb
+global-route: $(BUILD_DIR)/5_1_global_route.odb
+detail-route: $(BUILD_DIR)/5_2_detail_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
+
+# parasitics and timing of a routed stage, extracted in a session of its own
+$(BUILD_DIR)/%.spef $(REPORTS)/timing_%_func.txt: $(BUILD_DIR)/%.odb $(FLOW_DIR)/routed_timing.tcl
+	@mkdir -p $(REPORTS)
+	MODE=func CORNERS="slow fast" REPORT_DB=$< SPEF=$(BUILD_DIR)/$*.spef SUMMARY=$(REPORTS)/timing_$*_func.txt \
+	  $(LOGGED) $(LOGS)/timing_$*_func.log $(call layout,$(FLOW_DIR)/routed_timing.tcl)
+
+$(REPORTS)/timing_%_shift.txt: $(BUILD_DIR)/%.odb $(FLOW_DIR)/routed_timing.tcl
+	@mkdir -p $(REPORTS)
+	MODE=shift CORNERS="slow fast" REPORT_DB=$< SUMMARY=$@ \
+	  $(LOGGED) $(LOGS)/timing_$*_shift.log $(call layout,$(FLOW_DIR)/routed_timing.tcl)
+
+timing-routed: $(REPORTS)/timing_5_3_eco_func.txt $(REPORTS)/timing_5_3_eco_shift.txt
+	@cat $^
+
+# the project's clock check: insertion and skew of the core clock, and port registers against the mean arrival
+CLOCK_CHECK_LIMITS ?= --insertion-limit 350 --skew-limit 80 --port-window 52
+clock-check: $(REPORTS)/clock_tree.txt
+clock-check-routed: $(REPORTS)/clock_routed.txt
+
+$(REPORTS)/clock_tree_%.tsv: $(BUILD_DIR)/4_1_clock_tree.odb $(FLOW_DIR)/clock_report.tcl
+	@mkdir -p $(REPORTS)
+	REPORT_DB=$< CORNERS=$* PARASITICS=placement CLOCK_ARRIVALS=$@ \
+	  $(LOGGED) $(LOGS)/clock_tree_$*.log $(call layout,$(FLOW_DIR)/clock_report.tcl)
+
+$(REPORTS)/clock_routed_%.tsv: $(BUILD_DIR)/final.odb $(FLOW_DIR)/clock_report.tcl
+	@mkdir -p $(REPORTS)
+	REPORT_DB=$< CORNERS=$* PARASITICS=extracted CLOCK_ARRIVALS=$@ \
+	  $(LOGGED) $(LOGS)/clock_routed_$*.log $(call layout,$(FLOW_DIR)/clock_report.tcl)
+
+.PRECIOUS: $(REPORTS)/clock_tree_%.tsv $(REPORTS)/clock_routed_%.tsv
+$(REPORTS)/clock_%.txt: $(REPORTS)/clock_%_slow.tsv $(REPORTS)/clock_%_fast.tsv scripts/clock_check.py
+	python3 scripts/clock_check.py $(CLOCK_CHECK_LIMITS) --summary $@ $(filter %.tsv,$^)
+
+# final layout: the last stage's database and DEF, the GDS merged from the kit's cell layouts
+FINAL_STAGE ?= 5_3_eco
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+final: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINAL_STAGE).odb
+	cp $< $@
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/final.odb
+	cp $(BUILD_DIR)/$(FINAL_STAGE).def $@
+
+gds: $(BUILD_DIR)/final.gds
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/merge_gds.py
+	$(LOGGED) $(LOGS)/gds.log $(PYTHON_EXE) scripts/merge_gds.py --def $< --lef $(TECH_LEF) $(CELL_LEFS) \
+	  --gds $(CELL_GDS) --black-box 'fakeregfile_*' --top $(DESIGN_TOP) --output $@
+	@tail -n 3 $(LOGS)/gds.log
+
+# sign-off's feed points at the bump sites, from the final outline and its M9 straps
+BUMP_SOURCES ?= signoff/dfu_bumps.toml
+bumps: $(BUMP_SOURCES)
+$(BUMP_SOURCES): $(BUILD_DIR)/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $< --pitch $(BUMP_PITCH) --pad 16 --output $@
+
+# hand-off views of the block: layout, abstract, timing at both corners, netlist, parasitics and constraints
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+VIEW_SDC = $(BUILD_DIR)/handoff_view.sdc
+export HANDOFF_DIR
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_slow.lib \
+  $(HANDOFF_DIR)/$(DESIGN)_fast.lib $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef $(HANDOFF_DIR)/$(DESIGN).sdc
+	@ls -l $^
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef $(HANDOFF_DIR)/$(DESIGN).sdc &: \
+  $(BUILD_DIR)/final.odb $(FLOW_DIR)/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_PART=views CORNERS=slow REPORT_DB=$< $(LOGGED) $(LOGS)/handoff_views.log $(call layout,$(FLOW_DIR)/handoff.tcl)
+
+# the top's own drivers are in its timing, so the views are written without set_driving_cell
+$(VIEW_SDC): $(FUNC_SDC)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(HANDOFF_DIR)/$(DESIGN).spef $(VIEW_SDC) $(FLOW_DIR)/handoff.tcl
+	HANDOFF_PART=liberty CORNERS=$* VIEW=$@ VIEW_SDC=$(VIEW_SDC) REPORT_DB=$< \
+	  $(LOGGED) $(LOGS)/handoff_$*.log $(call layout,$(FLOW_DIR)/handoff.tcl)
 
 # the constraints, macros and supplies of the placed design, one mode at a time
 check-placed: $(REPORTS)/check_placed_func.log $(REPORTS)/check_placed_shift.log

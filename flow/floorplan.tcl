@@ -20,6 +20,13 @@ set row_height 0.270
 set core_area [expr {$synth_area / $utilization}]
 set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+# the outline frozen with the RTL overrides the one computed here
+if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
+  puts "floorplan: computed core [format %.3f $core_width] x [format %.3f $core_height] um, frozen core $::env(CORE_WIDTH) x $::env(CORE_HEIGHT) um"
+  set core_width $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+}
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -1,3 +1,10 @@
 run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,note
 synth-1,2026-12-20,d33510f,synthesis,,,,,,6199.4,"37,526 cells with D = 16, 6,323 registers; area includes the four macros (917 um2)"
 place-1,2026-12-20,d33510f,detailed placement,53.6,0.0,6.5,,,6935,"func at the slow corner with ideal clocks; shift WNS +4888 ps; 41,590 instances with 1,826 taps; utilization 51.3%"
+cts-1,2026-12-20,5b50e56,clock tree,,,,,,,"clock check PASS: clk insertion 233.7 ps, skew 13.6 ps (slow), 156.1 and 12.1 ps (fast), estimated wires; the tree built with -clk_nets failed it (skew 127.7 ps, 212 misses)"
+route-1,2026-12-20,5b50e56,repair round on extracted wires,0.5,0.0,5.4,0,0,,"own timing after one repair round; hold is shift at FF; trunk rule written as taper"
+signoff-full1,2026-12-20,5b50e56,sign-off,2.1,0.0,4.5,0,0,6263.4,"SIGNOFF FAIL on structure, crossings, mutants and record, none of them the layout's; drop 1.58%; 22.4 mW"
+route-2,2026-12-20,5b50e56,repair round on extracted wires,8.2,0.0,10.5,0,0,,"aclk aimed 15 ps after clk; repairs in both modes at both corners"
+signoff-round2,2026-12-20,5b50e56,sign-off (slack electrical clocks),8.8,0.0,10.0,,,,"SIGNOFF PARTIAL, 3 of 3 checks passed"
+route-3,2026-12-20,5b50e56,repair round on extracted wires,11.6,0.0,11.1,0,0,,"trunk rule 0.16 um wide at 0.072 um spacing, kept by the router; clk insertion 228.8 ps and skew 15.1 ps extracted"
+signoff-round3,2026-12-20,5b50e56,sign-off (layout and timing),8.6,0.0,10.6,0,0,6260.8,"SIGNOFF PARTIAL, 12 of 12 checks passed (slack electrical clocks placement grid macros routing drc lvs power ir equiv); drop 1.54%"

@@ -1,4 +1,4 @@
-include = "signoff/dfu.limits.toml"
+include = ["signoff/dfu.limits.toml", "signoff/dfu_bumps.toml"]
 design = "design.json"
 patience = 3
 # aclk is a divide-by-two of clk made at the core's clock tap, rising edges aligned

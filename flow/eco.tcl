@@ -1,0 +1,58 @@
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(PREVIOUS_DB)
+source $::env(FLOW_DIR)/layers.tcl
+source $::env(FLOW_DIR)/modes.tcl
+
+# parasitics of the routed design from a session of their own: an extraction here would drop the router's patches
+read_spef $::env(SPEF)
+foreach scene {slow fast shift_slow shift_fast} {
+  puts [format "%s setup %.1f ps, hold %.1f ps" $scene [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+}
+
+# cells as they stand before the repair
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# one round of repair by sizes and buffers on the extracted wires
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -skip_pin_swap -skip_gate_cloning -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+
+# every net at a cell that is new, resized or moved loses its wires and is routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set rewired 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "eco: [dict size $touched] nets at changed cells, $rewired of them unrouted"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORT_DIR)/$::env(STAGE)_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(STAGE_DB)
+write_def $::env(STAGE_DEF)
