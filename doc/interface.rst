@@ -4,8 +4,10 @@ Longspur-DFU Interface
 
 Longspur-DFU connects to the core through an issue port and a writeback bus on its west edge and a result port and a
 check port on its east edge, all on the core clock ``clk``. Its control registers are reached through an AXI4-Lite
-slave on ``aclk`` on the south edge, beside the scan ports. Every input is registered at the port before it drives any
-logic, and every output comes straight from a register.
+slave on ``aclk`` on the south edge, beside the scan ports. Every input on ``clk`` is registered at the port before it
+drives any logic, and every output comes straight from a register. The AXI4-Lite inputs reach their ``aclk`` registers
+through the handshake's next-state logic, because the protocol needs the present cycle's valids and readies, and they
+are timed against ``aclk``.
 
 Cycles are numbered on ``clk``. A signal presented "in cycle t" is sampled by the rising ``clk`` edge that ends cycle
 t. The function of each operation is defined in the Longspur-DFU Specification.
@@ -731,13 +733,13 @@ in which ``rst_n`` is first sampled high again. The AXI domain is in reset likew
    * - First aclk cycle after the reset
      - A transfer presented in it is accepted by the ordinary handshake (see below).
 
-Both resets together have the effects of each. The ready and response-valid outputs are registers, so they fall one
-aclk edge after a reset is registered. In the first aclk cycle of an AXI reset, or the first aclk cycle that overlaps a
-core reset, they may still hold their earlier values, and a handshake at the end of that cycle is carried out as one
-accepted before the reset. A master that follows AXI4-Lite keeps its valids low during its own reset, so in practice
-only a core reset alone can meet a transfer this way. For the same reason a transfer presented in the first aclk cycle
-after either reset ends is accepted at the first edge at which the registered ready is high, not necessarily in that
-cycle.
+Both resets together have the effects of each. The ready and response-valid registers take ``s_axi_aresetn`` as it
+is sampled, so they are 0 in every cycle of an AXI reset and no transfer is accepted in it. A core reset reaches them
+through its registered value, one core cycle late: in the first aclk cycle that overlaps a core reset the readies may
+still be high, and a handshake at the end of that cycle is carried out, its arm or clear applied after the reset. A
+read presented in the first aclk cycle after an AXI reset is accepted in that cycle, and a write at the end of its
+second aclk cycle, as without a reset. After a core reset that ends on an aclk edge, the readies rise one aclk cycle
+later.
 
 .. list-table:: Outputs in reset
    :header-rows: 1
@@ -748,9 +750,9 @@ cycle.
    * - res_valid, chk_valid
      - 0 from the second cycle of a core reset until results of new issues arrive
    * - s_axi_awready, s_axi_wready, s_axi_arready
-     - 0 from the second aclk cycle of either reset until it ends
+     - 0 in every cycle of an AXI reset, and from the second aclk cycle of a core reset until it ends
    * - s_axi_bvalid, s_axi_rvalid
-     - 0 from the second aclk cycle of an AXI reset
+     - 0 in every cycle of an AXI reset
    * - scan_out
      - 0 in the RTL
    * - res_tag, res_data, res_flags, chk_err, chk_tag, s_axi_rdata

@@ -86,32 +86,6 @@ module dfu
     wb_data_q <= wb_data;
   end
 
-  // AXI port registers
-  // These run on clk, so the edge in the middle of each aclk cycle loads that cycle's values for the aclk logic.
-  logic        s_axi_aresetn_q;
-  logic [11:0] s_axi_awaddr_q;
-  logic        s_axi_awvalid_q;
-  logic [31:0] s_axi_wdata_q;
-  logic [3:0]  s_axi_wstrb_q;
-  logic        s_axi_wvalid_q;
-  logic        s_axi_bready_q;
-  logic [11:0] s_axi_araddr_q;
-  logic        s_axi_arvalid_q;
-  logic        s_axi_rready_q;
-
-  always_ff @(posedge clk) begin
-    s_axi_aresetn_q <= s_axi_aresetn;
-    s_axi_awaddr_q <= s_axi_awaddr;
-    s_axi_awvalid_q <= s_axi_awvalid;
-    s_axi_wdata_q <= s_axi_wdata;
-    s_axi_wstrb_q <= s_axi_wstrb;
-    s_axi_wvalid_q <= s_axi_wvalid;
-    s_axi_bready_q <= s_axi_bready;
-    s_axi_araddr_q <= s_axi_araddr;
-    s_axi_arvalid_q <= s_axi_arvalid;
-    s_axi_rready_q <= s_axi_rready;
-  end
-
   // scan chains are stitched in the layout
   assign scan_out = 12'd0;
 
@@ -538,22 +512,24 @@ module dfu
   );
 
   // control registers
+  // control registers
+  // The AXI inputs go straight into aclk logic, because the handshake needs the present cycle's valids and readies.
   dfu_axi_regs u_axi_regs (
     .clk             (clk),
     .reset           (reset),
     .aclk            (aclk),
     .areset          (areset),
     .scan_en         (scan_en),
-    .s_axi_aresetn_q (s_axi_aresetn_q),
-    .s_axi_awaddr_q  (s_axi_awaddr_q),
-    .s_axi_awvalid_q (s_axi_awvalid_q),
-    .s_axi_wdata_q   (s_axi_wdata_q),
-    .s_axi_wstrb_q   (s_axi_wstrb_q),
-    .s_axi_wvalid_q  (s_axi_wvalid_q),
-    .s_axi_bready_q  (s_axi_bready_q),
-    .s_axi_araddr_q  (s_axi_araddr_q),
-    .s_axi_arvalid_q (s_axi_arvalid_q),
-    .s_axi_rready_q  (s_axi_rready_q),
+    .s_axi_aresetn   (s_axi_aresetn),
+    .s_axi_awaddr    (s_axi_awaddr),
+    .s_axi_awvalid   (s_axi_awvalid),
+    .s_axi_wdata     (s_axi_wdata),
+    .s_axi_wstrb     (s_axi_wstrb),
+    .s_axi_wvalid    (s_axi_wvalid),
+    .s_axi_bready    (s_axi_bready),
+    .s_axi_araddr    (s_axi_araddr),
+    .s_axi_arvalid   (s_axi_arvalid),
+    .s_axi_rready    (s_axi_rready),
     .s_axi_awready   (s_axi_awready),
     .s_axi_wready    (s_axi_wready),
     .s_axi_bresp     (s_axi_bresp),

@@ -4,16 +4,16 @@ module dfu_axi_regs (
   input  logic        aclk,
   input  logic        areset,
   input  logic        scan_en,
-  input  logic        s_axi_aresetn_q,
-  input  logic [11:0] s_axi_awaddr_q,
-  input  logic        s_axi_awvalid_q,
-  input  logic [31:0] s_axi_wdata_q,
-  input  logic [3:0]  s_axi_wstrb_q,
-  input  logic        s_axi_wvalid_q,
-  input  logic        s_axi_bready_q,
-  input  logic [11:0] s_axi_araddr_q,
-  input  logic        s_axi_arvalid_q,
-  input  logic        s_axi_rready_q,
+  input  logic        s_axi_aresetn,
+  input  logic [11:0] s_axi_awaddr,
+  input  logic        s_axi_awvalid,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  input  logic        s_axi_wvalid,
+  input  logic        s_axi_bready,
+  input  logic [11:0] s_axi_araddr,
+  input  logic        s_axi_arvalid,
+  input  logic        s_axi_rready,
   output logic        s_axi_awready,
   output logic        s_axi_wready,
   output logic [1:0]  s_axi_bresp,
@@ -45,8 +45,8 @@ module dfu_axi_regs (
   localparam logic [9:0] WORD_COMMAND = 10'h005;
 
   // handshake
-  // The AXI inputs are port registers on clk, loaded in the middle of every aclk cycle, so the aclk logic sees the
-  // present cycle's inputs. A ready is a register and rises one cycle after both valids are seen; AXI keeps them high.
+  // A ready is a register and rises one cycle after both valids are seen; AXI keeps them high. The raw s_axi_aresetn
+  // drops the readies and responses at the edge that starts the reset, so no transfer is accepted in it.
   logic response_drop;
   logic blocked;
   logic write_accept;
@@ -54,12 +54,12 @@ module dfu_axi_regs (
   logic bvalid_next;
   logic rvalid_next;
 
-  assign response_drop = !s_axi_aresetn_q;
-  assign blocked = !s_axi_aresetn_q || reset;
-  assign write_accept = s_axi_awready && s_axi_awvalid_q && s_axi_wvalid_q;
-  assign read_accept = s_axi_arready && s_axi_arvalid_q;
-  assign bvalid_next = write_accept || (s_axi_bvalid && !s_axi_bready_q);
-  assign rvalid_next = read_accept || (s_axi_rvalid && !s_axi_rready_q);
+  assign response_drop = !s_axi_aresetn;
+  assign blocked = !s_axi_aresetn || reset;
+  assign write_accept = s_axi_awready && s_axi_awvalid && s_axi_wvalid;
+  assign read_accept = s_axi_arready && s_axi_arvalid;
+  assign bvalid_next = write_accept || (s_axi_bvalid && !s_axi_bready);
+  assign rvalid_next = read_accept || (s_axi_rvalid && !s_axi_rready);
 
   always_ff @(posedge aclk) begin
     if (response_drop) begin
@@ -76,7 +76,7 @@ module dfu_axi_regs (
       s_axi_awready <= 1'b0;
       s_axi_arready <= 1'b0;
     end else begin
-      s_axi_awready <= s_axi_awvalid_q && s_axi_wvalid_q && !write_accept && !bvalid_next;
+      s_axi_awready <= s_axi_awvalid && s_axi_wvalid && !write_accept && !bvalid_next;
       s_axi_arready <= !rvalid_next;
     end
   end
@@ -94,7 +94,7 @@ module dfu_axi_regs (
   logic       clear_toggle;
   logic [9:0] write_word;
 
-  assign write_word = s_axi_awaddr_q[11:2];
+  assign write_word = s_axi_awaddr[11:2];
 
   always_ff @(posedge aclk) begin
     if (areset) begin
@@ -105,20 +105,20 @@ module dfu_axi_regs (
       arm_toggle <= 1'b0;
       clear_toggle <= 1'b0;
     end else if (write_accept) begin
-      if (write_word == WORD_CTRL && s_axi_wstrb_q[0]) begin
-        ctrl_check_enable <= s_axi_wdata_q[0];
+      if (write_word == WORD_CTRL && s_axi_wstrb[0]) begin
+        ctrl_check_enable <= s_axi_wdata[0];
       end
-      if (write_word == WORD_INJECT && s_axi_wstrb_q[0]) begin
-        inject_index <= s_axi_wdata_q[7:0];
+      if (write_word == WORD_INJECT && s_axi_wstrb[0]) begin
+        inject_index <= s_axi_wdata[7:0];
       end
-      if (write_word == WORD_INJECT && s_axi_wstrb_q[1]) begin
-        inject_field <= s_axi_wdata_q[8];
-        inject_fmt <= s_axi_wdata_q[9];
+      if (write_word == WORD_INJECT && s_axi_wstrb[1]) begin
+        inject_field <= s_axi_wdata[8];
+        inject_fmt <= s_axi_wdata[9];
       end
-      if (write_word == WORD_COMMAND && s_axi_wstrb_q[0] && s_axi_wdata_q[0]) begin
+      if (write_word == WORD_COMMAND && s_axi_wstrb[0] && s_axi_wdata[0]) begin
         arm_toggle <= !arm_toggle;
       end
-      if (write_word == WORD_COMMAND && s_axi_wstrb_q[0] && s_axi_wdata_q[1]) begin
+      if (write_word == WORD_COMMAND && s_axi_wstrb[0] && s_axi_wdata[1]) begin
         clear_toggle <= !clear_toggle;
       end
     end
@@ -209,7 +209,7 @@ module dfu_axi_regs (
   logic [31:0] read_value;
 
   always_comb begin
-    case (s_axi_araddr_q[11:2])
+    case (s_axi_araddr[11:2])
       WORD_CTRL: read_value = {31'd0, ctrl_check_enable};
       WORD_STATUS: read_value = {28'd0, log_valid, inj_armed, status_illegal, status_error};
       WORD_ERROR_COUNT: read_value = {16'd0, error_count};

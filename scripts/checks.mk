@@ -7,8 +7,8 @@ MACRO_MODELS ?= rtl/sim/fakeregfile_64x64.sv
 RTL_MODELS ?= rtl/sim/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS)
 PLACED_DEF ?= $(BUILD_DIR)/3_3_detail_place.def
 
-# the ready and response outputs are 0 from the second aclk cycle of a reset (Longspur-DFU Interface, section
-# Resets), and with both resets low from time 0 that aclk cycle begins at clk cycle 4
+# the ready and response outputs are 0 in every cycle of an AXI reset and from the second aclk cycle of a core reset
+# (Longspur-DFU Interface, section Resets); with both resets low from time 0 the latter begins at clk cycle 4
 RESET_KNOWN_CYCLE ?= 4
 
 # the specification's limit on SLVT cells, in percent of the standard cells

@@ -42,29 +42,8 @@ module dfu_axi_regs_tb;
 
   logic        reset;
   logic        areset;
-  logic        s_axi_aresetn_q;
-  logic [11:0] awaddr_q;
-  logic        awvalid_q;
-  logic [31:0] wdata_q;
-  logic [3:0]  wstrb_q;
-  logic        wvalid_q;
-  logic        bready_q;
-  logic [11:0] araddr_q;
-  logic        arvalid_q;
-  logic        rready_q;
-
   always_ff @(posedge clk) begin
     reset <= !rst_n;
-    s_axi_aresetn_q <= s_axi_aresetn;
-    awaddr_q <= awaddr;
-    awvalid_q <= awvalid;
-    wdata_q <= wdata;
-    wstrb_q <= wstrb;
-    wvalid_q <= wvalid;
-    bready_q <= bready;
-    araddr_q <= araddr;
-    arvalid_q <= arvalid;
-    rready_q <= rready;
   end
 
   always_ff @(posedge aclk) begin
@@ -99,16 +78,16 @@ module dfu_axi_regs_tb;
     .aclk            (aclk),
     .areset          (areset),
     .scan_en         (1'b0),
-    .s_axi_aresetn_q (s_axi_aresetn_q),
-    .s_axi_awaddr_q  (awaddr_q),
-    .s_axi_awvalid_q (awvalid_q),
-    .s_axi_wdata_q   (wdata_q),
-    .s_axi_wstrb_q   (wstrb_q),
-    .s_axi_wvalid_q  (wvalid_q),
-    .s_axi_bready_q  (bready_q),
-    .s_axi_araddr_q  (araddr_q),
-    .s_axi_arvalid_q (arvalid_q),
-    .s_axi_rready_q  (rready_q),
+    .s_axi_aresetn   (s_axi_aresetn),
+    .s_axi_awaddr    (awaddr),
+    .s_axi_awvalid   (awvalid),
+    .s_axi_wdata     (wdata),
+    .s_axi_wstrb     (wstrb),
+    .s_axi_wvalid    (wvalid),
+    .s_axi_bready    (bready),
+    .s_axi_araddr    (araddr),
+    .s_axi_arvalid   (arvalid),
+    .s_axi_rready    (rready),
     .s_axi_awready   (awready),
     .s_axi_wready    (wready),
     .s_axi_bresp     (bresp),
