@@ -84,9 +84,8 @@ set_dont_touch [concat [lsort -unique $trunk_cells] $trunk_nets]
 puts "clock tree: trunk nets $trunk_nets, root [$root getName] at [format {%.1f %.1f} $center_x $center_y]"
 
 # aclk is a divided copy of clk and their paths are timed, so its small tree along the south edge is delayed at
-# the pin until its registers see the edge at least CLOCK_ALIGN_OFFSET after the core's. The AXI inputs are
-# registered on clk, and their hold delay, set at the fast corner, costs about twice as much at the slow one as a
-# later aclk takes.
+# the pin until its registers see the edge at least CLOCK_ALIGN_OFFSET after the core's, which keeps the crossings
+# between the two trees balanced.
 proc mean_arrival {clock} {
   set total 0.0
   set count 0
