@@ -57,7 +57,7 @@ FLOW_DIR = flow
 export FLOW_DIR
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place timing-placed equivalence early check-floorplan picture clean FORCE check-placed model-test bench signoff-function ci
+.PHONY: all synth floorplan place timing-placed equivalence early check-floorplan picture picture-final clean FORCE check-placed model-test bench signoff-function ci signoff
 .DELETE_ON_ERROR:
 
 all: timing-placed check-floorplan picture
@@ -150,12 +150,17 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 early: $(BUILD_DIR)/3_3_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_3_detail_place.def
 
-# picture of the placed layout
+# pictures of the placed and the final layout, the latter for the README
 picture: $(BUILD_DIR)/$(DESIGN)_placed.png
+picture-final: doc/images/$(DESIGN)_final.png
 
 $(BUILD_DIR)/$(DESIGN)_placed.png: $(BUILD_DIR)/3_3_detail_place.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD_DIR)/3_3_detail_place.def PICTURE=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  $(LOGGED) $(LOGS)/picture.log openroad -exit -no_init -no_splash flow/picture.tcl
+
+doc/images/$(DESIGN)_final.png: $(BUILD_DIR)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  $(LOGGED) $(LOGS)/picture_final.log openroad -exit -no_init -no_splash flow/picture.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -312,3 +317,10 @@ signoff-function:
 
 # what continuous integration runs on every landing
 ci: model-test bench signoff-function place check-placed equivalence early check-floorplan scan-shift reset-x slvt-share
+
+# the whole sign-off from a clean checkout: every layout stage to GDS with its ECO, the hand-off views, the command
+# itself and the project's own checks on the final layout
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+signoff: gds bumps handoff clock-check-routed check-floorplan reset-x
+	$(MAKE) scan-shift slvt-share PLACED_DEF=$(BUILD_DIR)/final.def CHECKS_DIR=build/checks-final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)

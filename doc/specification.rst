@@ -578,39 +578,45 @@ Physical design
 Size
 ----
 
-The plan sizes the block before synthesis from 50,000 placed cells. The outline is fixed at RTL freeze from the measured
-synthesized area (cells plus the four macros) at 46% utilization, in a rectangle of 1.5 to 1, wide east-west.
+The plan sized the block before synthesis from 50,000 placed cells. The RTL was frozen at commit ``8986449``, and the
+outline is fixed from the measured synthesized area (cells plus the four macros) at 46% utilization, in a rectangle of
+1.5 to 1, wide east-west. The outline was computed at commit ``d33510f`` from 6,218 um2 and kept at the freeze, where
+the design measures 6,200 um2, 45.9% of the frozen core.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 30 30
 
    * - Quantity
      - Plan estimate
-     - Measured
+     - Measured at the freeze
    * - Scan flops
      - 15,000 at 0.36 um2 = 5,400 um2
-     - set at RTL freeze
+     - 6,285
    * - Other cells
      - 35,000 at 0.09 um2 = 3,150 um2
-     - set at RTL freeze
+     - 31,074 (synthesized)
    * - Standard-cell area
      - 8,550 um2, taken as 8,600 um2
-     - set at RTL freeze
+     - 5,264 um2 synthesized, 6,263 um2 routed
    * - Macros (4 x 8.36 um x 28 um)
      - 936 um2
      - 936 um2
    * - Core area at 46%
      - (8,600 + 936) / 0.46 = 20,730 um2
-     - set at RTL freeze
+     - 142.236 um x 95.040 um = 13,518 um2
    * - Core outline at 1.5:1
      - 176.3 um x 117.6 um, taken as 177 um x 118 um
-     - set at RTL freeze
+     - 142.236 um x 95.040 um (1.497:1)
+   * - Die, with a 1.08 um margin
+     -
+     - 144.396 um x 97.200 um = 14,035 um2
 
-The measured outline replaces the plan's figures in this table at RTL freeze, and the floorplan scripts take it from
-there. Sign-off's own size check is a bound on the synthesized netlist, at most 1.5 times the locked setting of 100,000
-cells (twice the estimate, because synthesis settings alone move the count by half). The binding bound on size is the
-outline.
+The core width is a whole number of 0.054 um sites and its height a whole number of 0.270 um rows. The floorplan
+scripts take the frozen outline (``CORE_WIDTH`` and ``CORE_HEIGHT`` in the Makefile) and only report the outline that
+the synthesized area would give. Later RTL changes need a reason from a report, a review or a failing test. Sign-off's
+own size check is a bound on the synthesized netlist, at most 1.5 times the locked setting of 100,000 cells (twice the
+estimate, because synthesis settings alone move the count by half). The binding bound on size is the outline.
 
 Floorplan
 ---------
@@ -623,8 +629,9 @@ the residue regenerator and the result and check port registers sit along the ea
 injector and the scan ports sit in a strip along the south edge.
 
 The column of four macros is 4 x 28 um = 112 um tall against a planned core height of 118 um, which leaves 6 um for the
-halos. If the measured outline is too short for one column with its halos, the macros stand in two columns of two, each
-facing east, with a routing channel between them. The choice is made with the outline at RTL freeze.
+halos. The measured core is 95.040 um high, too short for one column with its halos (about 124 um), so the macros stand in
+two columns of two, each facing east, with an 8 um routing channel between them: port A's macros in the west column
+and port B's in the east one.
 
 .. list-table::
    :header-rows: 1
@@ -653,8 +660,11 @@ Clock tree
 ----------
 
 The clock pins enter at the southwest corner, while most flops sit far to the northeast in the multiply array and the
-residue trees. A trunk of strong buffers on M6 and M7, at double width and spacing, runs from the ``clk`` pin to the
-centre of the core. From the centre a balanced tree covers the whole core, so the port registers and macros beside the
+residue trees. A trunk of strong buffers on M6 and M7 runs from the ``clk`` pin to the centre of the core, under a
+non-default rule of 0.16 um width and 0.072 um spacing. Double the minimum width (0.064 um) is not a legal width on
+those layers, whose width table steps from 0.032 um to 0.16 um, so the next legal width is taken. The trunk is the
+root path of the tree that the builder makes, with its branching buffer moved to the core's centre and two strong
+buffers added on the long wire. From the centre a balanced tree covers the whole core, so the port registers and macros beside the
 pin are not the longest branch. The longest path from the pin through the centre to a corner is half the perimeter,
 about 295 um on the planned outline.
 
@@ -689,9 +699,10 @@ Signals use M1 to M7, and M8 and M9 carry power only. Standard-cell rails are on
 over the rows and across the macros, whose supply pins are on M4. A mesh on M8 and M9 feeds the straps. M9 is the top
 metal, and the chip's bumps land on the block's own M9 straps. VDD bumps and VSS bumps each lie on a 50 um square grid,
 with the VSS grid offset by 25 um in x and in y from the VDD grid, and each bump is a 16 um square pad. About eight
-bumps of each net fall on the planned outline (20,730 um2 / 2,500 um2, plan estimate). The position of the bump grid
-relative to the outline is set with the outline at RTL freeze. The M9 straps are aligned with the bump columns so that
-each pad lies over a strap of its own net.
+bumps of each net would fall on the planned outline (20,730 um2 / 2,500 um2, plan estimate). The two grids are centred
+on the frozen die, VDD a quarter pitch up and to the left of the centre and VSS a quarter pitch down and to the right,
+so that 6 pads of each net lie wholly on the die, and only those feed sign-off. The M9 straps are aligned with the bump
+columns so that each pad lies over a strap of its own net.
 
 Sign-off is fed at the bump sites, with its source points on the M9 straps under each pad, so the measured static drop
 covers the whole path from bump to cell and no other level lies between. The drop is at most 3% on each rail, which is

@@ -8,3 +8,5 @@ route-2,2026-12-20,5b50e56,repair round on extracted wires,8.2,0.0,10.5,0,0,,"ac
 signoff-round2,2026-12-20,5b50e56,sign-off (slack electrical clocks),8.8,0.0,10.0,,,,"SIGNOFF PARTIAL, 3 of 3 checks passed"
 route-3,2026-12-20,5b50e56,repair round on extracted wires,11.6,0.0,11.1,0,0,,"trunk rule 0.16 um wide at 0.072 um spacing, kept by the router; clk insertion 228.8 ps and skew 15.1 ps extracted"
 signoff-round3,2026-12-20,5b50e56,sign-off (layout and timing),8.6,0.0,10.6,0,0,6260.8,"SIGNOFF PARTIAL, 12 of 12 checks passed (slack electrical clocks placement grid macros routing drc lvs power ir equiv); drop 1.54%"
+route-4,2026-12-20,eaf81f3,repair round on extracted wires,38.7,0.0,11.0,0,0,,"AXI inputs into aclk logic at the port, aclk aligned with clk; clk insertion 239.2 ps and skew 21.2 ps at SS"
+signoff-full2,2026-12-20,eaf81f3,sign-off,47.5,0.0,9.4,0,0,6247.5,"SIGNOFF PASS, 28 checks passed; drop 1.45%; 22.4 mW; recorded in runs/signoff.csv"

@@ -7,36 +7,44 @@ of 12 cycles. Every finite result is checked by mod-9 and mod-3 residues predict
 flag reaches the recovery unit 2 cycles after the result. The unit keeps its own copy of the 128 floating-point
 registers in four 64 x 64 register file macros and is hardened flat as one ASAP7 macro at 960 MHz.
 
-![Placed layout of dfu](doc/images/dfu_placed.png)
+![Routed layout of dfu](doc/images/dfu_final.png)
 
-The picture shows the placed design of run `place-1` (commit `d33510f`): the four register file macros in two
-columns near the west edge, issue and writeback pins on the west edge, result and check pins on the east edge, and
-the AXI4-Lite and scan pins on the south edge.
+The picture shows the routed design of sign-off run `signoff-full2` (commit `eaf81f3`): the four register file macros
+in two columns near the west edge, issue and writeback pins on the west edge, result and check pins on the east edge,
+and the AXI4-Lite and scan pins on the south edge.
 
-**Status: not signed off.** The design has been synthesized and placed at full size. The clock tree, routing and the
-whole sign-off run are still open, and so is RTL freeze.
+**Status: signed off.** The whole sign-off run `signoff-full2` on commit `eaf81f3` gave SIGNOFF PASS (28 checks
+passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge), and the project's own clock,
+floorplan, scan shift, reset and SLVT checks passed on the same layout. `signoff/pending` is empty.
+
+**RTL freeze:** the RTL is frozen at commit `8986449`. The outline is fixed at a core of 142.236 um x 95.040 um
+(13,518 um2) in a die of 144.396 um x 97.200 um (14,035 um2), from the measured design at 46% utilization and 1.5:1.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 960 MHz (1041.667 ps), SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | placed setup WNS +53.6 ps, TNS 0, ideal clocks | `place-1`, `d33510f` |
-| Setup and hold with extracted parasitics, SS and FF | no negative slack in func and shift | not run yet (no clock tree or routing) | open |
-| Add, subtract, compare throughput | 1 per cycle | 1.0 (`add_per_cycle`) | bench `workload`, `607f484` |
-| Multiply | D from 8 to 16, one every 16/D cycles | D = 16, one every cycle (`mul_interval_cycles` 1) | bench `mul_stream`, `607f484` |
-| Multiply latency | at most 12 cycles | 12 | bench `mul_stream`, `607f484` |
-| Check flag after its result | at most 4 cycles | 2 | bench `inject`, `607f484` |
-| Injection | every coefficient and exponent bit flagged | 224 bit positions, 2,024 injections, 0 missed | bench `inject`, `607f484` |
-| Synthesized cells | at most 150,000 (1.5 x 100,000) | 37,526 | `synth-1`, `d33510f` |
-| Starting utilization and shape | 46%, 1.5:1 wide east-west | 46.0%, core 142.24 x 95.04 um (1.497:1) | `place-1`, `d33510f` |
-| SLVT share | at most 35% of cells | 2.5% of placed cells | `place-1`, `d33510f` |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | not built yet | open |
-| Static IR drop | at most 3% per rail | not measured yet | open |
-| Signal layers | M1 to M7, M8 and M9 power | flow set to M2 to M7 for signals | `place-1`, `d33510f` |
+| Core clock, setup | 960 MHz (1041.667 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted parasitics | +47.5 ps at SS in func (+311 ps at TT, +341 ps at FF); +4,752 ps in shift | `signoff-full2`, `eaf81f3` |
+| Hold | no negative slack at SS and FF, 10 ps uncertainty | +9.4 ps at FF and +31.6 ps at SS, in both modes | `signoff-full2`, `eaf81f3` |
+| Modes | func and scan shift at 100 MHz | both timed at SS, TT and FF, slack, clocks and electrical checks passed | `signoff-full2`, `eaf81f3` |
+| Clock insertion delay | at most 350 ps, every core clock sink | 239.2 ps at SS, 156.2 ps at FF (sign-off: 216 ps) | `clock-check-routed`, `eaf81f3` |
+| Clock skew | at most 80 ps, every core clock sink | 21.2 ps at SS, 18.2 ps at FF (sign-off: 25 ps) | `clock-check-routed`, `eaf81f3` |
+| Port registers from the mean clock arrival | at most 52 ps | 11.0 ps at SS, 8.0 ps at FF | `clock-check-routed`, `eaf81f3` |
+| Add, subtract, compare throughput | 1 per cycle | 1.0 (`add_per_cycle`) | bench `workload` |
+| Multiply | D from 8 to 16, one every 16/D cycles | D = 16, one every cycle | bench `mul_stream` |
+| Multiply latency | at most 12 cycles | 12 | bench `mul_stream` |
+| Check flag after its result | at most 4 cycles | 2 | bench `inject` |
+| Injection | every coefficient and exponent bit flagged | 224 bit positions, 2,024 injections, 0 missed | bench `inject` |
+| Static IR drop | at most 3% per rail, fed at the bump sites | 1.45% (10.2 mV) per rail at 22.4 mW, fed at 54 points on the 6 bump pads of each net | `signoff-full2`, `eaf81f3` |
+| SLVT share | at most 35% of cells | 1.96% of the final cells | `slvt-share`, `eaf81f3` |
+| Starting utilization and shape | 46%, 1.5:1 wide east-west | 46.0%, core 142.236 x 95.040 um (1.497:1) | `place-1`, `d33510f` |
+| Signal layers | M1 to M7, M8 and M9 power | signals on M2 to M7, no signal wire on M8 or M9 | `signoff-full2`, `eaf81f3` |
+| Routing and decks | no overflow, DRC and LVS clean | 0 overflow, 0 router violations, drc and lvs passed | `signoff-full2`, `eaf81f3` |
+| Synthesized cells | at most 150,000 (1.5 x 100,000) | 37,359 | `signoff-full2`, `eaf81f3` |
 
-The bench figures come from `signoff run signoff/dfu.toml --only lock,design,bench,coverage,mutants`, which passed
-lock, design, bench (14 of 14 items) and coverage (3 of 3) and failed mutants with 24 of 30 caught (26 needed), and
-from `make bench` under the simulator. Open items and their figures stand in `signoff/pending`.
+The bench figures come from the whole sign-off run, which passed lock, design, bench (10 runs), coverage (100% of
+lines and branches), gatesim and mutants (26 of 30 and 20 of 20). The runs and their records are in `runs/`, the
+verification in `doc/verification.rst`, and open items with their figures in `signoff/pending`.
 
 ## Building and testing
 
@@ -48,13 +56,17 @@ It runs the reference model's self-test, the testbench under the simulator, the 
 design, bench, coverage, mutants), synthesis and the flow through detailed placement, the check of constraints,
 macros and supplies on the placed design, the equivalence proof of the synthesized netlist against the RTL, early
 sign-off on the placed DEF, and the project's own checks of the floorplan and scan targets, scan shift, four-state
-reset and SLVT share. `make place`, `make timing-placed` and `make picture` run the layout stages alone. Every stage
+reset and SLVT share.
+
+`make signoff` rebuilds every stage from a clean checkout to GDS, with the ECO round and the hand-off views, runs the
+project's own clock, floorplan, scan, reset and SLVT checks on the final layout and then the whole sign-off.
+`make handoff` writes GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC into `build/dfu/handoff/`. Every stage
 writes its database and DEF under `build/dfu/` and is redone only when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed off), the ASAP7
-platform of the OpenROAD flow scripts in `$FLOW_HOME`, OpenROAD for the pictures, Verilator, Python 3 and the team's
-synthesis, place-and-route, simulation and equivalence tools. Which tool runs each step, and their versions, are in
-[tools/README.rst](tools/README.rst).
+platform of the OpenROAD flow scripts in `$FLOW_HOME`, OpenROAD for the pictures, KLayout's Python module for the GDS,
+Verilator, Python 3 and the team's synthesis, place-and-route, simulation and equivalence tools. Which tool runs each
+step, and their versions, are in [tools/README.rst](tools/README.rst).
 
 ## Layout of the repository
 
@@ -68,6 +80,6 @@ synthesis, place-and-route, simulation and equivalence tools. Which tool runs ea
 | `flow/` | the layout stages in OpenROAD's commands |
 | `scripts/` | the project's own checks and helpers of the flow |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configuration, the locked limits and the list of open items |
-| `doc/` | specification, interface reference and design review |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `signoff/` | sign-off configuration, the locked limits, the bump feed points and the list of open items |
+| `doc/` | specification, interface reference, integration notes, verification and design review |
+| `runs/` | the table of runs, sign-off's recorded figures and a record of each run that decided something |
