@@ -32,8 +32,8 @@ Result
    PASS  slack        36 of 36 items passed, 310 s
    PASS  clocks       16 of 16 items passed, 1121 s
    PASS  drc          3 of 3 items passed, 1270 s
-   PASS  gatesim      20 of 20 items passed
-   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      20 of 20 items passed, 1424 s
+   PASS  mutants      2 of 2 items passed, 1479 s
    PASS  ir           2 of 2 items passed, 1822 s
    SIGNOFF PASS dfu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
