@@ -78,7 +78,7 @@ step, and their versions, are in [tools/README.rst](tools/README.rst).
 | `tests/cases/` | vector files written by the model; `tests/unit/` the unit benches; `tests/scan/` the benches of the scan and reset checks |
 | `constraints/` | SDC of the modes func and shift |
 | `flow/` | the layout stages in OpenROAD's commands |
-| `scripts/` | the project's own checks and helpers of the flow |
+| `scripts/` | the project's own checks and the flow's supporting scripts |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, the locked limits, the bump feed points and the list of open items |
 | `doc/` | specification, interface reference, integration notes, verification and design review |
