@@ -57,7 +57,7 @@ FLOW_DIR = flow
 export FLOW_DIR
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place timing-placed equivalence early check-floorplan picture picture-final clean FORCE check-placed model-test bench signoff-function ci signoff
+.PHONY: all synth floorplan place timing-placed equivalence early check-floorplan picture picture-final clean FORCE check-placed model-test bench signoff-function ci signoff docs
 .DELETE_ON_ERROR:
 
 all: timing-placed check-floorplan picture
@@ -315,8 +315,14 @@ SIGNOFF_JOBS ?= 12
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
+# the documents parse as reStructuredText
+DOCS = $(wildcard doc/*.rst) tools/README.rst $(wildcard runs/*.rst)
+docs:
+	@for file in $(DOCS); do python3 -m docutils --halt=2 $$file /dev/null || exit 1; done
+	@echo "docs: $(words $(DOCS)) files parse"
+
 # what continuous integration runs on every landing
-ci: model-test bench signoff-function place check-placed equivalence early check-floorplan scan-shift reset-x slvt-share
+ci: docs model-test bench signoff-function place check-placed equivalence early check-floorplan scan-shift reset-x slvt-share
 
 # the whole sign-off from a clean checkout: every layout stage to GDS with its ECO, the hand-off views, the command
 # itself and the project's own checks on the final layout

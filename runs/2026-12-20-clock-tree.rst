@@ -55,17 +55,16 @@ corner only. It exits 1:
 Result
 ------
 
-================================================  ==========  ==========  ==========  ==========  ======
-Figure (kept tree)                                Slow        Fast        Slow,       Fast,       Limit
-                                                  estimated   estimated   extracted   extracted
-================================================  ==========  ==========  ==========  ==========  ======
-``clk`` insertion, late (ps)                      233.7       156.1       228.8       148.7       350
-``clk`` skew over registers and macro pins (ps)   13.6        12.1        15.1        12.6        80
-``clk`` macro clock pins (ps)                     207.7-217.2 141.3-144.5 200.6-211.1 132.1-137.7
-``clk`` registers (ps)                            203.6-215.8 132.8-144.9 196.0-211.0 125.3-137.9
-Farthest ``clk`` port register from the mean (ps) +4.8        +6.2        -6.7        +5.0        52
-Farthest ``aclk`` port register from the mean     +0.7        +0.8        +0.9        +0.9        52
-================================================  ==========  ==========  ==========  ==========  ======
+==================================================  ===============  ===============  ===============  ===============  =====
+Figure (kept tree)                                  Slow, estimated  Fast, estimated  Slow, extracted  Fast, extracted  Limit
+==================================================  ===============  ===============  ===============  ===============  =====
+``clk`` insertion, late (ps)                        233.7            156.1            228.8            148.7            350
+``clk`` skew over registers and macro pins (ps)     13.6             12.1             15.1             12.6             80
+``clk`` macro clock pins (ps)                       207.7-217.2      141.3-144.5      200.6-211.1      132.1-137.7
+``clk`` registers (ps)                              203.6-215.8      132.8-144.9      196.0-211.0      125.3-137.9
+Farthest ``clk`` port register from the mean (ps)   +4.8             +6.2             -6.7             +5.0             52
+Farthest ``aclk`` port register from the mean (ps)  +0.7             +0.8             +0.9             +0.9             52
+==================================================  ===============  ===============  ===============  ===============  =====
 
 The extracted figures are those of ``make clock-check-routed`` on the final layout of the routed run. The
 ``scan_en`` tree from placement stands: 128 buffers in 12 levels to 6,496 enable pins, with a largest fanout of 67.

@@ -99,15 +99,15 @@ of wide wires (more than twice the least spacing), and only 1 um at the pins sta
 cell short (3 ps after ``clk``, setup +1.7 ps in the flow's own timing). The delay now goes on until ``aclk`` is at
 least 15 ps after ``clk`` on estimated wires, which gave six cells as in the second layout.
 
-================================  ===========  ===========  ===========  ======
-Figure                            First        Second       Third        Limit
-================================  ===========  ===========  ===========  ======
-Setup, func, SS (ps)              +2.1         +8.8         +8.6         0
-Hold, func, FF (ps)               +9.6         +10.0        +10.6        0
-Hold, shift, FF (ps)              +4.5         +10.0        +10.6        0
+================================  ===========  ===========  ============  ======
+Figure                            First        Second       Third         Limit
+================================  ===========  ===========  ============  ======
+Setup, func, SS (ps)              +2.1         +8.8         +8.6          0
+Hold, func, FF (ps)               +9.6         +10.0        +10.6         0
+Hold, shift, FF (ps)              +4.5         +10.0        +10.6         0
 Setup, func, SS, own flow (ps)    +0.5         +8.2         +11.6
 Trunk wire at the rule's width    none         none         all but 1 um
-================================  ===========  ===========  ===========  ======
+================================  ===========  ===========  ============  ======
 
 The third layout was signed off with ``--only slack,electrical,clocks,placement,grid,macros,routing,drc,lvs,power,
 ir,equiv``, and all twelve checks passed:
