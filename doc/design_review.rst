@@ -76,7 +76,8 @@ a worked failing case. The plan was then corrected. The table keeps each finding
      - high
      - The flow gives sign-off a run-time copy of the view without its internal power groups, so the 2 mW stands
        alone.
-     - sign-off power report (8 mW for the four macros)
+     - sign-off power report: 8.58 mW for the four macros in run ``signoff-full2``, the specification's 8 mW plus
+       0.58 mW of output-net switching and leakage, and no internal power from the view
    * - R9
      - The plan said sign-off bounds the netlist at the locked 100,000 cells, but it allows 1.5 times that, 150,000,
        and a 140,000-cell netlist would need about 85% utilization of the planned core.
