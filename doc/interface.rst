@@ -157,10 +157,11 @@ one macro row fall on the same clock edge, and the macro then returns its old co
 written its content is undefined, and the core writes every register before it names it.
 
 The residues kept with a register depend on how it was written. A write with one half-enable keeps decimal64 residues
-for that register, and a write with both keeps decimal128 residues for the pair. An operand read in the other format (a
-pair written in two halves and read as decimal128, or one half of a pair written whole and read as decimal64) gets
-residues regenerated from the read data. Its result is still checked, and its check flag is correct, but an error in
-its storage is not detected.
+for that register, and a write with both keeps decimal128 residues for the pair. A decimal128 read uses the stored
+residues only when both registers of the pair were last written together, by one writeback with both half-enables. A
+pair written in two halves, or a pair written whole and then rewritten in one half, is read as decimal128 with residues
+regenerated from the read data, and so is one half of a pair written whole and read as decimal64. Such a result is
+still checked, and its check flag is correct, but an error in the operand's storage is not detected.
 
 
 Result
@@ -233,9 +234,9 @@ Check
 
 For an issue in cycle t, ``chk_valid`` is high in cycle t + 14, two cycles after its result, with ``chk_tag`` equal to
 the result's tag. Every result has exactly one check flag, except across a core reset (see Resets). ``chk_err`` is 1
-when checking is enabled and the result's regenerated residues differ from the predicted ones. It is 0 for a result that
-is an infinity or a NaN, for every compare with a NaN or an infinity operand, and for every result while checking is
-disabled. ``chk_err`` and ``chk_tag`` are meaningful only while ``chk_valid`` is high.
+when checking is enabled and the result's regenerated residues differ from the predicted ones. For a result predicted
+to be an infinity or a NaN, which includes every compare with a NaN or an infinity operand, only the residue of the
+exponent, sign and class is compared. ``chk_err`` is 0 for every result while checking is disabled. ``chk_err`` and ``chk_tag`` are meaningful only while ``chk_valid`` is high.
 
 
 AXI4-Lite
@@ -548,7 +549,7 @@ address reaches the register of its word. Any other word reads 0 and ignores wri
      - pred_r3
      - RO
      - 0
-     - its predicted exponent residue
+     - its predicted r3 (exponent, sign and class)
    * - 16:13
      - regen_r9
      - RO
@@ -558,7 +559,10 @@ address reaches the register of its word. Any other word reads 0 and ignores wri
      - regen_r3
      - RO
      - 0
-     - its regenerated exponent residue
+     - its regenerated r3 (exponent, sign and class)
+
+The class codes, and the definition of both residues, are given in the Longspur-DFU Specification, section Residue
+check. For a result predicted to be an infinity or a NaN the r9 fields hold no meaningful value.
 
 .. list-table:: INJECT (0x010)
    :header-rows: 1
@@ -585,6 +589,12 @@ address reaches the register of its word. Any other word reads 0 and ignores wri
      - RW
      - 0
      - 0 decimal64, 1 decimal128
+   * - 10
+     - control
+     - RW
+     - 0
+     - 1 names a control bit instead, and field is ignored: index 0 the sign, 1 bit 0 and 2 bit 1 of the class
+       code. An index above 2 inverts nothing.
 
 .. list-table:: COMMAND (0x014)
    :header-rows: 1
@@ -610,7 +620,9 @@ COMMAND acts on byte 0 only, so a write with ``s_axi_wstrb[0]`` low has no effec
 and both bits may be set in one write.
 
 An armed injection inverts the named bit of the BCD result register of the next finite add, subtract or multiply result
-of the named format whose rounding stage comes 4 or more core cycles after the aclk edge that accepted the arm. The
+of the named format whose rounding stage comes 4 or more core cycles after the aclk edge that accepted the arm. A control
+bit (INJECT.control = 1) is inverted in the next add, subtract or multiply result of the named format under the same
+rule, whether that result is finite, an infinity or a NaN. The
 rounding stage of an issue in cycle t is the clock edge that ends cycle t + 10. The inverted value leaves on the result
 port in DPD and is seen by the check. A coefficient bit that makes a digit code above 9, or an exponent bit that leaves
 the format's exponent range, gives a port value that is not a meaningful number. STATUS.inject_armed rises when the arm
@@ -726,9 +738,14 @@ in which ``rst_n`` is first sampled high again. The AXI domain is in reset likew
    * - AXI port
      - Accepts no transfer while the AXI domain is in reset, apart from the first aclk cycle described below.
    * - Core domain
-     - Keeps running. Results, check flags, the error status, count and log and the armed state are unaffected. An
-       armed injection uses the INJECT value in force at its rounding stage.
-   * - Arm or clear accepted before the reset and not yet carried out
+     - Keeps running. Results, check flags and the error status, count and log are unaffected.
+   * - Injector
+     - Disarmed, and STATUS.inject_armed reads 0 after the reset. An arm made before the reset injects a result only
+       if its rounding stage ends at or before the aclk edge at which ``s_axi_aresetn`` is first sampled low.
+   * - Arm accepted before the reset and not yet carried out
+     - Cancelled with the armed injection, including an arm accepted at the aclk edge at which ``s_axi_aresetn`` is
+       first sampled low.
+   * - Clear accepted before the reset and not yet carried out
      - Carried out once, never lost and never repeated. No reset makes up a request.
    * - First aclk cycle after the reset
      - A transfer presented in it is accepted by the ordinary handshake (see below).

@@ -5,8 +5,8 @@ Longspur-DFU Specification
 Longspur-DFU is the decimal floating-point unit of the server core. It executes IEEE 754-2008 decimal64 and
 decimal128 addition, subtraction and quiet comparison, and decimal64 multiplication, on operands in densely packed
 decimal (DPD) encoding. Every operation takes exactly 12 cycles from issue to result, and a new operation of any kind
-can be issued in every cycle. Every finite result is checked by a mod-9 residue of its coefficient and a mod-3 residue
-of its exponent, both predicted from the operand residues. The outcome of that check leaves on the check port 2 cycles
+can be issued in every cycle. Every result is checked by a mod-3 residue of its exponent, sign and class, and every
+finite result also by a mod-9 residue of its coefficient, both predicted from the operand residues. The outcome of that check leaves on the check port 2 cycles
 after the result, so the core's recovery unit learns of an error before the checkpoint.
 
 The unit keeps its own copy of the core's 128 floating-point registers in four 64 x 64 SRAM macros, written from the
@@ -381,8 +381,8 @@ Residue check
 =============
 
 The check follows the mod-9/mod-3 scheme of "Self Checking in Current Floating-Point Units" (Lipetz and Schwarz),
-sections IV, VI and VII. The coefficient is checked by its residue modulo 9 and the biased exponent by its residue
-modulo 3. A shift by whole decimal digits leaves the mod-9 residue unchanged, because 10 is 1 modulo 9, so alignment,
+sections IV, VI and VII. The coefficient is checked by its residue modulo 9, and the biased exponent together with
+the sign and class by a residue modulo 3. A shift by whole decimal digits leaves the mod-9 residue unchanged, because 10 is 1 modulo 9, so alignment,
 normalization and zero padding need no correction.
 
 Residues
@@ -400,13 +400,30 @@ Residues
      - (sum of the coefficient's 4-bit digit codes, each at its binary weight 0 to 15) mod 9, range 0 to 8
    * - r3
      - 2
-     - (biased exponent) mod 3, range 0 to 2
+     - (E + s + c) mod 3, range 0 to 2, with E the biased exponent of a finite value and 0 for an infinity or NaN, s
+       the sign bit and c the class code
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Class code
+     - Class
+   * - 0
+     - finite
+   * - 1
+     - infinity
+   * - 2
+     - quiet NaN
+   * - 3
+     - signaling NaN (operands only, because results are quieted)
 
 For a BCD coefficient r9 is the sum of its decimal digits modulo 9. The generator (``dfu_residue_gen``) reduces every
 one of the 16 codes of a digit at its binary weight, unlike the reduction in section VI of the reference, which treats
-codes above 9 as don't-care. A single-bit error changes a digit's weighted value by 1, 2, 4 or 8 and a binary exponent
-by a power of two, and neither is a multiple of 9 or of 3, so every single-bit error in the BCD result register changes
-r9 or r3. Infinities and NaNs have no residues that are used.
+codes above 9 as don't-care. A single-bit error changes a digit's weighted value by 1, 2, 4 or 8, a binary exponent by a
+power of two, the sign by 1 and the 2-bit class code by 1 or 2. None of these is a multiple of 9 or of 3, so every
+single-bit error in the coefficient, exponent, sign or class of the BCD result register changes r9 or r3. The r9 of an
+infinity or NaN is not used.
 
 Operand residues
 ----------------
@@ -425,6 +442,11 @@ format flag 0, or a decimal128 read of a pair whose two flags are 1) takes its s
 written in two halves, or one half of a pair read as decimal64) regenerates the operand's residues from the decoded
 operand in cycles 3 and 4. The arithmetic on such an operand is still checked, but an error in its storage or in its
 DPD decoding is not.
+
+The stored r3 covers the sign and class of the written value, so the checker takes an operand's exponent residue as its
+stored r3 minus the sign and class code of the decoded operand. A storage error in the sign of a finite operand then
+shifts the predicted exponent residue of a finite result and is flagged. An operand without a usable stored residue
+takes its exponent residue from the decoded exponent.
 
 Prediction
 ----------
@@ -460,24 +482,64 @@ e the digit sum modulo 9 of the digits it drops, the predicted result residue is
 increment gives the next power of ten, whose residue the rule already yields, and a subnormal shift only changes which
 digits are dropped.
 
-The exponent residue is predicted from the operand residues and the datapath's shift and adjustment counts. For
-addition, subtraction and compare the alignment supplies (exponent of W - exponent of R) mod 3, which is added to the
-r3 of R. For multiplication the biased product exponent is the sum of the biased operand exponents minus the bias 398,
-which is 2 modulo 3, so its r3 is r3(A) + r3(B) + 1. The rounder then adds the number of digits it removed, one more
-on a carry out of rounding, and subtracts the reduction of a clamp.
+The exponent residue (E mod 3) is predicted from the operands' exponent residues and the datapath's shift and
+adjustment counts. For addition, subtraction and compare the alignment supplies (exponent of W - exponent of R) mod 3,
+which is added to the exponent residue of R. For multiplication the biased product exponent is the sum of the biased
+operand exponents minus the bias (398 or 6176), which is 2 modulo 3 in both formats, so its residue is that of A plus
+that of B plus 1. The rounder then adds the number of digits it removed, one more on a carry out of rounding, and
+subtracts the reduction of a clamp.
 
 Where the rounder substitutes a value, its selects drive the predictor, which then takes the substituted value's
-residues. The largest finite number (on overflow under a directed rounding) has r9 = 0 and r3 = 2 in both formats. A
-zero with a clamped exponent has r9 = 0 and the r3 of the clamped exponent. A correct result therefore never raises a
-check error, provided the core keeps the writeback distance of the Register file section. Results that are infinities or
-NaNs skip both comparisons, which includes every compare with a NaN or an infinity operand and every overflow to
-infinity.
+residues. The largest finite number (on overflow under a directed rounding) has r9 = 0 and an exponent residue of 2 in
+both formats. A zero with a clamped exponent has r9 = 0 and the residue of the clamped exponent.
+
+The predicted sign and class are added to the predicted exponent residue. They are derived in the checker from the
+decoded operands' signs and classes, the operation and the rounding direction, together with the datapath's swap,
+negative-window and exact-zero decisions and the rounder's overflow selects. The result register's own sign and class
+flops are never used for the prediction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Case
+     - Predicted class
+     - Predicted sign
+   * - A NaN operand
+     - quiet NaN
+     - sign of the first NaN in the order A signaling, B signaling, A quiet, B quiet
+   * - Invalid: infinity minus infinity (effective), zero times infinity
+     - quiet NaN
+     - 0
+   * - Otherwise an infinity operand, add, subtract or compare
+     - infinity
+     - the infinity's sign, B's sign inverted for a subtraction or compare
+   * - Otherwise an infinity operand, multiply
+     - infinity
+     - sign of A xor sign of B
+   * - Finite multiply
+     - finite, or infinity on overflow
+     - sign of A xor sign of B
+   * - Finite add, subtract or compare, nonzero window
+     - finite, or infinity on overflow
+     - sign of L in the effective operation, inverted when the window is complemented
+   * - Finite add, subtract or compare, exact zero
+     - finite
+     - sign of L in an effective addition, and in an effective subtraction 1 when rounding toward negative and 0
+       otherwise
+
+The predicted r3 of a finite result is its predicted exponent residue plus its predicted sign. The predicted r3 of an
+infinity or NaN is its predicted sign plus its predicted class code, because its exponent counts as 0. A correct result
+therefore never raises a check error, provided the core keeps the writeback distance of the Register file section.
 
 Regeneration and comparison
 ---------------------------
 
 The result's residues are regenerated from the BCD result register, before DPD encoding, in cycles 11 and 12, and
-compared with the prediction in cycle 13. The encoded result would not serve, because DPD does not carry digits at
+compared with the prediction in cycle 13. The regenerated r3 takes the register's exponent, sign and class flops. The
+r3 comparison is made for every result. The r9 comparison is skipped when the predicted class is an infinity or NaN,
+because such a result carries no coefficient that the prediction covers. The skip follows the predicted class, never the
+result's own class flops, so a flipped class flop cannot switch the check off. The encoded result would not serve, because DPD does not carry digits at
 their binary weight. Of the 10,000 single-bit changes of the 1,000 canonical declets, 640 give another canonical declet
 with the same value modulo 9. The DPD encoder and the result port register are therefore outside the check.
 
@@ -503,10 +565,19 @@ and the check flags it 2 cycles later when checking is enabled.
 The bit is named by format, field and index. Coefficient bit 4k + j is bit j of decimal digit k, with digit 0 the least
 significant, giving 64 coefficient bits for decimal64 and 136 for decimal128. Exponent bit n is bit n of the binary
 biased exponent, 10 bits wide for decimal64 and 14 for decimal128. These are 224 bit positions in all. An index beyond
-the field's width inverts nothing but still uses up the arm. A coefficient flip can make a digit code above 9, which the encoder turns into DPD
-through its logic alone, so the port value is then not a meaningful number. An exponent flip can likewise leave the
-format's exponent range. Compare results are never injected.
+the field's width inverts nothing but still uses up the arm. A coefficient flip can make a digit code above 9, which
+the encoder turns into DPD through its logic alone, so the port value is then not a meaningful number. An exponent flip
+can likewise leave the format's exponent range. Compare results are never injected.
 
+The control field names the sign (index 0) and the two bits of the result's class code (index 1 for bit 0, index 2 for
+bit 1), 3 positions in each format. A control injection takes the next add, subtract or multiply result of the chosen
+format whether it is finite, an infinity or a NaN, so that a false special and a flipped special are both exercised. A
+class code of 3 in the result register is encoded on the port as a NaN.
+
+An AXI reset cancels the injector: an armed injection, and an arm accepted before the reset that has not yet reached
+the core domain, are dropped, and no injection is applied from the first core cycle of the AXI reset. The injector's
+format, field and index return to their reset values with the rest of INJECT, so an injection that survived the reset
+would corrupt a bit that nobody chose.
 
 Resets
 ======
@@ -518,9 +589,10 @@ sampled high again, and the AXI domain (``s_axi_aresetn`` on ``aclk``) likewise.
 A core reset alone discards the operations in flight, ignores issues and writebacks presented during the reset, clears
 the error status, count and log and disarms the injector. The macros are not reset, so the registers keep their content
 and residues only for writebacks made 3 or more cycles before the reset began. CTRL and INJECT keep their values. An AXI
-reset alone returns CTRL and INJECT to their reset values and drops a pending AXI response, while the core domain runs
-on undisturbed. The arm and clear requests cross to the core domain as toggles, and a reset of either domain alone
-neither fires nor loses one. No port accepts a transfer while the logic behind it is in reset, apart from one boundary
+reset alone returns CTRL and INJECT to their reset values, cancels a pending injection and drops a pending AXI
+response, while the rest of the core domain runs on undisturbed. The arm and clear requests cross to the core domain as
+toggles, and a reset of either domain alone never fires one. A core reset loses none, and an AXI reset loses only an
+arm, which it cancels on purpose. No port accepts a transfer while the logic behind it is in reset, apart from one boundary
 case of the registered AXI ready outputs. The cycle-level behaviour, and the first cycle after each reset, are given in
 the Longspur-DFU Interface document, section Resets.
 
@@ -809,6 +881,13 @@ the 5% derate applies to the path inside the block, so both come out of the time
 first. In ``shift`` every port has 4 ns each way against the 10 ns period, 40% of it. Every port is timed with a BUFx4
 driver and a 5 fF load.
 
+The issue, writeback, result and check signals are registered at the port. The AXI4-Lite inputs instead drive the
+next-state logic of the aclk registers directly, without a register of their own. This is needed for
+``s_axi_bready`` and ``s_axi_rready`` in particular. Registered, either would be seen one aclk cycle late, so the slave
+could not drop ``s_axi_bvalid`` or ``s_axi_rvalid`` at the edge that completes the response. A master that holds its
+ready high would then take a second response, and dropping the valid after one cycle instead would lose a response
+whenever the ready is low. The 830 ps input budget leaves 1,253 ps of the aclk period for this logic.
+
 
 Known gaps
 ==========
@@ -826,11 +905,14 @@ Known gaps
      - Outside the check, because the regenerator reads the BCD result register and DPD cannot be checked by mod 9
        (640 of 10,000 single-bit declet changes keep the residue).
    * - Infinities and NaNs
-     - Skip both comparisons, including every compare with a NaN or an infinity operand, so their coefficient,
-       payload and exponent fields are not checked.
-   * - Sign, class, flags and compare outcome
-     - Not covered by residues. A wrong sign, a wrong choice between a finite and a special result, a wrong flag or a
-       wrong compare outcome passes the check.
+     - Skip the r9 comparison, including every compare with a NaN or an infinity operand, so a NaN payload is not
+       checked. Their sign and class are checked through r3.
+   * - Sign and class decisions
+     - The prediction takes the swap, negative-window and exact-zero decisions and the overflow selects from the
+       datapath, so an error in one of those decisions is not detected. A storage error that turns a finite operand
+       into an infinity or NaN changes the predicted class along with the result and is not detected either.
+   * - Flags and compare outcome
+     - Not covered by residues. A wrong flag or a wrong compare outcome passes the check.
    * - Shift counts and control
      - A shift by whole digits leaves r9 unchanged, and the prediction takes the dropped digits and the exponent
        offsets from the datapath itself, so a wrong alignment or normalization shift count is not detected. The

@@ -273,6 +273,7 @@ module dfu
   logic               s8_chk_borrow;
   logic [3:0]         s8_chk_drop_r9;
   logic [1:0]         s8_chk_exp_off_r3;
+  logic               s8_chk_zero;
 
   dfu_bcd_add u_bcd_add (
     .clk               (clk),
@@ -314,7 +315,8 @@ module dfu
     .s8_chk_neg        (s8_chk_neg),
     .s8_chk_borrow     (s8_chk_borrow),
     .s8_chk_drop_r9    (s8_chk_drop_r9),
-    .s8_chk_exp_off_r3 (s8_chk_exp_off_r3)
+    .s8_chk_exp_off_r3 (s8_chk_exp_off_r3),
+    .s8_chk_zero       (s8_chk_zero)
   );
 
   // multiply path
@@ -385,6 +387,7 @@ module dfu
   logic         inj_armed;
   logic         inj_fmt;
   logic         inj_field;
+  logic         inj_control;
   logic [7:0]   inj_index;
   logic         inj_applied;
   logic         s10_valid;
@@ -400,6 +403,7 @@ module dfu
   logic         s10_chk_inc;
   logic [1:0]   s10_chk_adj_r3;
   logic         s10_chk_max;
+  logic         s10_chk_inf;
 
   dfu_round u_round (
     .clk            (clk),
@@ -421,6 +425,7 @@ module dfu
     .inj_armed      (inj_armed),
     .inj_fmt        (inj_fmt),
     .inj_field      (inj_field),
+    .inj_control    (inj_control),
     .inj_index      (inj_index),
     .inj_applied    (inj_applied),
     .s10_valid      (s10_valid),
@@ -435,7 +440,8 @@ module dfu
     .s10_chk_drop_r9 (s10_chk_drop_r9),
     .s10_chk_inc     (s10_chk_inc),
     .s10_chk_adj_r3  (s10_chk_adj_r3),
-    .s10_chk_max     (s10_chk_max)
+    .s10_chk_max     (s10_chk_max),
+    .s10_chk_inf     (s10_chk_inf)
   );
 
   // result port
@@ -480,24 +486,33 @@ module dfu
     .res_b_r9          (res_b_r9),
     .res_b_r3          (res_b_r3),
     .res_b_ok          (res_b_ok),
+    .s2_op             (s2_op),
+    .s2_a_sign         (s2_a_sign),
+    .s2_a_class        (s2_a_class),
     .s2_a_coef         (s2_a_coef),
     .s2_a_exp          (s2_a_exp),
+    .s2_b_sign         (s2_b_sign),
+    .s2_b_class        (s2_b_class),
     .s2_b_coef         (s2_b_coef),
     .s2_b_exp          (s2_b_exp),
     .s8_op             (s8_op),
+    .s8_rm             (s8_rm),
     .s8_chk_swap       (s8_chk_swap),
+    .s8_chk_zero       (s8_chk_zero),
     .s8_chk_sub        (s8_chk_sub),
     .s8_chk_neg        (s8_chk_neg),
     .s8_chk_borrow     (s8_chk_borrow),
     .s8_chk_drop_r9    (s8_chk_drop_r9),
     .s8_chk_exp_off_r3 (s8_chk_exp_off_r3),
     .s10_kind          (s10_kind),
+    .s10_sign          (s10_sign),
     .s10_coef          (s10_coef),
     .s10_exp           (s10_exp),
     .s10_chk_drop_r9   (s10_chk_drop_r9),
     .s10_chk_inc       (s10_chk_inc),
     .s10_chk_adj_r3    (s10_chk_adj_r3),
     .s10_chk_max       (s10_chk_max),
+    .s10_chk_inf       (s10_chk_inf),
     .s12_valid         (s12_valid),
     .s12_tag           (s12_tag),
     .chk_valid         (chk_valid),
@@ -511,7 +526,6 @@ module dfu
     .err_regen_r3      (err_regen_r3)
   );
 
-  // control registers
   // control registers
   // The AXI inputs go straight into aclk logic, because the handshake needs the present cycle's valids and readies.
   dfu_axi_regs u_axi_regs (
@@ -550,6 +564,7 @@ module dfu
     .inj_armed       (inj_armed),
     .inj_fmt         (inj_fmt),
     .inj_field       (inj_field),
+    .inj_control     (inj_control),
     .inj_index       (inj_index)
   );
 

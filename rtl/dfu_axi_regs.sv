@@ -34,6 +34,7 @@ module dfu_axi_regs (
   output logic        inj_armed,
   output logic        inj_fmt,
   output logic        inj_field,
+  output logic        inj_control,
   output logic [7:0]  inj_index
 );
 
@@ -89,6 +90,7 @@ module dfu_axi_regs (
   logic       ctrl_check_enable;
   logic       inject_fmt;
   logic       inject_field;
+  logic       inject_control;
   logic [7:0] inject_index;
   logic       arm_toggle;
   logic       clear_toggle;
@@ -101,6 +103,7 @@ module dfu_axi_regs (
       ctrl_check_enable <= 1'b1;
       inject_fmt <= 1'b0;
       inject_field <= 1'b0;
+      inject_control <= 1'b0;
       inject_index <= 8'd0;
       arm_toggle <= 1'b0;
       clear_toggle <= 1'b0;
@@ -114,6 +117,7 @@ module dfu_axi_regs (
       if (write_word == WORD_INJECT && s_axi_wstrb[1]) begin
         inject_field <= s_axi_wdata[8];
         inject_fmt <= s_axi_wdata[9];
+        inject_control <= s_axi_wdata[10];
       end
       if (write_word == WORD_COMMAND && s_axi_wstrb[0] && s_axi_wdata[0]) begin
         arm_toggle <= !arm_toggle;
@@ -128,7 +132,8 @@ module dfu_axi_regs (
   // The toggle copies have no reset, so a reset of one domain alone makes up no request. They hold while the core is
   // in reset, so a request accepted then is applied in the first cycle after it. While the AXI reset is seen they
   // follow the toggles back to 0 under the event mask. The AXI reset is seen one core cycle late, which masks the
-  // cycle after a toggle is reset but lets a toggle flipped at the last edge before that reset through.
+  // cycle after a toggle is reset but lets a clear flipped at the last edge before that reset through. An arm is
+  // masked by the AXI reset itself as well, because the reset cancels the injection it asked for.
   logic arm_seen;
   logic clear_seen;
   logic areset_seen;
@@ -151,11 +156,12 @@ module dfu_axi_regs (
     check_enable <= ctrl_check_enable;
     inj_fmt <= inject_fmt;
     inj_field <= inject_field;
+    inj_control <= inject_control;
     inj_index <= inject_index;
   end
 
   assign event_mask = reset || areset_seen;
-  assign arm_event = arm_toggle != arm_seen && !event_mask;
+  assign arm_event = arm_toggle != arm_seen && !event_mask && !areset;
   assign clear_event = clear_toggle != clear_seen && !event_mask;
 
   // status, count and log
@@ -164,6 +170,7 @@ module dfu_axi_regs (
   logic        log_valid;
   logic [15:0] error_count;
   logic [18:0] error_log;
+  logic        armed;
 
   logic        error_kept;
   logic        illegal_kept;
@@ -182,7 +189,7 @@ module dfu_axi_regs (
       log_valid <= 1'b0;
       error_count <= 16'd0;
       error_log <= 19'd0;
-      inj_armed <= 1'b0;
+      armed <= 1'b0;
     end else begin
       status_error <= error_kept || err_pulse;
       status_illegal <= illegal_kept || illegal_pulse;
@@ -197,13 +204,16 @@ module dfu_axi_regs (
       end else if (clear_event) begin
         error_log <= 19'd0;
       end
-      if (inj_applied) begin
-        inj_armed <= 1'b0;
+      if (inj_applied || areset) begin
+        armed <= 1'b0;
       end else if (arm_event) begin
-        inj_armed <= 1'b1;
+        armed <= 1'b1;
       end
     end
   end
+
+  // the injector stops at the first core edge of an AXI reset, ahead of the armed flop
+  assign inj_armed = armed && !areset;
 
   // read data
   logic [31:0] read_value;
@@ -211,10 +221,10 @@ module dfu_axi_regs (
   always_comb begin
     case (s_axi_araddr[11:2])
       WORD_CTRL: read_value = {31'd0, ctrl_check_enable};
-      WORD_STATUS: read_value = {28'd0, log_valid, inj_armed, status_illegal, status_error};
+      WORD_STATUS: read_value = {28'd0, log_valid, armed, status_illegal, status_error};
       WORD_ERROR_COUNT: read_value = {16'd0, error_count};
       WORD_ERROR_LOG: read_value = {13'd0, error_log};
-      WORD_INJECT: read_value = {22'd0, inject_fmt, inject_field, inject_index};
+      WORD_INJECT: read_value = {21'd0, inject_control, inject_fmt, inject_field, inject_index};
       default: read_value = 32'd0;
     endcase
   end

@@ -42,7 +42,8 @@ module dfu_bcd_add
   output logic s8_chk_neg,
   output logic s8_chk_borrow,
   output logic [3:0] s8_chk_drop_r9,
-  output logic [1:0] s8_chk_exp_off_r3
+  output logic [1:0] s8_chk_exp_off_r3,
+  output logic s8_chk_zero
 );
 
   // digit sums, each with and without an incoming carry
@@ -309,6 +310,7 @@ module dfu_bcd_add
   logic s7_borrow;
   logic [3:0] s7_drop_r9;
   logic [1:0] s7_exp_off_r3;
+  logic s7_zero;
   logic signed [15:0] s7_exp;
   logic signed [15:0] s7_pref_exp;
   logic s7_clk;
@@ -345,6 +347,7 @@ module dfu_bcd_add
     s7_borrow <= s6_borrow;
     s7_drop_r9 <= s6_drop_r9;
     s7_exp_off_r3 <= s6_exp_off_r3;
+    s7_zero <= exact_zero;
     s7_exp <= s6_exp;
     s7_pref_exp <= s6_pref_exp;
   end
@@ -389,6 +392,7 @@ module dfu_bcd_add
     s8_chk_borrow <= s7_borrow;
     s8_chk_drop_r9 <= s7_drop_r9;
     s8_chk_exp_off_r3 <= s7_exp_off_r3;
+    s8_chk_zero <= s7_zero;
   end
 
 endmodule

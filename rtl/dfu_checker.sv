@@ -15,15 +15,22 @@ module dfu_checker
   input  logic [1:0]   res_b_r3,
   input  logic         res_b_ok,
 
-  // decoded operands, for residues that are not usable
+  // decoded operands
+  input  logic [1:0]   s2_op,
+  input  logic         s2_a_sign,
+  input  logic [1:0]   s2_a_class,
   input  logic [135:0] s2_a_coef,
   input  logic [13:0]  s2_a_exp,
+  input  logic         s2_b_sign,
+  input  logic [1:0]   s2_b_class,
   input  logic [135:0] s2_b_coef,
   input  logic [13:0]  s2_b_exp,
 
   // window information from the add path
   input  logic [1:0]   s8_op,
+  input  logic [2:0]   s8_rm,
   input  logic         s8_chk_swap,
+  input  logic         s8_chk_zero,
   input  logic         s8_chk_sub,
   input  logic         s8_chk_neg,
   input  logic         s8_chk_borrow,
@@ -32,12 +39,14 @@ module dfu_checker
 
   // rounding information and the BCD result register
   input  logic [1:0]   s10_kind,
+  input  logic         s10_sign,
   input  logic [135:0] s10_coef,
   input  logic [13:0]  s10_exp,
   input  logic [3:0]   s10_chk_drop_r9,
   input  logic         s10_chk_inc,
   input  logic [1:0]   s10_chk_adj_r3,
   input  logic         s10_chk_max,
+  input  logic         s10_chk_inf,
 
   // tag chain
   input  logic         s12_valid,
@@ -73,12 +82,6 @@ module dfu_checker
     logic [7:0] product;
     product = {4'd0, a} * {4'd0, b};
     return 4'(product % 8'd9);
-  endfunction
-
-  function automatic logic [1:0] add3(input logic [1:0] a, input logic [1:0] b);
-    logic [2:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
   endfunction
 
   // valid chain
@@ -165,6 +168,54 @@ module dfu_checker
     .r3(b_exp_r3)
   );
 
+  // cycle 2: sign and class of the result from the operands
+  // This repeats the special-value rules of the add path on purpose, so that the prediction never reads the
+  // datapath's own sign and class flops.
+  logic a_inf;
+  logic a_nan;
+  logic a_snan;
+  logic a_zero;
+  logic b_inf;
+  logic b_nan;
+  logic b_snan;
+  logic b_zero;
+  logic operand_mul;
+  logic b_sign_effective;
+  logic take_a_nan;
+  logic invalid_clash;
+  logic [1:0] operand_class;
+  logic operand_sign;
+
+  assign a_inf = s2_a_class == CLASS_INF;
+  assign a_nan = s2_a_class[1];
+  assign a_snan = s2_a_class == CLASS_SNAN;
+  assign a_zero = (s2_a_class == CLASS_FINITE) & (s2_a_coef == '0);
+  assign b_inf = s2_b_class == CLASS_INF;
+  assign b_nan = s2_b_class[1];
+  assign b_snan = s2_b_class == CLASS_SNAN;
+  assign b_zero = (s2_b_class == CLASS_FINITE) & (s2_b_coef == '0);
+  assign operand_mul = s2_op == OP_MUL;
+  assign b_sign_effective = s2_b_sign ^ (s2_op == OP_SUB || s2_op == OP_CMP);
+  assign take_a_nan = a_snan | (a_nan & ~b_snan);
+  assign invalid_clash = operand_mul ? ((a_inf & b_zero) | (b_inf & a_zero))
+                                     : (a_inf & b_inf & (s2_a_sign != b_sign_effective));
+
+  // a finite result keeps A's sign here and takes its final sign in cycle 8
+  always_comb begin
+    operand_class = KIND_FINITE;
+    operand_sign = s2_a_sign;
+    if (a_nan | b_nan) begin
+      operand_class = KIND_NAN;
+      operand_sign = take_a_nan ? s2_a_sign : s2_b_sign;
+    end else if (invalid_clash) begin
+      operand_class = KIND_NAN;
+      operand_sign = 1'b0;
+    end else if (a_inf | b_inf) begin
+      operand_class = KIND_INF;
+      operand_sign = operand_mul ? (s2_a_sign ^ s2_b_sign) : (a_inf ? s2_a_sign : b_sign_effective);
+    end
+  end
+
   // s3: stored residues, and the generated ones only when a stored one is not usable
   logic clk_s3;
   logic clk_s3_generated;
@@ -187,6 +238,11 @@ module dfu_checker
   logic [3:0] s3_b_r9;
   logic [1:0] s3_b_r3;
   logic       s3_b_ok;
+  logic [1:0] s3_a_control;
+  logic [1:0] s3_b_control;
+  logic [1:0] s3_class;
+  logic       s3_sign;
+  logic       s3_b_sign;
   always_ff @(posedge clk_s3) begin
     s3_a_r9 <= s2_a_r9;
     s3_a_r3 <= s2_a_r3;
@@ -194,6 +250,11 @@ module dfu_checker
     s3_b_r9 <= s2_b_r9;
     s3_b_r3 <= s2_b_r3;
     s3_b_ok <= s2_b_ok;
+    s3_a_control <= control_residue(s2_a_sign, s2_a_class);
+    s3_b_control <= control_residue(s2_b_sign, s2_b_class);
+    s3_class <= operand_class;
+    s3_sign <= operand_sign;
+    s3_b_sign <= b_sign_effective;
   end
 
   logic [3:0] s3_a_low_r9;
@@ -211,17 +272,20 @@ module dfu_checker
     s3_b_exp_r3 <= b_exp_r3;
   end
 
-  // cycle 4: operand residues
-  logic [11:0] operand_residues;
+  // cycle 4: operand residues; a stored r3 less the operand's sign and class leaves its exponent residue
+  logic [15:0] operand_residues;
   assign operand_residues[11:8] = s3_a_ok ? s3_a_r9 : add9(s3_a_low_r9, s3_a_high_r9);
-  assign operand_residues[7:6] = s3_a_ok ? s3_a_r3 : s3_a_exp_r3;
+  assign operand_residues[7:6] = s3_a_ok ? sub3(s3_a_r3, s3_a_control) : s3_a_exp_r3;
   assign operand_residues[5:2] = s3_b_ok ? s3_b_r9 : add9(s3_b_low_r9, s3_b_high_r9);
-  assign operand_residues[1:0] = s3_b_ok ? s3_b_r3 : s3_b_exp_r3;
+  assign operand_residues[1:0] = s3_b_ok ? sub3(s3_b_r3, s3_b_control) : s3_b_exp_r3;
+  assign operand_residues[15:14] = s3_class;
+  assign operand_residues[13] = s3_sign;
+  assign operand_residues[12] = s3_b_sign;
 
   // s4 to s8: operand residues wait for the window
   for (genvar stage = 4; stage <= 8; stage++) begin : g_carry
     logic clk_stage;
-    logic [11:0] residues;
+    logic [15:0] residues;
     dfu_clock_gate u_gate (
       .clk(clk),
       .enable(valid[stage-1]),
@@ -248,6 +312,33 @@ module dfu_checker
   assign a_r3 = g_carry[8].residues[7:6];
   assign b_r9 = g_carry[8].residues[5:2];
   assign b_r3 = g_carry[8].residues[1:0];
+
+  // cycle 9: sign of a finite result, from the operand signs and the window's swap, complement and zero
+  logic [1:0] window_class;
+  logic       operand_a_sign;
+  logic       operand_b_sign;
+  logic       left_sign;
+  logic       effective_sub;
+  logic       window_sign;
+  assign window_class = g_carry[8].residues[15:14];
+  assign operand_a_sign = g_carry[8].residues[13];
+  assign operand_b_sign = g_carry[8].residues[12];
+  assign left_sign = s8_chk_swap ? operand_b_sign : operand_a_sign;
+  assign effective_sub = operand_a_sign ^ operand_b_sign;
+
+  always_comb begin
+    if (window_class != KIND_FINITE) begin
+      window_sign = operand_a_sign;
+    end else if (s8_op == OP_MUL) begin
+      window_sign = effective_sub;
+    end else if (s8_chk_zero & effective_sub) begin
+      window_sign = s8_rm == RM_DOWNWARD;
+    end else if (s8_chk_zero) begin
+      window_sign = left_sign;
+    end else begin
+      window_sign = left_sign ^ s8_chk_neg;
+    end
+  end
 
   logic [3:0] left_r9;
   logic [3:0] right_r9;
@@ -294,23 +385,38 @@ module dfu_checker
 
   logic [3:0] s9_window_r9;
   logic [1:0] s9_window_r3;
+  logic [1:0] s9_window_class;
+  logic       s9_window_sign;
   logic [3:0] s10_window_r9;
   logic [1:0] s10_window_r3;
+  logic [1:0] s10_window_class;
+  logic       s10_window_sign;
   always_ff @(posedge clk_s9) begin
     s9_window_r9 <= window_r9;
     s9_window_r3 <= window_r3;
+    s9_window_class <= window_class;
+    s9_window_sign <= window_sign;
   end
   always_ff @(posedge clk_s10) begin
     s10_window_r9 <= s9_window_r9;
     s10_window_r3 <= s9_window_r3;
+    s10_window_class <= s9_window_class;
+    s10_window_sign <= s9_window_sign;
   end
 
   // cycle 11: prediction of the result, first half of the regeneration
+  logic [1:0] predicted_class;
+  logic       predicted_finite;
   logic [3:0] predicted_r9;
+  logic [1:0] predicted_exp_r3;
   logic [1:0] predicted_r3;
-  // the largest finite number is all nines at the top exponent, which is 2 mod 3 in both formats
+  assign predicted_class = (s10_window_class != KIND_FINITE) ? s10_window_class : s10_chk_inf ? KIND_INF : KIND_FINITE;
+  assign predicted_finite = predicted_class == KIND_FINITE;
   assign predicted_r9 = s10_chk_max ? 4'd0 : add9(sub9(s10_window_r9, s10_chk_drop_r9), {3'd0, s10_chk_inc});
-  assign predicted_r3 = s10_chk_max ? 2'd2 : add3(s10_window_r3, s10_chk_adj_r3);
+  // the largest finite number is all nines at the top exponent, which is 2 mod 3 in both formats
+  assign predicted_exp_r3 = s10_chk_max ? 2'd2 : add3(s10_window_r3, s10_chk_adj_r3);
+  // an infinity or nan counts its exponent as 0
+  assign predicted_r3 = add3(predicted_finite ? predicted_exp_r3 : 2'd0, control_residue(s10_window_sign, predicted_class));
 
   logic [3:0] result_low_r9;
   logic [3:0] result_high_r9;
@@ -352,12 +458,12 @@ module dfu_checker
   logic [3:0] s11_high_r9;
   logic [1:0] s11_regen_r3;
   always_ff @(posedge clk_s11) begin
-    s11_finite <= (s10_kind == KIND_FINITE);
+    s11_finite <= predicted_finite;
     s11_predicted_r9 <= predicted_r9;
     s11_predicted_r3 <= predicted_r3;
     s11_low_r9 <= result_low_r9;
     s11_high_r9 <= result_high_r9;
-    s11_regen_r3 <= result_exp_r3;
+    s11_regen_r3 <= add3(result_exp_r3, control_residue(s10_sign, s10_kind));
   end
 
   // cycle 12: second half of the regeneration
@@ -382,11 +488,11 @@ module dfu_checker
     s12_regen_r3 <= s11_regen_r3;
   end
 
-  // cycle 13: compare; infinities and NaNs are not checked
+  // cycle 13: compare; r9 only where the prediction is finite
   logic mismatch;
   logic error;
-  assign mismatch = (s12_predicted_r9 != s12_regen_r9) | (s12_predicted_r3 != s12_regen_r3);
-  assign error = s12_valid & valid[12] & s12_finite & check_enable & mismatch;
+  assign mismatch = (s12_finite & (s12_predicted_r9 != s12_regen_r9)) | (s12_predicted_r3 != s12_regen_r3);
+  assign error = s12_valid & valid[12] & check_enable & mismatch;
 
   always_ff @(posedge clk) begin
     if (reset) begin

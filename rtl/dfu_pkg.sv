@@ -54,4 +54,18 @@ package dfu_pkg;
   localparam int WINDOW_DIGITS = 37;
   localparam int PRODUCT_DIGITS = 32;
 
+  // mod-3 arithmetic on residues 0 to 2
+  function automatic logic [1:0] add3(input logic [1:0] a, input logic [1:0] b);
+    return 2'(({1'b0, a} + {1'b0, b}) % 3'd3);
+  endfunction
+
+  function automatic logic [1:0] sub3(input logic [1:0] a, input logic [1:0] b);
+    return add3(a, (b == 2'd0) ? 2'd0 : 2'(3'd3 - {1'b0, b}));
+  endfunction
+
+  // sign plus class code, mod 3; the class code is at its binary weight, so code 3 counts as 0
+  function automatic logic [1:0] control_residue(input logic sign, input logic [1:0] class_code);
+    return add3({1'b0, sign}, (class_code == 2'd3) ? 2'd0 : class_code);
+  endfunction
+
 endpackage

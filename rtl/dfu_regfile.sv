@@ -99,6 +99,8 @@ module dfu_regfile
   logic [9:0]   decode_even_exp;
   logic [63:0]  decode_odd_coef;
   logic [9:0]   decode_odd_exp;
+  logic [1:0]   decode_even_control;
+  logic [1:0]   decode_odd_control;
 
   logic [131:0] d128_trailing;
   logic [59:0]  even_trailing;
@@ -138,6 +140,25 @@ module dfu_regfile
     return combination[4:3];
   endfunction
 
+  // class code of a written value: 1 infinity, 2 quiet nan, 3 signaling nan
+  function automatic logic [1:0] class_code(input logic [4:0] combination, input logic signaling);
+    if (combination == 5'b11110) begin
+      return 2'd1;
+    end
+    if (combination == 5'b11111) begin
+      return {1'b1, signaling};
+    end
+    return 2'd0;
+  endfunction
+
+  logic [1:0] d128_class;
+  logic [1:0] even_class;
+  logic [1:0] odd_class;
+
+  assign d128_class = class_code(wb_data_q[126:122], wb_data_q[121]);
+  assign even_class = d128_class;
+  assign odd_class = class_code(wb_data_q[62:58], wb_data_q[57]);
+
   logic decode_clk;
 
   dfu_clock_gate u_decode_gate (
@@ -150,11 +171,13 @@ module dfu_regfile
   always_ff @(posedge decode_clk) begin
     decode_row <= wb_tag_q[6:1];
     decode_d128_coef <= {leading_digit(wb_data_q[126:122]), d128_trailing};
-    decode_d128_exp <= {exponent_msbs(wb_data_q[126:123]), wb_data_q[121:110]};
+    decode_d128_exp <= (d128_class != 2'd0) ? 14'd0 : {exponent_msbs(wb_data_q[126:123]), wb_data_q[121:110]};
     decode_even_coef <= {leading_digit(wb_data_q[126:122]), even_trailing};
-    decode_even_exp <= {exponent_msbs(wb_data_q[126:123]), wb_data_q[121:114]};
+    decode_even_exp <= (even_class != 2'd0) ? 10'd0 : {exponent_msbs(wb_data_q[126:123]), wb_data_q[121:114]};
     decode_odd_coef <= {leading_digit(wb_data_q[62:58]), odd_trailing};
-    decode_odd_exp <= {exponent_msbs(wb_data_q[62:59]), wb_data_q[57:50]};
+    decode_odd_exp <= (odd_class != 2'd0) ? 10'd0 : {exponent_msbs(wb_data_q[62:59]), wb_data_q[57:50]};
+    decode_even_control <= control_residue(wb_data_q[127], even_class);
+    decode_odd_control <= control_residue(wb_data_q[63], odd_class);
   end
 
   always_ff @(posedge clk) begin
@@ -185,24 +208,33 @@ module dfu_regfile
     .r9     (odd_r9)
   );
 
-  logic [1:0] d128_r3;
-  logic [1:0] even_r3;
-  logic [1:0] odd_r3;
+  logic [1:0] d128_exp_r3;
+  logic [1:0] even_exp_r3;
+  logic [1:0] odd_exp_r3;
 
   dfu_residue3_gen #(.BITS(14)) u_d128_exponent (
     .value (decode_d128_exp),
-    .r3    (d128_r3)
+    .r3    (d128_exp_r3)
   );
 
   dfu_residue3_gen #(.BITS(10)) u_even_exponent (
     .value (decode_even_exp),
-    .r3    (even_r3)
+    .r3    (even_exp_r3)
   );
 
   dfu_residue3_gen #(.BITS(10)) u_odd_exponent (
     .value (decode_odd_exp),
-    .r3    (odd_r3)
+    .r3    (odd_exp_r3)
   );
+
+  // r3 covers exponent, sign and class; a pair's sign and class sit in the even half
+  logic [1:0] d128_r3;
+  logic [1:0] even_r3;
+  logic [1:0] odd_r3;
+
+  assign d128_r3 = add3(d128_exp_r3, decode_even_control);
+  assign even_r3 = add3(even_exp_r3, decode_even_control);
+  assign odd_r3 = add3(odd_exp_r3, decode_odd_control);
 
   logic [1:0] store_en;
   logic [5:0] store_row;

@@ -24,6 +24,7 @@ module dfu_round
   input  logic               inj_armed,
   input  logic               inj_fmt,
   input  logic               inj_field,
+  input  logic               inj_control,
   input  logic [7:0]         inj_index,
   output logic               inj_applied,
 
@@ -42,7 +43,8 @@ module dfu_round
   output logic [3:0]         s10_chk_drop_r9,
   output logic               s10_chk_inc,
   output logic [1:0]         s10_chk_adj_r3,
-  output logic               s10_chk_max
+  output logic               s10_chk_max,
+  output logic               s10_chk_inf
 );
 
   localparam int DIGITS = WINDOW_DIGITS;
@@ -442,18 +444,25 @@ module dfu_round
     endcase
   end
 
-  // injector: invert one bit of the next finite add, subtract or multiply result of the named format
+  // injector: invert one bit of the next add, subtract or multiply result of the named format, finite unless a
+  // control bit is named
   logic [135:0] coef_select;
   logic [13:0]  exp_select;
+  logic         sign_select;
+  logic [1:0]   kind_select;
   for (genvar j = 0; j < 136; j++) begin : g_coef_select
-    assign coef_select[j] = ~inj_field & (inj_index == 8'(j)) & ((j < 64) | inj_fmt);
+    assign coef_select[j] = ~inj_control & ~inj_field & (inj_index == 8'(j)) & ((j < 64) | inj_fmt);
   end
   for (genvar j = 0; j < 14; j++) begin : g_exp_select
-    assign exp_select[j] = inj_field & (inj_index == 8'(j)) & ((j < 10) | inj_fmt);
+    assign exp_select[j] = ~inj_control & inj_field & (inj_index == 8'(j)) & ((j < 10) | inj_fmt);
   end
+  assign sign_select = inj_control & (inj_index == 8'd0);
+  assign kind_select[0] = inj_control & (inj_index == 8'd1);
+  assign kind_select[1] = inj_control & (inj_index == 8'd2);
 
   logic inject;
-  assign inject = s9_valid & inj_armed & ~inj_applied & (kind_out == KIND_FINITE) & (s9_op != OP_CMP) & (s9_fmt == inj_fmt);
+  assign inject = s9_valid & inj_armed & ~inj_applied & (inj_control | (kind_out == KIND_FINITE)) & (s9_op != OP_CMP)
+                & (s9_fmt == inj_fmt);
 
   // the arm level falls one cycle after the pulse, so the pulse itself blocks a second flip
   always_ff @(posedge clk) begin
@@ -484,8 +493,8 @@ module dfu_round
   always_ff @(posedge clk_s10) begin
     s10_op <= s9_op;
     s10_fmt <= s9_fmt;
-    s10_kind <= kind_out;
-    s10_sign <= s9_sign;
+    s10_kind <= kind_out ^ (kind_select & {2{inject}});
+    s10_sign <= s9_sign ^ (sign_select & inject);
     s10_coef <= coef_out ^ (coef_select & {136{inject}});
     s10_exp <= exp_out ^ (exp_select & {14{inject}});
     s10_flags <= flags;
@@ -494,6 +503,7 @@ module dfu_round
     s10_chk_inc <= increment;
     s10_chk_adj_r3 <= adj_r3;
     s10_chk_max <= largest_select;
+    s10_chk_inf <= overflow & ~largest_select;
   end
 
 endmodule
