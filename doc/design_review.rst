@@ -7,6 +7,10 @@ concrete cases through it step by step, recomputed its budgets and reported only
 a worked failing case. The plan was then corrected. The table keeps each finding with its severity, the change made
 (or, for R11, the reason for none) and the test or run that covers it.
 
+A second review of the plan, from the requirements and the plan alone and with nothing run, gave the cases R12 to R16.
+Each was worked through the design as built and given a directed test. R12 and R15 held for the design too and were
+fixed. R13, R14 and R16 had already been handled while the design was written, and their tests confirm it.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -101,3 +105,40 @@ a worked failing case. The plan was then corrected. The table keeps each finding
        block. Sign-off is fed at the bump sites, the measured drop covers the whole path from bump to cell, and the 3%
        stands.
      - sign-off ir check at the bump feed points
+   * - R12
+     - Add 3 + 4 and let the result's sign flop flip, giving -7. The plan predicted r3 from the exponents alone, so
+       both residues match and the error passes. Let the class flop flip from finite to NaN instead: the plan skipped
+       both comparisons for a special, and a NaN is accepted. The 224 injected positions hold no sign or class bit.
+     - high
+     - r3 covers the exponent, sign and class code of every value, stored residues included. The checker predicts the
+       sign and class from the decoded operands and the datapath's swap, complement and zero decisions, compares r3 for
+       every result and skips r9 only when the predicted class is special. The injector gained a control field.
+     - testbench run ``inject`` (control positions on finite and special results), checker unit bench
+   * - R13
+     - BVALID is high and the master holds BREADY high. With BREADY registered before use, the slave sees the
+       handshake a cycle late, holds BVALID one more cycle, and the master takes a second response. RVALID is alike.
+     - high
+     - Already handled: the AXI4-Lite inputs drive the next-state logic of the aclk registers directly, as the
+       specification's port timing section states, with the 830 ps budget.
+     - testbench run ``axi``, masters that hold BREADY and RREADY high through back-to-back transfers
+   * - R14
+     - Registers 10 and 11 are written together as decimal128, then 11 is rewritten alone. If a decimal128 read took
+       the stored residue by register 10's flag, the stale pair residue would flag a correct result on every retry.
+     - medium
+     - Already handled: a decimal128 read uses the stored residue only when both format flags record a whole-pair
+       write, and regenerates the residues from the read data otherwise.
+     - testbench run ``regfile``, pairs with one half rewritten
+   * - R15
+     - The injector is armed for a decimal128 exponent bit, and an AXI reset alone returns INJECT to decimal64
+       coefficient bit 0 while the core-side arm stays. The next finite decimal64 result is corrupted, unasked.
+     - medium
+     - An AXI reset disarms the injector and cancels an arm still crossing, and no injection is applied from the
+       first core cycle of the reset.
+     - testbench run ``axi_reset``, reset between arm and result
+   * - R16
+     - During a core reset alone the AXI slave accepts an arm and returns OKAY. If the core copy of the toggle
+       followed during the reset, the event would be masked and the arm lost.
+     - medium
+     - Already handled: the readies are held low from the second aclk cycle of a core reset, and the core copies of
+       the toggles hold while the core is in reset, so an arm accepted at the boundary is carried out after it.
+     - testbench run ``core_reset``, arm accepted in the first aclk cycle of the reset

@@ -444,8 +444,10 @@ operand in cycles 3 and 4. The arithmetic on such an operand is still checked, b
 DPD decoding is not.
 
 The stored r3 covers the sign and class of the written value, so the checker takes an operand's exponent residue as its
-stored r3 minus the sign and class code of the decoded operand. A storage error in the sign of a finite operand then
-shifts the predicted exponent residue of a finite result and is flagged. An operand without a usable stored residue
+stored r3 minus the sign and class code of the decoded operand. A storage error in the sign of R in an addition,
+subtraction or compare, or of either operand of a multiplication, then shifts the predicted exponent residue of a
+finite result and is flagged, unless the rounder substitutes the result. The exponent residue of L is not used by the
+prediction, so a storage error in L's sign is not detected. An operand without a usable stored residue
 takes its exponent residue from the decoded exponent.
 
 Prediction
@@ -536,7 +538,9 @@ Regeneration and comparison
 ---------------------------
 
 The result's residues are regenerated from the BCD result register, before DPD encoding, in cycles 11 and 12, and
-compared with the prediction in cycle 13. The regenerated r3 takes the register's exponent, sign and class flops. The
+compared with the prediction in cycle 13. The regenerated r3 takes the register's exponent, sign and class flops as
+they stand. The exponent flops of an infinity or NaN hold 0, and a class flop flipped away from finite leaves the
+exponent in place, which keeps every single-bit change visible. The
 r3 comparison is made for every result. The r9 comparison is skipped when the predicted class is an infinity or NaN,
 because such a result carries no coefficient that the prediction covers. The skip follows the predicted class, never the
 result's own class flops, so a flipped class flop cannot switch the check off. The encoded result would not serve, because DPD does not carry digits at
@@ -557,8 +561,8 @@ section Register map.
 Error injector
 --------------
 
-The injector exercises the check. Once armed, it inverts one bit of the BCD result register of the next finite add,
-subtract or multiply result of the chosen format. The flip is made at the D input of that register in ``dfu_round``, so
+The injector exercises the check. Once armed, it inverts one bit of the BCD result register of the next add, subtract
+or multiply result of the chosen format, which must be finite for a coefficient or exponent bit. The flip is made at the D input of that register in ``dfu_round``, so
 both the DPD encoder and the regenerator see it. The flipped result leaves on the result port as a real fault would,
 and the check flags it 2 cycles later when checking is enabled.
 
@@ -910,7 +914,9 @@ Known gaps
    * - Sign and class decisions
      - The prediction takes the swap, negative-window and exact-zero decisions and the overflow selects from the
        datapath, so an error in one of those decisions is not detected. A storage error that turns a finite operand
-       into an infinity or NaN changes the predicted class along with the result and is not detected either.
+       into an infinity or NaN changes the predicted class along with the result and is not detected either, nor is
+       a storage error in the sign of L. Two bit errors in the sign and class together can keep r3, for example both
+       class bits of a finite result (code 3, encoded as a NaN).
    * - Flags and compare outcome
      - Not covered by residues. A wrong flag or a wrong compare outcome passes the check.
    * - Shift counts and control

@@ -342,28 +342,29 @@ def check_chains(report, design, chains):
         return None, inverted
 
     def next_stage(net):
-        # the scan input or lockup latch that a net reaches through buffers, or the scan output port
+        # the scan input or lockup latch that a net reaches through buffers and inverter pairs, or the scan output
+        # port; timing repair may rebuffer a scan net with two inverters, so an odd count on the way is a fault
         found = []
-        frontier = [net]
+        frontier = [(net, 0)]
         seen = set()
         while frontier:
-            current = frontier.pop()
-            if current in seen:
+            current, inversions = frontier.pop()
+            if (current, inversions) in seen:
                 continue
-            seen.add(current)
+            seen.add((current, inversions))
             for inst, pin in design["nets"].get(current, {"pins": []})["pins"]:
                 if inst == "PIN" and pin.startswith("scan_out"):
-                    found.append(("PIN", pin))
+                    found.append(("PIN", pin, inversions))
                 elif inst == "PIN":
                     continue
                 elif pin == "SI" and master(inst).startswith("SDF"):
-                    found.append((inst, "SI"))
+                    found.append((inst, "SI", inversions))
                 elif pin == "D" and master(inst).startswith("DLL"):
-                    found.append((inst, "D"))
-                elif pin == "A" and master(inst).startswith("BUF"):
+                    found.append((inst, "D", inversions))
+                elif pin == "A" and master(inst).startswith(("BUF", "INV")):
                     output = net_of.get((inst, "Y"))
                     if output:
-                        frontier.append(output)
+                        frontier.append((output, inversions ^ master(inst).startswith("INV")))
         return found
 
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
@@ -389,7 +390,10 @@ def check_chains(report, design, chains):
             if len(stages) != 1:
                 faults.append(f"chain {chain} forks or stops after {length} flops at net {net}: {stages[:3]}")
                 break
-            inst, pin = stages[0]
+            inst, pin, inversions = stages[0]
+            if inversions:
+                faults.append(f"chain {chain} reaches {inst} {pin} through an odd number of inverters")
+                break
             if inst == "PIN":
                 if pin != f"scan_out[{chain}]":
                     faults.append(f"chain {chain} ends at {pin}")
