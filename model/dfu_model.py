@@ -46,6 +46,15 @@ COMPARE_LESS, COMPARE_EQUAL, COMPARE_GREATER, COMPARE_UNORDERED = 1, 2, 4, 8
 
 RESIDUE_SKIPPED = 0xFF
 
+# class codes of the r3 residue and of the result register
+CLASS_FINITE, CLASS_INFINITY, CLASS_QUIET, CLASS_SIGNALING = range(4)
+CLASS_CODES = {"finite": CLASS_FINITE, "infinity": CLASS_INFINITY, "quiet": CLASS_QUIET,
+               "signaling": CLASS_SIGNALING}
+
+# injector fields; control is INJECT.control, which overrides field
+FIELD_COEFFICIENT, FIELD_EXPONENT = 0, 1
+CONTROL_SIGN, CONTROL_CLASS_LOW, CONTROL_CLASS_HIGH = 0, 1, 2
+
 # datapath sizes
 FIELD_DIGITS = 34
 GUARD_DIGITS = 2
@@ -143,6 +152,14 @@ class Operand:
     @property
     def is_finite(self):
         return self.kind == "finite"
+
+    @property
+    def class_code(self):
+        return CLASS_CODES[self.kind]
+
+    @property
+    def is_zero(self):
+        return self.is_finite and self.coefficient == 0
 
 
 def trailing_value(trailing, fmt):
@@ -244,10 +261,27 @@ def coefficient_residue(value):
     return digit_sum(value) % 9
 
 
+def control_residue(sign, code):
+    return (sign + code) % 3
+
+
 def operand_residues(operand):
+    # (r9, r3) of any value; an infinity or NaN counts its exponent as 0 and has no r9
     if not operand.is_finite:
-        return None
-    return coefficient_residue(operand.coefficient), operand.exponent % 3
+        return RESIDUE_SKIPPED, control_residue(operand.sign, operand.class_code)
+    return (coefficient_residue(operand.coefficient),
+            (operand.exponent + control_residue(operand.sign, CLASS_FINITE)) % 3)
+
+
+def exponent_residue(operand, stored=None):
+    # a stored r3 less the decoded sign and class, or the decoded exponent when no stored residue is usable
+    if stored is not None:
+        return (stored[1] - control_residue(operand.sign, operand.class_code)) % 3
+    return operand.exponent % 3 if operand.is_finite else 0
+
+
+def coefficient_part(operand, stored=None):
+    return stored[0] if stored is not None else coefficient_residue(operand.coefficient)
 
 
 def bcd_code_residue(codes):
@@ -280,11 +314,6 @@ def port_flags(flags):
     return value
 
 
-def result_residues(operand):
-    residues = operand_residues(operand)
-    return residues if residues else (RESIDUE_SKIPPED, RESIDUE_SKIPPED)
-
-
 def check_opcode(opcode, rounding):
     if opcode not in LEGAL_OPCODES or not 0 <= rounding <= 4:
         raise ValueError(f"reserved opcode {opcode:x} or rounding direction {rounding}")
@@ -310,11 +339,9 @@ def execute(opcode, rounding, a_bits, b_bits):
         else:
             outcome = {-1: COMPARE_LESS, 0: COMPARE_EQUAL, 1: COMPARE_GREATER}[int(order)]
         flags = FLAG_INVALID if arithmetic.flags[decimal.InvalidOperation] else 0
-        difference = None
-        r9 = r3 = RESIDUE_SKIPPED
-        if a.is_finite and b.is_finite:
-            difference = from_decimal(context(fmt, rounding).subtract(x, y), fmt)
-            r9, r3 = result_residues(difference)
+        # the check covers the rounded difference A - B, specials included
+        difference = from_decimal(context(fmt, rounding).subtract(x, y), fmt)
+        r9, r3 = operand_residues(difference)
         return Result(outcome, flags, r9, r3, None, outcome, difference)
 
     if operation == OP_ADD:
@@ -326,7 +353,7 @@ def execute(opcode, rounding, a_bits, b_bits):
             raise ValueError("multiply is decimal64 only")
         value = arithmetic.multiply(x, y)
     result = from_decimal(value, fmt)
-    r9, r3 = result_residues(result)
+    r9, r3 = operand_residues(result)
     return Result(encode(result, fmt), port_flags(arithmetic.flags), r9, r3, result)
 
 
@@ -533,6 +560,7 @@ def datapath(opcode, rounding, a, b):
 
 # residue prediction from the operand residues and the datapath's counts
 def predict_window(operation, fmt, residues_a, residues_b, alignment):
+    # residues are (r9, exponent residue) here
     r9_a, r3_a = residues_a
     r9_b, r3_b = residues_b
     if operation == OP_MUL:
@@ -548,8 +576,7 @@ def predict_window(operation, fmt, residues_a, residues_b, alignment):
 
 
 def predict_result(window_residues, rounded, fmt):
-    if rounded.kind != "finite":
-        return RESIDUE_SKIPPED, RESIDUE_SKIPPED
+    # r9 and exponent residue of a finite result
     if rounded.largest:
         return 0, fmt.exponent_max % 3
     if rounded.zero_clamp:
@@ -559,16 +586,68 @@ def predict_result(window_residues, rounded, fmt):
     return r9, r3
 
 
-def predict(opcode, rounding, a, b, residues_a=None, residues_b=None):
-    # predicted (r9, r3) of the result, or of the compare's rounded difference
+def predict_special(operation, a, b):
+    # sign and class code of a result with an infinity or NaN operand
+    for operand, kind in ((a, "signaling"), (b, "signaling"), (a, "quiet"), (b, "quiet")):
+        if operand.kind == kind:
+            return operand.sign, CLASS_QUIET
+    if operation == OP_MUL:
+        if a.is_zero or b.is_zero:
+            return 0, CLASS_QUIET
+        return a.sign ^ b.sign, CLASS_INFINITY
+    sign_b = b.sign ^ int(operation != OP_ADD)
+    if a.kind == "infinity" and b.kind == "infinity" and a.sign != sign_b:
+        return 0, CLASS_QUIET
+    return (a.sign if a.kind == "infinity" else sign_b), CLASS_INFINITY
+
+
+def predict_sign(operation, rounding, a, b, alignment):
+    # sign of a finite result from the operand signs and the datapath's swap, complement and zero decisions
+    if operation == OP_MUL:
+        return a.sign ^ b.sign
+    sign_b = b.sign ^ int(operation != OP_ADD)
+    left_sign, right_sign = (sign_b, a.sign) if alignment.swap else (a.sign, sign_b)
+    if alignment.window == 0 and not alignment.sticky:
+        return int(rounding == RM_DOWNWARD) if left_sign != right_sign else left_sign
+    return left_sign ^ alignment.negative
+
+
+def predict_from(opcode, rounding, a, b, alignment, rounded, residues_a=None, residues_b=None):
+    # the checker's view: operands, stored residues and the datapath's decisions, never the result register
     fmt = opcode_format(opcode)
+    operation = opcode_operation(opcode)
     if not (a.is_finite and b.is_finite):
-        return RESIDUE_SKIPPED, RESIDUE_SKIPPED
-    residues_a = residues_a or operand_residues(a)
-    residues_b = residues_b or operand_residues(b)
-    alignment, rounded = datapath(opcode, rounding, a, b)
-    window_residues = predict_window(opcode_operation(opcode), fmt, residues_a, residues_b, alignment)
-    return predict_result(window_residues, rounded, fmt)
+        sign, code = predict_special(operation, a, b)
+        return RESIDUE_SKIPPED, control_residue(sign, code), sign, code
+    sign = predict_sign(operation, rounding, a, b, alignment)
+    if rounded.kind == "infinity":
+        return RESIDUE_SKIPPED, control_residue(sign, CLASS_INFINITY), sign, CLASS_INFINITY
+    window_residues = predict_window(operation, fmt,
+                                     (coefficient_part(a, residues_a), exponent_residue(a, residues_a)),
+                                     (coefficient_part(b, residues_b), exponent_residue(b, residues_b)),
+                                     alignment)
+    r9, exponent = predict_result(window_residues, rounded, fmt)
+    return r9, (exponent + control_residue(sign, CLASS_FINITE)) % 3, sign, CLASS_FINITE
+
+
+def predict_outcome(opcode, rounding, a, b, residues_a=None, residues_b=None):
+    # predicted (r9, r3, sign, class code) of the result, or of the compare's rounded difference
+    alignment = rounded = None
+    if a.is_finite and b.is_finite:
+        alignment, rounded = datapath(opcode, rounding, a, b)
+    return predict_from(opcode, rounding, a, b, alignment, rounded, residues_a, residues_b)
+
+
+def predict(opcode, rounding, a, b, residues_a=None, residues_b=None):
+    # predicted (r9, r3); r9 is skipped for a predicted infinity or NaN
+    return predict_outcome(opcode, rounding, a, b, residues_a, residues_b)[:2]
+
+
+def check_flag(predicted, regenerated):
+    # the comparison: r3 always, r9 only for a predicted finite result
+    if predicted[1] != regenerated[1]:
+        return 1
+    return int(predicted[0] != RESIDUE_SKIPPED and predicted[0] != regenerated[0])
 
 
 def check_vector(opcode, rounding, a_bits, b_bits):
@@ -577,12 +656,18 @@ def check_vector(opcode, rounding, a_bits, b_bits):
     fmt = opcode_format(opcode)
     a = decode(operand_bits(a_bits, fmt), fmt)
     b = decode(operand_bits(b_bits, fmt), fmt)
-    predicted = predict(opcode, rounding, a, b)
-    assert predicted == (result.r9, result.r3), \
-        f"prediction {predicted} against {(result.r9, result.r3)} for {opcode:x} {rounding} {a} {b}"
+    r9, r3, sign, code = predict_outcome(opcode, rounding, a, b)
+    assert (r9, r3) == (result.r9, result.r3), \
+        f"prediction {(r9, r3)} against {(result.r9, result.r3)} for {opcode:x} {rounding} {a} {b}"
+    expected = result.difference if opcode_operation(opcode) == OP_CMP else result.value
+    # sign and class on their own, because r3 alone can alias them
+    assert (sign, code) == (expected.sign, expected.class_code), \
+        f"predicted sign and class {(sign, code)} against {expected} for {opcode:x} {rounding} {a} {b}"
+    regenerated = register_residues(*result_register(expected, fmt))
+    assert not check_flag((r9, r3), regenerated), \
+        f"prediction {(r9, r3)} against the register's {regenerated} for {opcode:x} {rounding} {a} {b}"
     if a.is_finite and b.is_finite:
         _, rounded = datapath(opcode, rounding, a, b)
-        expected = result.difference if opcode_operation(opcode) == OP_CMP else result.value
         if rounded.kind == "infinity":
             model = Operand(rounded.sign, "infinity")
         else:
@@ -595,29 +680,58 @@ def check_vector(opcode, rounding, a_bits, b_bits):
 
 
 # injector view: the BCD result register with one bit inverted
-def inject(result, fmt, field, index):
-    # returns the port data and the regenerated (r9, r3) of a finite result after the flip
-    codes = [result.coefficient // 10 ** position % 10 for position in range(fmt.digits)]
-    exponent = result.exponent
-    exponent_bits = fmt.continuation_bits + 2
-    if field == 0 and index < 4 * fmt.digits:
-        codes[index // 4] ^= 1 << (index % 4)
-    elif field == 1 and index < exponent_bits:
-        exponent ^= 1 << index
+def result_register(result, fmt):
+    # digit codes, exponent, sign and class flops of a result; an infinity holds zeros and a NaN its payload
+    coefficient = result.coefficient if result.kind != "infinity" else 0
+    codes = [coefficient // 10 ** position % 10 for position in range(fmt.digits)]
+    exponent = result.exponent if result.is_finite else 0
+    return codes, exponent, result.sign, result.class_code
+
+
+def register_residues(codes, exponent, sign, code):
+    # the regenerated r3 takes the exponent flops as they are, whatever the class flops say
+    return bcd_code_residue(codes), (exponent + control_residue(sign, code)) % 3
+
+
+def pack_register(codes, exponent, sign, code, fmt):
+    # the port encoding of the register; class codes 2 and 3 both leave as a NaN with a zero continuation field
+    top = sign << (fmt.width - 1)
+    if code == CLASS_INFINITY:
+        return top | 0b11110 << (fmt.width - 6)
+    trailing = 0
+    for declet in range(fmt.declets):
+        low, middle, high = codes[3 * declet: 3 * declet + 3]
+        trailing |= declet_encode(high, middle, low) << (10 * declet)
+    if code != CLASS_FINITE:
+        return top | 0b11111 << (fmt.width - 6) | trailing
     leading = codes[3 * fmt.declets]
     exponent_high = exponent >> fmt.continuation_bits
     if leading & 8:
         combination = 0b11000 | exponent_high << 1 | (leading & 1)
     else:
         combination = exponent_high << 3 | leading
-    trailing = 0
-    for declet in range(fmt.declets):
-        low, middle, high = codes[3 * declet: 3 * declet + 3]
-        trailing |= declet_encode(high, middle, low) << (10 * declet)
     continuation = exponent & ((1 << fmt.continuation_bits) - 1)
-    data = (result.sign << (fmt.width - 1) | (combination & 0x1F) << (fmt.width - 6)
-            | continuation << (10 * fmt.declets) | trailing)
-    return data, (bcd_code_residue(codes), exponent % 3)
+    return top | (combination & 0x1F) << (fmt.width - 6) | continuation << (10 * fmt.declets) | trailing
+
+
+def inject(result, fmt, field, index, control=0):
+    # returns the port data and the regenerated (r9, r3) of the result register after the flip
+    codes, exponent, sign, code = result_register(result, fmt)
+    if control:
+        if index == CONTROL_SIGN:
+            sign ^= 1
+        elif index == CONTROL_CLASS_LOW:
+            code ^= 1
+        elif index == CONTROL_CLASS_HIGH:
+            code ^= 2
+    else:
+        if not result.is_finite:
+            raise ValueError("a coefficient or exponent injection takes a finite result only")
+        if field == FIELD_COEFFICIENT and index < 4 * fmt.digits:
+            codes[index // 4] ^= 1 << (index % 4)
+        elif field == FIELD_EXPONENT and index < fmt.continuation_bits + 2:
+            exponent ^= 1 << index
+    return pack_register(codes, exponent, sign, code, fmt), register_residues(codes, exponent, sign, code)
 
 
 # declet single-bit flips that stay canonical and keep the value mod 9

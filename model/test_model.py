@@ -1,3 +1,4 @@
+import dataclasses
 import random
 import sys
 import traceback
@@ -140,7 +141,7 @@ def test_review_cases():
     result = model.check_vector(model.ADD64, model.RM_TOWARD_ZERO, bits, bits)
     check("overflow toward zero gives the largest finite", result.data == bits and result.r9 == 0 and result.r3 == 2)
     alignment, rounded = model.datapath(model.ADD64, model.RM_TOWARD_ZERO, top, top)
-    residues = model.operand_residues(top)
+    residues = model.coefficient_residue(top.coefficient), model.exponent_residue(top)
     window = model.predict_window(model.OP_ADD, fmt, residues, residues, alignment)
     ordinary = ((window[0] - rounded.drop_r9 + rounded.increment) % 9,
                 (window[1] + rounded.shift + rounded.carry - rounded.fold) % 3)
@@ -152,7 +153,7 @@ def test_review_cases():
                 other = model.finite(0, 2, 0, fmt) if opcode == model.MUL64 else largest
                 result = model.check_vector(opcode, rounding, model.encode(largest, fmt), model.encode(other, fmt))
                 substituted = model.overflow_to_largest(rounding, sign)
-                expected = (0, 2) if substituted else (model.RESIDUE_SKIPPED, model.RESIDUE_SKIPPED)
+                expected = (0, (2 + sign) % 3) if substituted else (model.RESIDUE_SKIPPED, (sign + 1) % 3)
                 check(f"overflow residues {opcode:x} {rounding} {sign}", (result.r9, result.r3) == expected
                       and result.flags == model.FLAG_OVERFLOW | model.FLAG_INEXACT)
 
@@ -178,6 +179,81 @@ def test_register_file():
     check("decimal64 write read back", bits == 0x2238000000000007 and usable and residues == (7, 398 % 3))
     bits, residues, usable = registers.read(20, fmt)
     check("pair with a rewritten half", not usable)
+    registers.write(2, 30, 0xF800000000000000 << 64)
+    registers.write(1, 30, 0xFE000000000000A3)
+    check("stored residues of an infinity and a NaN", registers.residues[30] == (model.RESIDUE_SKIPPED, 2)
+          and registers.residues[31] == (model.RESIDUE_SKIPPED, 1))
+    negative = model.encode(model.finite(1, 7, 0, fmt), fmt)
+    registers.write(3, 40, negative)
+    check("stored r3 of a negative decimal128", registers.read(40, fmt)[1] == (7, (fmt.bias + 1) % 3))
+
+
+def sign_storage_error(opcode, rounding, a, b, corrupt):
+    # operand corrupt has its sign flipped in storage and is read with the residues stored for the value written;
+    # returns the check flag of the result computed from the corrupted operands, and those operands
+    fmt = model.opcode_format(opcode)
+    stored = [model.operand_residues(model.decode(a, fmt)), model.operand_residues(model.decode(b, fmt))]
+    operands = [a, b]
+    operands[corrupt] ^= 1 << (fmt.width - 1)
+    x, y = (model.decode(bits, fmt) for bits in operands)
+    result = model.execute(opcode, rounding, *operands)
+    value = result.difference if model.opcode_operation(opcode) == model.OP_CMP else result.value
+    regenerated = model.register_residues(*model.result_register(value, fmt))
+    return model.check_flag(model.predict(opcode, rounding, x, y, *stored), regenerated), x, y
+
+
+def finite_draws(seed, count):
+    # random finite operand pairs of every operation, count draws in each format
+    generator = random.Random(seed)
+    for fmt in (DECIMAL64, DECIMAL128):
+        operations = list(gen_vectors.OPCODES[fmt])
+        for _ in range(count):
+            operation = generator.choice(operations)
+            opcode = gen_vectors.opcode(fmt, operation)
+            rounding = generator.randint(0, 4)
+            a, b = gen_vectors.draw_pair(generator, fmt, operation)
+            x, y = model.decode(a, fmt), model.decode(b, fmt)
+            if x.is_finite and y.is_finite:
+                yield generator, fmt, opcode, rounding, a, b, x, y
+
+
+def test_storage_errors():
+    # a sign flip in a stored operand shifts its exponent residue, which the prediction takes for R and for both
+    # multiply operands; L's exponent residue is not used, so a sign flip of L passes (the specification's gap)
+    counts = {"right": [0, 0], "left": [0, 0], "multiply": [0, 0]}
+    for generator, fmt, opcode, rounding, a, b, _, _ in finite_draws(13, 3000):
+        corrupt = generator.randint(0, 1)
+        flag, x, y = sign_storage_error(opcode, rounding, a, b, corrupt)
+        alignment, rounded = model.datapath(opcode, rounding, x, y)
+        label = (opcode, rounding, hex(a), hex(b), corrupt)
+        if rounded.kind != "finite" or rounded.largest or rounded.zero_clamp:
+            check("sign storage error into a substituted value or an infinity passes", flag == 0, label)
+            continue
+        if alignment is None:
+            group = "multiply"
+        else:
+            group = "right" if corrupt != alignment.swap else "left"
+        counts[group][0] += 1
+        counts[group][1] += flag
+        if group == "left":
+            check("sign storage error of L passes", flag == 0, label)
+        else:
+            check(f"sign storage error flagged, {group}", flag == 1, label)
+    for group, (total, _) in counts.items():
+        check(f"sign storage errors of {group} exercised", total >= 200, counts)
+    print("sign storage errors flagged: " + ", ".join(f"{group} {flagged} of {total}"
+                                                      for group, (total, flagged) in counts.items()))
+
+    # a finite operand turned into an infinity changes the predicted class with the result, and passes
+    fmt = DECIMAL64
+    a = model.encode(model.finite(0, 5, 0, fmt), fmt)
+    b = model.encode(model.finite(1, 3, 2, fmt), fmt)
+    stored = model.operand_residues(model.decode(a, fmt)), model.operand_residues(model.decode(b, fmt))
+    infinity = 0x7800000000000000
+    result = model.execute(model.ADD64, 0, infinity, b)
+    predicted = model.predict(model.ADD64, 0, model.decode(infinity, fmt), model.decode(b, fmt), *stored)
+    check("finite operand turned infinity passes (the specification's gap)",
+          model.check_flag(predicted, (0, result.r3)) == 0)
 
 
 def test_injection_detected():
@@ -192,6 +268,222 @@ def test_injection_detected():
                     check("flip beyond the field", data == result.data and regenerated == (result.r9, result.r3))
                 else:
                     check(f"flip {fmt.name} {field} {index}", regenerated != (result.r9, result.r3))
+    try:
+        model.inject(Operand(0, "infinity"), DECIMAL64, 0, 3)
+        check("coefficient flip of an infinity refused", False)
+    except ValueError:
+        check("coefficient flip of an infinity refused", True)
+
+
+# control flips typed in from the port encoding: class 2 and 3 leave as a NaN with a zero continuation field
+CONTROL_FLIPS = [
+    (DECIMAL64, 0x2238000000000001, 0, 0xA238000000000001, 0),
+    (DECIMAL64, 0x2238000000000001, 1, 0x7800000000000000, 0),
+    (DECIMAL64, 0x2238000000000001, 2, 0x7C00000000000001, 1),
+    (DECIMAL64, 0xF800000000000000, 0, 0x7800000000000000, 1),
+    (DECIMAL64, 0xF800000000000000, 1, 0x8000000000000000, 1),
+    (DECIMAL64, 0xF800000000000000, 2, 0xFC00000000000000, 1),
+    (DECIMAL64, 0x7C000000000000A3, 0, 0xFC000000000000A3, 0),
+    (DECIMAL64, 0x7C000000000000A3, 1, 0x7C000000000000A3, 0),
+    (DECIMAL64, 0x7C000000000000A3, 2, 0x00000000000000A3, 0),
+    (DECIMAL128, 0x22080000000000000000000000000001, 1, 0x78000000000000000000000000000000, 0),
+    (DECIMAL128, 0x22080000000000000000000000000001, 2, 0x7C000000000000000000000000000001, 1),
+]
+
+
+def control_results():
+    # finite results at every exponent residue and both signs, zeros, the largest finite, infinities and NaNs
+    vectors = []
+    for fmt in (DECIMAL64, DECIMAL128):
+        add, sub = gen_vectors.opcode(fmt, model.OP_ADD), gen_vectors.opcode(fmt, model.OP_SUB)
+        zero = gen_vectors.number(0, 0, 0, fmt)
+        for sign in (0, 1):
+            for exponent in (-5, -4, -3, 0, 1, 2):
+                vectors.append((add, 0, gen_vectors.number(sign, 123456789, exponent, fmt), zero))
+            vectors.append((add, 0, gen_vectors.number(sign, 0, 3, fmt), gen_vectors.number(sign, 0, 5, fmt)))
+            vectors.append((add, 1, gen_vectors.largest(fmt, sign), gen_vectors.largest(fmt, sign)))
+            vectors.append((add, 0, gen_vectors.largest(fmt, sign), gen_vectors.largest(fmt, sign)))
+            vectors.append((sub, 0, gen_vectors.special(sign, "infinity", fmt), zero))
+            vectors.append((add, 0, gen_vectors.special(sign, "quiet", fmt, 77), zero))
+            vectors.append((sub, 3, zero, gen_vectors.special(sign, "signaling", fmt, 5)))
+        vectors.append((sub, 0, gen_vectors.special(0, "infinity", fmt), gen_vectors.special(0, "infinity", fmt)))
+        vectors.append((add, 3, gen_vectors.number(0, 4, 1, fmt), gen_vectors.number(1, 40, 0, fmt)))
+        vectors.append((add, 0, gen_vectors.number(0, 9 * 10 ** (fmt.digits - 1) + 7, 0, fmt), zero))
+    for sign in (0, 1):
+        vectors.append((model.MUL64, 0, gen_vectors.number(sign, 25, -3, DECIMAL64),
+                        gen_vectors.number(1, 4, 2, DECIMAL64)))
+        vectors.append((model.MUL64, 0, gen_vectors.special(sign, "infinity", DECIMAL64),
+                        gen_vectors.number(0, 0, 0, DECIMAL64)))
+        vectors.append((model.MUL64, 4, gen_vectors.largest(DECIMAL64, sign), gen_vectors.number(0, 10, 0, DECIMAL64)))
+    return vectors
+
+
+def test_control_injection():
+    for fmt, bits, index, data, expected_r3 in CONTROL_FLIPS:
+        value = model.decode(bits, fmt)
+        flipped, regenerated = model.inject(value, fmt, 0, index, control=1)
+        check(f"control flip {bits:x} {index}", flipped == data and regenerated[1] == expected_r3,
+              (hex(flipped), regenerated))
+
+    # every sign or class flip changes r3 and is flagged, whatever the result's class; index 3 and up inverts nothing
+    kinds = set()
+    for opcode, rounding, a, b in control_results():
+        fmt = model.opcode_format(opcode)
+        result = model.execute(opcode, rounding, a, b)
+        value = result.value
+        kinds.add((value.kind, value.sign, value.is_finite and value.exponent % 3))
+        predicted = model.predict(opcode, rounding, model.decode(a, fmt), model.decode(b, fmt))
+        label = f"{fmt.name} {value}"
+        for field in (0, 1):
+            data, regenerated = model.inject(value, fmt, field, 3, control=1)
+            check(f"control index 3 inverts nothing, {label}", data == result.data and regenerated[1] == result.r3
+                  and model.check_flag(predicted, regenerated) == 0)
+        data, regenerated = model.inject(value, fmt, 0, 255, control=1)
+        check(f"control index 255 inverts nothing, {label}", data == result.data
+              and model.check_flag(predicted, regenerated) == 0)
+        for index in range(3):
+            data, regenerated = model.inject(value, fmt, 1, index, control=1)
+            check(f"control flip {index} changes r3, {label}", regenerated[1] != result.r3)
+            check(f"control flip {index} flagged, {label}", model.check_flag(predicted, regenerated) == 1)
+            changed = data ^ result.data
+            if index == 0:
+                check(f"sign flip on the port, {label}", changed == 1 << (fmt.width - 1))
+            port = model.decode(data, fmt)
+            code = value.class_code ^ (1 << (index - 1)) if index else value.class_code
+            if code == model.CLASS_SIGNALING:
+                check(f"class 3 leaves as a NaN, {label}",
+                      port.kind == "quiet" and data >> (fmt.width - 6) & 0x1F == 0x1F)
+    for kind in ("finite", "infinity", "quiet"):
+        for sign in (0, 1):
+            check(f"control flips of {kind} results with sign {sign}",
+                  any(entry[0] == kind and entry[1] == sign for entry in kinds))
+    for residue in range(3):
+        check(f"control flips of finite results with exponent residue {residue}",
+              any(entry[0] == "finite" and entry[2] == residue for entry in kinds))
+
+
+def test_sign_not_from_result():
+    # a datapath that gets the sign wrong, with its swap, complement and zero decisions right, is flagged
+    flagged = total = 0
+    for _, fmt, opcode, rounding, _, _, x, y in finite_draws(14, 1000):
+        alignment, rounded = model.datapath(opcode, rounding, x, y)
+        if alignment is not None:
+            alignment = dataclasses.replace(alignment, sign=1 - alignment.sign)
+        rounded = dataclasses.replace(rounded, sign=1 - rounded.sign)
+        predicted = model.predict_from(opcode, rounding, x, y, alignment, rounded)
+        faulty = Operand(rounded.sign, rounded.kind, rounded.coefficient,
+                         rounded.exponent if rounded.kind == "finite" else 0)
+        regenerated = model.register_residues(*model.result_register(faulty, fmt))
+        total += 1
+        flagged += model.check_flag(predicted, regenerated)
+    check("wrong datapath sign flagged", flagged == total and total >= 1000, (flagged, total))
+
+
+def expected_zero_sign(sign_a, sign_b, operation, rounding):
+    # IEEE 754-2008 section 6.3: x + (-x) is +0 except under roundTowardNegative
+    effective_b = sign_b ^ int(operation != model.OP_ADD)
+    if sign_a == effective_b:
+        return sign_a
+    return int(rounding == model.RM_DOWNWARD)
+
+
+def test_zero_signs():
+    for fmt in (DECIMAL64, DECIMAL128):
+        for operation in (model.OP_ADD, model.OP_SUB, model.OP_CMP):
+            opcode = gen_vectors.opcode(fmt, operation)
+            for rounding in range(5):
+                for sign_a in (0, 1):
+                    for sign_b in (0, 1):
+                        pairs = [((0, 3), (0, -2)), ((0, -2), (0, 3)), ((0, 4), (0, 4))]
+                        if sign_a != sign_b ^ int(operation != model.OP_ADD):
+                            # x - x in an effective subtraction, at equal and at different quanta
+                            pairs += [((42, 3), (4200, 1)), ((4200, 1), (42, 3)), ((7, 0), (7, 0))]
+                        for (coefficient_a, exponent_a), (coefficient_b, exponent_b) in pairs:
+                            a = gen_vectors.number(sign_a, coefficient_a, exponent_a, fmt)
+                            b = gen_vectors.number(sign_b, coefficient_b, exponent_b, fmt)
+                            result = model.execute(opcode, rounding, a, b)
+                            value = result.difference if operation == model.OP_CMP else result.value
+                            sign = expected_zero_sign(sign_a, sign_b, operation, rounding)
+                            outcome = model.predict_outcome(opcode, rounding, model.decode(a, fmt),
+                                                            model.decode(b, fmt))
+                            exponent = min(exponent_a, exponent_b) + fmt.bias
+                            label = f"zero sign {opcode:x} {model.ROUNDING_NAMES[rounding]} {sign_a}{sign_b} {value}"
+                            check(label, value.is_zero and value.sign == sign and outcome[2:] == (sign, 0)
+                                  and outcome[:2] == (0, (exponent + sign) % 3) == (result.r9, result.r3))
+        if fmt is DECIMAL64:
+            for rounding in range(5):
+                for sign_a in (0, 1):
+                    for sign_b in (0, 1):
+                        a = gen_vectors.number(sign_a, 0, 5, fmt)
+                        b = gen_vectors.number(sign_b, 31, -2, fmt)
+                        result = model.execute(model.MUL64, rounding, a, b)
+                        outcome = model.predict_outcome(model.MUL64, rounding, model.decode(a, fmt),
+                                                        model.decode(b, fmt))
+                        check(f"zero product sign {rounding} {sign_a}{sign_b}", result.value.is_zero
+                              and result.value.sign == sign_a ^ sign_b and outcome[2] == sign_a ^ sign_b
+                              and outcome[:2] == (result.r9, result.r3))
+
+
+def test_nan_signs():
+    # the first NaN in the order A signaling, B signaling, A quiet, B quiet, told apart by its payload
+    for fmt in (DECIMAL64, DECIMAL128):
+        values = [Operand(0, "finite", 3, fmt.bias), Operand(1, "finite", 0, fmt.bias), Operand(0, "infinity"),
+                  Operand(1, "infinity"), Operand(0, "quiet", 11), Operand(1, "quiet", 12),
+                  Operand(0, "signaling", 13), Operand(1, "signaling", 14)]
+        for operation in gen_vectors.OPCODES[fmt]:
+            opcode = gen_vectors.opcode(fmt, operation)
+            for a in values:
+                for b in values:
+                    if not (a.is_nan or b.is_nan):
+                        continue
+                    if a.kind == "signaling":
+                        first = a
+                    elif b.kind == "signaling":
+                        first = b
+                    else:
+                        first = a if a.is_nan else b
+                    for rounding in (model.RM_NEAREST_EVEN, model.RM_DOWNWARD):
+                        result = model.execute(opcode, rounding, model.encode(a, fmt), model.encode(b, fmt))
+                        value = result.difference if operation == model.OP_CMP else result.value
+                        outcome = model.predict_outcome(opcode, rounding, a, b)
+                        label = f"nan sign {opcode:x} {a} {b}"
+                        check(label, value == Operand(first.sign, "quiet", first.coefficient)
+                              and outcome == (model.RESIDUE_SKIPPED, (first.sign + 2) % 3, first.sign, 2)
+                              and result.r3 == outcome[1], (value, outcome))
+
+
+def test_overflow_signs():
+    # overflow to infinity keeps the sign of the finite result; substitution gives the largest finite
+    for fmt in (DECIMAL64, DECIMAL128):
+        for operation in gen_vectors.OPCODES[fmt]:
+            if operation == model.OP_CMP:
+                continue
+            opcode = gen_vectors.opcode(fmt, operation)
+            for rounding in range(5):
+                for sign_a in (0, 1):
+                    for sign_b in (0, 1):
+                        a = gen_vectors.largest(fmt, sign_a)
+                        if operation == model.OP_MUL:
+                            b = gen_vectors.number(sign_b, 10, 0, fmt)
+                            sign = sign_a ^ sign_b
+                        else:
+                            # B of the sign that makes the operation an effective addition
+                            b = gen_vectors.largest(fmt, sign_a ^ int(operation == model.OP_SUB))
+                            sign = sign_a
+                            if sign_b:
+                                b = gen_vectors.number(sign_a ^ int(operation == model.OP_SUB), 5,
+                                                       fmt.exponent_max - fmt.bias, fmt)
+                        result = model.execute(opcode, rounding, a, b)
+                        outcome = model.predict_outcome(opcode, rounding, model.decode(a, fmt), model.decode(b, fmt))
+                        label = f"overflow sign {opcode:x} {model.ROUNDING_NAMES[rounding]} {sign_a}{sign_b}"
+                        check(f"{label} overflows", result.flags & model.FLAG_OVERFLOW and result.value.sign == sign)
+                        if model.overflow_to_largest(rounding, sign):
+                            check(label, result.value.is_finite and outcome == (0, (2 + sign) % 3, sign, 0)
+                                  and outcome[:2] == (result.r9, result.r3))
+                        else:
+                            check(label, result.value.kind == "infinity"
+                                  and outcome == (model.RESIDUE_SKIPPED, (sign + 1) % 3, sign, 1)
+                                  and outcome[:2] == (result.r9, result.r3))
 
 
 def parse_file(name, text):
@@ -249,8 +541,14 @@ def test_files():
             narrow = fmt is DECIMAL128 or (entry["a"] >> 64 == 0 and entry["b"] >> 64 == 0)
             check(label, narrow and (entry["data"], entry["flags"], entry["r9"], entry["r3"])
                   == (result.data, result.flags, result.r9, result.r3))
+            value = result.difference if model.opcode_operation(entry["opcode"]) == model.OP_CMP else result.value
+            check(f"{label} residue fields", entry["r3"] < 3
+                  and (entry["r9"] == model.RESIDUE_SKIPPED) == (not value.is_finite)
+                  and (entry["r9"] < 9 or entry["r9"] == model.RESIDUE_SKIPPED))
+            entry["value"] = value
     if len(parsed) == len(gen_vectors.FILES):
         check_file_contents(parsed)
+        check_sign_class_coverage(parsed)
 
 
 def has(entries, **wanted):
@@ -295,6 +593,44 @@ def check_file_contents(parsed):
         check(f"dropped digits {first} and {first + 1}", len(highs) == 9 and len(lows) == 9, (highs, lows))
 
 
+def sign_class_case(entry):
+    # which row of the prediction table decides the sign, with the facts that choose it
+    fmt = model.opcode_format(entry["opcode"])
+    operation = model.opcode_operation(entry["opcode"])
+    a = model.decode(model.operand_bits(entry["a"], fmt), fmt)
+    b = model.decode(model.operand_bits(entry["b"], fmt), fmt)
+    value = entry["value"]
+    if a.is_nan or b.is_nan:
+        order = [a.kind == "signaling", b.kind == "signaling", a.kind == "quiet", b.kind == "quiet"]
+        return "nan", operation, order.index(True), value.sign
+    if not (a.is_finite and b.is_finite):
+        return "special", operation, value.kind, value.sign
+    if value.is_zero and operation != model.OP_MUL:
+        effective = a.sign != b.sign ^ int(operation != model.OP_ADD)
+        return "zero", operation, effective, entry["rounding"], value.sign
+    return "finite", operation, value.kind, value.sign
+
+
+def check_sign_class_coverage(parsed):
+    cases = {sign_class_case(entry) for entries in parsed.values() for entry in entries}
+    operations = (model.OP_ADD, model.OP_SUB, model.OP_CMP, model.OP_MUL)
+    for operation in operations:
+        for sign in (0, 1):
+            for order in range(4):
+                check(f"vectors: nan {operation} order {order} sign {sign}", ("nan", operation, order, sign) in cases)
+            for kind in ("infinity", "quiet"):
+                check(f"vectors: special {operation} {kind} sign {sign}", ("special", operation, kind, sign) in cases
+                      or (kind == "quiet" and sign == 1))
+            for kind in ("finite", "infinity"):
+                check(f"vectors: finite {operation} {kind} sign {sign}", ("finite", operation, kind, sign) in cases)
+    for operation in operations[:3]:
+        for rounding in range(5):
+            for sign in (0, 1):
+                check(f"vectors: zero sum {operation} {rounding} sign {sign}",
+                      ("zero", operation, True, rounding, int(rounding == model.RM_DOWNWARD)) in cases
+                      and ("zero", operation, False, rounding, sign) in cases)
+
+
 def dropped_digits(entry):
     # digits of the window or product that rounding drops, least significant first
     fmt = model.opcode_format(entry["opcode"])
@@ -313,7 +649,10 @@ def main():
     for name, function in (("codec", test_codec), ("declets", test_declets),
                            ("operand round trip", test_operand_round_trip),
                            ("random prediction", test_prediction_random), ("review cases", test_review_cases),
-                           ("register file", test_register_file), ("injection", test_injection_detected),
+                           ("register file", test_register_file), ("storage errors", test_storage_errors),
+                           ("injection", test_injection_detected), ("control injection", test_control_injection),
+                           ("sign not from the result", test_sign_not_from_result), ("zero signs", test_zero_signs),
+                           ("nan signs", test_nan_signs), ("overflow signs", test_overflow_signs),
                            ("vector files", test_files)):
         run(name, function)
     print(f"{passed} passed, {failed} failed")
