@@ -8,3 +8,6 @@ simulate = $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --timesca
 
 # $(1) top module, $(2) source files, $(3) plusargs; the RTL and the testbench, four-state
 simulate_rtl = $(SIM_TOOL) sim --seed $(SIM_SEED) --top $(1) $(2) $(3)
+
+# $(1) top module, $(2) include folders, $(3) source files, $(4) plusargs; a unit bench on one thread
+simulate_unit = $(SIM_TOOL) sim --threads 1 --seed $(SIM_SEED) --top $(1) $(addprefix -I ,$(2)) $(3) $(4)
