@@ -57,7 +57,7 @@ FLOW_DIR = flow
 export FLOW_DIR
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place timing-placed equivalence early check-floorplan picture picture-final clean FORCE check-placed model-test bench signoff-function ci signoff docs
+.PHONY: all synth floorplan place timing-placed equivalence early check-floorplan picture picture-final clean FORCE check-placed model-test bench signoff-function ci signoff docs unit unit-vectors
 .DELETE_ON_ERROR:
 
 all: timing-placed check-floorplan picture
@@ -310,6 +310,23 @@ $(BUILD_DIR)/bench/%.log: FORCE
 	@tail -n 1 $@ | grep -qx 'BENCH PASS' || { tail -n 5 $@; exit 1; }
 	@echo "bench $*: BENCH PASS"
 
+# the RTL authors' unit benches, with their own vector files
+UNIT_BENCHES = dpd regfile axi_regs addpath mul round checker
+UNIT_DIR = $(BUILD_DIR)/unit
+UNIT_VECTORS = $(UNIT_DIR)/vectors/round_vectors.hex
+UNIT_VECTORS_addpath = $(UNIT_DIR)/vectors/addpath.txt
+unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench).log)
+
+unit-vectors:
+	python3 tests/unit/round_vectors.py --out $(UNIT_DIR)/vectors
+	python3 tests/unit/dfu_addpath_vectors.py $(UNIT_VECTORS_addpath)
+
+$(UNIT_DIR)/%.log: FORCE | unit-vectors
+	$(call simulate_unit,dfu_$*_tb,tests/unit $(UNIT_DIR)/vectors,$(RTL_MODELS) $(RTL_FILES) tests/unit/dfu_$*_tb.sv,\
+	  +vectors=$(or $(UNIT_VECTORS_$*),$(UNIT_VECTORS))) > $@ 2>&1 || true
+	@grep -qx 'UNIT PASS' $@ && ! grep -q 'UNIT FAIL' $@ || { tail -n 5 $@; exit 1; }
+	@echo "unit $*: UNIT PASS"
+
 # sign-off's function checks, and its early check of the placed design
 SIGNOFF_JOBS ?= 12
 signoff-function:
@@ -322,7 +339,7 @@ docs:
 	@echo "docs: $(words $(DOCS)) files parse"
 
 # what continuous integration runs on every landing
-ci: docs model-test bench signoff-function place check-placed equivalence early check-floorplan scan-shift reset-x slvt-share
+ci: docs model-test unit bench signoff-function place check-placed equivalence early check-floorplan scan-shift reset-x slvt-share
 
 # the whole sign-off from a clean checkout: every layout stage to GDS with its ECO, the hand-off views, the command
 # itself and the project's own checks on the final layout

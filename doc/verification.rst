@@ -144,7 +144,8 @@ Unit benches and own checks
 ===========================
 
 ``tests/unit/`` holds the RTL authors' benches of DPD decode and encode, the register file, the AXI registers, the add
-path, the multiply array, the rounder and the checker. ``make scan-shift`` shifts a pattern through all 12 chains of
+path, the multiply array, the rounder and the checker. ``make unit`` writes their vector files and runs all seven, and
+CI runs it. ``make scan-shift`` shifts a pattern through all 12 chains of
 the placed netlist, ``make reset-x`` runs the four-state reset of the synthesized netlist and the RTL, and
 ``make slvt-share`` counts the SLVT cells.
 

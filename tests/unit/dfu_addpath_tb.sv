@@ -65,6 +65,7 @@ module dfu_addpath_tb;
   logic s8_chk_borrow;
   logic [3:0] s8_chk_drop_r9;
   logic [1:0] s8_chk_exp_off_r3;
+  logic s8_chk_zero;
 
   dfu_align u_align (.*);
   dfu_bcd_add u_bcd_add (.*);
@@ -177,6 +178,9 @@ module dfu_addpath_tb;
     int r9_right;
     int predicted;
     int right_exp;
+    logic b_sign_effective;
+    logic left_sign;
+    logic window_sign;
     if (issued_index.size() == 0) begin
       errors++;
       $display("result with nothing issued at cycle %0d", cycle);
@@ -219,6 +223,19 @@ module dfu_addpath_tb;
       if (modulo(predicted, 9) != digit_residue(s8_coef)) fail("window residue rule", index);
       if (modulo(int'(s8_exp) - right_exp, 3) != int'(s8_chk_exp_off_r3)) fail("exponent residue rule", index);
       if (s8_chk_neg && s8_chk_borrow) fail("negative window with a borrow", index);
+      if (s8_chk_zero !== (v.coef == '0 && !v.sticky)) fail("exact zero", index);
+
+      // the checker's sign of a finite result, from the operand signs and the unit's swap, complement and zero
+      b_sign_effective = v.b_sign ^ (v.op != OP_ADD);
+      left_sign = s8_chk_swap ? b_sign_effective : v.a_sign;
+      if (s8_chk_zero && (v.a_sign != b_sign_effective)) begin
+        window_sign = v.rm == RM_DOWNWARD;
+      end else if (s8_chk_zero) begin
+        window_sign = left_sign;
+      end else begin
+        window_sign = left_sign ^ s8_chk_neg;
+      end
+      if (window_sign !== s8_sign) fail("sign rule", index);
       residue_checked++;
       count_sticky += int'(s8_sticky);
       count_neg += int'(s8_chk_neg);

@@ -70,6 +70,7 @@ module dfu_axi_regs_tb;
   logic        inj_armed;
   logic        inj_fmt;
   logic        inj_field;
+  logic        inj_control;
   logic [7:0]  inj_index;
 
   dfu_axi_regs u_dut (
@@ -108,6 +109,7 @@ module dfu_axi_regs_tb;
     .inj_armed       (inj_armed),
     .inj_fmt         (inj_fmt),
     .inj_field       (inj_field),
+    .inj_control     (inj_control),
     .inj_index       (inj_index)
   );
 
@@ -168,7 +170,7 @@ module dfu_axi_regs_tb;
   end
 
   // master
-  task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+  task automatic present_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
     @(posedge aclk);
     #1;
     awaddr = address;
@@ -176,6 +178,10 @@ module dfu_axi_regs_tb;
     wstrb = strobe;
     awvalid = 1'b1;
     wvalid = 1'b1;
+  endtask
+
+  task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    present_write(address, data, strobe);
     do begin
       @(posedge aclk);
     end while (!(awready && wready));
@@ -304,7 +310,7 @@ module dfu_axi_regs_tb;
     expect_read(COMMAND, 32'h0, "COMMAND reads 0");
     expect_read(12'h018, 32'h0, "unmapped reads 0");
     expect_read(12'hffc, 32'h0, "unmapped reads 0");
-    check(check_enable && !inj_armed, "reset outputs");
+    check(check_enable && !inj_armed && !inj_control, "reset outputs");
 
     // settings, byte lanes, read-only and unmapped writes
     write(CTRL, 32'hffff_fffe, 4'b0000);
@@ -317,7 +323,27 @@ module dfu_axi_regs_tb;
     expect_read(INJECT, 32'h0ff, "INJECT byte 0");
     write(INJECT, 32'h0000_0200, 4'b0010);
     expect_read(INJECT, 32'h2ff, "INJECT byte 1");
-    check(inj_index == 8'hff && inj_fmt && !inj_field, "injector settings follow INJECT");
+    check(inj_index == 8'hff && inj_fmt && !inj_field && !inj_control, "injector settings follow INJECT");
+
+    // the control bit: byte 1 only, read back, and on the core side within the bound
+    fork
+      write(INJECT, 32'hffff_ffff, 4'b1110);
+      begin
+        @(posedge aclk iff (awready && awvalid && wvalid));
+        repeat (4) @(posedge clk);
+        check(inj_control && inj_field && inj_fmt && inj_index == 8'hff, "inj_control later than 4 core cycles after the write");
+      end
+    join
+    expect_read(INJECT, 32'h7ff, "INJECT control bit, upper bits ignored");
+    write(INJECT, 32'h0000_0000, 4'b0001);
+    expect_read(INJECT, 32'h700, "INJECT byte 0 keeps the control bit");
+    check(inj_control && inj_index == 8'h00, "control kept by a write of byte 0");
+    write(INJECT, 32'h0000_04ff, 4'b0011);
+    expect_read(INJECT, 32'h4ff, "INJECT control alone");
+    check(inj_control && !inj_field && !inj_fmt, "control alone follows INJECT");
+    write(INJECT, 32'h0000_02ff, 4'b0011);
+    expect_read(INJECT, 32'h2ff, "INJECT control cleared");
+    check(!inj_control && inj_fmt, "control cleared");
     write(STATUS, 32'hffff_ffff, 4'b1111);
     write(ERROR_COUNT, 32'hffff_ffff, 4'b1111);
     write(ERROR_LOG, 32'hffff_ffff, 4'b1111);
@@ -384,13 +410,7 @@ module dfu_axi_regs_tb;
     expect_read(ERROR_COUNT, 32'hffff, "count saturates");
 
     // a read and a write accepted in the same cycle: the read sees the old value
-    @(posedge aclk);
-    #1;
-    awaddr = CTRL;
-    wdata = 32'h0;
-    wstrb = 4'b0001;
-    awvalid = 1'b1;
-    wvalid = 1'b1;
+    present_write(CTRL, 32'h0, 4'b0001);
     @(posedge aclk);
     #1;
     araddr = CTRL;
@@ -439,7 +459,7 @@ module dfu_axi_regs_tb;
     // an AXI reset drops a pending response and restores the settings, status kept
     core_pulse(illegal_pulse);
     bready = 1'b0;
-    write(INJECT, 32'h155, 4'b0011);
+    write(INJECT, 32'h755, 4'b0011);
     check(bvalid, "response pending before the reset");
     #1;
     s_axi_aresetn = 1'b0;
@@ -463,6 +483,7 @@ module dfu_axi_regs_tb;
     check(rvalid && rdata == 32'h0, "INJECT back to its reset value");
     wait_core(2);
     check(check_enable, "check enabled after the AXI reset");
+    check(!inj_control && !inj_fmt && !inj_field && inj_index == 8'd0, "injector settings back to reset values");
     expect_read(STATUS, 32'b1011, "status kept over the AXI reset");
 
     // toggles at 1 over a reset of either domain: nothing fires, nothing is lost
@@ -499,28 +520,87 @@ module dfu_axi_regs_tb;
     expect_read(STATUS, 32'b1001, "core reset alone made up a clear");
     expect_read(INJECT, 32'h0, "INJECT kept over the core reset");
 
-    // an arm accepted at the last edge before an AXI reset still fires
+    // an armed injection stops at the first core cycle of an AXI reset and stays cancelled after it
+    write(COMMAND, 32'h1, 4'b0001);
+    wait_core(4);
+    check(inj_armed, "armed before the AXI reset");
+    expect_read(STATUS, 32'b1101, "inject_armed before the AXI reset");
     @(posedge aclk);
     #1;
-    awaddr = COMMAND;
-    wdata = 32'h1;
-    wstrb = 4'b0001;
-    awvalid = 1'b1;
-    wvalid = 1'b1;
+    s_axi_aresetn = 1'b0;
+    @(posedge aclk);
+    fork
+      begin
+        #1;
+        check(!inj_armed, "inj_armed high in the first core cycle of the AXI reset");
+        repeat (7) begin
+          @(negedge clk);
+          check(!inj_armed, "inj_armed high in the AXI reset");
+        end
+      end
+      begin
+        repeat (3) @(posedge aclk);
+        #1;
+        s_axi_aresetn = 1'b1;
+      end
+    join
+    wait_core(8);
+    check(!inj_armed, "arm survived the AXI reset");
+    expect_read(STATUS, 32'b1001, "inject_armed read after the AXI reset");
+
+    // an arm and a clear accepted at the edge at which the AXI reset is first sampled: the arm is cancelled, the
+    // clear is carried out; an arm left over from a failure above is used up first, so that this case stands alone
+    if (inj_armed) core_pulse(inj_applied);
+    error_event(7'd3, 4'd3, 2'd0, 4'd4, 2'd1);
+    wait_core(2);
+    expect_read(STATUS, 32'b1001, "status before the arm and clear at the reset edge");
+    present_write(COMMAND, 32'h3, 4'b0001);
+    @(posedge aclk);
+    #1;
+    check(awready, "write ready for the edge that samples the reset");
+    s_axi_aresetn = 1'b0;
+    fork
+      begin
+        @(posedge aclk);
+        check(awready && awvalid && wvalid, "write accepted at the edge that samples the reset");
+        #1;
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        repeat (2) @(posedge aclk);
+        #1;
+        s_axi_aresetn = 1'b1;
+        wait_core(8);
+      end
+      begin
+        repeat (16) begin
+          @(negedge clk);
+          check(!inj_armed, "arm accepted at the reset edge reached the injector");
+        end
+      end
+    join
+    check(!inj_armed, "arm accepted at the reset edge was not cancelled");
+    expect_read(STATUS, 32'h0, "clear accepted at the reset edge lost, or its arm kept");
+    expect_read(ERROR_COUNT, 32'h0, "count not cleared by the clear at the reset edge");
+    expect_read(ERROR_LOG, 32'h0, "log not cleared by the clear at the reset edge");
+
+    // a clear accepted at the last edge before the reset is carried out, and once only
+    error_event(7'd4, 4'd1, 2'd1, 4'd2, 2'd2);
+    present_write(COMMAND, 32'h2, 4'b0001);
     @(posedge aclk);
     #1;
     check(awready, "write ready for the edge before the reset");
-    s_axi_aresetn = 1'b0;
     @(posedge aclk);
     #1;
     awvalid = 1'b0;
     wvalid = 1'b0;
-    repeat (2) @(posedge aclk);
+    s_axi_aresetn = 1'b0;
+    repeat (3) @(posedge aclk);
     #1;
     s_axi_aresetn = 1'b1;
+    error_event(7'd6, 4'd0, 2'd0, 4'd1, 2'd1);
     wait_core(8);
-    check(inj_armed, "arm accepted before the AXI reset was lost");
-    core_pulse(inj_applied);
+    expect_read(ERROR_COUNT, 32'd1, "clear before the reset lost or repeated");
+    expect_read(ERROR_LOG, log_word(7'd6, 4'd0, 2'd0, 4'd1, 2'd1), "log after the clear before the reset");
 
     // the core reset blocks the port, and the port is ready in the first aclk cycle that starts after it
     @(posedge aclk);
@@ -544,6 +624,7 @@ module dfu_axi_regs_tb;
       $display("UNIT PASS");
     end else begin
       $display("UNIT FAIL");
+      $error("unit check failed");
     end
     $finish;
   end

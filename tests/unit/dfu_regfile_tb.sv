@@ -6,6 +6,8 @@ module dfu_regfile_tb;
 
   int errors = 0;
   int checks = 0;
+  int specials_written = 0;
+  int special_reads = 0;
 
   task automatic check(input logic condition, input string what);
     checks++;
@@ -33,7 +35,8 @@ module dfu_regfile_tb;
             m};
   endfunction
 
-  // a finite operand from random digits, sometimes with redundant declets
+  // an operand from random digits, sometimes with redundant declets, and now and then an infinity or a NaN; r3 is
+  // (E + s + c) mod 3 with E = 0 for an infinity or NaN, and the r9 of those is not used (x)
   task automatic make_operand(input logic fmt, output logic [127:0] raw, output logic [3:0] r9, output logic [1:0] r3);
     int          declets;
     int          digit_sum;
@@ -43,6 +46,8 @@ module dfu_regfile_tb;
     logic [9:0]  declet;
     logic [4:0]  combination;
     logic [1:0]  msbs;
+    int          class_code;
+    logic        sign;
     declets = fmt ? 11 : 5;
     raw = '0;
     digit_sum = 0;
@@ -62,17 +67,34 @@ module dfu_regfile_tb;
     exponent = fmt ? $urandom_range(12287) : $urandom_range(767);
     msbs = fmt ? 2'(exponent >> 12) : 2'(exponent >> 8);
     combination = leading[3] ? {2'b11, msbs, leading[0]} : {msbs, leading[2:0]};
+    sign = 1'($urandom);
+    class_code = ($urandom_range(3) == 0) ? $urandom_range(1, 3) : 0;
     if (fmt) begin
-      raw[127] = 1'($urandom);
+      raw[127] = sign;
       raw[126:122] = combination;
       raw[121:110] = 12'(exponent);
     end else begin
-      raw[63] = 1'($urandom);
+      raw[63] = sign;
       raw[62:58] = combination;
       raw[57:50] = 8'(exponent);
     end
     r9 = 4'(digit_sum % 9);
-    r3 = 2'(exponent % 3);
+    // an infinity keeps random continuation bits, which the residue must ignore, and a NaN's first one is 1 when
+    // it signals
+    if (class_code != 0) begin
+      combination = (class_code == 1) ? 5'b11110 : 5'b11111;
+      if (fmt) begin
+        raw[126:122] = combination;
+        if (class_code != 1) raw[121] = class_code == 3;
+      end else begin
+        raw[62:58] = combination;
+        if (class_code != 1) raw[57] = class_code == 3;
+      end
+      exponent = 0;
+      r9 = 'x;
+      specials_written++;
+    end
+    r3 = 2'((exponent + sign + class_code) % 3);
   endtask
 
   // design under test
@@ -244,14 +266,16 @@ module dfu_regfile_tb;
       end
       if (expect_a_known) begin
         check(res_a_ok == expect_a_ok, $sformatf("edge %0d a usable %b", edge_count, res_a_ok));
-        check(!expect_a_ok || {res_a_r9, res_a_r3} == {expect_a_r9, expect_a_r3},
+        check(!expect_a_ok || (res_a_r3 == expect_a_r3 && (res_a_r9 == expect_a_r9 || $isunknown(expect_a_r9))),
               $sformatf("edge %0d a residues %0d %0d expected %0d %0d", edge_count, res_a_r9, res_a_r3, expect_a_r9,
                         expect_a_r3));
+        if (expect_a_ok && $isunknown(expect_a_r9)) special_reads++;
       end
       if (expect_b_known) begin
         check(res_b_ok == expect_b_ok, $sformatf("edge %0d b usable %b", edge_count, res_b_ok));
-        check(!expect_b_ok || {res_b_r9, res_b_r3} == {expect_b_r9, expect_b_r3},
-              $sformatf("edge %0d b residues", edge_count));
+        check(!expect_b_ok || (res_b_r3 == expect_b_r3 && (res_b_r9 == expect_b_r9 || $isunknown(expect_b_r9))),
+              $sformatf("edge %0d b residues %0d %0d expected %0d %0d", edge_count, res_b_r9, res_b_r3, expect_b_r9,
+                        expect_b_r3));
       end
     end
   end
@@ -365,11 +389,14 @@ module dfu_regfile_tb;
       $display("reads at distance %0d after a write: %0d", distance, distance_seen[distance]);
       check(distance_seen[distance] > 0, $sformatf("distance %0d never seen", distance));
     end
+    $display("infinities and NaNs written %0d, read with stored residues %0d", specials_written, special_reads);
+    check(special_reads > 0, "no infinity or NaN read with its stored residues");
     $display("checks %0d errors %0d", checks, errors);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
       $display("UNIT FAIL");
+      $error("unit check failed");
     end
     $finish;
   end

@@ -22,8 +22,13 @@ module dfu_round_tb;
     logic         borrow;
     logic [3:0]   drop_r9;
     logic [1:0]   exp_off_r3;
+    logic         zero;
+    logic         a_sign;
+    logic [1:0]   a_class;
     logic [135:0] a_coef;
     logic [13:0]  a_exp;
+    logic         b_sign;
+    logic [1:0]   b_class;
     logic [135:0] b_coef;
     logic [13:0]  b_exp;
     logic [3:0]   a_r9;
@@ -38,6 +43,7 @@ module dfu_round_tb;
     logic [3:0]   x_cmp;
     logic [3:0]   x_r9;
     logic [1:0]   x_r3;
+    logic [1:0]   x_exp_r3;
     logic [3:0]   x_w_r9;
     logic [1:0]   x_w_r3;
     logic         x_max;
@@ -55,6 +61,7 @@ module dfu_round_tb;
   logic               inj_armed = 1'b0;
   logic               inj_fmt = 1'b0;
   logic               inj_field = 1'b0;
+  logic               inj_control = 1'b0;
   logic [7:0]         inj_index = 8'd0;
 
   logic               inj_applied;
@@ -71,6 +78,7 @@ module dfu_round_tb;
   logic               s10_chk_inc;
   logic [1:0]         s10_chk_adj_r3;
   logic               s10_chk_max;
+  logic               s10_chk_inf;
 
   dfu_round dut (
     .clk(clk),
@@ -92,6 +100,7 @@ module dfu_round_tb;
     .inj_armed(inj_armed),
     .inj_fmt(inj_fmt),
     .inj_field(inj_field),
+    .inj_control(inj_control),
     .inj_index(inj_index),
     .inj_applied(inj_applied),
     .s10_valid(s10_valid),
@@ -106,7 +115,8 @@ module dfu_round_tb;
     .s10_chk_drop_r9(s10_chk_drop_r9),
     .s10_chk_inc(s10_chk_inc),
     .s10_chk_adj_r3(s10_chk_adj_r3),
-    .s10_chk_max(s10_chk_max)
+    .s10_chk_max(s10_chk_max),
+    .s10_chk_inf(s10_chk_inf)
   );
 
   // expected results follow the vectors two cycles behind
@@ -123,30 +133,45 @@ module dfu_round_tb;
   int count_zero = 0;
   int count_special = 0;
   int count_increment = 0;
+  int count_infinity = 0;
+  int control_flipped [3];
 
   // expected flip of the current injection target
   logic [135:0] flip_coef;
   logic [13:0]  flip_exp;
+  logic         flip_sign;
+  logic [1:0]   flip_kind;
   logic         expect_flip_pending = 1'b0;
 
+  // a control bit takes the next add, subtract or multiply result of any class
   function automatic logic eligible(vector_t v);
-    return (v.x_kind == KIND_FINITE) && (v.op != OP_CMP) && (v.fmt == inj_fmt);
+    return (inj_control || v.x_kind == KIND_FINITE) && (v.op != OP_CMP) && (v.fmt == inj_fmt);
   endfunction
 
   task automatic check_result(int index, logic flip);
     vector_t v;
     logic [135:0] coef;
     logic [13:0] exp;
+    logic [1:0] kind;
+    logic sign;
     int r9;
     int r3;
     v = vector_t'(vectors[index]);
     coef = v.x_coef ^ (flip ? flip_coef : 136'd0);
     exp = v.x_exp ^ (flip ? flip_exp : 14'd0);
+    kind = v.x_kind ^ (flip ? flip_kind : 2'd0);
+    sign = v.x_sign ^ (flip ? flip_sign : 1'b0);
     checked++;
-    if (s10_op != v.op || s10_fmt != v.fmt || s10_kind != v.x_kind || s10_sign != v.x_sign || s10_flags != v.x_flags || s10_cmp != v.x_cmp) begin
+    if (s10_op != v.op || s10_fmt != v.fmt || s10_kind != kind || s10_sign != sign || s10_flags != v.x_flags || s10_cmp != v.x_cmp) begin
       errors++;
-      if (errors < 20) $display("MISMATCH vector %0d control: kind %0d/%0d sign %0d/%0d flags %b/%b cmp %b/%b", index, s10_kind, v.x_kind, s10_sign, v.x_sign, s10_flags, v.x_flags, s10_cmp, v.x_cmp);
+      if (errors < 20) $display("MISMATCH vector %0d control: kind %0d/%0d sign %0d/%0d flags %b/%b cmp %b/%b", index, s10_kind, kind, s10_sign, sign, s10_flags, v.x_flags, s10_cmp, v.x_cmp);
     end
+    // overflow to infinity of a finite operation, which the checker predicts as an infinity
+    if (s10_chk_inf != (v.kind == KIND_FINITE && v.x_kind == KIND_INF)) begin
+      errors++;
+      if (errors < 20) $display("MISMATCH vector %0d infinity select %0d, result kind %0d from kind %0d", index, s10_chk_inf, v.x_kind, v.kind);
+    end
+    if (s10_chk_inf) count_infinity++;
     if (v.x_kind != KIND_INF && (s10_coef != coef || (v.x_kind == KIND_FINITE && s10_exp != exp))) begin
       errors++;
       if (errors < 20) $display("MISMATCH vector %0d value: coef %h/%h exp %0d/%0d", index, s10_coef, coef, s10_exp, exp);
@@ -154,6 +179,11 @@ module dfu_round_tb;
     if (v.x_kind == KIND_INF && s10_coef != 136'd0) begin
       errors++;
       if (errors < 20) $display("MISMATCH vector %0d infinity coefficient %h", index, s10_coef);
+    end
+    // r3 counts the exponent of an infinity or NaN as 0, and the regeneration reads the register
+    if (v.x_kind != KIND_FINITE && s10_exp != 14'd0) begin
+      errors++;
+      if (errors < 20) $display("MISMATCH vector %0d exponent %0d of an infinity or NaN", index, s10_exp);
     end
     if (v.x_kind == KIND_FINITE) begin
       if (s10_chk_max != v.x_max) begin
@@ -163,9 +193,9 @@ module dfu_round_tb;
       if (!v.x_max) begin
         r9 = (int'(v.x_w_r9) + 9 - int'(s10_chk_drop_r9) + int'(s10_chk_inc)) % 9;
         r3 = (int'(v.x_w_r3) + int'(s10_chk_adj_r3)) % 3;
-        if (r9 != int'(v.x_r9) || r3 != int'(v.x_r3)) begin
+        if (r9 != int'(v.x_r9) || r3 != int'(v.x_exp_r3)) begin
           errors++;
-          if (errors < 20) $display("MISMATCH vector %0d residues %0d %0d, result %0d %0d", index, r9, r3, v.x_r9, v.x_r3);
+          if (errors < 20) $display("MISMATCH vector %0d residues %0d %0d, result %0d %0d", index, r9, r3, v.x_r9, v.x_exp_r3);
         end
       end
       if (v.x_coef == 136'd0) count_zero++;
@@ -179,22 +209,18 @@ module dfu_round_tb;
     if (v.x_max) count_largest++;
   endtask
 
-  // flip of the injector target: bit 4k+j of the coefficient or bit i of the exponent
-  task automatic set_target(logic fmt, logic field, int index);
-    inj_fmt = fmt;
-    inj_field = field;
-    inj_index = 8'(index);
-    flip_coef = '0;
-    flip_exp = '0;
-    if (!field && index < (fmt ? 136 : 64)) flip_coef[index] = 1'b1;
-    if (field && index < (fmt ? 14 : 10)) flip_exp[index] = 1'b1;
-  endtask
+  `include "inject_target.svh"
+
+  // vectors by format and result class, add, subtract and multiply only, and compares by format
+  int by_class [2][3][$];
+  int compares [2][$];
 
   int next_vector = 0;
   logic injecting = 1'b0;
 
   always @(posedge clk) begin
     logic flip;
+    vector_t v;
     if (!reset) begin
       if (s10_valid !== pipe_valid[10]) begin
         errors++;
@@ -202,10 +228,12 @@ module dfu_round_tb;
       end
       if (pipe_valid[10]) begin
         flip = 1'b0;
-        if (injecting && expect_flip_pending && eligible(vector_t'(vectors[pipe_index[10]]))) begin
+        v = vector_t'(vectors[pipe_index[10]]);
+        if (injecting && expect_flip_pending && eligible(v)) begin
           flip = 1'b1;
           expect_flip_pending = 1'b0;
           flipped++;
+          if (inj_control && inj_index < 3) control_flipped[v.x_kind]++;
         end
         check_result(pipe_index[10], flip);
       end
@@ -233,6 +261,10 @@ module dfu_round_tb;
     pipe_valid[8] <= 1'b0;
   endtask
 
+  function automatic int pick(ref int list [$]);
+    return list[$urandom_range(list.size() - 1)];
+  endfunction
+
   task automatic drain();
     repeat (4) begin
       @(posedge clk);
@@ -244,6 +276,15 @@ module dfu_round_tb;
   int injections = 0;
   int expected_flips = 0;
 
+  task automatic arm_target(logic fmt, logic control, logic field, int index);
+    @(posedge clk);
+    set_target(fmt, control, field, index);
+    inj_armed <= 1'b1;
+    expect_flip_pending = 1'b1;
+    injections++;
+    expected_flips++;
+  endtask
+
   initial begin
     if (!$value$plusargs("vectors=%s", path)) path = "round_vectors.hex";
     $readmemh(path, vectors);
@@ -251,6 +292,21 @@ module dfu_round_tb;
     pipe_valid[9] = 1'b0;
     pipe_valid[10] = 1'b0;
     s8_vector = '0;
+    for (int n = 0; n < VECTOR_COUNT; n++) begin
+      vector_t v;
+      v = vector_t'(vectors[n]);
+      if (v.op == OP_CMP) compares[v.fmt].push_back(n);
+      else if (v.x_kind <= KIND_NAN) by_class[v.fmt][v.x_kind].push_back(n);
+    end
+    for (int fmt = 0; fmt < 2; fmt++) begin
+      if (compares[fmt].size() == 0 || by_class[fmt][KIND_FINITE].size() == 0 || by_class[fmt][KIND_INF].size() == 0
+          || by_class[fmt][KIND_NAN].size() == 0) begin
+        $display("MISMATCH format %0d lacks a compare or a result kind among the vectors", fmt);
+        $display("UNIT FAIL");
+        $error("unit bench has no vector of a needed kind");
+        $finish;
+      end
+    end
     repeat (3) @(posedge clk);
     reset <= 1'b0;
 
@@ -272,12 +328,12 @@ module dfu_round_tb;
       for (int field = 0; field < 2; field++) begin
         for (int index = 0; index < 256; index++) begin
           if (index > (field ? 15 : 137) && index != 255) continue;
+          arm_target(fmt[0], 1'b0, field[0], index);
+          // a compare and a special result of the format pass unflipped first
           @(posedge clk);
-          set_target(fmt[0], field[0], index);
-          inj_armed <= 1'b1;
-          expect_flip_pending = 1'b1;
-          injections++;
-          expected_flips++;
+          issue(pick(compares[fmt]));
+          @(posedge clk);
+          issue(pick(by_class[fmt][$urandom_range(KIND_INF, KIND_NAN)]));
           // results stream back to back until the flip lands, and some more behind it
           for (int n = 0; n < 12; n++) begin
             @(posedge clk);
@@ -294,6 +350,30 @@ module dfu_round_tb;
     end
     drain();
 
+    // control bits: sign and class bits of finite, infinite and NaN results, field ignored; a compare and a result
+    // of the other format pass first, unflipped
+    for (int fmt = 0; fmt < 2; fmt++) begin
+      for (int index = 0; index < 256; index++) begin
+        if (index > 4 && index != 255) continue;
+        for (int kind = 0; kind < 3; kind++) begin
+          arm_target(fmt[0], 1'b1, 1'($urandom), index);
+          @(posedge clk);
+          issue(pick(compares[fmt]));
+          @(posedge clk);
+          issue(pick(by_class[1 - fmt][$urandom_range(2)]));
+          @(posedge clk);
+          issue(pick(by_class[fmt][kind]));
+          for (int n = 0; n < 6; n++) begin
+            @(posedge clk);
+            issue($urandom_range(VECTOR_COUNT - 1));
+          end
+          drain();
+        end
+      end
+    end
+    inj_control = 1'b0;
+    drain();
+
     if (applied_pulses != injections) begin
       errors++;
       $display("MISMATCH injector pulses %0d for %0d arms", applied_pulses, injections);
@@ -302,13 +382,14 @@ module dfu_round_tb;
       errors++;
       $display("MISMATCH injected results %0d for %0d arms", flipped, expected_flips);
     end
-    $display("checked %0d results: inexact %0d underflow %0d overflow %0d largest %0d zero %0d increment %0d special %0d", checked, count_inexact, count_underflow, count_overflow, count_largest, count_zero, count_increment, count_special);
-    $display("injections %0d, flipped results %0d, pulses %0d", injections, flipped, applied_pulses);
+    $display("checked %0d results: inexact %0d underflow %0d overflow %0d largest %0d infinity %0d zero %0d increment %0d special %0d", checked, count_inexact, count_underflow, count_overflow, count_largest, count_infinity, count_zero, count_increment, count_special);
+    $display("injections %0d, flipped results %0d, pulses %0d; control flips of finite %0d, infinite %0d, NaN %0d results", injections, flipped, applied_pulses, control_flipped[0], control_flipped[1], control_flipped[2]);
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
       $display("%0d errors", errors);
       $display("UNIT FAIL");
+      $error("unit check failed");
     end
     $finish;
   end

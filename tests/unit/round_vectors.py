@@ -31,11 +31,12 @@ ROUNDINGS = [decimal.ROUND_HALF_EVEN, decimal.ROUND_DOWN, decimal.ROUND_CEILING,
 FIELDS = [
     ("op", 2), ("fmt", 1), ("rm", 3), ("kind", 2), ("sign", 1), ("invalid", 1),
     ("coef", 148), ("exp", 16), ("pref", 16), ("sticky", 1), ("cmp", 4), ("prod", 128),
-    ("swap", 1), ("sub", 1), ("neg", 1), ("borrow", 1), ("drop_r9", 4), ("exp_off_r3", 2),
-    ("a_coef", 136), ("a_exp", 14), ("b_coef", 136), ("b_exp", 14),
+    ("swap", 1), ("sub", 1), ("neg", 1), ("borrow", 1), ("drop_r9", 4), ("exp_off_r3", 2), ("zero", 1),
+    ("a_sign", 1), ("a_class", 2), ("a_coef", 136), ("a_exp", 14),
+    ("b_sign", 1), ("b_class", 2), ("b_coef", 136), ("b_exp", 14),
     ("a_r9", 4), ("a_r3", 2), ("b_r9", 4), ("b_r3", 2),
     ("x_kind", 2), ("x_sign", 1), ("x_coef", 136), ("x_exp", 14), ("x_flags", 5), ("x_cmp", 4),
-    ("x_r9", 4), ("x_r3", 2), ("x_w_r9", 4), ("x_w_r3", 2), ("x_max", 1),
+    ("x_r9", 4), ("x_r3", 2), ("x_exp_r3", 2), ("x_w_r9", 4), ("x_w_r3", 2), ("x_max", 1),
 ]
 VECTOR_BITS = sum(width for _, width in FIELDS)
 
@@ -52,6 +53,11 @@ def bcd(value):
 
 def digit_sum(value):
     return sum(int(c) for c in str(value))
+
+
+def residue3(exp, sign, cls):
+    """r3 of a value: biased exponent (0 for an infinity or NaN), sign and class code, mod 3."""
+    return ((exp if cls == CLASS_FINITE else 0) + sign + cls) % 3
 
 
 def context(fmt, rm):
@@ -144,8 +150,10 @@ def build(a, b, op, rm, fmt):
     flags = ctx.flags
     vec = {name: 0 for name, _ in FIELDS}
     vec.update(op=op, fmt=fmt, rm=rm)
-    vec.update(a_coef=bcd(a.coef), a_exp=a.exp, b_coef=bcd(b.coef), b_exp=b.exp)
-    vec.update(a_r9=digit_sum(a.coef) % 9, a_r3=a.exp % 3, b_r9=digit_sum(b.coef) % 9, b_r3=b.exp % 3)
+    vec.update(a_sign=a.sign, a_class=a.cls, a_coef=bcd(a.coef), a_exp=a.exp,
+               b_sign=b.sign, b_class=b.cls, b_coef=bcd(b.coef), b_exp=b.exp)
+    vec.update(a_r9=digit_sum(a.coef) % 9, a_r3=residue3(a.exp, a.sign, a.cls),
+               b_r9=digit_sum(b.coef) % 9, b_r3=residue3(b.exp, b.sign, b.cls))
 
     # compare outcome
     if op == OP_CMP:
@@ -171,6 +179,7 @@ def build(a, b, op, rm, fmt):
             vec["x_kind"] = KIND_INF
         vec["sign"] = result.as_tuple().sign
         vec["x_sign"] = vec["sign"]
+        vec["x_r3"] = residue3(0, vec["x_sign"], vec["x_kind"])
         vec["invalid"] = 1 if flags[decimal.InvalidOperation] else 0
         vec["x_flags"] = vec["invalid"] << 4
         return vec
@@ -188,7 +197,7 @@ def build(a, b, op, rm, fmt):
         sign = win["sign"] if win["sign"] is not None else zero_sign(a, b, op, rm)
         vec.update(coef=bcd(w), exp=exp_w, pref=min(a.exp, b.exp), sticky=sticky, sign=sign,
                    swap=win["swap"], sub=win["sub"], neg=win["neg"], borrow=win["borrow"],
-                   drop_r9=win["drop_r9"], exp_off_r3=win["exp_off_r3"])
+                   drop_r9=win["drop_r9"], exp_off_r3=win["exp_off_r3"], zero=int(w == 0 and not sticky))
         # the window brackets the exact value
         # exact magnitude in units of the lower operand exponent
         base = min(a.exp, b.exp, exp_w)
@@ -208,6 +217,7 @@ def build(a, b, op, rm, fmt):
     vec["x_sign"] = sign
     if result.is_infinite():
         vec["x_kind"] = KIND_INF
+        vec["x_r3"] = residue3(0, sign, KIND_INF)
     else:
         coef = int("".join(str(d) for d in digits))
         biased = exponent + spec["bias"]
@@ -215,7 +225,8 @@ def build(a, b, op, rm, fmt):
         vec["x_coef"] = bcd(coef)
         vec["x_exp"] = biased
         vec["x_r9"] = digit_sum(coef) % 9
-        vec["x_r3"] = biased % 3
+        vec["x_exp_r3"] = biased % 3
+        vec["x_r3"] = residue3(biased, sign, KIND_FINITE)
         vec["x_max"] = 1 if flags[decimal.Overflow] else 0
     if op != OP_CMP:
         vec["x_flags"] = ((1 if flags[decimal.Inexact] else 0)
@@ -264,7 +275,9 @@ def random_finite(rng, fmt, other=None, exp_style=None, coef_style=None):
 def random_special(rng, fmt):
     cls = rng.choice([CLASS_INF, CLASS_QNAN, CLASS_SNAN])
     payload = rng.choice([0, rng.randint(0, 10 ** FORMATS[fmt]["payload"] - 1)])
-    return Operand(fmt, cls, rng.randint(0, 1), payload if cls != CLASS_INF else 0, 0)
+    # the decoded exponent of a special is not defined, so it is random here
+    exp = rng.choice([0, rng.randint(0, FORMATS[fmt]["emax_biased"])])
+    return Operand(fmt, cls, rng.randint(0, 1), payload if cls != CLASS_INF else 0, exp)
 
 
 def named_cases():
@@ -309,6 +322,42 @@ def named_cases():
     a = Operand(0, CLASS_FINITE, 0, 999999999999999, 0)
     b = Operand(0, CLASS_FINITE, 0, 9, 0)
     cases.append((a, b, OP_ADD, 0, 0))
+    # every pair of operand classes and signs, zeros included, for the predicted sign and class
+    rng = random.Random(7)
+    for fmt in (0, 1):
+        for op in (OP_ADD, OP_SUB, OP_CMP, OP_MUL):
+            if op == OP_MUL and fmt == 1:
+                continue
+            for kind_a in ("finite", "zero", CLASS_INF, CLASS_QNAN, CLASS_SNAN):
+                for kind_b in ("finite", "zero", CLASS_INF, CLASS_QNAN, CLASS_SNAN):
+                    for sign_a in (0, 1):
+                        for sign_b in (0, 1):
+                            pair = []
+                            for kind, sign in ((kind_a, sign_a), (kind_b, sign_b)):
+                                if kind == "finite":
+                                    operand = random_finite(rng, fmt, exp_style="mid", coef_style="any")
+                                elif kind == "zero":
+                                    operand = random_finite(rng, fmt, exp_style="mid", coef_style="zero")
+                                else:
+                                    operand = random_special(rng, fmt)
+                                    operand.cls = kind
+                                    operand.coef = 0 if kind == CLASS_INF else operand.coef
+                                operand.sign = sign
+                                pair.append(operand)
+                            cases.append((pair[0], pair[1], op, rng.randint(0, 4), fmt))
+    # exact zeros of an effective subtraction and of two zeros, in every rounding direction
+    for fmt in (0, 1):
+        for rm in range(5):
+            for sign_a in (0, 1):
+                for sign_b in (0, 1):
+                    for op in (OP_ADD, OP_SUB, OP_CMP):
+                        a = random_finite(rng, fmt, exp_style="mid", coef_style="full")
+                        a.sign = sign_a
+                        b = Operand(fmt, CLASS_FINITE, sign_b, a.coef, a.exp)
+                        cases.append((a, b, op, rm, fmt))
+                        a = Operand(fmt, CLASS_FINITE, sign_a, 0, rng.randint(0, FORMATS[fmt]["emax_biased"]))
+                        b = Operand(fmt, CLASS_FINITE, sign_b, 0, rng.randint(0, FORMATS[fmt]["emax_biased"]))
+                        cases.append((a, b, op, rm, fmt))
     return cases
 
 
