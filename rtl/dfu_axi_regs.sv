@@ -132,8 +132,8 @@ module dfu_axi_regs (
   // The toggle copies have no reset, so a reset of one domain alone makes up no request. They hold while the core is
   // in reset, so a request accepted then is applied in the first cycle after it. While the AXI reset is seen they
   // follow the toggles back to 0 under the event mask. The AXI reset is seen one core cycle late, which masks the
-  // cycle after a toggle is reset but lets a clear flipped at the last edge before that reset through. An arm is
-  // masked by the AXI reset itself as well, because the reset cancels the injection it asked for.
+  // cycle after a toggle is reset but lets a request flipped at the last edge before that reset through. An arm let
+  // through that way is cancelled below, because the AXI reset disarms the injector.
   logic arm_seen;
   logic clear_seen;
   logic areset_seen;
@@ -161,7 +161,7 @@ module dfu_axi_regs (
   end
 
   assign event_mask = reset || areset_seen;
-  assign arm_event = arm_toggle != arm_seen && !event_mask && !areset;
+  assign arm_event = arm_toggle != arm_seen && !event_mask;
   assign clear_event = clear_toggle != clear_seen && !event_mask;
 
   // status, count and log
