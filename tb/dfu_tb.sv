@@ -171,7 +171,7 @@ module dfu_tb;
     logic [135:0] bcd;
     void'(dfp_dec(wide, x, sign, bexp, bcd));
     r9 = digit_sum(bcd) % 9;
-    r3 = bexp % 3;
+    r3 = (bexp + sign) % 3;
     g9 = r9;
     g3 = r3;
     ok = 1;
@@ -185,10 +185,70 @@ module dfu_tb;
       end
     end else begin
       bexp = bexp ^ (1 << index);
-      g3 = bexp % 3;
+      g3 = (bexp + sign) % 3;
       ok = bexp <= (wide ? 12287 : 767);
     end
     return dfp_enc(wide, sign, bexp, bcd);
+  endfunction
+
+  // class code of an encoding: 0 finite, 1 infinity, 2 quiet nan, 3 signaling nan
+  function automatic int value_class(bit wide, logic [127:0] x);
+    logic [4:0] comb = wide ? x[126:122] : x[62:58];
+    if (comb == 5'b11110) return 1;
+    if (comb == 5'b11111) return (wide ? x[121] : x[57]) ? 3 : 2;
+    return 0;
+  endfunction
+
+  // r3 of a value: biased exponent (0 for a special) plus sign plus class code
+  function automatic int r3_of(bit wide, logic [127:0] x);
+    bit sign;
+    int bexp, c = value_class(wide, x);
+    logic [135:0] bcd;
+    void'(dfp_dec(wide, x, sign, bexp, bcd));
+    return ((c == 0 ? bexp : 0) + sign + c) % 3;
+  endfunction
+
+  // infinity or nan with a bcd payload
+  function automatic logic [127:0] special_x(bit wide, bit sign, int c, logic [135:0] payload = '0);
+    logic [127:0] x = '0;
+    if (c != 1) for (int i = 0; i < (wide ? 11 : 5); i++) x[10*i +: 10] = dpd_enc(payload[12*i +: 12]);
+    if (wide) begin
+      x[127] = sign;
+      x[126:122] = c == 1 ? 5'b11110 : 5'b11111;
+      x[121] = c == 3;
+    end else begin
+      x[63] = sign;
+      x[62:58] = c == 1 ? 5'b11110 : 5'b11111;
+      x[57] = c == 3;
+    end
+    return x;
+  endfunction
+
+  // result of a control injection into any result x: the sign and class leave on the port, and the regenerated r3
+  // takes the exponent flops as they are (0 for a special), whatever the flipped class flops say
+  function automatic logic [127:0] flip_control(bit wide, logic [127:0] x, int index, output int c, output bit s,
+                                                output int r9, output int r3, output int g9, output int g3);
+    bit sign;
+    int bexp, e;
+    logic [135:0] bcd;
+    logic [127:0] y = x;
+    c = value_class(wide, x);
+    void'(dfp_dec(wide, x, sign, bexp, bcd));
+    e = c == 0 ? bexp : 0;
+    r9 = c == 0 ? digit_sum(bcd) % 9 : -1;
+    g9 = r9;
+    r3 = (e + sign + c) % 3;
+    s = sign ^ (index == 0);
+    if (index == 1) c = c ^ 1;
+    if (index == 2) c = c ^ 2;
+    g3 = (e + s + c) % 3;
+    if (wide) y[127] = s; else y[63] = s;
+    return y;
+  endfunction
+
+  function automatic int port_class(bit wide, logic [127:0] x);
+    int c = value_class(wide, x);
+    return c == 3 ? 2 : c;
   endfunction
 
   // scoreboard
@@ -199,11 +259,14 @@ module dfu_tb;
     logic [6:0] tag;
     logic [127:0] data;
     logic [4:0] flags;
-    bit check_data;
+    int check_data;
     int err;
     int id;
     bit mul;
     bit no_chk;
+    bit wide;
+    int cls;
+    bit sign;
   } exp_t;
 
   exp_t res_q[$], chk_q[$];
@@ -214,8 +277,9 @@ module dfu_tb;
   longint first_res = -1, last_res = -1, last_mul_res = -1;
   int max_chk_delay = 0, max_mul_latency = 0, max_mul_interval = 0;
 
-  function automatic int expect_result(logic [6:0] tag, logic [127:0] data, logic [4:0] flags, bit check_data = 1,
-                                       int err = 0, bit mul = 0);
+  // check_data 0 ignores res_data, 1 compares it whole, 2 compares only the sign and the class on the port
+  function automatic int expect_result(logic [6:0] tag, logic [127:0] data, logic [4:0] flags, int check_data = 1,
+                                       int err = 0, bit mul = 0, bit wide = 0, int cls = 0, bit sign = 0);
     exp_t e;
     e.t = cyc;
     e.tr = -1;
@@ -227,6 +291,9 @@ module dfu_tb;
     e.id = next_id++;
     e.mul = mul;
     e.no_chk = 0;
+    e.wide = wide;
+    e.cls = cls;
+    e.sign = sign;
     if (!ignore_issues) res_q.push_back(e);
     if (trace) $display("%0d: issue tag %0d%s", cyc, tag, ignore_issues ? " (ignored)" : "");
     return e.id;
@@ -258,8 +325,11 @@ module dfu_tb;
         e = res_q.pop_front();
         if (cyc != e.t + 12) fail($sformatf("tag %0d issued in cycle %0d: result after %0d cycles", e.tag, e.t, cyc - e.t));
         if (res_tag !== e.tag) fail($sformatf("result tag %0d, expected %0d", res_tag, e.tag));
-        if (e.check_data && res_data !== e.data)
+        if (e.check_data == 1 && res_data !== e.data)
           fail($sformatf("tag %0d: res_data %h, expected %h", e.tag, res_data, e.data));
+        if (e.check_data == 2 && (port_class(e.wide, res_data) != e.cls || res_data[e.wide ? 127 : 63] !== e.sign ||
+                                  (!e.wide && res_data[127:64] !== '0)))
+          fail($sformatf("tag %0d: res_data %h, expected class %0d and sign %0d", e.tag, res_data, e.cls, e.sign));
         if (res_flags !== e.flags) fail($sformatf("tag %0d: res_flags %b, expected %b", e.tag, res_flags, e.flags));
         if (e.mul) begin
           if (cyc - e.t > max_mul_latency) max_mul_latency = int'(cyc - e.t);
@@ -354,6 +424,11 @@ module dfu_tb;
     next();
   endtask
 
+  task automatic put_x(bit wide, int r, logic [127:0] x);
+    if (wide) put128(r, x);
+    else put64(r, x[63:0]);
+  endtask
+
   // x + 0 with the zero of the largest exponent gives x exactly; inj expects the flipped result
   int tag_count = 0;
 
@@ -385,7 +460,7 @@ module dfu_tb;
     int bexp;
     logic [135:0] bcd;
     void'(dfp_dec(wide, x, sign, bexp, bcd));
-    return 3 * (digit_sum(bcd) % 9) + bexp % 3;
+    return 3 * (digit_sum(bcd) % 9) + r3_of(wide, x);
   endfunction
 
   function automatic logic [127:0] rand_other(bit wide, logic [127:0] old);
@@ -528,7 +603,7 @@ module dfu_tb;
   task automatic check_log(logic [6:0] tag, int r9, int r3, int g9, int g3);
     logic [31:0] d;
     axi_read(ERROR_LOG, d);
-    if (d[31:19] !== 0 || d[6:0] !== tag || d[10:7] !== 4'(r9) || d[12:11] !== 2'(r3) ||
+    if (d[31:19] !== 0 || d[6:0] !== tag || (r9 >= 0 && d[10:7] !== 4'(r9)) || d[12:11] !== 2'(r3) ||
         (g9 >= 0 && d[16:13] !== 4'(g9)) || d[18:17] !== 2'(g3))
       fail($sformatf("error log %h: expected tag %0d predicted %0d/%0d regenerated %0d/%0d", d, tag, r9, r3, g9, g3));
   endtask
@@ -544,6 +619,97 @@ module dfu_tb;
     if (s_axi_bvalid === 1'b1 && s_axi_bresp !== 2'b00) fail("bresp not OKAY");
     if (s_axi_rvalid === 1'b1 && s_axi_rresp !== 2'b00) fail("rresp not OKAY");
   end
+
+  // one response per accepted transfer, counted at every aclk edge; an axi reset drops what is outstanding
+  bit axi_count = 0;
+  longint writes_accepted = 0, write_responses = 0, reads_accepted = 0, read_responses = 0;
+
+  always @(posedge aclk) if (axi_count) begin
+    bit write_accept, read_accept, write_response, read_response;
+    write_accept = s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+    read_accept = s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1;
+    write_response = s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1;
+    read_response = s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1;
+    if (s_axi_bvalid !== (writes_accepted != write_responses))
+      fail($sformatf("bvalid %b with %0d writes accepted and %0d responses", s_axi_bvalid, writes_accepted,
+                     write_responses));
+    if (s_axi_rvalid !== (reads_accepted != read_responses))
+      fail($sformatf("rvalid %b with %0d reads accepted and %0d responses", s_axi_rvalid, reads_accepted,
+                     read_responses));
+    if (write_accept && writes_accepted != write_responses) fail("write accepted while its response was outstanding");
+    if (read_accept && reads_accepted != read_responses) fail("read accepted while its response was outstanding");
+    writes_accepted += write_accept;
+    write_responses += write_response;
+    reads_accepted += read_accept;
+    read_responses += read_response;
+    if (s_axi_aresetn === 1'b0) begin
+      write_responses = writes_accepted;
+      read_responses = reads_accepted;
+    end
+  end
+
+  // back-to-back transfers, each presented in the aclk cycle after the previous one is accepted; ready policy 0 holds
+  // the ready high throughout, 1 drops it for one aclk cycle after each response, 2 raises it 1 to 3 aclk cycles late
+  task automatic axi_burst(bit read, int policy, logic [11:0] addr [$], logic [31:0] data [$],
+                           output logic [31:0] got [$]);
+    int n = addr.size(), accepted = 0, responses = 0, outstanding = 0, waited = 0, delay = 1, cycles = 0;
+    bit ready = policy == 0;
+    got = {};
+    aearly();
+    if (read) begin
+      s_axi_rready = ready;
+      s_axi_araddr = addr[0];
+      s_axi_arvalid = 1;
+    end else begin
+      s_axi_bready = ready;
+      s_axi_awaddr = addr[0];
+      s_axi_wdata = data[0];
+      s_axi_wstrb = 4'hf;
+      s_axi_awvalid = 1;
+      s_axi_wvalid = 1;
+    end
+    while (responses < n && cycles < 40 * n) begin
+      bit accept, response, valid;
+      alate();
+      accept = read ? s_axi_arready === 1'b1 && s_axi_arvalid : s_axi_awready === 1'b1 && s_axi_awvalid;
+      response = ready && (read ? s_axi_rvalid === 1'b1 : s_axi_bvalid === 1'b1);
+      if (response && read) got.push_back(s_axi_rdata);
+      aearly();
+      cycles++;
+      responses += response;
+      outstanding += int'(accept) - int'(response);
+      if (read) r_due = outstanding > 0; else b_due = outstanding > 0;
+      if (accept) begin
+        accepted++;
+        if (accepted < n && read) s_axi_araddr = addr[accepted];
+        else if (accepted < n) begin
+          s_axi_awaddr = addr[accepted];
+          s_axi_wdata = data[accepted];
+        end else if (read) ar_idle();
+        else aw_idle();
+      end
+      valid = read ? s_axi_rvalid === 1'b1 : s_axi_bvalid === 1'b1;
+      if (policy == 1) ready = !response;
+      if (policy == 2) begin
+        if (response) begin
+          ready = 0;
+          waited = 0;
+          delay = $urandom_range(3, 1);
+        end else if (valid) begin
+          waited++;
+          if (waited >= delay) ready = 1;
+        end
+      end
+      if (read) s_axi_rready = ready; else s_axi_bready = ready;
+    end
+    if (responses < n) fail($sformatf("%0d of %0d responses in a burst under ready policy %0d", responses, n, policy));
+    ar_idle();
+    aw_idle();
+    s_axi_rready = 0;
+    s_axi_bready = 0;
+    r_due = 0;
+    b_due = 0;
+  endtask
 
   // resets
 
@@ -566,6 +732,7 @@ module dfu_tb;
     s_axi_aresetn = 1;
     aearly();
     axi_judge = 1;
+    axi_count = 1;
     next(2);
   endtask
 
@@ -791,9 +958,64 @@ module dfu_tb;
     return expect_result(tag, y, iv[wide][v][20:16], ok, err);
   endfunction
 
+  // an operation of known result with an optional injection: kind 1 a coefficient bit, 2 an exponent bit, 3 a
+  // control bit; r9 is -1 where the log's r9 fields mean nothing
+  function automatic int issue_known(bit wide, logic [3:0] op, int a, int b, logic [127:0] y, logic [4:0] flags,
+                                     int kind, int index, output int r9, output int r3, output int g9, output int g3);
+    logic [6:0] tag = 7'(tag_count);
+    logic [127:0] z = y;
+    int mode = 1, c = 0;
+    bit s = 0, ok;
+    tag_count++;
+    if (kind == 3) begin
+      z = flip_control(wide, y, index, c, s, r9, r3, g9, g3);
+      if (index != 0) mode = 2;
+      c = c == 3 ? 2 : c;
+    end else if (kind != 0) begin
+      z = flip(wide, y, kind == 2, index, ok, r9, r3, g9, g3);
+      mode = ok;
+    end else void'(flip_control(wide, y, 3, c, s, r9, r3, g9, g3));
+    issue(op, 3'($urandom_range(4, 0)), 7'(a), 7'(b), tag);
+    return expect_result(tag, z, flags, mode, kind != 0, op[1:0] == 2'b11, wide, c, s);
+  endfunction
+
+  // finite value of the given exponent residue and sign
+  function automatic logic [127:0] rand_kind(bit wide, int k, bit s);
+    logic [127:0] x;
+    bit sign;
+    int bexp;
+    logic [135:0] bcd;
+    do begin
+      x = rand_x(wide);
+      void'(dfp_dec(wide, x, sign, bexp, bcd));
+    end while (bexp % 3 != k || sign != s);
+    return x;
+  endfunction
+
+  typedef struct {
+    logic [3:0] op;
+    int a, b;
+    logic [127:0] y;
+    logic [4:0] flags;
+    bit finite;
+  } known_t;
+
+  // an injected result must be flagged with the logged residues; the status is read now and then
+  task automatic settle_injection(int id, logic [6:0] tag, int r9, int r3, int g9, int g3, inout int missed,
+                                  inout int k);
+    next(18);
+    if (!seen_err.exists(id) || !seen_err[id]) missed++;
+    check_log(tag, r9, r3, g9, g3);
+    if (k % 4 == 0) begin
+      read_status(1, 0, 0, 1);
+      read_expect(ERROR_COUNT, 1);
+    end
+    k++;
+  endtask
+
   task automatic t_inject();
     bit [9:0] have [2] = '{10'd0, 10'd0};
-    int n = load("inject"), missed = 0, positions = 0, k = 0, r9, r3, g9, g3;
+    int n = load("inject"), missed = 0, positions = 0, control_positions = 0, k = 0, r9, r3, g9, g3;
     for (int i = 0; i < n; i++) begin
       bit wide = vec[i][415], sign;
       int bexp;
@@ -844,14 +1066,7 @@ module dfu_tb;
           next();
           tag = 7'(tag_count);
           id = inject_issue(wide, v, 1, 1, field, index, r9, r3, g9, g3);
-          next(18);
-          if (!seen_err.exists(id) || !seen_err[id]) missed++;
-          check_log(tag, r9, r3, g9, g3);
-          if (k % 4 == 0) begin
-            read_status(1, 0, 0, 1);
-            read_expect(ERROR_COUNT, 1);
-          end
-          k++;
+          settle_injection(id, tag, r9, r3, g9, g3, missed, k);
         end
       end
     end
@@ -866,10 +1081,136 @@ module dfu_tb;
     end
     read_expect(ERROR_COUNT, 0, "after out-of-range indices: ");
     drain();
+    control_injections(missed, control_positions, k);
     $display("%0d injections", k);
     $display("FIGURE inject_cases %0d", positions);
+    $display("FIGURE inject_control_cases %0d", control_positions);
     $display("FIGURE inject_missed %0d", missed);
     $display("FIGURE check_delay_cycles %0d", max_chk_delay);
+  endtask
+
+  // control bits on finite, infinite and nan results of add, subtract and multiply; decimal64 registers r20 to r31
+  // and r120, decimal128 pairs 42 to 54
+  task automatic control_injections(inout int missed, inout int positions, inout int k);
+    known_t ops [2][$];
+    bit done [2][3];
+    logic [135:0] quiet_payload [2], signaling_payload [2];
+    int r9, r3, g9, g3, zero [2], three [2], four [2], plus_inf [2], minus_inf [2], quiet [2], signaling [2];
+    logic [127:0] x;
+
+    // operands
+    for (int w = 0; w < 2; w++) begin
+      int base = w ? 84 : 20;
+      int step = w ? 2 : 1;
+      quiet_payload[w] = '0;
+      signaling_payload[w] = '0;
+      for (int i = 0; i < (w ? 33 : 15); i++) begin
+        quiet_payload[w][4*i +: 4] = 4'($urandom_range(9, 0));
+        signaling_payload[w][4*i +: 4] = 4'($urandom_range(9, 0));
+      end
+      zero[w] = base;
+      three[w] = base + 7 * step;
+      four[w] = base + 8 * step;
+      plus_inf[w] = base + 9 * step;
+      minus_inf[w] = base + 10 * step;
+      quiet[w] = base + 11 * step;
+      signaling[w] = w ? base + 12 * step : 120;
+      for (int j = 0; j < 6; j++) begin
+        known_t o;
+        x = rand_kind(w, j / 2, j % 2);
+        o.op = {1'(w), 3'b000};
+        o.a = j % 2 ? zero[w] : base + (j + 1) * step;
+        o.b = j % 2 ? base + (j + 1) * step : zero[w];
+        o.y = x;
+        o.flags = 0;
+        o.finite = 1;
+        ops[w].push_back(o);
+        put_x(w, w ? base + (j + 1) * step : base + j + 1, x);
+      end
+      put_x(w, zero[w], zero_x(w));
+      put_x(w, three[w], dfp_enc(w, 0, w ? 6176 : 398, 136'h3));
+      put_x(w, four[w], dfp_enc(w, 0, w ? 6176 : 398, 136'h4));
+      put_x(w, plus_inf[w], special_x(w, 0, 1));
+      put_x(w, minus_inf[w], special_x(w, 1, 1));
+      put_x(w, quiet[w], special_x(w, 1, 2, quiet_payload[w]));
+      put_x(w, signaling[w], special_x(w, 0, 3, signaling_payload[w]));
+      // 3 + 4, 3 x 4, then infinities and nans
+      ops[w].push_back('{{1'(w), 3'b000}, three[w], four[w], dfp_enc(w, 0, w ? 6176 : 398, 136'h7), 5'b0, 1});
+      if (!w) ops[w].push_back('{4'b0011, three[w], four[w], dfp_enc(0, 0, 398, 136'h12), 5'b0, 1});
+      ops[w].push_back('{{1'(w), 3'b000}, ops[w][1].b, plus_inf[w], special_x(w, 0, 1), 5'b0, 0});
+      ops[w].push_back('{{1'(w), 3'b001}, three[w], plus_inf[w], special_x(w, 1, 1), 5'b0, 0});
+      ops[w].push_back('{{1'(w), 3'b000}, minus_inf[w], four[w], special_x(w, 1, 1), 5'b0, 0});
+      ops[w].push_back('{{1'(w), 3'b000}, three[w], quiet[w], special_x(w, 1, 2, quiet_payload[w]), 5'b0, 0});
+      ops[w].push_back('{{1'(w), 3'b000}, signaling[w], four[w], special_x(w, 0, 2, signaling_payload[w]), 5'b10000, 0});
+      ops[w].push_back('{{1'(w), 3'b000}, plus_inf[w], minus_inf[w], special_x(w, 0, 2), 5'b10000, 0});
+      if (!w) begin
+        ops[w].push_back('{4'b0011, minus_inf[w], three[w], special_x(0, 1, 1), 5'b0, 0});
+        ops[w].push_back('{4'b0011, zero[w], plus_inf[w], special_x(0, 0, 2), 5'b10000, 0});
+      end
+    end
+    next(3);
+
+    // each result once as it is
+    foreach (ops[w, i]) begin
+      void'(issue_known(w, ops[w][i].op, ops[w][i].a, ops[w][i].b, ops[w][i].y, ops[w][i].flags, 0, 0, r9, r3, g9,
+                        g3));
+      next();
+    end
+    drain();
+
+    // sign and both class bits of every result; the other format and a compare of the same format go first and are
+    // never injected, and field is set on every other case because control overrides it
+    foreach (ops[w, i]) for (int index = 0; index < 3; index++) begin
+      int id;
+      logic [6:0] tag;
+      axi_write(INJECT, {21'd0, 1'b1, 1'(w), 1'(k % 2), 8'(index)});
+      axi_write(COMMAND, 32'h3);
+      next(1);
+      if (k % 8 == 0) read_status(0, 0, 1, 0);
+      void'(inject_issue(!w, i % 10, 0, 0, 0, 0, r9, r3, g9, g3));
+      next();
+      tag = 7'(tag_count);
+      tag_count++;
+      issue({1'(w), 3'b010}, 3'($urandom_range(4, 0)), 7'(zero[w]), 7'(zero[w]), tag);
+      void'(expect_result(tag, 128'h2, 0));
+      next();
+      tag = 7'(tag_count);
+      id = issue_known(w, ops[w][i].op, ops[w][i].a, ops[w][i].b, ops[w][i].y, ops[w][i].flags, 3, index, r9, r3, g9,
+                       g3);
+      if (ops[w][i].finite) done[w][index] = 1;
+      settle_injection(id, tag, r9, r3, g9, g3, missed, k);
+    end
+    foreach (done[w, index]) positions += done[w][index];
+
+    // a control index above 2 inverts nothing, on a finite or a special result
+    foreach (ops[w, i]) if (i == 0 || i == ops[w].size() - 3) begin
+      int index = i ? 255 : 3 + w;
+      axi_write(INJECT, {21'd0, 1'b1, 1'(w), 1'(i % 2), 8'(index)});
+      axi_write(COMMAND, 32'h3);
+      next(1);
+      void'(issue_known(w, ops[w][i].op, ops[w][i].a, ops[w][i].b, ops[w][i].y, ops[w][i].flags, 0, 0, r9, r3, g9,
+                        g3));
+      next(18);
+    end
+    read_expect(ERROR_COUNT, 0, "after control indices above 2: ");
+
+    // a coefficient or exponent injection passes over infinite and nan results
+    foreach (ops[w]) begin
+      known_t s = ops[w][w ? 7 : 11];
+      axi_write(INJECT, {21'd0, 1'b0, 1'(w), 1'(w), 8'(w ? 3 : 40)});
+      axi_write(COMMAND, 32'h3);
+      next(1);
+      void'(issue_known(w, s.op, s.a, s.b, s.y, s.flags, 0, 0, r9, r3, g9, g3));
+      next();
+      void'(issue_known(w, ops[w][0].op, ops[w][0].a, ops[w][0].b, ops[w][0].y, 0, w ? 2 : 1, w ? 3 : 40, r9, r3,
+                        g9, g3));
+      next(18);
+      check_log(7'(tag_count - 1), r9, r3, g9, g3);
+      read_status(1, 0, 0, 1);
+      read_expect(ERROR_COUNT, 1);
+    end
+    axi_write(INJECT, 0);
+    drain();
   endtask
 
   task automatic t_regfile();
@@ -977,16 +1318,9 @@ module dfu_tb;
       int r = wide ? 2 * (40 + k) : 100 + k;
       bit same = k >= 4;
       logic [127:0] old = rand_x(wide), young;
-      int o9, o3, n9, n3, bo, bn;
       if (wide) put128(r, old); else put64(r, old[63:0]);
       next(3);
-      do begin
-        young = rand_x(wide);
-        void'(dfp_dec(wide, old, sign, bo, bcd));
-        o9 = digit_sum(bcd) % 9;
-        void'(dfp_dec(wide, young, sign, bn, bcd));
-        n9 = digit_sum(bcd) % 9;
-      end while (same != (o9 == n9 && bo % 3 == bn % 3));
+      do young = rand_x(wide); while (same != (residues(wide, old) == residues(wide, young)));
       if (wide) writeback(2'b11, 7'(r), young);
       else writeback(r % 2 ? 2'b01 : 2'b10, 7'(r), {young[63:0], young[63:0]});
       void'(issue_x(wide, r, wide ? 2 : 0, old));
@@ -1080,6 +1414,39 @@ module dfu_tb;
       next();
     end
     drain();
+
+    // pair 10 and 11 written whole, then r11 (wb_en[0]) or r10 (wb_en[1]) rewritten alone: a decimal128 read
+    // regenerates the residues, so the result is clean, and an injection into it is still flagged
+    put128(120, zero_x(1));
+    for (int even = 0; even < 2; even++) for (int kind = 0; kind < 4; kind++) begin
+      logic [127:0] whole = rand_x(1), half;
+      logic [6:0] tag;
+      int r9, r3, g9, g3;
+      int index = kind == 1 ? $urandom_range(135, 0) : kind == 2 ? $urandom_range(13, 0) : $urandom_range(2, 0);
+      put128(10, whole);
+      if (kind % 2) next(4);
+      half = redraw_half(whole, even);
+      writeback(even ? 2'b10 : 2'b01, even ? 7'd10 : 7'd11, half);
+      next();
+      next(3);
+      if (kind) begin
+        axi_write(INJECT, {21'd0, 1'(kind == 3), 1'b1, 1'(kind == 2), 8'(index)});
+        axi_write(COMMAND, 32'h3);
+        next(1);
+      end else begin
+        void'(issue_known(1, 4'b1000, 120, 10 + $urandom_range(1, 0), half, 0, 0, 0, r9, r3, g9, g3));
+        next();
+      end
+      tag = 7'(tag_count);
+      void'(issue_known(1, 4'b1000, 10 + $urandom_range(1, 0), 120, half, 0, kind, index, r9, r3, g9, g3));
+      next(18);
+      if (kind) begin
+        check_log(tag, r9, r3, g9, g3);
+        read_expect(ERROR_COUNT, 1);
+      end
+    end
+    axi_write(INJECT, 0);
+    drain();
   endtask
 
   // registers (decimal64) or pairs (decimal128) first to last, each rewritten with new residues twice and read at
@@ -1140,7 +1507,11 @@ module dfu_tb;
     axi_write(CTRL, 32'hffff_ffff);
     read_expect(CTRL, 1);
     axi_write(INJECT, 32'hffff_ffff);
-    read_expect(INJECT, 32'h3ff);
+    read_expect(INJECT, 32'h7ff);
+    axi_write(INJECT, 32'h0000_0000, 4'b0010);
+    read_expect(INJECT, 32'h0ff);
+    axi_write(INJECT, 32'h0000_0400, 4'b0010);
+    read_expect(INJECT, 32'h4ff);
     axi_write(INJECT, 32'h2a5);
     read_expect(INJECT, 32'h2a5);
     axi_write(INJECT, 32'h15a);
@@ -1226,6 +1597,27 @@ module dfu_tb;
       end
     join
     if (racc <= b_first) fail("second read accepted while read data was pending");
+
+    // back-to-back writes and reads under each ready policy
+    for (int policy = 0; policy < 3; policy++) begin
+      logic [11:0] addr [$];
+      logic [31:0] data [$], got [$], want [$];
+      for (int i = 0; i < 8; i++) begin
+        addr.push_back(i % 2 ? CTRL : INJECT);
+        data.push_back(i % 2 ? 32'(i / 2 % 2) : 32'h100 * policy + 32'h10 * i + 32'h3);
+      end
+      axi_burst(0, policy, addr, data, got);
+      addr = {CTRL, INJECT, STATUS, COMMAND, 12'h018, INJECT, CTRL, ERROR_COUNT, CTRL, INJECT};
+      want = {1, data[6], 0, 0, 0, data[6], 1, 0, 1, data[6]};
+      axi_burst(1, policy, addr, data, got);
+      foreach (got[i]) if (i < want.size() && got[i] !== want[i])
+        fail($sformatf("burst read %0d of %h under ready policy %0d gave %h, expected %h", i, addr[i], policy, got[i],
+                       want[i]));
+      if (got.size() != want.size())
+        fail($sformatf("%0d read responses for %0d reads under ready policy %0d", got.size(), want.size(), policy));
+    end
+    axi_write(INJECT, 32'h005);
+    axi_write(CTRL, 1);
 
     // a read and a write accepted in the same aclk cycle
     for (int k = 0; k < 2; k++) begin
@@ -1422,6 +1814,7 @@ module dfu_tb;
     logic [127:0] x = rand_x(0), y = rand_x(1), kept = rand_x(1), lost = rand_x(1);
     logic [31:0] d;
     longint c, r;
+    int boundary = 0;
     int r9, r3, g9, g3;
     bit ok;
 
@@ -1477,6 +1870,108 @@ module dfu_tb;
     read_status(1, 0, 0, 1);
     check_log(7'(tag_count - 1), r9, r3, g9, g3);
     drain();
+
+    // arm writes around a core reset
+    for (int mode = 0; mode < 3; mode++) core_reset_arm(mode, x, boundary);
+    if (!boundary) fail("no arm was accepted in the first aclk cycle of a core reset, so that case went untested");
+  endtask
+
+  // an arm write and a core reset of cycles r to r + 8: mode 0 starts the reset on an aclk edge and mode 1 in mid aclk
+  // cycle, with the write presented so that the readies may accept it at the end of the first aclk cycle that
+  // overlaps the reset; mode 2 presents it in mid-reset. Either way the arm is carried out exactly once, on the next
+  // decimal64 result after the reset.
+  task automatic core_reset_arm(int mode, logic [127:0] x, inout int boundary);
+    longint r, e, edge_cycle;
+    int r9, r3, g9, g3;
+    bit ok;
+    logic [6:0] tag;
+
+    axi_write(INJECT, 32'h00c);
+    axi_write(COMMAND, 32'h2);
+    next(4);
+    read_status(0, 0, 0, 0);
+    drain();
+    aearly();
+    fork
+      begin
+        if (mode < 2) axi_write(COMMAND, 32'h1, 4'hf, 0, 1);
+        else begin
+          wait_cycles(5);
+          axi_write(COMMAND, 32'h1);
+        end
+      end
+      begin
+        alate();
+        if (mode == 1) aearly();
+        rst_n = 0;
+        r = cyc + 1;
+        cut_after(r);
+        ignore_issues = 1;
+        wait_cycles(9);
+        rst_n = 1;
+        e = cyc;
+        next();
+        ignore_issues = 0;
+      end
+    join
+
+    // the write's acceptance: the first overlapping aclk cycle ends with cycle r + 1 (mode 0) or r (mode 1)
+    edge_cycle = mode == 0 ? r + 1 : r;
+    if (mode < 2 && wacc == edge_cycle) boundary++;
+    else if (wacc <= e)
+      fail($sformatf("arm write accepted in cycle %0d of a core reset from cycle %0d to %0d", wacc, r, e));
+    $display("core reset from cycle %0d to %0d, mode %0d: arm accepted in cycle %0d%s", r, e, mode, wacc,
+             mode < 2 && wacc == edge_cycle ? ", the first aclk cycle of the reset" : "");
+
+    // one injection, on the first decimal64 result after the reset
+    tag = 7'(tag_count);
+    void'(issue_x(0, 5, 0, x, 1, 1, 0, 12));
+    void'(flip(0, x, 0, 12, ok, r9, r3, g9, g3));
+    next(3);
+    void'(issue_x(0, 5, 0, x));
+    next(18);
+    read_status(1, 0, 0, 1);
+    read_expect(ERROR_COUNT, 1, "after an arm across a core reset: ");
+    check_log(tag, r9, r3, g9, g3);
+    next(20);
+    void'(issue_x(0, 5, 0, x));
+    next(18);
+    read_expect(ERROR_COUNT, 1, "after an arm across a core reset, later: ");
+  endtask
+
+  // s_axi_aresetn low from an aclk cycle's second half, so first sampled at the coming edge, for three aclk edges
+  task automatic axi_reset_pulse();
+    axi_judge = 0;
+    s_axi_aresetn = 0;
+    repeat (3) aearly();
+    s_axi_aresetn = 1;
+    aearly();
+    b_due = 0;
+    r_due = 0;
+    axi_judge = 1;
+  endtask
+
+  // decimal64 and decimal128 results after a cancelled injection: uncorrupted and unflagged with checking enabled
+  task automatic clean_after_cancel(logic [127:0] x, logic [127:0] y, string what);
+    read_status(0, 0, 0, 0);
+    for (int i = 0; i < 24; i++) begin
+      if (i % 2) void'(issue_x(1, 8, 2, y)); else void'(issue_x(0, 5, 0, x));
+      next();
+    end
+    next(18);
+    read_status(0, 0, 0, 0);
+    read_expect(ERROR_COUNT, 0, what);
+    read_expect(CTRL, 1, what);
+    read_expect(INJECT, 0, what);
+  endtask
+
+  // an armed decimal128 exponent injection (bit 5), with error state cleared
+  task automatic arm_wide_exponent();
+    axi_write(CTRL, 1);
+    axi_write(INJECT, {21'd0, 1'b0, 1'b1, 1'b1, 8'd5});
+    axi_write(COMMAND, 32'h3);
+    next(4);
+    read_status(0, 0, 1, 0);
   endtask
 
   // axi reset in mid-traffic, first with a pending arm and clear, then with nothing pending
@@ -1553,14 +2048,19 @@ module dfu_tb;
           if (d !== 1) fail("ctrl not back to its reset value");
           read_expect(INJECT, 0);
           wait_cycles(8);
-          read_status(0, 0, 1, 0);
+          read_status(0, 0, 0, 0);
           read_expect(ERROR_COUNT, 0);
         end
         stop = 1;
       end
     join
 
-    // the arm made before the first reset applies once, to the next decimal64 result
+    // the arm accepted at the edge that first sampled the reset was cancelled, the clear with it carried out
+    clean_after_cancel(x, y, "after an arm at the reset edge: ");
+
+    // the injector still works: one injection after a new arm
+    axi_write(COMMAND, 32'h1);
+    next(4);
     void'(issue_x(0, 5, 0, x, 1, 1, 0, 0));
     void'(flip(0, x, 0, 0, ok, r9, r3, g9, g3));
     next();
@@ -1569,6 +2069,79 @@ module dfu_tb;
     read_status(1, 0, 0, 1);
     read_expect(ERROR_COUNT, 1);
     check_log(7'(tag_count - 2), r9, r3, g9, g3);
+    drain();
+
+    // armed decimal128 exponent injection, reset before any decimal128 result rounds, decimal64 results running on
+    arm_wide_exponent();
+    stop = 0;
+    fork
+      while (!stop) begin
+        void'(issue_x(0, 5, 0, x));
+        next();
+      end
+      begin
+        wait_cycles(7);
+        alate();
+        axi_reset_pulse();
+        read_status(0, 0, 0, 0);
+        stop = 1;
+      end
+    join
+    clean_after_cancel(x, y, "after an armed injection cancelled: ");
+
+    // a decimal128 result whose rounding stage is the first core cycle of the reset is not injected, and one whose
+    // rounding stage ends at the edge that first samples the reset is
+    for (int at_edge = 0; at_edge < 2; at_edge++) begin
+      logic [6:0] tag;
+      arm_wide_exponent();
+      alate();
+      if (!at_edge) next();
+      tag = 7'(tag_count);
+      void'(issue_x(1, 8, 2, y, at_edge, at_edge, 1, 5));
+      void'(flip(1, y, 1, 5, ok, r9, r3, g9, g3));
+      next(at_edge ? 10 : 9);
+      if (aclk !== 1'b0) fail("bench: axi reset off its aclk edge");
+      axi_reset_pulse();
+      read_status(at_edge, 0, 0, at_edge);
+      next(8);
+      read_expect(ERROR_COUNT, at_edge, at_edge ? "rounding at the reset edge: " : "rounding after the reset edge: ");
+      if (at_edge) check_log(tag, r9, r3, g9, g3);
+      axi_write(COMMAND, 32'h2);
+      next(4);
+      clean_after_cancel(x, y, at_edge ? "after the injection at the reset edge: " : "after the reset edge: ");
+    end
+
+    // a clear accepted one aclk edge before the reset is carried out, and only once
+    axi_write(COMMAND, 32'h1);
+    next(4);
+    void'(issue_x(0, 5, 0, x, 1, 1, 0, 0));
+    next(18);
+    read_status(1, 0, 0, 1);
+    aearly();
+    s_axi_awaddr = COMMAND;
+    s_axi_wdata = 32'h2;
+    s_axi_wstrb = 4'hf;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    n = 0;
+    do begin
+      alate();
+      n++;
+    end while (s_axi_awready !== 1'b1 && n < 20);
+    aearly();
+    aw_idle();
+    b_due = 1;
+    alate();
+    axi_reset_pulse();
+    read_status(0, 0, 0, 0);
+    read_expect(ERROR_COUNT, 0, "after a clear before the reset: ");
+    read_expect(ERROR_LOG, 0, "after a clear before the reset: ");
+    axi_write(COMMAND, 32'h1);
+    next(4);
+    void'(issue_x(0, 5, 0, x, 1, 1, 0, 0));
+    next(40);
+    read_status(1, 0, 0, 1);
+    read_expect(ERROR_COUNT, 1, "after a clear before the reset and a new error: ");
     drain();
   endtask
 
