@@ -740,8 +740,9 @@ in which ``rst_n`` is first sampled high again. The AXI domain is in reset likew
    * - Core domain
      - Keeps running. Results, check flags and the error status, count and log are unaffected.
    * - Injector
-     - Disarmed, and STATUS.inject_armed reads 0 after the reset. An arm made before the reset injects a result only
-       if its rounding stage ends at or before the aclk edge at which ``s_axi_aresetn`` is first sampled low.
+     - Disarmed, and STATUS.inject_armed reads 0 after the reset. An arm made before the reset injects, under the
+       ordinary rule, a result whose rounding stage ends at or before the aclk edge at which ``s_axi_aresetn`` is
+       first sampled low, and never a later one.
    * - Arm accepted before the reset and not yet carried out
      - Cancelled with the armed injection, including an arm accepted at the aclk edge at which ``s_axi_aresetn`` is
        first sampled low.

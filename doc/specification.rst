@@ -400,8 +400,8 @@ Residues
      - (sum of the coefficient's 4-bit digit codes, each at its binary weight 0 to 15) mod 9, range 0 to 8
    * - r3
      - 2
-     - (E + s + c) mod 3, range 0 to 2, with E the biased exponent of a finite value and 0 for an infinity or NaN, s
-       the sign bit and c the class code
+     - (E + s + c) mod 3, range 0 to 2, with E the biased exponent of a finite value and 0 for an infinity or NaN
+       (in the result register, the value of its exponent flops), s the sign bit and c the class code
 
 .. list-table::
    :header-rows: 1
@@ -439,8 +439,8 @@ fields of a decimal128. The declet in bits 69:60 of a decimal128 straddles the t
 coefficient declet of the decimal128, are combination and exponent continuation bits when the odd register is taken as
 a decimal64. An operand read in the format it was written in (a decimal64 read of a register with
 format flag 0, or a decimal128 read of a pair whose two flags are 1) takes its stored residues. Any other read (a pair
-written in two halves, or one half of a pair read as decimal64) regenerates the operand's residues from the decoded
-operand in cycles 3 and 4. The arithmetic on such an operand is still checked, but an error in its storage or in its
+written in two halves, a pair written whole and then rewritten in one half, or one half of a pair read as decimal64)
+regenerates the operand's residues from the decoded operand in cycles 3 and 4. The arithmetic on such an operand is still checked, but an error in its storage or in its
 DPD decoding is not.
 
 The stored r3 covers the sign and class of the written value, so the checker takes an operand's exponent residue as its
@@ -575,8 +575,10 @@ can likewise leave the format's exponent range. Compare results are never inject
 
 The control field names the sign (index 0) and the two bits of the result's class code (index 1 for bit 0, index 2 for
 bit 1), 3 positions in each format. A control injection takes the next add, subtract or multiply result of the chosen
-format whether it is finite, an infinity or a NaN, so that a false special and a flipped special are both exercised. A
-class code of 3 in the result register is encoded on the port as a NaN.
+format whether it is finite, an infinity or a NaN, so that a false special and a flipped special are both exercised.
+An index above 2 inverts nothing but still uses up the arm. After a class flip the port carries the encoding of the
+flipped class from the register's flops: a finite value from its exponent and coefficient, an infinity with every
+trailing bit 0, and for class codes 2 and 3 a quiet NaN with its payload from the coefficient.
 
 An AXI reset cancels the injector: an armed injection, and an arm accepted before the reset that has not yet reached
 the core domain, are dropped, and no injection is applied from the first core cycle of the AXI reset. The injector's

@@ -16,7 +16,11 @@ model's own. For every vector it writes, the generator also runs the hardware's 
 (window, dropped digits, borrow, rounding, substitutions) and refuses to write when that prediction differs from the
 residues of the correct result. ``python3 model/test_model.py`` checks typed-in IEEE 754-2008 encodings, all 1,024
 declets, random round trips, the prediction over random cases and the review's failing cases, and that every vector
-file is exactly what the generator writes now (31,839 passed, 0 failed, at commit ``c4b11e5``).
+file is exactly what the generator writes now. It also checks the sign and class prediction: the sign of exact zeros in
+every rounding direction, the NaN order, overflow signs, every single-bit flip of a result's sign or class, and sign
+storage errors, which are flagged for R and for multiply operands (2,514 of 2,514 and 707 of 707) and not for L (0 of
+2,566, a gap the specification lists). A copy of the model that takes the sign from the result fails it. 48,160
+checks passed, 0 failed, at commit ``591ac9d``.
 
 .. list-table:: Vector files in tests/cases
    :header-rows: 1
@@ -73,22 +77,31 @@ fails the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
      - back-to-back decimal64 multiplies; ``mul_interval_cycles``, ``mul_latency_cycles``, ``mul_digits_per_pass``
    * - inject
      - 2,024 injections at 224 bit positions, every coefficient bit under digit values 0 to 9 and every exponent
-       bit, each flagged within the bound with the error log's residues as predicted; ``inject_cases``,
+       bit, each flagged within the bound with the error log's residues as predicted; then 87 injections of the sign
+       and class bits into finite results of every exponent residue and sign (3 + 4 among them), infinities and NaNs,
+       each flagged, and control indices above 2 that invert nothing; ``inject_cases``, ``inject_control_cases``,
        ``inject_missed``, ``check_delay_cycles``
    * - vectors
      - every directed vector file
    * - random
      - both random files with random gaps, registers, tags and repeats
    * - regfile
-     - half-enables, pairs written in halves and read whole, halves of pairs read alone on both ports, and every
-       register and pair rewritten at writeback-to-issue distances 0 to 3 with the outcome the specification gives
+     - half-enables, pairs written in halves and read whole, halves of pairs read alone on both ports, pair 10/11
+       written whole and then rewritten in one half before a decimal128 read (no error, and injected errors still
+       flagged), and every register and pair rewritten at writeback-to-issue distances 0 to 3 with the outcome the
+       specification gives
    * - axi
      - every register, reset values, byte strobes, unmapped addresses, a read and a write in one cycle, clear, arm,
-       check enable off
+       check enable off, and back-to-back writes and reads with the ready held high, lowered after each response or
+       raised late. In every run a monitor fails a response valid that is high when no accepted request awaits it.
    * - core_reset
-     - rst_n alone in mid-traffic with a pending request, then an issue and an AXI access in the first cycle after it
+     - rst_n alone in mid-traffic with a pending request, then an issue and an AXI access in the first cycle after it;
+       an arm accepted in the first aclk cycle of the reset (reset starting on and between aclk edges) and one
+       presented during it, each carried out exactly once after the reset
    * - axi_reset
-     - s_axi_aresetn alone in mid-traffic with a pending arm and clear, then an AXI access in the first aclk cycle after it
+     - s_axi_aresetn alone in mid-traffic with a pending arm and clear, then an AXI access in the first aclk cycle after
+       it; an armed decimal128 exponent injection cancelled by the reset, with clean results after it, an arm at the
+       reset edge cancelled while its clear is carried out, and the injection at the reset edge itself
    * - illegal
      - every reserved opcode and rounding direction
 
