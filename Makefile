@@ -344,6 +344,8 @@ ci: docs model-test unit bench signoff-function place check-placed equivalence e
 # the whole sign-off from a clean checkout: every layout stage to GDS with its ECO, the hand-off views, the command
 # itself and the project's own checks on the final layout
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+# --record writes the run's figures to runs/signoff.csv, for a run whose figures are to be committed
+SIGNOFF_FLAGS ?=
 signoff: gds bumps handoff clock-check-routed check-floorplan reset-x
 	$(MAKE) scan-shift slvt-share PLACED_DEF=$(BUILD_DIR)/final.def CHECKS_DIR=build/checks-final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
