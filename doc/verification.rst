@@ -105,7 +105,7 @@ fails the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - illegal
      - every reserved opcode and rounding direction
 
-.. list-table:: Figures (sign-off run ``full1``)
+.. list-table:: Figures (sign-off run ``signoff-full4``)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -130,6 +130,9 @@ fails the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - inject_cases
      - 224
      - at least 224
+   * - inject_control_cases
+     - 6
+     - no limit (the bench's own figure)
    * - inject_missed
      - 0
      - 0
@@ -137,30 +140,30 @@ fails the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
 Sign-off function and logic checks
 ==================================
 
-In the whole sign-off run ``full1`` the bench passed all ten runs, coverage reached 1,046 of 1,046 lines and 390 of
-390 branches, and gatesim passed every run on the synthesized and on the final netlist from three random starts and
-from all ones. The final netlist was proved equal to the synthesized one and to the RTL (6,320 of 6,324 register next
-states by proof, the rest over 64 random runs of 20,000 cycles with no difference).
+In the whole sign-off run ``signoff-full4`` the bench passed all ten runs, coverage reached 1,077 of 1,077 lines and
+419 of 419 branches, and gatesim passed every run on the synthesized and on the final netlist from three random starts
+and from all ones. The final netlist was proved equal to the synthesized one and to the RTL (6,325 of 6,329 register
+next states by proof, the rest over 64 random runs of 20,000 cycles with no difference).
 
-The mutant check caught 26 of 30 mutants drawn over all modules and 20 of 20 in control logic. Four survive:
+The mutant check caught 27 of 30 mutants drawn over all modules (one more was proved equivalent) and 20 of 20 in
+control logic. Three survive, a lost reset on ``u_mul_multiples.s3_mul_valid`` or ``u_align.s3_valid`` and the
+multiply valid widened to compares. These bits only enable the clock gates of data registers in plain shift
+pipelines, whose loads never overwrite data that a valid operation still needs, and the result and check valids come
+from the separate issue chain. Their only effect is power, and no test at the ports can see them.
 
-- A lost reset on ``u_mul_multiples.s3_mul_valid`` or ``u_align.s3_valid``, and the multiply valid widened to
-  compares. These bits only enable the clock gates of data registers in plain shift pipelines, whose loads never
-  overwrite data that a valid operation still needs, and the result and check valids come from the separate issue
-  chain. Their only effect is power. No test at the ports can see them.
-- A mod-9 adder term of the rounding dropped-digit tree for window digits 32 and 33. Those digits are nonzero and
-  dropped by rounding only in results that the unit cannot produce: a product fills digits 0 to 31, and an addition
-  whose window reaches digit 32 drops at most 21 digits in decimal64 and 3 in decimal128 (derived from the window rule
-  and seen in 120,000 random model cases).
+The earlier run ``signoff-full2`` drew a fourth survivor, a mod-9 adder term of the rounding dropped-digit tree for
+window digits 32 and 33. Those digits are nonzero and dropped by rounding only in results that the unit cannot
+produce: a product fills digits 0 to 31, and an addition whose window reaches digit 32 drops at most 21 digits in
+decimal64 and 3 in decimal128 (derived from the window rule and seen in 120,000 random model cases). The term is
+unchanged, so it survives whenever it is drawn.
 
 Unit benches and own checks
 ===========================
 
 ``tests/unit/`` holds the RTL authors' benches of DPD decode and encode, the register file, the AXI registers, the add
 path, the multiply array, the rounder and the checker. ``make unit`` writes their vector files and runs all seven, and
-CI runs it. ``make scan-shift`` shifts a pattern through all 12 chains of
-the placed netlist, ``make reset-x`` runs the four-state reset of the synthesized netlist and the RTL, and
-``make slvt-share`` counts the SLVT cells.
+CI runs it. ``make scan-shift`` shifts a pattern through all 12 chains of the placed netlist, ``make reset-x`` runs
+the four-state reset of the synthesized netlist and the RTL, and ``make slvt-share`` counts the SLVT cells.
 
 Not verified
 ============
@@ -169,4 +172,7 @@ Not verified
 - ERROR_COUNT saturation at the top level (the AXI unit bench covers it).
 - An early issue at distance 1 or 2 whose writeback changes the register's format, and NaN payloads in those cases.
 - Both resets together, and the reset check under traffic (it runs idle).
+- After an injected class flip, only the sign and class on the result port are compared, not its digits.
+- The injection edge cases around an AXI reset use one exponent bit and one reset alignment, and those around a core
+  reset one coefficient bit and one reset length.
 - Timing of the macro, whose views are typical only; paths through it are estimates.
