@@ -49,6 +49,11 @@ Result
    PASS  ir           2 of 2 items passed, 2846 s
    PASS  gatesim      20 of 20 items passed, 2893 s
 
+and in ``signoff-full4``::
+
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dfu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 ==============================  ================  ================
 Figure                          signoff-full2     signoff-full3
 ==============================  ================  ================
