@@ -147,14 +147,18 @@ An issue that names a register written in cycle w reads the following.
      - correct
    * - t = w + 1 or w + 2
      - new value, old residues
-     - predicted from the old residues, so raised on a finite result when old and new residues differ
+     - predicted from the old residues, so it can be raised (rule below the table)
    * - t >= w + 3
      - new value, new residues
      - correct
 
-The core must keep this distance of 3 cycles. An issue in cycle w reads the old value because the read and the write of
-one macro row fall on the same clock edge, and the macro then returns its old content. Before a register is first
-written its content is undefined, and the core writes every register before it names it.
+The core must keep this distance of 3 cycles. An issue at t = w + 1 or w + 2 is flagged (checking enabled) when an
+operand that takes its stored residues has old and new r3 that differ, whatever the result. When only r9 differs, a
+finite result is flagged, except a product whose other operand has r9 = 0 and a value that the rounder substitutes. An
+operand whose residues are regenerated under the old format flags (below) is read correctly and not flagged. An issue in
+cycle w reads the old value because the read and the write of one macro row fall on the same clock edge, and the macro
+then returns its old content. Before a register is first written its content is undefined, and the core writes every
+register before it names it.
 
 The residues kept with a register depend on how it was written. A write with one half-enable keeps decimal64 residues
 for that register, and a write with both keeps decimal128 residues for the pair. A decimal128 read uses the stored
@@ -234,9 +238,10 @@ Check
 
 For an issue in cycle t, ``chk_valid`` is high in cycle t + 14, two cycles after its result, with ``chk_tag`` equal to
 the result's tag. Every result has exactly one check flag, except across a core reset (see Resets). ``chk_err`` is 1
-when checking is enabled and the result's regenerated residues differ from the predicted ones. For a result predicted
-to be an infinity or a NaN, which includes every compare with a NaN or an infinity operand, only the residue of the
-exponent, sign and class is compared. ``chk_err`` is 0 for every result while checking is disabled. ``chk_err`` and ``chk_tag`` are meaningful only while ``chk_valid`` is high.
+when checking is enabled and the result's regenerated residues differ from the predicted ones. For a result predicted to
+be an infinity or a NaN, which includes every compare with a NaN or an infinity operand, only the residue of the
+exponent, sign and class is compared. ``chk_err`` is 0 for every result while checking is disabled. ``chk_err`` and
+``chk_tag`` are meaningful only while ``chk_valid`` is high.
 
 
 AXI4-Lite
@@ -339,14 +344,14 @@ AXI4-Lite
 
 The slave has no ``prot`` signals. A write is accepted at an aclk edge at which ``s_axi_awvalid``, ``s_axi_wvalid``,
 ``s_axi_awready`` and ``s_axi_wready`` are all high. The slave raises ``s_axi_awready`` and ``s_axi_wready`` together
-for one aclk cycle, in the aclk cycle after the one in which it sees both valids high with no write response pending
-and neither domain in reset, so an unhindered write is accepted at the end of its second aclk cycle.
-``s_axi_bvalid`` rises in the aclk cycle after the acceptance and holds until ``s_axi_bready`` is high at an aclk edge.
-A read is accepted at an aclk edge at which ``s_axi_arvalid`` and ``s_axi_arready`` are high. ``s_axi_arready`` is high
-whenever no read response is pending and neither domain is in reset, also before ``s_axi_arvalid`` rises, so an
-unhindered read is accepted at the end of its first aclk cycle. ``s_axi_rvalid`` rises in the aclk cycle after the acceptance with
-the data and holds until ``s_axi_rready`` is high at an aclk edge. The ready outputs are registers, so the master must
-hold its valids until the handshake, as AXI4-Lite requires. Every response is OKAY.
+for one aclk cycle, in the aclk cycle after the one in which it sees both valids high with no write response pending and
+neither domain in reset, so an unhindered write is accepted at the end of its second aclk cycle. ``s_axi_bvalid`` rises
+in the aclk cycle after the acceptance and holds until ``s_axi_bready`` is high at an aclk edge. A read is accepted at
+an aclk edge at which ``s_axi_arvalid`` and ``s_axi_arready`` are high. ``s_axi_arready`` is high whenever no read
+response is pending and neither domain is in reset, also before ``s_axi_arvalid`` rises, so an unhindered read is
+accepted at the end of its first aclk cycle. ``s_axi_rvalid`` rises in the aclk cycle after the acceptance with the data
+and holds until ``s_axi_rready`` is high at an aclk edge. The ready outputs are registers, so the master must hold its
+valids until the handshake, as AXI4-Lite requires. Every response is OKAY.
 
 
 Scan
@@ -620,14 +625,14 @@ COMMAND acts on byte 0 only, so a write with ``s_axi_wstrb[0]`` low has no effec
 and both bits may be set in one write.
 
 An armed injection inverts the named bit of the BCD result register of the next finite add, subtract or multiply result
-of the named format whose rounding stage comes 4 or more core cycles after the aclk edge that accepted the arm. A control
-bit (INJECT.control = 1) is inverted in the next add, subtract or multiply result of the named format under the same
-rule, whether that result is finite, an infinity or a NaN. The
-rounding stage of an issue in cycle t is the clock edge that ends cycle t + 10. The inverted value leaves on the result
-port in DPD and is seen by the check. A coefficient bit that makes a digit code above 9, or an exponent bit that leaves
-the format's exponent range, gives a port value that is not a meaningful number. STATUS.inject_armed rises when the arm
-reaches the core domain, within 4 core cycles of the accepting edge, and falls when the injection is applied. An index
-beyond the field's width still uses up the arm on that result.
+of the named format whose rounding stage comes 4 or more core cycles after the aclk edge that accepted the arm. A
+control bit (INJECT.control = 1) is inverted in the next add, subtract or multiply result of the named format under the
+same rule, whether that result is finite, an infinity or a NaN. The rounding stage of an issue in cycle t is the clock
+edge that ends cycle t + 10. The inverted value leaves on the result port in DPD and is seen by the check. A coefficient
+bit that makes a digit code above 9, or an exponent bit that leaves the format's exponent range, gives a port value that
+is not a meaningful number. STATUS.inject_armed rises when the arm reaches the core domain, within 4 core cycles of the
+accepting edge, and falls when the injection is applied. An index beyond the field's width still uses up the arm on that
+result.
 
 The core-domain registers (STATUS, ERROR_COUNT, ERROR_LOG) are read as they stand just before the aclk edge that
 accepts the read. CTRL and INJECT reach the core domain as levels, and the arm and clear requests cross as toggles.
@@ -656,9 +661,8 @@ Requests that meet
    * - A writeback in cycle w and an issue that names the same register in cycle w
      - The issue reads the old value and the old residues.
    * - A writeback in cycle w and an issue that names the same register in cycle w + 1 or w + 2
-     - The issue reads the new value with the old residues. Its result is computed from the new value and its check
-       flag is raised (checking enabled, finite result) when the old and new residues differ. The core must not do
-       this.
+     - The issue reads the new value with the old residues. Its result is computed from the new value, and its check
+       flag follows the rule of the Writeback section for t = w + 1 or w + 2. The core must not do this.
    * - A writeback in cycle w and an issue that names the same register in cycle w + 3 or later
      - The issue reads the new value and the new residues.
    * - Two writebacks to one register
@@ -734,9 +738,10 @@ in which ``rst_n`` is first sampled high again. The AXI domain is in reset likew
      - Return to their reset values (check_enable = 1, INJECT = 0). The core domain sees the new levels under the
        4-cycle rule of the Register map.
    * - Pending s_axi_bvalid or s_axi_rvalid
-     - Dropped. A write whose response is dropped has already taken effect.
+     - Dropped. A write whose response is dropped has already taken effect, except an arm, which the reset cancels.
    * - AXI port
-     - Accepts no transfer while the AXI domain is in reset, apart from the first aclk cycle described below.
+     - Accepts no transfer while the AXI domain is in reset. A transfer presented in the first aclk cycle after it
+       is accepted by the ordinary handshake (see below).
    * - Core domain
      - Keeps running. Results, check flags and the error status, count and log are unaffected.
    * - Injector
@@ -751,13 +756,15 @@ in which ``rst_n`` is first sampled high again. The AXI domain is in reset likew
    * - First aclk cycle after the reset
      - A transfer presented in it is accepted by the ordinary handshake (see below).
 
-Both resets together have the effects of each. The ready and response-valid registers take ``s_axi_aresetn`` as it
-is sampled, so they are 0 in every cycle of an AXI reset and no transfer is accepted in it. A core reset reaches them
-through its registered value, one core cycle late: in the first aclk cycle that overlaps a core reset the readies may
-still be high, and a handshake at the end of that cycle is carried out, its arm or clear applied after the reset. A
-read presented in the first aclk cycle after an AXI reset is accepted in that cycle, and a write at the end of its
-second aclk cycle, as without a reset. After a core reset that ends on an aclk edge, the readies rise one aclk cycle
-later.
+Both resets together have the effects of each. For an arm, the AXI reset's cancellation takes precedence: an arm that
+waits in the core domain for a core reset to end is dropped when an AXI reset overlaps it. A clear that waits so is
+dropped as well, which changes nothing, because the core reset has cleared the same state. The ready and response-valid
+registers take ``s_axi_aresetn`` as it is sampled, so they are 0 in every cycle of an AXI reset and no transfer is
+accepted in it. A core reset reaches them through its registered value, one core cycle late: in the first aclk cycle
+that overlaps a core reset the readies may still be high, and a handshake at the end of that cycle is carried out, its
+arm or clear applied after the reset. A read presented in the first aclk cycle after an AXI reset is accepted in that
+cycle, and a write at the end of its second aclk cycle, as without a reset. After a core reset that ends on an aclk
+edge, the readies rise one aclk cycle later.
 
 .. list-table:: Outputs in reset
    :header-rows: 1

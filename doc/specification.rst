@@ -2,12 +2,12 @@
 Longspur-DFU Specification
 ==========================
 
-Longspur-DFU is the decimal floating-point unit of the server core. It executes IEEE 754-2008 decimal64 and
-decimal128 addition, subtraction and quiet comparison, and decimal64 multiplication, on operands in densely packed
-decimal (DPD) encoding. Every operation takes exactly 12 cycles from issue to result, and a new operation of any kind
-can be issued in every cycle. Every result is checked by a mod-3 residue of its exponent, sign and class, and every
-finite result also by a mod-9 residue of its coefficient, both predicted from the operand residues. The outcome of that check leaves on the check port 2 cycles
-after the result, so the core's recovery unit learns of an error before the checkpoint.
+Longspur-DFU is the decimal floating-point unit of the server core. It executes IEEE 754-2008 decimal64 and decimal128
+addition, subtraction and quiet comparison, and decimal64 multiplication, on operands in densely packed decimal (DPD)
+encoding. Every operation takes exactly 12 cycles from issue to result, and a new operation of any kind can be issued in
+every cycle. Every result is checked by a mod-3 residue of its exponent, sign and class, and every finite result also by
+a mod-9 residue of its coefficient, both predicted from the operand residues. The outcome of that check leaves on the
+check port 2 cycles after the result, so the core's recovery unit learns of an error before the checkpoint.
 
 The unit keeps its own copy of the core's 128 floating-point registers in four 64 x 64 SRAM macros, written from the
 core's writeback bus. An AXI4-Lite port holds the check enable, an error log and a single-bit result error injector.
@@ -366,7 +366,7 @@ w + 3. An issue in cycle t reads the macros and samples the residue flops at the
      - correct
    * - t = w + 1 or w + 2
      - new value, old residues
-     - the prediction uses the old residues, so a finite result is flagged when they differ from the new ones
+     - the prediction uses the old residues (see the note below the table)
    * - t >= w + 3
      - new value, new residues
      - correct
@@ -376,14 +376,19 @@ read and the write of one macro row fall on the same clock edge, and the macro r
 register is first written its content is undefined, and the core writes every register before it names it. Writebacks
 are applied in order, one per cycle, so the later of two writebacks to one register wins.
 
+An issue at t = w + 1 or w + 2 is flagged (checking enabled) when an operand that takes its stored residues has old and
+new r3 that differ, whatever the result, because the storage term then differs from 0. When only r9 differs, a finite
+result is flagged, except a product whose other operand has r9 = 0 and a value that the rounder substitutes. An operand
+whose old format flags make the checker regenerate its residues is read correctly and not flagged.
+
 
 Residue check
 =============
 
 The check follows the mod-9/mod-3 scheme of "Self Checking in Current Floating-Point Units" (Lipetz and Schwarz),
-sections IV, VI and VII. The coefficient is checked by its residue modulo 9, and the biased exponent together with
-the sign and class by a residue modulo 3. A shift by whole decimal digits leaves the mod-9 residue unchanged, because 10 is 1 modulo 9, so alignment,
-normalization and zero padding need no correction.
+sections IV, VI and VII. The coefficient is checked by its residue modulo 9, and the biased exponent together with the
+sign and class by a residue modulo 3. A shift by whole decimal digits leaves the mod-9 residue unchanged, because 10 is
+1 modulo 9, so alignment, normalization and zero padding need no correction.
 
 Residues
 --------
@@ -434,21 +439,24 @@ Every register keeps the residues of the value last written to it, with a format
 * A writeback with both half-enables takes the 128-bit value as a decimal128, sets both format flags to 1 and keeps the
   decimal128 residues with the even register.
 
-The residues of a pair must be generated over the whole decimal128 value, because the halves do not split at the
-fields of a decimal128. The declet in bits 69:60 of a decimal128 straddles the two registers, and bits 59:50, a
-coefficient declet of the decimal128, are combination and exponent continuation bits when the odd register is taken as
-a decimal64. An operand read in the format it was written in (a decimal64 read of a register with
-format flag 0, or a decimal128 read of a pair whose two flags are 1) takes its stored residues. Any other read (a pair
-written in two halves, a pair written whole and then rewritten in one half, or one half of a pair read as decimal64)
-regenerates the operand's residues from the decoded operand in cycles 3 and 4. The arithmetic on such an operand is still checked, but an error in its storage or in its
-DPD decoding is not.
+The residues of a pair must be generated over the whole decimal128 value, because the halves do not split at the fields
+of a decimal128. The declet in bits 69:60 of a decimal128 straddles the two registers, and bits 59:50, a coefficient
+declet of the decimal128, are combination and exponent continuation bits when the odd register is taken as a decimal64.
+An operand read in the format it was written in (a decimal64 read of a register with format flag 0, or a decimal128 read
+of a pair whose two flags are 1) takes its stored residues. Any other read (a pair written in two halves, a pair written
+whole and then rewritten in one half, or one half of a pair read as decimal64) regenerates the operand's residues from
+the decoded operand in cycles 3 and 4. The arithmetic on such an operand is still checked, but an error in its storage
+or in its DPD decoding is not.
 
-The stored r3 covers the sign and class of the written value, so the checker takes an operand's exponent residue as its
-stored r3 minus the sign and class code of the decoded operand. A storage error in the sign of R in an addition,
-subtraction or compare, or of either operand of a multiplication, then shifts the predicted exponent residue of a
-finite result and is flagged, unless the rounder substitutes the result. The exponent residue of L is not used by the
-prediction, so a storage error in L's sign is not detected. An operand without a usable stored residue
-takes its exponent residue from the decoded exponent.
+The stored r3 covers the exponent, sign and class of the written value. The checker takes an operand's exponent
+residue as its stored r3 minus the sign and class code of the decoded operand, and an operand without a usable stored
+residue takes it from the decoded exponent. For every operand with a usable stored residue the checker also forms the
+storage term, the stored r3 minus the r3 of the decoded operand (its exponent, 0 for an infinity or NaN, plus its sign
+and class code). The term is 0 for a correct operand. The sum of both operands' terms is added to the predicted r3 of
+every result, so that a storage error in the exponent, sign or class of either operand, L and infinities and NaNs
+included, changes the predicted r3 and is flagged. An error that also enters the prediction through the exponent
+residue of R or of a multiply operand shifts the prediction twice, by 2 x (error) in all, which is still nonzero
+modulo 3.
 
 Prediction
 ----------
@@ -488,8 +496,9 @@ The exponent residue (E mod 3) is predicted from the operands' exponent residues
 adjustment counts. For addition, subtraction and compare the alignment supplies (exponent of W - exponent of R) mod 3,
 which is added to the exponent residue of R. For multiplication the biased product exponent is the sum of the biased
 operand exponents minus the bias (398 or 6176), which is 2 modulo 3 in both formats, so its residue is that of A plus
-that of B plus 1. The rounder then adds the number of digits it removed, one more on a carry out of rounding, and
-subtracts the reduction of a clamp.
+that of B plus 1. The rounder then adds the rise of the exponent in rounding, one more on a carry out of rounding, and
+subtracts the reduction of a clamp. The rise counts every digit shifted out, also those beyond the window, so a product
+wholly below the subnormal range (1E-398 x 1E-397 rounds to 1E-398, a rise of 397) is predicted right.
 
 Where the rounder substitutes a value, its selects drive the predictor, which then takes the substituted value's
 residues. The largest finite number (on overflow under a directed rounding) has r9 = 0 and an exponent residue of 2 in
@@ -531,26 +540,28 @@ flops are never used for the prediction.
        otherwise
 
 The predicted r3 of a finite result is its predicted exponent residue plus its predicted sign. The predicted r3 of an
-infinity or NaN is its predicted sign plus its predicted class code, because its exponent counts as 0. A correct result
+infinity or NaN is its predicted sign plus its predicted class code, because its exponent counts as 0. The storage
+term of the operands is added to both. A correct result
 therefore never raises a check error, provided the core keeps the writeback distance of the Register file section.
 
 Regeneration and comparison
 ---------------------------
 
 The result's residues are regenerated from the BCD result register, before DPD encoding, in cycles 11 and 12, and
-compared with the prediction in cycle 13. The regenerated r3 takes the register's exponent, sign and class flops as
-they stand. The exponent flops of an infinity or NaN hold 0, and a class flop flipped away from finite leaves the
-exponent in place, which keeps every single-bit change visible. The
-r3 comparison is made for every result. The r9 comparison is skipped when the predicted class is an infinity or NaN,
-because such a result carries no coefficient that the prediction covers. The skip follows the predicted class, never the
-result's own class flops, so a flipped class flop cannot switch the check off. The encoded result would not serve, because DPD does not carry digits at
-their binary weight. Of the 10,000 single-bit changes of the 1,000 canonical declets, 640 give another canonical declet
-with the same value modulo 9. The DPD encoder and the result port register are therefore outside the check.
+compared with the prediction in cycle 13. The regenerated r3 takes the register's exponent, sign and class flops as they
+stand. The exponent flops of an infinity or NaN hold 0, and a class flop flipped away from finite leaves the exponent in
+place, which keeps every single-bit change visible. The r3 comparison is made for every result. The r9 comparison is
+skipped when the predicted class is an infinity or NaN, because such a result carries no coefficient that the prediction
+covers. The skip follows the predicted class, never the result's own class flops, so a flipped class flop cannot switch
+the check off. The encoded result would not serve, because DPD does not carry digits at their binary weight. Of the
+10,000 single-bit changes of the 1,000 canonical declets, 640 give another canonical declet with the same value modulo
+9. The DPD encoder and the result port register are therefore outside the check.
 
 Check enable and error log
 --------------------------
 
-The check flag ``chk_err`` is 1 when checking is enabled (CTRL.check_enable) and either residue differs. Every result
+The check flag ``chk_err`` is 1 when checking is enabled (CTRL.check_enable) and a compared residue differs (r3
+always, r9 only for a predicted finite result). Every result
 has exactly one check flag, whether checking is enabled or not, except across a core reset. When ``chk_err`` is 1,
 STATUS.error is set, ERROR_COUNT increments and saturates at 65535, and, if no error has been logged since the last
 clear, ERROR_LOG records the result's tag and its predicted and regenerated residues. With checking disabled the flag
@@ -561,10 +572,10 @@ section Register map.
 Error injector
 --------------
 
-The injector exercises the check. Once armed, it inverts one bit of the BCD result register of the next add, subtract
-or multiply result of the chosen format, which must be finite for a coefficient or exponent bit. The flip is made at the D input of that register in ``dfu_round``, so
-both the DPD encoder and the regenerator see it. The flipped result leaves on the result port as a real fault would,
-and the check flags it 2 cycles later when checking is enabled.
+The injector exercises the check. Once armed, it inverts one bit of the BCD result register of the next add, subtract or
+multiply result of the chosen format, which must be finite for a coefficient or exponent bit. The flip is made at the D
+input of that register in ``dfu_round``, so both the DPD encoder and the regenerator see it. The flipped result leaves
+on the result port as a real fault would, and the check flags it 2 cycles later when checking is enabled.
 
 The bit is named by format, field and index. Coefficient bit 4k + j is bit j of decimal digit k, with digit 0 the least
 significant, giving 64 coefficient bits for decimal64 and 136 for decimal128. Exponent bit n is bit n of the binary
@@ -580,8 +591,10 @@ An index above 2 inverts nothing but still uses up the arm. After a class flip t
 flipped class from the register's flops: a finite value from its exponent and coefficient, an infinity with every
 trailing bit 0, and for class codes 2 and 3 a quiet NaN with its payload from the coefficient.
 
-An AXI reset cancels the injector: an armed injection, and an arm accepted before the reset that has not yet reached
-the core domain, are dropped, and no injection is applied from the first core cycle of the AXI reset. The injector's
+An AXI reset cancels the injector: an armed injection, an arm accepted before the reset that is still crossing, and
+an arm that waits in the core domain for a core reset to end are dropped, and no injection is applied from the first
+core cycle of the AXI reset. For an arm this takes precedence over the core reset's rule that a request is carried out
+after it. The injector's
 format, field and index return to their reset values with the rest of INJECT, so an injection that survived the reset
 would corrupt a bit that nobody chose.
 
@@ -595,11 +608,14 @@ sampled high again, and the AXI domain (``s_axi_aresetn`` on ``aclk``) likewise.
 A core reset alone discards the operations in flight, ignores issues and writebacks presented during the reset, clears
 the error status, count and log and disarms the injector. The macros are not reset, so the registers keep their content
 and residues only for writebacks made 3 or more cycles before the reset began. CTRL and INJECT keep their values. An AXI
-reset alone returns CTRL and INJECT to their reset values, cancels a pending injection and drops a pending AXI
-response, while the rest of the core domain runs on undisturbed. The arm and clear requests cross to the core domain as
-toggles, and a reset of either domain alone never fires one. A core reset loses none, and an AXI reset loses only an
-arm, which it cancels on purpose. No port accepts a transfer while the logic behind it is in reset, apart from one boundary
-case of the registered AXI ready outputs. The cycle-level behaviour, and the first cycle after each reset, are given in
+reset alone returns CTRL and INJECT to their reset values, cancels a pending injection and drops a pending AXI response,
+while the rest of the core domain runs on undisturbed. The arm and clear requests cross to the core domain as toggles,
+and a reset of either domain alone never fires one. A core reset loses none, and an AXI reset loses only an arm, which
+it cancels on purpose. When both resets overlap, a clear that waits in the core domain is dropped as well, which changes
+nothing, because the core reset has cleared the same state. No port accepts a transfer while the logic behind it is in
+reset. The AXI slave itself is reset only by ``s_axi_aresetn``. Its readies also fall for a core reset, one aclk cycle
+late at most, so that requests are held off while the core domain is in reset, and a request accepted in that first aclk
+cycle is carried out after the core reset. The cycle-level behaviour, and the first cycle after each reset, are given in
 the Longspur-DFU Interface document, section Resets.
 
 
@@ -892,7 +908,8 @@ next-state logic of the aclk registers directly, without a register of their own
 ``s_axi_bready`` and ``s_axi_rready`` in particular. Registered, either would be seen one aclk cycle late, so the slave
 could not drop ``s_axi_bvalid`` or ``s_axi_rvalid`` at the edge that completes the response. A master that holds its
 ready high would then take a second response, and dropping the valid after one cycle instead would lose a response
-whenever the ready is low. The 830 ps input budget leaves 1,253 ps of the aclk period for this logic.
+whenever the ready is low. The 830 ps input budget leaves 1,223 ps of the aclk period for this logic, after the setup uncertainty (table
+above).
 
 
 Known gaps
@@ -916,9 +933,10 @@ Known gaps
    * - Sign and class decisions
      - The prediction takes the swap, negative-window and exact-zero decisions and the overflow selects from the
        datapath, so an error in one of those decisions is not detected. A storage error that turns a finite operand
-       into an infinity or NaN changes the predicted class along with the result and is not detected either, nor is
-       a storage error in the sign of L. Two bit errors in the sign and class together can keep r3, for example both
-       class bits of a finite result (code 3, encoded as a NaN).
+       into an infinity or NaN changes the predicted class along with the result, and the storage term flags it only
+       when the operand's biased exponent differs modulo 3 from the new class code, so about a third of such errors
+       pass. Two bit errors in the sign and class together can keep r3, for example both class bits of a finite
+       result (code 3, encoded as a NaN).
    * - Flags and compare outcome
      - Not covered by residues. A wrong flag or a wrong compare outcome passes the check.
    * - Shift counts and control
@@ -926,8 +944,8 @@ Known gaps
        offsets from the datapath itself, so a wrong alignment or normalization shift count is not detected. The
        reference (section VII) notes that controls are usually checked separately, and this unit does not check them.
    * - Writeback within 2 cycles of an issue
-     - An issue in cycle w + 1 or w + 2 reads the new value with the old residues, so its correct result is flagged
-       when the two residues differ. The core keeps a distance of 3 cycles.
+     - An issue in cycle w + 1 or w + 2 reads the new value with the old residues, so its correct result can be
+       flagged, as the Register file section states. The core keeps a distance of 3 cycles.
    * - Division-by-zero flag
      - Always 0, because the unit performs no division.
 

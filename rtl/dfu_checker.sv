@@ -216,6 +216,18 @@ module dfu_checker
     end
   end
 
+  // cycle 2: stored r3 against the decoded operand; a correct operand gives 0, and any other value is added to the
+  // predicted r3, so that an exponent, sign or class storage error of either operand is flagged
+  logic [1:0] a_storage_r3;
+  logic [1:0] b_storage_r3;
+  logic [1:0] storage_delta;
+
+  assign a_storage_r3 = sub3(s2_a_r3, add3((s2_a_class != CLASS_FINITE) ? 2'd0 : a_exp_r3,
+                                           control_residue(s2_a_sign, s2_a_class)));
+  assign b_storage_r3 = sub3(s2_b_r3, add3((s2_b_class != CLASS_FINITE) ? 2'd0 : b_exp_r3,
+                                           control_residue(s2_b_sign, s2_b_class)));
+  assign storage_delta = add3(s2_a_ok ? a_storage_r3 : 2'd0, s2_b_ok ? b_storage_r3 : 2'd0);
+
   // s3: stored residues, and the generated ones only when a stored one is not usable
   logic clk_s3;
   logic clk_s3_generated;
@@ -243,6 +255,7 @@ module dfu_checker
   logic [1:0] s3_class;
   logic       s3_sign;
   logic       s3_b_sign;
+  logic [1:0] s3_storage_delta;
   always_ff @(posedge clk_s3) begin
     s3_a_r9 <= s2_a_r9;
     s3_a_r3 <= s2_a_r3;
@@ -255,6 +268,7 @@ module dfu_checker
     s3_class <= operand_class;
     s3_sign <= operand_sign;
     s3_b_sign <= b_sign_effective;
+    s3_storage_delta <= storage_delta;
   end
 
   logic [3:0] s3_a_low_r9;
@@ -273,7 +287,7 @@ module dfu_checker
   end
 
   // cycle 4: operand residues; a stored r3 less the operand's sign and class leaves its exponent residue
-  logic [15:0] operand_residues;
+  logic [17:0] operand_residues;
   assign operand_residues[11:8] = s3_a_ok ? s3_a_r9 : add9(s3_a_low_r9, s3_a_high_r9);
   assign operand_residues[7:6] = s3_a_ok ? sub3(s3_a_r3, s3_a_control) : s3_a_exp_r3;
   assign operand_residues[5:2] = s3_b_ok ? s3_b_r9 : add9(s3_b_low_r9, s3_b_high_r9);
@@ -281,11 +295,12 @@ module dfu_checker
   assign operand_residues[15:14] = s3_class;
   assign operand_residues[13] = s3_sign;
   assign operand_residues[12] = s3_b_sign;
+  assign operand_residues[17:16] = s3_storage_delta;
 
   // s4 to s8: operand residues wait for the window
   for (genvar stage = 4; stage <= 8; stage++) begin : g_carry
     logic clk_stage;
-    logic [15:0] residues;
+    logic [17:0] residues;
     dfu_clock_gate u_gate (
       .clk(clk),
       .enable(valid[stage-1]),
@@ -387,21 +402,25 @@ module dfu_checker
   logic [1:0] s9_window_r3;
   logic [1:0] s9_window_class;
   logic       s9_window_sign;
+  logic [1:0] s9_storage_delta;
   logic [3:0] s10_window_r9;
   logic [1:0] s10_window_r3;
   logic [1:0] s10_window_class;
   logic       s10_window_sign;
+  logic [1:0] s10_storage_delta;
   always_ff @(posedge clk_s9) begin
     s9_window_r9 <= window_r9;
     s9_window_r3 <= window_r3;
     s9_window_class <= window_class;
     s9_window_sign <= window_sign;
+    s9_storage_delta <= g_carry[8].residues[17:16];
   end
   always_ff @(posedge clk_s10) begin
     s10_window_r9 <= s9_window_r9;
     s10_window_r3 <= s9_window_r3;
     s10_window_class <= s9_window_class;
     s10_window_sign <= s9_window_sign;
+    s10_storage_delta <= s9_storage_delta;
   end
 
   // cycle 11: prediction of the result, first half of the regeneration
@@ -416,7 +435,8 @@ module dfu_checker
   // the largest finite number is all nines at the top exponent, which is 2 mod 3 in both formats
   assign predicted_exp_r3 = s10_chk_max ? 2'd2 : add3(s10_window_r3, s10_chk_adj_r3);
   // an infinity or nan counts its exponent as 0
-  assign predicted_r3 = add3(predicted_finite ? predicted_exp_r3 : 2'd0, control_residue(s10_window_sign, predicted_class));
+  assign predicted_r3 = add3(add3(predicted_finite ? predicted_exp_r3 : 2'd0, control_residue(s10_window_sign, predicted_class)),
+                             s10_storage_delta);
 
   logic [3:0] result_low_r9;
   logic [3:0] result_high_r9;
