@@ -11,6 +11,9 @@ A second review of the plan, from the requirements and the plan alone and with n
 Each was worked through the design as built and given a directed test. R12 and R15 held for the design too and were
 fixed. R13, R14 and R16 had already been handled while the design was written, and their tests confirm it.
 
+The fixes of R12 and R15 changed the architecture, so the changed plan was reviewed again by a reviewer who had only the
+requirements and the plan, which gave R17 to R24.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -141,4 +144,59 @@ fixed. R13, R14 and R16 had already been handled while the design was written, a
      - medium
      - Already handled: the readies are held low from the second aclk cycle of a core reset, and the core copies of
        the toggles hold while the core is in reset, so an arm accepted at the boundary is carried out after it.
+     - testbench run ``core_reset``, arm accepted in the first aclk cycle of the reset
+   * - R17
+     - An arm is accepted as a core reset begins and waits in the core domain for it to end, and an AXI reset
+       overlaps. The core reset's rule carries the arm out after it, the AXI reset's rule cancels it, and one reading
+       injects coefficient bit 0, the reset value of INJECT, into a result nobody chose.
+     - medium
+     - The design already dropped such an arm, because the toggle copies follow during an AXI reset. The
+       specification and interface now state that the AXI reset's cancellation takes precedence for an arm, and that
+       a waiting clear is dropped with no visible effect.
+     - not tested: both resets together are listed as unverified in the verification document
+   * - R18
+     - A storage error flips exponent bit 0 of r5 = 1E+5, the operand L of ADD64 r5, r6 with r6 = 1E0. The wrong sum
+       10001E0 leaves the unit unflagged, because only R's exponent residue enters the prediction. The sign of a stored
+       infinity or NaN passes the same way.
+     - medium
+     - Each operand's storage term, its stored r3 less the r3 of the decoded operand, is added to the predicted r3 of
+       every result.
+     - model tests of storage errors, checker unit bench, testbench run ``regfile`` (stale residues emulating them)
+   * - R19
+     - MUL64 1E-398 x 1E-397 toward positive rounds to 1E-398. Counting only the 32 digits removed from the product
+       predicts r3 = 1 where the result has 0.
+     - medium
+     - Already handled: the rounder counts the whole rise of the exponent (397). The specification's wording was
+       corrected.
+     - testbench run ``vectors``, products wholly below the subnormal range in the dropped-digit file
+   * - R20
+     - The hazard rows said a result read within 2 cycles of its writeback is flagged when residues differ, but L's
+       r3, a multiply by an operand with r9 = 0 and a regenerated operand give no flag.
+     - low
+     - The exact rule is stated. With the storage term every r3 difference of a stored operand is flagged.
+     - testbench run ``regfile``, distance tests
+   * - R21
+     - The AXI reset table said that a write whose response is dropped has taken effect, which an arm accepted at the
+       reset edge has not.
+     - low
+     - The row names the exception.
+     - testbench run ``axi_reset``, arm at the reset edge
+   * - R22
+     - The AXI input logic was given 1,253 ps, the port table 1,223 ps after the setup uncertainty.
+     - low
+     - The text gives 1,223 ps.
+     - sign-off port budgets
+   * - R23
+     - The check flag was defined by "either residue differs", which would flag every NaN result's unused r9.
+     - low
+     - The definition names the compared residues.
+     - testbench run ``inject``, control injections on NaN results
+   * - R24
+     - The AXI reset table allowed a transfer in a reset cycle that the design never accepts, and the core reset's
+       boundary cycle accepts an AXI transfer while the core domain is in reset.
+     - low
+     - The AXI reset row was corrected. The core reset case was not adopted: the AXI slave is reset only by
+       ``s_axi_aresetn``, so the logic behind the port is not in reset, and a request accepted in that cycle is
+       carried out after the core reset. Lowering the ready outputs in the same cycle would take them off their
+       registers, with about 212 ps left after the 830 ps budget.
      - testbench run ``core_reset``, arm accepted in the first aclk cycle of the reset

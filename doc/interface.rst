@@ -152,13 +152,10 @@ An issue that names a register written in cycle w reads the following.
      - new value, new residues
      - correct
 
-The core must keep this distance of 3 cycles. An issue at t = w + 1 or w + 2 is flagged (checking enabled) when an
-operand that takes its stored residues has old and new r3 that differ, whatever the result. When only r9 differs, a
-finite result is flagged, except a product whose other operand has r9 = 0 and a value that the rounder substitutes. An
-operand whose residues are regenerated under the old format flags (below) is read correctly and not flagged. An issue in
-cycle w reads the old value because the read and the write of one macro row fall on the same clock edge, and the macro
-then returns its old content. Before a register is first written its content is undefined, and the core writes every
-register before it names it.
+The core must keep this distance of 3 cycles. An issue at t = w + 1 or w + 2 can be flagged, by the rule that the
+Longspur-DFU Specification gives in its Register file section. An issue in cycle w reads the old value because the read
+and the write of one macro row fall on the same clock edge, and the macro then returns its old content. Before a
+register is first written its content is undefined, and the core writes every register before it names it.
 
 The residues kept with a register depend on how it was written. A write with one half-enable keeps decimal64 residues
 for that register, and a write with both keeps decimal128 residues for the pair. A decimal128 read uses the stored

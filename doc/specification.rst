@@ -377,9 +377,11 @@ register is first written its content is undefined, and the core writes every re
 are applied in order, one per cycle, so the later of two writebacks to one register wins.
 
 An issue at t = w + 1 or w + 2 is flagged (checking enabled) when an operand that takes its stored residues has old and
-new r3 that differ, whatever the result, because the storage term then differs from 0. When only r9 differs, a finite
-result is flagged, except a product whose other operand has r9 = 0 and a value that the rounder substitutes. An operand
-whose old format flags make the checker regenerate its residues is read correctly and not flagged.
+new r3 that differ, whatever the result, because the storage term then differs from 0. Two different registers both
+read within their window can cancel, when their terms sum to 0 modulo 3. When only r9 differs, a finite result is
+flagged unless the prediction absorbs the difference: a product where the difference times the other operand's r9 is
+a multiple of 9, a subtraction or compare of a register with itself, and a value that the rounder substitutes. An
+operand whose old format flags make the checker regenerate its residues is read correctly and not flagged.
 
 
 Residue check
@@ -448,15 +450,13 @@ whole and then rewritten in one half, or one half of a pair read as decimal64) r
 the decoded operand in cycles 3 and 4. The arithmetic on such an operand is still checked, but an error in its storage
 or in its DPD decoding is not.
 
-The stored r3 covers the exponent, sign and class of the written value. The checker takes an operand's exponent
-residue as its stored r3 minus the sign and class code of the decoded operand, and an operand without a usable stored
-residue takes it from the decoded exponent. For every operand with a usable stored residue the checker also forms the
-storage term, the stored r3 minus the r3 of the decoded operand (its exponent, 0 for an infinity or NaN, plus its sign
-and class code). The term is 0 for a correct operand. The sum of both operands' terms is added to the predicted r3 of
-every result, so that a storage error in the exponent, sign or class of either operand, L and infinities and NaNs
-included, changes the predicted r3 and is flagged. An error that also enters the prediction through the exponent
-residue of R or of a multiply operand shifts the prediction twice, by 2 x (error) in all, which is still nonzero
-modulo 3.
+The stored r3 covers the exponent, sign and class of the written value. An infinity or NaN is stored with r9 = 0. The
+checker takes an operand's exponent residue from the decoded exponent. For every operand with a usable stored residue
+it also forms the storage term, the stored r3 minus the r3 of the decoded operand (its exponent, 0 for an infinity or
+NaN, plus its sign and class code). The term is 0 for a correct operand. The sum of both operands' terms is added to
+the predicted r3 of every result, so that a storage error in the exponent, sign or class of either operand, L and
+infinities and NaNs included, changes the predicted r3 once and is flagged. A register read as both operands adds its
+error twice, which is still nonzero modulo 3. Errors in two different registers can cancel.
 
 Prediction
 ----------
@@ -498,7 +498,8 @@ which is added to the exponent residue of R. For multiplication the biased produ
 operand exponents minus the bias (398 or 6176), which is 2 modulo 3 in both formats, so its residue is that of A plus
 that of B plus 1. The rounder then adds the rise of the exponent in rounding, one more on a carry out of rounding, and
 subtracts the reduction of a clamp. The rise counts every digit shifted out, also those beyond the window, so a product
-wholly below the subnormal range (1E-398 x 1E-397 rounds to 1E-398, a rise of 397) is predicted right.
+wholly below the subnormal range (1E-398 x 1E-397 rounds to 1E-398 upward and to 0E-398 otherwise, a rise of 397 in
+either case) is predicted right.
 
 Where the rounder substitutes a value, its selects drive the predictor, which then takes the substituted value's
 residues. The largest finite number (on overflow under a directed rounding) has r9 = 0 and an exponent residue of 2 in

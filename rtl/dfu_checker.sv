@@ -217,7 +217,9 @@ module dfu_checker
   end
 
   // cycle 2: stored r3 against the decoded operand; a correct operand gives 0, and any other value is added to the
-  // predicted r3, so that an exponent, sign or class storage error of either operand is flagged
+  // predicted r3, so that an exponent, sign or class storage error of either operand is flagged. The prediction
+  // itself takes the decoded exponents, so that each operand's error enters once and one register read as both
+  // operands cannot cancel its own error.
   logic [1:0] a_storage_r3;
   logic [1:0] b_storage_r3;
   logic [1:0] storage_delta;
@@ -228,7 +230,7 @@ module dfu_checker
                                            control_residue(s2_b_sign, s2_b_class)));
   assign storage_delta = add3(s2_a_ok ? a_storage_r3 : 2'd0, s2_b_ok ? b_storage_r3 : 2'd0);
 
-  // s3: stored residues, and the generated ones only when a stored one is not usable
+  // s3: stored r9, decoded exponent residues, and the generated r9 only when a stored one is not usable
   logic clk_s3;
   logic clk_s3_generated;
   dfu_clock_gate u_gate_s3 (
@@ -245,26 +247,22 @@ module dfu_checker
   );
 
   logic [3:0] s3_a_r9;
-  logic [1:0] s3_a_r3;
   logic       s3_a_ok;
+  logic [1:0] s3_a_exp_r3;
   logic [3:0] s3_b_r9;
-  logic [1:0] s3_b_r3;
   logic       s3_b_ok;
-  logic [1:0] s3_a_control;
-  logic [1:0] s3_b_control;
+  logic [1:0] s3_b_exp_r3;
   logic [1:0] s3_class;
   logic       s3_sign;
   logic       s3_b_sign;
   logic [1:0] s3_storage_delta;
   always_ff @(posedge clk_s3) begin
     s3_a_r9 <= s2_a_r9;
-    s3_a_r3 <= s2_a_r3;
     s3_a_ok <= s2_a_ok;
+    s3_a_exp_r3 <= a_exp_r3;
     s3_b_r9 <= s2_b_r9;
-    s3_b_r3 <= s2_b_r3;
     s3_b_ok <= s2_b_ok;
-    s3_a_control <= control_residue(s2_a_sign, s2_a_class);
-    s3_b_control <= control_residue(s2_b_sign, s2_b_class);
+    s3_b_exp_r3 <= b_exp_r3;
     s3_class <= operand_class;
     s3_sign <= operand_sign;
     s3_b_sign <= b_sign_effective;
@@ -273,25 +271,21 @@ module dfu_checker
 
   logic [3:0] s3_a_low_r9;
   logic [3:0] s3_a_high_r9;
-  logic [1:0] s3_a_exp_r3;
   logic [3:0] s3_b_low_r9;
   logic [3:0] s3_b_high_r9;
-  logic [1:0] s3_b_exp_r3;
   always_ff @(posedge clk_s3_generated) begin
     s3_a_low_r9 <= a_low_r9;
     s3_a_high_r9 <= a_high_r9;
-    s3_a_exp_r3 <= a_exp_r3;
     s3_b_low_r9 <= b_low_r9;
     s3_b_high_r9 <= b_high_r9;
-    s3_b_exp_r3 <= b_exp_r3;
   end
 
-  // cycle 4: operand residues; a stored r3 less the operand's sign and class leaves its exponent residue
+  // cycle 4: operand residues
   logic [17:0] operand_residues;
   assign operand_residues[11:8] = s3_a_ok ? s3_a_r9 : add9(s3_a_low_r9, s3_a_high_r9);
-  assign operand_residues[7:6] = s3_a_ok ? sub3(s3_a_r3, s3_a_control) : s3_a_exp_r3;
+  assign operand_residues[7:6] = s3_a_exp_r3;
   assign operand_residues[5:2] = s3_b_ok ? s3_b_r9 : add9(s3_b_low_r9, s3_b_high_r9);
-  assign operand_residues[1:0] = s3_b_ok ? sub3(s3_b_r3, s3_b_control) : s3_b_exp_r3;
+  assign operand_residues[1:0] = s3_b_exp_r3;
   assign operand_residues[15:14] = s3_class;
   assign operand_residues[13] = s3_sign;
   assign operand_residues[12] = s3_b_sign;

@@ -168,13 +168,14 @@ module dfu_regfile
     .gated_clk (decode_clk)
   );
 
+  // an infinity or nan is kept with r9 = 0 and an exponent of 0
   always_ff @(posedge decode_clk) begin
     decode_row <= wb_tag_q[6:1];
-    decode_d128_coef <= {leading_digit(wb_data_q[126:122]), d128_trailing};
+    decode_d128_coef <= (d128_class != 2'd0) ? 136'd0 : {leading_digit(wb_data_q[126:122]), d128_trailing};
     decode_d128_exp <= (d128_class != 2'd0) ? 14'd0 : {exponent_msbs(wb_data_q[126:123]), wb_data_q[121:110]};
-    decode_even_coef <= {leading_digit(wb_data_q[126:122]), even_trailing};
+    decode_even_coef <= (even_class != 2'd0) ? 64'd0 : {leading_digit(wb_data_q[126:122]), even_trailing};
     decode_even_exp <= (even_class != 2'd0) ? 10'd0 : {exponent_msbs(wb_data_q[126:123]), wb_data_q[121:114]};
-    decode_odd_coef <= {leading_digit(wb_data_q[62:58]), odd_trailing};
+    decode_odd_coef <= (odd_class != 2'd0) ? 64'd0 : {leading_digit(wb_data_q[62:58]), odd_trailing};
     decode_odd_exp <= (odd_class != 2'd0) ? 10'd0 : {exponent_msbs(wb_data_q[62:59]), wb_data_q[57:50]};
     decode_even_control <= control_residue(wb_data_q[127], even_class);
     decode_odd_control <= control_residue(wb_data_q[63], odd_class);
