@@ -270,6 +270,20 @@ module dfu_checker_tb;
   int operand_r3_flagged = 0;
   int control_flipped [3];
 
+  // storage term, by operand (A, B) and case: 0 the operand is L of a finite add, subtract or compare result, 1 it is
+  // R or a multiply operand of a finite result, 2 a finite operand of an infinite or NaN result, 3 an infinite or
+  // NaN operand; flagged where the stored r3 is used, never where it is regenerated
+  int storage_flagged [2][4];
+  int storage_ignored [2][4];
+  int storage_cancelled = 0;
+
+  function automatic int storage_case(vector_t v, int operand);
+    if ((operand ? v.b_class : v.a_class) != CLASS_FINITE) return 3;
+    if (v.x_kind != KIND_FINITE) return 2;
+    if (v.op != OP_MUL && (operand == 0) == !v.swap) return 0;
+    return 1;
+  endfunction
+
   function automatic logic eligible(vector_t v);
     return (inj_control || v.x_kind == KIND_FINITE) && (v.op != OP_CMP) && (v.fmt == inj_fmt);
   endfunction
@@ -290,6 +304,9 @@ module dfu_checker_tb;
     int regen_r3;
     logic r9_differs;
     logic r3_differs;
+    int a_shift;
+    int b_shift;
+    logic tampered;
     if (!reset) begin
       // the result that takes the flip
       if (pipe_valid[10] && flip_pending) begin
@@ -337,10 +354,13 @@ module dfu_checker_tb;
           else if (!v.sub || (v.swap == v.neg)) r9_shift = 1;
           else r9_shift = 8;
         end
-        if (pipe_stored_a[LAST] && (v.op == OP_MUL || v.swap)) r3_shift += int'(pipe_shift_a[LAST]);
-        if (pipe_stored_b[LAST] && (v.op == OP_MUL || !v.swap)) r3_shift += int'(pipe_shift_b[LAST]);
+        // a stored r3 off by a shift moves every predicted r3 by it once (storage term), the exponent residues being
+        // taken from the decoded operands
+        a_shift = pipe_stored_a[LAST] ? int'(pipe_shift_a[LAST]) : 0;
+        b_shift = pipe_stored_b[LAST] ? int'(pipe_shift_b[LAST]) : 0;
+        r3_shift = a_shift + b_shift;
         predicted_r9 = v.x_max ? 0 : (int'(v.x_r9) + r9_shift) % 9;
-        predicted_r3 = (predicted_finite && !v.x_max) ? (int'(v.x_r3) + r3_shift) % 3 : int'(v.x_r3);
+        predicted_r3 = (int'(v.x_r3) + r3_shift) % 3;
 
         r9_differs = predicted_finite && predicted_r9 != regen_r9;
         r3_differs = predicted_r3 != regen_r3;
@@ -373,7 +393,26 @@ module dfu_checker_tb;
           if (!predicted_finite && !r3_differs && predicted_r9 != regen_r9) special_r9_skipped++;
           if (predicted_finite && kind != KIND_FINITE && !r3_differs && r9_differs) finite_r9_with_special_class++;
           if ((sign != v.x_sign || kind != v.x_kind) && r3_differs) sign_class_flagged++;
-          if (r3_shift % 3 != 0 && predicted_finite && !v.x_max) operand_r3_flagged++;
+          if (r3_shift % 3 != 0) operand_r3_flagged++;
+        end
+
+        // storage term of one operand, the other operand's stored r3 right and nothing else changed
+        tampered = pipe_tamper_kind[LAST] != 2'd0 || pipe_tamper_sign[LAST] || pipe_tamper_bit[LAST] >= 0 ||
+                   pipe_seq[LAST] == flipped_seq || pipe_corrupt[LAST];
+        if (check_enable_used && chk_err === expect_err && !tampered) begin
+          for (int operand = 0; operand < 2; operand++) begin
+            logic stored;
+            int shift;
+            int other;
+            stored = operand ? pipe_stored_b[LAST] : pipe_stored_a[LAST];
+            shift = int'(operand ? pipe_shift_b[LAST] : pipe_shift_a[LAST]);
+            other = operand ? a_shift : b_shift;
+            if (shift != 0 && other == 0) begin
+              if (stored && expect_err) storage_flagged[operand][storage_case(v, operand)]++;
+              if (!stored && !expect_err) storage_ignored[operand][storage_case(v, operand)]++;
+            end
+          end
+          if (a_shift != 0 && b_shift != 0 && !expect_err) storage_cancelled++;
         end
         if (pipe_seq[LAST] == flipped_seq && (flip_coef != '0 || flip_exp != '0 || flip_sign || flip_kind != 2'b00) && check_enable_used) begin
           if (chk_err) detected++;
@@ -448,6 +487,7 @@ module dfu_checker_tb;
   // add, subtract and multiply vectors by format and result kind, and compares by format
   int by_kind [2][3][$];
   int compares [2][$];
+  int by_storage [2][4][$];
 
   function automatic int pick(ref int list [$]);
     return list[$urandom_range(list.size() - 1)];
@@ -528,6 +568,17 @@ module dfu_checker_tb;
       v = vector_t'(vectors[n]);
       if (v.op == OP_CMP) compares[v.fmt].push_back(n);
       else if (v.x_kind <= KIND_NAN) by_kind[v.fmt][v.x_kind].push_back(n);
+      for (int operand = 0; operand < 2; operand++) begin
+        if (!v.x_max) by_storage[operand][storage_case(v, operand)].push_back(n);
+      end
+    end
+    for (int operand = 0; operand < 2; operand++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        if (by_storage[operand][kind].size() == 0) begin
+          errors++;
+          $display("MISMATCH no vector for the storage term of operand %0d in case %0d", operand, kind);
+        end
+      end
     end
     for (int fmt = 0; fmt < 2; fmt++) begin
       for (int kind = 0; kind < 3; kind++) begin
@@ -598,6 +649,22 @@ module dfu_checker_tb;
     end
     drain();
 
+    // storage term of each operand by case, shifted by 1 and 2, with the stored r3 used or regenerated
+    for (int repeat_count = 0; repeat_count < 16; repeat_count++) begin
+      for (int operand = 0; operand < 2; operand++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          for (int stored = 0; stored < 2; stored++) begin
+            for (int shift = 1; shift < 3; shift++) begin
+              @(posedge clk);
+              issue_with(pick(by_storage[operand][kind]), operand ? 1'b1 : 1'(stored), operand ? 1'(stored) : 1'b1,
+                         1'b0, operand ? 2'd0 : 2'(shift), operand ? 2'(shift) : 2'd0, 2'd0, 1'b0, -1);
+            end
+          end
+        end
+      end
+    end
+    drain();
+
     // the result register's sign and class overwritten, r3 kept or changed, a coefficient bit flipped or not; the
     // r9 comparison follows the predicted class
     for (int n = 0; n < 6000; n++) begin
@@ -637,10 +704,21 @@ module dfu_checker_tb;
       errors++;
       $display("MISMATCH a case of the r3 and class rules was never reached");
     end
+    for (int operand = 0; operand < 2; operand++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        if (storage_flagged[operand][kind] == 0 || storage_ignored[operand][kind] == 0) begin
+          errors++;
+          $display("MISMATCH storage term of operand %0d in case %0d: %0d flagged, %0d regenerated and unflagged", operand, kind, storage_flagged[operand][kind], storage_ignored[operand][kind]);
+        end
+      end
+    end
     $display("checked %0d results (%0d predicted finite, %0d predicted infinity or NaN, %0d with a regenerated operand residue, %0d with a wrong stored one)", checked, finite_checked, special_checked, regenerated, corrupted);
     $display("flags raised %0d, expected %0d", flagged, expected_flags);
     $display("flagged on r3 with a predicted infinity or NaN %0d; r9 skipped for a predicted infinity or NaN %0d; r9 flagged with a finite prediction and a special class flop %0d", special_r3_flagged, special_r9_skipped, finite_r9_with_special_class);
     $display("sign or class changes flagged %0d; wrong stored r3 flagged %0d; control flips of finite %0d, infinite %0d, NaN %0d results", sign_class_flagged, operand_r3_flagged, control_flipped[0], control_flipped[1], control_flipped[2]);
+    $display("storage term flagged, A then B: L %0d %0d, R or multiply operand %0d %0d, finite operand of a special result %0d %0d, special operand %0d %0d", storage_flagged[0][0], storage_flagged[1][0], storage_flagged[0][1], storage_flagged[1][1], storage_flagged[0][2], storage_flagged[1][2], storage_flagged[0][3], storage_flagged[1][3]);
+    $display("regenerated operand with a wrong stored r3 left unflagged, A then B: L %0d %0d, R or multiply operand %0d %0d, finite operand of a special result %0d %0d, special operand %0d %0d", storage_ignored[0][0], storage_ignored[1][0], storage_ignored[0][1], storage_ignored[1][1], storage_ignored[0][2], storage_ignored[1][2], storage_ignored[0][3], storage_ignored[1][3]);
+    $display("both stored r3 wrong with terms that cancel, unflagged %0d", storage_cancelled);
     $display("injections with checking on %0d, flagged %0d; with checking off %0d, flags %0d; missed %0d", injections_enabled, detected_enabled, injections - injections_enabled, flagged_disabled, missed);
     if (errors == 0) begin
       $display("UNIT PASS");

@@ -36,7 +36,7 @@ module dfu_regfile_tb;
   endfunction
 
   // an operand from random digits, sometimes with redundant declets, and now and then an infinity or a NaN; r3 is
-  // (E + s + c) mod 3 with E = 0 for an infinity or NaN, and the r9 of those is not used (x)
+  // (E + s + c) mod 3 with E = 0 for an infinity or NaN, and r9 is 0 for those whatever their trailing digits
   task automatic make_operand(input logic fmt, output logic [127:0] raw, output logic [3:0] r9, output logic [1:0] r3);
     int          declets;
     int          digit_sum;
@@ -91,7 +91,7 @@ module dfu_regfile_tb;
         if (class_code != 1) raw[57] = class_code == 3;
       end
       exponent = 0;
-      r9 = 'x;
+      r9 = 4'd0;
       specials_written++;
     end
     r3 = 2'((exponent + sign + class_code) % 3);
@@ -141,6 +141,7 @@ module dfu_regfile_tb;
   logic        model_known [128];
   logic [3:0]  model_r9 [128];
   logic [1:0]  model_r3 [128];
+  logic        model_special [128];
   logic        model_pair [128];
   logic        model_residue_known [128];
   logic [63:0] model_previous [128];
@@ -152,6 +153,8 @@ module dfu_regfile_tb;
     logic [1:0] r3_even;
     logic [3:0] r9_odd;
     logic [1:0] r3_odd;
+    logic       special_even;
+    logic       special_odd;
   } residue_write_t;
 
   residue_write_t pending [3];
@@ -169,6 +172,7 @@ module dfu_regfile_tb;
   logic [1:0]   expect_a_r3;
   logic [3:0]   expect_b_r9;
   logic [1:0]   expect_b_r3;
+  logic         expect_a_special;
 
   // coverage of the read distance after a write of the same register
   int distance_seen [6];
@@ -216,6 +220,7 @@ module dfu_regfile_tb;
     expect_a_r3 = model_r3[rd_fmt ? {rd_tag_a[6:1], 1'b0} : rd_tag_a];
     expect_b_r9 = model_r9[rd_fmt ? {rd_tag_b[6:1], 1'b0} : rd_tag_b];
     expect_b_r3 = model_r3[rd_fmt ? {rd_tag_b[6:1], 1'b0} : rd_tag_b];
+    expect_a_special = model_special[rd_fmt ? {rd_tag_a[6:1], 1'b0} : rd_tag_a];
     if (rd_valid) begin
       if (wb_en_q[rd_tag_a[0] ? 0 : 1] && wb_tag_q[6:1] == rd_tag_a[6:1]) begin
         distance_seen[0]++;
@@ -233,6 +238,7 @@ module dfu_regfile_tb;
         if (pending[1].en[1 - half]) begin
           model_r9[{pending[1].row, 1'(half)}] = half == 0 ? pending[1].r9_even : pending[1].r9_odd;
           model_r3[{pending[1].row, 1'(half)}] = half == 0 ? pending[1].r3_even : pending[1].r3_odd;
+          model_special[{pending[1].row, 1'(half)}] = half == 0 ? pending[1].special_even : pending[1].special_odd;
           model_pair[{pending[1].row, 1'(half)}] = pending[1].en == 2'b11;
           model_residue_known[{pending[1].row, 1'(half)}] = 1'b1;
         end
@@ -269,7 +275,7 @@ module dfu_regfile_tb;
         check(!expect_a_ok || (res_a_r3 == expect_a_r3 && (res_a_r9 == expect_a_r9 || $isunknown(expect_a_r9))),
               $sformatf("edge %0d a residues %0d %0d expected %0d %0d", edge_count, res_a_r9, res_a_r3, expect_a_r9,
                         expect_a_r3));
-        if (expect_a_ok && $isunknown(expect_a_r9)) special_reads++;
+        if (expect_a_ok && expect_a_special) special_reads++;
       end
       if (expect_b_known) begin
         check(res_b_ok == expect_b_ok, $sformatf("edge %0d b usable %b", edge_count, res_b_ok));
@@ -312,7 +318,8 @@ module dfu_regfile_tb;
     wb_en_q = en;
     wb_tag_q = tag;
     wb_data_q = data;
-    next_write = '{en: en, row: tag[6:1], r9_even: r9_even, r3_even: r3_even, r9_odd: r9_odd, r3_odd: r3_odd};
+    next_write = '{en: en, row: tag[6:1], r9_even: r9_even, r3_even: r3_even, r9_odd: r9_odd, r3_odd: r3_odd,
+                   special_even: data[126:123] == 4'b1111, special_odd: en != 2'b11 && data[62:59] == 4'b1111};
     rd_valid = read;
     rd_fmt = fmt;
     rd_tag_a = tag_a;
