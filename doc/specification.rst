@@ -377,11 +377,14 @@ register is first written its content is undefined, and the core writes every re
 are applied in order, one per cycle, so the later of two writebacks to one register wins.
 
 An issue at t = w + 1 or w + 2 is flagged (checking enabled) when an operand that takes its stored residues has old and
-new r3 that differ, whatever the result, because the storage term then differs from 0. Two different registers both
-read within their window can cancel, when their terms sum to 0 modulo 3. When only r9 differs, a finite result is
-flagged unless the prediction absorbs the difference: a product where the difference times the other operand's r9 is
-a multiple of 9, a subtraction or compare of a register with itself, and a value that the rounder substitutes. An
-operand whose old format flags make the checker regenerate its residues is read correctly and not flagged.
+new r3 that differ, whatever the result, because the storage term then differs from 0. Two different registers both read
+within their window can cancel, when their terms sum to 0 modulo 3. When only r9 differs, a finite result is flagged
+exactly when the r9 predicted from the old residues differs from the one predicted from the new residues. The prediction
+absorbs the difference in a product where the difference times the other operand's r9 is a multiple of 9, in the square
+of a register whose old and new r9 have equal squares modulo 9, in a subtraction or compare of a register with itself,
+in two registers both read within their window whose differences cancel, and in the largest finite number that the
+rounder substitutes. An operand whose old format flags make the checker regenerate its residues is read correctly and
+not flagged.
 
 
 Residue check
@@ -503,7 +506,8 @@ either case) is predicted right.
 
 Where the rounder substitutes a value, its selects drive the predictor, which then takes the substituted value's
 residues. The largest finite number (on overflow under a directed rounding) has r9 = 0 and an exponent residue of 2 in
-both formats. A zero with a clamped exponent has r9 = 0 and the residue of the clamped exponent.
+both formats. A zero with a clamped exponent is not substituted: its r9 follows from the operands like any other
+result (0 for correct operands), and the reduction of the clamp enters the exponent prediction as stated above.
 
 The predicted sign and class are added to the predicted exponent residue. They are derived in the checker from the
 decoded operands' signs and classes, the operation and the rounding direction, together with the datapath's swap,
