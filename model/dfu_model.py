@@ -266,18 +266,29 @@ def control_residue(sign, code):
 
 
 def operand_residues(operand):
-    # (r9, r3) of any value; an infinity or NaN counts its exponent as 0 and has no r9
+    # (r9, r3) as stored for a register; an infinity or NaN counts its exponent and its r9 as 0
     if not operand.is_finite:
-        return RESIDUE_SKIPPED, control_residue(operand.sign, operand.class_code)
+        return 0, control_residue(operand.sign, operand.class_code)
     return (coefficient_residue(operand.coefficient),
             (operand.exponent + control_residue(operand.sign, CLASS_FINITE)) % 3)
 
 
-def exponent_residue(operand, stored=None):
-    # a stored r3 less the decoded sign and class, or the decoded exponent when no stored residue is usable
-    if stored is not None:
-        return (stored[1] - control_residue(operand.sign, operand.class_code)) % 3
+def result_residues(operand):
+    # (r9, r3) of a result; r9 is skipped for an infinity or NaN
+    r9, r3 = operand_residues(operand)
+    return (r9 if operand.is_finite else RESIDUE_SKIPPED), r3
+
+
+def exponent_residue(operand):
+    # always the decoded exponent, so that a stored r3 enters only through the storage term
     return operand.exponent % 3 if operand.is_finite else 0
+
+
+def storage_term(operand, stored=None):
+    # stored r3 less the r3 of the decoded operand; 0 for a correct or a regenerated operand
+    if stored is None:
+        return 0
+    return (stored[1] - operand_residues(operand)[1]) % 3
 
 
 def coefficient_part(operand, stored=None):
@@ -341,7 +352,7 @@ def execute(opcode, rounding, a_bits, b_bits):
         flags = FLAG_INVALID if arithmetic.flags[decimal.InvalidOperation] else 0
         # the check covers the rounded difference A - B, specials included
         difference = from_decimal(context(fmt, rounding).subtract(x, y), fmt)
-        r9, r3 = operand_residues(difference)
+        r9, r3 = result_residues(difference)
         return Result(outcome, flags, r9, r3, None, outcome, difference)
 
     if operation == OP_ADD:
@@ -353,7 +364,7 @@ def execute(opcode, rounding, a_bits, b_bits):
             raise ValueError("multiply is decimal64 only")
         value = arithmetic.multiply(x, y)
     result = from_decimal(value, fmt)
-    r9, r3 = operand_residues(result)
+    r9, r3 = result_residues(result)
     return Result(encode(result, fmt), port_flags(arithmetic.flags), r9, r3, result)
 
 
@@ -576,11 +587,9 @@ def predict_window(operation, fmt, residues_a, residues_b, alignment):
 
 
 def predict_result(window_residues, rounded, fmt):
-    # r9 and exponent residue of a finite result
+    # r9 and exponent residue of a finite result; a clamped zero is not substituted, and its shift holds the clamp
     if rounded.largest:
         return 0, fmt.exponent_max % 3
-    if rounded.zero_clamp:
-        return 0, rounded.exponent % 3
     r9 = (window_residues[0] - rounded.drop_r9 + rounded.increment) % 9
     r3 = (window_residues[1] + rounded.shift + rounded.carry - rounded.fold) % 3
     return r9, r3
@@ -616,18 +625,19 @@ def predict_from(opcode, rounding, a, b, alignment, rounded, residues_a=None, re
     # the checker's view: operands, stored residues and the datapath's decisions, never the result register
     fmt = opcode_format(opcode)
     operation = opcode_operation(opcode)
+    storage = storage_term(a, residues_a) + storage_term(b, residues_b)
     if not (a.is_finite and b.is_finite):
         sign, code = predict_special(operation, a, b)
-        return RESIDUE_SKIPPED, control_residue(sign, code), sign, code
+        return RESIDUE_SKIPPED, (control_residue(sign, code) + storage) % 3, sign, code
     sign = predict_sign(operation, rounding, a, b, alignment)
     if rounded.kind == "infinity":
-        return RESIDUE_SKIPPED, control_residue(sign, CLASS_INFINITY), sign, CLASS_INFINITY
+        return RESIDUE_SKIPPED, (control_residue(sign, CLASS_INFINITY) + storage) % 3, sign, CLASS_INFINITY
     window_residues = predict_window(operation, fmt,
-                                     (coefficient_part(a, residues_a), exponent_residue(a, residues_a)),
-                                     (coefficient_part(b, residues_b), exponent_residue(b, residues_b)),
+                                     (coefficient_part(a, residues_a), exponent_residue(a)),
+                                     (coefficient_part(b, residues_b), exponent_residue(b)),
                                      alignment)
     r9, exponent = predict_result(window_residues, rounded, fmt)
-    return r9, (exponent + control_residue(sign, CLASS_FINITE)) % 3, sign, CLASS_FINITE
+    return r9, (exponent + control_residue(sign, CLASS_FINITE) + storage) % 3, sign, CLASS_FINITE
 
 
 def predict_outcome(opcode, rounding, a, b, residues_a=None, residues_b=None):

@@ -457,6 +457,36 @@ def dropped_vectors(seed):
                                                   model.OP_CMP])
                     a, b = (left, right) if generator.randint(0, 1) else (right, left)
                     vectors.append((opcode(fmt, operation), rounding, a, b))
+
+    # decimal64 products wholly below the subnormal range, which round to zero or the smallest subnormal; the
+    # exponent rises by 338 to 398, far beyond the product's digits
+    fmt = DECIMAL64
+    tiny = -fmt.bias
+    for rounding in range(5):
+        for sign in (0, 1):
+            vectors.append((model.MUL64, rounding, number(sign, 1, tiny, fmt), number(0, 1, tiny + 1, fmt)))
+            vectors.append((model.MUL64, rounding, number(sign, 1, tiny, fmt), number(0, 1, tiny, fmt)))
+            for _ in range(8):
+                a = number(sign, draw_coefficient(generator, fmt, generator.randint(1, fmt.digits)),
+                           generator.randint(tiny, tiny + 30), fmt)
+                b = number(generator.randint(0, 1), draw_coefficient(generator, fmt, generator.randint(1, fmt.digits)),
+                           generator.randint(tiny, tiny + 30), fmt)
+                if generator.randint(0, 1):
+                    a, b = b, a
+                vectors.append((model.MUL64, rounding, a, b))
+
+    # decimal128 sums at the bottom of the range
+    fmt = DECIMAL128
+    tiny = -fmt.bias
+    full = 10 ** fmt.digits - 1
+    for rounding in range(5):
+        sign = rounding % 2
+        vectors.append((model.ADD128, rounding, number(sign, 1, tiny, fmt), number(sign, 1, tiny, fmt)))
+        vectors.append((model.SUB128, rounding, number(sign, full, tiny, fmt), number(sign, 1, tiny, fmt)))
+        vectors.append((model.ADD128, rounding, number(sign, 1, tiny + fmt.digits + 2, fmt),
+                        number(1 - sign, draw_coefficient(generator, fmt, fmt.digits), tiny, fmt)))
+        vectors.append((model.SUB128, rounding, number(sign, draw_coefficient(generator, fmt), tiny + 1, fmt),
+                        number(generator.randint(0, 1), draw_coefficient(generator, fmt), tiny, fmt)))
     return vectors
 
 

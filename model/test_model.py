@@ -1,3 +1,4 @@
+import copy
 import dataclasses
 import random
 import sys
@@ -6,6 +7,8 @@ import traceback
 import dfu_model as model
 import gen_vectors
 from dfu_model import DECIMAL64, DECIMAL128, Operand
+
+OPERATION_NAMES = ("add", "subtract", "compare", "multiply")
 
 passed = 0
 failed = 0
@@ -181,79 +184,535 @@ def test_register_file():
     check("pair with a rewritten half", not usable)
     registers.write(2, 30, 0xF800000000000000 << 64)
     registers.write(1, 30, 0xFE000000000000A3)
-    check("stored residues of an infinity and a NaN", registers.residues[30] == (model.RESIDUE_SKIPPED, 2)
-          and registers.residues[31] == (model.RESIDUE_SKIPPED, 1))
+    check("stored residues of an infinity and a NaN", registers.residues[30] == (0, 2)
+          and registers.residues[31] == (0, 1))
     negative = model.encode(model.finite(1, 7, 0, fmt), fmt)
     registers.write(3, 40, negative)
     check("stored r3 of a negative decimal128", registers.read(40, fmt)[1] == (7, (fmt.bias + 1) % 3))
 
 
-def sign_storage_error(opcode, rounding, a, b, corrupt):
-    # operand corrupt has its sign flipped in storage and is read with the residues stored for the value written;
-    # returns the check flag of the result computed from the corrupted operands, and those operands
+def result_flag(opcode, rounding, operands, stored):
+    # the check flag of the result computed from the operands read, predicted from the residues taken (None when
+    # the operand's residues are regenerated)
     fmt = model.opcode_format(opcode)
-    stored = [model.operand_residues(model.decode(a, fmt)), model.operand_residues(model.decode(b, fmt))]
-    operands = [a, b]
-    operands[corrupt] ^= 1 << (fmt.width - 1)
-    x, y = (model.decode(bits, fmt) for bits in operands)
+    x, y = (model.decode(model.operand_bits(bits, fmt), fmt) for bits in operands)
     result = model.execute(opcode, rounding, *operands)
     value = result.difference if model.opcode_operation(opcode) == model.OP_CMP else result.value
     regenerated = model.register_residues(*model.result_register(value, fmt))
-    return model.check_flag(model.predict(opcode, rounding, x, y, *stored), regenerated), x, y
+    return model.check_flag(model.predict(opcode, rounding, x, y, *stored), regenerated)
+
+
+def storage_error(opcode, rounding, a, b, corrupt, bits):
+    # the operands listed in corrupt read as bits from storage, with the residues stored for the value written
+    fmt = model.opcode_format(opcode)
+    stored = [model.operand_residues(model.decode(a, fmt)), model.operand_residues(model.decode(b, fmt))]
+    operands = [a, b]
+    for index in corrupt:
+        operands[index] = bits
+    x, y = (model.decode(value, fmt) for value in operands)
+    return result_flag(opcode, rounding, operands, stored), x, y
+
+
+def exponent_flip(bits, fmt, index):
+    # the operand with bit index of its biased exponent inverted, or None when that leaves the exponent range
+    operand = model.decode(bits, fmt)
+    exponent = operand.exponent ^ 1 << index
+    if exponent > fmt.exponent_max:
+        return None
+    return model.encode(dataclasses.replace(operand, exponent=exponent), fmt)
+
+
+def stored_flip(generator, bits, fmt, error):
+    # the sign or a random exponent bit inverted, or None when the exponent leaves its range
+    if error == "sign":
+        return bits ^ 1 << (fmt.width - 1)
+    return exponent_flip(bits, fmt, generator.randrange(fmt.continuation_bits + 2))
+
+
+def turned_special(bits, fmt, kind):
+    # a finite operand whose combination field (and signaling bit) now reads as an infinity or a NaN
+    field = fmt.width - 6
+    bits = bits & ~(0x1F << field)
+    if kind == "infinity":
+        return bits | 0b11110 << field
+    bits |= 0b11111 << field
+    signaling = 1 << (field - 1)
+    return bits | signaling if kind == "signaling" else bits & ~signaling
+
+
+def operand_role(opcode, rounding, x, y, corrupt):
+    alignment, rounded = model.datapath(opcode, rounding, x, y)
+    if alignment is None:
+        role = "multiply"
+    else:
+        role = "right" if corrupt != alignment.swap else "left"
+    return role, rounded.kind != "finite" or bool(rounded.largest)
+
+
+def operation_draws(generator, count):
+    # count random operations with a rounding direction in each format
+    for fmt in (DECIMAL64, DECIMAL128):
+        operations = list(gen_vectors.OPCODES[fmt])
+        for _ in range(count):
+            operation = generator.choice(operations)
+            yield fmt, operation, gen_vectors.opcode(fmt, operation), generator.randint(0, 4)
 
 
 def finite_draws(seed, count):
     # random finite operand pairs of every operation, count draws in each format
     generator = random.Random(seed)
-    for fmt in (DECIMAL64, DECIMAL128):
-        operations = list(gen_vectors.OPCODES[fmt])
-        for _ in range(count):
-            operation = generator.choice(operations)
-            opcode = gen_vectors.opcode(fmt, operation)
-            rounding = generator.randint(0, 4)
-            a, b = gen_vectors.draw_pair(generator, fmt, operation)
-            x, y = model.decode(a, fmt), model.decode(b, fmt)
-            if x.is_finite and y.is_finite:
-                yield generator, fmt, opcode, rounding, a, b, x, y
+    for fmt, operation, opcode, rounding in operation_draws(generator, count):
+        a, b = gen_vectors.draw_pair(generator, fmt, operation)
+        x, y = model.decode(a, fmt), model.decode(b, fmt)
+        if x.is_finite and y.is_finite:
+            yield generator, fmt, opcode, rounding, a, b, x, y
 
 
 def test_storage_errors():
-    # a sign flip in a stored operand shifts its exponent residue, which the prediction takes for R and for both
-    # multiply operands; L's exponent residue is not used, so a sign flip of L passes (the specification's gap)
-    counts = {"right": [0, 0], "left": [0, 0], "multiply": [0, 0]}
-    for generator, fmt, opcode, rounding, a, b, _, _ in finite_draws(13, 3000):
+    # sign and exponent flips of a stored finite operand, read with the residues of the value written; the storage
+    # term flags L as well as R and the multiply operands, whatever the result
+    for error, seed in (("sign", 13), ("exponent", 15)):
+        counts = {group: [0, 0] for group in ("left", "right", "multiply", "largest or infinity")}
+        for generator, fmt, opcode, rounding, a, b, _, _ in finite_draws(seed, 3000):
+            corrupt = generator.randint(0, 1)
+            original = (a, b)[corrupt]
+            bits = stored_flip(generator, original, fmt, error)
+            if bits is None:
+                continue
+            check(f"{error} flip is one stored bit", bin(bits ^ original).count("1") == 1, hex(original))
+            flag, x, y = storage_error(opcode, rounding, a, b, [corrupt], bits)
+            role, substituted = operand_role(opcode, rounding, x, y, corrupt)
+            check(f"{error} storage error flagged, {role}", flag == 1, (opcode, rounding, hex(a), hex(b), corrupt))
+            for group in (role, "largest or infinity") if substituted else (role,):
+                counts[group][0] += 1
+                counts[group][1] += flag
+        for group, (total, _) in counts.items():
+            check(f"{error} storage errors of {group} exercised", total >= (20 if "or" in group else 200), counts)
+        print(f"{error} storage errors flagged: " + ", ".join(f"{group} {flagged} of {total}"
+                                                              for group, (total, flagged) in counts.items()))
+
+    # sign flips of a stored infinity or NaN, against a finite or special other operand
+    generator = random.Random(16)
+    counts = {kind: [0, 0] for kind in ("infinity", "quiet", "signaling")}
+    for fmt, operation, opcode, rounding in operation_draws(generator, 600):
+        kind = generator.choice(list(counts))
+        value = gen_vectors.special(generator.randint(0, 1), kind, fmt, generator.randint(0, 999))
+        pair = list(gen_vectors.draw_pair(generator, fmt, operation))
         corrupt = generator.randint(0, 1)
-        flag, x, y = sign_storage_error(opcode, rounding, a, b, corrupt)
-        alignment, rounded = model.datapath(opcode, rounding, x, y)
-        label = (opcode, rounding, hex(a), hex(b), corrupt)
-        if rounded.kind != "finite" or rounded.largest or rounded.zero_clamp:
-            check("sign storage error into a substituted value or an infinity passes", flag == 0, label)
-            continue
-        if alignment is None:
-            group = "multiply"
+        pair[corrupt] = value
+        flag, _, _ = storage_error(opcode, rounding, *pair, [corrupt], value ^ 1 << (fmt.width - 1))
+        counts[kind][0] += 1
+        counts[kind][1] += flag
+        check(f"sign storage error of {kind} flagged", flag == 1, (opcode, rounding, *map(hex, pair), corrupt))
+    for kind, (total, _) in counts.items():
+        check(f"sign storage errors of {kind} exercised", total >= 200, counts)
+    print("sign storage errors of infinities and NaNs flagged: "
+          + ", ".join(f"{kind} {flagged} of {total}" for kind, (total, flagged) in counts.items()))
+
+    # a finite operand that reads as an infinity or NaN passes only when its exponent matches the class code mod 3
+    counts = {kind: [0, 0, 0] for kind in ("infinity", "quiet", "signaling")}
+    for generator, fmt, opcode, rounding, a, b, x, y in finite_draws(18, 1500):
+        corrupt = generator.randint(0, 1)
+        kind = generator.choice(list(counts))
+        flag, _, _ = storage_error(opcode, rounding, a, b, [corrupt], turned_special((a, b)[corrupt], fmt, kind))
+        congruent = int((x, y)[corrupt].exponent % 3 == model.CLASS_CODES[kind] % 3)
+        check(f"finite operand turned {kind}", flag != congruent, (opcode, rounding, hex(a), hex(b), corrupt))
+        counts[kind][0] += 1
+        counts[kind][1] += flag
+        counts[kind][2] += congruent
+    for kind, (total, _, congruent) in counts.items():
+        check(f"finite operand turned {kind}, both outcomes exercised", congruent >= 50 and total - congruent >= 100,
+              counts)
+    print("finite operands turned special flagged: " + ", ".join(
+        f"{kind} {flagged} of {total} ({congruent} with the exponent congruent to the class code)"
+        for kind, (total, flagged, congruent) in counts.items()))
+
+    # one register read as both operands carries its error into both storage terms, 2 x error in all, which a sum
+    # and a difference must not cancel through the exponent residues
+    generator = random.Random(19)
+    counts = {}
+    for fmt, operation, opcode, rounding in operation_draws(generator, 1500):
+        if generator.random() < 0.2:
+            value = gen_vectors.draw_special(generator, fmt)
         else:
-            group = "right" if corrupt != alignment.swap else "left"
+            value = gen_vectors.draw_pair(generator, fmt, operation)[0]
+        operand = model.decode(value, fmt)
+        error = generator.choice(("sign", "exponent") if operand.is_finite else ("sign",))
+        bits = stored_flip(generator, value, fmt, error)
+        if bits is None:
+            continue
+        flag, _, _ = storage_error(opcode, rounding, value, value, [0, 1], bits)
+        group = (OPERATION_NAMES[operation], error, "finite" if operand.is_finite else "infinity or NaN")
+        counts.setdefault(group, [0, 0])
         counts[group][0] += 1
         counts[group][1] += flag
-        if group == "left":
-            check("sign storage error of L passes", flag == 0, label)
-        else:
-            check(f"sign storage error flagged, {group}", flag == 1, label)
-    for group, (total, _) in counts.items():
-        check(f"sign storage errors of {group} exercised", total >= 200, counts)
-    print("sign storage errors flagged: " + ", ".join(f"{group} {flagged} of {total}"
-                                                      for group, (total, flagged) in counts.items()))
+        check(f"{error} storage error of a register read as both operands flagged, {OPERATION_NAMES[operation]}",
+              flag == 1, (opcode, rounding, hex(value), hex(bits)))
+    for operation in OPERATION_NAMES:
+        for error, kind, least in (("sign", "finite", 100), ("exponent", "finite", 100),
+                                   ("sign", "infinity or NaN", 20)):
+            total = counts.get((operation, error, kind), [0])[0]
+            check(f"{error} storage errors of a register read as both operands, {operation}, {kind}, exercised",
+                  total >= least, total)
+    print("storage errors of a register read as both operands flagged: " + ", ".join(
+        f"{' '.join(group)} {flagged} of {total}" for group, (total, flagged) in sorted(counts.items())))
 
-    # a finite operand turned into an infinity changes the predicted class with the result, and passes
+
+def hazard_read(old, new, tag, fmt):
+    # an issue 1 or 2 cycles after the writeback reads the new value with the old residues and format flags
+    view = copy.deepcopy(old)
+    view.data = list(new.data)
+    return view.read(tag, fmt)
+
+
+def hazard_rule(opcode, rounding, operands, stored, same):
+    # the specification's rule for such an issue, from the old residues taken and the new operands; same is set when
+    # one register is read as both operands
+    fmt = model.opcode_format(opcode)
+    operation = model.opcode_operation(opcode)
+    x, y = (model.decode(model.operand_bits(bits, fmt), fmt) for bits in operands)
+    new = model.operand_residues(x), model.operand_residues(y)
+    taken = [index for index in (0, 1) if stored[index] is not None]
+
+    # r3: every change is flagged unless two different registers cancel
+    differs = [index for index in taken if stored[index][1] != new[index][1]]
+    cancel = not same and len(differs) == 2 and sum(stored[index][1] - new[index][1] for index in differs) % 3 == 0
+    if differs and not cancel:
+        return 1
+
+    # r9: a finite result is flagged unless the prediction absorbs the difference
+    if model.predict_outcome(opcode, rounding, x, y)[3] != model.CLASS_FINITE:
+        return 0
+    if model.datapath(opcode, rounding, x, y)[1].largest:
+        return 0
+    changed = [index for index in taken if stored[index][0] != new[index][0]]
+    if not changed:
+        return 0
+    old_r9 = [stored[index][0] if index in taken else new[index][0] for index in (0, 1)]
+    new_r9 = [new[index][0] for index in (0, 1)]
+    difference = [old_r9[index] - new_r9[index] for index in (0, 1)]
+    if operation == model.OP_MUL:
+        if same:
+            return int((old_r9[0] ** 2 - new_r9[0] ** 2) % 9 != 0)
+        if len(changed) == 2:
+            return int((old_r9[0] * old_r9[1] - new_r9[0] * new_r9[1]) % 9 != 0)
+        return int(difference[changed[0]] * new_r9[1 - changed[0]] % 9 != 0)
+    if same:
+        return int(operation == model.OP_ADD)
+    if len(changed) == 2:
+        effective_subtraction = x.sign != y.sign ^ int(operation != model.OP_ADD)
+        if effective_subtraction:
+            return int((difference[0] - difference[1]) % 9 != 0)
+        return int((difference[0] + difference[1]) % 9 != 0)
+    return 1
+
+
+def hazard_case(opcode, rounding, old, new, tags):
+    # the check flag and the rule's flag of an issue that reads registers tags just after old became new, with the
+    # residues that the reads take
+    fmt = model.opcode_format(opcode)
+    reads = [hazard_read(old, new, tag, fmt) for tag in tags]
+    operands = [bits for bits, _, _ in reads]
+    stored = [residues if usable else None for _, residues, usable in reads]
+    rule = hazard_rule(opcode, rounding, operands, stored, tags[0] == tags[1])
+    return result_flag(opcode, rounding, operands, stored), rule, stored
+
+
+def write_value(registers, fmt, tag, value, other_format=False):
+    # a decimal64 goes to odd register tag + 1 and a decimal128 to pair tag; other_format writes the same bits so
+    # that the format flags do not match a read in fmt
+    if fmt is DECIMAL64:
+        if other_format:
+            registers.write(3, tag, 0x2238000000000001 << 64 | value)
+        else:
+            registers.write(1, tag + 1, value)
+    elif other_format:
+        registers.write(2, tag, value)
+        registers.write(1, tag, value)
+    else:
+        registers.write(3, tag, value)
+
+
+def read_tag(fmt, tag):
+    return tag + 1 if fmt is DECIMAL64 else tag
+
+
+def hazard_directed():
+    # (label, opcode, rounding, settled A or None, old, new, B, old format of the hazard register) with the flag
+    # expected; a None settled A makes the hazard register operand A, otherwise B
+    number = gen_vectors.number
     fmt = DECIMAL64
-    a = model.encode(model.finite(0, 5, 0, fmt), fmt)
-    b = model.encode(model.finite(1, 3, 2, fmt), fmt)
-    stored = model.operand_residues(model.decode(a, fmt)), model.operand_residues(model.decode(b, fmt))
-    infinity = 0x7800000000000000
-    result = model.execute(model.ADD64, 0, infinity, b)
-    predicted = model.predict(model.ADD64, 0, model.decode(infinity, fmt), model.decode(b, fmt), *stored)
-    check("finite operand turned infinity passes (the specification's gap)",
-          model.check_flag(predicted, (0, result.r3)) == 0)
+    largest = gen_vectors.largest(fmt)
+    below_largest = number(0, 10 ** 16 - 2, 369, fmt)
+    largest_368 = number(0, 10 ** 16 - 1, 368, fmt)
+    infinity = gen_vectors.special(0, "infinity", fmt)
+
+    def product(label, old, new, other, expected, rounding=0):
+        # the rewritten register as A of a decimal64 product, values as (sign, coefficient, exponent)
+        return (label, model.MUL64, rounding, None, number(*old, fmt), number(*new, fmt), number(*other, fmt), False,
+                expected)
+
+    return [
+        ("finite sum, r3 changed", model.ADD64, 0, None, number(0, 5, 1, fmt), number(0, 5, 0, fmt),
+         number(0, 3, 0, fmt), False, 1),
+        ("finite sum, only r9 changed", model.ADD64, 0, None, number(0, 7, 0, fmt), number(0, 5, 0, fmt),
+         number(0, 3, 0, fmt), False, 1),
+        ("finite sum with L hazarded, r3 changed", model.SUB64, 2, None, number(0, 5, 7, fmt), number(0, 5, 9, fmt),
+         number(0, 3, 0, fmt), False, 1),
+        ("substituted largest, r3 changed", model.ADD64, 1, None, largest_368, largest, largest, False, 1),
+        ("substituted largest, only r9 changed", model.ADD64, 1, None, below_largest, largest, largest, False, 0),
+        ("infinity on overflow, r3 changed", model.ADD64, 0, None, largest_368, largest, largest, False, 1),
+        ("infinity on overflow, only r9 changed", model.ADD64, 0, None, below_largest, largest, largest, False, 0),
+        ("clamped zero product, r3 changed", model.MUL64, 0, number(0, 0, 300, fmt), number(0, 1, 301, fmt),
+         number(0, 1, 300, fmt), None, False, 1),
+        ("clamped zero product by a zero, only r9 changed", model.MUL64, 0, number(0, 0, 300, fmt),
+         number(0, 2, 300, fmt), number(0, 1, 300, fmt), None, False, 0),
+        product("clamped zero product of a rewritten zero, only r9 changed", (0, 5, 300), (0, 0, 300), (0, 1, 300), 1),
+        product("clamped zero product of a rewritten zero, other r9 0", (0, 5, 300), (0, 0, 300), (0, 9, 300), 0),
+        product("product with other r9 0, only r9 changed", (0, 7, 0), (0, 5, 0), (1, 18, 3), 0),
+        product("product with a zero operand, only r9 changed", (0, 7, 0), (0, 5, 0), (1, 0, 3), 0, rounding=3),
+        product("product with other r9 0, r3 changed", (0, 7, 1), (0, 5, 0), (1, 18, 3), 1),
+        product("product with other r9 4, only r9 changed", (0, 7, 0), (0, 5, 0), (1, 13, 3), 1),
+        product("product with other r9 3, r9 changed by 3", (0, 7, 0), (0, 4, 0), (0, 3, 0), 0),
+        product("product with other r9 6, r9 changed by 6", (0, 7, 0), (0, 1, 0), (0, 15, 0), 0),
+        product("product with other r9 3, r9 changed by 1", (0, 7, 0), (0, 6, 0), (0, 3, 0), 1),
+        product("product with other r9 6, r9 changed by 3, r3 changed", (0, 7, 1), (0, 4, 0), (0, 15, 0), 1),
+        ("infinity operand, r3 changed", model.ADD64, 0, None, number(0, 5, 0, fmt), infinity,
+         number(0, 3, 0, fmt), False, 1),
+        ("infinity operand with its sign changed", model.MUL64, 0, None, infinity | 1 << 63, infinity,
+         number(0, 3, 0, fmt), False, 1),
+        ("quiet NaN that was signaling", model.SUB64, 4, None, gen_vectors.special(0, "signaling", fmt, 5),
+         gen_vectors.special(0, "quiet", fmt, 5), number(0, 3, 0, fmt), False, 1),
+        ("old infinity, finite with its r3, r9 changed", model.ADD64, 0, None, infinity, number(0, 5, 2, fmt),
+         number(0, 3, 0, fmt), False, 1),
+        ("old infinity, finite with its r3, r9 changed, compare", model.CMP64, 3, None, infinity | 1 << 63,
+         number(0, 4, 0, fmt), number(1, 3, 0, fmt), False, 1),
+        ("old NaN, finite with its r3 and r9 0", model.SUB64, 0, None, gen_vectors.special(1, "quiet", fmt, 5),
+         number(1, 18, 0, fmt), number(0, 3, 0, fmt), False, 0),
+        ("old signaling NaN, finite with its r3, product with other r9 0", model.MUL64, 0, None,
+         gen_vectors.special(0, "signaling", fmt, 7), number(0, 5, 1, fmt), number(1, 18, 3, fmt), False, 0),
+        ("old infinity, finite with its r3, product with other r9 4", model.MUL64, 0, None, infinity,
+         number(0, 5, 2, fmt), number(1, 13, 3, fmt), False, 1),
+        ("old infinity, finite with its r3, substituted largest", model.ADD64, 1, None,
+         gen_vectors.special(1, "infinity", fmt), below_largest, largest, False, 0),
+        ("decimal64 read of a pair written whole, r3 changed", model.ADD64, 0, None, number(0, 5, 1, fmt),
+         number(0, 5, 0, fmt), number(0, 3, 0, fmt), True, 0),
+        ("decimal128 read of a pair written in halves, r3 changed", model.ADD128, 0, None,
+         number(0, 5, 1, DECIMAL128), number(0, 5, 0, DECIMAL128), number(0, 3, 0, DECIMAL128), True, 0),
+    ]
+
+
+def hazard_itself():
+    # (label, opcode, old, new) of one register read as both operands, with the flag expected
+    fmt = DECIMAL64
+    number = gen_vectors.number
+    infinity = gen_vectors.special(0, "infinity", fmt)
+    return [
+        ("sum, r3 changed", model.ADD64, number(0, 5, 1, fmt), number(0, 5, 0, fmt), 1),
+        ("sum, sign changed", model.ADD64, number(1, 5, 0, fmt), number(0, 5, 0, fmt), 1),
+        ("sum, only r9 changed", model.ADD64, number(0, 7, 0, fmt), number(0, 5, 0, fmt), 1),
+        ("sum of infinities, sign changed", model.ADD64, infinity | 1 << 63, infinity, 1),
+        ("difference, r3 changed", model.SUB64, number(0, 5, 1, fmt), number(0, 5, 0, fmt), 1),
+        ("difference, only r9 changed", model.SUB64, number(0, 7, 0, fmt), number(0, 5, 0, fmt), 0),
+        ("compare, sign changed", model.CMP64, number(1, 5, 0, fmt), number(0, 5, 0, fmt), 1),
+        ("compare, only r9 changed", model.CMP64, number(0, 7, 0, fmt), number(0, 5, 0, fmt), 0),
+        ("product, r3 changed", model.MUL64, number(0, 5, 1, fmt), number(0, 5, 0, fmt), 1),
+        ("product, only r9 changed from 7 to 5", model.MUL64, number(0, 7, 0, fmt), number(0, 5, 0, fmt), 1),
+        ("product, only r9 changed from 3 to 6", model.MUL64, number(0, 3, 0, fmt), number(0, 6, 0, fmt), 0),
+        ("product, only r9 changed from 1 to 8", model.MUL64, number(0, 1, 0, fmt), number(0, 8, 0, fmt), 0),
+        ("product, only r9 changed from 2 to 7", model.MUL64, number(0, 2, 0, fmt), number(0, 7, 0, fmt), 0),
+        ("product, only r9 changed from 1 to 0", model.MUL64, number(0, 1, 0, fmt), number(0, 9, 0, fmt), 1),
+        ("product, only r9 changed from 0 to 1", model.MUL64, number(0, 9, 0, fmt), number(0, 1, 0, fmt), 1),
+    ]
+
+
+def hazard_two_registers():
+    # (label, opcode, old A, new A, old B, new B) of two different registers, both read within their window
+    fmt = DECIMAL64
+    number = gen_vectors.number
+    return [
+        ("r3 terms cancel", model.ADD64, number(0, 5, 1, fmt), number(0, 5, 0, fmt), number(0, 3, 0, fmt),
+         number(0, 3, 1, fmt), 0),
+        ("r3 terms add up", model.ADD64, number(0, 5, 1, fmt), number(0, 5, 0, fmt), number(0, 3, 2, fmt),
+         number(0, 3, 1, fmt), 1),
+        ("r3 terms cancel, product", model.MUL64, number(1, 5, 0, fmt), number(0, 5, 0, fmt), number(0, 3, 0, fmt),
+         number(1, 3, 0, fmt), 0),
+        ("r3 terms cancel, infinity result", model.ADD64, number(0, 5, 1, fmt), gen_vectors.special(0, "infinity", fmt),
+         number(0, 3, 0, fmt), number(0, 3, 2, fmt), 0),
+        ("r3 terms cancel, r9 changed", model.ADD64, number(0, 7, 1, fmt), number(0, 5, 0, fmt), number(0, 3, 0, fmt),
+         number(0, 3, 1, fmt), 1),
+        ("only r9 changed, differences cancel in a sum", model.ADD64, number(0, 1, 0, fmt), number(0, 2, 0, fmt),
+         number(0, 5, 0, fmt), number(0, 4, 0, fmt), 0),
+        ("only r9 changed, differences add up in a sum", model.ADD64, number(0, 1, 0, fmt), number(0, 2, 0, fmt),
+         number(0, 5, 0, fmt), number(0, 6, 0, fmt), 1),
+        ("only r9 changed, equal differences in a difference", model.SUB64, number(0, 1, 0, fmt),
+         number(0, 2, 0, fmt), number(0, 5, 0, fmt), number(0, 6, 0, fmt), 0),
+        ("only r9 changed, equal differences in a sum of opposite signs", model.ADD64, number(0, 1, 0, fmt),
+         number(0, 2, 0, fmt), number(1, 5, 0, fmt), number(1, 6, 0, fmt), 0),
+        ("only r9 changed, differences cancel in a difference", model.SUB64, number(0, 1, 0, fmt),
+         number(0, 2, 0, fmt), number(0, 5, 0, fmt), number(0, 4, 0, fmt), 1),
+        ("only r9 changed, equal products", model.MUL64, number(0, 2, 0, fmt), number(0, 4, 0, fmt),
+         number(0, 4, 0, fmt), number(0, 2, 0, fmt), 0),
+        ("only r9 changed, unequal products", model.MUL64, number(0, 2, 0, fmt), number(0, 4, 0, fmt),
+         number(0, 4, 0, fmt), number(0, 5, 0, fmt), 1),
+    ]
+
+
+def test_writeback_hazard():
+    # directed cases of one register in its window, the other settled
+    for label, opcode, rounding, settled, old_value, new_value, other, other_format, expected in hazard_directed():
+        fmt = model.opcode_format(opcode)
+        old = model.RegisterFile()
+        write_value(old, fmt, 20, settled if settled is not None else other)
+        write_value(old, fmt, 40, old_value, other_format)
+        new = copy.deepcopy(old)
+        write_value(new, fmt, 40, new_value)
+        tags = [read_tag(fmt, 20), read_tag(fmt, 40)]
+        if settled is None:
+            tags.reverse()
+        flag, rule, _ = hazard_case(opcode, rounding, old, new, tags)
+        check(f"hazard, {label}: rule gives {expected}", rule == expected, rule)
+        check(f"hazard, {label}: flag {expected}", flag == expected, flag)
+    clamp = model.datapath(model.MUL64, 0, model.decode(gen_vectors.number(0, 0, 300, DECIMAL64), DECIMAL64),
+                           model.decode(gen_vectors.number(0, 1, 300, DECIMAL64), DECIMAL64))[1]
+    check("hazard, the zero product is clamped", clamp.zero_clamp == 1)
+
+    # a decimal128 pair written whole, then one half rewritten, read whole with the pair's residues
+    fmt = DECIMAL128
+    old = model.RegisterFile()
+    write_value(old, fmt, 20, gen_vectors.number(0, 3, 0, fmt))
+    write_value(old, fmt, 40, gen_vectors.number(0, 10 ** 20 + 5, -3, fmt))
+    new = copy.deepcopy(old)
+    new.write(1, 41, gen_vectors.number(0, 7, 0, DECIMAL64))
+    flag, rule, _ = hazard_case(model.ADD128, 0, old, new, [40, 20])
+    check("hazard, decimal128 pair with a half rewritten, only r9 changed", flag == rule == 1, (flag, rule))
+
+    # one register read as both operands
+    for label, opcode, old_value, new_value, expected in hazard_itself():
+        old = model.RegisterFile()
+        write_value(old, DECIMAL64, 40, old_value)
+        new = copy.deepcopy(old)
+        write_value(new, DECIMAL64, 40, new_value)
+        flag, rule, _ = hazard_case(opcode, 0, old, new, [41, 41])
+        check(f"hazard, register as both operands, {label}: rule gives {expected}", rule == expected, rule)
+        check(f"hazard, register as both operands, {label}: flag {expected}", flag == expected, flag)
+
+    # two registers rewritten in consecutive cycles and read by one issue
+    for label, opcode, old_a, new_a, old_b, new_b, expected in hazard_two_registers():
+        old = model.RegisterFile()
+        write_value(old, DECIMAL64, 20, old_a)
+        write_value(old, DECIMAL64, 40, old_b)
+        new = copy.deepcopy(old)
+        write_value(new, DECIMAL64, 20, new_a)
+        write_value(new, DECIMAL64, 40, new_b)
+        flag, rule, _ = hazard_case(opcode, 0, old, new, [21, 41])
+        check(f"hazard, two registers, {label}: rule gives {expected}", rule == expected, rule)
+        check(f"hazard, two registers, {label}: flag {expected}", flag == expected, flag)
+
+    # random old and new values of one register read as one operand or as both, or of two registers
+    generator = random.Random(17)
+    clauses = {}
+    for fmt, operation, opcode, rounding in operation_draws(generator, 4000):
+        pair = gen_vectors.draw_pair(generator, fmt, operation)
+        hazard = generator.randint(0, 1)
+        old_value = related_value(generator, fmt, operation, pair[hazard])
+        other_format = generator.random() < 0.15
+        shape = generator.choice(("one", "one", "same", "two"))
+        other_old = pair[1 - hazard]
+        if shape == "two":
+            other_old = related_value(generator, fmt, operation, other_old)
+        old = model.RegisterFile()
+        write_value(old, fmt, 20, other_old)
+        write_value(old, fmt, 40, old_value, other_format)
+        new = copy.deepcopy(old)
+        write_value(new, fmt, 20, pair[1 - hazard])
+        write_value(new, fmt, 40, pair[hazard])
+        tags = [read_tag(fmt, 20), read_tag(fmt, 40)]
+        if hazard == 0:
+            tags.reverse()
+        operands = [model.decode(bits, fmt) for bits in pair]
+        if shape == "same":
+            tags = [read_tag(fmt, 40)] * 2
+            operands[1 - hazard] = operands[hazard]
+        flag, rule, stored = hazard_case(opcode, rounding, old, new, tags)
+        clause = hazard_clause(opcode, rounding, model.decode(old_value, fmt), operands, stored, hazard, shape)
+        entry = clauses.setdefault(clause, [0, 0, 0, None])
+        entry[0] += 1
+        entry[1] += flag
+        if flag != rule:
+            entry[2] += 1
+            entry[3] = entry[3] or (opcode, rounding, hex(old_value), hex(other_old), *map(hex, pair), shape)
+    for clause, (total, flagged, misses, example) in sorted(clauses.items()):
+        print(f"hazard {clause}: {flagged} of {total} flagged")
+        check(f"hazard rule, {clause}", misses == 0, f"{misses} of {total} differ from the rule, first {example}")
+    for clause, least in (("r3 changed", 200), ("only r9 changed, finite result", 200),
+                          ("only r9 changed, product absorbing the difference", 10),
+                          ("only r9 changed, infinity or NaN result", 10), ("regenerated", 100), ("unchanged", 100),
+                          ("old infinity or NaN with the new r3, r9 changed", 20),
+                          ("register as both operands, r3 changed", 200),
+                          ("register as both operands, only r9 changed, finite result", 20),
+                          ("register as both operands, only r9 changed, subtraction or compare", 20),
+                          ("register as both operands, only r9 changed, square", 10),
+                          ("two registers, r3 changed", 200), ("two registers, r3 terms cancel", 20),
+                          ("two registers, only r9 changed, both registers", 20)):
+        check(f"hazard clause {clause} exercised", clauses.get(clause, [0])[0] >= least, clauses.get(clause))
+
+
+def related_value(generator, fmt, operation, value):
+    # an old register value: unrelated, or differing from value in its coefficient, exponent or sign only
+    operand = model.decode(value, fmt)
+    shape = generator.randrange(6 if operand.is_finite else 4)
+    if shape == 0:
+        return gen_vectors.draw_pair(generator, fmt, operation)[0]
+    if shape == 1:
+        return value
+    if shape == 2:
+        return value ^ 1 << (fmt.width - 1)
+    if shape == 3:
+        return gen_vectors.draw_special(generator, fmt)
+    if shape == 4:
+        coefficient = gen_vectors.draw_coefficient(generator, fmt)
+        return model.encode(dataclasses.replace(operand, coefficient=coefficient), fmt)
+    exponent = gen_vectors.clamp_exponent(operand.exponent + generator.choice([-2, -1, 1, 2]), fmt)
+    return model.encode(dataclasses.replace(operand, exponent=exponent), fmt)
+
+
+def hazard_clause(opcode, rounding, old, operands, stored, hazard, shape):
+    # which part of the rule decides the case; old is the rewritten register's old value
+    prefix = {"one": "", "same": "register as both operands, ", "two": "two registers, "}[shape]
+    if stored[hazard] is None:
+        return prefix + "regenerated"
+    new = [model.operand_residues(operand) for operand in operands]
+    taken = [index for index in (0, 1) if stored[index] is not None]
+    terms = [(stored[index][1] - new[index][1]) % 3 for index in taken]
+    if any(terms):
+        if shape == "two" and all(terms) and sum(terms) % 3 == 0:
+            return prefix + "r3 terms cancel"
+        return prefix + "r3 changed"
+    changed = [index for index in taken if stored[index][0] != new[index][0]]
+    if not old.is_finite and operands[hazard].is_finite:
+        return prefix + "old infinity or NaN with the new r3, " + ("r9 changed" if hazard in changed else "r9 0")
+    if not changed:
+        return prefix + "unchanged"
+    prefix += "only r9 changed, "
+    if not (operands[0].is_finite and operands[1].is_finite):
+        return prefix + "infinity or NaN result"
+    _, rounded = model.datapath(opcode, rounding, *operands)
+    if rounded.kind != "finite":
+        return prefix + "infinity or NaN result"
+    if rounded.largest:
+        return prefix + "substituted largest"
+    operation = model.opcode_operation(opcode)
+    if shape == "same":
+        if operation == model.OP_MUL:
+            return prefix + "square"
+        return prefix + ("subtraction or compare" if operation != model.OP_ADD else "finite result")
+    if len(changed) == 2:
+        return prefix + "both registers"
+    index = changed[0]
+    if operation == model.OP_MUL and (stored[index][0] - new[index][0]) * new[1 - index][0] % 9 == 0:
+        return prefix + "product absorbing the difference"
+    return prefix + "finite result"
 
 
 def test_injection_detected():
@@ -650,6 +1109,7 @@ def main():
                            ("operand round trip", test_operand_round_trip),
                            ("random prediction", test_prediction_random), ("review cases", test_review_cases),
                            ("register file", test_register_file), ("storage errors", test_storage_errors),
+                           ("writeback hazard", test_writeback_hazard),
                            ("injection", test_injection_detected), ("control injection", test_control_injection),
                            ("sign not from the result", test_sign_not_from_result), ("zero signs", test_zero_signs),
                            ("nan signs", test_nan_signs), ("overflow signs", test_overflow_signs),
