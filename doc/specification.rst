@@ -378,13 +378,13 @@ are applied in order, one per cycle, so the later of two writebacks to one regis
 
 An issue at t = w + 1 or w + 2 is flagged (checking enabled) when an operand that takes its stored residues has old and
 new r3 that differ, whatever the result, because the storage term then differs from 0. Two different registers both read
-within their window can cancel, when their terms sum to 0 modulo 3. When only r9 differs, a finite result is flagged
+within their window can cancel, when their terms sum to 0 modulo 3. When the terms sum to 0, a finite result is flagged
 exactly when the r9 predicted from the old residues differs from the one predicted from the new residues. The prediction
-absorbs the difference in a product where the difference times the other operand's r9 is a multiple of 9, in the square
-of a register whose old and new r9 have equal squares modulo 9, in a subtraction or compare of a register with itself,
-in two registers both read within their window whose differences cancel, and in the largest finite number that the
-rounder substitutes. An operand whose old format flags make the checker regenerate its residues is read correctly and
-not flagged.
+absorbs the difference, for example, in a product where the difference times the other operand's r9 is a multiple of 9,
+in the square of a register whose old and new r9 have equal squares modulo 9, in a subtraction or compare of a register
+with itself, in two registers both read within their window whose differences cancel (1 x 2 rewritten as 2 x 1 among
+them), and in the largest finite number that the rounder substitutes. An operand whose old format flags make the checker
+regenerate its residues is read correctly and not flagged.
 
 
 Residue check

@@ -17,10 +17,12 @@ model's own. For every vector it writes, the generator also runs the hardware's 
 residues of the correct result. ``python3 model/test_model.py`` checks typed-in IEEE 754-2008 encodings, all 1,024
 declets, random round trips, the prediction over random cases and the review's failing cases, and that every vector
 file is exactly what the generator writes now. It also checks the sign and class prediction: the sign of exact zeros in
-every rounding direction, the NaN order, overflow signs, every single-bit flip of a result's sign or class, and sign
-storage errors, which are flagged for R and for multiply operands (2,514 of 2,514 and 707 of 707) and not for L (0 of
-2,566, a gap the specification lists). A copy of the model that takes the sign from the result fails it. 48,160
-checks passed, 0 failed, at commit ``591ac9d``.
+every rounding direction, the NaN order, overflow signs and every single-bit flip of a result's sign or class. Storage
+errors in the sign or exponent of L, R, multiply operands, infinities and NaNs and of one register read as both operands
+are all flagged through the storage term, and a finite operand turned special is flagged exactly when its exponent
+differs modulo 3 from the new class code. The rule for reads within 2 cycles of a writeback is checked case by case.
+Copies of the model that take the sign from the result, or an exponent residue from the stored r3, fail these tests.
+72,450 checks passed, 0 failed, at commit ``671f976``.
 
 .. list-table:: Vector files in tests/cases
    :header-rows: 1
@@ -51,8 +53,9 @@ checks passed, 0 failed, at commit ``591ac9d``.
      - 324
      - operands with non-canonical declets and infinities with nonzero trailing bits
    * - dropped
-     - 1,800
-     - deep subnormal products and wide alignments that round off 16 to 34 digits of random coefficients
+     - 1,920
+     - deep subnormal products and wide alignments that round off 16 to 34 digits of random coefficients, and
+       products wholly below the subnormal range, whose exponent rises by up to 398 in rounding
    * - inject
      - 20
      - the injection operands, every coefficient digit equal to v for v = 0 to 9 in each format
@@ -89,7 +92,9 @@ fails the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
      - half-enables, pairs written in halves and read whole, halves of pairs read alone on both ports, pair 10/11
        written whole and then rewritten in one half before a decimal128 read (no error, and injected errors still
        flagged), and every register and pair rewritten at writeback-to-issue distances 0 to 3 with the outcome the
-       specification gives
+       specification gives; stale reads standing in for storage errors (1E+5 rewritten as 1E+4 and read as L, an
+       infinity or NaN rewritten with another sign or class), and one directed case for each part of the rule for
+       reads within 2 cycles of a writeback; ``stale_rule_misses``
    * - axi
      - every register, reset values, byte strobes, unmapped addresses, a read and a write in one cycle, clear, arm,
        check enable off, and back-to-back writes and reads with the ready held high, lowered after each response or

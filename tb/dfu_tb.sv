@@ -429,6 +429,13 @@ module dfu_tb;
     else put64(r, x[63:0]);
   endtask
 
+  // the same write, in the current cycle
+  function automatic void write_x(bit wide, int r, logic [127:0] x);
+    if (wide) writeback(2'b11, 7'(r), x);
+    else if (r % 2) writeback(2'b01, 7'(r), {$urandom, $urandom, x[63:0]});
+    else writeback(2'b10, 7'(r), {x[63:0], $urandom, $urandom});
+  endfunction
+
   // x + 0 with the zero of the largest exponent gives x exactly; inj expects the flipped result
   int tag_count = 0;
 
@@ -446,12 +453,13 @@ module dfu_tb;
   endfunction
 
   // x + 0 with x on the named port
-  function automatic int issue_on(bit port_b, bit wide, int r, int rz, logic [127:0] x, int err = 0);
+  function automatic int issue_on(bit port_b, bit wide, int r, int rz, logic [127:0] x, int err = 0,
+                                  logic [4:0] flags = 0);
     logic [6:0] tag = 7'(tag_count);
     tag_count++;
     if (port_b) issue(wide ? 4'b1000 : 4'b0000, 3'($urandom_range(4, 0)), 7'(rz), 7'(r), tag);
     else issue(wide ? 4'b1000 : 4'b0000, 3'($urandom_range(4, 0)), 7'(r), 7'(rz), tag);
-    return expect_result(tag, x, 0, 1, err);
+    return expect_result(tag, x, flags, 1, err);
   endfunction
 
   // r9 and r3 of a finite value in one number
@@ -461,6 +469,43 @@ module dfu_tb;
     logic [135:0] bcd;
     void'(dfp_dec(wide, x, sign, bexp, bcd));
     return 3 * (digit_sum(bcd) % 9) + r3_of(wide, x);
+  endfunction
+
+  function automatic int r9_of(bit wide, logic [127:0] x);
+    bit sign;
+    int bexp;
+    logic [135:0] bcd;
+    void'(dfp_dec(wide, x, sign, bexp, bcd));
+    return digit_sum(bcd) % 9;
+  endfunction
+
+  // stored r9 of a value, 0 for an infinity or NaN
+  function automatic int stored_r9(bit wide, logic [127:0] x);
+    return value_class(wide, x) != 0 ? 0 : r9_of(wide, x);
+  endfunction
+
+  // r9 of the window or product from the operands' r9 alone. The dropped digits, borrow and increment come from the
+  // datapath, which sees the new value, so they are the same for the old and the new residues and are left out.
+  function automatic int operand_r9(logic [1:0] op, bit subtract, int a, int b);
+    if (op == 2'b11) return a * b % 9;
+    return subtract ? (a + 9 - b) % 9 : (a + b) % 9;
+  endfunction
+
+  // flag of an issue 1 or 2 cycles after the writeback of an operand, which is read as the new value with the old
+  // residues. a_old and a_new are operand A before and after its writeback (the same value where its register was
+  // not rewritten), and so for B. r9_checked is 0 for an infinite or NaN prediction and for the largest finite number.
+  function automatic int stale_err(bit wide, logic [1:0] op, logic [127:0] a_old, logic [127:0] a_new,
+                                   logic [127:0] b_old, logic [127:0] b_new, bit r9_checked = 1);
+    bit subtract = (wide ? a_new[127] ^ b_new[127] : a_new[63] ^ b_new[63]) ^ (op == 2'b01 || op == 2'b10);
+    int term = (r3_of(wide, a_old) + r3_of(wide, b_old) + 6 - r3_of(wide, a_new) - r3_of(wide, b_new)) % 3;
+    if (term != 0) return 1;
+    return r9_checked && operand_r9(op, subtract, stored_r9(wide, a_old), stored_r9(wide, b_old)) !=
+                         operand_r9(op, subtract, stored_r9(wide, a_new), stored_r9(wide, b_new));
+  endfunction
+
+  // x + 0 with x read stale
+  function automatic int stale_alone(bit wide, logic [127:0] old, logic [127:0] young, bit r9_checked = 1);
+    return stale_err(wide, 2'b00, old, young, zero_x(wide), zero_x(wide), r9_checked);
   endfunction
 
   function automatic logic [127:0] rand_other(bit wide, logic [127:0] old);
@@ -1312,22 +1357,27 @@ module dfu_tb;
     end
     drain();
 
-    // distance between writeback and issue: the old value in the write's own cycle, the new one from 3 on
-    for (int k = 0; k < 8; k++) begin
+    // distance between writeback and issue: the old value in the write's own cycle, the new one with the old
+    // residues at 1 and 2, the new residues from 3 on; r9, r3, both or neither changed
+    for (int k = 0; k < 16; k++) begin
       bit wide = k % 2;
-      int r = wide ? 2 * (40 + k) : 100 + k;
-      bit same = k >= 4;
+      bit r9_changes = k / 2 % 2;
+      bit r3_changes = k / 4 % 2;
+      int r = wide ? 2 * (40 + k % 8) : 100 + k % 8;
+      int err;
       logic [127:0] old = rand_x(wide), young;
-      if (wide) put128(r, old); else put64(r, old[63:0]);
+      put_x(wide, r, old);
       next(3);
-      do young = rand_x(wide); while (same != (residues(wide, old) == residues(wide, young)));
-      if (wide) writeback(2'b11, 7'(r), young);
-      else writeback(r % 2 ? 2'b01 : 2'b10, 7'(r), {young[63:0], young[63:0]});
+      do young = rand_x(wide);
+      while ((r9_of(wide, old) != r9_of(wide, young)) != r9_changes ||
+             (r3_of(wide, old) != r3_of(wide, young)) != r3_changes);
+      err = stale_alone(wide, old, young);
+      write_x(wide, r, young);
       void'(issue_x(wide, r, wide ? 2 : 0, old));
       next();
-      void'(issue_x(wide, r, wide ? 2 : 0, young, same ? 0 : 1));
+      void'(issue_x(wide, r, wide ? 2 : 0, young, err));
       next();
-      void'(issue_x(wide, r, wide ? 2 : 0, young, same ? 0 : 1));
+      void'(issue_x(wide, r, wide ? 2 : 0, young, err));
       next();
       void'(issue_x(wide, r, wide ? 2 : 0, young));
       next();
@@ -1379,16 +1429,17 @@ module dfu_tb;
     distance_sweep(1, 0, 31, 126);
     drain();
 
-    // nothing flagged with checking disabled, or on an infinite or NaN result
+    // nothing flagged with checking disabled, also where an enabled check would flag a changed r3 of a special
     axi_write(CTRL, 0);
     for (int k = 0; k < 8; k++) begin
       bit wide = k % 2;
       int r = wide ? 2 * (16 + k) : 64 + k;
       logic [127:0] old = rand_x(wide), young = rand_other(wide, old);
-      if (wide) put128(r, old); else put64(r, old[63:0]);
+      if (k >= 4) do young = special_x(wide, 1'($urandom), $urandom_range(2, 1));
+                  while (r3_of(wide, young) == r3_of(wide, old));
+      put_x(wide, r, old);
       next(3);
-      if (wide) writeback(2'b11, 7'(r), young);
-      else writeback(r % 2 ? 2'b01 : 2'b10, 7'(r), {young[63:0], young[63:0]});
+      write_x(wide, r, young);
       next();
       void'(issue_on(k % 4 >= 2, wide, r, wide ? 126 : 125, young));
       next();
@@ -1397,22 +1448,83 @@ module dfu_tb;
     end
     drain();
     axi_write(CTRL, 1);
-    for (int k = 0; k < 8; k++) begin
+
+    // an infinity or NaN written over a finite value: flagged exactly when r3 changes, because the r9 comparison is
+    // skipped on an infinite or NaN result
+    for (int k = 0; k < 24; k++) begin
       bit wide = k % 2;
-      int r = wide ? 2 * (24 + k) : 80 + k;
-      logic [127:0] old = rand_x(wide), young = '0;
-      if (wide) young[127:122] = {1'(k / 2), 4'b1111, 1'(k / 4)};
-      else young[63:58] = {1'(k / 2), 4'b1111, 1'(k / 4)};
-      if (wide) put128(r, old); else put64(r, old[63:0]);
+      bit sign = k / 2 % 2;
+      int c = 1 + k / 4 % 3;
+      bit same_r3 = k >= 12;
+      int r = wide ? 2 * (24 + k % 8) : 80 + k % 8;
+      logic [127:0] old, young = special_x(wide, sign, c), y = special_x(wide, sign, c == 3 ? 2 : c);
+      do old = rand_x(wide); while ((r3_of(wide, old) == r3_of(wide, young)) != same_r3);
+      put_x(wide, r, old);
       next(3);
-      if (wide) writeback(2'b11, 7'(r), young);
-      else writeback(r % 2 ? 2'b01 : 2'b10, 7'(r), {young[63:0], young[63:0]});
+      write_x(wide, r, young);
       next();
-      void'(issue_on(k % 4 >= 2, wide, r, wide ? 126 : 125, young));
+      void'(issue_on(same_r3, wide, r, wide ? 126 : 125, y, stale_alone(wide, old, young, 0), c == 3 ? 5'b10000 : 0));
       next();
-      void'(issue_on(k % 4 < 2, wide, r, wide ? 126 : 125, young));
+      void'(issue_on(!same_r3, wide, r, wide ? 126 : 125, y, stale_alone(wide, old, young, 0), c == 3 ? 5'b10000 : 0));
       next();
     end
+    drain();
+
+    // a finite value written over an infinity or NaN: flagged on the finite result when r3 changes, and with the
+    // same r3 when the value's r9 differs from the special's stored r9 of 0
+    for (int k = 0; k < 24; k++) begin
+      bit wide = k % 2;
+      bit same_r3 = k >= 12;
+      int r = wide ? 2 * (24 + k % 8) : 80 + k % 8;
+      logic [127:0] old = special_x(wide, k / 2 % 2, 1 + k / 4 % 3), young;
+      do young = rand_x(wide); while ((r3_of(wide, young) == r3_of(wide, old)) != same_r3);
+      put_x(wide, r, old);
+      next(3);
+      write_x(wide, r, young);
+      next();
+      void'(issue_on(k / 2 % 2, wide, r, wide ? 126 : 125, young, stale_alone(wide, old, young)));
+      next();
+      void'(issue_on(k / 2 % 2 == 0, wide, r, wide ? 126 : 125, young, stale_alone(wide, old, young)));
+      next();
+    end
+    drain();
+
+    // format flags that make the checker regenerate the operand: never flagged, the residues being made from the
+    // value read. A pair written in halves and then whole is read as decimal128, and a pair written whole and then in
+    // one half is read in that half as decimal64.
+    for (int k = 0; k < 8; k++) begin
+      int q = 24 + k;
+      int r = 2 * q + k / 2 % 2;
+      logic [127:0] young;
+      if (k % 2 == 0) begin
+        put64(2 * q, rand_x(0));
+        put64(2 * q + 1, rand_x(0));
+        next(3);
+        young = rand_x(1);
+        write_x(1, 2 * q, young);
+        next();
+        void'(issue_on(k / 2 % 2, 1, 2 * q, 126, young));
+        next();
+        void'(issue_on(k / 2 % 2 == 0, 1, 2 * q + 1, 126, young));
+        next();
+      end else begin
+        put128(2 * q, rand_x(1));
+        next(3);
+        young = rand_x(0);
+        write_x(0, r, young);
+        next();
+        void'(issue_on(k / 2 % 2, 0, r, 125, young));
+        next();
+        void'(issue_on(k / 2 % 2 == 0, 0, r, 125, young));
+        next();
+      end
+    end
+    drain();
+
+    // the storage term read through the hazard, and the exceptions of the rule
+    stale_cases();
+    drain();
+    stale_rules();
     drain();
 
     // pair 10 and 11 written whole, then r11 (wb_en[0]) or r10 (wb_en[1]) rewritten alone: a decimal128 read
@@ -1463,14 +1575,12 @@ module dfu_tb;
     for (int r = first; r <= last; r++) for (int port_b = 0; port_b < 2; port_b++) begin
       int name = wide ? 2 * r + $urandom_range(1, 0) : r;
       young = rand_other(wide, v[r]);
-      if (wide) writeback(2'b11, 7'(name), young);
-      else if (r % 2) writeback(2'b01, 7'(r), {$urandom, $urandom, young[63:0]});
-      else writeback(2'b10, 7'(r), {young[63:0], $urandom, $urandom});
+      write_x(wide, name, young);
       if (seen_r >= 0) void'(issue_on(seen_b, wide, seen_r, rz, seen));
       next();
-      void'(issue_on(port_b, wide, name, rz, young, 1));
+      void'(issue_on(port_b, wide, name, rz, young, stale_alone(wide, v[r], young)));
       next();
-      void'(issue_on(port_b, wide, name, rz, young, 1));
+      void'(issue_on(port_b, wide, name, rz, young, stale_alone(wide, v[r], young)));
       next();
       v[r] = young;
       seen = young;
@@ -1479,6 +1589,214 @@ module dfu_tb;
     end
     void'(issue_on(seen_b, wide, seen_r, rz, seen));
     next();
+  endtask
+
+  // register r holds old from 3 or more cycles before, young is written in cycle w and the operation issued in cycle
+  // w + distance; y_old and y are its results from old and young
+  task automatic stale_case(bit wide, int r, logic [127:0] old, logic [127:0] young, int distance, logic [3:0] op,
+                            int a, int b, logic [127:0] y_old, logic [127:0] y, logic [4:0] flags, int err);
+    logic [6:0] tag = 7'(tag_count);
+    tag_count++;
+    put_x(wide, r, old);
+    next(3);
+    write_x(wide, r, young);
+    if (distance) next(distance);
+    issue(op, 3'($urandom_range(4, 0)), 7'(a), 7'(b), tag);
+    void'(expect_result(tag, distance ? y : y_old, flags, 1, distance == 1 || distance == 2 ? err : 0,
+                        op[1:0] == 2'b11));
+    next();
+  endtask
+
+  // result of an operation on a special x and the value 1, x on port B when on_b; compare outcome in [3:0]
+  function automatic logic [127:0] special_result(bit wide, logic [1:0] op, bit on_b, logic [127:0] x,
+                                                  output logic [4:0] flags);
+    int c = value_class(wide, x);
+    bit sign = wide ? x[127] : x[63];
+    flags = c == 3 ? 5'b10000 : 5'b00000;
+    if (op == 2'b10) return c >= 2 ? 128'h8 : (sign ^ on_b) ? 128'h1 : 128'h4;
+    if (c >= 2) return special_x(wide, sign, 2);
+    return special_x(wide, sign ^ (on_b && op == 2'b01), 1);
+  endfunction
+
+  // a stale stored r3 emulates a storage error of the exponent, sign or class, for L as well as for R, on finite
+  // and special results: 1E+5 rewritten with 1E+4 (r3 from 1 to 0, r9 unchanged) and read with 1E0 at distances 0 to 3
+  // on either port, then infinities and NaNs rewritten with another sign or class
+  task automatic stale_cases();
+    int cases = 0, specials = 0;
+    for (int w = 0; w < 2; w++) begin
+      int bias = w ? 6176 : 398;
+      int r = w ? 40 : 5;
+      int one = w ? 42 : 6;
+      logic [127:0] e5 = dfp_enc(w, 0, bias + 5, 136'h1), e4 = dfp_enc(w, 0, bias + 4, 136'h1);
+      logic [127:0] unit = dfp_enc(w, 0, bias, 136'h1);
+      put_x(w, one, unit);
+      for (int op = 0; op < (w ? 3 : 4); op++) for (int on_b = 0; on_b < 2; on_b++)
+        for (int distance = 0; distance < 4; distance++) begin
+          logic [127:0] y_old, y;
+          case (op)
+            0: begin
+              y_old = dfp_enc(w, 0, bias, 136'h100001);
+              y = dfp_enc(w, 0, bias, 136'h10001);
+            end
+            1: begin
+              y_old = dfp_enc(w, on_b, bias, 136'h99999);
+              y = dfp_enc(w, on_b, bias, 136'h9999);
+            end
+            2: begin
+              y_old = on_b ? 128'h1 : 128'h4;
+              y = y_old;
+            end
+            default: begin
+              y_old = e5;
+              y = e4;
+            end
+          endcase
+          stale_case(w, r, e5, e4, distance, {1'(w), 1'b0, 2'(op)}, on_b ? one : r, on_b ? r : one, y_old, y, 0,
+                     stale_err(w, 2'(op), on_b ? unit : e5, on_b ? unit : e4, on_b ? e5 : unit, on_b ? e4 : unit));
+          cases++;
+        end
+
+      // sign and class: r3 of +inf 1, -inf 2, +qNaN 2, -qNaN 0, +sNaN 0, -sNaN 1
+      for (int k = 0; k < 7; k++) begin
+        logic [127:0] old, young;
+        case (k)
+          0: begin old = special_x(w, 0, 1); young = special_x(w, 1, 1); end
+          1: begin old = special_x(w, 1, 1); young = special_x(w, 0, 1); end
+          2: begin old = special_x(w, 0, 2); young = special_x(w, 1, 2); end
+          3: begin old = special_x(w, 0, 1); young = special_x(w, 0, 2); end
+          4: begin old = special_x(w, 0, 3); young = special_x(w, 1, 3); end
+          // the same r3, which no residue can tell apart
+          5: begin old = special_x(w, 0, 2); young = special_x(w, 1, 1); end
+          default: begin old = special_x(w, 1, 1); young = special_x(w, 0, 2); end
+        endcase
+        for (int op = 0; op < (w ? 3 : 4); op++) for (int on_b = 0; on_b < 2; on_b++)
+          for (int distance = 0; distance < 4; distance++) begin
+            logic [4:0] flags_old, flags;
+            logic [127:0] y_old = special_result(w, 2'(op), on_b, old, flags_old);
+            logic [127:0] y = special_result(w, 2'(op), on_b, young, flags);
+            if (distance == 0) flags = flags_old;
+            stale_case(w, r, old, young, distance, {1'(w), 1'b0, 2'(op)}, on_b ? one : r, on_b ? r : one, y_old, y,
+                       flags, stale_err(w, 2'(op), on_b ? unit : old, on_b ? unit : young, on_b ? old : unit,
+                                        on_b ? young : unit, 0));
+            specials++;
+          end
+      end
+    end
+    $display("stale reads of a rewritten register: %0d finite and %0d special cases", cases, specials);
+  endtask
+
+  // one stale read of each exception of the rule, and of two rewritten registers; old2 and young2 go to r2, written
+  // in the cycle after r, and the issue follows r2's write by one cycle
+  int rule_misses = 0;
+
+  task automatic stale_rule(string what, bit wide, int r, logic [127:0] old, logic [127:0] young, logic [3:0] op,
+                            logic [2:0] rm, int a, int b, logic [127:0] y, logic [4:0] flags, int err, int r2 = -1,
+                            logic [127:0] old2 = '0, logic [127:0] young2 = '0);
+    int id;
+    logic [6:0] tag = 7'(tag_count);
+    tag_count++;
+    put_x(wide, r, old);
+    if (r2 >= 0) put_x(wide, r2, old2);
+    next(3);
+    write_x(wide, r, young);
+    next();
+    if (r2 >= 0) begin
+      write_x(wide, r2, young2);
+      next();
+    end
+    issue(op, rm, 7'(a), 7'(b), tag);
+    id = expect_result(tag, y, flags, 1, 2, op[1:0] == 2'b11);
+    next(18);
+    if (!seen_err.exists(id)) fail($sformatf("stale read %s: no check flag", what));
+    else begin
+      $display("stale read %s: chk_err %0d, the rule gives %0d", what, seen_err[id], err);
+      if (seen_err[id] != err) begin
+        rule_misses++;
+        fail($sformatf("stale read %s: chk_err %0d, the rule gives %0d", what, seen_err[id], err));
+      end
+    end
+  endtask
+
+  task automatic stale_rules();
+    logic [127:0] e5 = dfp_enc(0, 0, 403, 136'h1), e4 = dfp_enc(0, 0, 402, 136'h1);
+    logic [127:0] e2 = dfp_enc(0, 0, 400, 136'h1), e1 = dfp_enc(0, 0, 399, 136'h1), e3 = dfp_enc(0, 0, 401, 136'h1);
+    logic [127:0] n [10];
+    logic [127:0] big = dfp_enc(0, 0, 767, 136'h1), huge = dfp_enc(0, 0, 767, 136'h5);
+    logic [127:0] largest = dfp_enc(0, 0, 767, 136'h9999999999999999);
+    logic [127:0] e300 = dfp_enc(0, 0, 698, 136'h1), five_e300 = dfp_enc(0, 0, 698, 136'h5);
+    logic [127:0] zero_e300 = dfp_enc(0, 0, 698, 136'h0), wide_e5 = dfp_enc(1, 0, 6181, 136'h1);
+    logic [127:0] wide_e4 = dfp_enc(1, 0, 6180, 136'h1);
+    foreach (n[i]) n[i] = dfp_enc(0, 0, 398, 136'(i));
+    put64(6, n[3]);
+    put64(8, e300);
+    put64(9, n[9]);
+    put64(10, big);
+
+    // one register read as both operands: its term counts twice
+    stale_rule("ADD64 r5, r5 with r5 from 1E+5 to 1E+4", 0, 5, e5, e4, 4'b0000, 0, 5, 5, dfp_enc(0, 0, 402, 136'h2),
+               0, stale_err(0, 2'b00, e5, e4, e5, e4));
+    stale_rule("SUB64 r5, r5 with r5 from 1E+5 to 1E+4", 0, 5, e5, e4, 4'b0001, 0, 5, 5, dfp_enc(0, 0, 402, 136'h0),
+               0, stale_err(0, 2'b01, e5, e4, e5, e4));
+    stale_rule("CMP64 r5, r5 with r5 from 1E+5 to 1E+4", 0, 5, e5, e4, 4'b0010, 0, 5, 5, 128'h2, 0,
+               stale_err(0, 2'b10, e5, e4, e5, e4));
+    stale_rule("MUL64 r5, r5 with r5 from 1E+5 to 1E+4", 0, 5, e5, e4, 4'b0011, 0, 5, 5, dfp_enc(0, 0, 406, 136'h1),
+               0, stale_err(0, 2'b11, e5, e4, e5, e4));
+    stale_rule("ADD64 r5, r5 with r5 from 1 to 2", 0, 5, n[1], n[2], 4'b0000, 0, 5, 5, n[4], 0,
+               stale_err(0, 2'b00, n[1], n[2], n[1], n[2]));
+    stale_rule("SUB64 r5, r5 with r5 from 1 to 2", 0, 5, n[1], n[2], 4'b0001, 0, 5, 5, n[0], 0,
+               stale_err(0, 2'b01, n[1], n[2], n[1], n[2]));
+    stale_rule("CMP64 r5, r5 with r5 from 1 to 2", 0, 5, n[1], n[2], 4'b0010, 0, 5, 5, 128'h2, 0,
+               stale_err(0, 2'b10, n[1], n[2], n[1], n[2]));
+    stale_rule("ADD128 r40, r40 with the pair from 1E+5 to 1E+4", 1, 40, wide_e5, wide_e4, 4'b1000, 0, 40, 41,
+               dfp_enc(1, 0, 6180, 136'h2), 0, stale_err(1, 2'b00, wide_e5, wide_e4, wide_e5, wide_e4));
+
+    // a compare of finite operands has a finite prediction, so an r9 change alone is flagged
+    stale_rule("CMP64 r5, r6 with r5 from 1 to 2 and r6 = 3", 0, 5, n[1], n[2], 4'b0010, 0, 5, 6, 128'h1, 0,
+               stale_err(0, 2'b10, n[1], n[2], n[3], n[3]));
+
+    // products: flagged when the product of the old r9 differs from that of the new, so a square of 1 or 8 is not
+    stale_rule("MUL64 r5, r6 with r5 from 1 to 4 and r6 = 3", 0, 5, n[1], n[4], 4'b0011, 0, 5, 6,
+               dfp_enc(0, 0, 398, 136'h12), 0, stale_err(0, 2'b11, n[1], n[4], n[3], n[3]));
+    stale_rule("MUL64 r5, r6 with r5 from 1 to 2 and r6 = 3", 0, 5, n[1], n[2], 4'b0011, 0, 5, 6, n[6], 0,
+               stale_err(0, 2'b11, n[1], n[2], n[3], n[3]));
+    stale_rule("MUL64 r6, r9 with r6 from 3 to 6 and r9 = 9", 0, 6, n[3], n[6], 4'b0011, 0, 6, 9,
+               dfp_enc(0, 0, 398, 136'h54), 0, stale_err(0, 2'b11, n[3], n[6], n[9], n[9]));
+    stale_rule("MUL64 r5, r5 with r5 from 1 to 8", 0, 5, n[1], n[8], 4'b0011, 0, 5, 5, dfp_enc(0, 0, 398, 136'h64),
+               0, stale_err(0, 2'b11, n[1], n[8], n[1], n[8]));
+    stale_rule("MUL64 r5, r5 with r5 from 1 to 2", 0, 5, n[1], n[2], 4'b0011, 0, 5, 5, n[4], 0,
+               stale_err(0, 2'b11, n[1], n[2], n[1], n[2]));
+
+    // the largest finite number toward zero is substituted with r9 = 0, but a clamped zero takes its r9 from the
+    // operands like any result
+    stale_rule("MUL64 r5, r10 toward zero, largest finite, with r5 from 1E+369 to 5E+369", 0, 5, big, huge, 4'b0011,
+               3'd1, 5, 10, largest, 5'b00101, stale_err(0, 2'b11, big, huge, big, big, 0));
+    stale_rule("MUL64 r5, r10 toward zero, largest finite, with r5 from 1E+369 to 1E+368", 0, 5, big,
+               dfp_enc(0, 0, 766, 136'h1), 4'b0011, 3'd1, 5, 10, largest, 5'b00101,
+               stale_err(0, 2'b11, big, dfp_enc(0, 0, 766, 136'h1), big, big, 0));
+    stale_rule("MUL64 r5, r8 with r5 from 5E+300 to 0E+300 and r8 = 1E+300, a clamped zero", 0, 5, five_e300,
+               zero_e300, 4'b0011, 0, 5, 8, dfp_enc(0, 0, 767, 136'h0), 0,
+               stale_err(0, 2'b11, five_e300, zero_e300, e300, e300));
+
+    // two rewritten registers: flagged unless their r3 terms sum to 0 modulo 3 and their r9 differences cancel in
+    // the prediction, which takes their sum in an effective addition and their difference in an effective subtraction
+    stale_rule("ADD64 r5, r7 with r5 from 1E+5 to 1E+4 and r7 from 1E+2 to 1E+1", 0, 5, e5, e4, 4'b0000, 0, 5, 7,
+               dfp_enc(0, 0, 399, 136'h1001), 0, stale_err(0, 2'b00, e5, e4, e2, e1), 7, e2, e1);
+    stale_rule("ADD64 r5, r7 with r5 from 1E+5 to 1E+4 and r7 from 1E+2 to 1E+3", 0, 5, e5, e4, 4'b0000, 0, 5, 7,
+               dfp_enc(0, 0, 401, 136'h11), 0, stale_err(0, 2'b00, e5, e4, e2, e3), 7, e2, e3);
+    stale_rule("ADD64 r5, r7 with r5 from 1E+5 to 2E+4 and r7 from 1E+2 to 1E+3", 0, 5, e5, dfp_enc(0, 0, 402, 136'h2),
+               4'b0000, 0, 5, 7, dfp_enc(0, 0, 401, 136'h21), 0,
+               stale_err(0, 2'b00, e5, dfp_enc(0, 0, 402, 136'h2), e2, e3), 7, e2, e3);
+    stale_rule("MUL64 r5, r7 with r5 from 1E+5 to 1E+4 and r7 from 1E+2 to 1E+3", 0, 5, e5, e4, 4'b0011, 0, 5, 7,
+               dfp_enc(0, 0, 405, 136'h1), 0, stale_err(0, 2'b11, e5, e4, e2, e3), 7, e2, e3);
+    stale_rule("ADD64 r5, r7 with r5 from 1 to 2 and r7 from 3 to 2", 0, 5, n[1], n[2], 4'b0000, 0, 5, 7, n[4], 0,
+               stale_err(0, 2'b00, n[1], n[2], n[3], n[2]), 7, n[3], n[2]);
+    stale_rule("ADD64 r5, r7 with r5 from 1 to 2 and r7 from 3 to 4", 0, 5, n[1], n[2], 4'b0000, 0, 5, 7, n[6], 0,
+               stale_err(0, 2'b00, n[1], n[2], n[3], n[4]), 7, n[3], n[4]);
+    stale_rule("SUB64 r5, r7 with r5 from 1 to 2 and r7 from 3 to 4", 0, 5, n[1], n[2], 4'b0001, 0, 5, 7,
+               dfp_enc(0, 1, 398, 136'h2), 0, stale_err(0, 2'b01, n[1], n[2], n[3], n[4]), 7, n[3], n[4]);
+    stale_rule("SUB64 r5, r7 with r5 from 1 to 2 and r7 from 3 to 2", 0, 5, n[1], n[2], 4'b0001, 0, 5, 7, n[0], 0,
+               stale_err(0, 2'b01, n[1], n[2], n[3], n[2]), 7, n[3], n[2]);
+    $display("FIGURE stale_rule_misses %0d", rule_misses);
   endtask
 
   task automatic t_axi();
