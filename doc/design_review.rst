@@ -153,7 +153,8 @@ requirements and the plan, which gave R17 to R24.
      - The design already dropped such an arm, because the toggle copies follow during an AXI reset. The
        specification and interface now state that the AXI reset's cancellation takes precedence for an arm, and that
        a waiting clear is dropped with no visible effect.
-     - not tested: both resets together are listed as unverified in the verification document
+     - AXI registers unit bench, with the arm toggle at 0 and at 1 (a copy whose toggle copies hold through the AXI
+       reset fails it); not tested at the top level
    * - R18
      - A storage error flips exponent bit 0 of r5 = 1E+5, the operand L of ADD64 r5, r6 with r6 = 1E0. The wrong sum
        10001E0 leaves the unit unflagged, because only R's exponent residue enters the prediction. The sign of a stored

@@ -176,7 +176,8 @@ Not verified
 - The scan capture cycle and toggling of ``scan_en`` in simulation; the scan shift check uses no cell delays.
 - ERROR_COUNT saturation at the top level (the AXI unit bench covers it).
 - An early issue at distance 1 or 2 whose writeback changes the register's format, and NaN payloads in those cases.
-- Both resets together, and the reset check under traffic (it runs idle).
+- Both resets together at the top level (the AXI registers unit bench covers an arm that waits out a core reset
+  while an AXI reset overlaps it), and the reset check under traffic (it runs idle).
 - After an injected class flip, only the sign and class on the result port are compared, not its digits.
 - The injection edge cases around an AXI reset use one exponent bit and one reset alignment, and those around a core
   reset one coefficient bit and one reset length.

@@ -619,6 +619,47 @@ module dfu_axi_regs_tb;
     arvalid = 1'b0;
     wait_core(6);
 
+    // both resets: an arm accepted in the first aclk cycle of a core reset waits in the core domain, and an AXI reset
+    // inside the core reset drops it, so nothing is armed after both; once with the arm toggle at 0 and once at 1
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        write(COMMAND, 32'h1, 4'b0001);
+        wait_core(4);
+        core_pulse(inj_applied);
+        wait_core(2);
+      end
+      write(INJECT, 32'h205, 4'b0011);
+      present_write(COMMAND, 32'h1, 4'b0001);
+      @(posedge aclk);
+      #1;
+      check(awready, "write ready before the core reset");
+      rst_n = 1'b0;
+      @(posedge aclk);
+      check(awready && awvalid && wvalid, "arm accepted in the first aclk cycle of the core reset");
+      #1;
+      awvalid = 1'b0;
+      wvalid = 1'b0;
+      s_axi_aresetn = 1'b0;
+      fork
+        begin
+          repeat (3) @(posedge aclk);
+          #1;
+          s_axi_aresetn = 1'b1;
+          repeat (3) @(posedge aclk);
+          #1;
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (40) begin
+            @(negedge clk);
+            check(!inj_armed, "arm that waited out a core reset survived an AXI reset inside it");
+          end
+        end
+      join
+      expect_read(STATUS, 32'h0, "inject_armed after both resets");
+      expect_read(INJECT, 32'h0, "INJECT after both resets");
+    end
+
     $display("checks %0d errors %0d", checks, errors);
     if (errors == 0) begin
       $display("UNIT PASS");
