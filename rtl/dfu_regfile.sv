@@ -100,6 +100,8 @@ module dfu_regfile
   logic [63:0]  decode_odd_coef;
   logic [9:0]   decode_odd_exp;
   logic [1:0]   decode_even_control;
+  logic         decode_even_special;
+  logic         decode_odd_special;
   logic [1:0]   decode_odd_control;
 
   logic [131:0] d128_trailing;
@@ -168,14 +170,16 @@ module dfu_regfile
     .gated_clk (decode_clk)
   );
 
-  // an infinity or nan is kept with r9 = 0 and an exponent of 0
+  // an infinity or nan is kept with an exponent of 0 here and r9 = 0 at the store
   always_ff @(posedge decode_clk) begin
     decode_row <= wb_tag_q[6:1];
-    decode_d128_coef <= (d128_class != 2'd0) ? 136'd0 : {leading_digit(wb_data_q[126:122]), d128_trailing};
+    decode_d128_coef <= {leading_digit(wb_data_q[126:122]), d128_trailing};
     decode_d128_exp <= (d128_class != 2'd0) ? 14'd0 : {exponent_msbs(wb_data_q[126:123]), wb_data_q[121:110]};
-    decode_even_coef <= (even_class != 2'd0) ? 64'd0 : {leading_digit(wb_data_q[126:122]), even_trailing};
+    decode_even_coef <= {leading_digit(wb_data_q[126:122]), even_trailing};
     decode_even_exp <= (even_class != 2'd0) ? 10'd0 : {exponent_msbs(wb_data_q[126:123]), wb_data_q[121:114]};
-    decode_odd_coef <= (odd_class != 2'd0) ? 64'd0 : {leading_digit(wb_data_q[62:58]), odd_trailing};
+    decode_odd_coef <= {leading_digit(wb_data_q[62:58]), odd_trailing};
+    decode_even_special <= even_class != 2'd0;
+    decode_odd_special <= odd_class != 2'd0;
     decode_odd_exp <= (odd_class != 2'd0) ? 10'd0 : {exponent_msbs(wb_data_q[62:59]), wb_data_q[57:50]};
     decode_even_control <= control_residue(wb_data_q[127], even_class);
     decode_odd_control <= control_residue(wb_data_q[63], odd_class);
@@ -258,9 +262,9 @@ module dfu_regfile
   always_ff @(posedge store_clk) begin
     store_row <= decode_row;
     store_pair <= decode_en == 2'b11;
-    store_even_r9 <= (decode_en == 2'b11) ? d128_r9 : even_r9;
+    store_even_r9 <= decode_even_special ? 4'd0 : (decode_en == 2'b11) ? d128_r9 : even_r9;
     store_even_r3 <= (decode_en == 2'b11) ? d128_r3 : even_r3;
-    store_odd_r9 <= odd_r9;
+    store_odd_r9 <= decode_odd_special ? 4'd0 : odd_r9;
     store_odd_r3 <= odd_r3;
   end
 
