@@ -346,6 +346,6 @@ ci: docs model-test unit bench signoff-function place check-placed equivalence e
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 # --record writes the run's figures to runs/signoff.csv, for a run whose figures are to be committed
 SIGNOFF_FLAGS ?=
-signoff: gds bumps handoff clock-check-routed check-floorplan reset-x
+signoff: gds bumps handoff timing-routed clock-check-routed check-floorplan reset-x
 	$(MAKE) scan-shift slvt-share PLACED_DEF=$(BUILD_DIR)/final.def CHECKS_DIR=build/checks-final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)

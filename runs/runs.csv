@@ -10,6 +10,6 @@ route-3,2026-12-20,5b50e56,repair round on extracted wires,11.6,0.0,11.1,0,0,,"t
 signoff-round3,2026-12-20,5b50e56,sign-off (layout and timing),8.6,0.0,10.6,0,0,6260.8,"SIGNOFF PARTIAL, 12 of 12 checks passed (slack electrical clocks placement grid macros routing drc lvs power ir equiv); drop 1.54%"
 route-4,2026-12-20,eaf81f3,repair round on extracted wires,38.7,0.0,11.0,0,0,,"AXI inputs into aclk logic at the port, aclk aligned with clk; clk insertion 239.2 ps and skew 21.2 ps at SS"
 signoff-full2,2026-12-20,eaf81f3,sign-off,47.5,0.0,9.4,0,0,6247.5,"SIGNOFF PASS, 28 checks passed; drop 1.45%; 22.4 mW; recorded in runs/signoff.csv"
-route-5,2026-12-20,50dee7c,repair round on extracted wires,38.7,0.0,11.0,1,0,,"r3 over exponent, sign and class, injector control field; 1 track of overflow on one M2 gcell edge at global route, 0 violations after detailed routing; clk insertion 224.4 ps and skew 14.8 ps at SS"
+route-5,2026-12-20,50dee7c,repair round on extracted wires,,,,1,0,,"r3 over exponent, sign and class, injector control field; 1 track of overflow on one M2 gcell edge at global route, 0 violations after detailed routing; clk insertion 224.4 ps and skew 14.8 ps at SS; the own routed timing report was not rerun for this build, and the figures first entered here were a stale report of route-4 (sign-off figures in signoff-full3)"
 signoff-full3,2026-12-20,50dee7c,sign-off,53.3,0.0,11.0,0,0,6326.8,"SIGNOFF FAIL on record only: the new figure inject_control_cases was not yet in runs/signoff.csv; 28 checks passed; drop 1.56%; 22.8 mW"
 signoff-full4,2026-12-20,50dee7c,sign-off,53.3,0.0,11.0,0,0,6326.8,"SIGNOFF PASS, 28 checks passed; figures recorded in runs/signoff.csv; drop 1.56%; 22.8 mW"
