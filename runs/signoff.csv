@@ -7,16 +7,17 @@ dfu,bench_inject_missed,0
 dfu,bench_mul_digits_per_pass,16
 dfu,bench_mul_interval_cycles,1
 dfu,bench_mul_latency_cycles,12
-dfu,cell_area_um2,6326.79
+dfu,bench_stale_rule_misses,0
+dfu,cell_area_um2,6349.74
 dfu,core_area_um2,13518.1
 dfu,die_area_um2,14035.3
 dfu,excepted_endpoints,0
 dfu,exceptions,1
-dfu,hold_slack_ns,0.010986
+dfu,hold_slack_ns,0.005936
 dfu,mul_interval_times_digits,16
 dfu,period_ns,1.04167
-dfu,power_mw,22.7593
-dfu,setup_slack_ns,0.053299
-dfu,synth_cells,37649
-dfu,timed_endpoints,33075
-dfu,wire_length_um,227205
+dfu,power_mw,22.5122
+dfu,setup_slack_ns,0.040668
+dfu,synth_cells,38100
+dfu,timed_endpoints,33125
+dfu,wire_length_um,231100
