@@ -110,7 +110,7 @@ fails the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - illegal
      - every reserved opcode and rounding direction
 
-.. list-table:: Figures (sign-off run ``signoff-full4``)
+.. list-table:: Figures (sign-off run ``signoff-full6``)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -138,6 +138,9 @@ fails the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - inject_control_cases
      - 6
      - no limit (the bench's own figure)
+   * - stale_rule_misses
+     - 0
+     - no limit (the bench's own figure; the run fails on any miss)
    * - inject_missed
      - 0
      - 0
@@ -145,9 +148,9 @@ fails the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
 Sign-off function and logic checks
 ==================================
 
-In the whole sign-off run ``signoff-full4`` the bench passed all ten runs, coverage reached 1,077 of 1,077 lines and
+In the whole sign-off run ``signoff-full6`` the bench passed all ten runs, coverage reached 1,076 of 1,076 lines and
 419 of 419 branches, and gatesim passed every run on the synthesized and on the final netlist from three random starts
-and from all ones. The final netlist was proved equal to the synthesized one and to the RTL (6,325 of 6,329 register
+and from all ones. The final netlist was proved equal to the synthesized one and to the RTL (6,335 of 6,339 register
 next states by proof, the rest over 64 random runs of 20,000 cycles with no difference).
 
 The mutant check caught 27 of 30 mutants drawn over all modules (one more was proved equivalent) and 20 of 20 in
@@ -179,6 +182,8 @@ Not verified
 - Both resets together at the top level (the AXI registers unit bench covers an arm that waits out a core reset
   while an AXI reset overlaps it), and the reset check under traffic (it runs idle).
 - After an injected class flip, only the sign and class on the result port are compared, not its digits.
+- Reads within 2 cycles of a writeback that changes the format flags, and most rule cases for such reads in decimal128;
+  the random stale reads add a zero to the register.
 - The injection edge cases around an AXI reset use one exponent bit and one reset alignment, and those around a core
   reset one coefficient bit and one reset length.
 - Timing of the macro, whose views are typical only; paths through it are estimates.

@@ -1,10 +1,10 @@
 Sign and class in the residue check, and the sign-off of the changed design
 ============================================================================
 
-Runs ``route-5``, ``signoff-full3`` and ``signoff-full4`` of the table. The layout was rebuilt from commit ``50dee7c``
-(RTL as of ``667e845``) by ``make signoff THREADS=4``, which ran every stage to GDS, the hand-off views and the
-project's own checks, and then ``signoff run signoff/dfu.toml -j 12``. ``signoff-full4`` repeated the sign-off on the
-same build with ``--record``.
+Runs ``route-5``, ``signoff-full3``, ``signoff-full4``, ``signoff-full5``, ``route-6`` and ``signoff-full6`` of the
+table. The layout was rebuilt from commit ``50dee7c`` (RTL as of ``667e845``) by ``make signoff THREADS=4``, which ran
+every stage to GDS, the hand-off views and the project's own checks, and then ``signoff run signoff/dfu.toml -j 12``.
+``signoff-full4`` repeated the sign-off on the same build with ``--record``.
 
 Cause
 -----
@@ -76,3 +76,48 @@ mean, scan shift through all 12 chains (527 and 528 flip-flops) at three clock a
 cycle 3 and 1.75% SLVT cells (765 of 43,760). The three surviving mutants are the power-only clock-gate enables listed
 in the verification document. The macro paths and the macro power rest on the kit's typical-only view and are
 estimates.
+
+Review of the change, the storage term and ``signoff-full6``
+--------------------------------------------------------------
+
+The fixes of R12 and R15 changed the architecture, and a review of the changed plan found R17 to R24. The one that
+changed the design was R18: a storage error in L's exponent, or in the sign of a stored infinity or NaN, left the unit
+unflagged. Each operand's storage term, its stored r3 less the r3 of the decoded operand, is now added to the predicted
+r3 (commit ``ed0125c``). The reference model then showed that one register read as both operands of an addition
+cancelled its own error (3 x error), because R's error also entered through its exponent residue. The prediction now
+takes the exponent residues from the decoded operands, so each operand's error enters once, and specials are stored
+with r9 = 0 (``4cf6a86``). The bench found that the first wording of the rule for reads within 2 cycles of a writeback
+was wrong for squares and clamped zeros, and the specification was corrected.
+
+The first rebuild (``signoff-full5`` in the table) stopped at the project's floorplan check::
+
+   FAIL starting utilization: 46.61% of a 142.24 x 95.04 um core, target 46%
+
+Masking the 264 coefficient bits of specials in the writeback decode had cost 19 um2. Forcing their r9 to 0 where it is
+stored gives the same residues, and the check passed at 46.47% (``8e4215b``). ``signoff-full6`` on that commit::
+
+   PASS  slack        36 of 36 items passed
+   PASS  mutants      2 of 2 items passed, 5115 s
+   PASS  coverage     3 of 3 items passed, 5493 s
+   SIGNOFF PASS dfu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==============================  ================  ================
+Figure                          signoff-full3     signoff-full6
+==============================  ================  ================
+Setup, func, SS (ps)            +53.3             +40.7
+Hold, worst, FF (ps)            +11.0             +5.9
+Static drop, VDD (%)            1.56              1.66
+Power (mW)                      22.8              22.5
+Synthesized cells               37,649            38,100
+Starting utilization (%)        46.16             46.47
+Coverage, lines                 1,077 of 1,077    1,076 of 1,076
+Mutants caught, all             27 of 30          27 of 30
+==============================  ================  ================
+
+The worst setup path runs from the alignment's dropped digits to the dropped-digit residue of the add path
+(``u_align.s4_dropped[51]`` to ``u_bcd_add.s5_drop_r9[1]``), and the worst hold at FF is the writeback input
+``wb_data[123]`` into its port register. The project's own checks: clock insertion 227.0 ps and skew 19.8 ps at SS
+(148.3 and 16.3 ps at FF), port registers within 8.6 ps of the mean, scan shift through all 12 chains of 528 and 529
+flip-flops, reset outputs known from cycle 3, and 1.89% SLVT cells. The run took 97 minutes, most of them compiling
+the larger testbench for coverage, mutants and gatesim. The macro paths and power remain estimates from the kit's
+typical-only view.

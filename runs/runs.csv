@@ -13,3 +13,6 @@ signoff-full2,2026-12-20,eaf81f3,sign-off,47.5,0.0,9.4,0,0,6247.5,"SIGNOFF PASS,
 route-5,2026-12-20,50dee7c,repair round on extracted wires,,,,1,0,,"r3 over exponent, sign and class, injector control field; 1 track of overflow on one M2 gcell edge at global route, 0 violations after detailed routing; clk insertion 224.4 ps and skew 14.8 ps at SS; the own routed timing report was not rerun for this build, and the figures first entered here were a stale report of route-4 (sign-off figures in signoff-full3)"
 signoff-full3,2026-12-20,50dee7c,sign-off,53.3,0.0,11.0,0,0,6326.8,"SIGNOFF FAIL on record only: the new figure inject_control_cases was not yet in runs/signoff.csv; 28 checks passed; drop 1.56%; 22.8 mW"
 signoff-full4,2026-12-20,50dee7c,sign-off,53.3,0.0,11.0,0,0,6326.8,"SIGNOFF PASS, 28 checks passed; figures recorded in runs/signoff.csv; drop 1.56%; 22.8 mW"
+signoff-full5,2026-12-20,7c9f4fe,project checks before sign-off,,,,,,,"make signoff stopped at the floorplan check: starting utilization 46.61% of the fixed outline, outside the half-point band; the stored r9 of specials was then zeroed at the store instead of masking 264 coefficient bits (46.47%)"
+route-6,2026-12-20,8e4215b,repair round on extracted wires,33.3,0.0,10.3,5,0,,"storage term and decoded exponent residues; own routed timing after the ECO (hold at FF); 5 tracks of overflow on 5 gcell edges at global route, 0 violations after detailed routing; 3,478 hold buffers"
+signoff-full6,2026-12-20,8e4215b,sign-off,40.7,0.0,5.9,0,0,6349.7,"SIGNOFF PASS, 28 checks passed, figures recorded in runs/signoff.csv; drop 1.66%; 22.5 mW; 97 minutes, most of it compiling the larger testbench"

@@ -10,40 +10,41 @@ registers in four 64 x 64 register file macros and is hardened flat as one ASAP7
 
 ![Routed layout of dfu](doc/images/dfu_final.png)
 
-The picture shows the routed design of sign-off run `signoff-full4` (commit `50dee7c`): the four register file macros
+The picture shows the routed design of sign-off run `signoff-full6` (commit `8e4215b`): the four register file macros
 in two columns near the west edge, issue and writeback pins on the west edge, result and check pins on the east edge,
 and the AXI4-Lite and scan pins on the south edge.
 
-**Status: signed off.** The whole sign-off run `signoff-full4` on commit `50dee7c` gave SIGNOFF PASS (28 checks
+**Status: signed off.** The whole sign-off run `signoff-full6` on commit `8e4215b` gave SIGNOFF PASS (28 checks
 passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge), and the project's own clock,
 floorplan, scan shift, reset and SLVT checks passed on the same layout. `signoff/pending` is empty.
 
 **RTL freeze:** the outline was fixed at RTL freeze (commit `8986449`) at a core of 142.236 um x 95.040 um
 (13,518 um2) in a die of 144.396 um x 97.200 um (14,035 um2), from the measured design at 46% utilization and 1.5:1.
-Since then the RTL has changed only for the second review of the plan (design review R12 and R15: sign and class in
-the residue check, and the injector on an AXI reset, commits `de875d4` and `667e845`), inside the same outline.
+Since then the RTL has changed only for the second review of the plan and the review of that change (design review
+R12, R15 and R18: sign and class in the residue check, the injector on an AXI reset and the operands' storage term,
+commits `de875d4` to `8e4215b`), inside the same outline, which now holds the design at 46.47% starting utilization.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 960 MHz (1041.667 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted parasitics | +53.3 ps at SS in func (+305 ps at TT, +338 ps at FF); +4,755 ps in shift | `signoff-full4`, `50dee7c` |
-| Hold | no negative slack at SS and FF, 10 ps uncertainty | +11.0 ps at FF and +30.7 ps at SS, in both modes | `signoff-full4`, `50dee7c` |
-| Modes | func and scan shift at 100 MHz | both timed at SS, TT and FF, slack, clocks and electrical checks passed | `signoff-full4`, `50dee7c` |
-| Clock insertion delay | at most 350 ps, every core clock sink | 224.4 ps at SS, 146.2 ps at FF | `clock-check-routed`, `50dee7c` |
-| Clock skew | at most 80 ps, every core clock sink | 14.8 ps at SS, 12.5 ps at FF | `clock-check-routed`, `50dee7c` |
-| Port registers from the mean clock arrival | at most 52 ps | 7.4 ps at SS, 5.7 ps at FF (sign-off: 7.1 ps and 6.1 ps) | `clock-check-routed`, `50dee7c` |
+| Core clock, setup | 960 MHz (1041.667 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted parasitics | +40.7 ps at SS in func (+320 ps at TT, +348 ps at FF); +4,758 ps in shift | `signoff-full6`, `8e4215b` |
+| Hold | no negative slack at SS and FF, 10 ps uncertainty | +5.9 ps at FF and +32.0 ps at SS, in both modes | `signoff-full6`, `8e4215b` |
+| Modes | func and scan shift at 100 MHz | both timed at SS, TT and FF, slack, clocks and electrical checks passed | `signoff-full6`, `8e4215b` |
+| Clock insertion delay | at most 350 ps, every core clock sink | 227.0 ps at SS, 148.3 ps at FF | `clock-check-routed`, `8e4215b` |
+| Clock skew | at most 80 ps, every core clock sink | 19.8 ps at SS, 16.3 ps at FF | `clock-check-routed`, `8e4215b` |
+| Port registers from the mean clock arrival | at most 52 ps | 8.6 ps at SS, 6.4 ps at FF (sign-off: 8.8 ps and 6.5 ps) | `clock-check-routed`, `8e4215b` |
 | Add, subtract, compare throughput | 1 per cycle | 1.0 (`add_per_cycle`) | bench `workload` |
 | Multiply | D from 8 to 16, one every 16/D cycles | D = 16, one every cycle | bench `mul_stream` |
 | Multiply latency | at most 12 cycles | 12 | bench `mul_stream` |
 | Check flag after its result | at most 4 cycles | 2 | bench `inject` |
 | Injection | every coefficient and exponent bit flagged | 224 bit positions, 2,024 injections, 0 missed; also the sign and class bits (6 positions, 87 injections on finite, infinite and NaN results), 0 missed | bench `inject` |
-| Static IR drop | at most 3% per rail, fed at the bump sites | 1.56% (10.9 mV) on VDD and 1.39% (9.7 mV) on VSS at 22.8 mW, fed at 54 points on the 6 bump pads of each net | `signoff-full4`, `50dee7c` |
-| SLVT share | at most 35% of cells | 1.75% of the final cells | `slvt-share`, `50dee7c` |
-| Starting utilization and shape | 46%, 1.5:1 wide east-west | 46.2%, core 142.236 x 95.040 um (1.497:1) | `check-floorplan`, `50dee7c` |
-| Signal layers | M1 to M7, M8 and M9 power | signals on M2 to M7, no signal wire on M8 or M9 | `signoff-full4`, `50dee7c` |
-| Routing and decks | no overflow, DRC and LVS clean | 0 router violations, drc and lvs passed (global routing left 1 track of overflow on one M2 gcell edge, which detailed routing cleared) | `signoff-full4`, `50dee7c` |
-| Synthesized cells | at most 150,000 (1.5 x 100,000) | 37,649 | `signoff-full4`, `50dee7c` |
+| Static IR drop | at most 3% per rail, fed at the bump sites | 1.66% (11.6 mV) on VDD and 1.30% (9.1 mV) on VSS at 22.5 mW, fed at 54 points on the 6 bump pads of each net | `signoff-full6`, `8e4215b` |
+| SLVT share | at most 35% of cells | 1.89% of the final cells | `slvt-share`, `8e4215b` |
+| Starting utilization and shape | 46%, 1.5:1 wide east-west | 46.47%, core 142.236 x 95.040 um (1.497:1), outline fixed at RTL freeze | `check-floorplan`, `8e4215b` |
+| Signal layers | M1 to M7, M8 and M9 power | signals on M2 to M7, no signal wire on M8 or M9 | `signoff-full6`, `8e4215b` |
+| Routing and decks | no overflow, DRC and LVS clean | 0 router violations, drc and lvs passed (global routing left 5 tracks of overflow on 5 gcell edges, which detailed routing cleared) | `signoff-full6`, `8e4215b` |
+| Synthesized cells | at most 150,000 (1.5 x 100,000) | 38,100 | `signoff-full6`, `8e4215b` |
 
 The bench figures come from the whole sign-off run, which passed lock, design, bench (10 runs), coverage (100% of
 lines and branches), gatesim and mutants (27 of 30 and 20 of 20). The runs and their records are in `runs/`, the
