@@ -79,8 +79,11 @@ module dfu_tb;
   end
 
   // dpd coding
+  // Functions that read no module state carry no_inline_task, so that Verilator keeps them out of line. Inlined at
+  // every call, they made a 30 MB C++ file that took the bench's build 40 minutes.
 
   function automatic logic [9:0] dpd_enc(logic [11:0] d);
+    /*verilator no_inline_task*/
     logic [3:0] a = d[11:8], b = d[7:4], c = d[3:0];
     case ({a[3], b[3], c[3]})
       3'b000: return {a[2:0], b[2:0], 1'b0, c[2:0]};
@@ -95,6 +98,7 @@ module dfu_tb;
   endfunction
 
   function automatic logic [11:0] dpd_dec(logic [9:0] x);
+    /*verilator no_inline_task*/
     if (!x[3]) return {1'b0, x[9:7], 1'b0, x[6:4], 1'b0, x[2:0]};
     case (x[2:1])
       2'b00: return {1'b0, x[9:7], 1'b0, x[6:4], 3'b100, x[0]};
@@ -112,6 +116,7 @@ module dfu_tb;
 
   // finite operand from sign, biased exponent and bcd coefficient (decimal64 in the low half)
   function automatic logic [127:0] dfp_enc(bit wide, bit sign, int bexp, logic [135:0] bcd);
+    /*verilator no_inline_task*/
     logic [127:0] x = '0;
     logic [3:0] msd = wide ? bcd[135:132] : bcd[63:60];
     logic [1:0] top = wide ? bexp[13:12] : bexp[9:8];
@@ -130,6 +135,7 @@ module dfu_tb;
   endfunction
 
   function automatic bit dfp_dec(bit wide, logic [127:0] x, output bit sign, output int bexp, output logic [135:0] bcd);
+    /*verilator no_inline_task*/
     logic [4:0] comb = wide ? x[126:122] : x[62:58];
     logic [1:0] top;
     bcd = '0;
@@ -147,12 +153,14 @@ module dfu_tb;
   endfunction
 
   function automatic int digit_sum(logic [135:0] bcd);
+    /*verilator no_inline_task*/
     int s = 0;
     for (int i = 0; i < 34; i++) s += bcd[4*i +: 4];
     return s;
   endfunction
 
   function automatic logic [127:0] rand_x(bit wide);
+    /*verilator no_inline_task*/
     logic [135:0] bcd = '0;
     for (int i = 0; i < (wide ? 34 : 16); i++) bcd[4*i +: 4] = 4'($urandom_range(9, 0));
     bcd[3:0] = 4'($urandom_range(9, 1));
@@ -160,12 +168,14 @@ module dfu_tb;
   endfunction
 
   function automatic logic [127:0] zero_x(bit wide);
+    /*verilator no_inline_task*/
     return dfp_enc(wide, 0, wide ? 12287 : 767, '0);
   endfunction
 
   // result of an injection into the finite value x; ok is 0 where the port value is not a number
   function automatic logic [127:0] flip(bit wide, logic [127:0] x, bit field, int index, output bit ok,
                                         output int r9, output int r3, output int g9, output int g3);
+    /*verilator no_inline_task*/
     bit sign;
     int bexp, v;
     logic [135:0] bcd;
@@ -193,6 +203,7 @@ module dfu_tb;
 
   // class code of an encoding: 0 finite, 1 infinity, 2 quiet nan, 3 signaling nan
   function automatic int value_class(bit wide, logic [127:0] x);
+    /*verilator no_inline_task*/
     logic [4:0] comb = wide ? x[126:122] : x[62:58];
     if (comb == 5'b11110) return 1;
     if (comb == 5'b11111) return (wide ? x[121] : x[57]) ? 3 : 2;
@@ -201,6 +212,7 @@ module dfu_tb;
 
   // r3 of a value: biased exponent (0 for a special) plus sign plus class code
   function automatic int r3_of(bit wide, logic [127:0] x);
+    /*verilator no_inline_task*/
     bit sign;
     int bexp, c = value_class(wide, x);
     logic [135:0] bcd;
@@ -210,6 +222,7 @@ module dfu_tb;
 
   // infinity or nan with a bcd payload
   function automatic logic [127:0] special_x(bit wide, bit sign, int c, logic [135:0] payload = '0);
+    /*verilator no_inline_task*/
     logic [127:0] x = '0;
     if (c != 1) for (int i = 0; i < (wide ? 11 : 5); i++) x[10*i +: 10] = dpd_enc(payload[12*i +: 12]);
     if (wide) begin
@@ -228,6 +241,7 @@ module dfu_tb;
   // takes the exponent flops as they are (0 for a special), whatever the flipped class flops say
   function automatic logic [127:0] flip_control(bit wide, logic [127:0] x, int index, output int c, output bit s,
                                                 output int r9, output int r3, output int g9, output int g3);
+    /*verilator no_inline_task*/
     bit sign;
     int bexp, e;
     logic [135:0] bcd;
@@ -247,6 +261,7 @@ module dfu_tb;
   endfunction
 
   function automatic int port_class(bit wide, logic [127:0] x);
+    /*verilator no_inline_task*/
     int c = value_class(wide, x);
     return c == 3 ? 2 : c;
   endfunction
@@ -464,6 +479,7 @@ module dfu_tb;
 
   // r9 and r3 of a finite value in one number
   function automatic int residues(bit wide, logic [127:0] x);
+    /*verilator no_inline_task*/
     bit sign;
     int bexp;
     logic [135:0] bcd;
@@ -472,6 +488,7 @@ module dfu_tb;
   endfunction
 
   function automatic int r9_of(bit wide, logic [127:0] x);
+    /*verilator no_inline_task*/
     bit sign;
     int bexp;
     logic [135:0] bcd;
@@ -481,12 +498,14 @@ module dfu_tb;
 
   // stored r9 of a value, 0 for an infinity or NaN
   function automatic int stored_r9(bit wide, logic [127:0] x);
+    /*verilator no_inline_task*/
     return value_class(wide, x) != 0 ? 0 : r9_of(wide, x);
   endfunction
 
   // r9 of the window or product from the operands' r9 alone. The dropped digits, borrow and increment come from the
   // datapath, which sees the new value, so they are the same for the old and the new residues and are left out.
   function automatic int operand_r9(logic [1:0] op, bit subtract, int a, int b);
+    /*verilator no_inline_task*/
     if (op == 2'b11) return a * b % 9;
     return subtract ? (a + 9 - b) % 9 : (a + b) % 9;
   endfunction
@@ -496,6 +515,7 @@ module dfu_tb;
   // not rewritten), and so for B. r9_checked is 0 for an infinite or NaN prediction and for the largest finite number.
   function automatic int stale_err(bit wide, logic [1:0] op, logic [127:0] a_old, logic [127:0] a_new,
                                    logic [127:0] b_old, logic [127:0] b_new, bit r9_checked = 1);
+    /*verilator no_inline_task*/
     bit subtract = (wide ? a_new[127] ^ b_new[127] : a_new[63] ^ b_new[63]) ^ (op == 2'b01 || op == 2'b10);
     int term = (r3_of(wide, a_old) + r3_of(wide, b_old) + 6 - r3_of(wide, a_new) - r3_of(wide, b_new)) % 3;
     if (term != 0) return 1;
@@ -505,10 +525,12 @@ module dfu_tb;
 
   // x + 0 with x read stale
   function automatic int stale_alone(bit wide, logic [127:0] old, logic [127:0] young, bit r9_checked = 1);
+    /*verilator no_inline_task*/
     return stale_err(wide, 2'b00, old, young, zero_x(wide), zero_x(wide), r9_checked);
   endfunction
 
   function automatic logic [127:0] rand_other(bit wide, logic [127:0] old);
+    /*verilator no_inline_task*/
     logic [127:0] y;
     do y = rand_x(wide); while (residues(wide, y) == residues(wide, old));
     return y;
@@ -1026,6 +1048,7 @@ module dfu_tb;
 
   // finite value of the given exponent residue and sign
   function automatic logic [127:0] rand_kind(bit wide, int k, bit s);
+    /*verilator no_inline_task*/
     logic [127:0] x;
     bit sign;
     int bexp;
@@ -1610,6 +1633,7 @@ module dfu_tb;
   // result of an operation on a special x and the value 1, x on port B when on_b; compare outcome in [3:0]
   function automatic logic [127:0] special_result(bit wide, logic [1:0] op, bit on_b, logic [127:0] x,
                                                   output logic [4:0] flags);
+    /*verilator no_inline_task*/
     int c = value_class(wide, x);
     bit sign = wide ? x[127] : x[63];
     flags = c == 3 ? 5'b10000 : 5'b00000;
