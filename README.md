@@ -16,7 +16,9 @@ and the AXI4-Lite and scan pins on the south edge.
 
 **Status: signed off.** The whole sign-off run `signoff-full6` on commit `8e4215b` gave SIGNOFF PASS (28 checks
 passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge), and the project's own clock,
-floorplan, scan shift, reset and SLVT checks passed on the same layout. `signoff/pending` is empty.
+floorplan, scan shift, reset and SLVT checks passed on the same layout. `signoff/pending` is empty. The commits after
+`8e4215b` change documents, the run table, the signoff target of the Makefile and comments of the testbench, not the
+design or its constraints.
 
 **RTL freeze:** the outline was fixed at RTL freeze (commit `8986449`) at a core of 142.236 um x 95.040 um
 (13,518 um2) in a die of 144.396 um x 97.200 um (14,035 um2), from the measured design at 46% utilization and 1.5:1.
