@@ -713,9 +713,11 @@ the design measures 6,200 um2, 45.9% of the frozen core.
 
 The core width is a whole number of 0.054 um sites and its height a whole number of 0.270 um rows. The floorplan
 scripts take the frozen outline (``CORE_WIDTH`` and ``CORE_HEIGHT`` in the Makefile) and only report the outline that
-the synthesized area would give. Later RTL changes need a reason from a report, a review or a failing test. Sign-off's
-own size check is a bound on the synthesized netlist, at most 1.5 times the locked setting of 100,000 cells (twice the
-estimate, because synthesis settings alone move the count by half). The binding bound on size is the outline.
+the synthesized area would give. Later RTL changes need a reason from a report, a review or a failing test.
+The locked size setting is 76,000 cells, twice the 38,100 cells synthesized at D = 16, the largest D accepted, in
+place of twice the estimate of 50,000 cells, so the estimate is corrected to the measured size and D stays at 16.
+Sign-off bounds the synthesized netlist at 1.5 times that setting (114,000 cells), and holds the die area to the
+frozen outline, between 14,035.0 um2 and 14,035.6 um2. The binding bound on size is the outline.
 
 Floorplan
 ---------

@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                # twice the 50,000-cell estimate
+cells = 76000                 # twice the 38,100 cells synthesized at D = 16, the largest D accepted;
+                              # the 50,000-cell estimate corrected to the measured size
 
 [limits]
 ir_drop_pct = 3.0             # static drop, each rail
@@ -106,3 +107,9 @@ min = 224
 [[goal]]
 figure = "bench_max_inject_missed"
 max = 0
+
+# outline fixed at RTL freeze: die 144.396 x 97.200 um (core 142.236 x 95.040 um at 46% starting utilization, 1.5:1)
+[[goal]]
+figure = "die_area_um2"
+min = 14035.0
+max = 14035.6

@@ -46,7 +46,8 @@ commits `de875d4` to `8e4215b`), inside the same outline, which now holds the de
 | Starting utilization and shape | 46%, 1.5:1 wide east-west | 46.47%, core 142.236 x 95.040 um (1.497:1), outline fixed at RTL freeze | `check-floorplan`, `8e4215b` |
 | Signal layers | M1 to M7, M8 and M9 power | signals on M2 to M7, no signal wire on M8 or M9 | `signoff-full6`, `8e4215b` |
 | Routing and decks | no overflow, DRC and LVS clean | 0 router violations, drc and lvs passed (global routing left 5 tracks of overflow on 5 gcell edges, which detailed routing cleared) | `signoff-full6`, `8e4215b` |
-| Synthesized cells | at most 150,000 (1.5 x 100,000) | 38,100 | `signoff-full6`, `8e4215b` |
+| Synthesized cells | at most 114,000 (1.5 x 76,000, the locked setting of twice the 38,100 cells measured at D = 16) | 38,100 | `signoff-full6`, `8e4215b` |
+| Die area | the outline frozen at RTL freeze, 14,035.0 to 14,035.6 um2 | 144.396 x 97.200 um = 14,035.3 um2 | `check-floorplan`, `8e4215b` |
 
 The bench figures come from the whole sign-off run, which passed lock, design, bench (10 runs), coverage (100% of
 lines and branches), gatesim and mutants (27 of 30 and 20 of 20). The runs and their records are in `runs/`, the
