@@ -93,7 +93,8 @@ endef
 NETLIST = $(BUILD_DIR)/1_synth.v
 FLOORPLAN_RECORD = $(BUILD_DIR)/floorplan.txt
 SCAN_RECORD = $(BUILD_DIR)/scan_chains.txt
-export NETLIST FLOORPLAN_RECORD SCAN_RECORD
+SCAN_ORDER_RECORD = $(BUILD_DIR)/scan_chains_ordered.txt
+export NETLIST FLOORPLAN_RECORD SCAN_RECORD SCAN_ORDER_RECORD
 
 $(eval $(call stage,2_1_floorplan,$(BUILD_DIR)/1_synth.v,$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_WIDTH) $(CORE_HEIGHT) $(PORT_STRIP_WIDTH) $(MACRO_HALO_X) $(MACRO_HALO_Y),floorplan.tcl))
 $(eval $(call stage,2_2_power_grid,$(BUILD_DIR)/2_1_floorplan.odb,$(BUMP_PITCH),power_grid.tcl))
@@ -175,15 +176,19 @@ CLOCK_MAX_SKEW ?= 40
 CLOCK_DELAY_CELL ?= BUFx4_ASAP7_75t_L
 CLOCK_ALIGN_OFFSET ?= 0
 HOLD_MARGIN ?= 10
+# the specification's hold uncertainty, as the constraints set it
+HOLD_UNCERTAINTY ?= 10
+HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 ROUTE_LAYER_ADJUSTMENT ?= 0.3
 FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
-export CLOCK_TRUNK_CELL CLOCK_TRUNK_BUFFERS CLOCK_TRUNK_WIDTH CLOCK_TRUNK_SPACING CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_DELAY_CELL CLOCK_ALIGN_OFFSET HOLD_MARGIN \
+export CLOCK_TRUNK_CELL CLOCK_TRUNK_BUFFERS CLOCK_TRUNK_WIDTH CLOCK_TRUNK_SPACING CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_DELAY_CELL CLOCK_ALIGN_OFFSET HOLD_MARGIN HOLD_UNCERTAINTY HOLD_DELAY_CELLS \
   ROUTE_LAYER_ADJUSTMENT FILL_CELLS
 
 define late_stage
 $(STAMPS)/$(1): $(2) $(5) FORCE
 	@STAMP_SETTINGS="$(3) $(6) $(PNR_DONT_USE) $(SLOW_LIBS) $(FAST_LIBS)" $(STAMP) $$@ $(FLOW_DIR)/corners.tcl \
-	  $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/$(4) $(2) $(5) $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk \
+	  $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/$(4) $(2) $(5) $(FUNC_SDC) \
+	  $(SHIFT_SDC) tools/tools.mk \
 	  $(LAYOUT_HOOKS) $(MACRO_LIB)
 
 $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1) $(MACRO_LIB)
@@ -193,10 +198,10 @@ $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1) $(MACRO_LIB)
 endef
 
 $(eval $(call late_stage,4_1_clock_tree,$(BUILD_DIR)/3_3_detail_place.odb,$(CLOCK_TRUNK_CELL) $(CLOCK_TRUNK_BUFFERS) $(CLOCK_TRUNK_WIDTH) $(CLOCK_TRUNK_SPACING) $(CLOCK_BUFFERS) $(CLOCK_MAX_SKEW) $(CLOCK_DELAY_CELL) $(CLOCK_ALIGN_OFFSET),clock_tree.tcl,,slow))
-$(eval $(call late_stage,4_2_clock_repair,$(BUILD_DIR)/4_1_clock_tree.odb,$(HOLD_MARGIN),cts_repair.tcl,,slow fast))
-$(eval $(call late_stage,5_1_global_route,$(BUILD_DIR)/4_2_clock_repair.odb,$(HOLD_MARGIN) $(ROUTE_LAYER_ADJUSTMENT),global_route.tcl,,slow fast))
+$(eval $(call late_stage,4_2_clock_repair,$(BUILD_DIR)/4_1_clock_tree.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS),cts_repair.tcl,,slow fast))
+$(eval $(call late_stage,5_1_global_route,$(BUILD_DIR)/4_2_clock_repair.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(ROUTE_LAYER_ADJUSTMENT),global_route.tcl,,slow fast))
 $(eval $(call late_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb,$(FILL_CELLS),detail_route.tcl,,slow fast))
-$(eval $(call late_stage,5_3_eco,$(BUILD_DIR)/5_2_detail_route.odb,$(HOLD_MARGIN) $(FILL_CELLS),eco.tcl,$(BUILD_DIR)/5_2_detail_route.spef,slow fast))
+$(eval $(call late_stage,5_3_eco,$(BUILD_DIR)/5_2_detail_route.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(FILL_CELLS),eco.tcl,$(BUILD_DIR)/5_2_detail_route.spef,slow fast))
 
 .PHONY: clock-tree clock-repair global-route detail-route eco final clock-check clock-check-routed timing-routed bumps gds
 clock-tree: $(BUILD_DIR)/4_1_clock_tree.odb
@@ -347,5 +352,5 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 # --record writes the run's figures to runs/signoff.csv, for a run whose figures are to be committed
 SIGNOFF_FLAGS ?=
 signoff: gds bumps handoff timing-routed clock-check-routed check-floorplan reset-x
-	$(MAKE) scan-shift slvt-share PLACED_DEF=$(BUILD_DIR)/final.def CHECKS_DIR=build/checks-final
+	$(MAKE) scan-shift-final slvt-share PLACED_DEF=$(BUILD_DIR)/final.def CHECKS_DIR=build/checks-final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)

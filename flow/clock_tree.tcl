@@ -117,6 +117,8 @@ if {[llength $delay_cells]} {
   set_dont_touch $delay_cells
 }
 
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 # the scan enable keeps its buffer tree from placement; new cells onto the rows and the supplies
 detailed_placement
 check_placement -verbose

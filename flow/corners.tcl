@@ -28,3 +28,23 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 set_dont_use $::env(PNR_DONT_USE)
+
+# Hold repair aims HOLD_MARGIN past the constraints through a larger hold uncertainty, with a margin just under 0
+# of its own: that margin stops the router from padding every end that meets hold narrowly against coupling and
+# variation, which added about 550 cells in each repair here, while sign-off has no coupling analysis and the
+# constraints already derate for variation. Hold repair alone may take the kit's delay cells.
+proc repair_hold {} {
+  set aim [expr {$::env(HOLD_UNCERTAINTY) + $::env(HOLD_MARGIN)}]
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold $aim [all_clocks]
+  }
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_timing -hold -skip_pin_swap -skip_gate_cloning -hold_margin -0.01
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold $::env(HOLD_UNCERTAINTY) [all_clocks]
+  }
+  set_mode func
+}

@@ -21,7 +21,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -skip_pin_swap -skip_gate_cloning -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 
 # every net at a cell that is new, resized or moved loses its wires and is routed again

@@ -12,7 +12,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -skip_pin_swap -skip_gate_cloning -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 check_placement -verbose
 global_connect

@@ -14,7 +14,7 @@ RESET_KNOWN_CYCLE ?= 4
 # the specification's limit on SLVT cells, in percent of the standard cells
 SLVT_LIMIT ?= 35
 
-.PHONY: scan-shift reset-x slvt-share
+.PHONY: scan-shift scan-shift-final reset-x slvt-share
 
 # scan shift through every chain of the placed, stitched netlist
 scan-shift: $(BUILD_DIR)/3_3_detail_place.odb
@@ -24,6 +24,15 @@ scan-shift: $(BUILD_DIR)/3_3_detail_place.odb
 	  --work $(CHECKS_DIR)/scan --write-netlist "$(call layout,scripts/def_netlist.tcl)" \
 	  --filelist $(CHECKS_DIR)/scan/simulation.f \
 	  --simulate "$(call simulate,scan_shift_tb,$(CHECKS_DIR)/scan/simulation.f)"
+
+# the same on the final layout, whose chains were ordered again by leaf clock net after the clock tree
+scan-shift-final: $(BUILD_DIR)/final.def
+	@mkdir -p $(CHECKS_DIR)/scan_final
+	python3 scripts/scan_shift_check.py --def $(BUILD_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEFS) \
+	  --record $(SCAN_ORDER_RECORD) --chains $(SCAN_CHAINS) --kit $(CELL_MODEL_DIR) --macro-model $(MACRO_MODELS) \
+	  --bench tests/scan/scan_shift_tb.sv --work $(CHECKS_DIR)/scan_final \
+	  --write-netlist "$(call layout,scripts/def_netlist.tcl)" --filelist $(CHECKS_DIR)/scan_final/simulation.f \
+	  --simulate "$(call simulate,scan_shift_tb,$(CHECKS_DIR)/scan_final/simulation.f)"
 
 # reset from an unknown state, synthesized netlist and RTL
 reset-x: $(BUILD_DIR)/1_synth.v
