@@ -16,3 +16,9 @@ signoff-full4,2026-12-20,50dee7c,sign-off,53.3,0.0,11.0,0,0,6326.8,"SIGNOFF PASS
 signoff-full5,2026-12-20,7c9f4fe,project checks before sign-off,,,,,,,"make signoff stopped at the floorplan check: starting utilization 46.61% of the fixed outline, outside the half-point band; the stored r9 of specials was then zeroed at the store instead of masking 264 coefficient bits (46.47%)"
 route-6,2026-12-20,8e4215b,repair round on extracted wires,33.3,0.0,10.3,5,0,,"storage term and decoded exponent residues; own routed timing after the ECO (hold at FF); 5 tracks of overflow on 5 gcell edges at global route, 0 violations after detailed routing; 3,478 hold buffers"
 signoff-full6,2026-12-20,8e4215b,sign-off,40.7,0.0,5.9,0,0,6349.7,"SIGNOFF PASS, 28 checks passed, figures recorded in runs/signoff.csv; drop 1.66%; 22.5 mW; 97 minutes, most of it compiling the larger testbench"
+route-7,2026-12-20,e62cecb,repair round on extracted wires,33.3,0.0,10.3,5,0,,"flow of 9561111 on the design of 8e4215b, rebuilt on a new machine; 3,478 hold buffers (278 um2): 1,929 on scan SI, 473 on port registers"
+hold-1,2026-12-20,e62cecb,repair round on extracted wires,39.8,0.0,11.4,,0,,"chains ordered by leaf clock net after the tree (2,810 leaf changes to 549); 2,283 hold buffers"
+hold-2,2026-12-20,e62cecb,repair round on extracted wires,41.2,0.0,12.1,,0,,"as hold-1 with the kit's delay cells for hold repair; 2,160 hold cells (135 um2)"
+hold-3,2026-12-20,db7bde1,repair round on extracted wires,39.4,0.0,12.3,3,0,,"as hold-2 without the router's padding of narrowly met ends; 1,741 hold cells (118 um2, 253 uW against 709 uW at default activity)"
+macro-rows,2026-12-20,db7bde1,repair round on extracted wires,41.6,0.0,11.9,5,0,,"trial: macro with more read loads in the upper row of each column; 0.7% less wire, 2,010 hold cells; not kept"
+slack-hold1,2026-12-20,db7bde1,sign-off slack and electrical,50.1,0.0,9.9,,,,"signoff run --only slack,electrical on the layout of hold-3: SIGNOFF PARTIAL, both checks passed"
