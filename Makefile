@@ -367,9 +367,9 @@ $(HANDOFF_DIR)/$(DESIGN).manifest: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LARGE))
 	python3 scripts/handoff_manifest.py --header "$(HANDOFF_HEADER)" --target handoff --output $@ $(filter-out %.py,$^)
 
 # the committed copies; the check's flat figures go along, so that CI can time the committed views against them
-handoff-update: handoff $(HANDOFF_CHECK_DIR)/flat_slack.txt
+handoff-update: handoff scan-chains $(HANDOFF_CHECK_DIR)/flat_slack.txt
 	@mkdir -p $(HANDOFF_COMMITTED)
-	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT) $(DESIGN).manifest) $(HANDOFF_COMMITTED)/
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT) $(DESIGN).manifest) $(SCAN_DESCRIPTION) $(HANDOFF_COMMITTED)/
 	cp $(HANDOFF_CHECK_DIR)/flat_slack.txt $(HANDOFF_COMMITTED)/$(DESIGN)_flat_slack.txt
 
 # the hand-off check, on the views as the top reads them. HANDOFF_FAULT=lib-arc, lef-pin or lef-pin-edge runs it on a
@@ -467,13 +467,13 @@ docs:
 
 # what continuous integration runs on every landing
 ci: docs model-test unit bench signoff-function place check-placed equivalence early check-floorplan scan-shift reset-x slvt-share \
-  handoff-check-committed
+  scan-capture handoff-check-committed
 
 # the whole sign-off from a clean checkout: every layout stage to GDS with its ECO, the hand-off views, the command
 # itself and the project's own checks on the final layout
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 # --record writes the run's figures to runs/signoff.csv, for a run whose figures are to be committed
 SIGNOFF_FLAGS ?=
-signoff: gds bumps handoff handoff-check timing-routed clock-check-routed check-floorplan reset-x
-	$(MAKE) scan-shift-final slvt-share PLACED_DEF=$(BUILD_DIR)/final.def CHECKS_DIR=build/checks-final
+signoff: gds bumps handoff handoff-check scan-chains timing-routed clock-check-routed check-floorplan reset-x
+	$(MAKE) scan-shift-final scan-capture slvt-share PLACED_DEF=$(BUILD_DIR)/final.def CHECKS_DIR=build/checks-final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)

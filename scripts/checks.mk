@@ -48,3 +48,33 @@ reset-x: $(BUILD_DIR)/1_synth.v
 # share of SLVT cells in the placed design
 slvt-share: $(BUILD_DIR)/3_3_detail_place.odb
 	python3 scripts/slvt_share.py --design $(PLACED_DEF) --lef $(CELL_LEFS) --limit $(SLVT_LIMIT)
+
+# the description of the chains as laid out, traced from the final DEF, for the hand-off
+SCAN_DESCRIPTION ?= $(BUILD_DIR)/handoff/$(DESIGN)_scan_chains.txt
+
+# load, one capture and unload through every chain, against the synthesized netlist from the same state
+SCAN_PATTERNS ?= 32
+SCAN_SEED ?= 1
+
+# chain or capture breaks one scan hop or one capture path in a copy of the netlist, so the check must fail
+SCAN_DAMAGE ?= none
+
+.PHONY: scan-chains scan-capture
+
+scan-chains: $(SCAN_DESCRIPTION)
+
+$(SCAN_DESCRIPTION): $(BUILD_DIR)/final.def scripts/scan_chains.py
+	@mkdir -p $(dir $@)
+	python3 scripts/scan_chains.py --def $< --lef $(TECH_LEF) $(CELL_LEFS) --chains $(SCAN_CHAINS) --output $@
+
+scan-capture: $(BUILD_DIR)/3_3_detail_place.odb $(BUILD_DIR)/1_synth.v
+	@mkdir -p $(CHECKS_DIR)/capture
+	python3 scripts/scan_capture_check.py --def $(PLACED_DEF) --lef $(TECH_LEF) $(CELL_LEFS) --chains $(SCAN_CHAINS) \
+	  --reference $(BUILD_DIR)/1_synth.v --top $(DESIGN_TOP) --kit $(CELL_MODEL_DIR) --macro-model $(MACRO_MODELS) \
+	  --bench tests/scan/scan_capture_tb.sv --reference-bench tests/scan/scan_reference_tb.sv \
+	  --work $(CHECKS_DIR)/capture --write-netlist "$(call layout,scripts/def_netlist.tcl)" \
+	  --patterns $(SCAN_PATTERNS) --seed $(SCAN_SEED) --damage $(SCAN_DAMAGE) \
+	  --filelist $(CHECKS_DIR)/capture/capture.f \
+	  --simulate "$(call simulate,scan_capture_tb,$(CHECKS_DIR)/capture/capture.f)" \
+	  --reference-filelist $(CHECKS_DIR)/capture/reference.f \
+	  --simulate-reference "$(call simulate,scan_reference_tb,$(CHECKS_DIR)/capture/reference.f)"

@@ -66,6 +66,10 @@ committed = "handoff/dfu.manifest"
 built = "build/dfu/handoff/dfu.manifest"
 
 [[rebuilt]]
+committed = "handoff/dfu_scan_chains.txt"
+built = "build/dfu/handoff/dfu_scan_chains.txt"
+
+[[rebuilt]]
 committed = "handoff/dfu_flat_slack.txt"
 built = "build/dfu/handoff_check/flat_slack.txt"
 
