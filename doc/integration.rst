@@ -9,50 +9,75 @@ document, and the design targets in the Specification.
 Hand-off views
 ==============
 
-``make handoff`` writes the views into ``build/dfu/handoff/`` from the final layout. The GDS is the one that sign-off
-checks, and the netlist, parasitics and constraints are those of the same database.
+``make handoff`` writes the views into ``build/dfu/handoff/`` from the final layout, and ``make handoff-update`` copies
+the text views into ``handoff/``, where they are committed. Each committed view begins with a line that says it is
+generated and by which target. Sign-off rebuilds every view and proves the committed ones equal to the rebuilt ones.
+The GDS, the netlist and the SPEF are not committed: ``handoff/dfu.manifest`` gives their size and SHA-256.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 28 72
 
    * - File
      - Content
-   * - dfu.gds
-     - layout, streamed with the platform's layer map; the four register file macros are black boxes without layout
+   * - dfu.gds (manifest)
+     - layout, streamed with the platform's layer map, record dates cleared; the four register file macros are black
+       boxes without layout
    * - dfu.lef
-     - abstract with the pins and the obstructions on M1 to M9
-   * - dfu_slow.lib, dfu_fast.lib
-     - timing models at SS (0.63 V, 100 C) and FF, each written in a session with that corner alone, functional mode
-   * - dfu.v
+     - abstract: the die outline, the signal pins, VDD and VSS on their M9 straps, and obstructions over the whole die
+       on M1 to M9
+   * - dfu_func_slow.lib, dfu_func_fast.lib
+     - timing models of the functional mode (``scan_en`` at 0) at SS (0.63 V, 100 C) and FF
+   * - dfu_shift_slow.lib, dfu_shift_fast.lib
+     - timing models of scan shift (``scan_en`` free, both clocks at 100 MHz), so that the top can time its scan
+       connections
+   * - dfu_func.sdc, dfu_shift.sdc
+     - the constraints of each mode as the layout was closed against them; they name internal register pins and so
+       serve with the netlist only
+   * - dfu.v (manifest)
      - the final netlist without fill and tap cells
-   * - dfu.spef
+   * - dfu.spef (manifest)
      - parasitics extracted from the final layout
-   * - dfu.sdc
-     - the functional constraints as the layout was closed against them
+   * - dfu_scan_chains.txt
+     - the scan chains, see Scan below
+   * - dfu_flat_slack.txt
+     - the flat timing of the wrapper that the hand-off check compares the Liberty views with
 
-The Liberty views model the functional mode with ``scan_en`` at 0. They were written from constraints without a
-driving cell on the inputs, so the top's own drivers are not counted twice. They have not yet been read into a top
-level.
+Each timing view was written in a session with that corner alone, from constraints without a driving cell on the
+inputs, so the top's own drivers are not counted twice. The clock pins carry the block's insertion delay as clock tree
+path arcs. The cell area is the die's, 14,035.291 um2, and the leakage is the block's own at that corner
+(1,064 uW at SS, 551 uW at FF, from the layout of run ``hold-3``). Every pin is related to VDD and VSS.
+
+The arcs carry no on-chip variation. The block was signed off with 5% on every cell and net, and a top must derate the
+block's cell as it derates its own: without that derate the output arcs read about 15 ps optimistic at SS, in setup
+and in hold.
+
+``make handoff-check`` reads the views as the top would. It holds the abstract to the die, to the pin edges and to the
+pin shapes of the DEF and the GDS, and times ``tests/handoff/dfu_wrapper.v``, a register of the top at every port,
+through each Liberty view against the flat netlist with its SPEF. The budgets are those of the Specification, and the
+view must come within 15 ps of the flat setup slack and 5 ps of the flat hold slack for each port class. On the final
+layout every class agrees within 1.0 ps except the AXI inputs' setup, where the view is 12.6 ps more pessimistic at SS
+and 6.8 ps at FF. The cause was not found.
 
 Outline and pins
 ================
 
 The die is 144.396 um x 97.200 um and the core 142.236 um x 95.040 um, placed on a 1.08 um margin. Signal pins lie on
-M4 to M7 on their edges, grouped by interface: the issue and writeback pins on the west edge, the result and check
-pins on the east edge, the AXI4-Lite, reset and scan pins on the south edge, and ``clk``, ``aclk`` and ``rst_n`` at
-the southwest corner, where the core's clock tap is. The top should route the interfaces from these edges, because
-the port registers sit in strips along them.
+M4 to M7, grouped by interface: the issue and writeback pins (166) on the west edge, the result and check pins (150)
+on the east edge, the AXI4-Lite and scan pins (132) on the south edge, and ``clk``, ``aclk`` and ``rst_n`` at the
+southwest corner, where the core's clock tap is. The scan pins stand in pairs on M5 along the south edge, one pair for
+each chain. The top should route each interface from its edge, because the port registers sit in strips along them.
 
 Clocks
 ======
 
 ``clk`` runs at 960 MHz and ``aclk`` at 480 MHz. ``aclk`` must be the divide-by-two of ``clk`` made at the core's
 clock tap, with its rising edges aligned to those of ``clk`` at the pins, because every path between the two domains
-is an ordinary timed path without a synchronizer. Inside the block both trees are balanced to a common arrival. The
-figures of the routed layout are in the README and the run records. The Liberty views carry the block's insertion
-delay in their arcs, so a top that balances its own registers against the block's should read them with propagated
-clocks.
+is an ordinary timed path without a synchronizer. Inside the block a trunk takes ``clk`` from the corner to the core's
+centre, and a balanced tree covers the core from there. The small ``aclk`` tree along the south edge is delayed at its
+pin until its registers see the edge with the core's. The routed figures (insertion about 227 ps at SS, skew about
+20 ps) are in the README. A top that balances its own registers against the block's should read the Liberty views with
+propagated clocks.
 
 Resets
 ======
@@ -66,20 +91,28 @@ Power
 =====
 
 The block has one supply pair, VDD and VSS. Standard-cell rails are on M1 and M2, straps on M5 and M6 (and short M7
-straps that join M6 to M8), and a mesh on M8 and M9. The chip's bumps land on the block's own M9 straps: VDD bumps on
-a 50 um square grid and VSS bumps on the same grid offset by 25 um in x and y, each a 16 um square pad. The sign-off
-drop was computed with feed points at those sites (``signoff/dfu_bumps.toml``, generated by ``make bumps``), so the top
-must place its bumps there, or the drop must be computed again. Each register file macro is taken at 2 mW, an estimate
-because the kit's view of the macro is typical only.
+straps that join M6 to M8), and a mesh on M8 and M9, with M9 straps 1.6 um wide. The chip's bumps land on the block's
+own M9 straps: VDD bumps on a 50 um square grid and VSS bumps on the same grid offset by 25 um in x and y, each a
+16 um square pad, three straps of each net under every pad column. The sign-off drop was computed with feed points at
+those sites (``signoff/dfu_bumps.toml``, generated by ``make bumps``), so the top must place its bumps there, or the
+drop must be computed again. The block's own drop was 1.66% on VDD and 1.30% on VSS, and the top's drop adds to it.
+Each register file macro is taken at 2 mW, an estimate because the kit's view of the macro is typical only. M9 is
+covered by the abstract's obstruction apart from the supply straps, which are the pins.
 
 Scan
 ====
 
-The block has 12 scan chains between ``scan_in[i]`` and ``scan_out[i]``, shifted with ``scan_en`` high at up to
-100 MHz with both clocks running in phase. The chains are balanced to within one flip-flop. ASAP7 scan flip-flops have
-only an inverted output, so a chain inverts when it holds an odd number of flip-flops; the stitching record
-(``build/dfu/scan_chains.txt``) gives each chain's length and lockup latches, and the scan shift check
-(``make scan-shift``) pushes a pattern through every chain. The macros are not in any chain.
+The block has 12 scan chains between ``scan_in[i]`` and ``scan_out[i]``, of 528 or 529 flip-flops each, 6,338 in all.
+They are shifted with ``scan_en`` high at up to 100 MHz with both clocks running in phase. After the clock tree the
+chains were ordered again so that each visits the registers of one leaf clock net in a row. Chains 10 and 11 begin with
+``aclk`` registers and pass to ``clk`` registers through a lockup latch. ASAP7 scan flip-flops have only an inverted
+output, so every hop inverts.
+
+``handoff/dfu_scan_chains.txt``, written by ``make scan-chains`` from the final layout, lists each chain's ports,
+length and lockup latches, and every flip-flop in shift order with its register, clock and the inversion on load and
+unload. The register file macros are in no chain. ``make scan-shift-final`` shifts a pattern through every chain of
+the final layout, and ``make scan-capture`` loads, captures and unloads 32 random states and compares them with the
+synthesized netlist. No ATPG patterns exist (see the Verification document).
 
 Timing budgets
 ==============
@@ -87,11 +120,21 @@ Timing budgets
 The port budgets of the Specification are met with the block's own constraints: issue inputs 470 ps and writeback
 inputs 570 ps before the ``clk`` edge, result outputs 520 ps and check outputs 420 ps after it, and the AXI4-Lite
 signals 830 ps each way against ``aclk``. Every port is driven and loaded as the constraints state (a
-``BUFx4_ASAP7_75t_L`` driver and a 5 fF load). The top must keep its side of each budget.
+``BUFx4_ASAP7_75t_L`` driver and a 5 fF load). Hold is met with a minimum input delay of 0 from the mean clock arrival
+of the block's registers, so the top needs no hold delay on its side. The top must keep its side of each budget.
+
+Known gaps of the check
+=======================
+
+The residue check does not cover everything, as the Specification's Known gaps section gives in full. An operand read
+in the other format, the DPD encoder and result register, NaN payloads, the datapath's sign, class and overflow
+decisions, the flags and the compare outcome, and the shift counts are not checked. A finite operand turned into an
+infinity or NaN in storage passes in about a third of cases, and two bit errors in the sign and class together can
+keep r3. An issue within 2 cycles of a writeback to its source can be flagged although its result is correct, so the
+core keeps a distance of 3 cycles.
 
 Limits of this release
 ======================
 
-The design is not signed off until one whole sign-off run gives SIGNOFF PASS; the README gives the state. Paths
-through the register file macros rest on the kit's typical-only view with a 10% derate, and the power of the macros is
-an estimate.
+Paths through the register file macros rest on the kit's typical-only view with a 10% derate, and the power of the
+macros is an estimate. The bump positions are the project's choice, not the chip's. The README gives the sign-off state.

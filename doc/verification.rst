@@ -172,11 +172,32 @@ Unit benches and own checks
 path, the multiply array, the rounder and the checker. ``make unit`` writes their vector files and runs all seven, and
 CI runs it. ``make scan-shift`` shifts a pattern through all 12 chains of the placed netlist, ``make reset-x`` runs
 the four-state reset of the synthesized netlist and the RTL, and ``make slvt-share`` counts the SLVT cells.
+``make scan-shift-final`` shifts through the chains of the final layout, whose order changes after the clock tree.
+
+``make scan-capture`` loads 32 random states through the 12 chains of the placed netlist, gives one capture edge with
+``scan_en`` low, both resets inactive and random values on the other inputs, and unloads the chains. Every one of the
+6,338 flip-flops must unload the next state that the synthesized netlist computes from the same state, which a
+separate simulation sets by instance name. The captures alternate between an edge of both clocks and one of ``clk``
+alone, because ``aclk`` rises with every second edge of ``clk``. The read data of the four register file macros is
+forced to the same random value in both simulations across the capture edge, and their rows are not loaded. CI runs the
+check on the placed design and ``make signoff`` on the final one. It was seen to fail with one scan hop broken
+(``SCAN_DAMAGE=chain``, 11,940 mismatches) and with one flip-flop's capture path broken (``SCAN_DAMAGE=capture``,
+11 mismatches).
+
+``make handoff-check`` reads the hand-off views as the core's top level would. It holds the abstract to the die size,
+the pin edges of the Interface document, the DEF and the GDS, and times a wrapper with a register at every port
+through each Liberty view at SS and FF against the flat netlist with its SPEF, within 15 ps of setup and 5 ps of hold
+slack for each port class. CI runs its part on the committed views. Two planted faults, a Liberty view without one hold
+check and an abstract with one pin off its edge, are fault entries of the sign-off configuration.
 
 Not verified
 ============
 
-- The scan capture cycle and toggling of ``scan_en`` in simulation; the scan shift check uses no cell delays.
+- No ATPG was run, so the stuck-at and transition fault coverage of the chains is not known and no pattern set for a
+  tester exists. The flow has no ATPG tool, and the capture check uses random states rather than patterns aimed at
+  faults. Both scan checks use no cell delays, so capture at speed and the timing of ``scan_en`` around the capture
+  edge rest on static timing in the two modes. The register file macros have no scan access.
+- The capture check's reference is the synthesized netlist, whose match with the RTL rests on the equivalence proof.
 - ERROR_COUNT saturation at the top level (the AXI unit bench covers it).
 - An early issue at distance 1 or 2 whose writeback changes the register's format, and NaN payloads in those cases.
 - Both resets together at the top level (the AXI registers unit bench covers an arm that waits out a core reset

@@ -91,22 +91,22 @@ Where the units landed
 (``doc/images/dfu_clock_tree.png``) and the congestion at global route (``doc/images/dfu_congestion.png``), and
 ``make unit-report`` gives the figures below, from the layout of ``hold-3``.
 
-==========================  ======  ==============  ====================================
-Unit                        Cells   Centroid (um)   Box of 90% of the cells (um)
-==========================  ======  ==============  ====================================
-Register file (with macros) 3,653   23.7, 24.7      3.8, 3.1 to 50.9, 79.5
-Unpack                      1,283   51.8, 39.1      46.7, 20.7 to 65.0, 54.9
-Align                       4,496   74.7, 30.0      62.5, 9.3 to 88.5, 49.0
-BCD add                     3,777   97.8, 30.6      80.1, 11.2 to 110.2, 52.8
-Multiply multiples          1,843   70.4, 61.5      54.7, 48.8 to 90.5, 74.4
-Multiply tree               10,905  82.9, 79.2      39.2, 62.5 to 120.4, 93.6
-Multiply final add          1,291   101.6, 72.0     41.1, 52.2 to 128.4, 94.1
-Round                       3,687   125.6, 38.2     112.5, 18.5 to 134.6, 58.6
-Pack                        748     141.2, 44.6     138.2, 20.7 to 143.1, 68.2
-Residue generators          6,579   four sites      see below
-Checker                     834     99.2, 9.2       59.2, 4.2 to 137.5, 16.9
-AXI registers               490     132.4, 5.4      126.9, 1.2 to 137.5, 12.2
-==========================  ======  ==============  ====================================
+=============================  ======  ==============  ====================================
+Unit                           Cells   Centroid (um)   Box of 90% of the cells (um)
+=============================  ======  ==============  ====================================
+Register file (with macros)    3,653   23.7, 24.7      3.8, 3.1 to 50.9, 79.5
+Unpack                         1,283   51.8, 39.1      46.7, 20.7 to 65.0, 54.9
+Align                          4,496   74.7, 30.0      62.5, 9.3 to 88.5, 49.0
+BCD add                        3,777   97.8, 30.6      80.1, 11.2 to 110.2, 52.8
+Multiply multiples             1,843   70.4, 61.5      54.7, 48.8 to 90.5, 74.4
+Multiply tree                  10,905  82.9, 79.2      39.2, 62.5 to 120.4, 93.6
+Multiply final add             1,291   101.6, 72.0     41.1, 52.2 to 128.4, 94.1
+Round                          3,687   125.6, 38.2     112.5, 18.5 to 134.6, 58.6
+Pack                           748     141.2, 44.6     138.2, 20.7 to 143.1, 68.2
+Residue generators             6,579   four sites      see below
+Checker                        834     99.2, 9.2       59.2, 4.2 to 137.5, 16.9
+AXI registers                  490     132.4, 5.4      126.9, 1.2 to 137.5, 12.2
+=============================  ======  ==============  ====================================
 
 The units follow the data flow from west to east: the port strip, the two macro columns at x 17 and 34 um, unpack,
 align, BCD add, round and pack at the east edge. The multiply path runs north of the add path, through the multiples,
