@@ -433,7 +433,8 @@ bench: $(foreach run,$(BENCH_RUNS),$(BUILD_DIR)/bench/$(run).log)
 
 $(BUILD_DIR)/bench/%.log: FORCE
 	@mkdir -p $(dir $@)
-	$(call simulate_rtl,dfu_tb,$(RTL_MODELS) $(RTL_FILES) tb/dfu_tb.sv,+test=$* +period_ns=1.041667) > $@ 2>&1 || true
+	$(call simulate_rtl,dfu_tb,$(RTL_MODELS) $(RTL_FILES) tb/dfu_tb.sv,+test=$* +period_ns=1.041667) > $@ 2>&1 \
+	  || { tail -n 5 $@; exit 1; }
 	@tail -n 1 $@ | grep -qx 'BENCH PASS' || { tail -n 5 $@; exit 1; }
 	@echo "bench $*: BENCH PASS"
 
@@ -450,7 +451,7 @@ unit-vectors:
 
 $(UNIT_DIR)/%.log: FORCE | unit-vectors
 	$(call simulate_unit,dfu_$*_tb,tests/unit $(UNIT_DIR)/vectors,$(RTL_MODELS) $(RTL_FILES) tests/unit/dfu_$*_tb.sv,\
-	  +vectors=$(or $(UNIT_VECTORS_$*),$(UNIT_VECTORS))) > $@ 2>&1 || true
+	  +vectors=$(or $(UNIT_VECTORS_$*),$(UNIT_VECTORS))) > $@ 2>&1 || { tail -n 5 $@; exit 1; }
 	@grep -qx 'UNIT PASS' $@ && ! grep -q 'UNIT FAIL' $@ || { tail -n 5 $@; exit 1; }
 	@echo "unit $*: UNIT PASS"
 

@@ -201,3 +201,57 @@ requirements and the plan, which gave R17 to R24.
        carried out after the core reset. Lowering the ready outputs in the same cycle would take them off their
        registers, with about 212 ps left after the 830 ps budget.
      - testbench run ``core_reset``, arm accepted in the first aclk cycle of the reset
+
+Review of the signed-off design
+===============================
+
+The design signed off in run ``signoff-full6`` was reviewed from its reports, layout and tests, which gave R25 to
+R28. The runs named are in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - Three mutants survived: the lost resets of ``s3_mul_valid`` and ``s3_valid`` and the multiply valid widened to
+       compares. Each opens a data pipeline's clock gate in a cycle whose stage holds no operation of its kind, an
+       effect on power that no test looked for.
+     - low
+     - The specification states when a gate may open. The bench gained a one-cycle core reset over back-to-back
+       multiplies, which shows the lost reset of ``s3_valid`` at the ports, and the RTL four assertions on the gate
+       enables, each seen to fail on its mutant. The design is unchanged (the synthesized netlist is byte-equal). The
+       other two still survive in sign-off, whose mutant runs read the RTL with its assertions removed, and no port
+       shows them.
+     - run ``mutants-1`` (28 of 30, 20 of 20) and the whole sign-off run; bench run ``core_reset``; the assertions in
+       every simulation of the RTL
+   * - R26
+     - The layout carried 3,478 hold buffers (278 um2, more than half the flip-flop count), and hold at FF was
+       +5.9 ps. 1,929 of them sat on scan shift hops between leaves of the clock tree, 473 on port registers, and each
+       repair round padded some 550 narrowly met ends against coupling that sign-off does not model.
+     - medium
+     - The chains are ordered by leaf clock net after the tree (2,810 leaf changes to 549), hold repair may use the
+       kit's delay cells, and the repair aims its 10 ps margin through the hold uncertainty so that the router's padding
+       stops. 1,741 hold cells in 118 um2 remain, mostly on pipeline registers between gated branches and on port
+       registers, whose minimum input delay of 0 is the top level's budget.
+     - runs ``route-7`` and ``hold-1`` to ``hold-3``; sign-off slack ``slack-hold1`` (setup +50.1 ps, hold +9.9 ps);
+       ``make scan-shift-final`` and ``make scan-capture`` on the reordered chains
+   * - R27
+     - The committed picture was a routing overview at 640 pixels in which no unit could be found.
+     - low
+     - ``make pictures`` draws the placement coloured by unit, the clock tree with its trunk and the global-routing
+       congestion map from the final layout, and the README shows the placement.
+     - ``doc/images/dfu_units.png``, ``dfu_clock_tree.png`` and ``dfu_congestion.png``
+   * - R28
+     - The requirements place most flip-flops in the multiply array and residue trees, but nothing stated where the
+       units landed or whether a unit was split or took a detour.
+     - low
+     - ``make unit-report`` gives each unit's place and the wire between units. The units follow the data flow, the
+       read nets of the macros run straight, and only the multiply final add (under the tree columns it adds) and the
+       issue tag chain (at the checker) lie in more than one piece. Moving the macros with more read loads to the
+       upper row saved 0.7% of wire but added 269 hold cells, so the floorplan was kept.
+     - run record of ``hold-3`` and ``macro-rows``

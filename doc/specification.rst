@@ -657,7 +657,9 @@ register untimed in shift with its hold never repaired (Longspur-DFU Design Revi
 
 Every register bank that loads only when its stage is valid is clocked through ``dfu_clock_gate``, a wrapper of the
 kit's integrated clock gate with its test enable on ``scan_en``. The valid chain and small control registers run on the
-free clock.
+free clock. A gate opens only in a cycle in which the stage ahead of its bank holds an operation of the bank's path.
+No gate of a pipeline stage opens in the cycle after a reset is sampled, and the gates of the multiply path (s3 to s8)
+open for multiplies only.
 
 
 Scan

@@ -102,7 +102,9 @@ fails the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - core_reset
      - rst_n alone in mid-traffic with a pending request, then an issue and an AXI access in the first cycle after it;
        an arm accepted in the first aclk cycle of the reset (reset starting on and between aclk edges) and one
-       presented during it, each carried out exactly once after the reset
+       presented during it, each carried out exactly once after the reset; a core reset of a single cycle over
+       back-to-back decimal64 multiplies, with an arm accepted in the cycle before it, whose injection must land on the
+       first result issued after the reset and not on a discarded multiply
    * - axi_reset
      - s_axi_aresetn alone in mid-traffic with a pending arm and clear, then an AXI access in the first aclk cycle after
        it; an armed decimal128 exponent injection cancelled by the reset, with clean results after it, an arm at the
@@ -153,11 +155,21 @@ In the whole sign-off run ``signoff-full6`` the bench passed all ten runs, cover
 and from all ones. The final netlist was proved equal to the synthesized one and to the RTL (6,335 of 6,339 register
 next states by proof, the rest over 64 random runs of 20,000 cycles with no difference).
 
-The mutant check caught 27 of 30 mutants drawn over all modules (one more was proved equivalent) and 20 of 20 in
-control logic. Three survive, a lost reset on ``u_mul_multiples.s3_mul_valid`` or ``u_align.s3_valid`` and the
-multiply valid widened to compares. These bits only enable the clock gates of data registers in plain shift
-pipelines, whose loads never overwrite data that a valid operation still needs, and the result and check valids come
-from the separate issue chain. Their only effect is power, and no test at the ports can see them.
+The RTL holds four assertions on the enables of the data register gates, checked in every simulation of the RTL.
+``stage3_empty_after_reset`` (dfu_align), ``multiply_stage3_empty_after_reset`` (dfu_mul_multiples) and
+``stage9_empty_after_reset`` (dfu_round) require ``s3_valid``, ``s3_mul_valid`` and ``s9_valid`` to be 0 in the cycle
+after a reset is sampled. ``multiply_valid_only_for_multiply`` (dfu) requires ``s8_mul_valid`` to equal a valid multiply
+in the add path's stage 8 in every cycle with ``rst_n`` high. The core_reset run exercises the first three, and every
+run that issues compares exercises the fourth. Each assertion was seen to fail on its mutant, applied by hand to a copy
+of the RTL, in the bench.
+
+The mutant check of sign-off draws the same 30 and 20 mutants as in ``signoff-full6``. In the run with these changes it
+caught 28 of 30 over all modules (one more was proved equivalent) and 20 of 20 in control logic. The lost reset of
+``u_align.s3_valid`` is now caught at the ports by the single-cycle reset of the core_reset run. Two survive: the lost
+reset of ``u_mul_multiples.s3_mul_valid``, and ``s2_op[0]`` stuck at 1 in the multiply valid, which widens it to
+compares. They only open gates of the multiply path, whose loads no result uses. Sign-off simulates mutants in a
+flattened netlist read with the assertions removed, so only the assertions above see them, and they stay listed as
+survivors.
 
 The earlier run ``signoff-full2`` drew a fourth survivor, a mod-9 adder term of the rounding dropped-digit tree for
 window digits 32 and 33. Those digits are nonzero and dropped by rounding only in results that the unit cannot

@@ -382,6 +382,12 @@ module dfu
     .s8_mul_prod  (s8_mul_prod)
   );
 
+  // The multiply valids, which open the multiply path's gates, mark multiplies only. Both valid chains shift and reset
+  // together, so a multiply valid set without a multiply reaches stage 8 unless a reset clears it first. The check is
+  // off while rst_n is low, because the registers hold nothing to compare before the first reset edge.
+  multiply_valid_only_for_multiply: assert property (@(posedge clk) disable iff (!rst_n)
+    s8_mul_valid == (s8_valid && s8_op == OP_MUL));
+
   // rounding
   logic         check_enable;
   logic         inj_armed;

@@ -324,6 +324,9 @@ module dfu_align
     end
   end
 
+  // nothing enters stage 3 at a reset, so the stage 4 gate stays shut in the cycle after it
+  stage3_empty_after_reset: assert property (@(posedge clk) reset |=> !s3_valid);
+
   dfu_clock_gate u_s3_gate (
     .clk(clk),
     .enable(s2_valid),

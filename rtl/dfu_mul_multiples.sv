@@ -165,4 +165,7 @@ module dfu_mul_multiples #(
     end
   end
 
+  // nothing enters stage 3 at a reset, so the tree's stage 4 gate stays shut in the cycle after it
+  multiply_stage3_empty_after_reset: assert property (@(posedge clk) reset |=> !s3_mul_valid);
+
 endmodule

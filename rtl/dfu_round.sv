@@ -242,6 +242,9 @@ module dfu_round
     end
   end
 
+  // nothing enters stage 9 at a reset, so the stage 10 gate stays shut in the cycle after it
+  stage9_empty_after_reset: assert property (@(posedge clk) reset |=> !s9_valid);
+
   logic [1:0]   s9_op;
   logic         s9_fmt;
   logic [2:0]   s9_rm;

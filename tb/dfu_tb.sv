@@ -2216,6 +2216,35 @@ module dfu_tb;
     // arm writes around a core reset
     for (int mode = 0; mode < 3; mode++) core_reset_arm(mode, x, boundary);
     if (!boundary) fail("no arm was accepted in the first aclk cycle of a core reset, so that case went untested");
+
+    // a one-cycle reset over multiplies
+    core_reset_single(x);
+  endtask
+
+  // one injection, on the first decimal64 result after a core reset, and logged
+  task automatic expect_injection_after_reset(logic [127:0] x, string what);
+    int r9, r3, g9, g3;
+    bit ok;
+    logic [6:0] tag;
+
+    tag = 7'(tag_count);
+    void'(issue_x(0, 5, 0, x, 1, 1, 0, 12));
+    void'(flip(0, x, 0, 12, ok, r9, r3, g9, g3));
+    next(3);
+    void'(issue_x(0, 5, 0, x));
+    next(18);
+    read_status(1, 0, 0, 1);
+    read_expect(ERROR_COUNT, 1, what);
+    check_log(tag, r9, r3, g9, g3);
+  endtask
+
+  // injector aimed at decimal64 coefficient bit 12, with nothing armed or logged
+  task automatic injector_coefficient_bit_12();
+    axi_write(INJECT, 32'h00c);
+    axi_write(COMMAND, 32'h2);
+    next(4);
+    read_status(0, 0, 0, 0);
+    drain();
   endtask
 
   // an arm write and a core reset of cycles r to r + 8: mode 0 starts the reset on an aclk edge and mode 1 in mid aclk
@@ -2224,15 +2253,8 @@ module dfu_tb;
   // decimal64 result after the reset.
   task automatic core_reset_arm(int mode, logic [127:0] x, inout int boundary);
     longint r, e, edge_cycle;
-    int r9, r3, g9, g3;
-    bit ok;
-    logic [6:0] tag;
 
-    axi_write(INJECT, 32'h00c);
-    axi_write(COMMAND, 32'h2);
-    next(4);
-    read_status(0, 0, 0, 0);
-    drain();
+    injector_coefficient_bit_12();
     aearly();
     fork
       begin
@@ -2266,19 +2288,43 @@ module dfu_tb;
              mode < 2 && wacc == edge_cycle ? ", the first aclk cycle of the reset" : "");
 
     // one injection, on the first decimal64 result after the reset
-    tag = 7'(tag_count);
-    void'(issue_x(0, 5, 0, x, 1, 1, 0, 12));
-    void'(flip(0, x, 0, 12, ok, r9, r3, g9, g3));
-    next(3);
-    void'(issue_x(0, 5, 0, x));
-    next(18);
-    read_status(1, 0, 0, 1);
-    read_expect(ERROR_COUNT, 1, "after an arm across a core reset: ");
-    check_log(tag, r9, r3, g9, g3);
+    expect_injection_after_reset(x, "after an arm across a core reset: ");
     next(20);
     void'(issue_x(0, 5, 0, x));
     next(18);
     read_expect(ERROR_COUNT, 1, "after an arm across a core reset, later: ");
+  endtask
+
+  // decimal64 multiplies x * 0 in every cycle up to a core reset of the single cycle r, which starts on an aclk edge,
+  // and an arm accepted at the end of cycle r - 1. The reset discards the multiplies in flight, so the arm is carried
+  // out on the first result issued after it, and no stage may keep a discarded multiply that would take the injection.
+  task automatic core_reset_single(logic [127:0] x);
+    longint r;
+
+    injector_coefficient_bit_12();
+
+    aearly();
+    for (int i = 0; i < 20; i++) begin
+      if (i == 14) fork
+        axi_write(COMMAND, 32'h1, 4'hf, 0, 1);
+      join_none
+      if (i < 17) begin
+        issue(4'b0011, 0, 5, 0, 7'(tag_count));
+        void'(expect_result(7'(tag_count), '0, 0, 0, 0, 1));
+        tag_count++;
+      end
+      if (i == 17) begin
+        rst_n = 0;
+        r = cyc + 1;
+        cut_after(r);
+      end
+      if (i == 18) rst_n = 1;
+      next();
+    end
+    if (wacc != r - 1) fail($sformatf("arm for the one-cycle core reset in cycle %0d accepted in cycle %0d", r, wacc));
+
+    expect_injection_after_reset(x, "after an arm across a one-cycle core reset: ");
+    drain();
   endtask
 
   // s_axi_aresetn low from an aclk cycle's second half, so first sampled at the coming edge, for three aclk edges
