@@ -8,16 +8,16 @@ dfu,bench_mul_digits_per_pass,16
 dfu,bench_mul_interval_cycles,1
 dfu,bench_mul_latency_cycles,12
 dfu,bench_stale_rule_misses,0
-dfu,cell_area_um2,6349.74
+dfu,cell_area_um2,6180.32
 dfu,core_area_um2,13518.1
 dfu,die_area_um2,14035.3
 dfu,excepted_endpoints,0
 dfu,exceptions,1
-dfu,hold_slack_ns,0.005936
+dfu,hold_slack_ns,0.009864
 dfu,mul_interval_times_digits,16
 dfu,period_ns,1.04167
-dfu,power_mw,22.5122
-dfu,setup_slack_ns,0.040668
+dfu,power_mw,22.1374
+dfu,setup_slack_ns,0.050125
 dfu,synth_cells,38100
 dfu,timed_endpoints,33125
-dfu,wire_length_um,231100
+dfu,wire_length_um,229498

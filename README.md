@@ -8,50 +8,55 @@ by a mod-9 residue of its coefficient, both predicted from the operands. The che
 2 cycles after the result. The unit keeps its own copy of the 128 floating-point
 registers in four 64 x 64 register file macros and is hardened flat as one ASAP7 macro at 960 MHz.
 
-![Routed layout of dfu](doc/images/dfu_final.png)
+![Placement of dfu coloured by unit](doc/images/dfu_units.png)
 
-The picture shows the routed design of sign-off run `signoff-full6` (commit `8e4215b`): the four register file macros
-in two columns near the west edge, issue and writeback pins on the west edge, result and check pins on the east edge,
-and the AXI4-Lite and scan pins on the south edge.
+The picture shows the placement of sign-off run `signoff-full7` (commit `c566f91`), with the cells coloured by unit
+(`make pictures`; the clock tree and the congestion map are beside it in `doc/images/`). Operands enter at the west
+edge, where the issue and writeback ports feed the four register file macros in two columns, and flow east through
+unpack, align and the BCD adder to the rounder and pack at the east edge, where the result and check ports leave.
+Multiplies branch north from the operand decoders into the multiple generator and the carry-save tree across the
+north band, and rejoin the rounder through the final adder, while the residue generators sit beside the wide
+registers that feed them.
 
-**Status: signed off.** The whole sign-off run `signoff-full6` on commit `8e4215b` gave SIGNOFF PASS (28 checks
-passed; frozen, antenna, rebuilt, levels, faults and record had nothing to judge), and the project's own clock,
-floorplan, scan shift, reset and SLVT checks passed on the same layout. `signoff/pending` is empty. The commits after
-`8e4215b` change documents, the run table, the signoff target of the Makefile and comments of the testbench, not the
-design or its constraints.
+**Status: signed off.** The whole sign-off run `signoff-full7` on commit `c566f91`, from a clean clone with an empty
+build folder, gave SIGNOFF PASS (30 checks passed; frozen, antenna, levels and record had nothing to judge), and the
+project's own clock, floorplan, scan shift, scan capture, hand-off, reset and SLVT checks passed on the same layout.
+`signoff/pending` is empty.
 
 **RTL freeze:** the outline was fixed at RTL freeze (commit `8986449`) at a core of 142.236 um x 95.040 um
 (13,518 um2) in a die of 144.396 um x 97.200 um (14,035 um2), from the measured design at 46% utilization and 1.5:1.
 Since then the RTL has changed only for the second review of the plan and the review of that change (design review
 R12, R15 and R18: sign and class in the residue check, the injector on an AXI reset and the operands' storage term,
-commits `de875d4` to `8e4215b`), inside the same outline, which now holds the design at 46.47% starting utilization.
+commits `de875d4` to `8e4215b`), inside the same outline, which holds the design at 46.47% starting utilization, and
+by assertions on the clock gate enables (R25, commit `c566f91`), which leave the synthesized netlist byte-equal.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 960 MHz (1041.667 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted parasitics | +40.7 ps at SS in func (+320 ps at TT, +348 ps at FF); +4,758 ps in shift | `signoff-full6`, `8e4215b` |
-| Hold | no negative slack at SS and FF, 10 ps uncertainty | +5.9 ps at FF and +32.0 ps at SS, in both modes | `signoff-full6`, `8e4215b` |
-| Modes | func and scan shift at 100 MHz | both timed at SS, TT and FF, slack, clocks and electrical checks passed | `signoff-full6`, `8e4215b` |
-| Clock insertion delay | at most 350 ps, every core clock sink | 227.0 ps at SS, 148.3 ps at FF | `clock-check-routed`, `8e4215b` |
-| Clock skew | at most 80 ps, every core clock sink | 19.8 ps at SS, 16.3 ps at FF | `clock-check-routed`, `8e4215b` |
-| Port registers from the mean clock arrival | at most 52 ps | 8.6 ps at SS, 6.4 ps at FF (sign-off: 8.8 ps and 6.5 ps) | `clock-check-routed`, `8e4215b` |
-| Add, subtract, compare throughput | 1 per cycle | 1.0 (`add_per_cycle`) | bench `workload` |
-| Multiply | D from 8 to 16, one every 16/D cycles | D = 16, one every cycle | bench `mul_stream` |
-| Multiply latency | at most 12 cycles | 12 | bench `mul_stream` |
-| Check flag after its result | at most 4 cycles | 2 | bench `inject` |
-| Injection | every coefficient and exponent bit flagged | 224 bit positions, 2,024 injections, 0 missed; also the sign and class bits (6 positions, 87 injections on finite, infinite and NaN results), 0 missed | bench `inject` |
-| Static IR drop | at most 3% per rail, fed at the bump sites | 1.66% (11.6 mV) on VDD and 1.30% (9.1 mV) on VSS at 22.5 mW, fed at 54 points on the 6 bump pads of each net | `signoff-full6`, `8e4215b` |
-| SLVT share | at most 35% of cells | 1.89% of the final cells | `slvt-share`, `8e4215b` |
-| Starting utilization and shape | 46%, 1.5:1 wide east-west | 46.47%, core 142.236 x 95.040 um (1.497:1), outline fixed at RTL freeze | `check-floorplan`, `8e4215b` |
-| Signal layers | M1 to M7, M8 and M9 power | signals on M2 to M7, no signal wire on M8 or M9 | `signoff-full6`, `8e4215b` |
-| Routing and decks | no overflow, DRC and LVS clean | 0 router violations, drc and lvs passed (global routing left 5 tracks of overflow on 5 gcell edges, which detailed routing cleared) | `signoff-full6`, `8e4215b` |
-| Synthesized cells | at most 114,000 (1.5 x 76,000, the locked setting of twice the 38,100 cells measured at D = 16) | 38,100 | `signoff-full6`, `8e4215b` |
-| Die area | the outline frozen at RTL freeze, 14,035.0 to 14,035.6 um2 | 144.396 x 97.200 um = 14,035.3 um2 | `check-floorplan`, `8e4215b` |
+| Core clock, setup | 960 MHz (1041.667 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted parasitics | +50.1 ps at SS in func (+320.6 ps at TT, +350.1 ps at FF); +4,744 ps in shift | `signoff-full7`, `c566f91` |
+| Hold | no negative slack at SS and FF, 10 ps uncertainty | +9.9 ps at FF and +34.9 ps at SS in func, +26.5 ps at SS in shift | `signoff-full7`, `c566f91` |
+| Modes | func and scan shift at 100 MHz | both timed at SS, TT and FF, slack, clocks and electrical checks passed | `signoff-full7`, `c566f91` |
+| Clock insertion delay | at most 350 ps, every core clock sink | 225.2 ps at SS, 147.2 ps at FF | `clock-check-routed`, `c566f91` |
+| Clock skew | at most 80 ps, every core clock sink | 19.7 ps at SS, 16.4 ps at FF | `clock-check-routed`, `c566f91` |
+| Port registers from the mean clock arrival | at most 52 ps | 8.5 ps at SS, 6.8 ps at FF (sign-off: 9.0 ps and 7.0 ps) | `clock-check-routed`, `c566f91` |
+| Add, subtract, compare throughput | 1 per cycle | 1.0 (`add_per_cycle`) | bench `workload` in `signoff-full7`, `c566f91` |
+| Multiply | D from 8 to 16, one every 16/D cycles | D = 16, one every cycle | bench `mul_stream` in `signoff-full7`, `c566f91` |
+| Multiply latency | at most 12 cycles | 12 | bench `mul_stream` in `signoff-full7`, `c566f91` |
+| Check flag after its result | at most 4 cycles | 2 | bench `inject` in `signoff-full7`, `c566f91` |
+| Injection | every coefficient and exponent bit flagged | 224 bit positions, 2,024 injections, 0 missed; also the sign and class bits (6 positions, 87 injections on finite, infinite and NaN results), 0 missed | bench `inject` in `signoff-full7`, `c566f91` |
+| Static IR drop | at most 3% per rail, fed at the bump sites | 1.66% (11.6 mV) on VDD and 1.30% (9.1 mV) on VSS at 22.1 mW, fed at 54 points on the 6 bump pads of each net | `signoff-full7`, `c566f91` |
+| SLVT share | at most 35% of cells | 2.03% of the final cells | `slvt-share`, `c566f91` |
+| Starting utilization and shape | 46%, 1.5:1 wide east-west | 46.47%, core 142.236 x 95.040 um (1.497:1), outline fixed at RTL freeze | `check-floorplan`, `c566f91` |
+| Die area | the outline frozen at RTL freeze, 14,035.0 to 14,035.6 um2 | 144.396 x 97.200 um = 14,035.3 um2 | `signoff-full7`, `c566f91` |
+| Signal layers | M1 to M7, M8 and M9 power | signals on M2 to M7, no signal wire on M8 or M9 | `signoff-full7`, `c566f91` |
+| Routing and decks | no overflow, DRC and LVS clean | 0 router violations, drc and lvs passed (global routing left 3 tracks of overflow on 3 gcell edges, which detailed routing cleared) | `signoff-full7`, `c566f91` |
+| Synthesized cells | at most 114,000 (1.5 x 76,000, the locked setting of twice the 38,100 cells measured at D = 16) | 38,100 (38,052 without buffers and ties) | `signoff-full7`, `c566f91` |
 
 The bench figures come from the whole sign-off run, which passed lock, design, bench (10 runs), coverage (100% of
-lines and branches), gatesim and mutants (27 of 30 and 20 of 20). The runs and their records are in `runs/`, the
-verification in `doc/verification.rst`, and open items with their figures in `signoff/pending`.
+lines and branches), gatesim, mutants (28 of 30 and 20 of 20), rebuilt (the 10 committed hand-off views) and faults.
+The runs and their records are in `runs/` (this run in `runs/2026-12-20-signoff-full7.rst`), the verification in
+`doc/verification.rst`, and open items with their figures in `signoff/pending`.
 
 ## Building and testing
 
@@ -62,12 +67,14 @@ The test command is
 It runs the reference model's self-test, the unit benches and the testbench under the simulator, the function checks of sign-off (lock,
 design, bench, coverage, mutants), synthesis and the flow through detailed placement, the check of constraints,
 macros and supplies on the placed design, the equivalence proof of the synthesized netlist against the RTL, early
-sign-off on the placed DEF, and the project's own checks of the floorplan and scan targets, scan shift, four-state
-reset and SLVT share.
+sign-off on the placed DEF, and the project's own checks of the floorplan and scan targets, scan shift, scan capture,
+four-state reset and SLVT share, and the hand-off check on the committed views.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS, with the ECO round and the hand-off views, runs the
-project's own clock, floorplan, scan, reset and SLVT checks on the final layout and then the whole sign-off.
-`make handoff` writes GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC into `build/dfu/handoff/`. Every stage
+project's own clock, floorplan, scan, hand-off, reset and SLVT checks on the final layout and then the whole sign-off.
+`make handoff` writes GDS, LEF, Liberty of both modes at SS and FF, netlist, SPEF, SDC and the scan chain description
+into `build/dfu/handoff/`, `make handoff-update` copies the text views and a manifest of the others into `handoff/`,
+where they are committed, and `make handoff-check` reads them as the core's top level would. Every stage
 writes its database and DEF under `build/dfu/` and is redone only when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed off), the ASAP7
@@ -82,11 +89,12 @@ step, and their versions, are in [tools/README.rst](tools/README.rst).
 | `rtl/` | SystemVerilog of the unit, one module per file; `rtl/sim/` the simulation models of the macro and the clock gate cell |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model, its self-test and the vector generator |
-| `tests/cases/` | vector files written by the model; `tests/unit/` the unit benches; `tests/scan/` the benches of the scan and reset checks |
+| `tests/cases/` | vector files written by the model; `tests/unit/` the unit benches; `tests/scan/` the benches of the scan and reset checks; `tests/handoff/` the wrapper of the hand-off check |
 | `constraints/` | SDC of the modes func and shift |
 | `flow/` | the layout stages in OpenROAD's commands |
 | `scripts/` | the project's own checks and the flow's supporting scripts |
 | `tools/` | everything that names the team's tools |
+| `handoff/` | the committed hand-off views (abstract, Liberty, constraints, scan chains) and the manifest of the GDS, netlist and SPEF |
 | `signoff/` | sign-off configuration, the locked limits, the bump feed points and the list of open items |
 | `doc/` | specification, interface reference, integration notes, verification and design review |
 | `runs/` | the table of runs, sign-off's recorded figures and a record of each run that decided something |
