@@ -114,5 +114,6 @@ Open and weak items
 * 1,741 hold cells remain, mostly on pipeline registers between gated branches of the clock tree and on port
   registers, whose minimum input delay of 0 leaves hold to the block.
 * The clock trunk's rule is 0.16 um wide, the next width that the layer's table allows, not double width.
-* The equivalence of the final netlist rests for 4 of 19,782 compare points on 20,000 random cycles.
+* The proof of the final netlist against the RTL leaves 4 of 19,782 compare points (``u_bcd_add.s5_drop_r9``) to
+  20,000 random cycles; against the synthesized netlist it is a full proof.
 * D = 8 of the multiply array was not built; the release has D = 16.

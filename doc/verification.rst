@@ -112,7 +112,7 @@ fails the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - illegal
      - every reserved opcode and rounding direction
 
-.. list-table:: Figures (sign-off run ``signoff-full6``)
+.. list-table:: Figures (sign-off run ``signoff-full7``)
    :header-rows: 1
    :widths: 40 20 40
 
@@ -150,7 +150,7 @@ fails the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
 Sign-off function and logic checks
 ==================================
 
-In the whole sign-off run ``signoff-full6`` the bench passed all ten runs, coverage reached 1,076 of 1,076 lines and
+In the whole sign-off run ``signoff-full7`` the bench passed all ten runs, coverage reached 1,076 of 1,076 lines and
 419 of 419 branches, and gatesim passed every run on the synthesized and on the final netlist from three random starts
 and from all ones. The final netlist was proved equal to the synthesized one and to the RTL (6,335 of 6,339 register
 next states by proof, the rest over 64 random runs of 20,000 cycles with no difference).
@@ -163,8 +163,8 @@ in the add path's stage 8 in every cycle with ``rst_n`` high. The core_reset run
 run that issues compares exercises the fourth. Each assertion was seen to fail on its mutant, applied by hand to a copy
 of the RTL, in the bench.
 
-The mutant check of sign-off draws the same 30 and 20 mutants as in ``signoff-full6``. In the run with these changes it
-caught 28 of 30 over all modules (one more was proved equivalent) and 20 of 20 in control logic. The lost reset of
+The mutant check of sign-off draws the same 30 and 20 mutants as in ``signoff-full6``. With these changes it caught, in
+run ``mutants-1`` and again in the whole run ``signoff-full7``, 28 of 30 over all modules (one more was proved equivalent) and 20 of 20 in control logic. The lost reset of
 ``u_align.s3_valid`` is now caught at the ports by the single-cycle reset of the core_reset run. Two survive: the lost
 reset of ``u_mul_multiples.s3_mul_valid``, and ``s2_op[0]`` stuck at 1 in the multiply valid, which widens it to
 compares. They only open gates of the multiply path, whose loads no result uses. Sign-off simulates mutants in a
