@@ -163,13 +163,13 @@ in the add path's stage 8 in every cycle with ``rst_n`` high. The core_reset run
 run that issues compares exercises the fourth. Each assertion was seen to fail on its mutant, applied by hand to a copy
 of the RTL, in the bench.
 
-The mutant check of sign-off draws the same 30 and 20 mutants as in ``signoff-full6``. With these changes it caught, in
-run ``mutants-1`` and again in the whole run ``signoff-full7``, 28 of 30 over all modules (one more was proved equivalent) and 20 of 20 in control logic. The lost reset of
-``u_align.s3_valid`` is now caught at the ports by the single-cycle reset of the core_reset run. Two survive: the lost
-reset of ``u_mul_multiples.s3_mul_valid``, and ``s2_op[0]`` stuck at 1 in the multiply valid, which widens it to
-compares. They only open gates of the multiply path, whose loads no result uses. Sign-off simulates mutants in a
-flattened netlist read with the assertions removed, so only the assertions above see them, and they stay listed as
-survivors.
+The mutant check of sign-off draws the same 30 and 20 mutants as in ``signoff-full6``. With these changes it caught,
+in run ``mutants-1`` and again in the whole run ``signoff-full7``, 28 of 30 over all modules (one more was proved
+equivalent) and 20 of 20 in control logic. The lost reset of ``u_align.s3_valid`` is now caught at the ports by the
+single-cycle reset of the core_reset run. Two survive: the lost reset of ``u_mul_multiples.s3_mul_valid``, and
+``s2_op[0]`` stuck at 1 in the multiply valid, which widens it to compares. They only open gates of the multiply path,
+whose loads no result uses. Sign-off simulates mutants in a flattened netlist read with the assertions removed, so
+only the assertions above see them, and they stay listed as survivors.
 
 The earlier run ``signoff-full2`` drew a fourth survivor, a mod-9 adder term of the rounding dropped-digit tree for
 window digits 32 and 33. Those digits are nonzero and dropped by rounding only in results that the unit cannot
