@@ -24,3 +24,4 @@ macro-rows,2026-12-20,db7bde1,repair round on extracted wires,41.6,0.0,11.9,5,0,
 slack-hold1,2026-12-20,db7bde1,sign-off slack and electrical,50.1,0.0,9.9,,,,"signoff run --only slack,electrical on the layout of hold-3: SIGNOFF PARTIAL, both checks passed"
 mutants-1,2026-12-20,9561111,sign-off design bench mutants,,,,,,,"working tree of 9561111 with the gate-enable assertions and the one-cycle core reset over multiplies: mutants 28 of 30 and 20 of 20, same draw; survivors the lost reset of s3_mul_valid and the multiply valid widened to compares"
 signoff-full7,2026-12-20,c566f91,sign-off,50.1,0.0,9.9,0,0,6180.3,"SIGNOFF PASS, 30 checks passed, figures recorded in runs/signoff.csv; clean clone, make signoff in 43 minutes; drop 1.66%; 22.1 mW; mutants 28 of 30 and 20 of 20; 1,741 hold cells"
+release-1.0,2026-12-20,802f1b4,sign-off with the release bars,50.1,0.0,9.9,0,0,6180.3,"SIGNOFF PASS with --release, 31 checks passed (record 24 of 24, rebuilt 10 of 10); clean clone, make signoff in 36 minutes; CI on a clean clone with an empty HOME passed in 1,092 s"

@@ -18,6 +18,11 @@ Multiplies branch north from the operand decoders into the multiple generator an
 north band, and rejoin the rounder through the final adder, while the residue generators sit beside the wide
 registers that feed them.
 
+**Release 1.0 is commit `802f1b4`.** From a clean clone of it with an empty build folder, `make signoff` with the
+release bars (`signoff run signoff/dfu.toml --release`, run `release-1.0`) gave SIGNOFF PASS with nothing open: 31
+checks passed, the recorded figures and the 10 committed hand-off views equal to the rebuilt ones. Its figures are
+those of `signoff-full7` below, and its contents and open items are in `doc/release_notes.rst`.
+
 **Status: signed off.** The whole sign-off run `signoff-full7` on commit `c566f91`, from a clean clone with an empty
 build folder, gave SIGNOFF PASS (30 checks passed; frozen, antenna, levels and record had nothing to judge), and the
 project's own clock, floorplan, scan shift, scan capture, hand-off, reset and SLVT checks passed on the same layout.
