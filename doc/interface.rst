@@ -226,7 +226,7 @@ Check
      - out
      - 1
      - clk
-     - residue mismatch on the result (only while checking is enabled)
+     - residue or port parity mismatch on the result (only while checking is enabled)
    * - chk_tag
      - out
      - 7
@@ -235,9 +235,10 @@ Check
 
 For an issue in cycle t, ``chk_valid`` is high in cycle t + 14, two cycles after its result, with ``chk_tag`` equal to
 the result's tag. Every result has exactly one check flag, except across a core reset (see Resets). ``chk_err`` is 1
-when checking is enabled and the result's regenerated residues differ from the predicted ones. For a result predicted to
-be an infinity or a NaN, which includes every compare with a NaN or an infinity operand, only the residue of the
-exponent, sign and class is compared. ``chk_err`` is 0 for every result while checking is disabled. ``chk_err`` and
+when checking is enabled and the result's regenerated residues differ from the predicted ones, or the parities of
+``res_data`` differ from those predicted for it. For a result predicted to be an infinity or a NaN, which includes
+every compare with a NaN or an infinity operand, only r3 among the residues is compared. The parities are compared for
+every result and cover every bit of ``res_data``. ``chk_err`` is 0 for every result while checking is disabled. ``chk_err`` and
 ``chk_tag`` are meaningful only while ``chk_valid`` is high.
 
 
@@ -562,9 +563,21 @@ address reaches the register of its word. Any other word reads 0 and ignores wri
      - RO
      - 0
      - its regenerated r3 (exponent, sign and class)
+   * - 19
+     - residue
+     - RO
+     - 0
+     - its residue comparison differed
+   * - 20
+     - parity
+     - RO
+     - 0
+     - its port parity comparison differed
 
-The class codes, and the definition of both residues, are given in the Longspur-DFU Specification, section Residue
-check. For a result predicted to be an infinity or a NaN the r9 fields hold no meaningful value.
+The class codes, the definition of both residues and the parity groups are given in the Longspur-DFU Specification,
+section Residue check. For a result predicted to be an infinity or a NaN the r9 fields hold no meaningful value. While
+log_valid is 1, at least one of residue and parity is 1. A result flagged by its parity alone has equal predicted and
+regenerated r3, and equal r9 when it is predicted finite.
 
 .. list-table:: INJECT (0x010)
    :header-rows: 1
@@ -597,6 +610,12 @@ check. For a result predicted to be an infinity or a NaN the r9 fields hold no m
      - 0
      - 1 names a control bit instead, and field is ignored: index 0 the sign, 1 bit 0 and 2 bit 1 of the class
        code. An index above 2 inverts nothing.
+   * - 11
+     - port
+     - RW
+     - 0
+     - 1 names bit ``res_data[index]`` of the result port register instead, and control and field are ignored. An
+       index at or beyond 64 (decimal64) or 128 (decimal128) inverts nothing.
 
 .. list-table:: COMMAND (0x014)
    :header-rows: 1
@@ -624,11 +643,15 @@ and both bits may be set in one write.
 An armed injection inverts the named bit of the BCD result register of the next finite add, subtract or multiply result
 of the named format whose rounding stage comes 4 or more core cycles after the aclk edge that accepted the arm. A
 control bit (INJECT.control = 1) is inverted in the next add, subtract or multiply result of the named format under the
-same rule, whether that result is finite, an infinity or a NaN. The rounding stage of an issue in cycle t is the clock
-edge that ends cycle t + 10. The inverted value leaves on the result port in DPD and is seen by the check. A coefficient
+same rule, whether that result is finite, an infinity or a NaN, and so is a bit of the result port register
+(INJECT.port = 1), which is inverted one cycle after the rounding stage, as the encoded result is loaded into the port
+register. The rounding stage of an issue in cycle t is the clock edge that ends cycle t + 10. The inverted value leaves
+on the result port in DPD and is seen by the check: the residue comparison sees a coefficient, exponent or control bit,
+and the port parity comparison a port register bit. A coefficient
 bit that makes a digit code above 9, or an exponent bit that leaves the format's exponent range, gives a port value that
 is not a meaningful number. STATUS.inject_armed rises when the arm reaches the core domain, within 4 core cycles of the
-accepting edge, and falls when the injection is applied. An index beyond the field's width still uses up the arm on that
+accepting edge, and falls when the injection is applied, which for a port register bit is the rounding stage that
+chooses its result. An index beyond the field's width still uses up the arm on that
 result.
 
 The core-domain registers (STATUS, ERROR_COUNT, ERROR_LOG) are read as they stand just before the aclk edge that

@@ -288,17 +288,19 @@ The unit is one pipeline of fixed length. A stage register sK is loaded at the c
      - same
      - residue of the digits dropped by rounding, predicted result residues
    * - 11
-     - DPD encode into the result port register (s11)
+     - DPD encode into the result port register (s11), where a port injection's flip is applied
      - same
-     - regeneration from the BCD result register, first cycle (s11)
+     - regeneration from the BCD result register, first cycle (s11), and parity prediction from it into the
+       predicted parity register (s11)
    * - 12
      - result on the port
      - same
-     - regeneration, second cycle (s12)
+     - regeneration, second cycle (s12), and the parity of the result port register compared with the prediction
+       (s12)
    * - 13
      -
      -
-     - residue comparison into the check port register (s13)
+     - residue comparison, joined with the parity comparison, into the check port register (s13)
    * - 14
      -
      -
@@ -560,16 +562,79 @@ skipped when the predicted class is an infinity or NaN, because such a result ca
 covers. The skip follows the predicted class, never the result's own class flops, so a flipped class flop cannot switch
 the check off. The encoded result would not serve, because DPD does not carry digits at their binary weight. Of the
 10,000 single-bit changes of the 1,000 canonical declets, 640 give another canonical declet with the same value modulo
-9. The DPD encoder and the result port register are therefore outside the check.
+9. The DPD encoder and the result port register are therefore covered by a parity check of their own.
+
+Port parity check
+-----------------
+
+The DPD encoder and the result port register are checked by parity, which the reference names as the check for data
+that leaves a unit (sections I and VII). The encoded result is split into groups, and one parity bit is predicted for
+each group from the BCD result register. The predicted parities are loaded beside the result port register, from the
+same clock gate, and in cycle 12 they are compared with the parities of the port register's own outputs. Every
+single-bit error of the port register changes the parity of exactly one group, and so does every error of the encoder
+that changes an odd number of bits of one group. A mod-9 residue of the digits decoded from the port would cost a
+decoder and, as shown above, would miss some single-bit changes. A copy of the encoder would share its design faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Group
+     - Decimal128 result bits
+     - Decimal64 result bits
+   * - Declet k
+     - 10k + 9 to 10k, k = 0 to 10
+     - 10k + 9 to 10k, k = 0 to 4
+   * - Exponent continuation
+     - 121 to 110
+     - 57 to 50
+   * - Combination
+     - 126 to 122
+     - 62 to 58
+   * - Sign
+     - 127
+     - 63
+   * - Upper half
+     -
+     - 127 to 64
+
+A decimal128 result has 14 groups and a decimal64 result 9. The format of the result, as the rounding stage gives it,
+is registered with the predicted parities and selects the groups.
+
+The prediction is separate logic that reads the BCD result register and never the encoder. For a finite result:
+
+* A declet's parity is the exclusive OR of bit 0 of its three digits, of bits 1 and 2 of each digit whose bit 3 is 0,
+  and of the constant K. With L2, L1 and L0 the bit 3 of the high, middle and low digit, K is 1 when only L0 is set,
+  or when both L2 and L1 are set, and 0 otherwise. This follows from the DPD table, in which every bit of a small
+  digit and bit 0 of a large digit appear exactly once and the rest of the declet is constant for each combination
+  of large digits. A digit code above 9 has bit 3 set and is taken as a large digit, which is also how the encoder
+  treats it.
+* The exponent continuation parity is that of the low 12 (decimal128) or 8 (decimal64) bits of the biased exponent.
+* The combination parity is that of the exponent's two high bits, together with bit 0 of the leading digit when its
+  bit 3 is set (the leading 11 adds nothing) and with bits 2 to 0 of the leading digit otherwise.
+* The sign parity is the sign bit.
+
+An infinity has all declet, exponent continuation and combination parities 0 (combination 11110) and its sign as the
+sign parity. A NaN has the declet parities of its payload, taken from the coefficient by the same rule, an exponent
+continuation parity of 0 and a combination parity of 1 (11111). A compare result carries its 4-bit outcome in bits 3
+to 0 and zeros elsewhere, so only declet 0 has a parity, that of the outcome, whichever format the compare has. The
+upper half of a decimal64 result is predicted 0.
+
+The parity mismatch is registered in cycle 12 (s12) and joins the residue comparison of the same result in cycle 13,
+so the check flag keeps its cycle, 2 cycles after the result. A single-bit error of the predicted parity register
+flags a correct result. A flip of its format bit regroups the port bits, so it flags many correct results but not
+every one. Either can only raise a false flag, because hiding an error of the
+port register takes a second fault.
 
 Check enable and error log
 --------------------------
 
 The check flag ``chk_err`` is 1 when checking is enabled (CTRL.check_enable) and a compared residue differs (r3
-always, r9 only for a predicted finite result). Every result
+always, r9 only for a predicted finite result) or the port parity differs. Every result
 has exactly one check flag, whether checking is enabled or not, except across a core reset. When ``chk_err`` is 1,
 STATUS.error is set, ERROR_COUNT increments and saturates at 65535, and, if no error has been logged since the last
-clear, ERROR_LOG records the result's tag and its predicted and regenerated residues. With checking disabled the flag
+clear, ERROR_LOG records the result's tag, its predicted and regenerated residues, and which of the two checks
+differed. Both can differ for one result. With checking disabled the flag
 stays 0 and nothing is recorded. The error state lives in the core clock domain, because a one-cycle error pulse of the
 core clock can fall between two edges of the AXI clock. The fields are given in the Longspur-DFU Interface document,
 section Register map.
@@ -577,10 +642,12 @@ section Register map.
 Error injector
 --------------
 
-The injector exercises the check. Once armed, it inverts one bit of the BCD result register of the next add, subtract or
-multiply result of the chosen format, which must be finite for a coefficient or exponent bit. The flip is made at the D
-input of that register in ``dfu_round``, so both the DPD encoder and the regenerator see it. The flipped result leaves
-on the result port as a real fault would, and the check flags it 2 cycles later when checking is enabled.
+The injector exercises the check. Once armed, it inverts one bit of the BCD result register or of the result port
+register of the next add, subtract or multiply result of the chosen format, which must be finite for a coefficient or
+exponent bit. A flip of the BCD result register is made at its D input in ``dfu_round``, so both the DPD encoder and the
+regenerator see it, and the residue comparison flags it. A flip of the result port register is made at its D input in
+``dfu_pack``, after the encoder, so only the port parity check sees it. The flipped result leaves on the result port as
+a real fault would, and the check flags it 2 cycles later when checking is enabled.
 
 The bit is named by format, field and index. Coefficient bit 4k + j is bit j of decimal digit k, with digit 0 the least
 significant, giving 64 coefficient bits for decimal64 and 136 for decimal128. Exponent bit n is bit n of the binary
@@ -596,9 +663,18 @@ An index above 2 inverts nothing but still uses up the arm. After a class flip t
 flipped class from the register's flops: a finite value from its exponent and coefficient, an infinity with every
 trailing bit 0, and for class codes 2 and 3 a quiet NaN with its payload from the coefficient.
 
+The port field names bit n of the encoded result, the bit that leaves on ``res_data[n]``: 64 positions for decimal64
+and 128 for decimal128. Like a control injection it takes the next add, subtract or multiply result of the chosen
+format whether it is finite, an infinity or a NaN. The result is chosen at its rounding stage under the same rules as
+for the other fields, and its bit is inverted one cycle later, as the encoded result is loaded into the port register.
+An index at or beyond 64 (decimal64) or 128 (decimal128) inverts nothing but still uses up the arm. The port field
+takes precedence over the control field, which takes precedence over the field bit. A core reset discards a flip on
+its way to the port register with its result.
+
 An AXI reset cancels the injector: an armed injection, an arm accepted before the reset that is still crossing, and
-an arm that waits in the core domain for a core reset to end are dropped, and no injection is applied from the first
-core cycle of the AXI reset. For an arm this takes precedence over the core reset's rule that a request is carried out
+an arm that waits in the core domain for a core reset to end are dropped, and no result whose rounding stage ends
+after the clock edge at which the AXI reset is first sampled is chosen. A port flip chosen at that edge is still made
+one cycle later, in the first core cycle of the AXI reset. For an arm this takes precedence over the core reset's rule that a request is carried out
 after it. The injector's
 format, field and index return to their reset values with the rest of INJECT, so an injection that survived the reset
 would corrupt a bit that nobody chose.
@@ -720,6 +796,12 @@ The locked size setting is 76,000 cells, twice the 38,100 cells synthesized at D
 place of twice the estimate of 50,000 cells, so the estimate is corrected to the measured size and D stays at 16.
 Sign-off bounds the synthesized netlist at 1.5 times that setting (114,000 cells), and holds the die area to the
 frozen outline, between 14,035.0 um2 and 14,035.6 um2. The binding bound on size is the outline.
+
+Release 1.1 is an ECO inside the same outline. Its port parity check and injector field add 30 flip-flops and 486
+synthesized cells (38,590 in all) and 75.6 um2 of synthesized area, which raises the starting utilization from 46.47%
+to 47.03% of the frozen core. The outline cannot grow without moving the pins that the top level has placed, so the
+46% of the sizing rule is missed by 1.03 points in release 1.1, and the floorplan check holds release 1.1 to 47%
+instead. The placed utilization with taps, buffers and scan stays far below the routing limit (52.6% against 75%).
 
 Floorplan
 ---------
@@ -934,8 +1016,11 @@ Known gaps
      - An error in the storage or DPD decoding of such an operand is not detected, because its residues are regenerated
        from the decoded operand. A pair written with both half-enables in one writeback is not affected.
    * - DPD encoder and result port register
-     - Outside the check, because the regenerator reads the BCD result register and DPD cannot be checked by mod 9
-       (640 of 10,000 single-bit declet changes keep the residue).
+     - Covered by the port parity check, one parity bit a group. An encoder error that changes an even number of bits
+       of one group (two bits of one declet, say) keeps every parity and is not detected. Release 1.0 had no such check,
+       so an error there reached the core unflagged.
+   * - Result tag and flags at the port
+     - ``res_tag`` and ``res_flags`` are registered with the result but are covered by neither check.
    * - Infinities and NaNs
      - Skip the r9 comparison, including every compare with a NaN or an infinity operand, so a NaN payload is not
        checked. Their sign and class are checked through r3.
