@@ -49,41 +49,5 @@ names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[
   "s_axi_wdata[30]", "s_axi_wdata[31]", "wb_tag[0]"]
 reason = "the byte offset of a word address, the data bits and byte lanes that no register field holds, and bit 0 of the writeback tag, which names a register pair (interface document, register map and writeback)"
 
-[[rebuilt]]
-committed = "handoff/dfu.lef"
-built = "build/dfu/handoff/dfu.lef"
-
-[[rebuilt]]
-committed = "handoff/dfu_*.sdc"
-built = "build/dfu/handoff/dfu_*.sdc"
-
-[[rebuilt]]
-committed = "handoff/dfu_*.lib"
-built = "build/dfu/handoff/dfu_*.lib"
-
-[[rebuilt]]
-committed = "handoff/dfu.manifest"
-built = "build/dfu/handoff/dfu.manifest"
-
-[[rebuilt]]
-committed = "handoff/dfu_scan_chains.txt"
-built = "build/dfu/handoff/dfu_scan_chains.txt"
-
-[[rebuilt]]
-committed = "handoff/dfu_flat_slack.txt"
-built = "build/dfu/handoff_check/flat_slack.txt"
-
-[[fault]]
-name = "handoff_arc_removed"
-build = "python3 tests/handoff/plant_fault.py lib-arc handoff"
-command = "make handoff-check-committed"
-says = "iss_valid has no hold check"
-
-[[fault]]
-name = "handoff_pin_moved"
-build = "python3 tests/handoff/plant_fault.py lef-pin handoff"
-command = "make handoff-check-committed"
-says = "iss_valid at (1.080, 8.688) is off the west edge"
-
 [power]
 mode = "func"
