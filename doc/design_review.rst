@@ -255,3 +255,66 @@ R28. The runs named are in the run table.
        issue tag chain (at the checker) lie in more than one piece. Moving the macros with more read loads to the
        upper row saved 0.7% of wire but added 269 hold cells, so the floorplan was kept.
      - run record of ``hold-3`` and ``macro-rows``
+
+Review of release 1.0 and of the release 1.1 change
+===================================================
+
+Release 1.0 was read against the requirements' rule that the checker regenerates the residues from the result, which
+gave R29. The change that fixes it, the port parity check of release 1.1, was then read against the specification
+before its layout, in a separate review that had no part in writing it, which gave the rows from R30 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R29
+     - The residues are regenerated from the BCD result register, so the DPD encoder and the result port register lie
+       outside the check. A single-bit upset of the port register, the commonest fault there, reaches the core
+       unflagged, and mod 9 of the encoded declets would miss 640 of the 10,000 single-bit declet changes.
+     - high
+     - Release 1.1 predicts one parity bit for each declet and each of the sign, combination and exponent
+       continuation fields from the BCD result register, by logic of its own, carries them beside the port register
+       and compares them with the parities of its outputs in cycle 12. The mismatch joins ``chk_err`` of the same
+       result, 2 cycles after it. INJECT.port inverts any of the 64 or 128 encoded bits after the encoder, and
+       ERROR_LOG says which check differed.
+     - bench run ``inject`` (every port register bit of both formats on finite results, infinities and NaNs); unit
+       bench ``port_check`` (the prediction against the encoder for all 4,096 digit codes, and the check failing on
+       an encoder with one output bit stuck)
+   * - R30
+     - A port flip chosen by a result whose rounding stage ends at the aclk edge that first samples an AXI reset is
+       made one cycle later, in the first core cycle of the reset. The interface's reset table allows it, while the
+       specification said that no injection is applied from that cycle, and the bench accepted either outcome.
+     - medium
+     - The specification now says that no result rounding after that edge is chosen and that a flip chosen at the edge
+       is still made. The RTL is unchanged.
+     - bench run ``axi_reset``, which requires the flip at that edge
+   * - R31
+     - The register map said that a result flagged by its parity alone has equal predicted and regenerated residues.
+       A port flip on a NaN or infinity result (a decimal64 qNaN with payload 7 plus 1, flipped at bit 0) logs
+       different r9, which is not compared for such results.
+     - low
+     - The text says equal r3, and equal r9 when the result is predicted finite.
+     - bench run ``inject``, whose log check skips r9 for infinities and NaNs
+   * - R32
+     - The specification rejected a residue of the encoded bits because it would miss single-bit changes, which holds
+       only for the digits decoded from the port. A residue of the encoded bits at their binary weight sees every
+       single-bit change.
+     - low
+     - The text names a residue of the decoded digits, and the count of 640 was repeated by the review.
+     - text only
+   * - R33
+     - The interface's check paragraph, "only the residue of the exponent, sign and class is compared" for an infinity
+       or NaN, could be read as no parity check on those results.
+     - low
+     - The text says that only r3 among the residues is compared and that the parities are compared for every result.
+     - bench run ``inject``, port flips on infinities and NaNs flagged
+   * - R34
+     - The sentence on a flip of the predicted parity register's format bit was not grammatical English.
+     - low
+     - Rewritten.
+     - text only

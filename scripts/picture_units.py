@@ -23,6 +23,7 @@ COLORS = {
     "checker": 0xc9a6ff,
     "axi_regs": 0x8c5a2b,
     "issue": 0xe040c0,
+    "parity": 0x00e0ff,
     "clock": 0x000000,
     "hold": 0x8a8a8a,
     "scan": 0x6b6b00,

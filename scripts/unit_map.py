@@ -19,6 +19,7 @@ UNITS = [
     ("checker", "checker"),
     ("axi_regs", "AXI registers"),
     ("issue", "issue and port registers"),
+    ("parity", "port parity check"),
     ("clock", "clock tree"),
     ("hold", "hold buffers"),
     ("scan", "scan lockups and enable"),
@@ -26,10 +27,14 @@ UNITS = [
     ("fill", "fill cells"),
 ]
 LABELS = dict(UNITS)
-LOGIC_UNITS = [key for key, _ in UNITS[:13]]
+LOGIC_UNITS = [key for key, _ in UNITS[:14]]
+# units that a design may lack: the port parity check came with release 1.1
+OPTIONAL_UNITS = {"parity"}
 
-MODULE_PREFIXES = {f"u_{key}.": key for key in LOGIC_UNITS if key not in ("residue", "issue")}
+MODULE_PREFIXES = {f"u_{key}.": key for key in LOGIC_UNITS if key not in ("residue", "issue", "parity")}
 PORT_REGISTER = re.compile(r"^(u_issue\.|iss_\w+_q[\[$]|wb_\w+_q[\[$]|reset\$|areset\$)")
+# the predicted parities, the mismatch and the port flip that the injector carries to the port register
+PARITY_REGISTER = re.compile(r"^(u_pack\.s11_parity|u_checker\.s12_parity_mismatch|u_round\.s10_port_)")
 
 # registers that capture a residue generator's output, whose data cones are the generators
 RESIDUE_REGISTERS = [
@@ -277,6 +282,8 @@ class Design:
 def named_unit(name):
     if PORT_REGISTER.match(name):
         return "issue"
+    if PARITY_REGISTER.match(name):
+        return "parity"
     for prefix, unit in MODULE_PREFIXES.items():
         if name.startswith(prefix):
             return unit
@@ -409,7 +416,7 @@ def assign_units(design):
 
     # a renamed module or capture register would leave its unit empty
     for key in LOGIC_UNITS:
-        if key != "residue" and not any(unit[name] == key for name in sequential):
+        if key != "residue" and key not in OPTIONAL_UNITS and not any(unit[name] == key for name in sequential):
             raise MapError(f"no register is named for unit {key}")
     for pattern in RESIDUE_REGISTERS:
         if not any(re.match(pattern + r"[\[$]", name) for name in sequential):

@@ -146,7 +146,7 @@ def report(design, owners, args):
     # split units
     out.append(f"Pieces: groups of {args.piece_bin:g} um bins that touch, each with at least "
                f"{args.piece_share:.0%} of the unit's cells")
-    for key, label in unit_map.UNITS[:13]:
+    for key, label in unit_map.UNITS[:14]:
         points = [centers[name] for name in members[key]]
         if not points:
             continue
