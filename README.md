@@ -18,6 +18,15 @@ Multiplies branch north from the operand decoders into the multiple generator an
 north band, and rejoin the rounder through the final adder, while the residue generators sit beside the wide
 registers that feed them.
 
+**Release 1.1 (in progress)** is a functional ECO of release 1.0 that brings the DPD encoder and the result port
+register into the check: one parity bit for each declet and field of the encoded result, predicted from the BCD result
+register, is compared with the port register's output, and its mismatch joins `chk_err` of the same result. Its RTL,
+model and test changes are the patch `eco/dfu-1.1.patch`, which `make` applies to a copy of the release 1.0 sources,
+and `signoff/dfu_eco.toml` signs it off with the same limits and a frozen check of the release 1.0 interface. Landed:
+the patch, its specification, the ECO layout with the pins of release 1.0, the hand-off views rebuilt from it, and the
+integration notes. Open: the whole sign-off from a clean clone and the release run. Until then release 1.0 below is
+the released design, at the tag `v1.0`.
+
 **Release 1.0 is commit `802f1b4`.** From a clean clone of it with an empty build folder, `make signoff` with the
 release bars (`signoff run signoff/dfu.toml --release`, run `release-1.0`) gave SIGNOFF PASS with nothing open: 31
 checks passed, the recorded figures and the 10 committed hand-off views equal to the rebuilt ones. Its figures are
@@ -69,23 +78,26 @@ The test command is
 
     make ci
 
-It runs the reference model's self-test, the unit benches and the testbench under the simulator, the function checks of sign-off (lock,
-design, bench, coverage, mutants), synthesis and the flow through detailed placement, the check of constraints,
-macros and supplies on the placed design, the equivalence proof of the synthesized netlist against the RTL, early
-sign-off on the placed DEF, and the project's own checks of the floorplan and scan targets, scan shift, scan capture,
-four-state reset and SLVT share, and the hand-off check on the committed views.
+It applies the release 1.1 patch to a copy of the sources and runs, on that copy, the reference model's self-test,
+the unit benches and the testbench under the simulator, synthesis and the flow through detailed placement, the check
+of constraints, macros and supplies on the placed design, the equivalence proof of the synthesized netlist against
+the RTL, and the project's own checks of the floorplan and scan targets, scan shift, scan capture, four-state reset,
+SLVT share and the hand-off views as committed. Beside the flow it runs the function checks of sign-off (lock, design,
+bench, coverage, mutants), then early sign-off on the placed DEF, and the lock of the release 1.0 configuration.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS, with the ECO round and the hand-off views, runs the
-project's own clock, floorplan, scan, hand-off, reset and SLVT checks on the final layout and then the whole sign-off.
-`make handoff` writes GDS, LEF, Liberty of both modes at SS and FF, netlist, SPEF, SDC and the scan chain description
-into `build/dfu/handoff/`, `make handoff-update` copies the text views and a manifest of the others into `handoff/`,
-where they are committed, and `make handoff-check` reads them as the core's top level would. Every stage
-writes its database and DEF under `build/dfu/` and is redone only when the content of its inputs changes.
+`make signoff` rebuilds the release 1.0 layout from this checkout, whose pins and outline the frozen check compares
+with, and every stage of the patched design from a clean checkout to GDS, with the ECO round and the hand-off views. It
+runs the project's own clock, floorplan, scan, hand-off, reset and SLVT checks on the final layout and then the whole
+sign-off (`signoff run signoff/dfu_eco.toml`). `make eco-TARGET` runs any target of the patched copy (`make
+eco-final`, `make eco-bench`), with its results in `build/dfu_eco/`; `make eco-handoff-update` copies its text views
+into `handoff/`, where they are committed, and `make eco-pins-update` writes `eco/dfu-1.0-pins.def` from the release
+1.0 layout. The plain targets (`make final`, `make handoff`) build release 1.0 into `build/dfu/`. Every stage writes
+its database and DEF and is redone only when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed off), the ASAP7
 platform of the OpenROAD flow scripts in `$FLOW_HOME`, OpenROAD for the pictures, KLayout's Python module for the GDS,
-Verilator, Python 3 and the team's synthesis, place-and-route, simulation and equivalence tools. Which tool runs each
-step, and their versions, are in [tools/README.rst](tools/README.rst).
+Verilator, Python 3, `patch` and the team's synthesis, place-and-route, simulation and equivalence tools. Which tool
+runs each step, and their versions, are in [tools/README.rst](tools/README.rst).
 
 ## Layout of the repository
 
@@ -99,7 +111,8 @@ step, and their versions, are in [tools/README.rst](tools/README.rst).
 | `flow/` | the layout stages in OpenROAD's commands |
 | `scripts/` | the project's own checks and the flow's supporting scripts |
 | `tools/` | everything that names the team's tools |
-| `handoff/` | the committed hand-off views (abstract, Liberty, constraints, scan chains) and the manifest of the GDS, netlist and SPEF |
-| `signoff/` | sign-off configuration, the locked limits, the bump feed points and the list of open items |
+| `eco/` | the release 1.1 patch of release 1.0, and the pins and outline of the release 1.0 layout that it keeps |
+| `handoff/` | the committed hand-off views of release 1.1 (abstract, Liberty, constraints, scan chains) and the manifest of the GDS, netlist and SPEF |
+| `signoff/` | sign-off configurations of release 1.0 (`dfu.toml`) and release 1.1 (`dfu_eco.toml`), the locked limits, the bump feed points and the list of open items |
 | `doc/` | specification, interface reference, integration notes, verification and design review |
 | `runs/` | the table of runs, sign-off's recorded figures and a record of each run that decided something |
