@@ -48,18 +48,19 @@ The GDS, the netlist and the SPEF are not committed: ``handoff/dfu.manifest`` gi
 Each timing view was written in a session with that corner alone, from constraints without a driving cell on the
 inputs, so the top's own drivers are not counted twice. The clock pins carry the block's insertion delay as clock tree
 path arcs. The cell area is the die's, 14,035.291 um2, and the leakage is the block's own at that corner
-(1,064 uW at SS, 551 uW at FF, from the layout of run ``hold-3``). Every pin is related to VDD and VSS.
+(1,082 uW at SS, 553 uW at FF, from the layout of release 1.1). Every pin is related to VDD and VSS.
 
 The arcs carry no on-chip variation. The block was signed off with 5% on every cell and net, and a top must derate the
 block's cell as it derates its own: without that derate the output arcs read about 15 ps optimistic at SS, in setup
 and in hold.
 
-``make handoff-check`` reads the views as the top would. It holds the abstract to the die, to the pin edges and to the
+``make handoff-check`` (for release 1.1 ``make eco-handoff-check``, which ``make signoff`` runs) reads the views
+as the top would. It holds the abstract to the die, to the pin edges and to the
 pin shapes of the DEF and the GDS, and times ``tests/handoff/dfu_wrapper.v``, a register of the top at every port,
 through each Liberty view against the flat netlist with its SPEF. The budgets are those of the Specification, and the
 view must come within 15 ps of the flat setup slack and 5 ps of the flat hold slack for each port class. On the final
-layout every class agrees within 1.0 ps except the AXI inputs' setup, where the view is 12.6 ps more pessimistic at SS
-and 6.8 ps at FF. The cause was not found.
+layout of release 1.1 every class agrees within 1.3 ps except the AXI inputs' setup, where the view is 9.4 ps more
+pessimistic at SS and 5.0 ps at FF (12.6 ps and 6.8 ps in release 1.0). The cause was not found.
 
 Outline and pins
 ================

@@ -236,10 +236,10 @@ Check
 For an issue in cycle t, ``chk_valid`` is high in cycle t + 14, two cycles after its result, with ``chk_tag`` equal to
 the result's tag. Every result has exactly one check flag, except across a core reset (see Resets). ``chk_err`` is 1
 when checking is enabled and the result's regenerated residues differ from the predicted ones, or the parities of
-``res_data`` differ from those predicted for it. For a result predicted to be an infinity or a NaN, which includes
-every compare with a NaN or an infinity operand, only r3 among the residues is compared. The parities are compared for
-every result and cover every bit of ``res_data``. ``chk_err`` is 0 for every result while checking is disabled. ``chk_err`` and
-``chk_tag`` are meaningful only while ``chk_valid`` is high.
+``res_data`` differ from those predicted for it. For a result predicted to be an infinity or a NaN, which includes every
+compare with a NaN or an infinity operand, only r3 among the residues is compared. The parities are compared for every
+result and cover every bit of ``res_data``. ``chk_err`` is 0 for every result while checking is disabled. ``chk_err``
+and ``chk_tag`` are meaningful only while ``chk_valid`` is high.
 
 
 AXI4-Lite

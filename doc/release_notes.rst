@@ -1,13 +1,114 @@
-==============================
-Longspur-DFU Release Notes 1.0
-==============================
+==========================
+Longspur-DFU Release Notes
+==========================
+
+Release 1.1
+===========
+
+Release 1.1 is the first functional ECO of ``dfu`` after its hand-off: a parity check over the DPD encoder and the
+result port register, which release 1.0 left outside the check, and an injector field that inverts one bit of the
+result port register. The interface to the top level does not move: ports, pins, pin order and outline are those of
+release 1.0, which sign-off's frozen check proves, and the abstract is byte-equal. The README names the commit of the
+release and the run that passed the release bars on it.
+
+Contents
+--------
+
+* Everything of release 1.0 below, unchanged: the RTL, scripts and tests of release 1.0 stay as they were, so that
+  ``make`` still rebuilds its layout, the start of the frozen check.
+* ``eco/dfu-1.1.patch``: the RTL of the port parity check (``dfu_parity_predict``, ``dfu_parity_check`` and the
+  changes to ``dfu_round``, ``dfu_pack``, ``dfu_checker``, ``dfu_axi_regs`` and ``dfu``), the reference model and
+  testbench for it, the unit bench ``port_check``, and the floorplan and scan reorder steps of the ECO layout. ``make``
+  applies it to a copy of the sources in ``build/dfu_eco/src``.
+* ``eco/dfu-1.0-pins.def``: the pins, rows and outline of the release 1.0 layout, which the patched floorplan keeps.
+* ``signoff/dfu_eco.toml``: the sign-off configuration of release 1.1, with the same limits, the frozen check and the
+  goal of 192 port register bits injected and flagged.
+* The hand-off views of release 1.1 in ``handoff/``, and the Integration Notes' section on what changed for the top.
+
+Changes for the top level
+-------------------------
+
+* ``chk_err`` is also 1 when the parity of ``res_data`` differs from its prediction, 2 cycles after the result as
+  before.
+* ERROR_LOG bit 19 (residue) and bit 20 (parity) say which check differed. INJECT bit 11 (port) names a bit of the
+  result port register.
+* The block was placed and routed again. The timing views changed by up to 42 ps of setup slack on the input classes,
+  and every class keeps its budget (Integration Notes, section Changes from release 1.0). The scan chains hold 6,368
+  flip-flops.
+
+Sign-off
+--------
+
+The design of this release was signed off in run ``signoff-1.1`` (commit ``14ba07d``, SIGNOFF PASS, 31 checks) from a
+clean clone, with the release 1.0 layout rebuilt beside it as the start of the frozen check. The layout is byte-equal
+to the one from which the views were committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (``signoff-1.1``)
+     - Release 1.0 (``signoff-full7``)
+   * - Setup, func, SS
+     - +54.4 ps
+     - +50.1 ps
+   * - Hold, FF
+     - +12.1 ps
+     - +9.9 ps
+   * - Clock insertion and skew, SS
+     - 228.2 ps and 17.7 ps
+     - 225.2 ps and 19.7 ps
+   * - Static drop, VDD and VSS
+     - 1.44% and 1.31% at 22.3 mW
+     - 1.66% and 1.30% at 22.1 mW
+   * - Size
+     - 38,586 synthesized cells, 6,276 um2 of cells, 47.03% starting utilization
+     - 38,100, 6,180 um2, 46.47%
+   * - Frozen check
+     - ports, pins, pin order and outline unchanged; 2,651 cells added, 2,020 removed, 40,356 moved
+     - (the start)
+   * - Function
+     - 10 bench runs, 100% of 1,108 lines and 426 branches, gatesim on both netlists, mutants 28 of 30 and 20 of 20
+     - the same, 1,076 lines and 419 branches
+   * - Injection
+     - 224 coefficient and exponent positions, 6 control positions and 192 port register positions, 0 missed
+     - 224 and 6 positions, 0 missed
+
+The GDS, the netlist and the SPEF are rebuilt by ``make eco-layout`` (SHA-256 in ``handoff/dfu.manifest``: dfu.gds
+``17f0471e1718fc37``, 68,771,678 bytes; dfu.v ``3188ec53ac94d841``, 5,381,805 bytes; dfu.spef ``6f351cceb17b624c``,
+44,106,353 bytes). The text views (first 16 digits of SHA-256): dfu.lef ``11edbfa11aa5d55b``, equal to release 1.0's;
+dfu_func_slow.lib ``30acf35e4de8c214``; dfu_func_fast.lib ``74492255ae84aa49``; dfu_shift_slow.lib ``a0c0fd12d0aee982``;
+dfu_shift_fast.lib ``e7237ea168dc6832``; dfu_func.sdc ``d89e8c01b742bc1b``; dfu_shift.sdc ``5644fd9b48d16eb6``;
+dfu_scan_chains.txt ``e777ec2657cb2dc3``.
+
+Open and weak items
+-------------------
+
+* Every item of release 1.0 below still stands, except that the DPD encoder and the result port register are now
+  checked.
+* An encoder error that changes an even number of bits of one parity group passes, and ``res_tag`` and ``res_flags``
+  at the port are covered by neither check.
+* The starting utilization is 47.03% in the outline frozen at 46% for release 1.0, 1.03 points over the
+  Specification's target, because an ECO cannot grow the outline. The floorplan check holds release 1.1 to 47%.
+* The ECO placed the unchanged logic again, so 40,356 cells moved and 1,911 hold cells stand against 1,741. Hold
+  repair gave the input paths more delay than they need (up to 42 ps of setup slack given back at the input ports,
+  hold at FF up to 51 ps), and no ECO round takes it back.
+* The same two mutants as in release 1.0 survive sign-off's draw. The reset of the port flip register changes no
+  port, so a mutant there would be caught only by the RTL assertion ``port_flip_only_with_result``.
+* Encoder faults, the decimal64 upper-half group, a flip of the predicted parity register and both checks differing
+  on one result are tested in the unit bench and the model only, because the single-bit injector cannot make them.
+
+Release 1.0
+===========
+
 
 Release 1.0 is the first hand-off of ``dfu`` to the core's top level: the residue-checked decimal floating-point unit,
 hardened flat as one ASAP7 macro at 960 MHz, signed off at the Specification's targets. The README names the commit
 of the release and the run that passed the release bars on it.
 
 Contents
-========
+--------
 
 * The RTL (``rtl/``), the self-checking testbench (``tb/``), the reference model (``model/``), the unit benches and the
   benches of the scan and reset checks (``tests/``).
@@ -17,7 +118,7 @@ Contents
 * The Specification, the Interface document, the Verification document, the Design Review and the run records.
 
 Sign-off
-========
+--------
 
 The design of this release was signed off in run ``signoff-full7`` (commit ``c566f91``, SIGNOFF PASS, 30 checks) from a
 clean clone, and the later commits up to the release change documents, run records and pictures only.
@@ -45,11 +146,11 @@ clean clone, and the later commits up to the release change documents, run recor
        finite result flagged (224 positions, 0 missed)
 
 Hand-off views
-==============
+--------------
 
-The text views are committed in ``handoff/``, and sign-off proves each equal to the one rebuilt from the release. The
-GDS, the netlist and the SPEF are rebuilt by ``make handoff``, and ``handoff/dfu.manifest`` holds their size and
-SHA-256, shortened here to 16 digits.
+The text views of release 1.0 are those of ``handoff/`` at the tag ``v1.0``, where sign-off proved each equal to the one
+rebuilt from the release. The GDS, the netlist and the SPEF are rebuilt there by ``make handoff``, and
+``handoff/dfu.manifest`` holds their size and SHA-256, shortened here to 16 digits.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +194,7 @@ SHA-256, shortened here to 16 digits.
      - the 12 scan chains in shift order
 
 Open and weak items
-===================
+-------------------
 
 * The residue check has the gaps that the Specification's Known gaps section lists: an operand read in the other
   format, the DPD encoder and result register, NaN payloads, the datapath's sign, class and overflow decisions, the

@@ -671,13 +671,12 @@ An index at or beyond 64 (decimal64) or 128 (decimal128) inverts nothing but sti
 takes precedence over the control field, which takes precedence over the field bit. A core reset discards a flip on
 its way to the port register with its result.
 
-An AXI reset cancels the injector: an armed injection, an arm accepted before the reset that is still crossing, and
-an arm that waits in the core domain for a core reset to end are dropped, and no result whose rounding stage ends
-after the clock edge at which the AXI reset is first sampled is chosen. A port flip chosen at that edge is still made
-one cycle later, in the first core cycle of the AXI reset. For an arm this takes precedence over the core reset's rule that a request is carried out
-after it. The injector's
-format, field and index return to their reset values with the rest of INJECT, so an injection that survived the reset
-would corrupt a bit that nobody chose.
+An AXI reset cancels the injector: an armed injection, an arm accepted before the reset that is still crossing, and an
+arm that waits in the core domain for a core reset to end are dropped, and no result whose rounding stage ends after the
+clock edge at which the AXI reset is first sampled is chosen. A port flip chosen at that edge is still made one cycle
+later, in the first core cycle of the AXI reset. For an arm this takes precedence over the core reset's rule that a
+request is carried out after it. The injector's format, field and index return to their reset values with the rest of
+INJECT, so an injection that survived the reset would corrupt a bit that nobody chose.
 
 Resets
 ======

@@ -7,6 +7,11 @@ specification, and by sign-off's function and logic checks on the RTL and on the
 RTL authors' unit benches and the project's own scan and reset checks add to this. Figures below name the run that
 gave them.
 
+Release 1.1 changes the model, the testbench and the unit benches with the RTL, in the patch ``eco/dfu-1.1.patch``,
+and every check below runs on the patched copy (``make ci``, ``make signoff``). The testbench and model changes were
+written from the Specification by another author than the RTL change, and the change was read against the
+Specification before its layout (Design Review, R30 to R34).
+
 Reference model
 ===============
 
@@ -22,7 +27,12 @@ errors in the sign or exponent of L, R, multiply operands, infinities and NaNs a
 are all flagged through the storage term, and a finite operand turned special is flagged exactly when its exponent
 differs modulo 3 from the new class code. The rule for reads within 2 cycles of a writeback is checked case by case.
 Copies of the model that take the sign from the result, or an exponent residue from the stored r3, fail these tests.
-72,450 checks passed, 0 failed, at commit ``671f976``.
+For release 1.1 it also checks the port parity prediction against the model's encoder for all 4,096 digit codes and
+for the combination, continuation and sign groups of every leading digit and both formats, that no clean result of
+any vector file or of 6,000 random draws mismatches, that every single-bit flip of the encoded result does, and the
+log bits of every kind of injection. Copies with the constant of the declet rule left out, or with a declet bit stuck,
+fail them, and two flips in one declet pass, as the Specification's Known gaps state. 397,872 checks passed, 0 failed,
+in the CI run of commit ``8da17d0``.
 
 .. list-table:: Vector files in tests/cases
    :header-rows: 1
@@ -80,10 +90,15 @@ fails the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
      - back-to-back decimal64 multiplies; ``mul_interval_cycles``, ``mul_latency_cycles``, ``mul_digits_per_pass``
    * - inject
      - 2,024 injections at 224 bit positions, every coefficient bit under digit values 0 to 9 and every exponent
-       bit, each flagged within the bound with the error log's residues as predicted; then 87 injections of the sign
-       and class bits into finite results of every exponent residue and sign (3 + 4 among them), infinities and NaNs,
-       each flagged, and control indices above 2 that invert nothing; ``inject_cases``, ``inject_control_cases``,
-       ``inject_missed``, ``check_delay_cycles``
+       bit, each flagged within the bound with the error log's residues as predicted and its residue bit set; then 87
+       injections of the sign and class bits into finite results of every exponent residue and sign (3 + 4 among
+       them), infinities and NaNs, each flagged, and control indices above 2 that invert nothing; then 576 port
+       injections, every one of the 64 decimal64 and 128 decimal128 bits of the result port register on a finite
+       result, an infinity and a NaN, with the field and control bits set at random under the port bit. Each port
+       injection must leave exactly that bit inverted on ``res_data``, be flagged 2 cycles after the result and log
+       the parity bit alone with equal residues (r9 compared for finite results only), and indices at or beyond the
+       width must invert nothing and use up the arm; ``inject_cases``, ``inject_control_cases``,
+       ``inject_port_cases``, ``inject_missed``, ``check_delay_cycles``
    * - vectors
      - every directed vector file
    * - random
@@ -97,18 +112,24 @@ fails the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
        reads within 2 cycles of a writeback; ``stale_rule_misses``
    * - axi
      - every register, reset values, byte strobes, unmapped addresses, a read and a write in one cycle, clear, arm,
-       check enable off, and back-to-back writes and reads with the ready held high, lowered after each response or
-       raised late. In every run a monitor fails a response valid that is high when no accepted request awaits it.
+       check enable off, INJECT.port and the read-only ERROR_LOG bits 19 and 20, a port injection with checking off
+       (on the port, not flagged or logged) and on, and back-to-back writes and reads with the ready held high, lowered
+       after each response or raised late. In every run a monitor fails a response valid that is high when no
+       accepted request awaits it.
    * - core_reset
      - rst_n alone in mid-traffic with a pending request, then an issue and an AXI access in the first cycle after it;
        an arm accepted in the first aclk cycle of the reset (reset starting on and between aclk edges) and one
        presented during it, each carried out exactly once after the reset; a core reset of a single cycle over
        back-to-back decimal64 multiplies, with an arm accepted in the cycle before it, whose injection must land on the
-       first result issued after the reset and not on a discarded multiply
+       first result issued after the reset and not on a discarded multiply; a port injection armed across a core reset,
+       and a core reset 10, 11 and 12 cycles after the issue of a result that carries a port flip (discarded with its
+       result at 10 and 11, on the port at 12)
    * - axi_reset
      - s_axi_aresetn alone in mid-traffic with a pending arm and clear, then an AXI access in the first aclk cycle after
        it; an armed decimal128 exponent injection cancelled by the reset, with clean results after it, an arm at the
-       reset edge cancelled while its clear is carried out, and the injection at the reset edge itself
+       reset edge cancelled while its clear is carried out, and the injection at the reset edge itself; an armed port
+       injection cancelled, INJECT read as 0 in the first aclk cycle after the reset, and a port injection of a result
+       rounding at the reset edge, whose flip must be made (Design Review R30)
    * - illegal
      - every reserved opcode and rounding direction
 
@@ -140,6 +161,9 @@ fails the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - inject_control_cases
      - 6
      - no limit (the bench's own figure)
+   * - inject_port_cases
+     - 192
+     - at least 192 (the goal of release 1.1's configuration)
    * - stale_rule_misses
      - 0
      - no limit (the bench's own figure; the run fails on any miss)
@@ -149,6 +173,14 @@ fails the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 Sign-off function and logic checks
 ==================================
+
+In the whole sign-off run ``signoff-1.1`` of release 1.1 the bench passed all ten runs, coverage reached 1,108 of 1,108
+lines and 426 of 426 branches, gatesim passed every run on the synthesized and on the final netlist, and the final
+netlist was proved equal to the synthesized one and to the RTL (all but 5 of 19,872 compare points by proof, the rest
+over 64 random runs of 20,000 cycles). The mutant check caught 28 of 30 (one more proved equivalent) and 20 of 20 in
+control logic. Its draw included mutants of the new logic, a term of the declet rule in ``dfu_parity_predict`` and a
+group parity in ``dfu_parity_check``, and the bench caught both. The two survivors are those of release 1.0 below.
+The paragraphs below give the figures of release 1.0.
 
 In the whole sign-off run ``signoff-full7`` the bench passed all ten runs, coverage reached 1,076 of 1,076 lines and
 419 of 419 branches, and gatesim passed every run on the synthesized and on the final netlist from three random starts
@@ -181,20 +213,25 @@ Unit benches and own checks
 ===========================
 
 ``tests/unit/`` holds the RTL authors' benches of DPD decode and encode, the register file, the AXI registers, the add
-path, the multiply array, the rounder and the checker. ``make unit`` writes their vector files and runs all seven, and
-CI runs it. ``make scan-shift`` shifts a pattern through all 12 chains of the placed netlist, ``make reset-x`` runs
-the four-state reset of the synthesized netlist and the RTL, and ``make slvt-share`` counts the SLVT cells.
-``make scan-shift-final`` shifts through the chains of the final layout, whose order changes after the clock tree.
+path, the multiply array, the rounder, the checker and, from release 1.1, the port parity check. ``make unit`` writes
+their vector files and runs all eight, and CI runs it. The port_check bench compares the prediction with the parity of
+the real encoder for all 4,096 digit codes in every declet of both formats, as finite and NaN payload, never flags
+20,000 random clean results of every kind, flags every single-bit flip of the port register for finite, infinite, NaN
+and compare results of both formats, and shows the check flagging every affected result with one encoder output bit
+forced to 0 or 1 (7 bits of 110, each way). With ``+break_prediction`` it must fail, and was seen to (22,552 errors).
+``make scan-shift`` shifts a pattern through all 12 chains of the placed netlist, ``make reset-x`` runs the four-state
+reset of the synthesized netlist and the RTL, and ``make slvt-share`` counts the SLVT cells. ``make scan-shift-final``
+shifts through the chains of the final layout, whose order changes after the clock tree.
 
 ``make scan-capture`` loads 32 random states through the 12 chains of the placed netlist, gives one capture edge with
 ``scan_en`` low, both resets inactive and random values on the other inputs, and unloads the chains. Every one of the
-6,338 flip-flops must unload the next state that the synthesized netlist computes from the same state, which a
-separate simulation sets by instance name. The captures alternate between an edge of both clocks and one of ``clk``
-alone, because ``aclk`` rises with every second edge of ``clk``. The read data of the four register file macros is
-forced to the same random value in both simulations across the capture edge, and their rows are not loaded. CI runs the
-check on the placed design and ``make signoff`` on the final one. It was seen to fail with one scan hop broken
-(``SCAN_DAMAGE=chain``, 11,940 mismatches) and with one flip-flop's capture path broken (``SCAN_DAMAGE=capture``,
-11 mismatches).
+6,368 flip-flops (6,338 in release 1.0) must unload the next state that the synthesized netlist computes from the same
+state, which a separate simulation sets by instance name. The captures alternate between an edge of both clocks and one
+of ``clk`` alone, because ``aclk`` rises with every second edge of ``clk``. The read data of the four register file
+macros is forced to the same random value in both simulations across the capture edge, and their rows are not loaded. CI
+runs the check on the placed design and ``make signoff`` on the final one. It was seen to fail with one scan hop broken
+(``SCAN_DAMAGE=chain``, 11,940 mismatches) and with one flip-flop's capture path broken (``SCAN_DAMAGE=capture``, 11
+mismatches).
 
 ``make handoff-check`` reads the hand-off views as the core's top level would. It holds the abstract to the die size,
 the pin edges of the Interface document, the DEF and the GDS, and times a wrapper with a register at every port
@@ -220,3 +257,11 @@ Not verified
 - The injection edge cases around an AXI reset use one exponent bit and one reset alignment, and those around a core
   reset one coefficient bit and one reset length.
 - Timing of the macro, whose views are typical only; paths through it are estimates.
+- Release 1.1: encoder faults, the decimal64 upper-half parity group, a flip of the predicted parity register or its
+  format bit, and both checks differing on one result are tested only in the unit bench and the model, because the
+  single-bit injector of the top level cannot make them. In the core_reset and axi_reset runs the expected parity bit of
+  the log is the fixed 0 of a register flip, not computed case by case as in the inject run. Each port bit is injected
+  on one finite, one infinite and one NaN result, so not every bit meets every operation.
+- The reset of the port flip register (``u_round.s10_port_flip``) changes no port, because the result's own valid is
+  reset with it, so only the RTL assertion ``port_flip_only_with_result`` sees its loss; sign-off's mutant runs remove
+  assertions.

@@ -5,7 +5,8 @@ Runs ``eco-layout-1`` to ``eco-layout-4`` and ``eco-1`` of the table. Release 1.
 release 1.0 as the patch ``eco/dfu-1.1.patch``. ``make eco-layout THREADS=4`` applied it to a copy of the sources in
 ``build/dfu_eco/src`` and ran the release 1.0 flow on the copy, from synthesis to GDS, the hand-off views and the
 project's own checks. ``signoff run signoff/dfu_eco.toml -j 12`` (run ``eco-1``) then judged the layout against the
-release 1.0 layout that ``make final`` builds from the same checkout.
+release 1.0 layout that ``make final`` builds from the same checkout. The runs were made on the working tree that
+became commit ``6714b0a``.
 
 Placed again, not patched
 -------------------------

@@ -29,4 +29,6 @@ eco-layout-1,2026-12-20,6714b0a,clock tree,,,,,,,"release 1.1 patch on a copy of
 eco-layout-2,2026-12-20,6714b0a,final layout and own checks,61.9,0.0,11.5,,0,,"detailed route at SS and FF; 38,590 synthesized cells, 6,357.6 um2; floorplan check failed on starting utilization 47.03% against 46%, the frozen outline cannot grow; release 1.1 checked at 47%"
 eco-layout-3,2026-12-20,6714b0a,final layout and own checks,,,,,0,,"own checks passed; the hand-off abstract moved most signal pins along their edges, because the pin placer follows the netlist; the floorplan now takes every pin from eco/dfu-1.0-pins.def"
 eco-layout-4,2026-12-20,6714b0a,final layout and own checks,46.6,0.0,12.3,0,0,,"pins equal to release 1.0, abstract byte-equal; 1,911 hold cells; clock, floorplan, reset, scan shift, scan capture and SLVT checks passed; the committed views of release 1.1"
-eco-1,2026-12-20,14ba07d,sign-off,54.4,0.0,12.1,0,0,6276.3,"signoff run signoff/dfu_eco.toml on eco-layout-4 (working tree): SIGNOFF FAIL, 30 passed; frozen passed; structure listed s_axi_wdata[11] as unread, record had no row yet; drop 1.44%; 22.31 mW; mutants 28 of 30 and 20 of 20"
+eco-1,2026-12-20,6714b0a,sign-off,54.4,0.0,12.1,0,0,6276.3,"signoff run signoff/dfu_eco.toml on eco-layout-4, from the working tree before that commit (its bench did not yet require the flip of R30): SIGNOFF FAIL, 30 passed; frozen passed; structure listed s_axi_wdata[11] as unread, record had no row yet; drop 1.44%; 22.31 mW; mutants 28 of 30 and 20 of 20"
+signoff-1.1,2026-12-20,14ba07d,sign-off,54.4,0.0,12.1,0,0,6276.3,"SIGNOFF PASS, 31 checks passed, figures recorded in runs/signoff.csv; clean clone, make signoff in 58 minutes; frozen 4 of 4 against the release 1.0 layout; drop 1.44%; 22.31 mW; mutants 28 of 30 and 20 of 20; 1,911 hold cells"
+ci-1.1,2026-12-20,8da17d0,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,521 s, beside run signoff-1.1 on the same machine"
