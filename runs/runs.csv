@@ -32,3 +32,5 @@ eco-layout-4,2026-12-20,6714b0a,final layout and own checks,46.6,0.0,12.3,0,0,,"
 eco-1,2026-12-20,6714b0a,sign-off,54.4,0.0,12.1,0,0,6276.3,"signoff run signoff/dfu_eco.toml on eco-layout-4, from the working tree before that commit (its bench did not yet require the flip of R30): SIGNOFF FAIL, 30 passed; frozen passed; structure listed s_axi_wdata[11] as unread, record had no row yet; drop 1.44%; 22.31 mW; mutants 28 of 30 and 20 of 20"
 signoff-1.1,2026-12-20,14ba07d,sign-off,54.4,0.0,12.1,0,0,6276.3,"SIGNOFF PASS, 31 checks passed, figures recorded in runs/signoff.csv; clean clone, make signoff in 58 minutes; frozen 4 of 4 against the release 1.0 layout; drop 1.44%; 22.31 mW; mutants 28 of 30 and 20 of 20; 1,911 hold cells"
 ci-1.1,2026-12-20,8da17d0,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,521 s, beside run signoff-1.1 on the same machine"
+release-1.1,2026-12-20,9647c37,sign-off with the release bars,54.4,0.0,12.1,0,0,6276.3,"SIGNOFF PASS with --release, 32 checks passed (record 25 of 25, rebuilt 11 of 11, frozen 4 of 4); clean clone, make signoff in 55 minutes"
+ci-1.1b,2026-12-20,9647c37,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,396 s, beside run release-1.1 on the same machine"
