@@ -18,7 +18,9 @@
     "rtl/dfu_mul_tree.sv",
     "rtl/dfu_mul_final.sv",
     "rtl/dfu_round.sv",
+    "rtl/dfu_parity_predict.sv",
     "rtl/dfu_pack.sv",
+    "rtl/dfu_parity_check.sv",
     "rtl/dfu_checker.sv",
     "rtl/dfu_axi_regs.sv",
     "rtl/dfu.sv"

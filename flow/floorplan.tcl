@@ -114,6 +114,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
 
+# the frozen pins of release 1.0
+source $::env(FLOW_DIR)/frozen_pins.tcl
+
 # record of the sizes that the check reads
 set record [open $::env(FLOORPLAN_RECORD) w]
 puts $record "synthesized_area_um2 [format %.3f $synth_area]"

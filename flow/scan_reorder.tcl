@@ -18,18 +18,20 @@ proc scan_element {iterm} {
   return ""
 }
 
-# the chain element that a net feeds, through buffers
-proc next_element {net} {
+# the chain element that a net feeds, through buffers and pairs of inverters, which timing repair may put on a
+# register's output that also feeds logic
+proc next_element {net {inverted 0}} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [scan_element $iterm]
-    if {$inst ne ""} {
+    if {$inst ne "" && !$inverted} {
       return [list $inst $net]
     }
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set found [next_element [[[$iterm getInst] findITerm Y] getNet]]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set found [next_element [[[$iterm getInst] findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
       if {$found ne ""} {
         return $found
       }
@@ -123,7 +125,11 @@ proc drop_if_unused {net} {
     if {$loads > 0} {
       return
     }
-    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set master ""
+    if {$driver ne ""} {
+      set master [[[$driver getInst] getMaster] getName]
+    }
+    if {[string match BUF* $master] || [string match INV* $master]} {
       set buffer [$driver getInst]
       set upstream [[$buffer findITerm A] getNet]
       odb::dbInst_destroy $buffer

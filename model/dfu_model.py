@@ -724,8 +724,8 @@ def pack_register(codes, exponent, sign, code, fmt):
     return top | (combination & 0x1F) << (fmt.width - 6) | continuation << (10 * fmt.declets) | trailing
 
 
-def inject(result, fmt, field, index, control=0):
-    # returns the port data and the regenerated (r9, r3) of the result register after the flip
+def flip_register(result, fmt, field, index, control=0):
+    # the result register after one coefficient, exponent or control flip
     codes, exponent, sign, code = result_register(result, fmt)
     if control:
         if index == CONTROL_SIGN:
@@ -741,7 +741,103 @@ def inject(result, fmt, field, index, control=0):
             codes[index // 4] ^= 1 << (index % 4)
         elif field == FIELD_EXPONENT and index < fmt.continuation_bits + 2:
             exponent ^= 1 << index
-    return pack_register(codes, exponent, sign, code, fmt), register_residues(codes, exponent, sign, code)
+    return codes, exponent, sign, code
+
+
+def inject(result, fmt, field, index, control=0):
+    # returns the port data and the regenerated (r9, r3) of the result register after the flip
+    register = flip_register(result, fmt, field, index, control)
+    return pack_register(*register, fmt), register_residues(*register)
+
+
+def inject_port(data, fmt, index):
+    # the port register bit res_data[index], after the encoder; an index at or beyond the width flips nothing
+    return data ^ (1 << index) if index < fmt.width else data
+
+
+# port parity check
+def parity(value):
+    return bin(value).count("1") & 1
+
+
+def parity_groups(fmt):
+    # (lowest bit, width) of every group: declets, exponent continuation, combination, sign, decimal64 upper half
+    trailing = 10 * fmt.declets
+    groups = [(10 * declet, 10) for declet in range(fmt.declets)]
+    groups += [(trailing, fmt.continuation_bits), (fmt.width - 6, 5), (fmt.width - 1, 1)]
+    if fmt is DECIMAL64:
+        groups.append((64, 64))
+    return groups
+
+
+def port_parities(data, fmt):
+    return tuple(parity(data >> low & ((1 << width) - 1)) for low, width in parity_groups(fmt))
+
+
+def declet_parity(high, middle, low):
+    # a digit with bit 3 set is large; its bits 1 and 2 never reach the declet
+    bits = 0
+    for digit in (high, middle, low):
+        bits ^= digit & 1
+        if not digit & 8:
+            bits ^= (digit >> 1 ^ digit >> 2) & 1
+    large = (high >> 3 & 1, middle >> 3 & 1, low >> 3 & 1)
+    return bits ^ int(large == (0, 0, 1) or large[:2] == (1, 1))
+
+
+def predict_parities(codes, exponent, sign, code, fmt):
+    # from the BCD result register alone, never from the encoder
+    declets = [0] * fmt.declets
+    continuation = combination = 0
+    if code != CLASS_INFINITY:
+        declets = [declet_parity(codes[3 * declet + 2], codes[3 * declet + 1], codes[3 * declet])
+                   for declet in range(fmt.declets)]
+    if code == CLASS_FINITE:
+        leading = codes[3 * fmt.declets]
+        continuation = parity(exponent & ((1 << fmt.continuation_bits) - 1))
+        combination = parity(exponent >> fmt.continuation_bits & 3)
+        combination ^= leading & 1 if leading & 8 else parity(leading & 7)
+    elif code != CLASS_INFINITY:
+        combination = 1
+    groups = declets + [continuation, combination, sign]
+    if fmt is DECIMAL64:
+        groups.append(0)
+    return tuple(groups)
+
+
+def predict_compare_parities(outcome, fmt):
+    # the outcome sits in declet 0 whatever the format
+    return (parity(outcome & 15),) + (0,) * (len(parity_groups(fmt)) - 1)
+
+
+def result_parities(result, fmt):
+    # predicted parities of a clean result of execute
+    if result.value is None:
+        return predict_compare_parities(result.outcome, fmt)
+    return predict_parities(*result_register(result.value, fmt), fmt)
+
+
+def parity_mismatch(predicted, data, fmt):
+    return int(predicted != port_parities(data, fmt))
+
+
+def check_result(predicted, regenerated, predicted_parities, data, fmt, enabled=1):
+    # (chk_err, ERROR_LOG.residue, ERROR_LOG.parity); the log fields are those of a flagged result
+    residue = check_flag(predicted, regenerated)
+    port = parity_mismatch(predicted_parities, data, fmt)
+    return int(enabled and (residue or port)), residue, port
+
+
+def inject_checked(result, fmt, field, index, control=0, port=0):
+    # port data, regenerated (r9, r3) and port parity mismatch of a result after one flip; port overrides control,
+    # which overrides field
+    if port:
+        register = result_register(result, fmt)
+        data = inject_port(pack_register(*register, fmt), fmt, index)
+    else:
+        register = flip_register(result, fmt, field, index, control)
+        data = pack_register(*register, fmt)
+    return data, register_residues(*register), parity_mismatch(predict_parities(*register, fmt), data, fmt)
 
 
 # declet single-bit flips that stay canonical and keep the value mod 9

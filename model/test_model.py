@@ -821,6 +821,167 @@ def test_control_injection():
               any(entry[0] == "finite" and entry[2] == residue for entry in kinds))
 
 
+# port parity check
+def register_of(fmt, codes, exponent=0, sign=0, code=model.CLASS_FINITE):
+    return codes + [0] * (fmt.digits - len(codes)), exponent, sign, code
+
+
+def test_declet_parity():
+    # every 12-bit digit code, codes above 9 included, against the encoder
+    wrong = [codes for codes in range(4096)
+             if model.declet_parity(codes >> 8, codes >> 4 & 15, codes & 15)
+             != model.parity(model.declet_encode(codes >> 8, codes >> 4 & 15, codes & 15))]
+    check("declet parity of every digit code", not wrong, [hex(codes) for codes in wrong[:4]])
+
+
+def test_parity_fields():
+    # exponent continuation, combination and sign of every leading digit code and exponent high bits, and specials
+    generator = random.Random(31)
+    for fmt in (DECIMAL64, DECIMAL128):
+        step = 1 if fmt is DECIMAL64 else 37
+        exponent_width = fmt.continuation_bits + 2
+        for exponent in list(range(0, 1 << exponent_width, step)) + [(1 << exponent_width) - 1]:
+            for leading in range(16):
+                codes = [generator.randint(0, 15) for _ in range(3 * fmt.declets)] + [leading]
+                register = register_of(fmt, codes, exponent, exponent & 1)
+                data = model.pack_register(*register, fmt)
+                check(f"{fmt.name} finite fields, exponent {exponent} leading {leading}",
+                      model.predict_parities(*register, fmt) == model.port_parities(data, fmt))
+        for sign in (0, 1):
+            for code in (model.CLASS_INFINITY, model.CLASS_QUIET, model.CLASS_SIGNALING):
+                for _ in range(50):
+                    codes = [generator.randint(0, 9) for _ in range(3 * fmt.declets)]
+                    register = register_of(fmt, codes, generator.randint(0, fmt.exponent_max), sign, code)
+                    data = model.pack_register(*register, fmt)
+                    predicted = model.predict_parities(*register, fmt)
+                    check(f"{fmt.name} class {code} sign {sign}", predicted == model.port_parities(data, fmt)
+                          and predicted[-1 if fmt is DECIMAL128 else -2] == sign)
+        for outcome in range(16):
+            check(f"{fmt.name} compare outcome {outcome}", model.predict_compare_parities(outcome, fmt)
+                  == model.port_parities(outcome, fmt))
+    check("infinity parities", model.predict_parities(*register_of(DECIMAL128, [9] * 34, 100, 1,
+                                                                   model.CLASS_INFINITY), DECIMAL128)
+          == (0,) * 13 + (1,))
+    check("nan combination parity", model.predict_parities(*register_of(DECIMAL64, [], 5, 0, model.CLASS_QUIET),
+                                                           DECIMAL64) == (0,) * 6 + (1, 0, 0))
+
+
+def parity_results():
+    # every vector file, more random draws, and the control injection results
+    vectors = []
+    for name, (seed, make) in gen_vectors.FILES.items():
+        vectors += make(seed)
+    for fmt in (DECIMAL64, DECIMAL128):
+        vectors += gen_vectors.random_vectors(41, fmt, 3000)
+    vectors += control_results()
+    for opcode, rounding, a, b in vectors:
+        fmt = model.opcode_format(opcode)
+        result = model.execute(opcode, rounding, a, b)
+        yield opcode, rounding, a, b, fmt, result
+
+
+def result_kind(result):
+    return "compare" if result.value is None else result.value.kind
+
+
+def test_clean_parity():
+    kinds = {}
+    for opcode, rounding, a, b, fmt, result in parity_results():
+        kind = (fmt.name, result_kind(result))
+        kinds[kind] = kinds.get(kind, 0) + 1
+        predicted = model.result_parities(result, fmt)
+        residues = model.predict(opcode, rounding, model.decode(a, fmt), model.decode(b, fmt))
+        regenerated = (result.r9, result.r3) if result.value is None else \
+            model.register_residues(*model.result_register(result.value, fmt))
+        outcome = model.check_result(residues, regenerated, predicted, result.data, fmt)
+        check(f"clean result {opcode:x} {rounding} {a:x} {b:x}", outcome == (0, 0, 0), outcome)
+    for fmt in (DECIMAL64, DECIMAL128):
+        for kind in ("finite", "infinity", "quiet", "compare"):
+            check(f"clean {fmt.name} {kind} results checked", kinds.get((fmt.name, kind), 0) >= 20, kinds)
+
+
+def test_port_flips():
+    # every port bit of finite, infinite, nan and compare results; indices at or beyond the width flip nothing
+    generator = random.Random(32)
+    kinds = set()
+    for opcode, rounding, a, b, fmt, result in parity_results():
+        if generator.random() > (0.03 if result_kind(result) in ("finite", "compare") else 0.3):
+            continue
+        kinds.add((fmt.name, result_kind(result)))
+        predicted = model.result_parities(result, fmt)
+        residues = model.predict(opcode, rounding, model.decode(a, fmt), model.decode(b, fmt))
+        label = f"{opcode:x} {rounding} {a:x} {b:x}"
+        for index in range(128):
+            data = result.data ^ (1 << index)
+            check(f"port bit {index} of {label}", model.parity_mismatch(predicted, data, fmt) == 1)
+        if result.value is None:
+            continue
+        for index in range(256):
+            data, regenerated, mismatch = model.inject_checked(result.value, fmt, index & 1, index,
+                                                               control=index >> 1 & 1, port=1)
+            outcome = model.check_result(residues, regenerated, predicted, data, fmt)
+            if index < fmt.width:
+                check(f"port injection {index} of {label}", data == result.data ^ (1 << index) and mismatch
+                      and outcome == (1, 0, 1), outcome)
+                check(f"port injection {index} unflagged when disabled, {label}",
+                      model.check_result(residues, regenerated, predicted, data, fmt, enabled=0)[0] == 0)
+            else:
+                check(f"port index {index} flips nothing, {label}", data == result.data and outcome == (0, 0, 0))
+    for fmt in (DECIMAL64, DECIMAL128):
+        for kind in ("finite", "infinity", "quiet", "compare"):
+            check(f"port flips of {fmt.name} {kind} results", (fmt.name, kind) in kinds)
+
+
+def test_register_injection_log():
+    # a coefficient, exponent or control flip is seen by the residue comparison alone
+    for opcode, rounding, a, b in gen_vectors.inject_vectors():
+        fmt = model.opcode_format(opcode)
+        result = model.execute(opcode, rounding, a, b)
+        predicted = model.predict(opcode, rounding, model.decode(a, fmt), model.decode(b, fmt))
+        for field, width in ((0, 4 * fmt.digits), (1, fmt.continuation_bits + 2)):
+            for index in range(width):
+                data, regenerated, mismatch = model.inject_checked(result.value, fmt, field, index)
+                register = model.flip_register(result.value, fmt, field, index)
+                outcome = model.check_result(predicted, regenerated, model.predict_parities(*register, fmt), data,
+                                             fmt)
+                check(f"{fmt.name} field {field} flip {index} log", outcome == (1, 1, 0) and not mismatch, outcome)
+    for opcode, rounding, a, b in control_results():
+        fmt = model.opcode_format(opcode)
+        result = model.execute(opcode, rounding, a, b)
+        predicted = model.predict(opcode, rounding, model.decode(a, fmt), model.decode(b, fmt))
+        for index in range(3):
+            data, regenerated, mismatch = model.inject_checked(result.value, fmt, 0, index, control=1)
+            register = model.flip_register(result.value, fmt, 0, index, control=1)
+            outcome = model.check_result(predicted, regenerated, model.predict_parities(*register, fmt), data, fmt)
+            check(f"{fmt.name} control flip {index} of {result.value} log", outcome == (1, 1, 0), outcome)
+
+
+def broken_declet_parity(high, middle, low):
+    # without the constant of the large-digit combination
+    return model.declet_parity(high, middle, low) ^ model.declet_parity(high & 8, middle & 8, low & 8)
+
+
+def test_parity_check_fails():
+    # a predictor without K and an encoder with a stuck output bit are both seen; two flips in one group are not
+    missed = sum(broken_declet_parity(codes >> 8, codes >> 4 & 15, codes & 15)
+                 != model.parity(model.declet_encode(codes >> 8, codes >> 4 & 15, codes & 15)) for codes in range(4096))
+    check("a predictor without the large-digit constant is caught", missed > 0, missed)
+    for bit in range(10):
+        flagged = sum(model.parity(model.declet_encode(*model.DECLET_DIGITS[declet]) | 1 << bit)
+                      != model.declet_parity(*model.DECLET_DIGITS[declet]) for declet in range(1024)
+                      if model.is_canonical_declet(declet))
+        check(f"declet bit {bit} stuck at 1 caught on the declets that hold 0 there", flagged > 0, flagged)
+    value = model.decode(0x2238000000000123, DECIMAL64)
+    predicted = model.predict_parities(*model.result_register(value, DECIMAL64), DECIMAL64)
+    data = model.encode(value, DECIMAL64)
+    check("two flips in one declet keep its parity", model.parity_mismatch(predicted, data ^ 0x3, DECIMAL64) == 0)
+    regenerated = model.register_residues(*model.result_register(value, DECIMAL64))
+    wrong = ((regenerated[0] + 1) % 9, regenerated[1])
+    check("both checks differ on one result", model.check_result(wrong, regenerated, predicted, data ^ 0x1, DECIMAL64)
+          == (1, 1, 1))
+    check("two flips in two declets are caught", model.parity_mismatch(predicted, data ^ 0x401, DECIMAL64) == 1)
+
+
 def test_sign_not_from_result():
     # a datapath that gets the sign wrong, with its swap, complement and zero decisions right, is flagged
     flagged = total = 0
@@ -1111,6 +1272,10 @@ def main():
                            ("register file", test_register_file), ("storage errors", test_storage_errors),
                            ("writeback hazard", test_writeback_hazard),
                            ("injection", test_injection_detected), ("control injection", test_control_injection),
+                           ("declet parity", test_declet_parity), ("parity fields", test_parity_fields),
+                           ("clean parity", test_clean_parity), ("port flips", test_port_flips),
+                           ("register injection log", test_register_injection_log),
+                           ("parity check fails", test_parity_check_fails),
                            ("sign not from the result", test_sign_not_from_result), ("zero signs", test_zero_signs),
                            ("nan signs", test_nan_signs), ("overflow signs", test_overflow_signs),
                            ("vector files", test_files)):

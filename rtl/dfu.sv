@@ -394,6 +394,7 @@ module dfu
   logic         inj_fmt;
   logic         inj_field;
   logic         inj_control;
+  logic         inj_port;
   logic [7:0]   inj_index;
   logic         inj_applied;
   logic         s10_valid;
@@ -410,6 +411,8 @@ module dfu
   logic [1:0]   s10_chk_adj_r3;
   logic         s10_chk_max;
   logic         s10_chk_inf;
+  logic         s10_port_flip;
+  logic [6:0]   s10_port_index;
 
   dfu_round u_round (
     .clk            (clk),
@@ -432,6 +435,7 @@ module dfu
     .inj_fmt        (inj_fmt),
     .inj_field      (inj_field),
     .inj_control    (inj_control),
+    .inj_port       (inj_port),
     .inj_index      (inj_index),
     .inj_applied    (inj_applied),
     .s10_valid      (s10_valid),
@@ -447,29 +451,38 @@ module dfu
     .s10_chk_inc     (s10_chk_inc),
     .s10_chk_adj_r3  (s10_chk_adj_r3),
     .s10_chk_max     (s10_chk_max),
-    .s10_chk_inf     (s10_chk_inf)
+    .s10_chk_inf     (s10_chk_inf),
+    .s10_port_flip   (s10_port_flip),
+    .s10_port_index  (s10_port_index)
   );
 
   // result port
+  logic [13:0]  s11_parity;
+  logic         s11_parity_fmt;
+
   dfu_pack u_pack (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .s10_valid     (s10_valid),
-    .s10_op        (s10_op),
-    .s10_fmt       (s10_fmt),
-    .s10_kind      (s10_kind),
-    .s10_sign      (s10_sign),
-    .s10_coef      (s10_coef),
-    .s10_exp       (s10_exp),
-    .s10_flags     (s10_flags),
-    .s10_cmp       (s10_cmp),
-    .s10_tag_valid (s10_tag_valid),
-    .s10_tag       (s10_tag),
-    .res_valid     (res_valid),
-    .res_tag       (res_tag),
-    .res_data      (res_data),
-    .res_flags     (res_flags)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .s10_valid      (s10_valid),
+    .s10_op         (s10_op),
+    .s10_fmt        (s10_fmt),
+    .s10_kind       (s10_kind),
+    .s10_sign       (s10_sign),
+    .s10_coef       (s10_coef),
+    .s10_exp        (s10_exp),
+    .s10_flags      (s10_flags),
+    .s10_cmp        (s10_cmp),
+    .s10_tag_valid  (s10_tag_valid),
+    .s10_tag        (s10_tag),
+    .s10_port_flip  (s10_port_flip),
+    .s10_port_index (s10_port_index),
+    .res_valid      (res_valid),
+    .res_tag        (res_tag),
+    .res_data       (res_data),
+    .res_flags      (res_flags),
+    .s11_parity     (s11_parity),
+    .s11_parity_fmt (s11_parity_fmt)
   );
 
   // residue check
@@ -479,6 +492,8 @@ module dfu
   logic [1:0]   err_pred_r3;
   logic [3:0]   err_regen_r9;
   logic [1:0]   err_regen_r3;
+  logic         err_residue;
+  logic         err_parity;
 
   dfu_checker u_checker (
     .clk               (clk),
@@ -519,6 +534,9 @@ module dfu
     .s10_chk_adj_r3    (s10_chk_adj_r3),
     .s10_chk_max       (s10_chk_max),
     .s10_chk_inf       (s10_chk_inf),
+    .res_data          (res_data),
+    .s11_parity        (s11_parity),
+    .s11_parity_fmt    (s11_parity_fmt),
     .s12_valid         (s12_valid),
     .s12_tag           (s12_tag),
     .chk_valid         (chk_valid),
@@ -529,7 +547,9 @@ module dfu
     .err_pred_r9       (err_pred_r9),
     .err_pred_r3       (err_pred_r3),
     .err_regen_r9      (err_regen_r9),
-    .err_regen_r3      (err_regen_r3)
+    .err_regen_r3      (err_regen_r3),
+    .err_residue       (err_residue),
+    .err_parity        (err_parity)
   );
 
   // control registers
@@ -565,12 +585,15 @@ module dfu
     .err_pred_r3     (err_pred_r3),
     .err_regen_r9    (err_regen_r9),
     .err_regen_r3    (err_regen_r3),
+    .err_residue     (err_residue),
+    .err_parity      (err_parity),
     .inj_applied     (inj_applied),
     .check_enable    (check_enable),
     .inj_armed       (inj_armed),
     .inj_fmt         (inj_fmt),
     .inj_field       (inj_field),
     .inj_control     (inj_control),
+    .inj_port        (inj_port),
     .inj_index       (inj_index)
   );
 

@@ -29,12 +29,15 @@ module dfu_axi_regs (
   input  logic [1:0]  err_pred_r3,
   input  logic [3:0]  err_regen_r9,
   input  logic [1:0]  err_regen_r3,
+  input  logic        err_residue,
+  input  logic        err_parity,
   input  logic        inj_applied,
   output logic        check_enable,
   output logic        inj_armed,
   output logic        inj_fmt,
   output logic        inj_field,
   output logic        inj_control,
+  output logic        inj_port,
   output logic [7:0]  inj_index
 );
 
@@ -91,6 +94,7 @@ module dfu_axi_regs (
   logic       inject_fmt;
   logic       inject_field;
   logic       inject_control;
+  logic       inject_port;
   logic [7:0] inject_index;
   logic       arm_toggle;
   logic       clear_toggle;
@@ -104,6 +108,7 @@ module dfu_axi_regs (
       inject_fmt <= 1'b0;
       inject_field <= 1'b0;
       inject_control <= 1'b0;
+      inject_port <= 1'b0;
       inject_index <= 8'd0;
       arm_toggle <= 1'b0;
       clear_toggle <= 1'b0;
@@ -118,6 +123,7 @@ module dfu_axi_regs (
         inject_field <= s_axi_wdata[8];
         inject_fmt <= s_axi_wdata[9];
         inject_control <= s_axi_wdata[10];
+        inject_port <= s_axi_wdata[11];
       end
       if (write_word == WORD_COMMAND && s_axi_wstrb[0] && s_axi_wdata[0]) begin
         arm_toggle <= !arm_toggle;
@@ -157,6 +163,7 @@ module dfu_axi_regs (
     inj_fmt <= inject_fmt;
     inj_field <= inject_field;
     inj_control <= inject_control;
+    inj_port <= inject_port;
     inj_index <= inject_index;
   end
 
@@ -169,7 +176,7 @@ module dfu_axi_regs (
   logic        status_illegal;
   logic        log_valid;
   logic [15:0] error_count;
-  logic [18:0] error_log;
+  logic [20:0] error_log;
   logic        armed;
 
   logic        error_kept;
@@ -188,7 +195,7 @@ module dfu_axi_regs (
       status_illegal <= 1'b0;
       log_valid <= 1'b0;
       error_count <= 16'd0;
-      error_log <= 19'd0;
+      error_log <= 21'd0;
       armed <= 1'b0;
     end else begin
       status_error <= error_kept || err_pulse;
@@ -200,9 +207,9 @@ module dfu_axi_regs (
         error_count <= count_kept;
       end
       if (err_pulse && !log_valid_kept) begin
-        error_log <= {err_regen_r3, err_regen_r9, err_pred_r3, err_pred_r9, err_tag};
+        error_log <= {err_parity, err_residue, err_regen_r3, err_regen_r9, err_pred_r3, err_pred_r9, err_tag};
       end else if (clear_event) begin
-        error_log <= 19'd0;
+        error_log <= 21'd0;
       end
       if (inj_applied || areset) begin
         armed <= 1'b0;
@@ -223,8 +230,8 @@ module dfu_axi_regs (
       WORD_CTRL: read_value = {31'd0, ctrl_check_enable};
       WORD_STATUS: read_value = {28'd0, log_valid, armed, status_illegal, status_error};
       WORD_ERROR_COUNT: read_value = {16'd0, error_count};
-      WORD_ERROR_LOG: read_value = {13'd0, error_log};
-      WORD_INJECT: read_value = {21'd0, inject_control, inject_fmt, inject_field, inject_index};
+      WORD_ERROR_LOG: read_value = {11'd0, error_log};
+      WORD_INJECT: read_value = {20'd0, inject_port, inject_control, inject_fmt, inject_field, inject_index};
       default: read_value = 32'd0;
     endcase
   end

@@ -48,6 +48,11 @@ module dfu_checker
   input  logic         s10_chk_max,
   input  logic         s10_chk_inf,
 
+  // result port register and its predicted parities
+  input  logic [127:0] res_data,
+  input  logic [13:0]  s11_parity,
+  input  logic         s11_parity_fmt,
+
   // tag chain
   input  logic         s12_valid,
   input  logic [6:0]   s12_tag,
@@ -63,7 +68,9 @@ module dfu_checker
   output logic [3:0]   err_pred_r9,
   output logic [1:0]   err_pred_r3,
   output logic [3:0]   err_regen_r9,
-  output logic [1:0]   err_regen_r3
+  output logic [1:0]   err_regen_r3,
+  output logic         err_residue,
+  output logic         err_parity
 );
 
   localparam int HALF_DIGITS = COEF_DIGITS / 2;
@@ -480,6 +487,16 @@ module dfu_checker
     s11_regen_r3 <= add3(result_exp_r3, control_residue(s10_sign, s10_kind));
   end
 
+  // cycle 12: parity of the result port register against its prediction
+  logic parity_mismatch;
+
+  dfu_parity_check u_parity (
+    .data      (res_data),
+    .predicted (s11_parity),
+    .fmt       (s11_parity_fmt),
+    .mismatch  (parity_mismatch)
+  );
+
   // cycle 12: second half of the regeneration
   logic clk_s12;
   dfu_clock_gate u_gate_s12 (
@@ -494,19 +511,21 @@ module dfu_checker
   logic [1:0] s12_predicted_r3;
   logic [3:0] s12_regen_r9;
   logic [1:0] s12_regen_r3;
+  logic       s12_parity_mismatch;
   always_ff @(posedge clk_s12) begin
     s12_finite <= s11_finite;
     s12_predicted_r9 <= s11_predicted_r9;
     s12_predicted_r3 <= s11_predicted_r3;
     s12_regen_r9 <= add9(s11_low_r9, s11_high_r9);
     s12_regen_r3 <= s11_regen_r3;
+    s12_parity_mismatch <= parity_mismatch;
   end
 
-  // cycle 13: compare; r9 only where the prediction is finite
+  // cycle 13: compare; r9 only where the prediction is finite, joined with the parity comparison
   logic mismatch;
   logic error;
   assign mismatch = (s12_finite & (s12_predicted_r9 != s12_regen_r9)) | (s12_predicted_r3 != s12_regen_r3);
-  assign error = s12_valid & valid[12] & check_enable & mismatch;
+  assign error = s12_valid & valid[12] & check_enable & (mismatch | s12_parity_mismatch);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -532,6 +551,8 @@ module dfu_checker
     err_pred_r3 <= s12_predicted_r3;
     err_regen_r9 <= s12_regen_r9;
     err_regen_r3 <= s12_regen_r3;
+    err_residue <= mismatch;
+    err_parity <= s12_parity_mismatch;
   end
 
   assign err_pulse = chk_err;

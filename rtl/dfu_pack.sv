@@ -15,10 +15,14 @@ module dfu_pack
   input  logic [3:0]   s10_cmp,
   input  logic         s10_tag_valid,
   input  logic [6:0]   s10_tag,
+  input  logic         s10_port_flip,
+  input  logic [6:0]   s10_port_index,
   output logic         res_valid,
   output logic [6:0]   res_tag,
   output logic [127:0] res_data,
-  output logic [4:0]   res_flags
+  output logic [4:0]   res_flags,
+  output logic [13:0]  s11_parity,
+  output logic         s11_parity_fmt
 );
 
   // trailing declets, 0 to 4 shared by both formats
@@ -70,7 +74,29 @@ module dfu_pack
     end
   end
 
-  // result port register
+  // parity prediction from the BCD result register
+  logic [13:0] parity;
+
+  dfu_parity_predict u_predict (
+    .kind   (s10_kind),
+    .sign   (s10_sign),
+    .coef   (s10_coef),
+    .exp    (s10_exp),
+    .fmt    (s10_fmt),
+    .op     (s10_op),
+    .cmp    (s10_cmp),
+    .parity (parity)
+  );
+
+  // port injection, after the encoder
+  logic [127:0] flip;
+  for (genvar index = 0; index < 128; index++) begin : g_flip
+    assign flip[index] = s10_port_flip & (s10_port_index == 7'(index));
+  end
+
+  port_flip_with_result: assert property (@(posedge clk) disable iff (reset) s10_port_flip |-> s10_tag_valid);
+
+  // result port register and predicted parities
   logic port_clk;
 
   dfu_clock_gate u_port_gate (
@@ -82,8 +108,10 @@ module dfu_pack
 
   always_ff @(posedge port_clk) begin
     res_tag <= s10_tag;
-    res_data <= data;
+    res_data <= data ^ flip;
     res_flags <= s10_flags;
+    s11_parity <= parity;
+    s11_parity_fmt <= s10_fmt;
   end
 
   always_ff @(posedge clk) begin

@@ -25,6 +25,7 @@ module dfu_round
   input  logic               inj_fmt,
   input  logic               inj_field,
   input  logic               inj_control,
+  input  logic               inj_port,
   input  logic [7:0]         inj_index,
   output logic               inj_applied,
 
@@ -38,6 +39,10 @@ module dfu_round
   output logic [13:0]        s10_exp,
   output logic [4:0]         s10_flags,
   output logic [3:0]         s10_cmp,
+
+  // port flip, applied at the result port register
+  output logic               s10_port_flip,
+  output logic [6:0]         s10_port_index,
 
   // rounding information for the checker
   output logic [3:0]         s10_chk_drop_r9,
@@ -448,24 +453,30 @@ module dfu_round
   end
 
   // injector: invert one bit of the next add, subtract or multiply result of the named format, finite unless a
-  // control bit is named
+  // control or port bit is named; port over control over field
+  logic         field_named;
+  logic         control_named;
   logic [135:0] coef_select;
   logic [13:0]  exp_select;
   logic         sign_select;
   logic [1:0]   kind_select;
+  logic         port_select;
+  assign field_named = ~inj_port & ~inj_control;
+  assign control_named = ~inj_port & inj_control;
   for (genvar j = 0; j < 136; j++) begin : g_coef_select
-    assign coef_select[j] = ~inj_control & ~inj_field & (inj_index == 8'(j)) & ((j < 64) | inj_fmt);
+    assign coef_select[j] = field_named & ~inj_field & (inj_index == 8'(j)) & ((j < 64) | inj_fmt);
   end
   for (genvar j = 0; j < 14; j++) begin : g_exp_select
-    assign exp_select[j] = ~inj_control & inj_field & (inj_index == 8'(j)) & ((j < 10) | inj_fmt);
+    assign exp_select[j] = field_named & inj_field & (inj_index == 8'(j)) & ((j < 10) | inj_fmt);
   end
-  assign sign_select = inj_control & (inj_index == 8'd0);
-  assign kind_select[0] = inj_control & (inj_index == 8'd1);
-  assign kind_select[1] = inj_control & (inj_index == 8'd2);
+  assign sign_select = control_named & (inj_index == 8'd0);
+  assign kind_select[0] = control_named & (inj_index == 8'd1);
+  assign kind_select[1] = control_named & (inj_index == 8'd2);
+  assign port_select = inj_port & ~inj_index[7] & (inj_fmt | ~inj_index[6]);
 
   logic inject;
-  assign inject = s9_valid & inj_armed & ~inj_applied & (inj_control | (kind_out == KIND_FINITE)) & (s9_op != OP_CMP)
-                & (s9_fmt == inj_fmt);
+  assign inject = s9_valid & inj_armed & ~inj_applied & (inj_port | inj_control | (kind_out == KIND_FINITE))
+                & (s9_op != OP_CMP) & (s9_fmt == inj_fmt);
 
   // the arm level falls one cycle after the pulse, so the pulse itself blocks a second flip
   always_ff @(posedge clk) begin
@@ -485,13 +496,18 @@ module dfu_round
     .gated_clk(clk_s10)
   );
 
+  // a core reset drops the port flip with its result
   always_ff @(posedge clk) begin
     if (reset) begin
       s10_valid <= 1'b0;
+      s10_port_flip <= 1'b0;
     end else begin
       s10_valid <= s9_valid;
+      s10_port_flip <= port_select & inject;
     end
   end
+
+  port_flip_only_with_result: assert property (@(posedge clk) disable iff (reset) s10_port_flip |-> s10_valid);
 
   always_ff @(posedge clk_s10) begin
     s10_op <= s9_op;
@@ -507,6 +523,7 @@ module dfu_round
     s10_chk_adj_r3 <= adj_r3;
     s10_chk_max <= largest_select;
     s10_chk_inf <= overflow & ~largest_select;
+    s10_port_index <= inj_index[6:0];
   end
 
 endmodule

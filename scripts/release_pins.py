@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pins, rows and outline of a released layout, as a DEF of its own, for the ECO that must keep them."""
+"""Pins, rows and outline of a released layout, as a DEF of its own, which every later floorplan keeps."""
 import argparse
 
 

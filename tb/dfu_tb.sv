@@ -266,6 +266,70 @@ module dfu_tb;
     return c == 3 ? 2 : c;
   endfunction
 
+  // port parity groups: declets, exponent continuation, combination, sign, and the decimal64 upper half
+  function automatic logic [13:0] port_parity(bit wide, logic [127:0] x);
+    /*verilator no_inline_task*/
+    logic [13:0] p = '0;
+    for (int i = 0; i < (wide ? 11 : 5); i++) p[i] = ^x[10*i +: 10];
+    if (wide) begin
+      p[11] = ^x[121:110];
+      p[12] = ^x[126:122];
+      p[13] = x[127];
+    end else begin
+      p[5] = ^x[57:50];
+      p[6] = ^x[62:58];
+      p[7] = x[63];
+      p[8] = ^x[127:64];
+    end
+    return p;
+  endfunction
+
+  function automatic bit declet_parity(logic [11:0] d);
+    /*verilator no_inline_task*/
+    bit p = d[8] ^ d[4] ^ d[0];
+    for (int i = 0; i < 3; i++) if (!d[4*i+3]) p ^= d[4*i+1] ^ d[4*i+2];
+    return p ^ ((d[3] && !d[7] && !d[11]) || (d[11] && d[7]));
+  endfunction
+
+  // prediction from a result register: sign, class code, exponent flops and digit codes
+  function automatic logic [13:0] predict_parity(bit wide, bit sign, int c, int bexp, logic [135:0] bcd);
+    /*verilator no_inline_task*/
+    logic [13:0] p = '0;
+    logic [13:0] e = 14'(bexp);
+    logic [3:0] msd = wide ? bcd[135:132] : bcd[63:60];
+    if (c != 1) for (int i = 0; i < (wide ? 11 : 5); i++) p[i] = declet_parity(bcd[12*i +: 12]);
+    if (c == 0) begin
+      p[wide ? 11 : 5] = wide ? ^e[11:0] : ^e[7:0];
+      p[wide ? 12 : 6] = (wide ? ^e[13:12] : ^e[9:8]) ^ (msd[3] ? msd[0] : ^msd[2:0]);
+    end else if (c != 1) p[wide ? 12 : 6] = 1;
+    p[wide ? 13 : 7] = sign;
+    return p;
+  endfunction
+
+  // parity bit of the log after a register injection into result y: kind 1 a coefficient bit, 2 an exponent bit,
+  // 3 a control bit. The register of an infinity holds zeros and that of a nan its payload under a zero leading digit.
+  function automatic bit register_flip_parity(bit wide, logic [127:0] y, int kind, int index);
+    /*verilator no_inline_task*/
+    bit sign;
+    int bexp, c = value_class(wide, y);
+    logic [135:0] bcd;
+    logic [127:0] port;
+    void'(dfp_dec(wide, y, sign, bexp, bcd));
+    if (c != 0) begin
+      bexp = 0;
+      if (wide) bcd[135:132] = '0; else bcd[63:60] = '0;
+    end
+    if (c == 1) bcd = '0;
+    c = c == 3 ? 2 : c;
+    if (kind == 1 && index < (wide ? 136 : 64)) bcd[index] = ~bcd[index];
+    if (kind == 2 && index < (wide ? 14 : 10)) bexp = bexp ^ (1 << index);
+    if (kind == 3 && index == 0) sign = ~sign;
+    if (kind == 3 && index == 1) c = c ^ 1;
+    if (kind == 3 && index == 2) c = c ^ 2;
+    port = c == 0 ? dfp_enc(wide, sign, bexp, bcd) : special_x(wide, sign, c == 1 ? 1 : 2, bcd);
+    return predict_parity(wide, sign, c, bexp, bcd) != port_parity(wide, port);
+  endfunction
+
   // scoreboard
 
   typedef struct {
@@ -288,6 +352,8 @@ module dfu_tb;
   int next_id = 0;
   bit ignore_issues = 0;
   bit seen_err [int];
+  logic [127:0] seen_data [int];
+  int data_mismatches = 0, log_mismatches = 0;
   int n_results = 0;
   longint first_res = -1, last_res = -1, last_mul_res = -1;
   int max_chk_delay = 0, max_mul_latency = 0, max_mul_interval = 0;
@@ -340,8 +406,11 @@ module dfu_tb;
         e = res_q.pop_front();
         if (cyc != e.t + 12) fail($sformatf("tag %0d issued in cycle %0d: result after %0d cycles", e.tag, e.t, cyc - e.t));
         if (res_tag !== e.tag) fail($sformatf("result tag %0d, expected %0d", res_tag, e.tag));
-        if (e.check_data == 1 && res_data !== e.data)
+        if (e.check_data == 1 && res_data !== e.data) begin
           fail($sformatf("tag %0d: res_data %h, expected %h", e.tag, res_data, e.data));
+          data_mismatches++;
+        end
+        seen_data[e.id] = res_data;
         if (e.check_data == 2 && (port_class(e.wide, res_data) != e.cls || res_data[e.wide ? 127 : 63] !== e.sign ||
                                   (!e.wide && res_data[127:64] !== '0)))
           fail($sformatf("tag %0d: res_data %h, expected class %0d and sign %0d", e.tag, res_data, e.cls, e.sign));
@@ -475,6 +544,16 @@ module dfu_tb;
     if (port_b) issue(wide ? 4'b1000 : 4'b0000, 3'($urandom_range(4, 0)), 7'(rz), 7'(r), tag);
     else issue(wide ? 4'b1000 : 4'b0000, 3'($urandom_range(4, 0)), 7'(r), 7'(rz), tag);
     return expect_result(tag, x, flags, 1, err);
+  endfunction
+
+  // x + 0 with bit index of the port register inverted
+  function automatic int issue_port(bit wide, int ra, int rz, logic [127:0] x, int index, int err);
+    logic [127:0] y = x;
+    logic [6:0] tag = 7'(tag_count);
+    tag_count++;
+    if (index < (wide ? 128 : 64)) y[index] = ~y[index];
+    issue(wide ? 4'b1000 : 4'b0000, 3'($urandom_range(4, 0)), 7'(ra), 7'(rz), tag);
+    return expect_result(tag, y, 0, 1, err);
   endfunction
 
   // r9 and r3 of a finite value in one number
@@ -667,12 +746,16 @@ module dfu_tb;
     read_expect(STATUS, {28'd0, logged, armed, illegal, error}, "status: ");
   endtask
 
-  task automatic check_log(logic [6:0] tag, int r9, int r3, int g9, int g3);
+  // r9 or g9 of -1 leaves that field unchecked
+  task automatic check_log(logic [6:0] tag, int r9, int r3, int g9, int g3, bit residue = 1, bit parity = 0);
     logic [31:0] d;
     axi_read(ERROR_LOG, d);
-    if (d[31:19] !== 0 || d[6:0] !== tag || (r9 >= 0 && d[10:7] !== 4'(r9)) || d[12:11] !== 2'(r3) ||
-        (g9 >= 0 && d[16:13] !== 4'(g9)) || d[18:17] !== 2'(g3))
-      fail($sformatf("error log %h: expected tag %0d predicted %0d/%0d regenerated %0d/%0d", d, tag, r9, r3, g9, g3));
+    if (d[31:21] !== 0 || d[6:0] !== tag || (r9 >= 0 && d[10:7] !== 4'(r9)) || d[12:11] !== 2'(r3) ||
+        (g9 >= 0 && d[16:13] !== 4'(g9)) || d[18:17] !== 2'(g3) || d[19] !== residue || d[20] !== parity) begin
+      fail($sformatf("error log %h: expected tag %0d predicted %0d/%0d regenerated %0d/%0d residue %0d parity %0d",
+                     d, tag, r9, r3, g9, g3, residue, parity));
+      log_mismatches++;
+    end
   endtask
 
   // protocol, sampled at the end of every aclk cycle
@@ -1026,7 +1109,7 @@ module dfu_tb;
   endfunction
 
   // an operation of known result with an optional injection: kind 1 a coefficient bit, 2 an exponent bit, 3 a
-  // control bit; r9 is -1 where the log's r9 fields mean nothing
+  // control bit, 4 a port bit; r9 is -1 where the log's r9 fields mean nothing
   function automatic int issue_known(bit wide, logic [3:0] op, int a, int b, logic [127:0] y, logic [4:0] flags,
                                      int kind, int index, output int r9, output int r3, output int g9, output int g3);
     logic [6:0] tag = 7'(tag_count);
@@ -1038,6 +1121,9 @@ module dfu_tb;
       z = flip_control(wide, y, index, c, s, r9, r3, g9, g3);
       if (index != 0) mode = 2;
       c = c == 3 ? 2 : c;
+    end else if (kind == 4) begin
+      void'(flip_control(wide, y, 3, c, s, r9, r3, g9, g3));
+      if (index < (wide ? 128 : 64)) z[index] = ~z[index];
     end else if (kind != 0) begin
       z = flip(wide, y, kind == 2, index, ok, r9, r3, g9, g3);
       mode = ok;
@@ -1068,12 +1154,19 @@ module dfu_tb;
     bit finite;
   } known_t;
 
-  // an injected result must be flagged with the logged residues; the status is read now and then
+  // results of known value for the control and port injections, and the zero operand of each format
+  known_t known [2][$];
+  int known_zero [2];
+
+  // an injected result must carry its flip, be flagged and be logged with its residues and the check that differed;
+  // the status is read now and then. Any of these failing counts as a miss.
   task automatic settle_injection(int id, logic [6:0] tag, int r9, int r3, int g9, int g3, inout int missed,
-                                  inout int k);
+                                  inout int k, input bit residue = 1, input bit parity = 0);
+    int data_before = data_mismatches, log_before = log_mismatches;
     next(18);
-    if (!seen_err.exists(id) || !seen_err[id]) missed++;
-    check_log(tag, r9, r3, g9, g3);
+    check_log(tag, r9, r3, g9, g3, residue, parity);
+    if (!seen_err.exists(id) || !seen_err[id] || data_mismatches != data_before || log_mismatches != log_before)
+      missed++;
     if (k % 4 == 0) begin
       read_status(1, 0, 0, 1);
       read_expect(ERROR_COUNT, 1);
@@ -1083,7 +1176,8 @@ module dfu_tb;
 
   task automatic t_inject();
     bit [9:0] have [2] = '{10'd0, 10'd0};
-    int n = load("inject"), missed = 0, positions = 0, control_positions = 0, k = 0, r9, r3, g9, g3;
+    int n = load("inject"), missed = 0, positions = 0, control_positions = 0, port_positions = 0, k = 0;
+    int r9, r3, g9, g3;
     for (int i = 0; i < n; i++) begin
       bit wide = vec[i][415], sign;
       int bexp;
@@ -1134,7 +1228,8 @@ module dfu_tb;
           next();
           tag = 7'(tag_count);
           id = inject_issue(wide, v, 1, 1, field, index, r9, r3, g9, g3);
-          settle_injection(id, tag, r9, r3, g9, g3, missed, k);
+          settle_injection(id, tag, r9, r3, g9, g3, missed, k, 1,
+                           register_flip_parity(wide, iv[wide][v][151:24], field + 1, index));
         end
       end
     end
@@ -1150,9 +1245,11 @@ module dfu_tb;
     read_expect(ERROR_COUNT, 0, "after out-of-range indices: ");
     drain();
     control_injections(missed, control_positions, k);
+    port_injections(missed, port_positions, k);
     $display("%0d injections", k);
     $display("FIGURE inject_cases %0d", positions);
     $display("FIGURE inject_control_cases %0d", control_positions);
+    $display("FIGURE inject_port_cases %0d", port_positions);
     $display("FIGURE inject_missed %0d", missed);
     $display("FIGURE check_delay_cycles %0d", max_chk_delay);
   endtask
@@ -1160,10 +1257,9 @@ module dfu_tb;
   // control bits on finite, infinite and nan results of add, subtract and multiply; decimal64 registers r20 to r31
   // and r120, decimal128 pairs 42 to 54
   task automatic control_injections(inout int missed, inout int positions, inout int k);
-    known_t ops [2][$];
     bit done [2][3];
     logic [135:0] quiet_payload [2], signaling_payload [2];
-    int r9, r3, g9, g3, zero [2], three [2], four [2], plus_inf [2], minus_inf [2], quiet [2], signaling [2];
+    int r9, r3, g9, g3, three [2], four [2], plus_inf [2], minus_inf [2], quiet [2], signaling [2];
     logic [127:0] x;
 
     // operands
@@ -1176,7 +1272,7 @@ module dfu_tb;
         quiet_payload[w][4*i +: 4] = 4'($urandom_range(9, 0));
         signaling_payload[w][4*i +: 4] = 4'($urandom_range(9, 0));
       end
-      zero[w] = base;
+      known_zero[w] = base;
       three[w] = base + 7 * step;
       four[w] = base + 8 * step;
       plus_inf[w] = base + 9 * step;
@@ -1187,15 +1283,15 @@ module dfu_tb;
         known_t o;
         x = rand_kind(w, j / 2, j % 2);
         o.op = {1'(w), 3'b000};
-        o.a = j % 2 ? zero[w] : base + (j + 1) * step;
-        o.b = j % 2 ? base + (j + 1) * step : zero[w];
+        o.a = j % 2 ? known_zero[w] : base + (j + 1) * step;
+        o.b = j % 2 ? base + (j + 1) * step : known_zero[w];
         o.y = x;
         o.flags = 0;
         o.finite = 1;
-        ops[w].push_back(o);
+        known[w].push_back(o);
         put_x(w, w ? base + (j + 1) * step : base + j + 1, x);
       end
-      put_x(w, zero[w], zero_x(w));
+      put_x(w, known_zero[w], zero_x(w));
       put_x(w, three[w], dfp_enc(w, 0, w ? 6176 : 398, 136'h3));
       put_x(w, four[w], dfp_enc(w, 0, w ? 6176 : 398, 136'h4));
       put_x(w, plus_inf[w], special_x(w, 0, 1));
@@ -1203,32 +1299,33 @@ module dfu_tb;
       put_x(w, quiet[w], special_x(w, 1, 2, quiet_payload[w]));
       put_x(w, signaling[w], special_x(w, 0, 3, signaling_payload[w]));
       // 3 + 4, 3 x 4, then infinities and nans
-      ops[w].push_back('{{1'(w), 3'b000}, three[w], four[w], dfp_enc(w, 0, w ? 6176 : 398, 136'h7), 5'b0, 1});
-      if (!w) ops[w].push_back('{4'b0011, three[w], four[w], dfp_enc(0, 0, 398, 136'h12), 5'b0, 1});
-      ops[w].push_back('{{1'(w), 3'b000}, ops[w][1].b, plus_inf[w], special_x(w, 0, 1), 5'b0, 0});
-      ops[w].push_back('{{1'(w), 3'b001}, three[w], plus_inf[w], special_x(w, 1, 1), 5'b0, 0});
-      ops[w].push_back('{{1'(w), 3'b000}, minus_inf[w], four[w], special_x(w, 1, 1), 5'b0, 0});
-      ops[w].push_back('{{1'(w), 3'b000}, three[w], quiet[w], special_x(w, 1, 2, quiet_payload[w]), 5'b0, 0});
-      ops[w].push_back('{{1'(w), 3'b000}, signaling[w], four[w], special_x(w, 0, 2, signaling_payload[w]), 5'b10000, 0});
-      ops[w].push_back('{{1'(w), 3'b000}, plus_inf[w], minus_inf[w], special_x(w, 0, 2), 5'b10000, 0});
+      known[w].push_back('{{1'(w), 3'b000}, three[w], four[w], dfp_enc(w, 0, w ? 6176 : 398, 136'h7), 5'b0, 1});
+      if (!w) known[w].push_back('{4'b0011, three[w], four[w], dfp_enc(0, 0, 398, 136'h12), 5'b0, 1});
+      known[w].push_back('{{1'(w), 3'b000}, known[w][1].b, plus_inf[w], special_x(w, 0, 1), 5'b0, 0});
+      known[w].push_back('{{1'(w), 3'b001}, three[w], plus_inf[w], special_x(w, 1, 1), 5'b0, 0});
+      known[w].push_back('{{1'(w), 3'b000}, minus_inf[w], four[w], special_x(w, 1, 1), 5'b0, 0});
+      known[w].push_back('{{1'(w), 3'b000}, three[w], quiet[w], special_x(w, 1, 2, quiet_payload[w]), 5'b0, 0});
+      known[w].push_back('{{1'(w), 3'b000}, signaling[w], four[w], special_x(w, 0, 2, signaling_payload[w]), 5'b10000,
+                            0});
+      known[w].push_back('{{1'(w), 3'b000}, plus_inf[w], minus_inf[w], special_x(w, 0, 2), 5'b10000, 0});
       if (!w) begin
-        ops[w].push_back('{4'b0011, minus_inf[w], three[w], special_x(0, 1, 1), 5'b0, 0});
-        ops[w].push_back('{4'b0011, zero[w], plus_inf[w], special_x(0, 0, 2), 5'b10000, 0});
+        known[w].push_back('{4'b0011, minus_inf[w], three[w], special_x(0, 1, 1), 5'b0, 0});
+        known[w].push_back('{4'b0011, known_zero[w], plus_inf[w], special_x(0, 0, 2), 5'b10000, 0});
       end
     end
     next(3);
 
     // each result once as it is
-    foreach (ops[w, i]) begin
-      void'(issue_known(w, ops[w][i].op, ops[w][i].a, ops[w][i].b, ops[w][i].y, ops[w][i].flags, 0, 0, r9, r3, g9,
-                        g3));
+    foreach (known[w, i]) begin
+      void'(issue_known(w, known[w][i].op, known[w][i].a, known[w][i].b, known[w][i].y, known[w][i].flags, 0, 0, r9,
+                        r3, g9, g3));
       next();
     end
     drain();
 
     // sign and both class bits of every result; the other format and a compare of the same format go first and are
     // never injected, and field is set on every other case because control overrides it
-    foreach (ops[w, i]) for (int index = 0; index < 3; index++) begin
+    foreach (known[w, i]) for (int index = 0; index < 3; index++) begin
       int id;
       logic [6:0] tag;
       axi_write(INJECT, {21'd0, 1'b1, 1'(w), 1'(k % 2), 8'(index)});
@@ -1239,44 +1336,104 @@ module dfu_tb;
       next();
       tag = 7'(tag_count);
       tag_count++;
-      issue({1'(w), 3'b010}, 3'($urandom_range(4, 0)), 7'(zero[w]), 7'(zero[w]), tag);
+      issue({1'(w), 3'b010}, 3'($urandom_range(4, 0)), 7'(known_zero[w]), 7'(known_zero[w]), tag);
       void'(expect_result(tag, 128'h2, 0));
       next();
       tag = 7'(tag_count);
-      id = issue_known(w, ops[w][i].op, ops[w][i].a, ops[w][i].b, ops[w][i].y, ops[w][i].flags, 3, index, r9, r3, g9,
-                       g3);
-      if (ops[w][i].finite) done[w][index] = 1;
-      settle_injection(id, tag, r9, r3, g9, g3, missed, k);
+      id = issue_known(w, known[w][i].op, known[w][i].a, known[w][i].b, known[w][i].y, known[w][i].flags, 3, index,
+                       r9, r3, g9, g3);
+      if (known[w][i].finite) done[w][index] = 1;
+      settle_injection(id, tag, r9, r3, g9, g3, missed, k, 1, register_flip_parity(w, known[w][i].y, 3, index));
     end
     foreach (done[w, index]) positions += done[w][index];
 
     // a control index above 2 inverts nothing, on a finite or a special result
-    foreach (ops[w, i]) if (i == 0 || i == ops[w].size() - 3) begin
+    foreach (known[w, i]) if (i == 0 || i == known[w].size() - 3) begin
       int index = i ? 255 : 3 + w;
       axi_write(INJECT, {21'd0, 1'b1, 1'(w), 1'(i % 2), 8'(index)});
       axi_write(COMMAND, 32'h3);
       next(1);
-      void'(issue_known(w, ops[w][i].op, ops[w][i].a, ops[w][i].b, ops[w][i].y, ops[w][i].flags, 0, 0, r9, r3, g9,
-                        g3));
+      void'(issue_known(w, known[w][i].op, known[w][i].a, known[w][i].b, known[w][i].y, known[w][i].flags, 0, 0, r9,
+                        r3, g9, g3));
       next(18);
     end
     read_expect(ERROR_COUNT, 0, "after control indices above 2: ");
 
     // a coefficient or exponent injection passes over infinite and nan results
-    foreach (ops[w]) begin
-      known_t s = ops[w][w ? 7 : 11];
+    foreach (known[w]) begin
+      known_t s = known[w][w ? 7 : 11];
       axi_write(INJECT, {21'd0, 1'b0, 1'(w), 1'(w), 8'(w ? 3 : 40)});
       axi_write(COMMAND, 32'h3);
       next(1);
       void'(issue_known(w, s.op, s.a, s.b, s.y, s.flags, 0, 0, r9, r3, g9, g3));
       next();
-      void'(issue_known(w, ops[w][0].op, ops[w][0].a, ops[w][0].b, ops[w][0].y, 0, w ? 2 : 1, w ? 3 : 40, r9, r3,
-                        g9, g3));
+      void'(issue_known(w, known[w][0].op, known[w][0].a, known[w][0].b, known[w][0].y, 0, w ? 2 : 1, w ? 3 : 40,
+                        r9, r3, g9, g3));
       next(18);
       check_log(7'(tag_count - 1), r9, r3, g9, g3);
       read_status(1, 0, 0, 1);
       read_expect(ERROR_COUNT, 1);
     end
+    axi_write(INJECT, 0);
+    drain();
+  endtask
+
+  // every port register bit of each format on a finite, an infinite and a nan result of add, subtract or multiply,
+  // with the control and field bits set at random because port overrides them; the other format and a compare of
+  // the same format go first and are never injected
+  task automatic port_injections(inout int missed, inout int positions, inout int k);
+    int finite [2][$], infinite [2][$], nan [2][$];
+    int r9, r3, g9, g3;
+
+    foreach (known[w, i]) begin
+      int c = value_class(w, known[w][i].y);
+      if (c == 0) finite[w].push_back(i);
+      else if (c == 1) infinite[w].push_back(i);
+      else nan[w].push_back(i);
+    end
+    for (int w = 0; w < 2; w++) for (int index = 0; index < (w ? 128 : 64); index++) begin
+      int missed_before = missed;
+      for (int kind = 0; kind < 3; kind++) begin
+        int i = kind == 0 ? finite[w][index % finite[w].size()] :
+                kind == 1 ? infinite[w][index % infinite[w].size()] : nan[w][index % nan[w].size()];
+        int id;
+        logic [6:0] tag;
+        axi_write(INJECT, {20'd0, 1'b1, 1'($urandom), 1'(w), 1'($urandom), 8'(index)});
+        axi_write(COMMAND, 32'h3);
+        next(1);
+        if (k % 8 == 0) read_status(0, 0, 1, 0);
+        void'(inject_issue(!w, (index + kind) % 10, 0, 0, 0, 0, r9, r3, g9, g3));
+        next();
+        tag = 7'(tag_count);
+        tag_count++;
+        issue({1'(w), 3'b010}, 3'($urandom_range(4, 0)), 7'(known_zero[w]), 7'(known_zero[w]), tag);
+        void'(expect_result(tag, 128'h2, 0));
+        next();
+        tag = 7'(tag_count);
+        id = issue_known(w, known[w][i].op, known[w][i].a, known[w][i].b, known[w][i].y, known[w][i].flags, 4, index,
+                         r9, r3, g9, g3);
+        settle_injection(id, tag, r9, r3, r9, r3, missed, k, 0, 1);
+      end
+      if (missed == missed_before) positions++;
+    end
+
+    // an index at or beyond the width inverts nothing and uses up the arm, on a finite or a special result
+    for (int w = 0; w < 2; w++) for (int j = 0; j < 3; j++) begin
+      int index = j == 0 ? (w ? 128 : 64) : j == 1 ? (w ? 200 : 127) : 255;
+      int i = j == 1 ? nan[w][0] : finite[w][j];
+      axi_write(INJECT, {20'd0, 1'b1, 1'(j == 2), 1'(w), 1'(j == 1), 8'(index)});
+      axi_write(COMMAND, 32'h3);
+      next(4);
+      read_status(0, 0, 1, 0);
+      void'(issue_known(w, known[w][i].op, known[w][i].a, known[w][i].b, known[w][i].y, known[w][i].flags, 0, 0, r9,
+                        r3, g9, g3));
+      next(18);
+      read_status(0, 0, 0, 0);
+      void'(issue_known(w, known[w][0].op, known[w][0].a, known[w][0].b, known[w][0].y, 0, 0, 0, r9, r3, g9, g3));
+      next(18);
+    end
+    read_expect(ERROR_COUNT, 0, "after port indices beyond the width: ");
+    read_expect(ERROR_LOG, 0, "after port indices beyond the width: ");
     axi_write(INJECT, 0);
     drain();
   endtask
@@ -1849,11 +2006,15 @@ module dfu_tb;
     axi_write(CTRL, 32'hffff_ffff);
     read_expect(CTRL, 1);
     axi_write(INJECT, 32'hffff_ffff);
-    read_expect(INJECT, 32'h7ff);
+    read_expect(INJECT, 32'hfff);
     axi_write(INJECT, 32'h0000_0000, 4'b0010);
     read_expect(INJECT, 32'h0ff);
     axi_write(INJECT, 32'h0000_0400, 4'b0010);
     read_expect(INJECT, 32'h4ff);
+    axi_write(INJECT, 32'h0000_f800, 4'b0010);
+    read_expect(INJECT, 32'h8ff);
+    axi_write(INJECT, 32'h0000_f000, 4'b0010);
+    read_expect(INJECT, 32'h0ff);
     axi_write(INJECT, 32'h2a5);
     read_expect(INJECT, 32'h2a5);
     axi_write(INJECT, 32'h15a);
@@ -2009,6 +2170,11 @@ module dfu_tb;
     read_expect(ERROR_COUNT, 1);
     check_log(first, r9, r3, g9, g3);
 
+    // the log is read only, its residue and parity bits included
+    axi_write(ERROR_LOG, 32'h0000_0000);
+    axi_write(ERROR_LOG, 32'hffff_ffff);
+    check_log(first, r9, r3, g9, g3);
+
     // arming twice gives one injection; the log keeps the first
     axi_write(COMMAND, 32'h1);
     axi_write(COMMAND, 32'h1);
@@ -2050,7 +2216,39 @@ module dfu_tb;
     read_status(0, 0, 0, 0);
     read_expect(ERROR_COUNT, 0);
     read_expect(ERROR_LOG, 0);
+
+    // and a port bit likewise
+    axi_write(INJECT, 32'h811);
+    axi_write(COMMAND, 32'h1);
+    next(4);
+    read_status(0, 0, 1, 0);
+    void'(issue_port(0, 11, 0, x, 17, 0));
+    next();
+    void'(issue_x(0, 11, 0, x, 0));
+    next(18);
+    read_status(0, 0, 0, 0);
+    read_expect(ERROR_COUNT, 0);
+    read_expect(ERROR_LOG, 0);
+
+    // checking on: a port bit is logged by its parity alone, with equal residues
     axi_write(CTRL, 1);
+    axi_write(COMMAND, 32'h1);
+    next(4);
+    first = 7'(tag_count);
+    void'(issue_port(0, 11, 0, x, 17, 1));
+    next();
+    void'(issue_x(0, 11, 0, x, 0));
+    next(18);
+    read_status(1, 0, 0, 1);
+    read_expect(ERROR_COUNT, 1);
+    r9 = r9_of(0, x);
+    r3 = r3_of(0, x);
+    check_log(first, r9, r3, r9, r3, 0, 1);
+    axi_write(ERROR_LOG, 32'hffff_ffff);
+    axi_write(ERROR_LOG, 32'h0000_0000);
+    check_log(first, r9, r3, r9, r3, 0, 1);
+    axi_write(COMMAND, 32'h2);
+    axi_write(INJECT, 32'h004);
     axi_write(COMMAND, 32'h1);
     next(4);
     void'(issue_x(0, 11, 0, x, 1, 1, 0, 4));
@@ -2190,8 +2388,15 @@ module dfu_tb;
     read_expect(ERROR_COUNT, 0);
     read_expect(ERROR_LOG, 0);
 
-    // again with the reset ending in the other half of an aclk cycle
+    // again with the reset ending in the other half of an aclk cycle, a port injection armed
+    axi_write(INJECT, 32'h808);
+    axi_write(COMMAND, 32'h1);
+    next(4);
+    read_status(0, 0, 1, 0);
     core_reset_pulse(1, y, lost);
+    read_expect(INJECT, 32'h808, "after core reset: ");
+    read_status(0, 0, 0, 0);
+    axi_write(INJECT, 32'h008);
 
     // register kept, no injection made up, arming still works
     axi_write(CTRL, 1);
@@ -2213,34 +2418,86 @@ module dfu_tb;
     check_log(7'(tag_count - 1), r9, r3, g9, g3);
     drain();
 
-    // arm writes around a core reset
-    for (int mode = 0; mode < 3; mode++) core_reset_arm(mode, x, boundary);
-    if (!boundary) fail("no arm was accepted in the first aclk cycle of a core reset, so that case went untested");
+    // arm writes around a core reset, for a coefficient bit and for a port bit
+    for (int port = 0; port < 2; port++) begin
+      boundary = 0;
+      for (int mode = 0; mode < 3; mode++) core_reset_arm(mode, x, boundary, port);
+      if (!boundary) fail("no arm was accepted in the first aclk cycle of a core reset, so that case went untested");
+    end
 
     // a one-cycle reset over multiplies
-    core_reset_single(x);
+    core_reset_single(x, 0);
+    core_reset_single(x, 1);
+
+    // a port flip on its way to the port register
+    core_reset_port_flight(x);
+  endtask
+
+  // a port injection into a decimal64 result issued in cycle t, with a core reset from cycle t + depth to
+  // t + depth + 2: at depth 10 the result rounds in the reset, at 11 its flip is on its way to the port register when
+  // the reset begins, and at 12 it leaves with its flip in the first cycle of the reset. Issues from the first cycle
+  // after the reset must give clean results.
+  task automatic core_reset_port_flight(logic [127:0] x);
+    axi_write(CTRL, 1);
+    for (int depth = 10; depth <= 12; depth++) begin
+      longint t;
+      int id;
+      axi_write(INJECT, 32'h805);
+      axi_write(COMMAND, 32'h3);
+      next(4);
+      read_status(0, 0, 1, 0);
+      t = cyc;
+      id = issue_port(0, 5, 0, x, 5, 1);
+      next(depth - 1);
+      rst_n = 0;
+      cut_after(t + depth);
+      ignore_issues = 1;
+      next(3);
+      rst_n = 1;
+      next();
+      ignore_issues = 0;
+      for (int i = 0; i < 6; i++) begin
+        void'(issue_x(0, 5, 0, x));
+        next();
+      end
+      next(18);
+      if (depth == 12 && !seen_data.exists(id)) fail("result in the first cycle of a core reset lost");
+      if (depth < 12 && seen_data.exists(id))
+        fail($sformatf("result discarded by a core reset at depth %0d left", depth));
+      read_status(0, 0, 0, 0);
+      read_expect(ERROR_COUNT, 0, $sformatf("after a core reset at depth %0d: ", depth));
+    end
+    axi_write(INJECT, 0);
   endtask
 
   // one injection, on the first decimal64 result after a core reset, and logged
-  task automatic expect_injection_after_reset(logic [127:0] x, string what);
+  task automatic expect_injection_after_reset(logic [127:0] x, string what, bit port = 0);
     int r9, r3, g9, g3;
     bit ok;
     logic [6:0] tag;
 
     tag = 7'(tag_count);
-    void'(issue_x(0, 5, 0, x, 1, 1, 0, 12));
-    void'(flip(0, x, 0, 12, ok, r9, r3, g9, g3));
+    if (port) begin
+      void'(issue_port(0, 5, 0, x, 12, 1));
+      r9 = r9_of(0, x);
+      r3 = r3_of(0, x);
+      g9 = r9;
+      g3 = r3;
+    end else begin
+      void'(issue_x(0, 5, 0, x, 1, 1, 0, 12));
+      void'(flip(0, x, 0, 12, ok, r9, r3, g9, g3));
+    end
     next(3);
     void'(issue_x(0, 5, 0, x));
     next(18);
     read_status(1, 0, 0, 1);
     read_expect(ERROR_COUNT, 1, what);
-    check_log(tag, r9, r3, g9, g3);
+    check_log(tag, r9, r3, g9, g3, !port, port);
   endtask
 
-  // injector aimed at decimal64 coefficient bit 12, with nothing armed or logged
-  task automatic injector_coefficient_bit_12();
-    axi_write(INJECT, 32'h00c);
+  // injector aimed at decimal64 coefficient bit 12, or port bit 12, with nothing armed or logged
+  task automatic injector_bit_12(bit port = 0);
+    axi_write(INJECT, port ? 32'h80c : 32'h00c);
     axi_write(COMMAND, 32'h2);
     next(4);
     read_status(0, 0, 0, 0);
@@ -2251,10 +2508,10 @@ module dfu_tb;
   // cycle, with the write presented so that the readies may accept it at the end of the first aclk cycle that
   // overlaps the reset; mode 2 presents it in mid-reset. Either way the arm is carried out exactly once, on the next
   // decimal64 result after the reset.
-  task automatic core_reset_arm(int mode, logic [127:0] x, inout int boundary);
+  task automatic core_reset_arm(int mode, logic [127:0] x, inout int boundary, input bit port = 0);
     longint r, e, edge_cycle;
 
-    injector_coefficient_bit_12();
+    injector_bit_12(port);
     aearly();
     fork
       begin
@@ -2284,11 +2541,12 @@ module dfu_tb;
     if (mode < 2 && wacc == edge_cycle) boundary++;
     else if (wacc <= e)
       fail($sformatf("arm write accepted in cycle %0d of a core reset from cycle %0d to %0d", wacc, r, e));
-    $display("core reset from cycle %0d to %0d, mode %0d: arm accepted in cycle %0d%s", r, e, mode, wacc,
+    $display("core reset from cycle %0d to %0d, mode %0d%s: arm accepted in cycle %0d%s", r, e, mode,
+             port ? ", port bit" : "", wacc,
              mode < 2 && wacc == edge_cycle ? ", the first aclk cycle of the reset" : "");
 
     // one injection, on the first decimal64 result after the reset
-    expect_injection_after_reset(x, "after an arm across a core reset: ");
+    expect_injection_after_reset(x, "after an arm across a core reset: ", port);
     next(20);
     void'(issue_x(0, 5, 0, x));
     next(18);
@@ -2298,10 +2556,10 @@ module dfu_tb;
   // decimal64 multiplies x * 0 in every cycle up to a core reset of the single cycle r, which starts on an aclk edge,
   // and an arm accepted at the end of cycle r - 1. The reset discards the multiplies in flight, so the arm is carried
   // out on the first result issued after it, and no stage may keep a discarded multiply that would take the injection.
-  task automatic core_reset_single(logic [127:0] x);
+  task automatic core_reset_single(logic [127:0] x, bit port = 0);
     longint r;
 
-    injector_coefficient_bit_12();
+    injector_bit_12(port);
 
     aearly();
     for (int i = 0; i < 20; i++) begin
@@ -2323,7 +2581,7 @@ module dfu_tb;
     end
     if (wacc != r - 1) fail($sformatf("arm for the one-cycle core reset in cycle %0d accepted in cycle %0d", r, wacc));
 
-    expect_injection_after_reset(x, "after an arm across a one-cycle core reset: ");
+    expect_injection_after_reset(x, "after an arm across a one-cycle core reset: ", port);
     drain();
   endtask
 
@@ -2353,10 +2611,10 @@ module dfu_tb;
     read_expect(INJECT, 0, what);
   endtask
 
-  // an armed decimal128 exponent injection (bit 5), with error state cleared
-  task automatic arm_wide_exponent();
+  // an armed decimal128 exponent injection (bit 5), or port bit 5, with error state cleared
+  task automatic arm_wide_exponent(bit port = 0);
     axi_write(CTRL, 1);
-    axi_write(INJECT, {21'd0, 1'b0, 1'b1, 1'b1, 8'd5});
+    axi_write(INJECT, {20'd0, 1'(port), 1'b0, 1'b1, 1'b1, 8'd5});
     axi_write(COMMAND, 32'h3);
     next(4);
     read_status(0, 0, 1, 0);
@@ -2476,6 +2734,70 @@ module dfu_tb;
       end
     join
     clean_after_cancel(x, y, "after an armed injection cancelled: ");
+
+    // the same for a port injection, with INJECT read in the first aclk cycle after the reset
+    arm_wide_exponent(1);
+    read_expect(INJECT, 32'hb05);
+    stop = 0;
+    fork
+      while (!stop) begin
+        void'(issue_x(0, 5, 0, x));
+        next();
+      end
+      begin
+        wait_cycles(7);
+        alate();
+        axi_reset_pulse();
+        first = cyc + 1;
+        axi_read(INJECT, d, 0, 1);
+        if (racc != first)
+          fail($sformatf("read in the first aclk cycle after an axi reset accepted in cycle %0d, not %0d", racc,
+                         first));
+        if (d !== 0) fail($sformatf("INJECT read %h in the first aclk cycle after an axi reset", d));
+        read_status(0, 0, 0, 0);
+        stop = 1;
+      end
+    join
+    clean_after_cancel(x, y, "after an armed port injection cancelled: ");
+
+    // a port injection: not applied to a result that rounds in the reset. One that rounds at the edge that first
+    // samples the reset is chosen there, and its flip is made in the first core cycle of the reset.
+    for (int at_edge = 0; at_edge < 2; at_edge++) begin
+      logic [6:0] tag;
+      logic [127:0] z = y;
+      int id;
+      bit flipped;
+      arm_wide_exponent(1);
+      alate();
+      if (!at_edge) next();
+      tag = 7'(tag_count);
+      tag_count++;
+      issue(4'b1000, 3'($urandom_range(4, 0)), 7'(8), 7'(2), tag);
+      id = expect_result(tag, y, 0, at_edge ? 0 : 1, at_edge ? 2 : 0);
+      next(at_edge ? 10 : 9);
+      if (aclk !== 1'b0) fail("bench: axi reset off its aclk edge");
+      axi_reset_pulse();
+      next(8);
+      z[5] = ~z[5];
+      if (at_edge) begin
+        flipped = seen_data.exists(id) && seen_data[id] === z;
+        if (!flipped)
+          fail("port injection at the axi reset edge: result not flipped at bit 5");
+        else if (!seen_err.exists(id) || seen_err[id] !== 1'b1)
+          fail("port injection at the axi reset edge: flipped result not flagged");
+        $display("port injection of a result rounding at the edge that first samples an axi reset: %s",
+                 flipped ? "applied" : "not applied");
+        read_status(flipped, 0, 0, flipped);
+        read_expect(ERROR_COUNT, flipped, "port injection at the reset edge: ");
+        if (flipped) check_log(tag, r9_of(1, y), r3_of(1, y), r9_of(1, y), r3_of(1, y), 0, 1);
+      end else begin
+        read_status(0, 0, 0, 0);
+        read_expect(ERROR_COUNT, 0, "port injection, rounding after the reset edge: ");
+      end
+      axi_write(COMMAND, 32'h2);
+      next(4);
+      clean_after_cancel(x, y, at_edge ? "after the port injection at the reset edge: " : "after the reset edge: ");
+    end
 
     // a decimal128 result whose rounding stage is the first core cycle of the reset is not injected, and one whose
     // rounding stage ends at the edge that first samples the reset is

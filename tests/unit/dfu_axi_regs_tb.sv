@@ -65,12 +65,15 @@ module dfu_axi_regs_tb;
   logic [1:0]  err_pred_r3;
   logic [3:0]  err_regen_r9;
   logic [1:0]  err_regen_r3;
+  logic        err_residue;
+  logic        err_parity;
   logic        inj_applied;
   logic        check_enable;
   logic        inj_armed;
   logic        inj_fmt;
   logic        inj_field;
   logic        inj_control;
+  logic        inj_port;
   logic [7:0]  inj_index;
 
   dfu_axi_regs u_dut (
@@ -104,12 +107,15 @@ module dfu_axi_regs_tb;
     .err_pred_r3     (err_pred_r3),
     .err_regen_r9    (err_regen_r9),
     .err_regen_r3    (err_regen_r3),
+    .err_residue     (err_residue),
+    .err_parity      (err_parity),
     .inj_applied     (inj_applied),
     .check_enable    (check_enable),
     .inj_armed       (inj_armed),
     .inj_fmt         (inj_fmt),
     .inj_field       (inj_field),
     .inj_control     (inj_control),
+    .inj_port        (inj_port),
     .inj_index       (inj_index)
   );
 
@@ -224,8 +230,10 @@ module dfu_axi_regs_tb;
     check(data == expected, $sformatf("%s: read %h at %h, expected %h", what, data, address, expected));
   endtask
 
+  // a residue mismatch unless the checks that differed are named
   task automatic error_event(input logic [6:0] tag, input logic [3:0] pred_r9, input logic [1:0] pred_r3,
-                             input logic [3:0] regen_r9, input logic [1:0] regen_r3);
+                             input logic [3:0] regen_r9, input logic [1:0] regen_r3, input logic residue = 1'b1,
+                             input logic parity = 1'b0);
     @(negedge clk);
     err_pulse = 1'b1;
     err_tag = tag;
@@ -233,8 +241,12 @@ module dfu_axi_regs_tb;
     err_pred_r3 = pred_r3;
     err_regen_r9 = regen_r9;
     err_regen_r3 = regen_r3;
+    err_residue = residue;
+    err_parity = parity;
     @(negedge clk);
     err_pulse = 1'b0;
+    err_residue = !residue;
+    err_parity = !parity;
   endtask
 
   task automatic core_pulse(ref logic signal);
@@ -256,8 +268,9 @@ module dfu_axi_regs_tb;
   localparam logic [11:0] COMMAND = 12'h014;
 
   function automatic logic [31:0] log_word(input logic [6:0] tag, input logic [3:0] pred_r9, input logic [1:0] pred_r3,
-                                           input logic [3:0] regen_r9, input logic [1:0] regen_r3);
-    return {13'd0, regen_r3, regen_r9, pred_r3, pred_r9, tag};
+                                           input logic [3:0] regen_r9, input logic [1:0] regen_r3,
+                                           input logic residue = 1'b1, input logic parity = 1'b0);
+    return {11'd0, parity, residue, regen_r3, regen_r9, pred_r3, pred_r9, tag};
   endfunction
 
   initial begin
@@ -282,6 +295,8 @@ module dfu_axi_regs_tb;
     err_pred_r3 = '0;
     err_regen_r9 = '0;
     err_regen_r3 = '0;
+    err_residue = 1'b0;
+    err_parity = 1'b0;
     inj_applied = 1'b0;
     repeat (4) @(posedge aclk);
     #1;
@@ -310,7 +325,7 @@ module dfu_axi_regs_tb;
     expect_read(COMMAND, 32'h0, "COMMAND reads 0");
     expect_read(12'h018, 32'h0, "unmapped reads 0");
     expect_read(12'hffc, 32'h0, "unmapped reads 0");
-    check(check_enable && !inj_armed && !inj_control, "reset outputs");
+    check(check_enable && !inj_armed && !inj_control && !inj_port, "reset outputs");
 
     // settings, byte lanes, read-only and unmapped writes
     write(CTRL, 32'hffff_fffe, 4'b0000);
@@ -323,27 +338,30 @@ module dfu_axi_regs_tb;
     expect_read(INJECT, 32'h0ff, "INJECT byte 0");
     write(INJECT, 32'h0000_0200, 4'b0010);
     expect_read(INJECT, 32'h2ff, "INJECT byte 1");
-    check(inj_index == 8'hff && inj_fmt && !inj_field && !inj_control, "injector settings follow INJECT");
+    check(inj_index == 8'hff && inj_fmt && !inj_field && !inj_control && !inj_port, "injector settings follow INJECT");
 
-    // the control bit: byte 1 only, read back, and on the core side within the bound
+    // the control and port bits: byte 1 only, read back, and on the core side within the bound
     fork
       write(INJECT, 32'hffff_ffff, 4'b1110);
       begin
         @(posedge aclk iff (awready && awvalid && wvalid));
         repeat (4) @(posedge clk);
-        check(inj_control && inj_field && inj_fmt && inj_index == 8'hff, "inj_control later than 4 core cycles after the write");
+        check(inj_control && inj_port && inj_field && inj_fmt && inj_index == 8'hff, "inj_control and inj_port later than 4 core cycles after the write");
       end
     join
-    expect_read(INJECT, 32'h7ff, "INJECT control bit, upper bits ignored");
+    expect_read(INJECT, 32'hfff, "INJECT control and port bits, upper bits ignored");
     write(INJECT, 32'h0000_0000, 4'b0001);
-    expect_read(INJECT, 32'h700, "INJECT byte 0 keeps the control bit");
-    check(inj_control && inj_index == 8'h00, "control kept by a write of byte 0");
+    expect_read(INJECT, 32'hf00, "INJECT byte 0 keeps the control and port bits");
+    check(inj_control && inj_port && inj_index == 8'h00, "control and port kept by a write of byte 0");
     write(INJECT, 32'h0000_04ff, 4'b0011);
     expect_read(INJECT, 32'h4ff, "INJECT control alone");
-    check(inj_control && !inj_field && !inj_fmt, "control alone follows INJECT");
+    check(inj_control && !inj_port && !inj_field && !inj_fmt, "control alone follows INJECT");
+    write(INJECT, 32'h0000_0a7f, 4'b0011);
+    expect_read(INJECT, 32'ha7f, "INJECT port alone");
+    check(inj_port && !inj_control && !inj_field && inj_fmt && inj_index == 8'h7f, "port alone follows INJECT");
     write(INJECT, 32'h0000_02ff, 4'b0011);
-    expect_read(INJECT, 32'h2ff, "INJECT control cleared");
-    check(!inj_control && inj_fmt, "control cleared");
+    expect_read(INJECT, 32'h2ff, "INJECT control and port cleared");
+    check(!inj_control && !inj_port && inj_fmt, "control and port cleared");
     write(STATUS, 32'hffff_ffff, 4'b1111);
     write(ERROR_COUNT, 32'hffff_ffff, 4'b1111);
     write(ERROR_LOG, 32'hffff_ffff, 4'b1111);
@@ -380,6 +398,24 @@ module dfu_axi_regs_tb;
     expect_read(ERROR_LOG, 32'h0, "log cleared");
     error_event(7'd33, 4'd8, 2'd2, 4'd0, 2'd0);
     expect_read(ERROR_LOG, log_word(7'd33, 4'd8, 2'd2, 4'd0, 2'd0), "log after clear");
+
+    // which check differed: parity alone, both, each counted and flagged like a residue mismatch
+    write(COMMAND, 32'h2, 4'b0001);
+    wait_core(2);
+    error_event(7'd71, 4'd4, 2'd1, 4'd4, 2'd1, 1'b0, 1'b1);
+    error_event(7'd72, 4'd5, 2'd2, 4'd6, 2'd0, 1'b1, 1'b1);
+    wait_core(2);
+    expect_read(STATUS, 32'b1001, "STATUS after a parity error");
+    expect_read(ERROR_COUNT, 32'd2, "parity errors counted");
+    expect_read(ERROR_LOG, log_word(7'd71, 4'd4, 2'd1, 4'd4, 2'd1, 1'b0, 1'b1), "parity error logged");
+    write(COMMAND, 32'h2, 4'b0001);
+    wait_core(2);
+    error_event(7'd73, 4'd5, 2'd2, 4'd6, 2'd0, 1'b1, 1'b1);
+    expect_read(ERROR_LOG, log_word(7'd73, 4'd5, 2'd2, 4'd6, 2'd0, 1'b1, 1'b1), "both checks logged");
+    write(COMMAND, 32'h2, 4'b0001);
+    wait_core(2);
+    error_event(7'd33, 4'd8, 2'd2, 4'd0, 2'd0);
+    expect_read(ERROR_LOG, log_word(7'd33, 4'd8, 2'd2, 4'd0, 2'd0), "residue error logged after clear");
 
     // injector: arm, arm again, one application
     fork
@@ -459,7 +495,7 @@ module dfu_axi_regs_tb;
     // an AXI reset drops a pending response and restores the settings, status kept
     core_pulse(illegal_pulse);
     bready = 1'b0;
-    write(INJECT, 32'h755, 4'b0011);
+    write(INJECT, 32'hf55, 4'b0011);
     check(bvalid, "response pending before the reset");
     #1;
     s_axi_aresetn = 1'b0;
@@ -483,7 +519,7 @@ module dfu_axi_regs_tb;
     check(rvalid && rdata == 32'h0, "INJECT back to its reset value");
     wait_core(2);
     check(check_enable, "check enabled after the AXI reset");
-    check(!inj_control && !inj_fmt && !inj_field && inj_index == 8'd0, "injector settings back to reset values");
+    check(!inj_control && !inj_port && !inj_fmt && !inj_field && inj_index == 8'd0, "injector settings back to reset values");
     expect_read(STATUS, 32'b1011, "status kept over the AXI reset");
 
     // toggles at 1 over a reset of either domain: nothing fires, nothing is lost

@@ -96,6 +96,7 @@ module dfu_checker_tb;
   logic               inj_fmt = 1'b0;
   logic               inj_field = 1'b0;
   logic               inj_control = 1'b0;
+  logic               inj_port = 1'b0;
   logic [7:0]         inj_index = 8'd0;
   logic               inj_applied;
 
@@ -113,6 +114,8 @@ module dfu_checker_tb;
   logic [1:0]         s10_chk_adj_r3;
   logic               s10_chk_max;
   logic               s10_chk_inf;
+  logic               s10_port_flip;
+  logic [6:0]         s10_port_index;
 
   dfu_round u_round (
     .clk(clk),
@@ -135,6 +138,7 @@ module dfu_checker_tb;
     .inj_fmt(inj_fmt),
     .inj_field(inj_field),
     .inj_control(inj_control),
+    .inj_port(inj_port),
     .inj_index(inj_index),
     .inj_applied(inj_applied),
     .s10_valid(s10_valid),
@@ -150,7 +154,42 @@ module dfu_checker_tb;
     .s10_chk_inc(s10_chk_inc),
     .s10_chk_adj_r3(s10_chk_adj_r3),
     .s10_chk_max(s10_chk_max),
-    .s10_chk_inf(s10_chk_inf)
+    .s10_chk_inf(s10_chk_inf),
+    .s10_port_flip(s10_port_flip),
+    .s10_port_index(s10_port_index)
+  );
+
+  // result port register and predicted parities, from the result register as rounded
+  logic         res_valid;
+  logic [6:0]   res_tag;
+  logic [127:0] res_data;
+  logic [4:0]   res_flags;
+  logic [13:0]  s11_parity;
+  logic         s11_parity_fmt;
+
+  dfu_pack u_pack (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(1'b0),
+    .s10_valid(s10_valid),
+    .s10_op(s10_op),
+    .s10_fmt(s10_fmt),
+    .s10_kind(s10_kind),
+    .s10_sign(s10_sign),
+    .s10_coef(s10_coef),
+    .s10_exp(s10_exp),
+    .s10_flags(s10_flags),
+    .s10_cmp(s10_cmp),
+    .s10_tag_valid(pipe_valid[10]),
+    .s10_tag(7'(pipe_seq[10])),
+    .s10_port_flip(s10_port_flip),
+    .s10_port_index(s10_port_index),
+    .res_valid(res_valid),
+    .res_tag(res_tag),
+    .res_data(res_data),
+    .res_flags(res_flags),
+    .s11_parity(s11_parity),
+    .s11_parity_fmt(s11_parity_fmt)
   );
 
   // result register as the checker sees it: the bench may overwrite its sign, class and one coefficient bit
@@ -177,6 +216,8 @@ module dfu_checker_tb;
   logic [1:0] err_pred_r3;
   logic [3:0] err_regen_r9;
   logic [1:0] err_regen_r3;
+  logic       err_residue;
+  logic       err_parity;
 
   dfu_checker dut (
     .clk(clk),
@@ -217,6 +258,9 @@ module dfu_checker_tb;
     .s10_chk_adj_r3(s10_chk_adj_r3),
     .s10_chk_max(s10_chk_max),
     .s10_chk_inf(s10_chk_inf),
+    .res_data(res_data),
+    .s11_parity(s11_parity),
+    .s11_parity_fmt(s11_parity_fmt),
     .s12_valid(pipe_valid[12]),
     .s12_tag(7'(pipe_seq[12])),
     .chk_valid(chk_valid),
@@ -227,7 +271,9 @@ module dfu_checker_tb;
     .err_pred_r9(err_pred_r9),
     .err_pred_r3(err_pred_r3),
     .err_regen_r9(err_regen_r9),
-    .err_regen_r3(err_regen_r3)
+    .err_regen_r3(err_regen_r3),
+    .err_residue(err_residue),
+    .err_parity(err_parity)
   );
 
   // residues of a result register, every digit code at its binary weight; class code 3 counts as 0
@@ -256,6 +302,7 @@ module dfu_checker_tb;
   logic [13:0] flip_exp;
   logic flip_sign;
   logic [1:0] flip_kind;
+  logic flip_port;
   int applied_pulses = 0;
   int injections = 0;
   int detected = 0;
@@ -269,6 +316,9 @@ module dfu_checker_tb;
   int sign_class_flagged = 0;
   int operand_r3_flagged = 0;
   int control_flipped [3];
+  int port_flipped [3];
+  int parity_flagged = 0;
+  int both_flagged = 0;
 
   // storage term, by operand (A, B) and case: 0 the operand is L of a finite add, subtract or compare result, 1 it is
   // R or a multiply operand of a finite result, 2 a finite operand of an infinite or NaN result, 3 an infinite or
@@ -285,7 +335,7 @@ module dfu_checker_tb;
   endfunction
 
   function automatic logic eligible(vector_t v);
-    return (inj_control || v.x_kind == KIND_FINITE) && (v.op != OP_CMP) && (v.fmt == inj_fmt);
+    return (inj_port || inj_control || v.x_kind == KIND_FINITE) && (v.op != OP_CMP) && (v.fmt == inj_fmt);
   endfunction
 
   always @(posedge clk) begin
@@ -304,6 +354,7 @@ module dfu_checker_tb;
     int regen_r3;
     logic r9_differs;
     logic r3_differs;
+    logic parity_differs;
     int a_shift;
     int b_shift;
     logic tampered;
@@ -314,7 +365,8 @@ module dfu_checker_tb;
         if (eligible(v)) begin
           flipped_seq = pipe_seq[10];
           flip_pending = 1'b0;
-          if (inj_control && inj_index < 3) control_flipped[v.x_kind]++;
+          if (!inj_port && inj_control && inj_index < 3) control_flipped[v.x_kind]++;
+          if (inj_port && flip_port) port_flipped[v.x_kind]++;
         end
       end
       if (inj_applied) begin
@@ -364,7 +416,8 @@ module dfu_checker_tb;
 
         r9_differs = predicted_finite && predicted_r9 != regen_r9;
         r3_differs = predicted_r3 != regen_r3;
-        expect_err = (r9_differs || r3_differs) && check_enable_used;
+        parity_differs = pipe_seq[LAST] == flipped_seq && flip_port;
+        expect_err = (r9_differs || r3_differs || parity_differs) && check_enable_used;
 
         if (predicted_finite) finite_checked++;
         else special_checked++;
@@ -374,6 +427,12 @@ module dfu_checker_tb;
           errors++;
           $display("MISMATCH tag %0d expected %0d", chk_tag, 7'(pipe_seq[LAST]));
         end
+        if (chk_err && (err_residue !== (r9_differs || r3_differs) || err_parity !== parity_differs)) begin
+          errors++;
+          if (errors < 20) $display("MISMATCH vector %0d logged residue %b parity %b, expected %b %b", pipe_index[LAST], err_residue, err_parity, r9_differs || r3_differs, parity_differs);
+        end
+        if (chk_err && err_parity) parity_flagged++;
+        if (chk_err && err_parity && err_residue) both_flagged++;
         if (chk_err !== expect_err) begin
           errors++;
           if (errors < 20) $display("MISMATCH vector %0d chk_err %b expected %b (pred %0d %0d regen %0d %0d, expected pred %0d %0d regen %0d %0d)", pipe_index[LAST], chk_err, expect_err, err_pred_r9, err_pred_r3, err_regen_r9, err_regen_r3, predicted_r9, predicted_r3, regen_r9, regen_r3);
@@ -414,7 +473,7 @@ module dfu_checker_tb;
           end
           if (a_shift != 0 && b_shift != 0 && !expect_err) storage_cancelled++;
         end
-        if (pipe_seq[LAST] == flipped_seq && (flip_coef != '0 || flip_exp != '0 || flip_sign || flip_kind != 2'b00) && check_enable_used) begin
+        if (pipe_seq[LAST] == flipped_seq && (flip_coef != '0 || flip_exp != '0 || flip_sign || flip_kind != 2'b00 || flip_port) && check_enable_used) begin
           if (chk_err) detected++;
           else missed++;
         end
@@ -499,7 +558,7 @@ module dfu_checker_tb;
         for (int index = 0; index < (field ? 15 : 137); index++) begin
           @(posedge clk);
           check_enable = enable;
-          set_target(fmt[0], 1'b0, field[0], index);
+          set_target(fmt[0], 1'b0, 1'b0, field[0], index);
           inj_armed <= 1'b1;
           flip_pending = 1'b1;
           injections++;
@@ -515,7 +574,7 @@ module dfu_checker_tb;
         for (int kind = 0; kind < 3; kind++) begin
           @(posedge clk);
           check_enable = enable;
-          set_target(fmt[0], 1'b1, 1'($urandom), index);
+          set_target(fmt[0], 1'b0, 1'b1, 1'($urandom), index);
           inj_armed <= 1'b1;
           flip_pending = 1'b1;
           injections++;
@@ -529,6 +588,24 @@ module dfu_checker_tb;
         end
       end
       inj_control = 1'b0;
+      // port bits on results of every kind, each behind a compare, and two indices past the register
+      for (int index = 0; index < (fmt ? 130 : 66); index++) begin
+        @(posedge clk);
+        check_enable = enable;
+        set_target(fmt[0], 1'b1, 1'($urandom), 1'($urandom), index);
+        inj_armed <= 1'b1;
+        flip_pending = 1'b1;
+        injections++;
+        @(posedge clk);
+        issue(pick(compares[fmt]), 1'b1, 1'b1, 1'b0);
+        // every other flip lands on a result whose sign the checker sees inverted, so both checks differ
+        while (flip_pending) begin
+          @(posedge clk);
+          issue_with(pick(by_kind[fmt][index % 3]), 1'b1, 1'b1, 1'b0, 2'd0, 2'd0, 2'd0, 1'(index % 2), -1);
+        end
+        drain();
+      end
+      inj_port = 1'b0;
     end
   endtask
 
@@ -719,6 +796,11 @@ module dfu_checker_tb;
     $display("storage term flagged, A then B: L %0d %0d, R or multiply operand %0d %0d, finite operand of a special result %0d %0d, special operand %0d %0d", storage_flagged[0][0], storage_flagged[1][0], storage_flagged[0][1], storage_flagged[1][1], storage_flagged[0][2], storage_flagged[1][2], storage_flagged[0][3], storage_flagged[1][3]);
     $display("regenerated operand with a wrong stored r3 left unflagged, A then B: L %0d %0d, R or multiply operand %0d %0d, finite operand of a special result %0d %0d, special operand %0d %0d", storage_ignored[0][0], storage_ignored[1][0], storage_ignored[0][1], storage_ignored[1][1], storage_ignored[0][2], storage_ignored[1][2], storage_ignored[0][3], storage_ignored[1][3]);
     $display("both stored r3 wrong with terms that cancel, unflagged %0d", storage_cancelled);
+    $display("flagged by the port parity %0d, by both checks %0d; port flips of finite %0d, infinite %0d, NaN %0d results", parity_flagged, both_flagged, port_flipped[0], port_flipped[1], port_flipped[2]);
+    if (port_flipped[0] == 0 || port_flipped[1] == 0 || port_flipped[2] == 0 || parity_flagged == 0 || both_flagged == 0) begin
+      errors++;
+      $display("MISMATCH a result kind never took a port flip, or no parity flag");
+    end
     $display("injections with checking on %0d, flagged %0d; with checking off %0d, flags %0d; missed %0d", injections_enabled, detected_enabled, injections - injections_enabled, flagged_disabled, missed);
     if (errors == 0) begin
       $display("UNIT PASS");

@@ -125,24 +125,28 @@ module dfu_dpd_tb;
   logic [4:0]   res_flags;
 
   dfu_pack u_pack (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (1'b0),
-    .s10_valid     (s10_valid),
-    .s10_op        (s10_op),
-    .s10_fmt       (s10_fmt),
-    .s10_kind      (s10_kind),
-    .s10_sign      (s10_sign),
-    .s10_coef      (s10_coef),
-    .s10_exp       (s10_exp),
-    .s10_flags     (s10_flags),
-    .s10_cmp       (s10_cmp),
-    .s10_tag_valid (s10_valid),
-    .s10_tag       (7'd42),
-    .res_valid     (res_valid),
-    .res_tag       (res_tag),
-    .res_data      (res_data),
-    .res_flags     (res_flags)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (1'b0),
+    .s10_valid      (s10_valid),
+    .s10_op         (s10_op),
+    .s10_fmt        (s10_fmt),
+    .s10_kind       (s10_kind),
+    .s10_sign       (s10_sign),
+    .s10_coef       (s10_coef),
+    .s10_exp        (s10_exp),
+    .s10_flags      (s10_flags),
+    .s10_cmp        (s10_cmp),
+    .s10_tag_valid  (s10_valid),
+    .s10_tag        (7'd42),
+    .s10_port_flip  (1'b0),
+    .s10_port_index (7'd0),
+    .res_valid      (res_valid),
+    .res_tag        (res_tag),
+    .res_data       (res_data),
+    .res_flags      (res_flags),
+    .s11_parity     (),
+    .s11_parity_fmt ()
   );
 
   // expected fields of an operand

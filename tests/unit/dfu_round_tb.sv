@@ -62,6 +62,7 @@ module dfu_round_tb;
   logic               inj_fmt = 1'b0;
   logic               inj_field = 1'b0;
   logic               inj_control = 1'b0;
+  logic               inj_port = 1'b0;
   logic [7:0]         inj_index = 8'd0;
 
   logic               inj_applied;
@@ -79,6 +80,8 @@ module dfu_round_tb;
   logic [1:0]         s10_chk_adj_r3;
   logic               s10_chk_max;
   logic               s10_chk_inf;
+  logic               s10_port_flip;
+  logic [6:0]         s10_port_index;
 
   dfu_round dut (
     .clk(clk),
@@ -101,6 +104,7 @@ module dfu_round_tb;
     .inj_fmt(inj_fmt),
     .inj_field(inj_field),
     .inj_control(inj_control),
+    .inj_port(inj_port),
     .inj_index(inj_index),
     .inj_applied(inj_applied),
     .s10_valid(s10_valid),
@@ -116,7 +120,9 @@ module dfu_round_tb;
     .s10_chk_inc(s10_chk_inc),
     .s10_chk_adj_r3(s10_chk_adj_r3),
     .s10_chk_max(s10_chk_max),
-    .s10_chk_inf(s10_chk_inf)
+    .s10_chk_inf(s10_chk_inf),
+    .s10_port_flip(s10_port_flip),
+    .s10_port_index(s10_port_index)
   );
 
   // expected results follow the vectors two cycles behind
@@ -135,17 +141,19 @@ module dfu_round_tb;
   int count_increment = 0;
   int count_infinity = 0;
   int control_flipped [3];
+  int port_flipped [3];
 
   // expected flip of the current injection target
   logic [135:0] flip_coef;
   logic [13:0]  flip_exp;
   logic         flip_sign;
   logic [1:0]   flip_kind;
+  logic         flip_port;
   logic         expect_flip_pending = 1'b0;
 
-  // a control bit takes the next add, subtract or multiply result of any class
+  // a control or port bit takes the next add, subtract or multiply result of any class
   function automatic logic eligible(vector_t v);
-    return (inj_control || v.x_kind == KIND_FINITE) && (v.op != OP_CMP) && (v.fmt == inj_fmt);
+    return (inj_port || inj_control || v.x_kind == KIND_FINITE) && (v.op != OP_CMP) && (v.fmt == inj_fmt);
   endfunction
 
   task automatic check_result(int index, logic flip);
@@ -162,6 +170,11 @@ module dfu_round_tb;
     kind = v.x_kind ^ (flip ? flip_kind : 2'd0);
     sign = v.x_sign ^ (flip ? flip_sign : 1'b0);
     checked++;
+    // a port flip leaves the result register as it is and travels beside it
+    if (s10_port_flip !== (flip && flip_port) || (s10_port_flip && s10_port_index != inj_index[6:0])) begin
+      errors++;
+      if (errors < 20) $display("MISMATCH vector %0d port flip %b index %0d, expected %b index %0d", index, s10_port_flip, s10_port_index, flip && flip_port, inj_index);
+    end
     if (s10_op != v.op || s10_fmt != v.fmt || s10_kind != kind || s10_sign != sign || s10_flags != v.x_flags || s10_cmp != v.x_cmp) begin
       errors++;
       if (errors < 20) $display("MISMATCH vector %0d control: kind %0d/%0d sign %0d/%0d flags %b/%b cmp %b/%b", index, s10_kind, kind, s10_sign, sign, s10_flags, v.x_flags, s10_cmp, v.x_cmp);
@@ -226,6 +239,10 @@ module dfu_round_tb;
         errors++;
         $display("MISMATCH valid %b expected %b", s10_valid, pipe_valid[10]);
       end
+      if (!pipe_valid[10] && s10_port_flip !== 1'b0) begin
+        errors++;
+        $display("MISMATCH port flip %b without a result", s10_port_flip);
+      end
       if (pipe_valid[10]) begin
         flip = 1'b0;
         v = vector_t'(vectors[pipe_index[10]]);
@@ -233,7 +250,8 @@ module dfu_round_tb;
           flip = 1'b1;
           expect_flip_pending = 1'b0;
           flipped++;
-          if (inj_control && inj_index < 3) control_flipped[v.x_kind]++;
+          if (!inj_port && inj_control && inj_index < 3) control_flipped[v.x_kind]++;
+          if (inj_port && flip_port) port_flipped[v.x_kind]++;
         end
         check_result(pipe_index[10], flip);
       end
@@ -276,9 +294,9 @@ module dfu_round_tb;
   int injections = 0;
   int expected_flips = 0;
 
-  task automatic arm_target(logic fmt, logic control, logic field, int index);
+  task automatic arm_target(logic fmt, logic port, logic control, logic field, int index);
     @(posedge clk);
-    set_target(fmt, control, field, index);
+    set_target(fmt, port, control, field, index);
     inj_armed <= 1'b1;
     expect_flip_pending = 1'b1;
     injections++;
@@ -328,7 +346,7 @@ module dfu_round_tb;
       for (int field = 0; field < 2; field++) begin
         for (int index = 0; index < 256; index++) begin
           if (index > (field ? 15 : 137) && index != 255) continue;
-          arm_target(fmt[0], 1'b0, field[0], index);
+          arm_target(fmt[0], 1'b0, 1'b0, field[0], index);
           // a compare and a special result of the format pass unflipped first
           @(posedge clk);
           issue(pick(compares[fmt]));
@@ -356,7 +374,7 @@ module dfu_round_tb;
       for (int index = 0; index < 256; index++) begin
         if (index > 4 && index != 255) continue;
         for (int kind = 0; kind < 3; kind++) begin
-          arm_target(fmt[0], 1'b1, 1'($urandom), index);
+          arm_target(fmt[0], 1'b0, 1'b1, 1'($urandom), index);
           @(posedge clk);
           issue(pick(compares[fmt]));
           @(posedge clk);
@@ -374,6 +392,52 @@ module dfu_round_tb;
     inj_control = 1'b0;
     drain();
 
+    // port bits of finite, infinite and NaN results, control and field ignored, and indices past the register
+    for (int fmt = 0; fmt < 2; fmt++) begin
+      for (int index = 0; index < 256; index++) begin
+        if (index > 129 && index != 255) continue;
+        arm_target(fmt[0], 1'b1, 1'($urandom), 1'($urandom), index);
+        @(posedge clk);
+        issue(pick(compares[fmt]));
+        @(posedge clk);
+        issue(pick(by_class[1 - fmt][$urandom_range(2)]));
+        @(posedge clk);
+        issue(pick(by_class[fmt][index % 3]));
+        for (int n = 0; n < 3; n++) begin
+          @(posedge clk);
+          issue($urandom_range(VECTOR_COUNT - 1));
+        end
+        drain();
+      end
+    end
+    inj_port = 1'b0;
+    drain();
+
+    // a core reset drops a port flip on its way to the port register, with its result
+    @(posedge clk);
+    set_target(1'b1, 1'b1, 1'b0, 1'b0, 7);
+    inj_armed <= 1'b1;
+    @(posedge clk);
+    issue(pick(by_class[1][KIND_FINITE]));
+    @(posedge clk);
+    bubble();
+    #1;
+    if (dut.inject !== 1'b1) begin
+      errors++;
+      $display("MISMATCH port injection not taken before the reset");
+    end
+    reset <= 1'b1;
+    inj_armed <= 1'b0;
+    @(posedge clk);
+    #1;
+    if (s10_port_flip !== 1'b0 || s10_valid !== 1'b0 || inj_applied !== 1'b0) begin
+      errors++;
+      $display("MISMATCH port flip %b valid %b applied %b after a core reset", s10_port_flip, s10_valid, inj_applied);
+    end
+    drain();
+    reset <= 1'b0;
+    drain();
+
     if (applied_pulses != injections) begin
       errors++;
       $display("MISMATCH injector pulses %0d for %0d arms", applied_pulses, injections);
@@ -384,6 +448,11 @@ module dfu_round_tb;
     end
     $display("checked %0d results: inexact %0d underflow %0d overflow %0d largest %0d infinity %0d zero %0d increment %0d special %0d", checked, count_inexact, count_underflow, count_overflow, count_largest, count_infinity, count_zero, count_increment, count_special);
     $display("injections %0d, flipped results %0d, pulses %0d; control flips of finite %0d, infinite %0d, NaN %0d results", injections, flipped, applied_pulses, control_flipped[0], control_flipped[1], control_flipped[2]);
+    $display("port flips of finite %0d, infinite %0d, NaN %0d results", port_flipped[0], port_flipped[1], port_flipped[2]);
+    if (port_flipped[0] == 0 || port_flipped[1] == 0 || port_flipped[2] == 0) begin
+      errors++;
+      $display("MISMATCH a result kind never took a port flip");
+    end
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
