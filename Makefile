@@ -43,6 +43,7 @@ PLACE_DENSITY ?= 0.62
 BUMP_PITCH ?= 50
 
 include tools/tools.mk
+CHECKS_DIR ?= $(BUILD_DIR)/checks
 include scripts/checks.mk
 
 export DESIGN_TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SYNTH_LIBS SYNTH_DONT_USE SYNTH_EFFORT RTL_FILES FUNC_SDC \
@@ -218,15 +219,18 @@ HOLD_MARGIN ?= 10
 # the specification's hold uncertainty, as the constraints set it
 HOLD_UNCERTAINTY ?= 10
 HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+# the slack kept beyond HOLD_MARGIN where a hold cell is taken out, for the wire that its driver then drives
+HOLD_RECOVERY_GUARD ?= 3
 ROUTE_LAYER_ADJUSTMENT ?= 0.3
 FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export CLOCK_TRUNK_CELL CLOCK_TRUNK_BUFFERS CLOCK_TRUNK_WIDTH CLOCK_TRUNK_SPACING CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_DELAY_CELL CLOCK_ALIGN_OFFSET HOLD_MARGIN HOLD_UNCERTAINTY HOLD_DELAY_CELLS \
+  HOLD_RECOVERY_GUARD \
   ROUTE_LAYER_ADJUSTMENT FILL_CELLS
 
 define late_stage
 $(STAMPS)/$(1): $(2) $(5) FORCE
 	@STAMP_SETTINGS="$(3) $(6) $(PNR_DONT_USE) $(SLOW_LIBS) $(FAST_LIBS)" $(STAMP) $$@ $(FLOW_DIR)/corners.tcl \
-	  $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/$(4) $(2) $(5) $(FUNC_SDC) \
+	  $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/hold_recover.tcl $(FLOW_DIR)/$(4) $(2) $(5) $(FUNC_SDC) \
 	  $(SHIFT_SDC) tools/tools.mk \
 	  $(LAYOUT_HOOKS) $(MACRO_LIB)
 
@@ -238,7 +242,7 @@ endef
 
 $(eval $(call late_stage,4_1_clock_tree,$(BUILD_DIR)/3_3_detail_place.odb,$(CLOCK_TRUNK_CELL) $(CLOCK_TRUNK_BUFFERS) $(CLOCK_TRUNK_WIDTH) $(CLOCK_TRUNK_SPACING) $(CLOCK_BUFFERS) $(CLOCK_MAX_SKEW) $(CLOCK_DELAY_CELL) $(CLOCK_ALIGN_OFFSET),clock_tree.tcl,,slow))
 $(eval $(call late_stage,4_2_clock_repair,$(BUILD_DIR)/4_1_clock_tree.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS),cts_repair.tcl,,slow fast))
-$(eval $(call late_stage,5_1_global_route,$(BUILD_DIR)/4_2_clock_repair.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(ROUTE_LAYER_ADJUSTMENT),global_route.tcl,,slow fast))
+$(eval $(call late_stage,5_1_global_route,$(BUILD_DIR)/4_2_clock_repair.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_RECOVERY_GUARD) $(ROUTE_LAYER_ADJUSTMENT),global_route.tcl,,slow fast))
 $(eval $(call late_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb,$(FILL_CELLS),detail_route.tcl,,slow fast))
 $(eval $(call late_stage,5_3_eco,$(BUILD_DIR)/5_2_detail_route.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(FILL_CELLS),eco.tcl,$(BUILD_DIR)/5_2_detail_route.spef,slow fast))
 
@@ -507,7 +511,7 @@ SIGNOFF_FLAGS ?=
 layout:
 	$(MAKE) gds handoff handoff-check scan-chains timing-routed clock-check-routed check-floorplan reset-x \
 	  $(BUILD_DIR)/frozen_pins.def
-	$(MAKE) scan-shift-final scan-capture slvt-share PLACED_DEF=$(BUILD_DIR)/final.def CHECKS_DIR=build/checks-final
+	$(MAKE) scan-shift-final scan-capture slvt-share PLACED_DEF=$(BUILD_DIR)/final.def CHECKS_DIR=$(BUILD_DIR)/checks-final
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)

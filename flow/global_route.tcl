@@ -13,6 +13,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
 repair_hold
+source $::env(FLOW_DIR)/hold_recover.tcl
+recover_hold_cells $::env(HOLD_MARGIN) $::env(HOLD_RECOVERY_GUARD) $::env(HOLD_DELAY_CELLS)
 detailed_placement
 check_placement -verbose
 global_connect
