@@ -95,9 +95,8 @@ module dfu_regfile
   logic [5:0]   decode_row;
   logic [135:0] decode_d128_coef;
   logic [13:0]  decode_d128_exp;
-  logic [63:0]  decode_even_coef;
-  logic [9:0]   decode_even_exp;
-  logic [63:0]  decode_odd_coef;
+  logic [59:0]  decode_even_trailing;
+  logic [3:0]   decode_odd_leading;
   logic [9:0]   decode_odd_exp;
   logic [1:0]   decode_even_control;
   logic         decode_even_special;
@@ -106,7 +105,6 @@ module dfu_regfile
 
   logic [131:0] d128_trailing;
   logic [59:0]  even_trailing;
-  logic [59:0]  odd_trailing;
 
   for (genvar index = 0; index < 11; index++) begin : g_d128_declet
     dfu_declet_decode u_decode (
@@ -119,11 +117,6 @@ module dfu_regfile
     dfu_declet_decode u_even (
       .declet (wb_data_q[64 + 10 * index + 9:64 + 10 * index]),
       .digits (even_trailing[12 * index + 11:12 * index])
-    );
-
-    dfu_declet_decode u_odd (
-      .declet (wb_data_q[10 * index + 9:10 * index]),
-      .digits (odd_trailing[12 * index + 11:12 * index])
     );
   end
 
@@ -170,14 +163,14 @@ module dfu_regfile
     .gated_clk (decode_clk)
   );
 
-  // an infinity or nan is kept with an exponent of 0 here and r9 = 0 at the store
+  // an infinity or nan is kept with an exponent of 0 here and r9 = 0 at the store. The odd half's trailing digits,
+  // the even half's leading digit and its exponent are bits of the decimal128 decode, so only that copy is stored.
   always_ff @(posedge decode_clk) begin
     decode_row <= wb_tag_q[6:1];
     decode_d128_coef <= {leading_digit(wb_data_q[126:122]), d128_trailing};
     decode_d128_exp <= (d128_class != 2'd0) ? 14'd0 : {exponent_msbs(wb_data_q[126:123]), wb_data_q[121:110]};
-    decode_even_coef <= {leading_digit(wb_data_q[126:122]), even_trailing};
-    decode_even_exp <= (even_class != 2'd0) ? 10'd0 : {exponent_msbs(wb_data_q[126:123]), wb_data_q[121:114]};
-    decode_odd_coef <= {leading_digit(wb_data_q[62:58]), odd_trailing};
+    decode_even_trailing <= even_trailing;
+    decode_odd_leading <= leading_digit(wb_data_q[62:58]);
     decode_even_special <= even_class != 2'd0;
     decode_odd_special <= odd_class != 2'd0;
     decode_odd_exp <= (odd_class != 2'd0) ? 10'd0 : {exponent_msbs(wb_data_q[62:59]), wb_data_q[57:50]};
@@ -204,12 +197,12 @@ module dfu_regfile
   );
 
   dfu_residue_gen #(.DIGITS(16)) u_even_residue (
-    .digits (decode_even_coef),
+    .digits ({decode_d128_coef[135:132], decode_even_trailing}),
     .r9     (even_r9)
   );
 
   dfu_residue_gen #(.DIGITS(16)) u_odd_residue (
-    .digits (decode_odd_coef),
+    .digits ({decode_odd_leading, decode_d128_coef[59:0]}),
     .r9     (odd_r9)
   );
 
@@ -223,7 +216,7 @@ module dfu_regfile
   );
 
   dfu_residue3_gen #(.BITS(10)) u_even_exponent (
-    .value (decode_even_exp),
+    .value (decode_d128_exp[13:4]),
     .r3    (even_exp_r3)
   );
 
@@ -318,13 +311,24 @@ module dfu_regfile
   assign a_entry = (rd_fmt == FMT_D128) ? {rd_tag_a[6:1], 1'b0} : rd_tag_a;
   assign b_entry = (rd_fmt == FMT_D128) ? {rd_tag_b[6:1], 1'b0} : rd_tag_b;
 
+  // both formats read the pair flags of one row, so each port selects the row once
+  logic a_even_pair;
+  logic a_odd_pair;
+  logic b_even_pair;
+  logic b_odd_pair;
+
+  assign a_even_pair = stored_pair[{rd_tag_a[6:1], 1'b0}];
+  assign a_odd_pair = stored_pair[{rd_tag_a[6:1], 1'b1}];
+  assign b_even_pair = stored_pair[{rd_tag_b[6:1], 1'b0}];
+  assign b_odd_pair = stored_pair[{rd_tag_b[6:1], 1'b1}];
+
   always_comb begin
     if (rd_fmt == FMT_D128) begin
-      a_usable = stored_pair[{rd_tag_a[6:1], 1'b0}] && stored_pair[{rd_tag_a[6:1], 1'b1}];
-      b_usable = stored_pair[{rd_tag_b[6:1], 1'b0}] && stored_pair[{rd_tag_b[6:1], 1'b1}];
+      a_usable = a_even_pair && a_odd_pair;
+      b_usable = b_even_pair && b_odd_pair;
     end else begin
-      a_usable = !stored_pair[rd_tag_a];
-      b_usable = !stored_pair[rd_tag_b];
+      a_usable = !(rd_tag_a[0] ? a_odd_pair : a_even_pair);
+      b_usable = !(rd_tag_b[0] ? b_odd_pair : b_even_pair);
     end
   end
 
