@@ -29,8 +29,7 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 SLOW_LIBS = $(CELL_LIBS) $(MACRO_LIB)
 FAST_LIBS = $(FAST_CELL_LIBS) $(MACRO_LIB)
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DFF*_SL SDF*_SL
-# release 1.1 holds 47.03% in the outline frozen at 46% for release 1.0, so the floorplan check takes 47% for it
-CORE_UTILIZATION ?= 0.47
+CORE_UTILIZATION ?= 0.46
 CORE_ASPECT ?= 1.5
 # outline frozen at RTL freeze, from the 46% utilization of the measured design at 1.5:1
 CORE_WIDTH ?= 142.236

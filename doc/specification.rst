@@ -799,8 +799,14 @@ frozen outline, between 14,035.0 um2 and 14,035.6 um2. The binding bound on size
 Release 1.1 is an ECO inside the same outline. Its port parity check and injector field add 30 flip-flops and 486
 synthesized cells (38,590 in all) and 75.6 um2 of synthesized area, which raises the starting utilization from 46.47%
 to 47.03% of the frozen core. The outline cannot grow without moving the pins that the top level has placed, so the
-46% of the sizing rule is missed by 1.03 points in release 1.1, and the floorplan check holds release 1.1 to 47%
+46% of the sizing rule is missed by 1.03 points in release 1.1, and the floorplan check held release 1.1 to 47%
 instead. The placed utilization with taps, buffers and scan stays far below the routing limit (52.6% against 75%).
+
+After release 1.1 the register file stores its writeback decode once. The odd half's trailing digits, the even half's
+leading digit and the even half's exponent are bits of the decimal128 decode, so 74 decode flip-flops and five declet
+decoders go, and a read selects each row's pair flags once for both formats. The synthesized area falls by 79.5 um2
+to 6,278.1 um2 (38,056 cells), which is 46.44% of the frozen core, and the floorplan check holds the design to 46%
+again.
 
 Floorplan
 ---------
