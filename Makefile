@@ -40,6 +40,11 @@ MACRO_HALO_X ?= 4.0
 MACRO_HALO_Y ?= 2.0
 SCAN_CHAINS ?= 12
 PLACE_DENSITY ?= 0.62
+# placement weight of gated clock nets; largest span (width plus height) of the registers under one clock gate, where
+# the core's 240 um makes no copies, and the least registers under a copy
+CLOCK_GATE_NET_WEIGHT ?= 2
+CLOCK_GATE_SPAN ?= 240
+CLOCK_GATE_MIN_SINKS ?= 24
 BUMP_PITCH ?= 50
 
 include tools/tools.mk
@@ -47,7 +52,7 @@ include scripts/checks.mk
 
 export DESIGN_TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SYNTH_LIBS SYNTH_DONT_USE SYNTH_EFFORT RTL_FILES FUNC_SDC \
   SHIFT_SDC SLOW_LIBS FAST_LIBS PNR_DONT_USE CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT PORT_STRIP_WIDTH MACRO_HALO_X MACRO_HALO_Y \
-  SCAN_CHAINS PLACE_DENSITY EQ_WALL_SECONDS BUMP_PITCH
+  SCAN_CHAINS PLACE_DENSITY CLOCK_GATE_NET_WEIGHT CLOCK_GATE_SPAN CLOCK_GATE_MIN_SINKS EQ_WALL_SECONDS BUMP_PITCH
 
 STAMPS = $(BUILD_DIR)/stamps
 LOGS = $(BUILD_DIR)/logs
@@ -101,12 +106,16 @@ NETLIST = $(BUILD_DIR)/1_synth.v
 FLOORPLAN_RECORD = $(BUILD_DIR)/floorplan.txt
 SCAN_RECORD = $(BUILD_DIR)/scan_chains.txt
 SCAN_ORDER_RECORD = $(BUILD_DIR)/scan_chains_ordered.txt
-export NETLIST FLOORPLAN_RECORD SCAN_RECORD SCAN_ORDER_RECORD
+CLOCK_GATE_RECORD = $(BUILD_DIR)/clock_gates.txt
+export NETLIST FLOORPLAN_RECORD SCAN_RECORD SCAN_ORDER_RECORD CLOCK_GATE_RECORD
+
+# the first global placement takes the clock gates to their registers and places again around them
+STAGE_INPUTS_3_1_global_place = $(FLOW_DIR)/clock_gates.tcl
 
 $(eval $(call stage,2_1_floorplan,$(BUILD_DIR)/1_synth.v,$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_WIDTH) $(CORE_HEIGHT) $(PORT_STRIP_WIDTH) $(MACRO_HALO_X) $(MACRO_HALO_Y),floorplan.tcl))
 $(eval $(call stage,2_2_power_grid,$(BUILD_DIR)/2_1_floorplan.odb,$(BUMP_PITCH),power_grid.tcl))
 $(eval $(call stage,2_3_scan_swap,$(BUILD_DIR)/2_2_power_grid.odb,,scan_swap.tcl))
-$(eval $(call stage,3_1_global_place,$(BUILD_DIR)/2_3_scan_swap.odb,$(PLACE_DENSITY),global_place.tcl))
+$(eval $(call stage,3_1_global_place,$(BUILD_DIR)/2_3_scan_swap.odb,$(PLACE_DENSITY) $(CLOCK_GATE_NET_WEIGHT) $(CLOCK_GATE_SPAN) $(CLOCK_GATE_MIN_SINKS),global_place.tcl))
 $(eval $(call stage,3_2_scan_stitch,$(BUILD_DIR)/3_1_global_place.odb,$(SCAN_CHAINS),scan_stitch.tcl))
 $(eval $(call stage,3_3_detail_place,$(BUILD_DIR)/3_2_scan_stitch.odb,,detail_place.tcl))
 
