@@ -291,6 +291,17 @@ $(REPORTS)/clock_routed_%.tsv: $(BUILD_DIR)/final.odb $(FLOW_DIR)/clock_report.t
 $(REPORTS)/clock_%.txt: $(REPORTS)/clock_%_slow.tsv $(REPORTS)/clock_%_fast.tsv scripts/clock_check.py
 	python3 scripts/clock_check.py $(CLOCK_CHECK_LIMITS) --summary $@ $(filter %.tsv,$^)
 
+# clock nets, repeaters, gates and wire of the tree, the global route and the final layout, by clock and by side of
+# the gates
+CLOCK_WIRE_STAGES = 4_1_clock_tree 5_1_global_route
+.PHONY: clock-wire clock-wire-final
+clock-wire: $(foreach stage,$(CLOCK_WIRE_STAGES),$(REPORTS)/clock_wire_$(stage).txt)
+clock-wire-final: $(REPORTS)/clock_wire_final.txt
+
+$(REPORTS)/clock_wire_%.txt: $(BUILD_DIR)/%.odb scripts/clock_wire.py scripts/unit_map.py
+	@mkdir -p $(REPORTS)
+	python3 scripts/clock_wire.py --def $(BUILD_DIR)/$*.def --lef $(PICTURE_LEFS) --clock clk --clock aclk --output $@
+
 # final layout: the last stage's database and DEF, the GDS merged from the kit's cell layouts
 FINAL_STAGE ?= 5_3_eco
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
