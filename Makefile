@@ -42,7 +42,7 @@ SCAN_CHAINS ?= 12
 PLACE_DENSITY ?= 0.62
 # placement weight of gated clock nets; largest span (width plus height) of the registers under one clock gate, where
 # the core's 240 um makes no copies, and the least registers under a copy
-CLOCK_GATE_NET_WEIGHT ?= 2
+CLOCK_GATE_NET_WEIGHT ?= 4
 CLOCK_GATE_SPAN ?= 240
 CLOCK_GATE_MIN_SINKS ?= 24
 BUMP_PITCH ?= 50
