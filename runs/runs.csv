@@ -34,3 +34,4 @@ signoff-1.1,2026-12-20,14ba07d,sign-off,54.4,0.0,12.1,0,0,6276.3,"SIGNOFF PASS, 
 ci-1.1,2026-12-20,8da17d0,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,521 s, beside run signoff-1.1 on the same machine"
 release-1.1,2026-12-20,9647c37,sign-off with the release bars,54.4,0.0,12.1,0,0,6276.3,"SIGNOFF PASS with --release, 32 checks passed (record 25 of 25, rebuilt 11 of 11, frozen 4 of 4); clean clone, make signoff in 55 minutes"
 ci-1.1b,2026-12-20,9647c37,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,396 s, beside run release-1.1 on the same machine"
+gates-1,2026-12-20,17d8d0f,final layout,60.3,0.0,10.9,7,0,,"gated clock nets weighted 4 and gates at their register centroids, no copies; clock wire 9,171 um drawn (release 1.1: 11,826 um), 215 clock repeaters (222); skew 19.3 ps and insertion 228.9 ps at SS; overflow in tracks after rip-up at global route"
