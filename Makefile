@@ -224,15 +224,19 @@ CLOCK_MAX_SKEW ?= 40
 CLOCK_DELAY_CELL ?= BUFx4_ASAP7_75t_L
 CLOCK_ALIGN_OFFSET ?= 0
 HOLD_MARGIN ?= 10
+# setup slack that the repairs aim for, in the flow's own timing, which read 8 ps under sign-off's on release 1.1
+SETUP_MARGIN ?= 40
 # the specification's hold uncertainty, as the constraints set it
 HOLD_UNCERTAINTY ?= 10
 HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-# the slack kept beyond HOLD_MARGIN where a hold cell is taken out, for the wire that its driver then drives
+# the slack kept beyond HOLD_MARGIN where a hold cell is taken out, for the wire that its driver then drives, on
+# global routes and on the extracted wires of the routed design
 HOLD_RECOVERY_GUARD ?= 3
+HOLD_RECOVERY_GUARD_ROUTED ?= 3
 ROUTE_LAYER_ADJUSTMENT ?= 0.3
 FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export CLOCK_TRUNK_CELL CLOCK_TRUNK_BUFFERS CLOCK_TRUNK_WIDTH CLOCK_TRUNK_SPACING CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_DELAY_CELL CLOCK_ALIGN_OFFSET HOLD_MARGIN HOLD_UNCERTAINTY HOLD_DELAY_CELLS \
-  HOLD_RECOVERY_GUARD \
+  HOLD_RECOVERY_GUARD HOLD_RECOVERY_GUARD_ROUTED SETUP_MARGIN \
   ROUTE_LAYER_ADJUSTMENT FILL_CELLS
 
 define late_stage
@@ -249,10 +253,10 @@ $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1) $(MACRO_LIB)
 endef
 
 $(eval $(call late_stage,4_1_clock_tree,$(BUILD_DIR)/3_3_detail_place.odb,$(CLOCK_TRUNK_CELL) $(CLOCK_TRUNK_BUFFERS) $(CLOCK_TRUNK_WIDTH) $(CLOCK_TRUNK_SPACING) $(CLOCK_BUFFERS) $(CLOCK_MAX_SKEW) $(CLOCK_DELAY_CELL) $(CLOCK_ALIGN_OFFSET),clock_tree.tcl,,slow))
-$(eval $(call late_stage,4_2_clock_repair,$(BUILD_DIR)/4_1_clock_tree.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS),cts_repair.tcl,,slow fast))
-$(eval $(call late_stage,5_1_global_route,$(BUILD_DIR)/4_2_clock_repair.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_RECOVERY_GUARD) $(ROUTE_LAYER_ADJUSTMENT),global_route.tcl,,slow fast))
+$(eval $(call late_stage,4_2_clock_repair,$(BUILD_DIR)/4_1_clock_tree.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(SETUP_MARGIN),cts_repair.tcl,,slow fast))
+$(eval $(call late_stage,5_1_global_route,$(BUILD_DIR)/4_2_clock_repair.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_RECOVERY_GUARD) $(SETUP_MARGIN) $(ROUTE_LAYER_ADJUSTMENT),global_route.tcl,,slow fast))
 $(eval $(call late_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb,$(FILL_CELLS),detail_route.tcl,,slow fast))
-$(eval $(call late_stage,5_3_eco,$(BUILD_DIR)/5_2_detail_route.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(FILL_CELLS),eco.tcl,$(BUILD_DIR)/5_2_detail_route.spef,slow fast))
+$(eval $(call late_stage,5_3_eco,$(BUILD_DIR)/5_2_detail_route.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_RECOVERY_GUARD_ROUTED) $(SETUP_MARGIN) $(FILL_CELLS),eco.tcl,$(BUILD_DIR)/5_2_detail_route.spef,slow fast))
 
 .PHONY: clock-tree clock-repair global-route detail-route eco final clock-check clock-check-routed timing-routed bumps gds
 clock-tree: $(BUILD_DIR)/4_1_clock_tree.odb
@@ -304,6 +308,18 @@ clock-wire-final: $(REPORTS)/clock_wire_final.txt
 $(REPORTS)/clock_wire_%.txt: $(BUILD_DIR)/%.odb scripts/clock_wire.py scripts/unit_map.py
 	@mkdir -p $(REPORTS)
 	python3 scripts/clock_wire.py --def $(BUILD_DIR)/$*.def --lef $(PICTURE_LEFS) --clock clk --clock aclk --output $@
+
+# hold cells of the final layout by the path they serve, against the specification's target for release 1.2
+HOLD_CELL_LIMIT ?= 1000
+.PHONY: hold-cells
+hold-cells: $(REPORTS)/hold_cells.txt
+
+$(REPORTS)/hold_cells.txt: $(BUILD_DIR)/final.def scripts/hold_cells.py scripts/unit_map.py
+	@mkdir -p $(REPORTS)
+	python3 scripts/hold_cells.py --def $< --lef $(PICTURE_LEFS) --output $(REPORTS)/hold_cells.tsv \
+	  --limit $(HOLD_CELL_LIMIT) > $@.next || { cat $@.next; rm -f $@.next; exit 1; }
+	mv $@.next $@
+	@cat $@
 
 # final layout: the last stage's database and DEF, the GDS merged from the kit's cell layouts
 FINAL_STAGE ?= 5_3_eco
@@ -529,7 +545,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: layout
 layout:
 	$(MAKE) gds handoff handoff-check scan-chains timing-routed clock-check-routed check-floorplan reset-x \
-	  $(BUILD_DIR)/frozen_pins.def
+	  hold-cells $(BUILD_DIR)/frozen_pins.def
 	$(MAKE) scan-shift-final scan-capture slvt-share PLACED_DEF=$(BUILD_DIR)/final.def CHECKS_DIR=$(BUILD_DIR)/checks-final
 
 signoff: layout

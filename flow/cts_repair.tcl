@@ -7,11 +7,11 @@ estimate_parasitics -placement
 
 # slew and load, then setup and hold at both corners by sizes and buffers alone, so that the logic stays provable
 repair_design
-repair_timing -setup -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN)
 repair_hold
 
 # hold buffers land on some paths that were near their setup limit
-repair_timing -setup -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN)
 
 detailed_placement
 check_placement -verbose

@@ -20,12 +20,27 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN)
 repair_hold
 detailed_placement
 
-# every net at a cell that is new, resized or moved loses its wires and is routed again
+# hold cells with slack to spare on the extracted wires, with a smaller guard than on global routes, once the new
+# cells stand where they will stay
+source $::env(FLOW_DIR)/hold_recover.tcl
+set recovered [recover_hold_cells $::env(HOLD_MARGIN) $::env(HOLD_RECOVERY_GUARD_ROUTED) $::env(HOLD_DELAY_CELLS) $::env(SETUP_MARGIN)]
+detailed_placement
+
+# every net at a cell that is new, resized or moved, or beside a hold cell taken out, loses its wires and is routed
+# again
 set touched {}
+foreach name $recovered {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]

@@ -11,10 +11,11 @@ estimate_parasitics -global_routing
 # repair on global routes: sizes and buffers alone, both corners, then the touched nets are routed again
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN)
 repair_hold
+detailed_placement
 source $::env(FLOW_DIR)/hold_recover.tcl
-recover_hold_cells $::env(HOLD_MARGIN) $::env(HOLD_RECOVERY_GUARD) $::env(HOLD_DELAY_CELLS)
+recover_hold_cells $::env(HOLD_MARGIN) $::env(HOLD_RECOVERY_GUARD) $::env(HOLD_DELAY_CELLS) $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

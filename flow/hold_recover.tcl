@@ -1,8 +1,8 @@
 # Hold repair inserts whole delay cells, and later repairs add to what earlier ones put in, so many ends meet hold
 # with more than a cell's delay to spare. A chain of hold cells between one driver and its loads loses cells from
 # its end while the slack that is left stays at the aim and a guard for the changed wire; a chain that still has
-# several cells tries one large cell in their place; and every cell that stays is tried one delay cell smaller,
-# kept so only while its slack holds. Setup can only gain.
+# several cells tries one large cell in their place, which stays only where it took out others and its path keeps
+# the setup floor; and every cell that stays is tried one delay cell smaller, kept so only while its slack holds.
 
 proc hold_cell_slack {name} {
   set slack [get_property [get_pins $name/Y] slack_min]
@@ -29,8 +29,10 @@ proc hold_driver {block name} {
   return ""
 }
 
-proc recover_hold_cells {aim guard delay_cells} {
+proc recover_hold_cells {aim guard delay_cells setup_floor} {
   set block [ord::get_db_block]
+  # the delay cells are barred outside hold repair, and so are its sizes here
+  unset_dont_use $delay_cells
   set cells {}
   foreach inst [$block getInsts] {
     if {[string match hold* [$inst getName]]} {
@@ -121,7 +123,7 @@ proc recover_hold_cells {aim guard delay_cells} {
     if {$master ne $largest} {
       replace_cell $last $largest
     }
-    set plan {}
+    set taken 0
     foreach name [lrange $left 0 end-1] {
       lassign [hold_cell_slack $name] slack delay
       if {$slack - $delay < $aim + $guard} {
@@ -137,6 +139,11 @@ proc recover_hold_cells {aim guard delay_cells} {
       }
       remove_buffers [list $name]
       incr merged
+      incr taken
+    }
+    # the large cell stays only where it took the place of others and setup keeps its floor
+    if {$master ne $largest && ($taken == 0 || [get_property [get_pins $last/Y] slack_max] < $setup_floor)} {
+      replace_cell $last $master
     }
   }
   set neighbours [lsort -unique $neighbours]
@@ -164,6 +171,7 @@ proc recover_hold_cells {aim guard delay_cells} {
       incr resized
     }
   }
+  set_dont_use $delay_cells
   puts "hold recovery: [llength $cells] hold cells, [llength $chains] chains and $branched in trees, $removed taken out, $merged more in merged chains, $resized steps smaller"
   set kept {}
   foreach name $neighbours {

@@ -1,7 +1,9 @@
-# Once the tree is built, each chain is ordered again so that it visits the registers of one leaf clock net in a row.
-# A shift hop between two leaves of the tree sees their skew and the derated delay of their separate branches, about
-# 20 ps at FF, and a direct QN to SI hop then needs hold buffers; within one leaf net it needs none. The chains keep
-# their registers, ports and lockup latches, so their lengths and domains stay as stitched.
+# Once the tree is built, the chains are stitched again so that each visits the registers of one leaf clock net in a
+# row. A shift hop between two leaves of the tree sees their skew and the derated delay of their separate branches,
+# about 20 ps at FF, and a direct QN to SI hop then needs hold buffers; within one leaf net it needs none. The
+# registers of the core clock are shared out again, so that a leaf net lies in one chain: they are visited leaf by
+# leaf in one tour of the core and cut into the chains' lengths as stitched. The chains keep their ports, lockup
+# latches and lengths, and the registers of the AXI clock stay where they were.
 
 set block [ord::get_db_block]
 
@@ -97,6 +99,24 @@ proc leaf_order {flops start} {
   return $order
 }
 
+# the clock port at the root of a register's clock
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan reorder: the clock of [$inst getName] has no driver"
+    }
+    set cell [$driver getInst]
+    set input [$cell findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      set input [$cell findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  [lindex [$net getBTerms] 0] getName
+}
+
 proc leaf_changes {flops} {
   set changes 0
   set previous ""
@@ -148,11 +168,13 @@ proc drop_if_unused {net} {
 set record [open $::env(SCAN_ORDER_RECORD) w]
 set hops_before 0
 set hops_after 0
+
+# every chain as stitched: its elements, the net that feeds each, the path to scan_out and its segments between
+# lockup latches
+set chains {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-
-  # the chain as stitched, with the net that feeds each element
   set elements {}
   set feeds {}
   set net [$scan_in getNet]
@@ -171,7 +193,6 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     error "scan reorder: chain $chain has no elements"
   }
 
-  # the path from the last element to scan_out
   set tail ""
   if {[lsearch -exact [$last_net getBTerms] $scan_out] < 0} {
     foreach iterm [$last_net getITerms] {
@@ -199,7 +220,6 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     }
   }
 
-  # segments between lockup latches, each ordered by leaf net from where the one before ended
   set segments {{}}
   set lockups {}
   foreach inst $elements {
@@ -210,23 +230,61 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
       lset segments end [concat [lindex $segments end] [list $inst]]
     }
   }
-  set start_driver [[lindex $feeds 0] getFirstOutput]
-  if {$start_driver ne "NULL"} {
-    set here [center [$start_driver getInst]]
-  } else {
-    set here [center [lindex $elements 0]]
-  }
-  set ordered {}
   foreach segment $segments {
-    set order [leaf_order $segment $here]
-    lappend ordered $order
-    set here [center [lindex $order end]]
     incr hops_before [leaf_changes $segment]
   }
+  lappend chains [dict create scan_out $scan_out elements $elements feeds $feeds tail $tail segments $segments \
+    lockups $lockups]
+}
 
-  # take the old shift connections apart
-  set old_nets {}
-  foreach inst $elements feed $feeds {
+# the core clock's registers of every chain in one tour, leaf by leaf from the southwest corner, cut again into the
+# segments' lengths in chain order
+set pool {}
+set slots {}
+foreach chain_data $chains {
+  set index 0
+  foreach segment [dict get $chain_data segments] {
+    set ports [lsort -unique [lmap inst $segment {clock_port $inst}]]
+    if {[llength $ports] != 1} {
+      error "scan reorder: a segment of a chain holds registers of [join $ports { and }]"
+    }
+    if {$ports eq "clk"} {
+      set pool [concat $pool $segment]
+      lappend slots [list [llength $slots] $index [llength $segment]]
+    }
+    incr index
+  }
+}
+set core [$block getCoreArea]
+set tour [leaf_order $pool [list [$core xMin] [$core yMin]]]
+set pieces {}
+set offset 0
+foreach slot $slots {
+  set length [lindex $slot 2]
+  lappend pieces [lrange $tour $offset [expr {$offset + $length - 1}]]
+  incr offset $length
+}
+set next_piece 0
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set chain_data [lindex $chains $chain]
+  set segments [dict get $chain_data segments]
+  for {set index 0} {$index < [llength $segments]} {incr index} {
+    if {[clock_port [lindex $segments $index 0]] eq "clk"} {
+      lset segments $index [lindex $pieces $next_piece]
+      incr next_piece
+    } elseif {$index > 0} {
+      error "scan reorder: chain $chain holds AXI clock registers after a lockup latch"
+    }
+  }
+  dict set chain_data ordered $segments
+  lset chains $chain $chain_data
+}
+
+# take every old shift connection apart before any chain is stitched, since registers change chains
+set old_nets {}
+foreach chain_data $chains {
+  set feeds [dict get $chain_data feeds]
+  foreach inst [dict get $chain_data elements] feed $feeds {
     if {[string match scan_lockup_* [$inst getName]]} {
       [$inst findITerm D] disconnect
       [$inst findITerm CLK] disconnect
@@ -237,16 +295,20 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
       lappend old_nets [$feed getName]
     }
   }
-  if {$tail ne ""} {
-    $tail disconnect
+  if {[dict get $chain_data tail] ne ""} {
+    [dict get $chain_data tail] disconnect
   } else {
-    $scan_out disconnect
+    [dict get $chain_data scan_out] disconnect
   }
+}
 
-  # and stitch the new order
-  set net [lindex $feeds 0]
+# and stitch the new orders
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set chain_data [lindex $chains $chain]
+  set net [lindex [dict get $chain_data feeds] 0]
+  set lockups [dict get $chain_data lockups]
   set new_elements {}
-  foreach order $ordered lockup [concat $lockups [list ""]] {
+  foreach order [dict get $chain_data ordered] lockup [concat $lockups [list ""]] {
     foreach inst $order {
       [$inst findITerm SI] connect $net
       set qn [$inst findITerm QN]
@@ -268,29 +330,30 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     }
     incr hops_after [leaf_changes $order]
   }
-  if {$tail ne ""} {
-    $tail connect $net
+  if {[dict get $chain_data tail] ne ""} {
+    [dict get $chain_data tail] connect $net
   } else {
-    $scan_out connect $net
+    [dict get $chain_data scan_out] connect $net
   }
-
-  # shift nets and buffers that no longer feed anything
-  foreach name [lsort -unique $old_nets] {
-    set old [$block findNet $name]
-    if {$old ne "NULL"} {
-      drop_if_unused $old
-    }
-  }
-  foreach inst $elements {
-    set out [[output_of $inst] getNet]
-    if {$out ne "NULL"} {
-      drop_if_unused $out
-    }
-  }
-
   puts $record [format "chain %d length %d lockups %d first %s last %s" $chain \
     [expr {[llength $new_elements] - [llength $lockups]}] [llength $lockups] \
     [[lindex $new_elements 0] getName] [[lindex $new_elements end] getName]]
 }
 close $record
+
+# shift nets and buffers that no longer feed anything
+foreach name [lsort -unique $old_nets] {
+  set old [$block findNet $name]
+  if {$old ne "NULL"} {
+    drop_if_unused $old
+  }
+}
+foreach chain_data $chains {
+  foreach inst [dict get $chain_data elements] {
+    set out [[output_of $inst] getNet]
+    if {$out ne "NULL"} {
+      drop_if_unused $out
+    }
+  }
+}
 puts "scan reorder: shift hops between leaf clock nets, $hops_before as stitched, $hops_after after ordering"

@@ -6,11 +6,12 @@ import sys
 
 from unit_map import Design, MapError
 
-CLASSES = ["scan hop", "input port", "macro input", "register copy", "register logic", "other"]
+CLASSES = ["scan hop", "scan enable", "input port", "macro input", "register copy", "register logic", "other"]
 
 
-def is_hold_cell(name):
-    return name.startswith("hold")
+def is_hold_cell(name, master=""):
+    # the cells that hold repair put in, and port buffers that it made into delay cells
+    return name.startswith("hold") or master.startswith("HB")
 
 
 def is_repeater(design, inst):
@@ -34,7 +35,7 @@ def through_repeaters(design, loads):
 def chain_ends(design, start):
     # the driver before a chain of hold cells and the loads after it
     driver = design.nets[design.insts[start]["nets"]["A"]]["driver"]
-    while driver and is_hold_cell(driver[0]):
+    while driver and driver[0] != "PIN" and is_hold_cell(driver[0], design.insts[driver[0]]["master"]):
         driver = design.nets[design.insts[driver[0]]["nets"]["A"]]["driver"]
     loads = []
     pending = [start]
@@ -44,7 +45,7 @@ def chain_ends(design, start):
         if net is None:
             continue
         for load in design.nets[net]["loads"]:
-            if load[0] != "PIN" and is_hold_cell(load[0]):
+            if load[0] != "PIN" and is_hold_cell(load[0], design.insts[load[0]]["master"]):
                 pending.append(load[0])
             else:
                 loads.append(load)
@@ -54,6 +55,8 @@ def chain_ends(design, start):
 def classify(design, driver, loads):
     if any(pin == "SI" for inst, pin in loads if inst != "PIN"):
         return "scan hop"
+    if any(pin == "SE" for inst, pin in through_repeaters(design, loads) if inst != "PIN"):
+        return "scan enable"
     if driver is None:
         return "other"
     if driver[0] == "PIN" or driver[0].startswith("input"):
@@ -74,13 +77,14 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--output", help="table of every hold cell")
+    parser.add_argument("--limit", type=int, help="fail above this many hold cells")
     args = parser.parse_args()
     try:
         design = Design(args.def_path, args.lef, keep_segments=())
     except MapError as error:
         sys.exit(f"hold cells: {error}")
 
-    cells = sorted(name for name in design.insts if is_hold_cell(name))
+    cells = sorted(name for name in design.insts if is_hold_cell(name, design.insts[name]["master"]))
     counted = collections.Counter()
     area = collections.Counter()
     chains = collections.Counter()
@@ -105,11 +109,18 @@ def main():
             handle.write("cell\tmaster\tclass\tdriver\tloads\n")
             handle.write("\n".join(rows) + "\n")
     masters = collections.Counter(design.insts[name]["master"] for name in cells)
-    print(f"hold cells: {len(cells)}, {sum(area.values()):.1f} um2")
+    resized = sum(1 for name in cells if not name.startswith("hold"))
+    print(f"hold cells: {len(cells)}, {sum(area.values()):.1f} um2, of them {resized} port or repair buffers "
+          f"that hold repair made into delay cells")
     for kind in CLASSES:
         drivers = sum(1 for (chain_kind, _) in chains if chain_kind == kind)
         print(f"  {kind:15s} {counted[kind]:5d} cells {area[kind]:7.1f} um2 behind {drivers} drivers")
     print("  masters: " + ", ".join(f"{master} {count}" for master, count in masters.most_common()))
+    if args.limit is not None:
+        verdict = "PASS" if len(cells) < args.limit else "FAIL"
+        print(f"CHECK hold-cells {verdict} {len(cells)} hold cells, fewer than {args.limit} required")
+        if verdict == "FAIL":
+            sys.exit(1)
 
 
 if __name__ == "__main__":
