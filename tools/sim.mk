@@ -11,3 +11,7 @@ simulate_rtl = $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --top
 
 # $(1) top module, $(2) include folders, $(3) source files, $(4) plusargs; a unit bench on one thread
 simulate_unit = $(SIM_TOOL) sim --threads 1 --seed $(SIM_SEED) --top $(1) $(addprefix -I ,$(2)) $(3) $(4)
+
+# $(1) top module, $(2) file list, $(3) SAIF file, $(4) instance path of the traced scope, $(5) plusargs; a netlist run
+# that writes the switching activity of one scope
+simulate_trace = $(call simulate,$(1),$(2)) --activity $(3) --activity-scope $(4) $(5)
