@@ -511,3 +511,48 @@ layout:
 
 signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# power of a routed layout at the typical corner in mode func, with the activity of the bench's workload run on its
+# final netlist; POWER_LAYOUT_DIR points it at the final layout of another build folder
+POWER_LAYOUT_DIR ?= $(BUILD_DIR)
+POWER_DIR = $(BUILD_DIR)/power
+POWER_ACTIVITY ?= $(POWER_DIR)/activity.saif
+POWER_SCOPE ?= dfu_tb/dut/core
+POWER_TEST ?= workload
+POWER_PERIOD_NS ?= 1.041667
+# each register file macro at the specification's figure (Longspur-DFU Specification, section Power grid)
+POWER_MACRO_MW ?= 2
+POWER_UNANNOTATED_PCT ?= 1
+TYPICAL_CELL_LIBS = $(foreach kind,SIMPLE AO OA INVBUF,$(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_TT_nldm_2*.lib.gz))) \
+  $(foreach vt,LVT SLVT RVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+.PHONY: power-breakdown
+power-breakdown: $(REPORTS)/power_breakdown.txt
+
+$(POWER_DIR)/$(DESIGN)_final.v: $(POWER_LAYOUT_DIR)/final.def scripts/def_netlist.tcl
+	@mkdir -p $(POWER_DIR)
+	NETLIST_LEFS="$(TECH_LEF) $(CELL_LEFS)" NETLIST_DEF=$< NETLIST_OUT=$@ \
+	  $(LOGGED) $(LOGS)/power_netlist.log $(call layout,scripts/def_netlist.tcl)
+
+$(POWER_DIR)/simulation.f: $(POWER_DIR)/$(DESIGN)_final.v scripts/power_breakdown.py scripts/cell_models.py
+	python3 scripts/power_breakdown.py prepare --netlist $< --top $(DESIGN_TOP) --hold scan_en scan_in scan_out \
+	  --instance $(notdir $(POWER_SCOPE)) --out-netlist $(POWER_DIR)/$(DESIGN)_routed.v \
+	  --wrapper $(POWER_DIR)/$(DESIGN)_wrapper.v --kit $(CELL_MODEL_DIR) --model $(MACRO_MODELS) --bench tb/dfu_tb.sv \
+	  --filelist $@
+
+# the bench must pass on the netlist, or its activity is not the workload's
+$(POWER_DIR)/simulation.log: $(POWER_DIR)/simulation.f tb/dfu_tb.sv $(MACRO_MODELS)
+	$(call simulate_trace,dfu_tb,$<,$(POWER_DIR)/activity.saif,$(subst /,.,$(POWER_SCOPE)),\
+	  +test=$(POWER_TEST) +period_ns=$(POWER_PERIOD_NS)) > $@ 2>&1 || { tail -n 5 $@; exit 1; }
+	@tail -n 1 $@ | grep -qx 'BENCH PASS' || { tail -n 5 $@; exit 1; }
+
+$(POWER_DIR)/tables/instances.tsv: $(POWER_DIR)/simulation.log $(POWER_LAYOUT_DIR)/final.odb \
+  $(FLOW_DIR)/power_breakdown.tcl $(FLOW_DIR)/corners.tcl $(MACRO_LIB)
+	CORNERS=typical TYPICAL_LIBS="$(TYPICAL_CELL_LIBS) $(MACRO_LIB)" POWER_DB=$(POWER_LAYOUT_DIR)/final.odb \
+	  POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SCOPE=$(POWER_SCOPE) POWER_TABLES=$(dir $@) \
+	  $(LOGGED) $(LOGS)/power_analysis.log $(call layout,$(FLOW_DIR)/power_breakdown.tcl)
+
+$(REPORTS)/power_breakdown.txt $(REPORTS)/power_gates.tsv &: $(POWER_DIR)/tables/instances.tsv scripts/power_breakdown.py
+	@mkdir -p $(REPORTS)
+	python3 scripts/power_breakdown.py report --design $(DESIGN) --tables $(dir $<) --activity $(POWER_ACTIVITY) \
+	  --scope $(POWER_SCOPE) --macro-mw $(POWER_MACRO_MW) --unannotated-limit $(POWER_UNANNOTATED_PCT) \
+	  --output $(REPORTS)/power_breakdown.txt --gates $(REPORTS)/power_gates.tsv
