@@ -188,6 +188,8 @@ def milliwatts(value):
 
 
 def report(args):
+    for path in (args.output, args.gates):
+        Path(path).unlink(missing_ok=True)
     tables = Path(args.tables)
     origins, clocks, unannotated = read_activity(tables / "activity.txt")
     pins = sum(origins.values())
