@@ -528,9 +528,12 @@ TYPICAL_CELL_LIBS = $(foreach kind,SIMPLE AO OA INVBUF,$(foreach vt,LVT SLVT RVT
 .PHONY: power-breakdown
 power-breakdown: $(REPORTS)/power_breakdown.txt
 
-$(POWER_DIR)/$(DESIGN)_final.v: $(POWER_LAYOUT_DIR)/final.def scripts/def_netlist.tcl
+$(STAMPS)/power_netlist: FORCE
+	@STAMP_SETTINGS="$(POWER_LAYOUT_DIR)" $(STAMP) $@ $(POWER_LAYOUT_DIR)/final.def scripts/def_netlist.tcl
+
+$(POWER_DIR)/$(DESIGN)_final.v: $(STAMPS)/power_netlist
 	@mkdir -p $(POWER_DIR)
-	NETLIST_LEFS="$(TECH_LEF) $(CELL_LEFS)" NETLIST_DEF=$< NETLIST_OUT=$@ \
+	NETLIST_LEFS="$(TECH_LEF) $(CELL_LEFS)" NETLIST_DEF=$(POWER_LAYOUT_DIR)/final.def NETLIST_OUT=$@ \
 	  $(LOGGED) $(LOGS)/power_netlist.log $(call layout,scripts/def_netlist.tcl)
 
 $(POWER_DIR)/simulation.f: $(POWER_DIR)/$(DESIGN)_final.v scripts/power_breakdown.py scripts/cell_models.py
@@ -539,14 +542,23 @@ $(POWER_DIR)/simulation.f: $(POWER_DIR)/$(DESIGN)_final.v scripts/power_breakdow
 	  --wrapper $(POWER_DIR)/$(DESIGN)_wrapper.v --kit $(CELL_MODEL_DIR) --model $(MACRO_MODELS) --bench tb/dfu_tb.sv \
 	  --filelist $@
 
+$(STAMPS)/power_simulation: $(POWER_DIR)/simulation.f FORCE
+	@STAMP_SETTINGS="$(POWER_TEST) $(POWER_PERIOD_NS) $(POWER_SCOPE)" $(STAMP) $@ $< tb/dfu_tb.sv $(MACRO_MODELS) \
+	  tools/sim.mk
+
 # the bench must pass on the netlist, or its activity is not the workload's
-$(POWER_DIR)/simulation.log: $(POWER_DIR)/simulation.f tb/dfu_tb.sv $(MACRO_MODELS)
-	$(call simulate_trace,dfu_tb,$<,$(POWER_DIR)/activity.saif,$(subst /,.,$(POWER_SCOPE)),\
+$(POWER_DIR)/simulation.log: $(STAMPS)/power_simulation
+	$(call simulate_trace,dfu_tb,$(POWER_DIR)/simulation.f,$(POWER_DIR)/activity.saif,$(subst /,.,$(POWER_SCOPE)),\
 	  +test=$(POWER_TEST) +period_ns=$(POWER_PERIOD_NS)) > $@ 2>&1 || { tail -n 5 $@; exit 1; }
 	@tail -n 1 $@ | grep -qx 'BENCH PASS' || { tail -n 5 $@; exit 1; }
 
-$(POWER_DIR)/tables/instances.tsv: $(POWER_DIR)/simulation.log $(POWER_LAYOUT_DIR)/final.odb \
-  $(FLOW_DIR)/power_breakdown.tcl $(FLOW_DIR)/corners.tcl $(MACRO_LIB)
+# POWER_ACTIVITY may name the activity of another run, so the analysis follows the content of the file it reads
+$(STAMPS)/power_analysis: $(POWER_DIR)/simulation.log $(MACRO_LIB) FORCE
+	@STAMP_SETTINGS="$(POWER_SCOPE) $(TYPICAL_CELL_LIBS)" $(STAMP) $@ $(POWER_ACTIVITY) $(POWER_LAYOUT_DIR)/final.odb \
+	  $(FLOW_DIR)/power_breakdown.tcl $(FLOW_DIR)/corners.tcl $(MACRO_LIB) $(FUNC_SDC)
+
+$(POWER_DIR)/tables/instances.tsv: $(STAMPS)/power_analysis
+	rm -f $(REPORTS)/power_breakdown.txt $(REPORTS)/power_gates.tsv
 	CORNERS=typical TYPICAL_LIBS="$(TYPICAL_CELL_LIBS) $(MACRO_LIB)" POWER_DB=$(POWER_LAYOUT_DIR)/final.odb \
 	  POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SCOPE=$(POWER_SCOPE) POWER_TABLES=$(dir $@) \
 	  $(LOGGED) $(LOGS)/power_analysis.log $(call layout,$(FLOW_DIR)/power_breakdown.tcl)

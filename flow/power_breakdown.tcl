@@ -10,9 +10,6 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/typical.spef
 read_spef $out/typical.spef
 
-if {![file isfile $::env(POWER_ACTIVITY)]} {
-  error "power breakdown: no activity file $::env(POWER_ACTIVITY)"
-}
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
 
 # where each pin's activity came from; pins of the free-running tree take the clock's own
