@@ -96,6 +96,12 @@ into `handoff/`, where they are committed, and `make eco-pins-update` writes `ec
 1.0 layout. The plain targets (`make final`, `make handoff`) build release 1.0 into `build/dfu/`. Every stage writes
 its database and DEF and is redone only when the content of its inputs changes.
 
+`make power-breakdown` runs the bench's workload on the netlist of the final layout, analyses its power at the typical
+corner with extracted wires and writes the power by group (`reports/power_breakdown.txt`) and by clock gate subtree
+(`reports/power_gates.tsv`) in the build folder. `POWER_LAYOUT_DIR` points it at the final layout of another build
+folder. Release 1.1's breakdown and its comparison with sign-off are in the run record "Power breakdown of release 1.1" in
+`runs/`.
+
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed off), the ASAP7
 platform of the OpenROAD flow scripts in `$FLOW_HOME`, OpenROAD for the pictures, KLayout's Python module for the GDS,
 Verilator, Python 3, `patch` and the team's synthesis, place-and-route, simulation and equivalence tools. Which tool
