@@ -536,7 +536,7 @@ $(POWER_DIR)/$(DESIGN)_final.v: $(STAMPS)/power_netlist
 	NETLIST_LEFS="$(TECH_LEF) $(CELL_LEFS)" NETLIST_DEF=$(POWER_LAYOUT_DIR)/final.def NETLIST_OUT=$@ \
 	  $(LOGGED) $(LOGS)/power_netlist.log $(call layout,scripts/def_netlist.tcl)
 
-$(POWER_DIR)/simulation.f: $(POWER_DIR)/$(DESIGN)_final.v scripts/power_breakdown.py scripts/cell_models.py
+$(POWER_DIR)/simulation.f: $(POWER_DIR)/$(DESIGN)_final.v scripts/power_breakdown.py scripts/cell_models.py $(MACRO_MODELS)
 	python3 scripts/power_breakdown.py prepare --netlist $< --top $(DESIGN_TOP) --hold scan_en scan_in scan_out \
 	  --instance $(notdir $(POWER_SCOPE)) --out-netlist $(POWER_DIR)/$(DESIGN)_routed.v \
 	  --wrapper $(POWER_DIR)/$(DESIGN)_wrapper.v --kit $(CELL_MODEL_DIR) --model $(MACRO_MODELS) --bench tb/dfu_tb.sv \

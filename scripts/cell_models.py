@@ -14,6 +14,7 @@ CELL = re.compile(r"\b([A-Za-z0-9]+)_ASAP7_75t_(L|SL|R)\b")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 MODULE = re.compile(r"^\s*module\s+(\w+)\s*\(([^)]*)\)\s*;(.*?)^\s*endmodule", re.S | re.M)
 DECLARATION = re.compile(r"^\s*(input|output)\s+([^;]+);", re.M)
+STORAGE_DELAY = "0.02"
 
 
 def read_models(paths):
@@ -58,7 +59,7 @@ def wrapper(name, base, model, delay):
     return "\n".join(lines)
 
 
-def write_models(kit, netlists, out, filelist, delay="0.02"):
+def write_models(kit, netlists, out, filelist, delay=STORAGE_DELAY):
     """Writes the modules and the file list; returns a message and whether it succeeded."""
     kit_files = sorted(Path(kit).glob("asap7sc7p5t_*_RVT_*.v"))
     if not kit_files:
@@ -103,7 +104,7 @@ def main():
     parser.add_argument("--netlist", required=True, nargs="+")
     parser.add_argument("--out", required=True, help="Verilog file of the generated modules")
     parser.add_argument("--filelist", required=True, help="simulator file list of the kit files and the modules")
-    parser.add_argument("--delay", default="0.02", help="output delay of storage cells in ns")
+    parser.add_argument("--delay", default=STORAGE_DELAY, help="output delay of storage cells in ns")
     args = parser.parse_args()
     try:
         message, passed = write_models(args.kit, args.netlist, args.out, args.filelist, args.delay)
