@@ -1,7 +1,7 @@
 Power breakdown of release 1.1
 ==============================
 
-Run ``power-1.1`` of the table, with the scripts of commit ``31627a6`` on the routed layout of release 1.1 (the
+Run ``power-1.1`` of the table, with the scripts of commit ``c869392`` on the routed layout of release 1.1 (the
 ``final.odb`` and ``final.def`` of its build folder), by ``make power-breakdown BUILD_DIR=build/release-1.1
 POWER_LAYOUT_DIR=`` and that folder, on 4 threads. The whole target took 28 s. Its two tables are committed beside
 this record as ``2026-12-20-power-breakdown-1.1.txt`` and ``2026-12-20-power-gates-1.1.tsv``, both written by
@@ -12,8 +12,10 @@ Method
 
 The netlist is written from the final DEF by ``scripts/def_netlist.tcl``. Its top is renamed and wrapped in a
 module ``dfu`` that holds ``scan_en`` and ``scan_in`` at 0, so that the locked testbench drives it unchanged. The
-simulator runs the bench's ``workload`` test on it at 1.041667 ns with the kit's cell models and the macro model, and
-writes the activity of ``dfu_tb.dut.core`` as SAIF. The bench passed (4,191 results in 4,270 cycles, 0 errors).
+simulator runs the bench's ``workload`` test on it at 1.041667 ns with the kit's cell models and a copy of the macro
+model, and writes the activity of ``dfu_tb.dut.core`` as SAIF. The cell models of the project give every register's
+output 20 ps after the clock, and the copy of the macro model gives its read data the same delay, so that logic fed by
+both changes once in a cycle. The bench passed (4,191 results in 4,270 cycles, 0 errors).
 
 ``flow/power_breakdown.tcl`` reads the TT Liberty of the LVT, SLVT and RVT cells and the macro view without its
 internal power, the final database and the func constraints, extracts the wires with the platform's rules, and reads
@@ -53,22 +55,22 @@ Result
 Group                                         Internal   Switching   Leakage   Added    Total     Share
                                               (mW)       (mW)        (mW)      (mW)     (mW)      (%)
 ============================================  =========  ==========  ========  =======  ========  =======
-Clock gates (173)                             0.1847     0           0.0056    0        0.1903    0.84
+Clock gates (173)                             0.1847     0           0.0056    0        0.1903    0.85
 Clock root paths (trunk of ``clk``, delay     0.0464     0           0.0003    0        0.0467    0.21
 cells of ``aclk``)
-Clock tree buffers and inverters              1.0461     0           0.0101    0        1.0562    4.69
-Clock wire (397 nets)                         0          1.7765      0         0        1.7765    7.89
-Register clock pins (6,370 registers)         4.2804     0           0         0        4.2804    19.00
-Registers apart from their clock              1.2886     0.6298      0.0178    0        1.9362    8.59
-Combinational logic                           1.6721     2.6027      0.0341    0        4.3089    19.13
-Hold cells (2,063)                            0.1110     0.2290      0.0007    0        0.3407    1.51
-Macros (4)                                    0          0.0785      0.5156    8.0000   8.5941    38.14
-Total                                         8.6292     5.3165      0.5843    8.0000   22.5300   100.00
+Clock tree buffers and inverters              1.0461     0           0.0101    0        1.0562    4.70
+Clock wire (397 nets)                         0          1.7765      0         0        1.7765    7.91
+Register clock pins (6,370 registers)         4.2804     0           0         0        4.2804    19.07
+Registers apart from their clock              1.2798     0.6298      0.0178    0        1.9275    8.59
+Combinational logic                           1.6417     2.5617      0.0341    0        4.2376    18.88
+Hold cells (2,063)                            0.1110     0.2290      0.0007    0        0.3407    1.52
+Macros (4)                                    0          0.0785      0.5156    8.0000   8.5941    38.28
+Total                                         8.5901     5.2756      0.5843    8.0000   22.4500   100.00
 ============================================  =========  ==========  ========  =======  ========  =======
 
-The four macros at the specification's 2 mW each are the largest item, 38% of the total. Of the 14.53 mW that the
+The four macros at the specification's 2 mW each are the largest item, 38% of the total. Of the 14.45 mW that the
 cells draw, the clock network takes 7.35 mW (51%) and the register clock pins alone 4.28 mW, more than all
-combinational logic (4.31 mW). Of the clock wire's 1.78 mW, 0.40 mW charges the wire
+combinational logic (4.24 mW). Of the clock wire's 1.78 mW, 0.40 mW charges the wire
 and 1.38 mW the pins on it, so the clock's cost lies in the registers' clock pins and not in the routing. Leakage
 is 0.58 mW, of which 0.52 mW is the macros' view and 0.07 mW the cells. The hold cells add 0.34 mW (1.5%).
 
@@ -111,27 +113,31 @@ The largest subtrees are those of the add path at full duty: ``u_align.u_s4_gate
 Against sign-off
 ----------------
 
-Sign-off gives 22.3097 mW for release 1.1 (run ``signoff-1.1``, ``runs/signoff.csv``). This run gives 22.5300 mW,
-0.2203 mW or 0.99% more. Two runs by hand placed the difference. They read sign-off's own extracted parasitics of the
-release 1.1 layout in place of the router's, and one of them also gave the macro model's read data the 20 ps output
-delay that the project's cell models give every register. Neither change is in the committed scripts.
+Sign-off gives 22.3097 mW for release 1.1 (run ``signoff-1.1``, ``runs/signoff.csv``). This run gives 22.4500 mW,
+0.1403 mW or 0.63% more. Runs by hand placed the difference. They read sign-off's own extracted parasitics of the
+release 1.1 layout in place of the router's, with this run's activity and with that of a first run whose macro model
+changed its read data at the clock edge, 20 ps before the register models' outputs. Neither change of parasitics is
+in the committed scripts.
 
 ======================================================  ==========  ==============  ========
 Run                                                     Total (mW)  Over sign-off   Share
                                                                     (mW)
 ======================================================  ==========  ==============  ========
-``power-1.1``: router's parasitics, committed models    22.5300     +0.2203         +0.99%
-Sign-off's parasitics, committed models                 22.3972     +0.0875         +0.39%
-Sign-off's parasitics, macro read data 20 ps later      22.3186     +0.0089         +0.04%
+``power-1.1``: router's parasitics                      22.4500     +0.1403         +0.63%
+Sign-off's parasitics                                   22.3186     +0.0089         +0.04%
+Router's parasitics, macro read data at the edge        22.5300     +0.2203         +0.99%
+Sign-off's parasitics, macro read data at the edge      22.3972     +0.0875         +0.39%
 Sign-off                                                22.3097
 ======================================================  ==========  ==============  ========
 
-The router's extraction gives 38.67 pF on the 45,143 nets and sign-off's own 34.95 pF on 45,116, so every switching
-figure is 1% to 5% higher here, while the activity of the register outputs equals sign-off's to 0.01%. The macro
-model changes its read data at the clock edge and the register models 20 ps later, so the logic that combines read
-data with register outputs (the operand decoders of the unpack stage, such as the driver of ``u_unpack.s2_a_exp[2]``)
-switches twice in some cycles. This adds 0.08 mW that sign-off, whose simulation counts one settled value per
-instant, does not see.
+The router's extraction gives 38.67 pF on the 45,143 nets and sign-off's own 34.95 pF on 45,116, which raises the
+switching power by 2.6% (5.2756 against 5.1425 mW) and accounts for 0.131 mW of the difference, while the activity of
+the register outputs equals sign-off's to 0.01%. The macro read data at the clock edge made the operand decoders of
+the unpack stage (such as the driver of ``u_unpack.s2_a_exp[2]``), which combine read data with register outputs,
+switch twice in some cycles. That added 0.08 mW, which sign-off, whose simulation counts one settled value per
+instant, does not see, and the committed scripts now delay the read data. The 0.009 mW left was not traced further.
+The two simulations differ in length (4,270 cycles here, 4,274 in sign-off's run) and in their start, from X here
+and from random values in sign-off's run.
 
 Checks seen to fail
 -------------------
@@ -152,7 +158,7 @@ The workload at ``POWER_PERIOD_NS=1.2`` passed the bench and then stopped the ta
    power breakdown FAIL: clk ran at 1200.0 ps in the simulation, the constraints give 1041.7 ps
 
 Copies of the analysis tables, each damaged once, stopped the table step. A tenth of the logic cells removed gave
-``the groups add up to 14.2545 mW and the analysis to 14.5300 mW``, the second analysis cut to 99 registers gave
+``the groups add up to 14.1795 mW and the analysis to 14.4500 mW``, the second analysis cut to 99 registers gave
 ``the second analysis misses registers``, a leaf clock net removed gave ``7 clock gates are not on a clock tree``,
 the total removed from the analysis' report gave ``no total``, a torn line gave ``line 5 has 7 fields, not 8``, and
 an unknown line in the activity summary gave ``line not understood``. A scope that is not in the SAIF gave ``the
@@ -164,8 +170,8 @@ Not checked
 
 * The run covers one layout. ``make power-breakdown`` was not run on a layout built from this tree, whose build
   folder had no final layout.
-* The 20 ps of the register models against the macro model's read data inflate the combinational figures by about
-  0.08 mW (1.7% of combinational logic and hold cells). The committed scripts keep the macro model as it is.
+* The router's extraction puts 10.6% more capacitance on the nets than sign-off's own, so the breakdown is 0.6% above
+  sign-off. The scripts keep the router's extraction, as the flow's timing does.
 * The simulation starts from X, and the first 30 ns count as neither 0 nor 1 in the SAIF. The two clock port nets
   are driven from outside the block and have no power in the analysis.
 * The savings of the clock gates at full duty are scaled, not simulated, and the macros' power is the

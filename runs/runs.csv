@@ -34,4 +34,4 @@ signoff-1.1,2026-12-20,14ba07d,sign-off,54.4,0.0,12.1,0,0,6276.3,"SIGNOFF PASS, 
 ci-1.1,2026-12-20,8da17d0,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,521 s, beside run signoff-1.1 on the same machine"
 release-1.1,2026-12-20,9647c37,sign-off with the release bars,54.4,0.0,12.1,0,0,6276.3,"SIGNOFF PASS with --release, 32 checks passed (record 25 of 25, rebuilt 11 of 11, frozen 4 of 4); clean clone, make signoff in 55 minutes"
 ci-1.1b,2026-12-20,9647c37,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,396 s, beside run release-1.1 on the same machine"
-power-1.1,2026-12-20,31627a6,power breakdown,,,,,,,"22.530 mW at TT with the workload's activity on the release 1.1 layout, 0.99% over sign-off's 22.3097 mW (the router's extraction and the macro model's read timing); clock network 7.35 mW of the cells' 14.53 mW"
+power-1.1,2026-12-20,c869392,power breakdown,,,,,,,"22.450 mW at TT with the workload's activity on the release 1.1 layout, 0.63% over sign-off's 22.3097 mW (the router's extraction, 10.6% more net capacitance); clock network 7.35 mW of the cells' 14.45 mW"
