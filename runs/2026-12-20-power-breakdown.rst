@@ -2,8 +2,8 @@ Power breakdown of release 1.1
 ==============================
 
 Run ``power-1.1`` of the table, with the scripts of commit ``c869392`` on the routed layout of release 1.1 (the
-``final.odb`` and ``final.def`` of its build folder), by ``make power-breakdown BUILD_DIR=build/release-1.1
-POWER_LAYOUT_DIR=`` and that folder, on 4 threads. The whole target took 28 s. Its two tables are committed beside
+``final.odb`` and ``final.def`` of its build folder), by ``make power-breakdown BUILD_DIR=build/release-1.1`` with
+``POWER_LAYOUT_DIR`` set to that build folder, on 4 threads. The whole target took 28 s. Its two tables are committed beside
 this record as ``2026-12-20-power-breakdown-1.1.txt`` and ``2026-12-20-power-gates-1.1.tsv``, both written by
 ``scripts/power_breakdown.py``.
 
@@ -70,8 +70,8 @@ Total                                         8.5901     5.2756      0.5843    8
 
 The four macros at the specification's 2 mW each are the largest item, 38% of the total. Of the 14.45 mW that the
 cells draw, the clock network takes 7.35 mW (51%) and the register clock pins alone 4.28 mW, more than all
-combinational logic (4.24 mW). Of the clock wire's 1.78 mW, 0.40 mW charges the wire
-and 1.38 mW the pins on it, so the clock's cost lies in the registers' clock pins and not in the routing. Leakage
+combinational logic (4.24 mW). Of the clock wire's 1.78 mW, 0.40 mW charges the wire and 1.38 mW the
+pins on it, so the clock's cost lies in the clock pins that it drives and not in the routing. Leakage
 is 0.58 mW, of which 0.52 mW is the macros' view and 0.07 mW the cells. The hold cells add 0.34 mW (1.5%).
 
 Clock gates
