@@ -528,6 +528,10 @@ TYPICAL_CELL_LIBS = $(foreach kind,SIMPLE AO OA INVBUF,$(foreach vt,LVT SLVT RVT
 .PHONY: power-breakdown
 power-breakdown: $(REPORTS)/power_breakdown.txt
 
+# this tree's own final layout is built first, another folder's is taken as it stands
+POWER_LAYOUT_BUILT = $(if $(filter $(BUILD_DIR),$(POWER_LAYOUT_DIR)),$(BUILD_DIR)/final.def $(BUILD_DIR)/final.odb)
+$(STAMPS)/power_netlist $(STAMPS)/power_analysis: $(POWER_LAYOUT_BUILT)
+
 $(STAMPS)/power_netlist: FORCE
 	@STAMP_SETTINGS="$(POWER_LAYOUT_DIR)" $(STAMP) $@ $(POWER_LAYOUT_DIR)/final.def scripts/def_netlist.tcl
 
