@@ -232,7 +232,7 @@ HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L 
 # the slack kept beyond HOLD_MARGIN where a hold cell is taken out, for the wire that its driver then drives, on
 # global routes and on the extracted wires of the routed design
 HOLD_RECOVERY_GUARD ?= 3
-HOLD_RECOVERY_GUARD_ROUTED ?= 3
+HOLD_RECOVERY_GUARD_ROUTED ?= 1
 ROUTE_LAYER_ADJUSTMENT ?= 0.3
 FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export CLOCK_TRUNK_CELL CLOCK_TRUNK_BUFFERS CLOCK_TRUNK_WIDTH CLOCK_TRUNK_SPACING CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_DELAY_CELL CLOCK_ALIGN_OFFSET HOLD_MARGIN HOLD_UNCERTAINTY HOLD_DELAY_CELLS \
@@ -249,21 +249,27 @@ $(STAMPS)/$(1): $(2) $(5) FORCE
 $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1) $(MACRO_LIB)
 	@mkdir -p $(REPORTS)
 	STAGE=$(1) CORNERS="$(6)" STAGE_DB=$(BUILD_DIR)/$(1).odb STAGE_DEF=$(BUILD_DIR)/$(1).def PREVIOUS_DB=$(2) \
-	  SPEF=$(5) REPORT_DIR=$(REPORTS) $(LOGGED) $(LOGS)/$(1).log $(call layout,$(FLOW_DIR)/$(4))
+	  SPEF=$(5) REPORT_DIR=$(REPORTS) HOLD_RECOVERY=$(HOLD_RECOVERY_$(1)) $(LOGGED) $(LOGS)/$(1).log \
+	  $(call layout,$(FLOW_DIR)/$(4))
 endef
 
 $(eval $(call late_stage,4_1_clock_tree,$(BUILD_DIR)/3_3_detail_place.odb,$(CLOCK_TRUNK_CELL) $(CLOCK_TRUNK_BUFFERS) $(CLOCK_TRUNK_WIDTH) $(CLOCK_TRUNK_SPACING) $(CLOCK_BUFFERS) $(CLOCK_MAX_SKEW) $(CLOCK_DELAY_CELL) $(CLOCK_ALIGN_OFFSET),clock_tree.tcl,,slow))
 $(eval $(call late_stage,4_2_clock_repair,$(BUILD_DIR)/4_1_clock_tree.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(SETUP_MARGIN),cts_repair.tcl,,slow fast))
 $(eval $(call late_stage,5_1_global_route,$(BUILD_DIR)/4_2_clock_repair.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_RECOVERY_GUARD) $(SETUP_MARGIN) $(ROUTE_LAYER_ADJUSTMENT),global_route.tcl,,slow fast))
 $(eval $(call late_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb,$(FILL_CELLS),detail_route.tcl,,slow fast))
-$(eval $(call late_stage,5_3_eco,$(BUILD_DIR)/5_2_detail_route.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_RECOVERY_GUARD_ROUTED) $(SETUP_MARGIN) $(FILL_CELLS),eco.tcl,$(BUILD_DIR)/5_2_detail_route.spef,slow fast))
+FINAL_STAGE ?= 5_4_eco
+# two ECO rounds on the routed design: the first also recovers hold cells, the second repairs what its routing moved
+HOLD_RECOVERY_5_3_eco = 1
+HOLD_RECOVERY_5_4_eco = 0
+$(eval $(call late_stage,5_3_eco,$(BUILD_DIR)/5_2_detail_route.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_RECOVERY_GUARD_ROUTED) $(SETUP_MARGIN) $(FILL_CELLS) $(HOLD_RECOVERY_5_3_eco),eco.tcl,$(BUILD_DIR)/5_2_detail_route.spef,slow fast))
+$(eval $(call late_stage,5_4_eco,$(BUILD_DIR)/5_3_eco.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(SETUP_MARGIN) $(FILL_CELLS) $(HOLD_RECOVERY_5_4_eco),eco.tcl,$(BUILD_DIR)/5_3_eco.spef,slow fast))
 
 .PHONY: clock-tree clock-repair global-route detail-route eco final clock-check clock-check-routed timing-routed bumps gds
 clock-tree: $(BUILD_DIR)/4_1_clock_tree.odb
 clock-repair: $(BUILD_DIR)/4_2_clock_repair.odb
 global-route: $(BUILD_DIR)/5_1_global_route.odb
 detail-route: $(BUILD_DIR)/5_2_detail_route.odb
-eco: $(BUILD_DIR)/5_3_eco.odb
+eco: $(BUILD_DIR)/$(FINAL_STAGE).odb
 
 # parasitics and timing of a routed stage, extracted in a session of its own
 $(BUILD_DIR)/%.spef $(REPORTS)/timing_%_func.txt: $(BUILD_DIR)/%.odb $(FLOW_DIR)/routed_timing.tcl
@@ -276,7 +282,7 @@ $(REPORTS)/timing_%_shift.txt: $(BUILD_DIR)/%.odb $(FLOW_DIR)/routed_timing.tcl
 	MODE=shift CORNERS="slow fast" REPORT_DB=$< SUMMARY=$@ \
 	  $(LOGGED) $(LOGS)/timing_$*_shift.log $(call layout,$(FLOW_DIR)/routed_timing.tcl)
 
-timing-routed: $(REPORTS)/timing_5_3_eco_func.txt $(REPORTS)/timing_5_3_eco_shift.txt
+timing-routed: $(REPORTS)/timing_$(FINAL_STAGE)_func.txt $(REPORTS)/timing_$(FINAL_STAGE)_shift.txt
 	@cat $^
 
 # the project's clock check: insertion and skew of the core clock, and port registers against the mean arrival
@@ -322,7 +328,6 @@ $(REPORTS)/hold_cells.txt: $(BUILD_DIR)/final.def scripts/hold_cells.py scripts/
 	@cat $@
 
 # final layout: the last stage's database and DEF, the GDS merged from the kit's cell layouts
-FINAL_STAGE ?= 5_3_eco
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 final: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 

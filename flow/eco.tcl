@@ -24,11 +24,15 @@ repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETU
 repair_hold
 detailed_placement
 
-# hold cells with slack to spare on the extracted wires, with a smaller guard than on global routes, once the new
-# cells stand where they will stay
-source $::env(FLOW_DIR)/hold_recover.tcl
-set recovered [recover_hold_cells $::env(HOLD_MARGIN) $::env(HOLD_RECOVERY_GUARD_ROUTED) $::env(HOLD_DELAY_CELLS) $::env(SETUP_MARGIN)]
-detailed_placement
+# In the first round, hold cells with slack to spare on the extracted wires, once the new cells stand where they will
+# stay. The routing that follows moves the delay of a few ends by some ps, and the second round repairs those.
+set recovered {}
+if {$::env(HOLD_RECOVERY)} {
+  source $::env(FLOW_DIR)/hold_recover.tcl
+  set recovered [recover_hold_cells $::env(HOLD_MARGIN) $::env(HOLD_RECOVERY_GUARD_ROUTED) $::env(HOLD_DELAY_CELLS) \
+    $::env(SETUP_MARGIN)]
+  detailed_placement
+}
 
 # every net at a cell that is new, resized or moved, or beside a hold cell taken out, loses its wires and is routed
 # again
