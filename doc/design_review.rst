@@ -318,3 +318,54 @@ before its layout, in a separate review that had no part in writing it, which ga
      - low
      - Rewritten.
      - text only
+
+Review of the release 1.2 changes
+=================================
+
+Release 1.2 recovers power and area without a change of function or interface: the register file stores its
+writeback decode once, the clock gates are placed at their registers, the scan chains are stitched again by leaf clock
+net, and a scripted round takes out hold cells. Before its layout the change was read against the specification in a
+separate review that had no part in writing it. The review also ran the flow with and without the hold recovery, with
+gate copies, and the new netlist against a reference built from the release 1.1 RTL. It found no fault in the register
+file change or the gate placement, and gave the rows from R35 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R35
+     - The recovery at global route took the hold cells of some ends down to its aim and a 3 ps guard, and detailed
+       routing then moved their hold by 3 to 10 ps: a lockup latch to ``u_issue.g_tag[9].tag[1]`` went from 14.4 ps
+       to 4.8 ps at FF, ``u_axi_regs.check_enable`` to 8.0 ps. The ECO stage repaired every such end, but it had
+       nothing to do without the recovery.
+     - low
+     - The recovery also runs in a first ECO round on the extracted wires, and a second ECO round repairs the ends
+       whose delay the rerouting moved. A recovery in the last round alone left hold at 5.8 to 8.7 ps at FF, because
+       rerouting moves the delay of loaded delay cells by several ps.
+     - routed timing of the final layout (hold at FF at least ``HOLD_MARGIN``), sign-off's slack check and its hold
+       goal
+   * - R36
+     - The merge of a chain resized its last cell to the largest delay cell and kept it even where no cell ahead of it
+       could go (160 cells grew, and 83 paths lost up to 4.6 ps of setup), so the comment that setup can only gain was
+       wrong.
+     - low
+     - The large cell stays only where it took out others and its path keeps the setup floor (``SETUP_MARGIN``), else
+       the cell goes back to its size; the comment says so.
+     - the recovery's summary line in the global route and ECO logs; routed setup of the final layout
+   * - R37
+     - README.md and tools/README.rst still described release 1.1 as a patch applied to a copy, with targets that the
+       fold removed (``make -n eco-final`` has no rule).
+     - low
+     - Both describe the folded tree and release 1.2.
+     - text only
+   * - R38
+     - The recovery sized cells to delay cells that the flow bars outside hold repair, and each change raised a
+       warning, 1,224 in one stage, after which the router stops printing that warning.
+     - low
+     - The recovery lifts the bar on the delay cells while it runs, as hold repair does.
+     - the global route and ECO logs

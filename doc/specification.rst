@@ -747,6 +747,12 @@ load (plan estimate). The kit's scan flops have only an inverted output, so the 
 ``scan_out`` depends on the number of flops in the chain. A chain that passes from ``aclk`` flops to ``clk`` flops has a
 lockup latch at that point. No chain ends on a macro input.
 
+A shift hop between two leaf clock nets sees their skew and the derated delay of their separate branches, about 20 ps
+at FF, and needs a hold cell, while a hop within one leaf net needs none. After the clock tree is built, the core
+clock's registers of all 12 chains are visited leaf net by leaf net in one tour of the core and cut again into the
+chains' lengths, so that a leaf net lies in one chain. The chains keep their ports, lengths and lockup latches, and the
+``aclk`` registers stay where they were stitched.
+
 
 Physical design
 ===============
@@ -882,6 +888,18 @@ registers. Clock buffers may be SLVT.
 
 The ``aclk`` tree is small and runs along the south edge.
 
+From release 1.2 each clock gate stands at its registers. The enable of a pipeline gate is one valid bit of a chain
+along the south edge, and at equal net weights the placer kept every gate beside that bit, so the gated branches
+crossed the core from there. The gated clock net of each gate therefore weighs 4 in the first global placement, which
+keeps the registers under one gate together, and each gate is then moved to the centroid of its registers before an
+incremental placement lets its enable logic follow. A gate whose registers span more than 240 um (width plus height)
+would be copied for each group, with the clock, enable and test enable of the original. At that span no gate is
+copied, because copies measured more ungated wire and buffers than they saved below the gates. The stock tree builder
+then balances the trunk to the gates and the local subtrees below them.
+
+The scan chains are stitched again after the tree so that each leaf clock net lies in one chain, which is described in
+the scan section.
+
 Power grid
 ----------
 
@@ -902,6 +920,13 @@ Each SRAM macro is taken at 2 mW, 8 mW for the four. The kit's timing view of th
 power of 1.345 pJ on each clock edge, about 5.2 mW per macro at 960 MHz, to which sign-off would add the 2 mW. The flow
 therefore gives sign-off a run-time copy of that view, in the build folder, without its internal power groups. Figures
 that rest on the macro's typical-only view are estimates.
+
+Power
+-----
+
+Power is signed off at the typical corner in mode ``func``, with the activity of the bench's workload run on the final
+netlist and each macro at 2 mW. Release 1.1 drew 22.31 mW. The target of release 1.2 is at most 21.8 mW at the same
+workload and corner, 0.5 mW below release 1.1, which sign-off holds as a goal on its power figure.
 
 Timing budget
 -------------
@@ -1006,6 +1031,13 @@ could not drop ``s_axi_bvalid`` or ``s_axi_rvalid`` at the edge that completes t
 ready high would then take a second response, and dropping the valid after one cycle instead would lose a response
 whenever the ready is low. The 830 ps input budget leaves 1,223 ps of the aclk period for this logic, after the setup uncertainty (table
 above).
+
+Release 1.2 keeps margins over these limits in sign-off: setup slack of at least 40 ps at SS and hold slack of at least
+8 ps at FF, both held as goals. The layout repairs aim at 40 ps of setup and 10 ps of hold in the flow's own timing.
+Every port class of the hand-off views is to be no worse than in release 1.1. Hold repair inserts whole delay cells,
+and each repair adds to the cells of the ones before, so a scripted round takes out or shrinks the hold cells whose
+ends keep the hold aim without them. Release 1.2 is to need fewer than 1,000 hold cells, counted as the cells that
+hold repair put in and the port buffers that it made into delay cells (release 1.1: 2,063 counted so).
 
 
 Known gaps

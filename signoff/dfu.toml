@@ -103,3 +103,17 @@ min = 192
 [[rebuilt]]
 committed = "flow/dfu_pins.def"
 built = "build/dfu/frozen_pins.def"
+
+# release 1.2: power at the locked workload and corner, and the margins kept over the limits (specification, sections
+# Power grid and Timing budget)
+[[goal]]
+figure = "power_mw"
+max = 21.8
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008
