@@ -179,13 +179,16 @@ doc/images/$(DESIGN)_final.png: $(BUILD_DIR)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  $(LOGGED) $(LOGS)/picture_final.log openroad -exit -no_init -no_splash flow/picture.tcl
 
-# pictures of the final layout by unit, its clock tree and its global routing congestion, and the unit report
+# pictures of the final layout by unit, its clock tree and its global routing congestion, and the unit report;
+# PICTURE_SUFFIX names the pictures of another release's layout, for example _1.1 from a build of that release
+PICTURE_SUFFIX ?=
 UNIT_MAP_DIR = $(BUILD_DIR)/units
 PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS)
 UNIT_MAP = $(UNIT_MAP_DIR)/unit_map.tsv
 CONGESTION_MAP = $(UNIT_MAP_DIR)/congestion_5_1.txt
 .PHONY: pictures unit-report
-pictures: doc/images/$(DESIGN)_units.png doc/images/$(DESIGN)_clock_tree.png doc/images/$(DESIGN)_congestion.png
+pictures: doc/images/$(DESIGN)$(PICTURE_SUFFIX)_units.png doc/images/$(DESIGN)$(PICTURE_SUFFIX)_clock_tree.png \
+  doc/images/$(DESIGN)$(PICTURE_SUFFIX)_congestion.png
 unit-report: $(REPORTS)/unit_report.txt
 
 $(UNIT_MAP): $(BUILD_DIR)/final.def scripts/unit_map.py
@@ -198,17 +201,17 @@ $(REPORTS)/unit_report.txt: $(BUILD_DIR)/final.def $(UNIT_MAP) scripts/unit_repo
 	python3 scripts/unit_report.py --def $< --lef $(PICTURE_LEFS) --map $(UNIT_MAP) --output $@ > /dev/null
 	@echo "unit report: $@"
 
-doc/images/$(DESIGN)_units.png: $(BUILD_DIR)/final.def $(UNIT_MAP) scripts/picture_units.py
+doc/images/$(DESIGN)$(PICTURE_SUFFIX)_units.png: $(BUILD_DIR)/final.def $(UNIT_MAP) scripts/picture_units.py
 	$(PYTHON_EXE) scripts/picture_units.py placement --def $< --lef $(PICTURE_LEFS) --map $(UNIT_MAP) --output $@
 
-doc/images/$(DESIGN)_clock_tree.png: $(BUILD_DIR)/final.def $(UNIT_MAP) scripts/picture_units.py
+doc/images/$(DESIGN)$(PICTURE_SUFFIX)_clock_tree.png: $(BUILD_DIR)/final.def $(UNIT_MAP) scripts/picture_units.py
 	$(PYTHON_EXE) scripts/picture_units.py clock --def $< --lef $(PICTURE_LEFS) --map $(UNIT_MAP) --output $@
 
 $(CONGESTION_MAP): $(BUILD_DIR)/5_1_global_route.odb flow/congestion_map.tcl
 	@mkdir -p $(UNIT_MAP_DIR)
 	CONGESTION_DB=$< CONGESTION_MAP=$@ $(LOGGED) $(LOGS)/congestion_map.log $(call layout,flow/congestion_map.tcl)
 
-doc/images/$(DESIGN)_congestion.png: $(BUILD_DIR)/5_1_global_route.def $(CONGESTION_MAP) scripts/picture_units.py
+doc/images/$(DESIGN)$(PICTURE_SUFFIX)_congestion.png: $(BUILD_DIR)/5_1_global_route.def $(CONGESTION_MAP) scripts/picture_units.py
 	$(PYTHON_EXE) scripts/picture_units.py congestion --def $< --lef $(PICTURE_LEFS) --map $(CONGESTION_MAP) --output $@
 
 clean:
