@@ -36,3 +36,16 @@ release-1.1,2026-12-20,9647c37,sign-off with the release bars,54.4,0.0,12.1,0,0,
 ci-1.1b,2026-12-20,9647c37,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,396 s, beside run release-1.1 on the same machine"
 gates-1,2026-12-20,17d8d0f,final layout,60.3,0.0,10.9,7,0,,"gated clock nets weighted 4 and gates at their register centroids, no copies; clock wire 9,171 um drawn (release 1.1: 11,826 um), 215 clock repeaters (222); skew 19.3 ps and insertion 228.9 ps at SS; overflow in tracks after rip-up at global route"
 power-1.1,2026-12-20,c869392,power breakdown,,,,,,,"22.450 mW at TT with the workload's activity on the release 1.1 layout, 0.63% over sign-off's 22.3097 mW (the router's extraction, 10.6% more net capacitance); clock network 7.35 mW of the cells' 14.45 mW"
+r12-fold-1,2026-12-20,dc6277b,final layout,46.6,0.0,12.3,3,0,6276.3,"release 1.1 folded into the tree: GDS, netlist and SPEF equal to the release 1.1 manifest and every committed text view equal to the rebuilt one; flow's own timing"
+r12-fold-2,2026-12-20,4690976,sign-off (lock design frozen rebuilt),,,,,,,"lock 3/3, design 14/14, frozen 4/4 from the committed pins and macros, rebuilt 11/11; no layout of release 1.0"
+r12-int1,2026-12-20,a26b0b1,final layout,23.8,0.0,12.2,3,0,,"register file area, gates at their registers, hold recovery at global route; 1,373 hold cells; worst path u_round s9 to s10"
+r12-int2,2026-12-20,be95c50 (working tree),final layout,51.9,0.0,11.6,3,0,,"as r12-int1 with the chains stitched again by leaf net (310 leaf hops), repairs aim at 40 ps of setup; 1,330 hold cells"
+r12-int4,2026-12-20,be95c50 (working tree),detailed route,55.6,0.0,4.1,,0,,"as r12-int2 with a 15 ps skew limit on the tree: 1,590 hold cells at the detailed route, 771 on scan hops; ECO stage stopped on an unexported variable; not kept"
+r12-int8,2026-12-20,5ae5c57 (working tree),final layout,50.9,0.0,6.5,3,0,,"recovery also in the ECO stage with a 1 ps guard: 977 hold cells but hold 6.5 ps at FF after rerouting; useful skew 20 ps on the tree built the same tree"
+r12-intA,2026-12-20,5ae5c57 (working tree),final layout,51.5,0.0,5.8,3,0,,"recovery also in the ECO stage with a 3 ps guard: 1,202 hold cells, hold 5.8 ps at FF (wb_data[63])"
+r12-intB,2026-12-20,5ae5c57 (working tree),final layout,52.0,0.0,8.5,3,0,,"recovery in the ECO stage alone, 3 ps guard: 1,268 hold cells, hold 8.5 ps at FF"
+r12-intC,2026-12-20,f870b68,final layout,50.9,0.0,11.1,3,0,,"recovery in the first of two ECO rounds, 1 ps guard: 1,015 hold cells"
+r12-intD,2026-12-20,f870b68,final layout,54.9,0.0,11.5,3,0,,"as r12-intC with LVT clock buffers: insertion 274.8 ps at SS, 1,091 hold cells, 22.134 mW in the power breakdown; not kept"
+r12-intE,2026-12-20,f870b68 (working tree),final layout,51.6,0.0,10.7,3,0,6120.1,"recovery in the first of two ECO rounds without guard: 982 hold cells; 22.119 mW in the power breakdown"
+r12-intF,2026-12-20,f870b68 (working tree),global route,,,,,,,"router's power recovery after the setup repair on global routes: no cell changed; not kept"
+r12-cand-1,2026-12-20,45ed249,final layout,51.6,0.0,10.7,3,0,6120.1,"release 1.2 candidate, equal to r12-intE: 982 hold cells, clock wire 9,376 um and 206 clock repeaters, 22.119 mW in the power breakdown (release 1.1: 22.450 mW)"
