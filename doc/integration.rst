@@ -9,10 +9,10 @@ document, and the design targets in the Specification.
 Hand-off views
 ==============
 
-The views are those of release 1.1, the ECO of release 1.0 that brings the DPD encoder and the result port register
-into the check. ``make eco-layout`` writes them into ``build/dfu_eco/handoff/`` from its final layout, and ``make
-eco-handoff-update`` copies the text views into ``handoff/``, where they are committed. The views of release 1.0 are
-those of the tag ``v1.0``. Each committed view begins with a line that says it is
+The views are those of release 1.2, which recovers power and area of release 1.1 with the same function, pins and
+outline. ``make layout`` writes them into ``build/dfu/handoff/`` from the final layout, and ``make handoff-update``
+copies the text views into ``handoff/``, where they are committed. The views of an earlier release are those of its
+commit (release 1.1: ``9647c37``, release 1.0: ``802f1b4``). Each committed view begins with a line that says it is
 generated and by which target. Sign-off rebuilds every view and proves the committed ones equal to the rebuilt ones.
 The GDS, the netlist and the SPEF are not committed: ``handoff/dfu.manifest`` gives their size and SHA-256.
 
@@ -48,19 +48,18 @@ The GDS, the netlist and the SPEF are not committed: ``handoff/dfu.manifest`` gi
 Each timing view was written in a session with that corner alone, from constraints without a driving cell on the
 inputs, so the top's own drivers are not counted twice. The clock pins carry the block's insertion delay as clock tree
 path arcs. The cell area is the die's, 14,035.291 um2, and the leakage is the block's own at that corner
-(1,082 uW at SS, 553 uW at FF, from the layout of release 1.1). Every pin is related to VDD and VSS.
+(1,060 uW at SS, 551 uW at FF, from the layout of release 1.2). Every pin is related to VDD and VSS.
 
 The arcs carry no on-chip variation. The block was signed off with 5% on every cell and net, and a top must derate the
 block's cell as it derates its own: without that derate the output arcs read about 15 ps optimistic at SS, in setup
 and in hold.
 
-``make handoff-check`` (for release 1.1 ``make eco-handoff-check``, which ``make signoff`` runs) reads the views
-as the top would. It holds the abstract to the die, to the pin edges and to the
-pin shapes of the DEF and the GDS, and times ``tests/handoff/dfu_wrapper.v``, a register of the top at every port,
-through each Liberty view against the flat netlist with its SPEF. The budgets are those of the Specification, and the
-view must come within 15 ps of the flat setup slack and 5 ps of the flat hold slack for each port class. On the final
-layout of release 1.1 every class agrees within 1.3 ps except the AXI inputs' setup, where the view is 9.4 ps more
-pessimistic at SS and 5.0 ps at FF (12.6 ps and 6.8 ps in release 1.0). The cause was not found.
+``make handoff-check`` (which ``make signoff`` runs) reads the views as the top would. It holds the abstract to the
+die, to the pin edges and to the pin shapes of the DEF and the GDS, and times ``tests/handoff/dfu_wrapper.v``, a
+register of the top at every port, through each Liberty view against the flat netlist with its SPEF. The budgets are
+those of the Specification, and the view must come within 15 ps of the flat setup slack and 5 ps of the flat hold slack
+for each port class. On the final layout of release 1.2 every class agrees within 1.4 ps (release 1.1 had the AXI
+inputs' setup 9.4 ps more pessimistic in the view at SS).
 
 Outline and pins
 ================
@@ -105,9 +104,10 @@ covered by the abstract's obstruction apart from the supply straps, which are th
 Scan
 ====
 
-The block has 12 scan chains between ``scan_in[i]`` and ``scan_out[i]``, of 530 or 531 flip-flops each, 6,368 in all.
+The block has 12 scan chains between ``scan_in[i]`` and ``scan_out[i]``, of 524 or 525 flip-flops each, 6,294 in all.
 They are shifted with ``scan_en`` high at up to 100 MHz with both clocks running in phase. After the clock tree the
-chains were ordered again so that each visits the registers of one leaf clock net in a row. Chains 10 and 11 begin with
+``clk`` registers were shared out again among the chains, leaf clock net by leaf clock net, so that a leaf net lies in
+one chain. Chains 10 and 11 begin with
 ``aclk`` registers and pass to ``clk`` registers through a lockup latch. ASAP7 scan flip-flops have only an inverted
 output, so every hop inverts.
 
@@ -227,6 +227,97 @@ buffer became an HB2xp67 delay cell behind two HB3xp67, 164 ps of data path at S
 check outputs lost hold because ``chk_valid``'s register sits on a leaf of the tree that arrives 5.5 ps earlier than in
 release 1.0, with a 2.7 ps shorter clock-to-output path. The mode shift changes alike. Every class keeps its budget
 with room: the smallest slack is 20.3 ps of hold at FF on the check outputs.
+
+Changes from release 1.1
+========================
+
+Release 1.2 keeps the function, the ports, the pin shapes, layers and places, the pin order, the die and the core of
+release 1.1, as sign-off's frozen check proves against the committed pins of release 1.0, and ``handoff/dfu.lef`` is
+unchanged, byte for byte. The register map and the behaviour at the ports are those of release 1.1. A top that has
+placed, connected and routed release 1.1 needs no change.
+
+The block was placed and routed again: the clock gates now stand at their registers, the scan chains were stitched
+again by leaf clock net, and about half of the hold cells went. The scan chains keep their ports, lengths (524 or 525
+flip-flops) and lockup latches, but their order changed and 74 flip-flops of the register file went, 6,294 in all, so
+a top must take its scan patterns from the new ``handoff/dfu_scan_chains.txt``. The worst slack of each port class
+through the views, in the hand-off check's wrapper, changed as follows in mode func (ps; negative is less slack in
+release 1.2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - Port class
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+     - Release 1.2 slack, setup SS / hold FF
+   * - issue
+     - +40.0
+     - -25.2
+     - +22.4
+     - -14.7
+     - 336.1 / 36.3
+   * - writeback
+     - +21.8
+     - -23.6
+     - +12.1
+     - -12.2
+     - 236.3 / 36.1
+   * - reset
+     - -5.6
+     - +5.9
+     - +2.8
+     - +0.2
+     - 346.3 / 43.6
+   * - AXI inputs
+     - +14.7
+     - -3.5
+     - +12.1
+     - -4.8
+     - 834.8 / 35.3
+   * - scan_in, scan_en
+     - +37.2
+     - -28.0
+     - +15.1
+     - -16.3
+     - 345.3 / 34.5
+   * - result
+     - +3.1
+     - +1.3
+     - -0.3
+     - +2.9
+     - 336.1 / 25.2
+   * - check
+     - -8.6
+     - +6.9
+     - -7.7
+     - +5.8
+     - 426.3 / 26.1
+   * - AXI outputs
+     - +21.1
+     - -9.4
+     - +13.0
+     - -3.8
+     - 1092.2 / 21.7
+   * - scan_out
+     - -29.9
+     - +12.6
+     - -26.0
+     - +9.2
+     - 331.8 / 40.6
+
+The figures come from ``make handoff-check`` on the views of each release, compared by ``scripts/handoff_compare.py``.
+The input classes gave back the setup slack that release 1.1 had lost, because the hold recovery took out the delay
+cells that over-delayed the paths from the pins to the port registers, and their hold slack fell by as much. The
+check and scan outputs lost setup where their registers' leaves now arrive later, and the release's target that no
+class is worse than in release 1.1 is missed for those classes and for the input hold (the release notes list it).
+Every class keeps its budget with room: the smallest slack is 21.7 ps of hold at FF on the AXI outputs.
+
+The block's power at the typical corner with the workload's activity is given in the README's targets table. The
+clock insertion delay is 224.8 ps at SS and 146.4 ps at FF (release 1.1: 228.2 ps and 149.9 ps), and the clock arrival
+that the views carry on the clock pins changed by the same few ps.
 
 Limits of this release
 ======================

@@ -7,10 +7,19 @@ specification, and by sign-off's function and logic checks on the RTL and on the
 RTL authors' unit benches and the project's own scan and reset checks add to this. Figures below name the run that
 gave them.
 
-Release 1.1 changes the model, the testbench and the unit benches with the RTL, in the patch ``eco/dfu-1.1.patch``,
-and every check below runs on the patched copy (``make ci``, ``make signoff``). The testbench and model changes were
+Release 1.1 changed the model, the testbench and the unit benches with the RTL. Its testbench and model changes were
 written from the Specification by another author than the RTL change, and the change was read against the
-Specification before its layout (Design Review, R30 to R34).
+Specification before its layout (Design Review, R30 to R34). The tree now holds release 1.1 directly, and
+``tb/dfu_tb.sv`` is the locked top-level bench of release 1.1: release 1.2 changes no line of it, and ``tb/pending``
+is the list of open items.
+
+Release 1.2 changes one RTL module, ``dfu_regfile``, which stores its writeback decode once and reads each row's pair
+flags once, with the same function. The locked bench (ten runs), the eight unit benches, the model's self-test and the
+equivalence of the synthesized netlist with the RTL passed on it, and the register file unit bench failed on each of
+two errors planted by hand (a wrong digit slice into the odd half's residue, and the odd and even pair flags swapped).
+A separate review proved the new synthesized netlist equal to a reference built from the release 1.1 RTL (registers not
+paired, ``scan_en`` at 0, macros at their pins), and a wrong slice planted in the odd half's residue input failed that
+proof too (Design Review, section Review of the release 1.2 changes).
 
 Reference model
 ===============
@@ -232,6 +241,13 @@ macros is forced to the same random value in both simulations across the capture
 runs the check on the placed design and ``make signoff`` on the final one. It was seen to fail with one scan hop broken
 (``SCAN_DAMAGE=chain``, 11,940 mismatches) and with one flip-flop's capture path broken (``SCAN_DAMAGE=capture``, 11
 mismatches).
+
+``make hold-cells`` counts the hold cells of the final layout by class and fails at 1,000 or more; it was seen to
+fail on the release 1.2 candidate with the limit set to 500 (982 cells). ``make power-breakdown`` fails, and prints no
+figures, on a missing activity file, on an activity file that annotates under 99% of the pins (a SAIF with the nets but
+no cells annotated 451 pins), on a workload run at another clock period, and on damaged analysis tables (cells dropped,
+registers missing from the second analysis, gates cut off the tree, no total, a torn line), each seen once (run record
+"Power breakdown of release 1.1").
 
 ``make handoff-check`` reads the hand-off views as the core's top level would. It holds the abstract to the die size,
 the pin edges of the Interface document, the DEF and the GDS, and times a wrapper with a register at every port
