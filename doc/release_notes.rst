@@ -2,6 +2,99 @@
 Longspur-DFU Release Notes
 ==========================
 
+Release 1.2
+===========
+
+Release 1.2 recovers power and area of release 1.1 without a change of function or interface. The ports, pins, pin
+order and outline stay, which sign-off's frozen check proves against the committed pins of release 1.0, and the
+abstract is byte-equal to release 1.1's. The README names the commit of the release and the runs that judged it.
+
+Contents
+--------
+
+* The tree holds release 1.1 itself: the patch of release 1.1 was folded into ``rtl/``, ``tb/``, ``model/``,
+  ``tests/``, ``flow/``, the Makefile and ``design.json``, and ``signoff/dfu.toml`` is the block's one configuration.
+  ``make layout`` on the folded tree rebuilt release 1.1 byte for byte. ``flow/dfu_pins.def`` holds the frozen pins and
+  macros, which the floorplan takes and sign-off's frozen check starts from.
+* ``tb/dfu_tb.sv`` is the locked top-level bench of release 1.1, and ``tb/pending`` the list of open items.
+* ``rtl/dfu_regfile.sv`` stores its writeback decode once and reads each row's pair flags once: 74 flip-flops fewer,
+  38,056 synthesized cells and 46.44% starting utilization (release 1.1: 47.03%).
+* The clock gates stand at their registers (``flow/clock_gates.tcl``), the scan chains are stitched again by leaf
+  clock net (``flow/scan_reorder.tcl``), and ``flow/hold_recover.tcl`` takes out or shrinks hold cells at global route
+  and in the first of two ECO rounds.
+* ``make power-breakdown`` (the power by group and by clock gate subtree) and ``make hold-cells`` (the hold cells by
+  class, with the target of fewer than 1,000).
+* The hand-off views of release 1.2 in ``handoff/``, and the Integration Notes' section on what changed for the top.
+
+Changes for the top level
+-------------------------
+
+* None in function, pins or outline. The timing views changed within the budgets: the input classes gained up to
+  40 ps of setup and lost up to 28 ps of hold, the check and scan outputs lost up to 30 ps of setup (Integration Notes,
+  section Changes from release 1.1).
+* The scan chains hold 6,294 flip-flops in a new order; scan patterns must be taken from the new chain description.
+
+Sign-off
+--------
+
+The whole sign-off run ``signoff-1.2`` on commit ``0aaf6d2``, from a clean clone with an empty build folder, gave
+SIGNOFF OPEN: 29 checks passed and release 1.2's power goal is open. The layout is byte-equal to the one from which the
+views were committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (``signoff-1.2``)
+     - Release 1.1 (``signoff-1.1``)
+   * - Setup, func, SS
+     - +58.1 ps
+     - +54.4 ps
+   * - Hold, FF
+     - +8.9 ps
+     - +12.1 ps
+   * - Power, typical corner, workload
+     - 21.98 mW
+     - 22.31 mW
+   * - Clock insertion and skew, SS
+     - 224.8 ps and 14.6 ps
+     - 228.2 ps and 17.7 ps
+   * - Static drop, VDD and VSS
+     - 1.43% and 1.36%
+     - 1.44% and 1.31%
+   * - Synthesized cells, starting utilization
+     - 38,052 (sign-off's count), 46.44%
+     - 38,586, 47.03%
+   * - Hold cells
+     - 982
+     - 2,063
+   * - Wire length
+     - 235,523 um
+     - 230,700 um
+
+The manifest of the views gives the GDS, netlist and SPEF of this layout.
+
+Open items
+----------
+
+* **Power:** 21.98 mW (``signoff-1.2``) at the typical corner with the workload's activity, against the target of 21.8 mW (release 1.1:
+  22.31 mW). The clock network draws most of the cells' power in the pins that it drives, and the add path's gates are
+  open in 98% of the workload's cycles. The gates at their registers, the hold recovery and the register file area took
+  0.33 mW in the project's own breakdown; LVT clock buffers and the router's power recovery gave nothing (run record
+  "Release 1.2: the folded tree, hold recovery and the power target"). The row stands in ``tb/pending``.
+* **View slack of some port classes:** the target that no class is worse than in release 1.1 is missed for the check
+  and scan output setup (8.6 and 29.9 ps less at SS) and for the input hold (up to 28 ps less), where the over-delaying
+  hold cells went. Every class keeps its budget with room. The row stands in ``tb/pending``.
+* **Hold cells:** 982 remain, of which 352 on input paths, whose minimum delay is 0 from the mean clock arrival, 350
+  between pipeline stages on separate gated branches, 140 on scan hops between leaf nets and 139 at macro inputs with
+  the view's 50 ps hold time.
+* **Wire length** grew by 2.1% (235,522 um) and the first global routes overflow on 29 gcell edges (3 after repair,
+  none after detailed routing), because the weighted clock nets pull each gate's registers together.
+* **Unchanged from release 1.1:** typical-only macro views, the project's own bump positions, no on-chip variation in
+  the Liberty views, no ATPG, the two surviving mutants (the locked bench cannot change in this release), D = 8 not
+  built, the trunk width, and the unchecked parts of the port parity check that release 1.1 lists.
+
 Release 1.1
 ===========
 
@@ -148,7 +241,7 @@ clean clone, and the later commits up to the release change documents, run recor
 Hand-off views
 --------------
 
-The text views of release 1.0 are those of ``handoff/`` at the tag ``v1.0``, where sign-off proved each equal to the one
+The text views of release 1.0 are those of ``handoff/`` at commit ``802f1b4``, where sign-off proved each equal to the one
 rebuilt from the release. The GDS, the netlist and the SPEF are rebuilt there by ``make handoff``, and
 ``handoff/dfu.manifest`` holds their size and SHA-256, shortened here to 16 digits.
 

@@ -32,7 +32,7 @@ eco-layout-4,2026-12-20,6714b0a,final layout and own checks,46.6,0.0,12.3,0,0,,"
 eco-1,2026-12-20,6714b0a,sign-off,54.4,0.0,12.1,0,0,6276.3,"signoff run signoff/dfu_eco.toml on eco-layout-4, from the working tree before that commit (its bench did not yet require the flip of R30): SIGNOFF FAIL, 30 passed; frozen passed; structure listed s_axi_wdata[11] as unread, record had no row yet; drop 1.44%; 22.31 mW; mutants 28 of 30 and 20 of 20"
 signoff-1.1,2026-12-20,14ba07d,sign-off,54.4,0.0,12.1,0,0,6276.3,"SIGNOFF PASS, 31 checks passed, figures recorded in runs/signoff.csv; clean clone, make signoff in 58 minutes; frozen 4 of 4 against the release 1.0 layout; drop 1.44%; 22.31 mW; mutants 28 of 30 and 20 of 20; 1,911 hold cells"
 ci-1.1,2026-12-20,8da17d0,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,521 s, beside run signoff-1.1 on the same machine"
-release-1.1,2026-12-20,9647c37,sign-off with the release bars,54.4,0.0,12.1,0,0,6276.3,"SIGNOFF PASS with --release, 32 checks passed (record 25 of 25, rebuilt 11 of 11, frozen 4 of 4); clean clone, make signoff in 55 minutes"
+release-1.1,2026-12-20,9647c37,sign-off with the release bars,54.4,0.0,12.1,0,0,6276.3,"SIGNOFF PASS with --release, 32 checks passed (record 25 of 25, rebuilt 11 of 11, frozen 4 of 4); clean clone, make signoff in 53 minutes"
 ci-1.1b,2026-12-20,9647c37,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,396 s, beside run release-1.1 on the same machine"
 gates-1,2026-12-20,17d8d0f,final layout,60.3,0.0,10.9,7,0,,"gated clock nets weighted 4 and gates at their register centroids, no copies; clock wire 9,171 um drawn (release 1.1: 11,826 um), 215 clock repeaters (222); skew 19.3 ps and insertion 228.9 ps at SS; overflow in tracks after rip-up at global route"
 power-1.1,2026-12-20,c869392,power breakdown,,,,,,,"22.450 mW at TT with the workload's activity on the release 1.1 layout, 0.63% over sign-off's 22.3097 mW (the router's extraction, 10.6% more net capacitance); clock network 7.35 mW of the cells' 14.45 mW"
@@ -49,3 +49,4 @@ r12-intD,2026-12-20,f870b68,final layout,54.9,0.0,11.5,3,0,,"as r12-intC with LV
 r12-intE,2026-12-20,f870b68 (working tree),final layout,51.6,0.0,10.7,3,0,6120.1,"recovery in the first of two ECO rounds without guard: 982 hold cells; 22.119 mW in the power breakdown"
 r12-intF,2026-12-20,f870b68 (working tree),global route,,,,,,,"router's power recovery after the setup repair on global routes: no cell changed; not kept"
 r12-cand-1,2026-12-20,45ed249,final layout,51.6,0.0,10.7,3,0,6120.1,"release 1.2 candidate, equal to r12-intE: 982 hold cells, clock wire 9,376 um and 206 clock repeaters, 22.119 mW in the power breakdown (release 1.1: 22.450 mW)"
+signoff-1.2,2026-12-20,0aaf6d2,sign-off,58.1,0.0,8.9,3,0,6120.1,"SIGNOFF OPEN with --record from a clean clone: 29 checks passed, power goal open at 21.976 mW (target 21.8, release 1.1 22.310); make signoff in 53 minutes"

@@ -9,70 +9,71 @@ for each declet and field, predicted from the result before encoding. The check 
 2 cycles after the result. The unit keeps its own copy of the 128 floating-point
 registers in four 64 x 64 register file macros and is hardened flat as one ASAP7 macro at 960 MHz.
 
-![Placement of dfu coloured by unit](doc/images/dfu_eco_units.png)
+![Placement of dfu coloured by unit](doc/images/dfu_units.png)
 
-The picture shows the placement of sign-off run `signoff-1.1` (commit `14ba07d`), with the cells coloured by unit
-and the port parity check of release 1.1 in cyan at the east edge, beside the pack stage (`make eco-pictures`; the
-release 1.0 placement, clock tree and congestion map are beside it in `doc/images/`). Operands enter at the west
-edge, where the issue and writeback ports feed the four register file macros in two columns, and flow east through
-unpack, align and the BCD adder to the rounder and pack at the east edge, where the result and check ports leave.
-Multiplies branch north from the operand decoders into the multiple generator and the carry-save tree across the
-north band, and rejoin the rounder through the final adder, while the residue generators sit beside the wide
-registers that feed them.
+The picture shows the placement of release 1.2 (sign-off run `signoff-1.2`, `make pictures`), with the cells coloured
+by unit. Operands enter at the west edge, where the issue and writeback ports feed the four register file macros in
+two columns, and flow east through unpack, align and the BCD adder to the rounder and pack at the east edge, where the
+result and check ports leave, with the port parity check beside pack. Multiplies branch north from the operand
+decoders into the multiple generator and the carry-save tree across the north band, and rejoin the rounder through the
+final adder, while the residue generators sit beside the wide registers that feed them. The clock tree, with its gates
+at their registers, and the congestion map are `doc/images/dfu_clock_tree.png` and `doc/images/dfu_congestion.png`,
+beside those of release 1.1 (`doc/images/dfu_1.1_*.png`).
 
-**Release 1.1 is commit `9647c37` (tag `v1.1`).** It is a functional ECO of release 1.0 that brings the DPD encoder
-and the result port register into the check. Its RTL, model and test changes are the patch `eco/dfu-1.1.patch`, which
-`make` applies to a copy of the release 1.0 sources, and `signoff/dfu_eco.toml` signs it off with the same limits and
-a frozen check that keeps the ports, pins, pin order and outline of release 1.0. From a clean clone of that commit
-with an empty build folder, `make signoff` with the release bars (`signoff run signoff/dfu_eco.toml --release`, run
-`release-1.1`) gave SIGNOFF PASS with nothing open: 32 checks passed, among them the frozen check of the release 1.0
-interface, the recorded figures (25 of 25) and the 10 committed hand-off views equal to the rebuilt ones. Its
-contents, its changes for the top level and its open items are in `doc/release_notes.rst` and `doc/integration.rst`.
+**Release 1.1 is the released design.** It is commit `9647c37`, signed off in runs `signoff-1.1` and `release-1.1`.
+Release 1.0 is commit `802f1b4` (runs `signoff-full7` and `release-1.0`). A past release is rebuilt by checking out its
+commit and running `make signoff` in a clean build folder.
 
-**Release 1.0 is the tag `v1.0` (commit `802f1b4`),** signed off in runs `signoff-full7` and `release-1.0`. Its RTL,
-scripts and configuration (`signoff/dfu.toml`) are still those of this checkout, so `make final` rebuilds its layout,
-which is the start of release 1.1's frozen check.
+**Release 1.2 (this tree) recovers power and area of release 1.1** without a change of function or interface. The
+tree holds release 1.1 itself, folded in from the patch that release 1.1 was (`make layout` on the folded tree rebuilt
+release 1.1 byte for byte), and then:
 
-**Status: signed off.** The whole sign-off run `signoff-1.1` on commit `14ba07d`, from a clean clone with an empty
-build folder, gave SIGNOFF PASS (31 checks passed; antenna and levels had nothing to judge, and record wrote the
-figures), and the project's own clock, floorplan, scan shift, scan capture, hand-off, reset and SLVT checks passed on
-the same layout. `signoff/pending` is empty.
+- the register file stores its writeback decode once, which brings the starting utilization back to 46.44%;
+- the clock gates stand at their registers, with the gated clock nets weighted in placement;
+- the scan chains are stitched again by leaf clock net after the tree;
+- a scripted round takes out or shrinks the hold cells that earlier repairs left with slack to spare, and a second ECO
+  round repairs what its rerouting moved.
 
-**RTL freeze:** the outline was fixed at RTL freeze (commit `8986449`) at a core of 142.236 um x 95.040 um
-(13,518 um2) in a die of 144.396 um x 97.200 um (14,035 um2), from the measured design at 46% utilization and 1.5:1.
-Until release 1.0 the RTL changed only for the reviews of the plan (design review R12, R15 and R18) and by assertions
-on the clock gate enables (R25), inside the same outline, which held the design at 46.47% starting utilization.
-Release 1.1 adds the port parity check (R29) in the same outline, at 47.03%.
+The pins, pin order and outline are those of release 1.0 and 1.1 (sign-off's frozen check, against the committed
+`flow/dfu_pins.def`), and the abstract is byte-equal to release 1.1's.
+
+**Status: not signed off.** The whole sign-off run `signoff-1.2` of commit `0aaf6d2`, from a clean clone with an empty build folder (`make signoff SIGNOFF_FLAGS=--record`), gave SIGNOFF OPEN: 29 checks passed and the one open item is release 1.2's power goal, 21.98 mW against 21.8 mW, which stands in `tb/pending`. The project's own clock, floorplan, hold cell, scan shift, scan capture, hand-off, reset and SLVT checks passed on the same layout. Until the power target is met or changed, release 1.1 stays the released design.
 
 ## Targets and measured results
 
-| Target | Specification | Measured (release 1.1) | Run, commit |
-|---|---|---|---|
-| Core clock, setup | 960 MHz (1041.667 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted parasitics | +54.4 ps at SS in func (+301.0 ps at TT, +335.2 ps at FF); +4,757 ps in shift (release 1.0: +50.1 ps) | `signoff-1.1`, `14ba07d` |
-| Hold | no negative slack at SS and FF, 10 ps uncertainty | +12.1 ps at FF and +33.1 ps at SS in func (release 1.0: +9.9 ps at FF) | `signoff-1.1`, `14ba07d` |
-| Modes | func and scan shift at 100 MHz | both timed at SS, TT and FF, slack, clocks and electrical checks passed | `signoff-1.1`, `14ba07d` |
-| Clock insertion delay | at most 350 ps, every core clock sink | 228.2 ps at SS, 149.9 ps at FF | `clock-check-routed`, `14ba07d` |
-| Clock skew | at most 80 ps, every core clock sink | 17.7 ps at SS, 16.1 ps at FF | `clock-check-routed`, `14ba07d` |
-| Port registers from the mean clock arrival | at most 52 ps | 9.7 ps at SS, 8.3 ps at FF (sign-off: 9.4 ps and 8.1 ps) | `clock-check-routed`, `14ba07d` |
-| Add, subtract, compare throughput | 1 per cycle | 1.0 (`add_per_cycle`) | bench `workload` in `signoff-1.1`, `14ba07d` |
-| Multiply | D from 8 to 16, one every 16/D cycles | D = 16, one every cycle | bench `mul_stream` in `signoff-1.1`, `14ba07d` |
-| Multiply latency | at most 12 cycles | 12 | bench `mul_stream` in `signoff-1.1`, `14ba07d` |
-| Check flag after its result | at most 4 cycles | 2 | bench `inject` in `signoff-1.1`, `14ba07d` |
-| Injection | every coefficient and exponent bit flagged | 224 bit positions, 0 missed; also the sign and class bits (6 positions) and every bit of the result port register (192 positions, 576 injections on finite, infinite and NaN results), 0 missed | bench `inject` in `signoff-1.1`, `14ba07d` |
-| Static IR drop | at most 3% per rail, fed at the bump sites | 1.44% (10.1 mV) on VDD and 1.31% (9.1 mV) on VSS at 22.3 mW, fed at 54 points on the 6 bump pads of each net | `signoff-1.1`, `14ba07d` |
-| SLVT share | at most 35% of cells | 2.02% of the final cells | `slvt-share`, `14ba07d` |
-| Starting utilization and shape | 46%, 1.5:1 wide east-west | **47.03%, 1.03 points over** (release 1.0: 46.47%): release 1.1 adds 75.6 um2 inside the outline frozen at RTL freeze, which an ECO cannot grow; core 142.236 x 95.040 um (1.497:1) | `check-floorplan`, `14ba07d` |
-| Die area | the outline frozen at RTL freeze, 14,035.0 to 14,035.6 um2 | 144.396 x 97.200 um = 14,035.3 um2, pins and outline equal to release 1.0 (frozen check) | `signoff-1.1`, `14ba07d` |
-| Signal layers | M1 to M7, M8 and M9 power | signals on M2 to M7, no signal wire on M8 or M9 | `signoff-1.1`, `14ba07d` |
-| Routing and decks | no overflow, DRC and LVS clean | 0 router violations, drc and lvs passed (global routing left 3 tracks of overflow on 3 gcell edges, which detailed routing cleared) | `signoff-1.1`, `14ba07d` |
-| Synthesized cells | at most 114,000 (1.5 x 76,000, the locked setting of twice the 38,100 cells measured at D = 16) | 38,586 (release 1.0: 38,100) | `signoff-1.1`, `14ba07d` |
+| Target | Specification | Release 1.2 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Core clock, setup | 960 MHz (1041.667 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted parasitics; release 1.2 keeps 40 ps | +58.1 ps at SS in func (+345.2 ps at FF, +314.2 ps at TT) | +54.4 ps | `signoff-1.2` |
+| Hold | no negative slack at SS and FF, 10 ps uncertainty; release 1.2 keeps 8 ps at FF | +8.9 ps at FF (input `wb_data[6]`), +25.6 ps at SS | +12.1 ps at FF | `signoff-1.2` |
+| Power | release 1.2: at most 21.8 mW at the typical corner with the workload's activity | **21.98 mW, missed** | 22.31 mW | `signoff-1.2` |
+| Hold cells | release 1.2: fewer than 1,000 (hold repair's cells and the port buffers it made into delay cells) | 982 | 2,063 | `hold-cells` in `signoff-1.2` |
+| Starting utilization and shape | 46%, 1.5:1 wide east-west | 46.44% (6,278.1 um2 in 142.236 x 95.040 um) | 47.03% | `check-floorplan` in `signoff-1.2` |
+| Port classes of the views | release 1.2: no worse than release 1.1 | **missed for some classes** (see below) | | `handoff-check` in `signoff-1.2` |
+| Clock insertion delay | at most 350 ps, every core clock sink | 224.8 ps at SS, 146.4 ps at FF | 228.2 / 149.9 ps | `clock-check-routed` in `signoff-1.2` |
+| Clock skew | at most 80 ps, every core clock sink | 14.6 ps at SS, 14.1 ps at FF | 17.7 / 16.1 ps | `clock-check-routed` in `signoff-1.2` |
+| Port registers from the mean clock arrival | at most 52 ps | 6.3 ps at SS and FF (sign-off: 6.3 ps at every corner) | 9.7 / 8.3 ps | `clock-check-routed` in `signoff-1.2` |
+| Add, subtract, compare throughput | 1 per cycle | 1.0 (`add_per_cycle`) | 1.0 | bench `workload` |
+| Multiply | D from 8 to 16, one every 16/D cycles | D = 16, one every cycle | same | bench `mul_stream` |
+| Multiply latency | at most 12 cycles | 12 | 12 | bench `mul_stream` |
+| Check flag after its result | at most 4 cycles | 2 | 2 | bench `inject` |
+| Injection | every coefficient and exponent bit flagged | 224 bit positions, 0 missed; also the sign and class bits (6) and every bit of the result port register (192 positions, 576 injections), 0 missed | same | bench `inject` |
+| Static IR drop | at most 3% per rail, fed at the bump sites | 1.43% (10.0 mV) on VDD and 1.36% (9.5 mV) on VSS at 22.0 mW, fed at the 54 points of the bump pads of each net | 1.44% / 1.31% | `signoff-1.2` |
+| SLVT share | at most 35% of cells | 1.94% of the final cells | 2.02% | `slvt-share` in `signoff-1.2` |
+| Die area | the outline frozen at RTL freeze, 14,035.0 to 14,035.6 um2 | 14,035.3 um2, pins and outline of release 1.0 (frozen check) | same | `signoff-1.2` |
+| Signal layers | M1 to M7, M8 and M9 power | signals on M2 to M7 | same | `signoff-1.2` |
+| Routing and decks | no overflow, DRC and LVS clean | 0 router violations, drc and lvs passed (global routing left 3 tracks of overflow on 3 gcell edges after repair, which detailed routing cleared) | same | `signoff-1.2` |
+| Synthesized cells | at most 114,000 (1.5 x the locked 76,000) | 38,056 | 38,586 | `signoff-1.2` |
 
-The bench figures come from the whole sign-off run, which passed lock, design, bench (10 runs), coverage (100% of
-1,108 lines and 426 branches), gatesim, mutants (28 of 30 and 20 of 20), frozen, rebuilt (the 10 committed hand-off
-views and the committed pins of release 1.0) and faults. The runs and their records are in `runs/` (this run in
-`runs/2026-12-20-signoff-1.1.rst`, the ECO layout and its comparison with release 1.0 in
-`runs/2026-12-20-release-1.1-eco.rst`), the verification in `doc/verification.rst`, and open items in
-`doc/release_notes.rst`.
+The power target is missed: the clock network draws most of the cells' power in the pins that it drives (6,296
+register clock pins take 4.18 mW of the 13.5 mW of the cells), and the add path's clock gates are open in 98% of the
+workload's cycles, so the shorter gated wire saved little. Three attempts took 0.33 mW; the run record "Release 1.2:
+the folded tree, hold recovery and the power target" gives them. In the hand-off views, the input classes gave back up
+to 40 ps of setup at SS, while the input hold fell by up to 28 ps (to at least 34 ps at FF) because the over-delaying
+hold cells went, and the check and scan output setup fell by 8.6 and 29.9 ps (to over 320 ps), so that target is
+missed for those classes. Both stand in `tb/pending` with their figures, and `doc/release_notes.rst` lists every open
+item.
+
+The bench figures come from the whole sign-off run `signoff-1.2`, which passed design, bench (10 runs), coverage (1,107 of 1,107 lines and 424 of 424 branches), gatesim, mutants (28 of 30 and 20 of 20, the same two survivors as release 1.0 and 1.1), rtl, equiv, frozen, rebuilt (the committed hand-off views and pins) and faults; lock had no locked copy to compare with in the clean clone. The runs and their records are in `runs/` (this run in `runs/2026-12-20-signoff-1.2.rst`, the layout work and release 1.1 against 1.2 in `runs/2026-12-20-release-1.2-layout.rst`), the verification in `doc/verification.rst`, and open items in `doc/release_notes.rst`.
 
 ## Building and testing
 
@@ -80,47 +81,43 @@ The test command is
 
     make ci
 
-It applies the release 1.1 patch to a copy of the sources and runs, on that copy, the reference model's self-test,
-the unit benches and the testbench under the simulator, synthesis and the flow through detailed placement, the check
-of constraints, macros and supplies on the placed design, the equivalence proof of the synthesized netlist against
-the RTL, and the project's own checks of the floorplan and scan targets, scan shift, scan capture, four-state reset,
-SLVT share and the hand-off views as committed. Beside the flow it runs the function checks of sign-off (lock, design,
-bench, coverage, mutants), then early sign-off on the placed DEF, and the lock of the release 1.0 configuration.
+It runs the documents' parse, the reference model's self-test, the unit benches and the testbench under the simulator,
+synthesis and the flow through detailed placement, the check of constraints, macros and supplies on the placed design,
+the equivalence proof of the synthesized netlist against the RTL, and the project's own checks of the floorplan and
+scan targets, scan shift, scan capture, four-state reset, SLVT share and the hand-off views as committed. Beside the
+flow it runs the function checks of sign-off (lock, design, bench, coverage, mutants), then early sign-off on the placed
+DEF.
 
-`make signoff` rebuilds the release 1.0 layout from this checkout, whose pins and outline the frozen check compares
-with, and every stage of the patched design from a clean checkout to GDS, with the ECO round and the hand-off views. It
-runs the project's own clock, floorplan, scan, hand-off, reset and SLVT checks on the final layout and then the whole
-sign-off (`signoff run signoff/dfu_eco.toml`). `make eco-TARGET` runs any target of the patched copy (`make
-eco-final`, `make eco-bench`), with its results in `build/dfu_eco/`; `make eco-handoff-update` copies its text views
-into `handoff/`, where they are committed, and `make eco-pins-update` writes `eco/dfu-1.0-pins.def` from the release
-1.0 layout. The plain targets (`make final`, `make handoff`) build release 1.0 into `build/dfu/`. Every stage writes
-its database and DEF and is redone only when the content of its inputs changes.
+`make signoff` builds every stage from a clean checkout to GDS, with its two ECO rounds, the hand-off views and the
+project's own clock, floorplan, hold cell, scan, hand-off, reset and SLVT checks on the final layout (`make layout`),
+and then runs the whole sign-off (`signoff run signoff/dfu.toml`). `make handoff-update` copies the text views into
+`handoff/`, where they are committed, and `make pins-update` writes `flow/dfu_pins.def`, the frozen pins and macros,
+from the final layout. Every stage writes its database and DEF and is redone only when the content of its inputs
+changes.
 
 `make power-breakdown` runs the bench's workload on the netlist of the final layout, analyses its power at the typical
 corner with extracted wires and writes the power by group (`reports/power_breakdown.txt`) and by clock gate subtree
 (`reports/power_gates.tsv`) in the build folder. `POWER_LAYOUT_DIR` points it at the final layout of another build
-folder. Release 1.1's breakdown and its comparison with sign-off are in the run record "Power breakdown of release 1.1" in
-`runs/`.
+folder. `make hold-cells` counts the hold cells of the final layout by class.
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed off), the ASAP7
 platform of the OpenROAD flow scripts in `$FLOW_HOME`, OpenROAD for the pictures, KLayout's Python module for the GDS,
-Verilator, Python 3, `patch` and the team's synthesis, place-and-route, simulation and equivalence tools. Which tool
-runs each step, and their versions, are in [tools/README.rst](tools/README.rst).
+Verilator, Python 3 and the team's synthesis, place-and-route, simulation and equivalence tools. Which tool runs each
+step, and their versions, are in [tools/README.rst](tools/README.rst).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the unit, one module per file; `rtl/sim/` the simulation models of the macro and the clock gate cell |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, equal to the locked one, and `tb/pending`, the list of open items |
 | `model/` | the reference model, its self-test and the vector generator |
 | `tests/cases/` | vector files written by the model; `tests/unit/` the unit benches; `tests/scan/` the benches of the scan and reset checks; `tests/handoff/` the wrapper of the hand-off check |
 | `constraints/` | SDC of the modes func and shift |
-| `flow/` | the layout stages in OpenROAD's commands |
+| `flow/` | the layout stages in OpenROAD's commands, and `dfu_pins.def`, the frozen pins and macros |
 | `scripts/` | the project's own checks and the flow's supporting scripts |
 | `tools/` | everything that names the team's tools |
-| `eco/` | the release 1.1 patch of release 1.0, and the pins and outline of the release 1.0 layout that it keeps |
-| `handoff/` | the committed hand-off views of release 1.1 (abstract, Liberty, constraints, scan chains) and the manifest of the GDS, netlist and SPEF |
-| `signoff/` | sign-off configurations of release 1.0 (`dfu.toml`) and release 1.1 (`dfu_eco.toml`), the locked limits, the bump feed points and the list of open items |
-| `doc/` | specification, interface reference, integration notes, verification and design review |
+| `handoff/` | the committed hand-off views (abstract, Liberty, constraints, scan chains) and the manifest of the GDS, netlist and SPEF |
+| `signoff/` | the sign-off configuration (`dfu.toml`), the locked limits and the bump feed points |
+| `doc/` | specification, interface reference, integration notes, verification, design review and release notes |
 | `runs/` | the table of runs, sign-off's recorded figures and a record of each run that decided something |
