@@ -44,6 +44,10 @@ PLACE_DENSITY ?= 0.62
 CLOCK_GATE_NET_WEIGHT ?= 4
 CLOCK_GATE_SPAN ?= 240
 CLOCK_GATE_MIN_SINKS ?= 24
+# gates open in few cycles of the workload, which stay where placement puts them: the multiply stages (enable duty
+# 0.106), the register file's residue rows (0.011 to 0.015), the checker's generated-residue stage (0.143) and the AXI
+# read data (0), as the power breakdown of release 1.1 measured them
+CLOCK_GATE_LOW_DUTY ?= u_mul_* u_regfile.g_residue* u_checker.u_gate_s3_generated* u_axi_regs.u_read_gate*
 BUMP_PITCH ?= 50
 
 include tools/tools.mk
@@ -52,7 +56,8 @@ include scripts/checks.mk
 
 export DESIGN_TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SYNTH_LIBS SYNTH_DONT_USE SYNTH_EFFORT RTL_FILES FUNC_SDC \
   SHIFT_SDC SLOW_LIBS FAST_LIBS PNR_DONT_USE CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT PORT_STRIP_WIDTH MACRO_HALO_X MACRO_HALO_Y \
-  SCAN_CHAINS PLACE_DENSITY CLOCK_GATE_NET_WEIGHT CLOCK_GATE_SPAN CLOCK_GATE_MIN_SINKS EQ_WALL_SECONDS BUMP_PITCH
+  SCAN_CHAINS PLACE_DENSITY CLOCK_GATE_NET_WEIGHT CLOCK_GATE_SPAN CLOCK_GATE_MIN_SINKS CLOCK_GATE_LOW_DUTY EQ_WALL_SECONDS \
+  BUMP_PITCH
 
 STAMPS = $(BUILD_DIR)/stamps
 LOGS = $(BUILD_DIR)/logs
@@ -115,7 +120,7 @@ STAGE_INPUTS_3_1_global_place = $(FLOW_DIR)/clock_gates.tcl
 $(eval $(call stage,2_1_floorplan,$(BUILD_DIR)/1_synth.v,$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_WIDTH) $(CORE_HEIGHT) $(PORT_STRIP_WIDTH) $(MACRO_HALO_X) $(MACRO_HALO_Y),floorplan.tcl))
 $(eval $(call stage,2_2_power_grid,$(BUILD_DIR)/2_1_floorplan.odb,$(BUMP_PITCH),power_grid.tcl))
 $(eval $(call stage,2_3_scan_swap,$(BUILD_DIR)/2_2_power_grid.odb,,scan_swap.tcl))
-$(eval $(call stage,3_1_global_place,$(BUILD_DIR)/2_3_scan_swap.odb,$(PLACE_DENSITY) $(CLOCK_GATE_NET_WEIGHT) $(CLOCK_GATE_SPAN) $(CLOCK_GATE_MIN_SINKS),global_place.tcl))
+$(eval $(call stage,3_1_global_place,$(BUILD_DIR)/2_3_scan_swap.odb,$(PLACE_DENSITY) $(CLOCK_GATE_NET_WEIGHT) $(CLOCK_GATE_SPAN) $(CLOCK_GATE_MIN_SINKS) $(CLOCK_GATE_LOW_DUTY),global_place.tcl))
 $(eval $(call stage,3_2_scan_stitch,$(BUILD_DIR)/3_1_global_place.odb,$(SCAN_CHAINS),scan_stitch.tcl))
 $(eval $(call stage,3_3_detail_place,$(BUILD_DIR)/3_2_scan_stitch.odb,,detail_place.tcl))
 

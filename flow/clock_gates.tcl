@@ -1,5 +1,7 @@
 # Each clock gate goes to the centroid of its registers, and a gate whose registers spread wider than
-# CLOCK_GATE_SPAN is copied, one copy for each group of them. The enable of a pipeline gate is one valid bit of a
+# CLOCK_GATE_SPAN is copied, one copy for each group of them. A gate whose enable is seldom high in the workload
+# (CLOCK_GATE_LOW_DUTY) stays where placement put it, near its enable: moved to its registers, it would lengthen the
+# ungated wire that switches in every cycle to shorten gated wire that seldom does. The enable of a pipeline gate is one valid bit of a
 # chain along the south edge, so placement left the gate beside that bit, where its short enable net outweighs the
 # pull of hundreds of register clock pins on one net, and the gated branches crossed the core from there.
 
@@ -44,7 +46,7 @@ proc centroid {sinks} {
 # gates and their register clock pins
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![low_duty_gate [$inst getName]]} {
     lappend gates $inst
   }
 }
