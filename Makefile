@@ -598,9 +598,10 @@ $(POWER_DIR)/simulation.f: $(POWER_DIR)/$(DESIGN)_final.v scripts/power_breakdow
 	  --wrapper $(POWER_DIR)/$(DESIGN)_wrapper.v --kit $(CELL_MODEL_DIR) --model $(MACRO_MODELS) --bench tb/dfu_tb.sv \
 	  --filelist $@
 
+# the file list names the netlist and models by path, so their content goes into the stamp too
 $(STAMPS)/power_simulation: $(POWER_DIR)/simulation.f FORCE
-	@STAMP_SETTINGS="$(POWER_TEST) $(POWER_PERIOD_NS) $(POWER_SCOPE)" $(STAMP) $@ $< tb/dfu_tb.sv $(MACRO_MODELS) \
-	  tools/sim.mk
+	@STAMP_SETTINGS="$(POWER_TEST) $(POWER_PERIOD_NS) $(POWER_SCOPE)" $(STAMP) $@ $< $(shell cat $< 2>/dev/null) \
+	  $(MACRO_MODELS) tools/sim.mk
 
 # the bench must pass on the netlist, or its activity is not the workload's
 $(POWER_DIR)/simulation.log: $(STAMPS)/power_simulation
