@@ -48,7 +48,7 @@ The GDS, the netlist and the SPEF are not committed: ``handoff/dfu.manifest`` gi
 Each timing view was written in a session with that corner alone, from constraints without a driving cell on the
 inputs, so the top's own drivers are not counted twice. The clock pins carry the block's insertion delay as clock tree
 path arcs. The cell area is the die's, 14,035.291 um2, and the leakage is the block's own at that corner
-(1,060 uW at SS, 551 uW at FF, from the layout of release 1.2). Every pin is related to VDD and VSS.
+(1,074 uW at SS, 552 uW at FF, from the layout of release 1.2). Every pin is related to VDD and VSS.
 
 The arcs carry no on-chip variation. The block was signed off with 5% on every cell and net, and a top must derate the
 block's cell as it derates its own: without that derate the output arcs read about 15 ps optimistic at SS, in setup
@@ -58,8 +58,9 @@ and in hold.
 die, to the pin edges and to the pin shapes of the DEF and the GDS, and times ``tests/handoff/dfu_wrapper.v``, a
 register of the top at every port, through each Liberty view against the flat netlist with its SPEF. The budgets are
 those of the Specification, and the view must come within 15 ps of the flat setup slack and 5 ps of the flat hold slack
-for each port class. On the final layout of release 1.2 every class agrees within 1.4 ps (release 1.1 had the AXI
-inputs' setup 9.4 ps more pessimistic in the view at SS).
+for each port class. On the final layout of release 1.2 every class agrees within 3.3 ps, the largest being the AXI
+inputs' hold at SS, where the view is 3.3 ps more pessimistic (release 1.1 had the AXI inputs' setup 9.4 ps more
+pessimistic in the view at SS).
 
 Outline and pins
 ================
@@ -254,69 +255,70 @@ release 1.2):
      - Hold FF
      - Release 1.2 slack, setup SS / hold FF
    * - issue
-     - +40.0
-     - -25.2
-     - +22.4
-     - -14.7
-     - 336.1 / 36.3
+     - +47.0
+     - -20.7
+     - +18.6
+     - -10.5
+     - 343.1 / 40.5
    * - writeback
-     - +21.8
-     - -23.6
-     - +12.1
-     - -12.2
-     - 236.3 / 36.1
+     - +19.9
+     - -21.5
+     - +9.0
+     - -10.7
+     - 234.4 / 37.6
    * - reset
-     - -5.6
-     - +5.9
-     - +2.8
-     - +0.2
-     - 346.3 / 43.6
+     - +16.2
+     - -12.5
+     - +10.0
+     - -3.6
+     - 368.1 / 39.8
    * - AXI inputs
-     - +14.7
-     - -3.5
-     - +12.1
-     - -4.8
-     - 834.8 / 35.3
+     - +38.1
+     - -4.6
+     - +24.3
+     - -5.3
+     - 858.2 / 34.8
    * - scan_in, scan_en
-     - +37.2
-     - -28.0
-     - +15.1
-     - -16.3
-     - 345.3 / 34.5
+     - +21.3
+     - -24.5
+     - +6.2
+     - -10.5
+     - 329.4 / 40.3
    * - result
-     - +3.1
-     - +1.3
-     - -0.3
-     - +2.9
-     - 336.1 / 25.2
+     - -3.6
+     - +7.4
+     - -1.2
+     - +4.6
+     - 329.4 / 26.9
    * - check
-     - -8.6
-     - +6.9
-     - -7.7
-     - +5.8
-     - 426.3 / 26.1
+     - -17.5
+     - +9.5
+     - -9.7
+     - +4.5
+     - 417.4 / 24.8
    * - AXI outputs
-     - +21.1
-     - -9.4
-     - +13.0
-     - -3.8
-     - 1092.2 / 21.7
+     - -2.2
+     - -0.6
+     - +0.9
+     - +0.2
+     - 1068.9 / 25.7
    * - scan_out
-     - -29.9
-     - +12.6
-     - -26.0
-     - +9.2
-     - 331.8 / 40.6
+     - -15.8
+     - -21.5
+     - -19.2
+     - -12.0
+     - 345.9 / 19.4
 
 The figures come from ``make handoff-check`` on the views of each release, compared by ``scripts/handoff_compare.py``.
 The input classes gave back the setup slack that release 1.1 had lost, because the hold recovery took out the delay
 cells that over-delayed the paths from the pins to the port registers, and their hold slack fell by as much. The
-check and scan outputs lost setup where their registers' leaves now arrive later, and the release's target that no
-class is worse than in release 1.1 is missed for those classes and for the input hold (the release notes list it).
-Every class keeps its budget with room: the smallest slack is 21.7 ps of hold at FF on the AXI outputs.
+result, check and scan outputs lost setup, and the scan outputs hold, where their registers' leaves now arrive at
+other times; the release's target that no class is worse than in release 1.1 is missed for those classes and for the
+input hold (the release notes list it). Every class keeps its budget with room: the smallest slack is 19.4 ps of hold
+at FF on the scan outputs.
 
 The block's power at the typical corner with the workload's activity is given in the README's targets table. The
-clock insertion delay is 224.8 ps at SS and 146.4 ps at FF (release 1.1: 228.2 ps and 149.9 ps), and the clock arrival
+clock insertion delay is 220.7 ps at SS and 143.3 ps at FF (release 1.1: 228.2 ps and 149.9 ps), and the clock arrival
 that the views carry on the clock pins changed by the same few ps.
 
 Limits of this release

@@ -890,9 +890,13 @@ The ``aclk`` tree is small and runs along the south edge.
 
 From release 1.2 each clock gate stands at its registers. The enable of a pipeline gate is one valid bit of a chain
 along the south edge, and at equal net weights the placer kept every gate beside that bit, so the gated branches
-crossed the core from there. The gated clock net of each gate therefore weighs 4 in the first global placement, which
-keeps the registers under one gate together, and each gate is then moved to the centroid of its registers before an
-incremental placement lets its enable logic follow. A gate whose registers span more than 240 um (width plus height)
+crossed the core from there. The gated clock net of each add-path gate therefore weighs 4 in the first global
+placement, which keeps the registers under one gate together, and each such gate is then moved to the centroid of its
+registers before an incremental placement lets its enable logic follow. The gates whose enable is seldom high in the
+workload (the multiply stages at a duty of 0.106, the register file's residue rows at 0.011 to 0.015, the checker's
+generated-residue stage at 0.143 and the AXI read data at 0) stay where placement puts them, near their enables: moved
+to their registers, they lengthened the ungated wire, which switches in every cycle, to shorten gated wire that seldom
+switches, and the layout drew 0.1 mW more. A gate whose registers span more than 240 um (width plus height)
 would be copied for each group, with the clock, enable and test enable of the original. At that span no gate is
 copied, because copies measured more ungated wire and buffers than they saved below the gates. The stock tree builder
 then balances the trunk to the gates and the local subtrees below them.

@@ -1,7 +1,7 @@
 Release 1.2: the folded tree, hold recovery and the power target
 ================================================================
 
-Runs ``r12-fold-1``, ``r12-fold-2``, ``r12-int1`` to ``r12-intF`` and ``r12-cand-1`` of the table, each built with
+Runs ``r12-fold-1``, ``r12-fold-2``, ``r12-int1`` to ``r12-intG``, ``r12-cand-1`` and ``r12-cand-2`` of the table, each built with
 ``make layout`` (``THREADS=4``) in a build folder of its own, on the commits named in the table or on the working tree
 that became the next commit. Release 1.2 recovers power and area of release 1.1 without a change of function or
 interface. The clock gate placement is recorded in "Clock gates at their registers" (run ``gates-1``) and the power
@@ -88,9 +88,14 @@ second round repairs the ends that the rerouting moved.
      - 982
      - +10.7 ps
      - +51.6 ps
+   * - ``r12-intG``, ``r12-cand-2``
+     - as ``r12-intE``, with the gates of low enable duty left where placement puts them
+     - 827
+     - +9.7 ps
+     - +70.9 ps
 
 Slack is the flow's own (``make timing-routed``), which read 0.2 ps over sign-off's hold and 8 ps under its setup on
-release 1.1. ``r12-int1`` lost setup to a path of the rounder (s9 to s10) without a repair aim. A recovery in the last
+release 1.1; on ``r12-cand-1`` sign-off read +58.1 ps and +8.9 ps, and on ``r12-cand-2`` +77.3 ps and +10.3 ps. ``r12-int1`` lost setup to a path of the rounder (s9 to s10) without a repair aim. A recovery in the last
 ECO round left hold at 5.8 to 8.7 ps, because rerouting the touched nets moves the delay of a loaded delay cell by
 several ps: ``wb_data[63]`` to ``wb_data_q[63]`` was at the aim in the round and at 5.8 ps after it. The second round
 repairs those ends (268 nets in ``r12-intE``). The skew limit of 15 ps (``r12-int4``) gave a tree with more leaf
@@ -102,25 +107,25 @@ nets and 771 scan hop cells. ``clock_tree_synthesis -useful_skew 20`` built the 
 
    * - Class
      - Release 1.1 (``r12-fold-1``)
-     - ``r12-cand-1``
+     - ``r12-cand-2``
      - Cause of what is left
    * - Scan hop between leaf clock nets
      - 552
-     - 140
-     - 310 hops between leaf nets after the chains were stitched again (553 before); each sees the skew and derate of
+     - 144
+     - 320 hops between leaf nets after the chains were stitched again (553 before); each sees the skew and derate of
        two branches
    * - Input port
      - 479
-     - 352
+     - 331
      - the input's minimum delay is 0 from the mean clock arrival, and the 5% derate of about 140 ps of clock at FF,
        the 10 ps uncertainty and the 10 ps aim need about 30 to 40 ps of delay on every input path
    * - Macro input
      - 180
-     - 139
+     - 150
      - the register file view's 50 ps hold time
    * - Register to register
      - 848
-     - 350
+     - 201
      - paths between stages whose gated branches are separate below the trunk, with a few ps of logic
    * - Scan enable
      - 4
@@ -128,77 +133,92 @@ nets and 771 scan hop cells. ``clock_tree_synthesis -useful_skew 20`` built the 
      -
    * - All
      - 2,063, 137.5 um2
-     - 982, 65.8 um2
+     - 827, 57.3 um2
      -
 
 Power
 -----
 
-``make power-breakdown`` on ``r12-cand-1`` gave 22.119 mW at the typical corner with the workload's activity, against
-22.450 mW for release 1.1 by the same script (``power-1.1``). The script reads 0.63% over sign-off on release 1.1,
-which puts the candidate at about 21.98 mW in sign-off's terms, 0.18 mW over the 21.8 mW target.
+``make power-breakdown`` on ``r12-cand-2`` gave 22.024 mW at the typical corner with the workload's activity, against
+22.450 mW for release 1.1 by the same script (``power-1.1``). The script read 0.63% over sign-off on release 1.1, which
+puts the candidate at about 21.88 mW in sign-off's terms, 0.08 mW over the 21.8 mW target.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
    * - Group (mW)
      - Release 1.1
      - ``r12-cand-1``
-     - Change
+     - ``r12-cand-2``
+     - Change from 1.1
    * - Clock gates
      - 0.190
      - 0.191
-     - +0.001
+     - 0.183
+     - -0.007
    * - Clock root path
      - 0.047
      - 0.049
-     - +0.002
+     - 0.046
+     - -0.001
    * - Clock buffers
      - 1.056
      - 0.993
-     - -0.063
+     - 0.931
+     - -0.125
    * - Clock wire (on the wire / on the pins)
      - 1.777 (0.398 / 1.378)
      - 1.769 (0.428 / 1.341)
-     - -0.008
+     - 1.729 (0.404 / 1.325)
+     - -0.048
    * - Register clock pins
      - 4.280
      - 4.184
-     - -0.096
+     - 4.208
+     - -0.072
    * - Registers apart from their clock
      - 1.928
      - 1.879
-     - -0.049
+     - 1.897
+     - -0.031
    * - Combinational logic
      - 4.238
      - 4.220
-     - -0.018
+     - 4.182
+     - -0.056
    * - Hold cells
      - 0.341
      - 0.237
-     - -0.104
+     - 0.235
+     - -0.106
    * - Macros (four at 2 mW, and their leakage)
      - 8.594
      - 8.597
-     - +0.003
+     - 8.594
+     - 0.000
    * - Total
      - 22.450
      - 22.119
-     - -0.331
+     - 22.024
+     - -0.426
 
-The clock network is 7.19 mW of the cells' 13.52 mW, and its cost is in the pins that it drives, not in its wire: the
-6,296 register clock pins take 4.18 mW and the pin capacitance 1.34 mW of the 1.77 mW of clock wire. The gates at their
-registers cut the drawn clock wire from 11,826 um to 9,376 um and the clock repeaters from 222 to 206, but the wire's
-own capacitance draws 0.03 mW more, because the ungated wire that reaches the gates, which switches every cycle, grew
-from 1,795 um to 2,193 um while most of the gated wire that went switches no more often: the add path's 37 gates are
-open in 98% of the workload's cycles. Three attempts took 0.33 mW in all: the gates at their registers (-0.07 mW in
-the tree), the hold recovery (-0.10 mW) and the register file's 74 fewer registers (-0.10 mW in clock pins). Two more
-gave nothing: LVT clock buffers in place of SLVT (``r12-intD``, 22.134 mW, with 1,091 hold cells for the slower
-tree) and a power recovery of the router after the setup repair on global routes (``r12-intF``), which changed no
-cell because the setup repair already sizes every cell for slack and area together. Without the 40 ps setup aim the
-layout drew 22.109 mW (``r12-int1``), so the aim costs about 0.01 mW. The target therefore stands in ``tb/pending``
-with the candidate's figure.
+The clock network is 7.12 mW of the cells' 13.43 mW, and its cost is in the pins that it drives, not in its wire: the
+6,294 register clock pins take 4.21 mW and the pin capacitance 1.33 mW of the 1.73 mW of clock wire. The add path's 37
+gates are open in 98% of the workload's cycles, so gating saves little there. With every gate at its registers
+(``r12-cand-1``) the drawn clock wire fell from 11,826 um to 9,376 um, but the wire's own capacitance drew 0.03 mW more,
+because the ungated wire that reaches the gates, which switches in every cycle, grew from 1,795 um to 2,193 um while
+the gated wire that went belonged mostly to gates that are seldom open (the multiply stages at 0.106, the residue rows
+at 0.011 to 0.015). ``r12-cand-2`` therefore moves only the add path's gates: 10,910 um of drawn clock wire with
+2,024 um ungated, 211 clock repeaters, and 0.095 mW less than ``r12-cand-1``.
+
+Four attempts took 0.43 mW in all: the gates placed by their enable duty (-0.18 mW in the clock tree and gates), the
+hold recovery (-0.11 mW), the register file's 74 fewer registers (-0.07 mW in clock pins) and what the smaller design
+and repairs saved elsewhere. Two more gave nothing: LVT clock buffers in place of SLVT (``r12-intD``, 22.134 mW, with
+1,091 hold cells for the slower tree) and a power recovery of the router after the setup repair on global routes
+(``r12-intF``), which changed no cell because the setup repair already sizes every cell for slack and area together.
+Without the 40 ps setup aim the layout drew 22.109 mW (``r12-int1``, against 22.119 mW for ``r12-cand-1``), so the aim
+costs about 0.01 mW. The target stands in ``tb/pending`` with the figure of the sign-off run.
 
 Release 1.1 against the candidate
 ---------------------------------
@@ -209,7 +229,7 @@ Release 1.1 against the candidate
 
    * - Figure
      - Release 1.1
-     - ``r12-cand-1``
+     - ``r12-cand-2``
      - Made by
    * - Starting utilization
      - 47.03% (6,357.6 um2)
@@ -221,52 +241,52 @@ Release 1.1 against the candidate
      - synthesis
    * - Final standard cells, area
      - 43,013, 6,276.3 um2
-     - 41,342, 6,120.1 um2
+     - 41,290, 6,117.3 um2
      - the final DEF, without fillers and taps
-   * - Clock wire, drawn (both clocks)
-     - 11,826 um
-     - 9,376 um
-     - ``clock-wire-final``
+   * - Clock wire, drawn (both clocks; ungated part of clk)
+     - 11,826 um (1,795 um)
+     - 10,910 um (2,024 um)
+     - ``clock-wire-final``, ``power-breakdown``
    * - Clock repeaters
      - 222
-     - 206
+     - 211
      - ``clock-wire-final``
    * - Insertion, SS / FF
      - 228.2 / 149.9 ps
-     - 224.8 / 146.4 ps
+     - 220.7 / 143.3 ps
      - ``clock-check-routed``
    * - Skew, SS / FF
      - 17.7 / 16.1 ps
-     - 14.6 / 14.1 ps
+     - 15.6 / 11.0 ps
      - ``clock-check-routed``
    * - Port registers from the mean, SS / FF
      - 9.7 / 8.3 ps
-     - 6.3 / 5.9 ps
+     - 6.2 / 5.0 ps
      - ``clock-check-routed``
    * - Global route overflow, first routes / after repair
      - 10 / 3 tracks
-     - 29 / 3 tracks
+     - 17 / 1 tracks
      - the global route log
    * - Wire length, detailed route
      - 230,699 um
-     - 235,522 um
+     - 231,903 um
      - the detailed route and ECO logs
    * - Hold cells
      - 2,063
-     - 982
+     - 827
      - ``hold-cells``
    * - Power, typical corner, workload
      - 22.450 mW
-     - 22.119 mW
+     - 22.024 mW
      - ``power-breakdown``
 
-The first global routes overflow more because the weighted clock nets pull the registers of each gate together, and
-the wire grew by 2.1% for the same reason and for the chains stitched across the core. Both routed with no violation.
-Setup, hold and the view slack of each port class are in the sign-off record of release 1.2.
+The first global routes overflow more because the weighted clock nets pull the registers of each add-path gate
+together; both routed with no violation. Setup, hold and the view slack of each port class are in the sign-off record
+of release 1.2.
 
 The clock tree and congestion pictures of release 1.1 are ``doc/images/dfu_1.1_clock_tree.png`` and
 ``doc/images/dfu_1.1_congestion.png``, beside ``doc/images/dfu_clock_tree.png`` and ``doc/images/dfu_congestion.png``
-of the candidate (``make pictures``).
+of ``r12-cand-2`` (``make pictures``).
 
 Not run
 -------
