@@ -19,7 +19,8 @@ Contents
 * ``tb/dfu_tb.sv`` is the locked top-level bench of release 1.1, and ``tb/pending`` the list of open items.
 * ``rtl/dfu_regfile.sv`` stores its writeback decode once and reads each row's pair flags once: 74 flip-flops fewer,
   38,056 synthesized cells and 46.44% starting utilization (release 1.1: 47.03%).
-* The clock gates stand at their registers (``flow/clock_gates.tcl``), the scan chains are stitched again by leaf
+* The clock gates of the add path stand at their registers, and those that are seldom open near their enables
+  (``flow/clock_gates.tcl``), the scan chains are stitched again by leaf
   clock net (``flow/scan_reorder.tcl``), and ``flow/hold_recover.tcl`` takes out or shrinks hold cells at global route
   and in the first of two ECO rounds.
 * ``make power-breakdown`` (the power by group and by clock gate subtree) and ``make hold-cells`` (the hold cells by
@@ -30,47 +31,48 @@ Changes for the top level
 -------------------------
 
 * None in function, pins or outline. The timing views changed within the budgets: the input classes gained up to
-  40 ps of setup and lost up to 28 ps of hold, the check and scan outputs lost up to 30 ps of setup (Integration Notes,
-  section Changes from release 1.1).
+  47 ps of setup and lost up to 24.5 ps of hold, the result, check and scan outputs lost up to 17.5 ps of setup and the
+  scan outputs 21.5 ps of hold (Integration Notes, section Changes from release 1.1).
 * The scan chains hold 6,294 flip-flops in a new order; scan patterns must be taken from the new chain description.
 
 Sign-off
 --------
 
-The whole sign-off run ``signoff-1.2`` on commit ``0aaf6d2``, from a clean clone with an empty build folder, gave
+The whole sign-off run ``signoff-1.2b`` on commit ``be51f74``, from a clean clone with an empty build folder, gave
 SIGNOFF OPEN: 29 checks passed and release 1.2's power goal is open. The layout is byte-equal to the one from which the
-views were committed.
+views were committed. The earlier run ``signoff-1.2`` (commit ``0aaf6d2``, with every clock gate at its registers)
+gave the same verdict at 21.98 mW.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Release 1.2 (``signoff-1.2``)
+     - Release 1.2 (``signoff-1.2b``)
      - Release 1.1 (``signoff-1.1``)
    * - Setup, func, SS
-     - +58.1 ps
+     - +77.3 ps
      - +54.4 ps
    * - Hold, FF
-     - +8.9 ps
+     - +10.3 ps
      - +12.1 ps
    * - Power, typical corner, workload
-     - 21.98 mW
+     - 21.88 mW
      - 22.31 mW
    * - Clock insertion and skew, SS
-     - 224.8 ps and 14.6 ps
+     - 220.7 ps and 15.6 ps
      - 228.2 ps and 17.7 ps
    * - Static drop, VDD and VSS
-     - 1.43% and 1.36%
+     - 1.42% and 1.29%
      - 1.44% and 1.31%
    * - Synthesized cells, starting utilization
      - 38,052 (sign-off's count), 46.44%
      - 38,586, 47.03%
    * - Hold cells
-     - 982
+     - 827
      - 2,063
    * - Wire length
-     - 235,523 um
+     - 231,903 um
      - 230,700 um
 
 The manifest of the views gives the GDS, netlist and SPEF of this layout.
@@ -78,19 +80,20 @@ The manifest of the views gives the GDS, netlist and SPEF of this layout.
 Open items
 ----------
 
-* **Power:** 21.98 mW (``signoff-1.2``) at the typical corner with the workload's activity, against the target of 21.8 mW (release 1.1:
+* **Power:** 21.88 mW (``signoff-1.2b``) at the typical corner with the workload's activity, against the target of 21.8 mW (release 1.1:
   22.31 mW). The clock network draws most of the cells' power in the pins that it drives, and the add path's gates are
-  open in 98% of the workload's cycles. The gates at their registers, the hold recovery and the register file area took
-  0.33 mW in the project's own breakdown; LVT clock buffers and the router's power recovery gave nothing (run record
+  open in 98% of the workload's cycles. The gates placed by their enable duty, the hold recovery and the register file
+  area took 0.43 mW in the project's own breakdown; LVT clock buffers and the router's power recovery gave nothing (run record
   "Release 1.2: the folded tree, hold recovery and the power target"). The row stands in ``tb/pending``.
-* **View slack of some port classes:** the target that no class is worse than in release 1.1 is missed for the check
-  and scan output setup (8.6 and 29.9 ps less at SS) and for the input hold (up to 28 ps less), where the over-delaying
-  hold cells went. Every class keeps its budget with room. The row stands in ``tb/pending``.
-* **Hold cells:** 982 remain, of which 352 on input paths, whose minimum delay is 0 from the mean clock arrival, 350
-  between pipeline stages on separate gated branches, 140 on scan hops between leaf nets and 139 at macro inputs with
+* **View slack of some port classes:** the target that no class is worse than in release 1.1 is missed for the result,
+  check and scan output setup (3.6, 17.5 and 15.8 ps less at SS), the scan output hold (21.5 ps less at SS, 19.4 ps at
+  FF) and the input hold (up to 24.5 ps less), where the over-delaying hold cells went. Every class keeps its budget
+  with room. The row stands in ``tb/pending``.
+* **Hold cells:** 827 remain, of which 331 on input paths, whose minimum delay is 0 from the mean clock arrival, 201
+  between pipeline stages on separate gated branches, 144 on scan hops between leaf nets and 150 at macro inputs with
   the view's 50 ps hold time.
-* **Wire length** grew by 2.1% (235,522 um) and the first global routes overflow on 29 gcell edges (3 after repair,
-  none after detailed routing), because the weighted clock nets pull each gate's registers together.
+* **Congestion:** the first global routes overflow on 17 gcell edges (release 1.1: 10), because the weighted clock nets
+  pull each add-path gate's registers together; 1 after repair, none after detailed routing.
 * **Unchanged from release 1.1:** typical-only macro views, the project's own bump positions, no on-chip variation in
   the Liberty views, no ATPG, the two surviving mutants (the locked bench cannot change in this release), D = 8 not
   built, the trunk width, and the unchecked parts of the port parity check that release 1.1 lists.
