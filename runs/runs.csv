@@ -53,3 +53,4 @@ signoff-1.2,2026-12-20,0aaf6d2,sign-off,58.1,0.0,8.9,3,0,6120.1,"SIGNOFF OPEN wi
 r12-intG,2026-12-20,d7b78cc (working tree),final layout,70.9,0.0,9.7,1,0,6117.3,"gates of low enable duty (multiply, residue rows, generated-residue stage, AXI read) left where placement puts them, only the 37 add-path gates weighted and moved: 827 hold cells, 22.024 mW in the power breakdown"
 r12-cand-2,2026-12-20,be51f74,final layout,70.9,0.0,9.7,1,0,6117.3,"release 1.2 candidate, equal to r12-intG; sign-off slack alone (candG): setup +77.3 ps, hold +10.3 ps; clock wire 10,910 um, 211 clock repeaters"
 signoff-1.2b,2026-12-20,be51f74,sign-off,77.3,0.0,10.3,1,0,6117.3,"SIGNOFF OPEN with --record from a clean clone: 29 checks passed, power goal open at 21.882 mW (target 21.8, release 1.1 22.310); make signoff in 55 minutes"
+ci-1.2,2026-12-20,f1b07e2,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,521 s, beside run release-1.2 for its last 12 minutes"

@@ -38,7 +38,12 @@ release 1.1 byte for byte), and then:
 The pins, pin order and outline are those of release 1.0 and 1.1 (sign-off's frozen check, against the committed
 `flow/dfu_pins.def`), and the abstract is byte-equal to release 1.1's.
 
-**Status: not signed off.** The whole sign-off run `signoff-1.2b` of commit `be51f74`, from a clean clone with an empty build folder (`make signoff SIGNOFF_FLAGS=--record`), gave SIGNOFF OPEN: 29 checks passed and the one open item is release 1.2's power goal, 21.88 mW against 21.8 mW, which stands in `tb/pending` after four attempts. The project's own clock, floorplan, hold cell, scan shift, scan capture, hand-off, reset and SLVT checks passed on the same layout. Release 1.2 therefore goes on from this layout with the power target open, and release 1.1 stays the last signed-off release. The layout of `be51f74` is that of every later commit of this tree, whose changes are records and documents.
+**Status: not signed off.** The whole sign-off run `signoff-1.2b` of commit `be51f74`, from a clean clone with an
+empty build folder (`make signoff SIGNOFF_FLAGS=--record`), gave SIGNOFF OPEN: 29 checks passed and the one open item
+is release 1.2's power goal, 21.88 mW against 21.8 mW, which stands in `tb/pending` after four attempts. The project's
+own clock, floorplan, hold cell, scan shift, scan capture, hand-off, reset and SLVT checks passed on the same layout.
+Release 1.2 therefore goes on from this layout with the power target open, and release 1.1 stays the last signed-off
+release. The layout of `be51f74` is that of every later commit of this tree, whose changes are records and documents.
 
 ## Targets and measured results
 
@@ -63,7 +68,7 @@ The pins, pin order and outline are those of release 1.0 and 1.1 (sign-off's fro
 | Die area | the outline frozen at RTL freeze, 14,035.0 to 14,035.6 um2 | 14,035.3 um2, pins and outline of release 1.0 (frozen check) | same | `signoff-1.2b` |
 | Signal layers | M1 to M7, M8 and M9 power | signals on M2 to M7 | same | `signoff-1.2b` |
 | Routing and decks | no overflow, DRC and LVS clean | 0 router violations, drc and lvs passed (global routing left 1 track of overflow on 1 gcell edge after repair, which detailed routing cleared) | same | `signoff-1.2b` |
-| Synthesized cells | at most 114,000 (1.5 x the locked 76,000) | 38,056 | 38,586 | `signoff-1.2b` |
+| Synthesized cells | at most 114,000 (1.5 x the locked 76,000) | 38,056 (sign-off counts 38,052) | 38,586 | `signoff-1.2b` |
 
 The power target is missed: the clock network draws most of the cells' power in the pins that it drives (6,294
 register clock pins take 4.21 mW of the 13.4 mW of the cells), and the add path's clock gates are open in 98% of the
@@ -74,7 +79,13 @@ because the over-delaying hold cells went; the result, check and scan output set
 (to over 329 ps), and the scan output hold by 21.5 ps (to 19.4 ps at FF), so that target is missed for those classes.
 Both stand in `tb/pending` with their figures, and `doc/release_notes.rst` lists every open item.
 
-The bench figures come from the whole sign-off run `signoff-1.2b`, which passed design, bench (10 runs), coverage (1,107 of 1,107 lines and 424 of 424 branches), gatesim, mutants (28 of 30 and 20 of 20, the same two survivors as release 1.0 and 1.1), rtl, equiv, frozen, rebuilt (the committed hand-off views and pins) and faults; lock had no locked copy to compare with in the clean clone, and `signoff lock` passes in the working tree. The runs and their records are in `runs/` (the sign-off runs in `runs/2026-12-20-signoff-1.2.rst`, the layout work and release 1.1 against 1.2 in `runs/2026-12-20-release-1.2-layout.rst`), the verification in `doc/verification.rst`, and open items in `doc/release_notes.rst`.
+The bench figures come from the whole sign-off run `signoff-1.2b`, which passed design, bench (10 runs), coverage
+(1,107 of 1,107 lines and 424 of 424 branches), gatesim, mutants (28 of 30 and 20 of 20, the same two survivors as
+release 1.0 and 1.1), rtl, equiv, frozen, rebuilt (the committed hand-off views and pins) and faults; lock had no
+locked copy to compare with in the clean clone, and `signoff lock` passes in the working tree. The runs and their
+records are in `runs/` (the sign-off runs in `runs/2026-12-20-signoff-1.2.rst`, the layout work and release 1.1
+against 1.2 in `runs/2026-12-20-release-1.2-layout.rst`), the verification in `doc/verification.rst`, and open items
+in `doc/release_notes.rst`.
 
 ## Building and testing
 
