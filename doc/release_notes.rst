@@ -41,7 +41,9 @@ Sign-off
 The whole sign-off run ``signoff-1.2b`` on commit ``be51f74``, from a clean clone with an empty build folder, gave
 SIGNOFF OPEN: 29 checks passed and release 1.2's power goal is open. The layout is byte-equal to the one from which the
 views were committed. The earlier run ``signoff-1.2`` (commit ``0aaf6d2``, with every clock gate at its registers)
-gave the same verdict at 21.98 mW.
+gave the same verdict at 21.98 mW. The release run ``release-1.2`` on commit ``8bbe4c4``, the release, repeated the
+recorded figures (25 of 25) and passed 30 checks, and failed the power goal, which the release bars do not let stay
+open, so release 1.2 is not signed off.
 
 .. list-table::
    :header-rows: 1

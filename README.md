@@ -38,6 +38,10 @@ release 1.1 byte for byte), and then:
 The pins, pin order and outline are those of release 1.0 and 1.1 (sign-off's frozen check, against the committed
 `flow/dfu_pins.def`), and the abstract is byte-equal to release 1.1's.
 
+**Release 1.2 is commit `8bbe4c4`, not signed off.** Its release run `release-1.2` (`make signoff
+SIGNOFF_FLAGS=--release` from a clean clone) passed 30 checks, with the recorded figures repeated (25 of 25), and
+failed only the power goal, which the release bars do not let stay open.
+
 **Status: not signed off.** The whole sign-off run `signoff-1.2b` of commit `be51f74`, from a clean clone with an
 empty build folder (`make signoff SIGNOFF_FLAGS=--record`), gave SIGNOFF OPEN: 29 checks passed and the one open item
 is release 1.2's power goal, 21.88 mW against 21.8 mW, which stands in `tb/pending` after four attempts. The project's
@@ -83,9 +87,10 @@ The bench figures come from the whole sign-off run `signoff-1.2b`, which passed 
 (1,107 of 1,107 lines and 424 of 424 branches), gatesim, mutants (28 of 30 and 20 of 20, the same two survivors as
 release 1.0 and 1.1), rtl, equiv, frozen, rebuilt (the committed hand-off views and pins) and faults; lock had no
 locked copy to compare with in the clean clone, and `signoff lock` passes in the working tree. The runs and their
-records are in `runs/` (the sign-off runs in `runs/2026-12-20-signoff-1.2.rst`, the layout work and release 1.1
-against 1.2 in `runs/2026-12-20-release-1.2-layout.rst`), the verification in `doc/verification.rst`, and open items
-in `doc/release_notes.rst`.
+records are in `runs/` (the sign-off runs in `runs/2026-12-20-signoff-1.2.rst`, the release run in
+`runs/2026-12-20-release-1.2.rst`, the layout work and release 1.1 against 1.2 in
+`runs/2026-12-20-release-1.2-layout.rst`), the verification in `doc/verification.rst`, and open items in
+`doc/release_notes.rst`.
 
 ## Building and testing
 
