@@ -55,3 +55,4 @@ r12-cand-2,2026-12-20,be51f74,final layout,70.9,0.0,9.7,1,0,6117.3,"release 1.2 
 signoff-1.2b,2026-12-20,be51f74,sign-off,77.3,0.0,10.3,1,0,6117.3,"SIGNOFF OPEN with --record from a clean clone: 29 checks passed, power goal open at 21.882 mW (target 21.8, release 1.1 22.310); make signoff in 55 minutes"
 ci-1.2,2026-12-20,f1b07e2,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,521 s, beside run release-1.2 for its last 12 minutes"
 release-1.2,2026-12-20,8bbe4c4,sign-off with the release bars,77.3,0.0,10.3,1,0,6117.3,"SIGNOFF FAIL with --release on a clean clone: 30 checks passed (record 25 of 25, rebuilt 11 of 11, frozen 4 of 4), the power goal failed at 21.882 mW against 21.8 mW, as tb/pending lists it; make signoff in 58 minutes"
+ci-1.2b,2026-12-20,d92a768,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,477 s, alone on the machine"
