@@ -39,7 +39,7 @@ change to ``flow/clock_tree.tcl``.
 Result
 ------
 
-Release 1.1 is the build in ``/var/cache/longspur/build/dfu_eco`` (its DEF files and logs). Its insertion and skew
+Release 1.1 is its layout as built by the patched copy of release 1.1, which the folded tree rebuilds byte for byte (its DEF files and logs). Its insertion and skew
 at the tree come from the same scripts rebuilt in a build folder of this run before the change, whose tree matched
 the release log (211 buffers, 11,130 um, 13.9 ps). Clock wire is the sum over the clock nets of ``clk`` and ``aclk``
 (``make clock-wire``), as a spanning tree over the pins at the tree and as drawn wire on the final layout. Repeaters
