@@ -6,8 +6,8 @@ SIM_SEED ?= 1
 # $(1) top module, $(2) file list; netlists run on the kit's cell models without their specify blocks
 simulate = $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --timescale 1ns/1ps -nospecify --top $(1) -f $(2)
 
-# $(1) top module, $(2) source files, $(3) plusargs; the RTL and the testbench, four-state
-simulate_rtl = $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --top $(1) $(2) $(3)
+# $(1) top modules, $(2) source files, $(3) plusargs; the RTL and the testbench, four-state
+simulate_rtl = $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) $(addprefix --top ,$(1)) $(2) $(3)
 
 # $(1) top module, $(2) include folders, $(3) source files, $(4) plusargs; a unit bench on one thread
 simulate_unit = $(SIM_TOOL) sim --threads 1 --seed $(SIM_SEED) --top $(1) $(addprefix -I ,$(2)) $(3) $(4)
