@@ -625,3 +625,25 @@ $(REPORTS)/power_breakdown.txt $(REPORTS)/power_gates.tsv &: $(POWER_DIR)/tables
 	python3 scripts/power_breakdown.py report --design $(DESIGN) --tables $(dir $<) --activity $(POWER_ACTIVITY) \
 	  --scope $(POWER_SCOPE) --macro-mw $(POWER_MACRO_MW) --unannotated-limit $(POWER_UNANNOTATED_PCT) \
 	  --output $(REPORTS)/power_breakdown.txt --gates $(REPORTS)/power_gates.tsv
+
+# enable duty of register slices of the gates that are open in most cycles, counted by a monitor beside the bench's
+# workload run on the RTL, and the clock power of each slice in the power tables of SLICE_POWER_DIR's final layout
+SLICE_POWER_DIR ?= $(BUILD_DIR)
+SLICE_LAYOUT_NAME ?= this tree's final layout
+SLICE_TABLES = $(SLICE_POWER_DIR)/power/tables
+SLICE_DIR = $(BUILD_DIR)/gate_slices
+SLICE_MONITOR = tests/power/gate_slices_monitor.sv
+.PHONY: gate-slices
+gate-slices: $(REPORTS)/gate_slices.txt
+
+$(SLICE_DIR)/workload.log: FORCE
+	@mkdir -p $(dir $@)
+	$(call simulate_rtl,dfu_tb gate_slices_monitor,$(RTL_MODELS) $(RTL_FILES) tb/dfu_tb.sv $(SLICE_MONITOR),\
+	  +test=workload +period_ns=1.041667) > $@ 2>&1 || { tail -n 5 $@; exit 1; }
+
+$(REPORTS)/gate_slices.txt $(REPORTS)/gate_slices.tsv &: $(SLICE_DIR)/workload.log $(SLICE_POWER_DIR)/reports/power_gates.tsv \
+  $(SLICE_TABLES)/instances.tsv scripts/gate_slices.py scripts/power_breakdown.py
+	@mkdir -p $(REPORTS)
+	rm -f $(REPORTS)/gate_slices.txt $(REPORTS)/gate_slices.tsv
+	python3 scripts/gate_slices.py --monitor $< --tables $(SLICE_TABLES) --gates $(SLICE_POWER_DIR)/reports/power_gates.tsv \
+	  --layout-name "$(SLICE_LAYOUT_NAME)" --output $(REPORTS)/gate_slices.tsv --text $(REPORTS)/gate_slices.txt
