@@ -307,6 +307,10 @@ module dfu_align
   logic [3:0] s3_cmp;
   logic [135:0] s3_left;
   logic [135:0] s3_right;
+  logic [63:0] s3_left_low;
+  logic [63:0] s3_right_low;
+  logic [71:0] s3_left_high;
+  logic [71:0] s3_right_high;
   logic [5:0] s3_left_shift;
   logic [5:0] s3_right_shift;
   logic [13:0] s3_right_shift_full;
@@ -343,8 +347,6 @@ module dfu_align
     s3_sign_fixed <= passthrough;
     s3_invalid <= invalid;
     s3_cmp <= cmp_next;
-    s3_left <= left_next;
-    s3_right <= right_next;
     s3_left_shift <= passthrough ? 6'd0 : left_shift;
     s3_right_shift <= passthrough ? 6'd2 : right_shift;
     s3_right_shift_full <= passthrough ? 14'd2 : right_shift_full;
@@ -353,6 +355,45 @@ module dfu_align
     s3_exp <= exp_next;
     s3_pref_exp <= pref_exp_next;
   end
+
+  // A finite multiply carries no coefficient through the add path, so the coefficients are clocked for every other
+  // operation only, and their top 18 digits for decimal128 operations only. Behind a decimal64 operation those read
+  // as zero, as they were written.
+  logic finite_multiply;
+  logic s3_coef_clk;
+  logic s3_high_clk;
+
+  assign finite_multiply = is_mul & a_finite & b_finite;
+
+  dfu_clock_gate u_s3_coef_gate (
+    .clk(clk),
+    .enable(s2_valid & ~finite_multiply),
+    .scan_en(scan_en),
+    .gated_clk(s3_coef_clk)
+  );
+
+  dfu_clock_gate u_s3_high_gate (
+    .clk(clk),
+    .enable(s2_valid && s2_fmt == FMT_D128),
+    .scan_en(scan_en),
+    .gated_clk(s3_high_clk)
+  );
+
+  always_ff @(posedge s3_coef_clk) begin
+    s3_left_low <= left_next[63:0];
+    s3_right_low <= right_next[63:0];
+  end
+
+  always_ff @(posedge s3_high_clk) begin
+    s3_left_high <= left_next[135:64];
+    s3_right_high <= right_next[135:64];
+  end
+
+  assign s3_left = {s3_left_high & {72{s3_fmt}}, s3_left_low};
+  assign s3_right = {s3_right_high & {72{s3_fmt}}, s3_right_low};
+
+  decimal64_coefficients_have_no_high_digits: assert property (@(posedge clk) disable iff (reset)
+    s2_valid && s2_fmt == FMT_D64 |-> left_next[135:64] == '0 && right_next[135:64] == '0);
 
   // alignment: left by its shift (the guard digits are added in the adder), right by its shift below the guards
   logic [135:0] left_shifted;
@@ -399,6 +440,25 @@ module dfu_align
     .gated_clk(s4_clk)
   );
 
+  // the coefficients of a finite multiply are stale here, so its sticky is forced to 0
+  logic s3_finite_multiply;
+  logic s4_coef_clk;
+
+  assign s3_finite_multiply = s3_op == OP_MUL && s3_kind == KIND_FINITE;
+
+  dfu_clock_gate u_s4_coef_gate (
+    .clk(clk),
+    .enable(s3_valid & ~s3_finite_multiply),
+    .scan_en(scan_en),
+    .gated_clk(s4_coef_clk)
+  );
+
+  always_ff @(posedge s4_coef_clk) begin
+    s4_left <= left_shifted;
+    s4_right <= right_operand;
+    s4_dropped <= dropped;
+  end
+
   always_ff @(posedge s4_clk) begin
     s4_op <= s3_op;
     s4_fmt <= s3_fmt;
@@ -408,10 +468,7 @@ module dfu_align
     s4_sign_fixed <= s3_sign_fixed;
     s4_invalid <= s3_invalid;
     s4_cmp <= s3_cmp;
-    s4_left <= left_shifted;
-    s4_right <= right_operand;
-    s4_dropped <= dropped;
-    s4_sticky <= dropped != '0;
+    s4_sticky <= ~s3_finite_multiply & (dropped != '0);
     s4_sub <= s3_sub;
     s4_swap <= s3_swap;
     s4_exp_off_r3 <= exp_off_r3;

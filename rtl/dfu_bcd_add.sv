@@ -124,6 +124,10 @@ module dfu_bcd_add
   logic signed [15:0] s5_exp;
   logic signed [15:0] s5_pref_exp;
   logic s5_clk;
+  logic s5_coef_clk;
+  logic s4_finite_multiply;
+
+  assign s4_finite_multiply = s4_op == OP_MUL && s4_kind == KIND_FINITE;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -149,17 +153,29 @@ module dfu_bcd_add
     s5_sign_fixed <= s4_sign_fixed;
     s5_invalid <= s4_invalid;
     s5_cmp <= s4_cmp;
+    s5_sticky <= s4_sticky;
+    s5_sub <= s4_sub;
+    s5_swap <= s4_swap;
+    s5_exp_off_r3 <= s4_exp_off_r3;
+    s5_exp <= s4_exp;
+    s5_pref_exp <= s4_pref_exp;
+  end
+
+  // A finite multiply passes no coefficient, so the window and what is derived from it are clocked for every other
+  // operation only. The rounder and the checker select the product for a finite multiply and never read these.
+  dfu_clock_gate u_s5_coef_gate (
+    .clk(clk),
+    .enable(s4_valid & ~s4_finite_multiply),
+    .scan_en(scan_en),
+    .gated_clk(s5_coef_clk)
+  );
+
+  always_ff @(posedge s5_coef_clk) begin
     s5_sum_low <= sum_low;
     s5_sum_high <= sum_high;
     s5_carry_low <= carry_low[36];
     s5_carry_high <= carry_high[36];
-    s5_sticky <= s4_sticky;
-    s5_sub <= s4_sub;
-    s5_swap <= s4_swap;
     s5_drop_r9 <= drop_r9;
-    s5_exp_off_r3 <= s4_exp_off_r3;
-    s5_exp <= s4_exp;
-    s5_pref_exp <= s4_pref_exp;
   end
 
   // window select: for a subtraction the right operand came in nines-complemented, so
@@ -208,6 +224,10 @@ module dfu_bcd_add
   logic signed [15:0] s6_exp;
   logic signed [15:0] s6_pref_exp;
   logic s6_clk;
+  logic s6_coef_clk;
+  logic s5_finite_multiply;
+
+  assign s5_finite_multiply = s5_op == OP_MUL && s5_kind == KIND_FINITE;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -233,16 +253,26 @@ module dfu_bcd_add
     s6_sign_fixed <= s5_sign_fixed;
     s6_invalid <= s5_invalid;
     s6_cmp <= s5_cmp;
-    s6_window <= window;
     s6_sticky <= s5_sticky;
     s6_sub <= s5_sub;
     s6_swap <= s5_swap;
     s6_negative <= negative;
     s6_borrow <= borrow;
-    s6_drop_r9 <= s5_drop_r9;
     s6_exp_off_r3 <= s5_exp_off_r3;
     s6_exp <= s5_exp;
     s6_pref_exp <= s5_pref_exp;
+  end
+
+  dfu_clock_gate u_s6_coef_gate (
+    .clk(clk),
+    .enable(s5_valid & ~s5_finite_multiply),
+    .scan_en(scan_en),
+    .gated_clk(s6_coef_clk)
+  );
+
+  always_ff @(posedge s6_coef_clk) begin
+    s6_window <= window;
+    s6_drop_r9 <= s5_drop_r9;
   end
 
   // exact zero: x - x is +0, or -0 when rounding toward -infinity
@@ -314,6 +344,10 @@ module dfu_bcd_add
   logic signed [15:0] s7_exp;
   logic signed [15:0] s7_pref_exp;
   logic s7_clk;
+  logic s7_coef_clk;
+  logic s6_finite_multiply;
+
+  assign s6_finite_multiply = s6_op == OP_MUL && s6_kind == KIND_FINITE;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -338,23 +372,37 @@ module dfu_bcd_add
     s7_sign <= result_sign;
     s7_invalid <= s6_invalid;
     s7_cmp <= result_cmp;
-    s7_window <= s6_window;
-    s7_window_digits <= window_digits;
     s7_sticky <= s6_sticky;
     s7_sub <= s6_sub;
     s7_swap <= s6_swap;
     s7_negative <= s6_negative;
     s7_borrow <= s6_borrow;
-    s7_drop_r9 <= s6_drop_r9;
     s7_exp_off_r3 <= s6_exp_off_r3;
-    s7_zero <= exact_zero;
     s7_exp <= s6_exp;
     s7_pref_exp <= s6_pref_exp;
+  end
+
+  dfu_clock_gate u_s7_coef_gate (
+    .clk(clk),
+    .enable(s6_valid & ~s6_finite_multiply),
+    .scan_en(scan_en),
+    .gated_clk(s7_coef_clk)
+  );
+
+  always_ff @(posedge s7_coef_clk) begin
+    s7_window <= s6_window;
+    s7_window_digits <= window_digits;
+    s7_zero <= exact_zero;
+    s7_drop_r9 <= s6_drop_r9;
   end
 
   // stage 8 registers, a delay to meet the multiply at the rounder; the carry digit is 0 or 1
   logic [144:0] s8_window;
   logic s8_clk;
+  logic s8_coef_clk;
+  logic s7_finite_multiply;
+
+  assign s7_finite_multiply = s7_op == OP_MUL && s7_kind == KIND_FINITE;
 
   assign s8_coef = {3'b000, s8_window};
 
@@ -380,8 +428,6 @@ module dfu_bcd_add
     s8_kind <= s7_kind;
     s8_sign <= s7_sign;
     s8_invalid <= s7_invalid;
-    s8_window <= s7_window;
-    s8_coef_digits <= s7_window_digits;
     s8_exp <= s7_exp;
     s8_pref_exp <= s7_pref_exp;
     s8_sticky <= s7_sticky;
@@ -390,9 +436,21 @@ module dfu_bcd_add
     s8_chk_sub <= s7_sub;
     s8_chk_neg <= s7_negative;
     s8_chk_borrow <= s7_borrow;
-    s8_chk_drop_r9 <= s7_drop_r9;
     s8_chk_exp_off_r3 <= s7_exp_off_r3;
+  end
+
+  dfu_clock_gate u_s8_coef_gate (
+    .clk(clk),
+    .enable(s7_valid & ~s7_finite_multiply),
+    .scan_en(scan_en),
+    .gated_clk(s8_coef_clk)
+  );
+
+  always_ff @(posedge s8_coef_clk) begin
+    s8_window <= s7_window;
+    s8_coef_digits <= s7_window_digits;
     s8_chk_zero <= s7_zero;
+    s8_chk_drop_r9 <= s7_drop_r9;
   end
 
 endmodule

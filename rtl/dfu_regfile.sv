@@ -154,7 +154,14 @@ module dfu_regfile
   assign even_class = d128_class;
   assign odd_class = class_code(wb_data_q[62:58], wb_data_q[57]);
 
+  // Each field is clocked only by a write that reads it: the even half's fields by a write of the even register, the
+  // odd half's by a write of the odd register, the middle digits of a pair by a pair write, and the even trailing
+  // digits by a write of the even register alone. The store stage reads a field only for such a write.
   logic decode_clk;
+  logic decode_even_clk;
+  logic decode_odd_clk;
+  logic decode_pair_clk;
+  logic decode_even_only_clk;
 
   dfu_clock_gate u_decode_gate (
     .clk       (clk),
@@ -163,20 +170,68 @@ module dfu_regfile
     .gated_clk (decode_clk)
   );
 
+  dfu_clock_gate u_decode_even_gate (
+    .clk       (clk),
+    .enable    (wb_en_q[1]),
+    .scan_en   (scan_en),
+    .gated_clk (decode_even_clk)
+  );
+
+  dfu_clock_gate u_decode_odd_gate (
+    .clk       (clk),
+    .enable    (wb_en_q[0]),
+    .scan_en   (scan_en),
+    .gated_clk (decode_odd_clk)
+  );
+
+  dfu_clock_gate u_decode_pair_gate (
+    .clk       (clk),
+    .enable    (wb_en_q == 2'b11),
+    .scan_en   (scan_en),
+    .gated_clk (decode_pair_clk)
+  );
+
+  dfu_clock_gate u_decode_even_only_gate (
+    .clk       (clk),
+    .enable    (wb_en_q == 2'b10),
+    .scan_en   (scan_en),
+    .gated_clk (decode_even_only_clk)
+  );
+
   // an infinity or nan is kept with an exponent of 0 here and r9 = 0 at the store. The odd half's trailing digits,
   // the even half's leading digit and its exponent are bits of the decimal128 decode, so only that copy is stored.
+  logic [3:0]  decode_even_leading;
+  logic [71:0] decode_pair_middle;
+  logic [59:0] decode_odd_trailing;
+
   always_ff @(posedge decode_clk) begin
     decode_row <= wb_tag_q[6:1];
-    decode_d128_coef <= {leading_digit(wb_data_q[126:122]), d128_trailing};
+  end
+
+  always_ff @(posedge decode_even_clk) begin
+    decode_even_leading <= leading_digit(wb_data_q[126:122]);
     decode_d128_exp <= (d128_class != 2'd0) ? 14'd0 : {exponent_msbs(wb_data_q[126:123]), wb_data_q[121:110]};
-    decode_even_trailing <= even_trailing;
-    decode_odd_leading <= leading_digit(wb_data_q[62:58]);
     decode_even_special <= even_class != 2'd0;
+    decode_even_control <= control_residue(wb_data_q[127], even_class);
+  end
+
+  always_ff @(posedge decode_odd_clk) begin
+    decode_odd_trailing <= d128_trailing[59:0];
+    decode_odd_leading <= leading_digit(wb_data_q[62:58]);
     decode_odd_special <= odd_class != 2'd0;
     decode_odd_exp <= (odd_class != 2'd0) ? 10'd0 : {exponent_msbs(wb_data_q[62:59]), wb_data_q[57:50]};
-    decode_even_control <= control_residue(wb_data_q[127], even_class);
     decode_odd_control <= control_residue(wb_data_q[63], odd_class);
   end
+
+  always_ff @(posedge decode_pair_clk) begin
+    decode_pair_middle <= d128_trailing[131:60];
+  end
+
+  always_ff @(posedge decode_even_only_clk) begin
+    decode_even_trailing <= even_trailing;
+  end
+
+  assign decode_d128_coef = {decode_even_leading, decode_pair_middle, decode_odd_trailing};
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -507,6 +507,28 @@ module dfu_round
     end
   end
 
+  // The top 18 digits are clocked for decimal128 results only and read as zero behind a decimal64 result, whose
+  // rounding leaves them zero.
+  logic         clk_s10_high;
+  logic [63:0]  s10_coef_low;
+  logic [71:0]  s10_coef_high;
+
+  dfu_clock_gate u_gate_s10_high (
+    .clk(clk),
+    .enable(s9_valid && s9_fmt == FMT_D128),
+    .scan_en(scan_en),
+    .gated_clk(clk_s10_high)
+  );
+
+  always_ff @(posedge clk_s10_high) begin
+    s10_coef_high <= coef_out[135:64] ^ (coef_select[135:64] & {72{inject}});
+  end
+
+  assign s10_coef = {s10_coef_high & {72{s10_fmt}}, s10_coef_low};
+
+  decimal64_results_have_no_high_digits: assert property (@(posedge clk) disable iff (reset)
+    s9_valid && s9_fmt == FMT_D64 |-> coef_out[135:64] == '0 && (coef_select[135:64] & {72{inject}}) == '0);
+
   port_flip_only_with_result: assert property (@(posedge clk) disable iff (reset) s10_port_flip |-> s10_valid);
 
   always_ff @(posedge clk_s10) begin
@@ -514,7 +536,7 @@ module dfu_round
     s10_fmt <= s9_fmt;
     s10_kind <= kind_out ^ (kind_select & {2{inject}});
     s10_sign <= s9_sign ^ (sign_select & inject);
-    s10_coef <= coef_out ^ (coef_select & {136{inject}});
+    s10_coef_low <= coef_out[63:0] ^ (coef_select[63:0] & {64{inject}});
     s10_exp <= exp_out ^ (exp_select & {14{inject}});
     s10_flags <= flags;
     s10_cmp <= s9_cmp;

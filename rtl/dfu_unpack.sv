@@ -61,6 +61,9 @@ module dfu_unpack
     .gated_clk (s2_clk)
   );
 
+  logic [63:0] s2_a_coef_low;
+  logic [63:0] s2_b_coef_low;
+
   always_ff @(posedge s2_clk) begin
     s2_op <= s1_op;
     s2_fmt <= s1_fmt;
@@ -68,12 +71,36 @@ module dfu_unpack
     s2_a_sign <= a_sign;
     s2_a_class <= a_class;
     s2_a_exp <= a_exp;
-    s2_a_coef <= a_coef;
+    s2_a_coef_low <= a_coef[63:0];
     s2_b_sign <= b_sign;
     s2_b_class <= b_class;
     s2_b_exp <= b_exp;
-    s2_b_coef <= b_coef;
+    s2_b_coef_low <= b_coef[63:0];
   end
+
+  // The top 18 digits are clocked for decimal128 operands only and read as zero behind a decimal64 one, which
+  // decodes them as zero.
+  logic s2_high_clk;
+  logic [71:0] s2_a_coef_high;
+  logic [71:0] s2_b_coef_high;
+
+  dfu_clock_gate u_s2_high_gate (
+    .clk       (clk),
+    .enable    (s1_valid && s1_fmt == FMT_D128),
+    .scan_en   (scan_en),
+    .gated_clk (s2_high_clk)
+  );
+
+  always_ff @(posedge s2_high_clk) begin
+    s2_a_coef_high <= a_coef[135:64];
+    s2_b_coef_high <= b_coef[135:64];
+  end
+
+  assign s2_a_coef = {s2_a_coef_high & {72{s2_fmt}}, s2_a_coef_low};
+  assign s2_b_coef = {s2_b_coef_high & {72{s2_fmt}}, s2_b_coef_low};
+
+  decimal64_operands_have_no_high_digits: assert property (@(posedge clk) disable iff (reset)
+    s1_valid && s1_fmt == FMT_D64 |-> a_coef[135:64] == '0 && b_coef[135:64] == '0);
 
   always_ff @(posedge clk) begin
     if (reset) begin

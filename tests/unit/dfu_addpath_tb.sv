@@ -159,6 +159,14 @@ module dfu_addpath_tb;
   int count_neg = 0;
   int count_zero = 0;
   int count_special = 0;
+  int count_held = 0;
+
+  // window of the last result other than a finite multiply
+  logic held_valid = 1'b0;
+  logic [147:0] held_coef;
+  logic [5:0] held_digits;
+  logic [3:0] held_drop_r9;
+  logic held_zero;
 
   task automatic fail(input string what, input int index);
     errors++;
@@ -195,15 +203,27 @@ module dfu_addpath_tb;
     if (s8_kind !== v.kind) fail("kind", index);
     if (s8_sign !== v.sign) fail("sign", index);
     if (s8_invalid !== v.invalid) fail("invalid", index);
-    if (s8_coef !== v.coef) fail("coefficient window", index);
-    if (s8_coef_digits !== v.digits[5:0]) fail("digit count", index);
+    // a finite multiply passes no coefficient, so the window and what is derived from it keep their last values
+    if (v.op == OP_MUL && v.kind == KIND_FINITE) begin
+      if (held_valid && (s8_coef !== held_coef || s8_coef_digits !== held_digits || s8_chk_drop_r9 !== held_drop_r9
+                         || s8_chk_zero !== held_zero)) fail("held window", index);
+      count_held++;
+    end else begin
+      if (s8_coef !== v.coef) fail("coefficient window", index);
+      if (s8_coef_digits !== v.digits[5:0]) fail("digit count", index);
+      if (s8_chk_drop_r9 !== v.drop_r9) fail("dropped digit residue", index);
+      held_valid = 1'b1;
+      held_coef = s8_coef;
+      held_digits = s8_coef_digits;
+      held_drop_r9 = s8_chk_drop_r9;
+      held_zero = s8_chk_zero;
+    end
     if (s8_exp !== v.exp) fail("exponent", index);
     if (s8_pref_exp !== v.pref_exp) fail("preferred exponent", index);
     if (s8_sticky !== v.sticky) fail("sticky", index);
     if (s8_cmp !== v.cmp) fail("compare outcome", index);
     if (s8_chk_swap !== v.swap || s8_chk_sub !== v.sub || s8_chk_neg !== v.neg
         || s8_chk_borrow !== v.borrow) fail("checker flags", index);
-    if (s8_chk_drop_r9 !== v.drop_r9) fail("dropped digit residue", index);
     if (s8_chk_exp_off_r3 !== v.exp_off_r3) fail("exponent offset residue", index);
 
     // the checker's rule, from the unit's own outputs and the operand digits
@@ -348,7 +368,8 @@ module dfu_addpath_tb;
     end
     $display("checked %0d results, %0d against the residue rule (%0d sticky, %0d negative, %0d exact zero, %0d special)",
              checked, residue_checked, count_sticky, count_neg, count_zero, count_special);
-    if (errors == 0 && checked >= vector_count) begin
+    $display("%0d finite multiplies with a held window", count_held);
+    if (errors == 0 && checked >= vector_count && count_held > 0) begin
       $display("UNIT PASS");
     end else begin
       $display("%0d errors", errors);
