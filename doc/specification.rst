@@ -732,9 +732,43 @@ register untimed in shift with its hold never repaired (Longspur-DFU Design Revi
 
 Every register bank that loads only when its stage is valid is clocked through ``dfu_clock_gate``, a wrapper of the
 kit's integrated clock gate with its test enable on ``scan_en``. The valid chain and small control registers run on the
-free clock. A gate opens only in a cycle in which the stage ahead of its bank holds an operation of the bank's path.
+free clock. A gate opens only in a cycle in which the stage ahead of its bank holds an operation that reads the bank.
 No gate of a pipeline stage opens in the cycle after a reset is sampled, and the gates of the multiply path (s3 to s8)
 open for multiplies only.
+
+The coefficient banks of the add path and the writeback decode are split by the operations that read them. Each
+enable is the valid bit of the stage ahead of the bank together with that stage's registered operation, operand
+class or format, or the registered half-enables of a writeback.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 26 36
+
+   * - Bank
+     - Clocked for
+     - When held
+   * - s2 and s3 operand digits 16 to 33
+     - a decimal128 operation
+     - read as zero behind a decimal64 operation, through a mask by the stage's format bit
+   * - s3 operand digits 0 to 15, s4 aligned operands and dropped digits, s5 sums and carries, s6 to s8 window, its
+       digit count, exact-zero bit and dropped-digit residue
+     - any operation but a multiply of two finite operands
+     - not read. For a finite multiply the rounder takes the product, the checker predicts by its multiply rule, and
+       the s4 sticky bit is forced to 0
+   * - s10 result digits 16 to 33
+     - a decimal128 result
+     - read as zero behind a decimal64 result, through a mask by the s10 format bit
+   * - writeback decode, fields of the even register, of the odd register, digits 15 to 32 of a pair, and the
+       trailing digits of an even register written alone
+     - ``wb_en[1]``, ``wb_en[0]``, ``wb_en`` = 11 and ``wb_en`` = 10 in the port register
+     - not read. The store stage selects each field only for a write that loaded it, and a residue register is written
+       only by a write of its own half
+
+A held bank keeps its last value. A decimal64 operand decodes digits 16 to 33 as zero and a decimal64 result leaves
+them zero, and assertions in the RTL check both, so the masks change no value. A multiply with a NaN or infinite
+operand clocks the add path's banks as before, because a NaN payload passes through them. Every output therefore
+carries the same value as in release 1.2 in every cycle, which the verification plan's sequential equivalence check
+covers.
 
 
 Scan
@@ -929,8 +963,10 @@ Power
 -----
 
 Power is signed off at the typical corner in mode ``func``, with the activity of the bench's workload run on the final
-netlist and each macro at 2 mW. Release 1.1 drew 22.31 mW. The target of release 1.2 is at most 21.8 mW at the same
-workload and corner, 0.5 mW below release 1.1, which sign-off holds as a goal on its power figure.
+netlist and each macro at 2 mW. Release 1.1 drew 22.31 mW and release 1.2 21.88 mW. The target is at most 21.8 mW at
+the same workload and corner, which sign-off holds as a goal on its power figure, and release 1.3 aims at 21.5 mW.
+The workload issues an operation in 98% of its cycles, alternating decimal64 and decimal128, and a decimal64 multiply
+in about 11%, so the banks split by format and class above are clocked in about half or nine tenths of the cycles.
 
 Timing budget
 -------------
