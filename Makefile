@@ -45,9 +45,9 @@ CLOCK_GATE_NET_WEIGHT ?= 4
 CLOCK_GATE_SPAN ?= 240
 CLOCK_GATE_MIN_SINKS ?= 24
 # gates open in few cycles of the workload, which stay where placement puts them: the multiply stages (enable duty
-# 0.106), the register file's residue rows (0.011 to 0.015), the checker's generated-residue stage (0.143) and the AXI
-# read data (0), as the power breakdown of release 1.1 measured them
-CLOCK_GATE_LOW_DUTY ?= u_mul_* u_regfile.g_residue* u_checker.u_gate_s3_generated* u_axi_regs.u_read_gate*
+# 0.106), the register file's residue rows (0.011 to 0.015), the decode of even registers written alone (0.138), the
+# checker's generated-residue stage (0.143) and the AXI read data (0), as the power breakdown measured them
+CLOCK_GATE_LOW_DUTY ?= u_mul_* u_regfile.g_residue* u_regfile.u_decode_even_only_gate* u_checker.u_gate_s3_generated* u_axi_regs.u_read_gate*
 BUMP_PITCH ?= 50
 
 include tools/tools.mk
