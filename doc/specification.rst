@@ -753,8 +753,8 @@ class or format, or the registered half-enables of a writeback.
    * - s3 operand digits 0 to 15, s4 aligned operands and dropped digits, s5 sums and carries, s6 to s8 window, its
        digit count, exact-zero bit and dropped-digit residue
      - any operation but a multiply of two finite operands
-     - not read. For a finite multiply the rounder takes the product, the checker predicts by its multiply rule, and
-       the s4 sticky bit is forced to 0
+     - not read. For a finite multiply the rounder takes the product and the checker predicts by its multiply rule.
+       The s4 sticky bit stays 0, because a multiply's shift of 2 digits drops none of the held digits
    * - s10 result digits 16 to 33
      - a decimal128 result
      - read as zero behind a decimal64 result, through a mask by the s10 format bit
@@ -927,9 +927,11 @@ along the south edge, and at equal net weights the placer kept every gate beside
 crossed the core from there. The gated clock net of each add-path gate therefore weighs 4 in the first global
 placement, which keeps the registers under one gate together, and each such gate is then moved to the centroid of its
 registers before an incremental placement lets its enable logic follow. The gates whose enable is seldom high in the
-workload (the multiply stages at a duty of 0.106, the register file's residue rows at 0.011 to 0.015, the checker's
-generated-residue stage at 0.143 and the AXI read data at 0) stay where placement puts them, near their enables: moved
-to their registers, they lengthened the ungated wire, which switches in every cycle, to shorten gated wire that seldom
+workload (the multiply stages at a duty of 0.106, the register file's residue rows at 0.011 to 0.015, the decode of
+even registers written alone at 0.138, the checker's generated-residue stage at 0.143 and the AXI read data at 0) stay
+where placement puts them, near their enables, while the gates split by format and class, open in 0.56 to 0.88 of the
+cycles, stand at their registers like the others. Moved to their registers, the seldom-open gates lengthened the
+ungated wire, which switches in every cycle, to shorten gated wire that seldom
 switches, and the layout drew 0.1 mW more. A gate whose registers span more than 240 um (width plus height)
 would be copied for each group, with the clock, enable and test enable of the original. At that span no gate is
 copied, because copies measured more ungated wire and buffers than they saved below the gates. The stock tree builder
