@@ -278,6 +278,95 @@ module dfu_addpath_tb;
     cycle <= cycle + 1;
   end
 
+  // split clock gates: each bank's gated clock must rise exactly when the stage ahead holds an operation that reads
+  // it, so a gate opened for a finite multiply or a decimal64 operation fails here even though it reloads the value
+  // its bank already holds
+  logic stage_valid [3:7];
+  logic stage_multiply [3:7];
+  logic expect_coef_edge [3:8];
+  logic expect_high_edge;
+  logic ahead_valid [3:8];
+  int coef_edges [3:8];
+  int high_edges = 0;
+  int coef_shut [3:8];
+  int coef_open [3:8];
+  int high_shut = 0;
+  int high_open = 0;
+  int gate_errors = 0;
+
+  initial begin
+    for (int stage = 3; stage <= 8; stage++) begin
+      coef_edges[stage] = 0;
+      coef_shut[stage] = 0;
+      coef_open[stage] = 0;
+      expect_coef_edge[stage] = 1'b0;
+      ahead_valid[stage] = 1'b0;
+      if (stage < 8) begin
+        stage_valid[stage] = 1'b0;
+        stage_multiply[stage] = 1'b0;
+      end
+    end
+    expect_high_edge = 1'b0;
+  end
+
+  always @(posedge u_align.u_s3_coef_gate.gated_clk) coef_edges[3]++;
+  always @(posedge u_align.u_s4_coef_gate.gated_clk) coef_edges[4]++;
+  always @(posedge u_bcd_add.u_s5_coef_gate.gated_clk) coef_edges[5]++;
+  always @(posedge u_bcd_add.u_s6_coef_gate.gated_clk) coef_edges[6]++;
+  always @(posedge u_bcd_add.u_s7_coef_gate.gated_clk) coef_edges[7]++;
+  always @(posedge u_bcd_add.u_s8_coef_gate.gated_clk) coef_edges[8]++;
+  always @(posedge u_align.u_s3_high_gate.gated_clk) high_edges++;
+
+  always @(posedge clk) begin
+    logic multiply;
+    multiply = s2_op == OP_MUL && s2_a_class == CLASS_FINITE && s2_b_class == CLASS_FINITE;
+    ahead_valid[3] = s2_valid;
+    expect_coef_edge[3] = s2_valid && !multiply;
+    expect_high_edge = s2_valid && s2_fmt == FMT_D128;
+    for (int stage = 4; stage <= 8; stage++) begin
+      ahead_valid[stage] = stage_valid[stage - 1];
+      expect_coef_edge[stage] = stage_valid[stage - 1] && !stage_multiply[stage - 1];
+    end
+    for (int stage = 7; stage > 3; stage--) begin
+      stage_valid[stage] = stage_valid[stage - 1] && !reset;
+      stage_multiply[stage] = stage_multiply[stage - 1];
+    end
+    stage_valid[3] = s2_valid && !reset;
+    stage_multiply[3] = multiply;
+  end
+
+  task automatic gate_fail(input string gate, input int edges, input logic expected);
+    gate_errors++;
+    if (gate_errors <= 20) begin
+      $display("mismatch clock gate %s: %0d edges, expected %0d, at cycle %0d", gate, edges, expected, cycle);
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (cycle >= 2) begin
+      for (int stage = 3; stage <= 8; stage++) begin
+        if (coef_edges[stage] != int'(expect_coef_edge[stage])) begin
+          gate_fail($sformatf("u_s%0d_coef_gate", stage), coef_edges[stage], expect_coef_edge[stage]);
+        end
+        if (expect_coef_edge[stage]) begin
+          coef_open[stage]++;
+        end else if (ahead_valid[stage]) begin
+          coef_shut[stage]++;
+        end
+      end
+      if (high_edges != int'(expect_high_edge)) gate_fail("u_s3_high_gate", high_edges, expect_high_edge);
+      if (expect_high_edge) begin
+        high_open++;
+      end else if (ahead_valid[3]) begin
+        high_shut++;
+      end
+    end
+    for (int stage = 3; stage <= 8; stage++) begin
+      coef_edges[stage] = 0;
+    end
+    high_edges = 0;
+  end
+
   // stimulus: vectors with random bubbles, garbage data in the bubbles; inputs change at the
   // falling edge to keep clear of the sampling edge in every simulator
   task automatic drive_idle();
@@ -369,7 +458,17 @@ module dfu_addpath_tb;
     $display("checked %0d results, %0d against the residue rule (%0d sticky, %0d negative, %0d exact zero, %0d special)",
              checked, residue_checked, count_sticky, count_neg, count_zero, count_special);
     $display("%0d finite multiplies with a held window", count_held);
-    if (errors == 0 && checked >= vector_count && count_held > 0) begin
+    for (int stage = 3; stage <= 8; stage++) begin
+      $display("u_s%0d_coef_gate open %0d, shut behind a finite multiply %0d", stage, coef_open[stage],
+               coef_shut[stage]);
+      if (coef_open[stage] == 0 || coef_shut[stage] == 0) gate_errors++;
+    end
+    $display("u_s3_high_gate open %0d, shut behind a decimal64 operation %0d", high_open, high_shut);
+    if (high_open == 0 || high_shut == 0) gate_errors++;
+    if (gate_errors != 0) begin
+      $display("%0d clock gate errors", gate_errors);
+    end
+    if (errors == 0 && gate_errors == 0 && checked >= vector_count && count_held > 0) begin
       $display("UNIT PASS");
     end else begin
       $display("%0d errors", errors);

@@ -149,6 +149,35 @@ module dfu_dpd_tb;
     .s11_parity_fmt ()
   );
 
+  // the top digits' gated clock must rise exactly for a decimal128 operand, so a gate opened for a decimal64 one
+  // fails here although the digits it loads are zero
+  logic gate_check = 1'b0;
+  logic expect_high_edge = 1'b0;
+  logic expect_high_valid = 1'b0;
+  int high_edges = 0;
+  int high_open = 0;
+  int high_shut = 0;
+
+  always @(posedge u_unpack.u_s2_high_gate.gated_clk) high_edges++;
+
+  always @(posedge clk) begin
+    expect_high_valid = s1_valid === 1'b1;
+    expect_high_edge = expect_high_valid && s1_fmt == FMT_D128;
+  end
+
+  always @(negedge clk) begin
+    if (gate_check) begin
+      check(high_edges == int'(expect_high_edge),
+            $sformatf("clock gate u_s2_high_gate: %0d edges, expected %0d", high_edges, expect_high_edge));
+      if (expect_high_edge) begin
+        high_open++;
+      end else if (expect_high_valid) begin
+        high_shut++;
+      end
+    end
+    high_edges = 0;
+  end
+
   // expected fields of an operand
   function automatic logic [135:0] expected_coef(input logic fmt, input logic [127:0] raw, input logic [1:0] kind);
     logic [135:0] coef;
@@ -284,6 +313,10 @@ module dfu_dpd_tb;
     logic [4:0]   combination;
     logic [11:0]  continuation;
     int           redundant_count;
+    logic         stream_fmt;
+    logic         stream_valid;
+    logic [1:0]   a_kind;
+    logic [1:0]   b_kind;
 
     // reference tables
     for (int value = 0; value < 1000; value++) begin
@@ -357,6 +390,7 @@ module dfu_dpd_tb;
     s10_valid = 1'b0;
     repeat (2) @(negedge clk);
     reset = 1'b0;
+    gate_check = 1'b1;
     for (int declet = 0; declet < 1024; declet++) begin
       for (int index = 0; index < 11; index++) begin
         trailing[10 * index +: 10] = 10'((declet + 97 * index) % 1024);
@@ -388,6 +422,48 @@ module dfu_dpd_tb;
       b_raw = operand(fmt, trial[3], {4'b1111, !trial[2]}, ~continuation, ~trailing);
       round_trip(fmt, a_raw, b_raw, $sformatf("special %0d", trial));
     end
+
+    // random operands of both formats back to back, with bubbles
+    for (int step = 0; step <= 4000; step++) begin
+      @(negedge clk);
+      if (step > 0 && stream_valid) begin
+        a_kind = expected_class(stream_fmt, a_raw);
+        b_kind = expected_class(stream_fmt, b_raw);
+        check(s2_valid && s2_fmt == stream_fmt, $sformatf("stream %0d valid", step));
+        check(s2_a_sign == (stream_fmt ? a_raw[127] : a_raw[63])
+              && s2_b_sign == (stream_fmt ? b_raw[127] : b_raw[63]), $sformatf("stream %0d signs", step));
+        check(s2_a_class == a_kind && s2_b_class == b_kind, $sformatf("stream %0d classes", step));
+        check(s2_a_coef == expected_coef(stream_fmt, a_raw, a_kind),
+              $sformatf("stream %0d a coef %h", step, s2_a_coef));
+        check(s2_b_coef == expected_coef(stream_fmt, b_raw, b_kind),
+              $sformatf("stream %0d b coef %h", step, s2_b_coef));
+        check((a_kind != CLASS_FINITE || s2_a_exp == expected_exp(stream_fmt, a_raw))
+              && (b_kind != CLASS_FINITE || s2_b_exp == expected_exp(stream_fmt, b_raw)),
+              $sformatf("stream %0d exp", step));
+        check(stream_fmt || (s2_a_coef[135:64] == '0 && s2_b_coef[135:64] == '0),
+              $sformatf("stream %0d decimal64 digits 16 to 33", step));
+      end else if (step > 0) begin
+        check(s2_valid == 1'b0, $sformatf("stream %0d bubble", step));
+      end
+      stream_valid = step < 4000 && $urandom_range(3) != 0;
+      stream_fmt = 1'($urandom);
+      trailing = {$urandom, $urandom, $urandom, $urandom};
+      continuation = 12'($urandom);
+      combination = ($urandom_range(7) == 0) ? {4'b1111, 1'($urandom)} : 5'($urandom_range(29));
+      a_raw = operand(stream_fmt, 1'($urandom), combination, continuation, trailing);
+      trailing = {$urandom, $urandom, $urandom, $urandom};
+      continuation = 12'($urandom);
+      combination = ($urandom_range(7) == 0) ? {4'b1111, 1'($urandom)} : 5'($urandom_range(29));
+      b_raw = operand(stream_fmt, 1'($urandom), combination, continuation, trailing);
+      s1_valid = stream_valid;
+      s1_fmt = stream_valid ? stream_fmt : 1'($urandom);
+      opa_raw = stream_valid ? a_raw : {$urandom, $urandom, $urandom, $urandom};
+      opb_raw = stream_valid ? b_raw : {$urandom, $urandom, $urandom, $urandom};
+    end
+    @(negedge clk);
+
+    $display("u_s2_high_gate open %0d, shut for a decimal64 operand %0d", high_open, high_shut);
+    check(high_open > 0 && high_shut > 0, "u_s2_high_gate not seen both open and shut");
 
     // compare outcome
     @(negedge clk);

@@ -286,6 +286,56 @@ module dfu_regfile_tb;
     end
   end
 
+  // decode gates: each field's gated clock must rise exactly on a write that reads it (even register, odd register,
+  // pair, even register alone), so a gate opened for a write of the other half fails here
+  localparam int GATES = 4;
+  logic expect_decode_edge [GATES];
+  logic write_ahead;
+  int decode_edges [GATES];
+  int decode_open [GATES];
+  int decode_shut [GATES];
+  string decode_gate_name [GATES] = '{"u_decode_even_gate", "u_decode_odd_gate", "u_decode_pair_gate",
+                                      "u_decode_even_only_gate"};
+
+  initial begin
+    for (int gate = 0; gate < GATES; gate++) begin
+      decode_edges[gate] = 0;
+      decode_open[gate] = 0;
+      decode_shut[gate] = 0;
+    end
+  end
+
+  always @(posedge u_dut.u_decode_even_gate.gated_clk) decode_edges[0]++;
+  always @(posedge u_dut.u_decode_odd_gate.gated_clk) decode_edges[1]++;
+  always @(posedge u_dut.u_decode_pair_gate.gated_clk) decode_edges[2]++;
+  always @(posedge u_dut.u_decode_even_only_gate.gated_clk) decode_edges[3]++;
+
+  always @(posedge clk) begin
+    write_ahead = wb_en_q != 2'b00;
+    expect_decode_edge[0] = wb_en_q[1];
+    expect_decode_edge[1] = wb_en_q[0];
+    expect_decode_edge[2] = wb_en_q == 2'b11;
+    expect_decode_edge[3] = wb_en_q == 2'b10;
+  end
+
+  always @(negedge clk) begin
+    if (edge_count > 2) begin
+      for (int gate = 0; gate < GATES; gate++) begin
+        check(decode_edges[gate] == int'(expect_decode_edge[gate]),
+              $sformatf("edge %0d clock gate %s: %0d edges, expected %0d", edge_count, decode_gate_name[gate],
+                        decode_edges[gate], expect_decode_edge[gate]));
+        if (expect_decode_edge[gate]) begin
+          decode_open[gate]++;
+        end else if (write_ahead) begin
+          decode_shut[gate]++;
+        end
+      end
+    end
+    for (int gate = 0; gate < GATES; gate++) begin
+      decode_edges[gate] = 0;
+    end
+  end
+
   // drive one cycle: a writeback (en may be 0) and a read
   task automatic cycle(input logic [1:0] en, input logic [6:0] tag, input logic read, input logic fmt,
                        input logic [6:0] tag_a, input logic [6:0] tag_b);
@@ -395,6 +445,11 @@ module dfu_regfile_tb;
     for (int distance = 0; distance < 6; distance++) begin
       $display("reads at distance %0d after a write: %0d", distance, distance_seen[distance]);
       check(distance_seen[distance] > 0, $sformatf("distance %0d never seen", distance));
+    end
+    for (int gate = 0; gate < GATES; gate++) begin
+      $display("%s open %0d, shut for a write of another field %0d", decode_gate_name[gate], decode_open[gate],
+               decode_shut[gate]);
+      check(decode_open[gate] > 0 && decode_shut[gate] > 0, {decode_gate_name[gate], " not seen both open and shut"});
     end
     $display("infinities and NaNs written %0d, read with stored residues %0d", specials_written, special_reads);
     check(special_reads > 0, "no infinity or NaN read with its stored residues");

@@ -58,6 +58,7 @@ module dfu_round_tb;
   // stimulus
   logic               s8_valid = 1'b0;
   vector_t            s8_vector;
+  logic [147:0]       s8_window;
   logic               inj_armed = 1'b0;
   logic               inj_fmt = 1'b0;
   logic               inj_field = 1'b0;
@@ -94,7 +95,7 @@ module dfu_round_tb;
     .s8_kind(s8_vector.kind),
     .s8_sign(s8_vector.sign),
     .s8_invalid(s8_vector.invalid),
-    .s8_coef(s8_vector.op == OP_MUL && s8_vector.kind == KIND_FINITE ? 148'd0 : s8_vector.coef),
+    .s8_coef(s8_window),
     .s8_exp(s8_vector.exp),
     .s8_pref_exp(s8_vector.pref),
     .s8_sticky(s8_vector.sticky),
@@ -266,16 +267,61 @@ module dfu_round_tb;
     pipe_valid[9] <= pipe_valid[8];
   end
 
+  // the add path holds the window of its last other operation under a finite multiply, so any value can be there
+  function automatic logic [147:0] window_of(vector_t v);
+    if (v.op == OP_MUL && v.kind == KIND_FINITE) begin
+      return {20'($urandom), $urandom, $urandom, $urandom, $urandom};
+    end
+    return v.coef;
+  endfunction
+
+  // the top digits' gated clock must rise exactly for a decimal128 result, so a gate opened behind a decimal64 one
+  // fails here although the digits it loads are zero
+  logic expect_high_edge = 1'b0;
+  logic expect_high_valid = 1'b0;
+  int high_edges = 0;
+  int high_open = 0;
+  int high_shut = 0;
+  int high_errors = 0;
+
+  always @(posedge dut.u_gate_s10_high.gated_clk) high_edges++;
+
+  always @(posedge clk) begin
+    vector_t v;
+    expect_high_valid = pipe_valid[9] === 1'b1;
+    expect_high_edge = 1'b0;
+    if (expect_high_valid) begin
+      v = vector_t'(vectors[pipe_index[9]]);
+      expect_high_edge = v.fmt == FMT_D128;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!reset) begin
+      if (high_edges != int'(expect_high_edge)) begin
+        high_errors++;
+        if (high_errors < 20) $display("MISMATCH clock gate u_gate_s10_high: %0d edges, expected %0d", high_edges, expect_high_edge);
+      end
+      if (expect_high_edge) high_open++;
+      else if (expect_high_valid) high_shut++;
+    end
+    high_edges = 0;
+  end
+
   task automatic issue(int index);
     s8_valid <= 1'b1;
     s8_vector <= vector_t'(vectors[index]);
+    s8_window <= window_of(vector_t'(vectors[index]));
     pipe_index[8] <= index;
     pipe_valid[8] <= 1'b1;
   endtask
 
   task automatic bubble();
+    int index;
+    index = $urandom_range(VECTOR_COUNT - 1);
     s8_valid <= 1'b0;
-    s8_vector <= vector_t'(vectors[$urandom_range(VECTOR_COUNT - 1)]);
+    s8_vector <= vector_t'(vectors[index]);
+    s8_window <= window_of(vector_t'(vectors[index]));
     pipe_valid[8] <= 1'b0;
   endtask
 
@@ -310,6 +356,7 @@ module dfu_round_tb;
     pipe_valid[9] = 1'b0;
     pipe_valid[10] = 1'b0;
     s8_vector = '0;
+    s8_window = '0;
     for (int n = 0; n < VECTOR_COUNT; n++) begin
       vector_t v;
       v = vector_t'(vectors[n]);
@@ -453,6 +500,12 @@ module dfu_round_tb;
       errors++;
       $display("MISMATCH a result kind never took a port flip");
     end
+    $display("u_gate_s10_high open %0d, shut behind a decimal64 result %0d", high_open, high_shut);
+    if (high_open == 0 || high_shut == 0) begin
+      errors++;
+      $display("MISMATCH u_gate_s10_high not seen both open and shut");
+    end
+    errors += high_errors;
     if (errors == 0) begin
       $display("UNIT PASS");
     end else begin
