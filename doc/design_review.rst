@@ -369,3 +369,51 @@ file change or the gate placement, and gave the rows from R35 on.
      - low
      - The recovery lifts the bar on the delay cells while it runs, as hold repair does.
      - the global route and ECO logs
+
+Review of the release 1.3 changes
+=================================
+
+Release 1.3 splits the clock gates of the add path and the writeback decode by the format, class or half-enable of
+the operation that reads each bank (Longspur-DFU Specification, section Clocks and modes). The RTL change was read
+before its layout by a separate review that had no part in writing it. The review ran every unit bench and bench run,
+a bench that ran the release 1.2 RTL beside the change on the same random traffic (128 runs, 2.87 million results,
+both formats, specials, subnormal, overflow and clamp results, compares, multiplies at up to 77% of issues, pair and
+half writebacks, operands read in the other format, every kind of injection, and core and AXI resets with the held
+banks forced to random values or X), and the same bench on the synthesized netlist. No output, residue or parity
+differed, and no control output was unknown. Its own timing of the first layout gave the new gates' enables at least
+579 ps of setup slack at SS and 68.5 ps of hold slack at FF. It found no fault in the function and gave the rows from
+R39 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R39
+     - Any split gate could be opened for the operations that it skips (``u_align.u_s3_coef_gate`` on ``s2_valid``
+       alone, ``u_round.u_gate_s10_high`` on ``s9_valid`` alone, ``u_regfile.u_decode_pair_gate`` on any write, and
+       five more) and every unit bench and bench run still passed, because such a gate reloads the value that its
+       stage already holds. The power intent of the release was unchecked.
+     - low
+     - The unit benches check the gated clock of each split gate: no edge for an operation or write that does not
+       read its bank, and an edge for one that does.
+     - unit benches ``addpath``, ``regfile``, ``round`` and ``dpd`` (which holds ``dfu_unpack``), each seen to fail
+       on every widened enable and on every gate held shut
+   * - R40
+     - The s4 sticky bit of a finite multiply was forced to 0, but a multiply's alignment shift of 2 digits drops
+       nothing, so the term could never change the result and the comment's reason did not hold. A mutant that removes
+       it could never be caught.
+     - low
+     - The term and the comment are gone.
+     - unit bench ``addpath`` (sticky of every multiply), bench runs ``workload`` and ``mul_stream``
+   * - R41
+     - The rounder's unit bench drove its window input with 0 under a finite multiply, which the add path no longer
+       does. A rounder that ORs the window into the product passed that bench, and failed bench run ``workload``
+       with 893 errors.
+     - low
+     - The bench drives a random window under a finite multiply.
+     - unit bench ``round``, seen to fail on that rounder
