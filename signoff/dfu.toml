@@ -104,7 +104,7 @@ min = 192
 committed = "flow/dfu_pins.def"
 built = "build/dfu/frozen_pins.def"
 
-# release 1.2: power at the locked workload and corner, and the margins kept over the limits (specification, sections
+# from release 1.2: power at the locked workload and corner, and the margins kept over the limits (specification, sections
 # Power grid and Timing budget)
 [[goal]]
 figure = "power_mw"
