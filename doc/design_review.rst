@@ -408,8 +408,11 @@ R39 on.
        nothing, so the term could never change the result and the comment's reason did not hold. A mutant that removes
        it could never be caught.
      - low
-     - The term and the comment are gone.
-     - unit bench ``addpath`` (sticky of every multiply), bench runs ``workload`` and ``mul_stream``
+     - The comment gives the true reason. The term stays: without it the synthesized netlist came out 1,000 cells
+       and 54 um2 larger (the synthesis spent area on the rounder's path), 46.85% of starting utilization, outside the
+       window. It is listed as an equivalent mutant.
+     - unit bench ``addpath`` (sticky of every multiply), bench runs ``workload`` and ``mul_stream``; run record
+       "Release 1.3: clock gates split by format and class"
    * - R41
      - The rounder's unit bench drove its window input with 0 under a finite multiply, which the add path no longer
        does. A rounder that ORs the window into the product passed that bench, and failed bench run ``workload``

@@ -754,7 +754,7 @@ class or format, or the registered half-enables of a writeback.
        digit count, exact-zero bit and dropped-digit residue
      - any operation but a multiply of two finite operands
      - not read. For a finite multiply the rounder takes the product and the checker predicts by its multiply rule.
-       The s4 sticky bit stays 0, because a multiply's shift of 2 digits drops none of the held digits
+       The s4 sticky bit is 0, because a multiply's shift of 2 digits drops none of the held digits
    * - s10 result digits 16 to 33
      - a decimal128 result
      - read as zero behind a decimal64 result, through a mask by the s10 format bit

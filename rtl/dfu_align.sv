@@ -440,6 +440,7 @@ module dfu_align
     .gated_clk(s4_clk)
   );
 
+  // the sticky's multiply term is redundant (a multiply's shift of 2 drops no digit) and stays as laid out
   logic s3_finite_multiply;
   logic s4_coef_clk;
 
@@ -467,7 +468,7 @@ module dfu_align
     s4_sign_fixed <= s3_sign_fixed;
     s4_invalid <= s3_invalid;
     s4_cmp <= s3_cmp;
-    s4_sticky <= dropped != '0;
+    s4_sticky <= ~s3_finite_multiply & (dropped != '0);
     s4_sub <= s3_sub;
     s4_swap <= s3_swap;
     s4_exp_off_r3 <= exp_off_r3;
