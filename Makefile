@@ -35,6 +35,8 @@ CORE_ASPECT ?= 1.5
 CORE_WIDTH ?= 142.236
 CORE_HEIGHT ?= 95.040
 PORT_STRIP_WIDTH ?= 12.0
+# farthest an input port's first load may stand from its pin before detailed placement buffers it there (um)
+PORT_BUFFER_REACH ?= 10
 MACRO_HALO_X ?= 4.0
 MACRO_HALO_Y ?= 2.0
 SCAN_CHAINS ?= 12
@@ -55,7 +57,7 @@ CHECKS_DIR ?= $(BUILD_DIR)/checks
 include scripts/checks.mk
 
 export DESIGN_TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SYNTH_LIBS SYNTH_DONT_USE SYNTH_EFFORT RTL_FILES FUNC_SDC \
-  SHIFT_SDC SLOW_LIBS FAST_LIBS PNR_DONT_USE CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT PORT_STRIP_WIDTH MACRO_HALO_X MACRO_HALO_Y \
+  SHIFT_SDC SLOW_LIBS FAST_LIBS PNR_DONT_USE CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT PORT_STRIP_WIDTH PORT_BUFFER_REACH MACRO_HALO_X MACRO_HALO_Y \
   SCAN_CHAINS PLACE_DENSITY CLOCK_GATE_NET_WEIGHT CLOCK_GATE_SPAN CLOCK_GATE_MIN_SINKS CLOCK_GATE_LOW_DUTY EQ_WALL_SECONDS \
   BUMP_PITCH
 
@@ -122,7 +124,7 @@ $(eval $(call stage,2_2_power_grid,$(BUILD_DIR)/2_1_floorplan.odb,$(BUMP_PITCH),
 $(eval $(call stage,2_3_scan_swap,$(BUILD_DIR)/2_2_power_grid.odb,,scan_swap.tcl))
 $(eval $(call stage,3_1_global_place,$(BUILD_DIR)/2_3_scan_swap.odb,$(PLACE_DENSITY) $(CLOCK_GATE_NET_WEIGHT) $(CLOCK_GATE_SPAN) $(CLOCK_GATE_MIN_SINKS) $(CLOCK_GATE_LOW_DUTY),global_place.tcl))
 $(eval $(call stage,3_2_scan_stitch,$(BUILD_DIR)/3_1_global_place.odb,$(SCAN_CHAINS),scan_stitch.tcl))
-$(eval $(call stage,3_3_detail_place,$(BUILD_DIR)/3_2_scan_stitch.odb,,detail_place.tcl))
+$(eval $(call stage,3_3_detail_place,$(BUILD_DIR)/3_2_scan_stitch.odb,$(PORT_BUFFER_REACH),detail_place.tcl))
 
 floorplan: $(BUILD_DIR)/2_3_scan_swap.odb
 place: $(BUILD_DIR)/3_3_detail_place.odb
