@@ -6,8 +6,10 @@ work=$(realpath -m "$1")
 netlist=$2
 reference=$3
 stages=$4
+mode=${EQ_MODE:-replace}
+golden_name=${EQ_GOLDEN_NAME:-the RTL}
 mkdir -p "$work/in"
-rm -rf "$work/in/stages"
+rm -rf "$work/in/stages" "$work/report.json" "$work/eqcheck.log" "$work/difference.vcd"
 cp "$netlist" "$work/in/netlist.v"
 cp "$reference" "$work/in/reference.v"
 cp "$reference.boxes" "$work/in/reference.v.boxes"
@@ -24,6 +26,13 @@ libs=""
 for lib in $SYNTH_LIBS; do
   libs="$libs, '$(realpath "$lib")'"
 done
+# mode reset for the RTL of another release: both designs start from the state that the resets leave, and
+# registers may differ where no port shows it
+reset=""
+if [ "$mode" = reset ]; then
+  reset="reset: {rst_n: 0, s_axi_aresetn: 0}
+reset_cycles: $EQ_RESET_CYCLES"
+fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -31,7 +40,8 @@ input_paths:
 verilog_design1_top: '$DESIGN_TOP'
 verilog_design2_top: '$DESIGN_TOP'
 liberty_files: [${libs#, }]
-mode: replace
+mode: $mode
+$reset
 golden_x: $golden_x
 coarse_cells: true
 clock: ['clk', 'aclk']
@@ -42,13 +52,31 @@ threads: $THREADS
 budget_wall_s: $EQ_WALL_SECONDS
 report_json: report.json
 log_file: eqcheck.log
+trace_vcd: difference.vcd
 JOB
 cd "$work"
 status=0
 eqcheck --config job.yaml || status=$?
+
+# what stayed undecided or differed
+if [ $status -ne 0 ] && [ -f report.json ]; then
+  python3 - <<'DETAIL' || true
+import json
+
+report = json.load(open("report.json"))
+for reason in report.get("reasons", []):
+    print(f"equivalence: undecided: {reason.get('code')}: {reason.get('detail')}")
+for line in open("eqcheck.log", errors="replace"):
+    if "diagnosis:" in line:
+        print("equivalence: " + line.split("diagnosis:", 1)[1].strip())
+for difference in report.get("comparison", {}).get("differences", []):
+    print(f"equivalence: output {difference.get('golden')} differs in frame {difference.get('frames')}")
+print(f"equivalence: {report.get('why', '')}, after {report.get('resources', {}).get('wall_s') or 0:.0f} s")
+DETAIL
+fi
 case $status in
-  0) echo "equivalence: netlist equals the RTL" ;;
-  1) echo "equivalence: netlist differs from the RTL (see $work/eqcheck.log)" ;;
+  0) echo "equivalence: netlist equals $golden_name" ;;
+  1) echo "equivalence: netlist differs from $golden_name (see $work/eqcheck.log)" ;;
   *) echo "equivalence: no answer, exit $status (see $work/eqcheck.log)" ;;
 esac
 exit $status
