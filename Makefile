@@ -169,6 +169,21 @@ $(BUILD_DIR)/equivalence/pass: $(STAMPS)/equivalence
 	@tail -n 1 $(LOGS)/equivalence.log
 	touch $@
 
+# the ports of the working tree against those of a release's RTL, in every cycle after both resets, with the release's
+# files as its own design.json lists them
+RELEASE_GOLDEN ?= 8bbe4c4
+RELEASE_DIR = $(BUILD_DIR)/release
+.PHONY: equivalence-release
+equivalence-release: $(BUILD_DIR)/1_synth.v $(MACRO_LIB)
+	rm -rf $(RELEASE_DIR)/golden $(RELEASE_DIR)/run
+	@mkdir -p $(RELEASE_DIR)/golden
+	git archive $(RELEASE_GOLDEN) rtl design.json | tar -x -C $(RELEASE_DIR)/golden
+	files=$$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(RELEASE_DIR)/golden) && \
+	  $(LOGGED) $(LOGS)/release_reference.log $(call reference_of,$(RELEASE_DIR)/golden/reference.v,$$files)
+	$(LOGGED) $(LOGS)/equivalence_release.log $(equivalence_release) $(RELEASE_DIR)/run $(BUILD_DIR)/1_synth.v \
+	  $(RELEASE_DIR)/golden/reference.v $(BUILD_DIR)/synth/stages
+	@tail -n 1 $(LOGS)/equivalence_release.log
+
 # early sign-off on the placed DEF
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 early: $(BUILD_DIR)/3_3_detail_place.odb
