@@ -46,23 +46,40 @@ set root_x [expr {round($center_x * $dbu)}]
 set root_y [expr {round($center_y * $dbu)}]
 $root setLocation $root_x $root_y
 set long_net [lindex $trunk_nets end]
+set start_location ""
 foreach iterm [[$block findNet $long_net] getITerms] {
   if {[$iterm isOutputSignal]} {
-    set start [$iterm getInst]
+    set start_location [[$iterm getInst] getLocation]
   }
 }
-set start_location [$start getLocation]
+
+# where the root buffer branches at once, the long wire starts at the clk pin
+if {$start_location eq ""} {
+  set box [[$block findBTerm clk] getBBox]
+  set start_location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 set start_x [expr {[lindex $start_location 0] / double($dbu)}]
 set start_y [expr {[lindex $start_location 1] / double($dbu)}]
 set extra $::env(CLOCK_TRUNK_BUFFERS)
-set net $long_net
 for {set index 1} {$index <= $extra} {incr index} {
   set share [expr {$index / double($extra + 1)}]
   set x [expr {$start_x + $share * ($center_x - $start_x)}]
   set y [expr {$start_y + $share * ($center_y - $start_y)}]
-  set buffer [insert_buffer -net $net -buffer_cell $::env(CLOCK_TRUNK_CELL) -location [list $x $y] \
-    -buffer_name clk_trunk_$index -net_name clk_trunk_$index]
-  lappend trunk_nets [[[$buffer findITerm A] getNet] getName]
+  set net [[[$root findITerm A] getNet] getName]
+  insert_buffer -net $net -buffer_cell $::env(CLOCK_TRUNK_CELL) -location [list $x $y] \
+    -buffer_name clk_trunk_$index -net_name clk_trunk_$index
+}
+
+# the trunk: every net from the clk pin to the root, with the buffers just added
+set trunk_nets {}
+set net [$block findNet clk]
+while {1} {
+  lappend trunk_nets [$net getName]
+  set load [[lindex [driven_inputs $net] 0] getInst]
+  if {[$load getName] eq [$root getName]} {
+    break
+  }
+  set net [[$load findITerm Y] getNet]
 }
 set trunk_nets [lsort -unique $trunk_nets]
 
