@@ -184,6 +184,48 @@ equivalence-release: $(BUILD_DIR)/1_synth.v $(MACRO_LIB)
 	  $(RELEASE_DIR)/golden/reference.v $(BUILD_DIR)/synth/stages
 	@tail -n 1 $(LOGS)/equivalence_release.log
 
+# the working tree's RTL beside the release's on the same random traffic, compared at every defined output in every
+# cycle; each setting runs on each seed, and the summary fails on a missing run, a log without its pass line or
+# traffic that no longer reaches every case
+LOCKSTEP_DIR = $(BUILD_DIR)/release-lockstep
+LOCKSTEP_BENCH = tests/release/dfu_release_tb.sv
+LOCKSTEP_PREFIX = v12_
+LOCKSTEP_CYCLES ?= 40000
+LOCKSTEP_SEEDS ?= 1 2 3 4
+LOCKSTEP_SETTINGS = mixed specials edges multiply-low multiply-high writeback halves resets resets-unknown
+LOCKSTEP_mixed =
+LOCKSTEP_specials = +special_rate=60
+LOCKSTEP_edges = +edge_rate=90 +special_rate=5
+LOCKSTEP_multiply-low = +mul_rate=5
+LOCKSTEP_multiply-high = +mul_rate=90
+LOCKSTEP_writeback = +writeback_rate=90 +pair_rate=50 +cross_rate=50
+LOCKSTEP_halves = +writeback_rate=90 +pair_rate=10 +cross_rate=50 +mul_rate=60
+LOCKSTEP_resets = +reset_rate=20 +axi_reset_rate=20 +writeback_rate=60
+LOCKSTEP_resets-unknown = +reset_rate=20 +axi_reset_rate=20 +writeback_rate=60 +fill_unknown=1
+LOCKSTEP_RUNS = $(foreach setting,$(LOCKSTEP_SETTINGS),$(foreach seed,$(LOCKSTEP_SEEDS),$(setting)-$(seed)))
+.PHONY: release-lockstep
+
+$(LOCKSTEP_DIR)/golden.f: FORCE
+	rm -rf $(LOCKSTEP_DIR)/golden
+	@mkdir -p $(LOCKSTEP_DIR)/golden
+	git archive $(RELEASE_GOLDEN) rtl design.json | tar -x -C $(LOCKSTEP_DIR)/golden
+	python3 scripts/prefix_modules.py --design $(LOCKSTEP_DIR)/golden/design.json --prefix $(LOCKSTEP_PREFIX) \
+	  --out $(LOCKSTEP_DIR)/golden/prefixed --list $@
+
+define lockstep_run
+$(LOCKSTEP_DIR)/$(1)-$(2).log: $(LOCKSTEP_DIR)/golden.f FORCE
+	rm -f $$@
+	$$(call simulate_rtl,dfu_release_tb,$(RTL_MODELS) $$$$(cat $(LOCKSTEP_DIR)/golden.f) $(RTL_FILES) $(LOCKSTEP_BENCH),\
+	  +seed=$(2) +cycles=$(LOCKSTEP_CYCLES) $(LOCKSTEP_$(1))) > $$@.part 2>&1 || { tail -n 5 $$@.part; exit 1; }
+	mv $$@.part $$@
+	@grep -qx 'RELEASE PASS' $$@ && ! grep -q 'RELEASE FAIL' $$@ || { grep -m 5 MISMATCH $$@; tail -n 3 $$@; exit 1; }
+endef
+$(foreach setting,$(LOCKSTEP_SETTINGS),$(foreach seed,$(LOCKSTEP_SEEDS),$(eval $(call lockstep_run,$(setting),$(seed)))))
+
+release-lockstep: $(foreach run,$(LOCKSTEP_RUNS),$(LOCKSTEP_DIR)/$(run).log)
+	python3 scripts/lockstep_summary.py --dir $(LOCKSTEP_DIR) --cycles $(LOCKSTEP_CYCLES) --runs $(LOCKSTEP_RUNS) \
+	  --table $(LOCKSTEP_DIR)/summary.txt
+
 # early sign-off on the placed DEF
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 early: $(BUILD_DIR)/3_3_detail_place.odb
@@ -561,7 +603,7 @@ ci: docs
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function \
 	  > $(CI_FUNCTION_LOG) 2>&1 & checks_pid=$$!; \
 	$(MAKE) model-test unit bench place check-placed equivalence check-floorplan scan-shift reset-x slvt-share \
-	  scan-capture handoff-check-committed; flow=$$?; \
+	  scan-capture handoff-check-committed release-lockstep; flow=$$?; \
 	wait $$checks_pid; checks=$$?; \
 	cat $(CI_FUNCTION_LOG); \
 	test $$flow -eq 0 && test $$checks -eq 0
