@@ -229,6 +229,141 @@ check outputs lost hold because ``chk_valid``'s register sits on a leaf of the t
 release 1.0, with a 2.7 ps shorter clock-to-output path. The mode shift changes alike. Every class keeps its budget
 with room: the smallest slack is 20.3 ps of hold at FF on the check outputs.
 
+Changes from release 1.2
+========================
+
+Release 1.3 keeps the function, the ports, the pin shapes, layers and places, the pin order, the die and the core of
+release 1.2, as sign-off's frozen check proves against the committed pins of release 1.0, and ``handoff/dfu.lef`` is
+unchanged, byte for byte. The register map and the behaviour at the ports are those of release 1.2, which the
+release comparison of the verification plan runs cycle by cycle. A top that has placed, connected and routed release
+1.2 needs no change.
+
+Power
+-----
+
+The clock gates of the add path and the writeback decode were split by the operations that read each register bank
+(Longspur-DFU Specification, section Clocks and modes), so that the operand and result digits that only decimal128
+reads, the add path's coefficients that a finite multiply skips, and the decode fields of each half are clocked only
+when they are read. The block draws 21.55 mW in the project's power breakdown at the typical corner with the
+workload's activity, against 22.02 mW for release 1.2; the README gives sign-off's figure. The register clock pins gave
+0.41 mW and the data that held registers no longer switch 0.23 mW, while the new gates and the buffers below them cost
+0.25 mW.
+
+Clock
+-----
+
+The block has 186 clock gates (release 1.2: 173) and 265 clock buffers and inverters (211). The insertion delay is
+227.6 ps at SS and 145.6 ps at FF (release 1.2: 220.7 ps and 143.3 ps), and the skew 23.8 ps at SS (15.6 ps). The
+clock arrival that the timing views carry on the clock pins changed with it (next section), so a top that balanced its
+clock to release 1.2's views must take the new arrival. The scan chains keep their ports, lengths and lockup latches,
+and their order changed, so scan patterns must be taken from the new ``handoff/dfu_scan_chains.txt``.
+
+Port classes
+------------
+
+From this release each port class of the views must keep its budget with at least 40 ps of setup slack at SS and 8 ps
+of hold slack at FF, the margins that sign-off holds for the block. Release 1.2 compared each class with release 1.1
+instead, but release 1.1's input hold slack was largely the over-delay of hold cells that release 1.2 took out, so the
+hold half of that comparison worked against the hold-cell target. The worst slack of each class through the views, in
+the hand-off check's wrapper, in mode func (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Port class
+     - Setup SS 1.1
+     - Setup SS 1.2
+     - Setup SS 1.3
+     - Hold FF 1.1
+     - Hold FF 1.2
+     - Hold FF 1.3
+     - Change of setup, 1.3 against 1.2
+   * - issue
+     - 296.1
+     - 343.1
+     - 356.9
+     - 51.0
+     - 40.5
+     - 33.6
+     - +13.8
+   * - writeback
+     - 214.5
+     - 234.4
+     - 240.3
+     - 48.3
+     - 37.6
+     - 33.9
+     - +5.9
+   * - reset
+     - 351.9
+     - 368.1
+     - 364.1
+     - 43.4
+     - 39.8
+     - 37.5
+     - -4.0
+   * - AXI inputs
+     - 820.1
+     - 858.2
+     - 790.7
+     - 40.1
+     - 34.8
+     - 34.0
+     - -67.5
+   * - scan_in, scan_en
+     - 308.1
+     - 329.4
+     - 362.6
+     - 50.8
+     - 40.3
+     - 27.5
+     - +33.2
+   * - result
+     - 333.0
+     - 329.4
+     - 338.6
+     - 22.3
+     - 26.9
+     - 22.8
+     - +9.2
+   * - check
+     - 434.9
+     - 417.4
+     - 437.2
+     - 20.3
+     - 24.8
+     - 24.4
+     - +19.8
+   * - AXI outputs
+     - 1071.1
+     - 1068.9
+     - 1079.0
+     - 25.5
+     - 25.7
+     - 21.4
+     - +10.1
+   * - scan_out
+     - 361.7
+     - 345.9
+     - 296.9
+     - 31.4
+     - 19.4
+     - 43.0
+     - -49.0
+
+The figures of releases 1.2 and 1.3 come from ``make handoff-check`` on the views of each release, compared by
+``scripts/handoff_compare.py``; those of release 1.1 are release 1.2's less the changes in the next section. Every
+class keeps its budget with the margins: the least setup slack is 240.3 ps (writeback) and the least hold slack
+21.4 ps at FF (AXI outputs). Two classes lost more than 10 ps of setup against release 1.2. The AXI inputs' worst
+path is the read address into the read-data register, where the address decode ends in an inverter that drives the
+read multiplexer's select to every data bit (84 ps at SS) behind an AND3 of 74 ps; the RTL of the AXI slave did not
+change, and the path keeps 790.7 ps. The scan outputs lost 49.0 ps because the chains, stitched again by leaf clock
+net, now end on other flip-flops: chain 7 ends on a register file decode flip-flop on the west side, whose path to its
+pin on the south edge takes three inverters and the port buffer (269 ps); it keeps 296.9 ps. The views' clock arrival
+on ``clk`` is 177.5 ps at SS and 115.8 ps at FF, about 10 ps earlier than release 1.2's, because the tree builder's
+root now branches at the trunk's end.
+
 Changes from release 1.1
 ========================
 

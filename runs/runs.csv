@@ -56,3 +56,12 @@ signoff-1.2b,2026-12-20,be51f74,sign-off,77.3,0.0,10.3,1,0,6117.3,"SIGNOFF OPEN 
 ci-1.2,2026-12-20,f1b07e2,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,521 s, beside run release-1.2 for its last 12 minutes"
 release-1.2,2026-12-20,8bbe4c4,sign-off with the release bars,77.3,0.0,10.3,1,0,6117.3,"SIGNOFF FAIL with --release on a clean clone: 30 checks passed (record 25 of 25, rebuilt 11 of 11, frozen 4 of 4), the power goal failed at 21.882 mW against 21.8 mW, as tb/pending lists it; make signoff in 58 minutes"
 ci-1.2b,2026-12-20,d92a768,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,477 s, alone on the machine"
+slices-1.2,2026-12-21,4fd93df,register slices of release 1.2,,,,,,,"make gate-slices on release 1.2's RTL and power tables: splitting 9 of the 37 high-duty gates estimated at 0.609 mW less; decimal128 operations in 0.562 of the workload's cycles, finite multiplies in 0.101 (slices clocked in 0.880)"
+r13-1,2026-12-21,40699fd,final layout,79.1,0.0,10.6,3,0,6139.5,"gates split by format, class and half-enable: 21.504 mW in the power breakdown (release 1.2 22.024), 790 hold cells, insertion 230.2 ps and skew 22.3 ps at SS"
+r13-2,2026-12-21,40699fd (working tree),final layout,51.7,0.0,10.7,1,0,6137.4,"as r13-1 with the even-only decode gate near its enable: 21.320 mW, 909 hold cells, ungated clk tree 80 buffers instead of 98"
+r13-3,2026-12-21,4b97d41,final layout,75.0,0.0,10.7,2,0,6184.2,"as r13-2 with the multiply term of the s4 sticky removed: synthesis 1,000 cells and 54 um2 larger (46.85% starting utilization, outside the window), 21.312 mW, 987 hold cells; rejected"
+signoff-1.3,2026-12-21,9d77c38,sign-off,,,,,,,"make signoff SIGNOFF_FLAGS=--record from a clean clone stopped in make layout at the floorplan check: starting utilization 46.85% against 46% +- 0.5% (the r13-3 netlist); sign-off did not run"
+r13-4,2026-12-21,b18467d,final layout,51.7,0.0,10.7,1,0,6137.4,"make layout with the sticky term restored: layout equal to r13-2 byte for byte; hand-off check failed, the views' AXI input hold at SS 8.5 ps over the flat netlist (tolerance 5 ps), from s_axi_wdata[11]'s buffer 63.6 um from its pin"
+r13-5,2026-12-21,b269079,final layout,,,,,,,"a buffer added at the pin of s_axi_wdata[11] in detailed placement, removed again by the repair after the clock tree: hand-off check failed the same way (8.7 ps at SS, 5.1 ps at FF)"
+r13-6,2026-12-21,3b46f49,clock tree,,,,,,,"the far buffer taken out before buffer_ports, which buffered the input at its pin; the tree builder's root then branched at once and the trunk script stopped (no driver on the long net)"
+r13-7,2026-12-21,1498349,final layout,65.9,0.0,10.7,1,0,6152.8,"release 1.3 layout: make layout passed every check; 21.554 mW in the power breakdown, 716 hold cells, insertion 227.6 ps and skew 23.8 ps at SS, views' AXI input hold within 0.2 ps of the flat netlist, wire 232,258 um"
