@@ -300,10 +300,13 @@ HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L 
 # global routes and on the extracted wires of the routed design
 HOLD_RECOVERY_GUARD ?= 3
 HOLD_RECOVERY_GUARD_ROUTED ?= 0
+# more hold aimed at the paths from clk to aclk in the ECO rounds, for the later arrival of the aclk tree in sign-off's
+# extraction (ps)
+HOLD_CROSSING_EXTRA ?= 4
 ROUTE_LAYER_ADJUSTMENT ?= 0.3
 FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export CLOCK_TRUNK_CELL CLOCK_TRUNK_BUFFERS CLOCK_TRUNK_WIDTH CLOCK_TRUNK_SPACING CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_DELAY_CELL CLOCK_ALIGN_OFFSET HOLD_MARGIN HOLD_UNCERTAINTY HOLD_DELAY_CELLS \
-  HOLD_RECOVERY_GUARD HOLD_RECOVERY_GUARD_ROUTED SETUP_MARGIN \
+  HOLD_RECOVERY_GUARD HOLD_RECOVERY_GUARD_ROUTED HOLD_CROSSING_EXTRA SETUP_MARGIN \
   ROUTE_LAYER_ADJUSTMENT FILL_CELLS
 
 define late_stage
@@ -328,8 +331,8 @@ FINAL_STAGE ?= 5_4_eco
 # two ECO rounds on the routed design: the first also recovers hold cells, the second repairs what its routing moved
 HOLD_RECOVERY_5_3_eco = 1
 HOLD_RECOVERY_5_4_eco = 0
-$(eval $(call late_stage,5_3_eco,$(BUILD_DIR)/5_2_detail_route.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_RECOVERY_GUARD_ROUTED) $(SETUP_MARGIN) $(FILL_CELLS) $(HOLD_RECOVERY_5_3_eco),eco.tcl,$(BUILD_DIR)/5_2_detail_route.spef,slow fast))
-$(eval $(call late_stage,5_4_eco,$(BUILD_DIR)/5_3_eco.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(SETUP_MARGIN) $(FILL_CELLS) $(HOLD_RECOVERY_5_4_eco),eco.tcl,$(BUILD_DIR)/5_3_eco.spef,slow fast))
+$(eval $(call late_stage,5_3_eco,$(BUILD_DIR)/5_2_detail_route.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_RECOVERY_GUARD_ROUTED) $(HOLD_CROSSING_EXTRA) $(SETUP_MARGIN) $(FILL_CELLS) $(HOLD_RECOVERY_5_3_eco),eco.tcl,$(BUILD_DIR)/5_2_detail_route.spef,slow fast))
+$(eval $(call late_stage,5_4_eco,$(BUILD_DIR)/5_3_eco.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_CROSSING_EXTRA) $(SETUP_MARGIN) $(FILL_CELLS) $(HOLD_RECOVERY_5_4_eco),eco.tcl,$(BUILD_DIR)/5_3_eco.spef,slow fast))
 
 .PHONY: clock-tree clock-repair global-route detail-route eco final clock-check clock-check-routed timing-routed bumps gds
 clock-tree: $(BUILD_DIR)/4_1_clock_tree.odb

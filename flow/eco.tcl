@@ -5,6 +5,15 @@ source $::env(FLOW_DIR)/modes.tcl
 
 # parasitics of the routed design from a session of their own: an extraction here would drop the router's patches
 read_spef $::env(SPEF)
+
+# The port budgets count from the mean clock arrival, so the constraints are read again on the extracted wires. Read
+# before them alone, the inputs kept the estimate's arrival, 2.4 ps later at FF than sign-off's.
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach mode {shift func} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
 foreach scene {slow fast shift_slow shift_fast} {
   puts [format "%s setup %.1f ps, hold %.1f ps" $scene [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
 }
@@ -21,7 +30,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN)
-repair_hold
+repair_hold $::env(HOLD_CROSSING_EXTRA)
 detailed_placement
 
 # In the first round, hold cells with slack to spare on the extracted wires, once the new cells stand where they will

@@ -3,13 +3,15 @@ read_db $::env(REPORT_DB)
 source $::env(FLOW_DIR)/layers.tcl
 set mode $::env(MODE)
 set ::clock_tree_built 1
-read_sdc $::env([string toupper $mode]_SDC)
-set_propagated_clock [all_clocks]
-# the timer sees the extracted wires only once they are read back
+
+# the timer sees the extracted wires only once they are read back, and the constraints come after them, so that the
+# port budgets count from the mean clock arrival on these wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$::env(SUMMARY).spef"}]
 write_spef $spef
 read_spef $spef
+read_sdc $::env([string toupper $mode]_SDC)
+set_propagated_clock [all_clocks]
 
 # figures of each corner, and the worst paths
 set summary [open $::env(SUMMARY) w]
