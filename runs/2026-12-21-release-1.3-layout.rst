@@ -73,16 +73,24 @@ Runs
      - not run
      - not run
    * - ``r13-7``
-     - the trunk drawn from the clk pin where the root branches at once (``1498349``), the release 1.3 layout
+     - the trunk drawn from the clk pin where the root branches at once (``1498349``); sign-off read 7.8 ps of hold
      - 21.554
      - +65.9 ps
      - +10.7 ps
      - 716
      - 6,152.8
+   * - ``r13-8``
+     - the ECO rounds' port budgets on the extracted wires, 4 ps more hold from clk to aclk (``c7e80ed``), the
+       release 1.3 layout
+     - 21.554
+     - +65.9 ps
+     - +10.7 ps
+     - 775
+     - 6,154.3
 
 Power is the project's breakdown at the typical corner with the workload's activity (``make power-breakdown``), which
 read 0.65% over sign-off on release 1.2, and slack the flow's own (``make timing-routed``). ``r13-1`` to ``r13-3``
-ran the layout targets alone, ``r13-4`` to ``r13-7`` the whole ``make layout`` with every check of the final layout.
+ran the layout targets alone, ``r13-4`` to ``r13-8`` the whole ``make layout`` with every check of the final layout.
 
 The runs differ by the placement's response to small changes. ``r13-2`` moved one gate of 60 registers, and the tree
 builder then made the ungated tree with 80 buffers instead of 98, while a path of the rounder lost 27 ps of setup.
@@ -101,8 +109,24 @@ repair after the clock tree, with the same miss (8.7 ps at SS, 5.1 ps at FF). Ta
 ``buffer_ports`` (``r13-6``) gave the input a buffer at its pin like every other input, and the tree builder then
 made a root buffer that branches at once, on which the trunk script stopped, because it expected the long wire to
 start at a buffer. With the trunk drawn from the pin in that case, ``r13-7`` passed every check of ``make layout``,
-and the views now read the AXI inputs' hold within 0.2 ps of the flat netlist. No layout overflowed at global route
-beyond 2 tracks after its repair (1 in ``r13-7``), and none had a routing violation.
+and the views now read the AXI inputs' hold within 0.2 ps of the flat netlist.
+
+The sign-off run ``signoff-1.3b`` on ``r13-7`` then read 7.8 ps of hold at FF against the goal of 8 ps, where the
+flow had read 10.7 ps; every path under 8.2 ps started at an input (``scan_in[8]`` to
+``u_regfile.decode_even_trailing[9]``, ``scan_in[4]``, ``iss_dst[6]``, ``scan_in[10]`` to
+``u_axi_regs.s_axi_arready``). The ECO rounds read the constraints before the routed parasitics, so the inputs' budgets
+counted from the mean clock arrival of the estimate, whose reference pin is 2.4 ps later at FF than sign-off's
+(119.1 ps against 116.7 ps in a session that read them after the parasitics). The path into ``s_axi_arready`` also
+goes from clk to aclk, and sign-off's own extraction puts the aclk tree 3.5 ps later at FF than the router's
+(138.3 ps against 134.8 ps at that register). Two tries failed on the way. Reading the parasitics ahead of the
+modes, with 4 ps more aimed at every path that aclk captures, made the views read the AXI inputs' hold 6.4 ps worse
+than the flat netlist (view 82.1 ps, flat 88.4 ps at SS), over the hand-off check's 5 ps. With the 4 ps on the paths
+from clk to aclk alone, the ECO round's scenes of mode shift read 14 ps less hold than those of mode func before the
+repair (-8.8 ps against 5.3 ps), apparently timed without the parasitics, and hold repair added 555 cells (1,271, over
+the hold-cell target). ``r13-8`` keeps the parasitics where they were, reads the constraints again after
+them, and aims 4 ps more at the paths from clk to aclk alone: 775 hold cells, and sign-off's slack check on it read
++9.4 ps of hold and +73.5 ps of setup. No layout overflowed at global route beyond 2 tracks after its repair (1 in
+``r13-8``), and none had a routing violation.
 
 Power by group
 --------------
@@ -113,7 +137,7 @@ Power by group
 
    * - Group (mW)
      - ``r12-cand-2``
-     - ``r13-7``
+     - ``r13-8``
      - Change
    * - Clock gates (173, then 186)
      - 0.201
@@ -137,16 +161,16 @@ Power by group
      - -0.413
    * - Registers apart from their clock
      - 1.897
-     - 1.783
-     - -0.114
+     - 1.784
+     - -0.113
    * - Combinational logic
      - 4.182
-     - 4.066
-     - -0.116
+     - 4.058
+     - -0.124
    * - Hold cells
      - 0.235
-     - 0.167
-     - -0.068
+     - 0.175
+     - -0.060
    * - Macros, at 2 mW each besides their view
      - 8.594
      - 8.594
@@ -157,18 +181,18 @@ Power by group
      - -0.470
 
 The register clock pins gave 0.41 mW, as the split intended, and the registers apart from their clock and the
-combinational logic 0.23 mW together, mostly because held registers stop switching their outputs and the logic behind
+combinational logic 0.24 mW together, mostly because held registers stop switching their outputs and the logic behind
 them, which run ``slices-1.2`` did not estimate. The new gates and their subtrees cost most of the rest: the 13 gates
 draw 0.05 mW, and the clock buffers 0.20 mW more, because a bank under a gate of its own needs its own buffers to the
 same spread of registers (the gated side of ``clk`` has 169 repeaters against 119). The ungated tree of ``clk`` has 81
-buffers and 2,106 um of wire against 77 and 2,028 um, 1.514 mW against 1.358 mW. The 111 fewer hold cells gave
-0.07 mW. ``r13-2`` and ``r13-3`` came out 0.23 mW lower than ``r13-7``, mostly in the clock buffers (1.027 and
+buffers and 2,105 um of wire against 77 and 2,028 um, 1.514 mW against 1.358 mW. The 52 fewer hold cells gave
+0.06 mW. ``r13-2`` and ``r13-3`` came out 0.23 mW lower than ``r13-8``, mostly in the clock buffers (1.027 and
 0.957 mW), which shows how much of the tree's cost the builder's draw decides.
 
 By gate slice
 -------------
 
-Each gate of release 1.2 against the gates that replace it in ``r13-7`` (subtree power: the gate's buffers, wire and
+Each gate of release 1.2 against the gates that replace it in ``r13-8`` (subtree power: the gate's buffers, wire and
 register clock pins; duty: the share of clock cycles in which the gate passed a pulse).
 
 .. list-table::
@@ -301,42 +325,43 @@ Clock wire, tree and hold cells
 
    * - Figure
      - ``r12-cand-2``
-     - ``r13-7``
+     - ``r13-8``
    * - Clock nets, repeaters, gates (``make clock-wire-final``)
      - 386, 211, 173
      - 453, 265, 186
    * - Routed clock wire, ungated and gated (``clk``)
      - 2,024 um and 8,694 um
-     - 2,101 um and 8,528 um
+     - 2,100 um and 8,530 um
    * - Insertion delay, SS and FF
      - 220.7 ps and 143.3 ps
-     - 227.6 ps and 145.6 ps
+     - 227.7 ps and 145.8 ps
    * - Skew, SS and FF
      - 15.6 ps and 11.0 ps
-     - 23.8 ps and 19.7 ps
+     - 23.7 ps and 19.6 ps
    * - Port registers from the mean arrival, farthest, SS and FF
      - 6.2 ps and 5.0 ps
-     - 13.1 ps and 9.4 ps
+     - 12.9 ps and 9.4 ps
    * - Hold cells: scan hop, input port, macro input, register paths, scan enable
      - 144, 331, 150, 201, 1 (827)
-     - 193, 314, 120, 88, 1 (716)
+     - 196, 366, 122, 89, 2 (775)
    * - Synthesized area, starting utilization
      - 6,278.1 um2, 46.44%
      - 6,280.1 um2, 46.46%
    * - Cell area after routing, placement utilization
      - 6,117.3 um2, 52.6%
-     - 6,152.8 um2, 52.9%
+     - 6,154.3 um2, 52.9%
    * - Overflow at global route, after repair
      - 1 track on 1 edge
      - 1 track on 1 edge
    * - Wire length
      - 231,903 um
-     - 232,258 um
+     - 232,287 um
 
-The register-path hold cells fell from 201 to 88. Copies from one stage's window to the next, each under a gate of
+The register-path hold cells fell from 201 to 89. Copies from one stage's window to the next, each under a gate of
 its own, have no logic to absorb a few ps of skew between two gated branches: they took 130 cells before
 ``u_bcd_add.s7_window`` in ``r13-3`` and 21 in ``r13-7``, as the tree builder left those branches closer or farther
-apart. The 13 new gates made the tree deeper by about 7 ps, and its skew grew to 23.8 ps, far inside 80 ps, with the
+apart. The input hold cells grew from 314 in ``r13-7`` to 366 with the budgets timed as sign-off times them. The
+13 new gates made the tree deeper by about 7 ps, and its skew grew to 23.7 ps, far inside 80 ps, with the
 port registers inside 52 ps.
 
 Worst paths
@@ -346,13 +371,13 @@ Setup at SS, func, flow timing (``timing_5_4_eco_func.log``):
 
 * ``r12-cand-2``: ``u_regfile.decode_d128_coef[72]`` to ``u_regfile.store_even_r9[2]``, +70.9 ps, the writeback
   residue sum; then ``u_round.s9_right_shift[5]`` to ``u_round.s10_coef[123]``, +74.9 ps.
-* ``r13-7``: ``u_round.s10_fmt`` to ``u_checker.s11_high_r9[3]``, +65.9 ps, through the mask of the result's digits 16
+* ``r13-8``: ``u_round.s10_fmt`` to ``u_checker.s11_high_r9[3]``, +65.9 ps, through the mask of the result's digits 16
   to 33 into the first cycle of the regeneration, where the format bit drives 72 masks; then
   ``u_align.s4_dropped[87]`` to ``u_bcd_add.s5_drop_r9[1]``, +75.0 ps. The writeback residue path of release 1.2
   left the top of the list, because its decode fields now load only for the writes that read them.
 
-Hold at FF: +9.7 ps (``r12-cand-2``) and +10.7 ps (``r13-7``), both on AXI paths (``s_axi_wdata[6]`` to
-``u_axi_regs.inject_index[6]`` in ``r13-7``).
+Hold at FF in the flow: +9.7 ps (``r12-cand-2``) and +10.7 ps (``r13-8``), on AXI paths (``u_axi_regs.inject_index[0]``
+to ``u_axi_regs.arm_toggle`` in ``r13-8``).
 
 Not run
 -------
