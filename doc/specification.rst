@@ -1074,12 +1074,15 @@ ready high would then take a second response, and dropping the valid after one c
 whenever the ready is low. The 830 ps input budget leaves 1,223 ps of the aclk period for this logic, after the setup uncertainty (table
 above).
 
-Release 1.2 keeps margins over these limits in sign-off: setup slack of at least 40 ps at SS and hold slack of at least
-8 ps at FF, both held as goals. The layout repairs aim at 40 ps of setup and 10 ps of hold in the flow's own timing.
-Every port class of the hand-off views is to be no worse than in release 1.1. Hold repair inserts whole delay cells,
-and each repair adds to the cells of the ones before, so a scripted round takes out or shrinks the hold cells whose
-ends keep the hold aim without them. Release 1.2 is to need fewer than 1,000 hold cells, counted as the cells that
-hold repair put in and the port buffers that it made into delay cells (release 1.1: 2,063 counted so).
+From release 1.2 the block keeps margins over these limits in sign-off: setup slack of at least 40 ps at SS and hold
+slack of at least 8 ps at FF, both held as goals, and every port class of the hand-off views keeps its budget with the
+same margins. The layout repairs aim at 40 ps of setup and 10 ps of hold in the flow's own timing, with 4 ps more of
+hold on the paths from clk to aclk in the ECO rounds, because sign-off's extraction puts the aclk tree about 3.5 ps
+later at FF than the router's. The ECO rounds read the constraints again on the extracted wires, so that the port
+budgets count from the same mean clock arrival as in sign-off. Hold repair inserts whole delay cells, and each repair
+adds to the cells of the ones before, so a scripted round takes out or shrinks the hold cells whose ends keep the hold
+aim without them. The block is to need fewer than 1,000 hold cells, counted as the cells that hold repair put in and
+the port buffers that it made into delay cells (release 1.1: 2,063 counted so).
 
 
 Known gaps
