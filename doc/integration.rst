@@ -253,7 +253,7 @@ Clock
 -----
 
 The block has 186 clock gates (release 1.2: 173) and 265 clock buffers and inverters (211). The insertion delay is
-227.6 ps at SS and 145.6 ps at FF (release 1.2: 220.7 ps and 143.3 ps), and the skew 23.8 ps at SS (15.6 ps). The
+227.7 ps at SS and 145.8 ps at FF (release 1.2: 220.7 ps and 143.3 ps), and the skew 23.7 ps at SS (15.6 ps). The
 clock arrival that the timing views carry on the clock pins changed with it (next section), so a top that balanced its
 clock to release 1.2's views must take the new arrival. The scan chains keep their ports, lengths and lockup latches,
 and their order changed, so scan patterns must be taken from the new ``handoff/dfu_scan_chains.txt``.
@@ -282,59 +282,59 @@ the hand-off check's wrapper, in mode func (ps):
    * - issue
      - 296.1
      - 343.1
-     - 356.9
+     - 342.1
      - 51.0
      - 40.5
-     - 33.6
-     - +13.8
+     - 36.1
+     - -1.0
    * - writeback
      - 214.5
      - 234.4
-     - 240.3
+     - 234.6
      - 48.3
      - 37.6
-     - 33.9
-     - +5.9
+     - 35.9
+     - +0.2
    * - reset
      - 351.9
      - 368.1
-     - 364.1
+     - 364.6
      - 43.4
      - 39.8
-     - 37.5
-     - -4.0
+     - 37.4
+     - -3.5
    * - AXI inputs
      - 820.1
      - 858.2
-     - 790.7
+     - 790.5
      - 40.1
      - 34.8
-     - 34.0
-     - -67.5
+     - 35.9
+     - -67.7
    * - scan_in, scan_en
      - 308.1
      - 329.4
-     - 362.6
+     - 333.1
      - 50.8
      - 40.3
-     - 27.5
-     - +33.2
+     - 36.8
+     - +3.7
    * - result
      - 333.0
      - 329.4
-     - 338.6
+     - 338.5
      - 22.3
      - 26.9
-     - 22.8
-     - +9.2
+     - 22.7
+     - +9.1
    * - check
      - 434.9
      - 417.4
-     - 437.2
+     - 437.1
      - 20.3
      - 24.8
      - 24.4
-     - +19.8
+     - +19.7
    * - AXI outputs
      - 1071.1
      - 1068.9
@@ -346,22 +346,22 @@ the hand-off check's wrapper, in mode func (ps):
    * - scan_out
      - 361.7
      - 345.9
-     - 296.9
+     - 296.8
      - 31.4
      - 19.4
-     - 43.0
-     - -49.0
+     - 45.0
+     - -49.1
 
 The figures of releases 1.2 and 1.3 come from ``make handoff-check`` on the views of each release, compared by
 ``scripts/handoff_compare.py``; those of release 1.1 are release 1.2's less the changes in the next section. Every
-class keeps its budget with the margins: the least setup slack is 240.3 ps (writeback) and the least hold slack
+class keeps its budget with the margins: the least setup slack is 234.6 ps (writeback) and the least hold slack
 21.4 ps at FF (AXI outputs). Two classes lost more than 10 ps of setup against release 1.2. The AXI inputs' worst
 path is the read address into the read-data register, where the address decode ends in an inverter that drives the
 read multiplexer's select to every data bit (84 ps at SS) behind an AND3 of 74 ps; the RTL of the AXI slave did not
-change, and the path keeps 790.7 ps. The scan outputs lost 49.0 ps because the chains, stitched again by leaf clock
+change, and the path keeps 790.5 ps. The scan outputs lost 49.0 ps because the chains, stitched again by leaf clock
 net, now end on other flip-flops: chain 7 ends on a register file decode flip-flop on the west side, whose path to its
-pin on the south edge takes three inverters and the port buffer (269 ps); it keeps 296.9 ps. The views' clock arrival
-on ``clk`` is 177.5 ps at SS and 115.8 ps at FF, about 10 ps earlier than release 1.2's, because the tree builder's
+pin on the south edge takes three inverters and the port buffer (269 ps); it keeps 296.8 ps. The views' clock arrival
+on ``clk`` is 177.7 ps at SS and 116.0 ps at FF, about 10 ps earlier than release 1.2's, because the tree builder's
 root now branches at the trunk's end.
 
 Changes from release 1.1
