@@ -67,3 +67,5 @@ r13-6,2026-12-21,3b46f49,clock tree,,,,,,,"the far buffer taken out before buffe
 r13-7,2026-12-21,1498349,final layout,65.9,0.0,10.7,1,0,6152.8,"release 1.3 layout: make layout passed every check; 21.554 mW in the power breakdown, 716 hold cells, insertion 227.6 ps and skew 23.8 ps at SS, views' AXI input hold within 0.2 ps of the flat netlist, wire 232,258 um"
 signoff-1.3b,2026-12-21,691bb5a,sign-off,73.5,0.0,7.8,1,0,6152.8,"SIGNOFF FAIL with --record from a clean clone on the r13-7 layout: 29 checks passed, goals failed on hold_slack_ns 0.0078 (at least 0.008), input paths at FF; power 21.426 mW, setup +73.5 ps; make signoff in 58 minutes"
 r13-8,2026-12-21,c7e80ed,final layout,65.9,0.0,10.7,1,0,6154.3,"release 1.3 layout: ECO rounds read the constraints again on the extracted wires and aim 4 ps more hold from clk to aclk; 775 hold cells, 21.554 mW in the power breakdown; sign-off's slack check alone: setup +73.5 ps, hold +9.4 ps"
+signoff-1.3c,2026-12-21,6a67693,sign-off,73.5,0.0,9.4,1,0,6154.2,"SIGNOFF PASS with --record from a clean clone on the r13-8 layout: 30 checks passed, power 21.426 mW (goal at most 21.8), setup +73.5 ps at SS, hold +9.4 ps at FF, IR drop 1.40% and 1.27%; make signoff in 56 minutes"
+ci-1.3,2026-12-21,6a67693,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,407 s, beside run signoff-1.3c"

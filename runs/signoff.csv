@@ -9,16 +9,16 @@ dfu,bench_mul_digits_per_pass,16
 dfu,bench_mul_interval_cycles,1
 dfu,bench_mul_latency_cycles,12
 dfu,bench_stale_rule_misses,0
-dfu,cell_area_um2,6117.3
+dfu,cell_area_um2,6154.25
 dfu,core_area_um2,13518.1
 dfu,die_area_um2,14035.3
 dfu,excepted_endpoints,0
 dfu,exceptions,1
-dfu,hold_slack_ns,0.010317
+dfu,hold_slack_ns,0.009437
 dfu,mul_interval_times_digits,16
 dfu,period_ns,1.04167
-dfu,power_mw,21.8818
-dfu,setup_slack_ns,0.077255
-dfu,synth_cells,38052
-dfu,timed_endpoints,32909
-dfu,wire_length_um,231903
+dfu,power_mw,21.4263
+dfu,setup_slack_ns,0.073491
+dfu,synth_cells,37977
+dfu,timed_endpoints,32948
+dfu,wire_length_um,232288
