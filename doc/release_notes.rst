@@ -2,6 +2,108 @@
 Longspur-DFU Release Notes
 ==========================
 
+Release 1.3
+===========
+
+Release 1.3 takes release 1.2's open power target at the register level, without a change of function or interface.
+The ports, pins, pin order and outline stay, which sign-off's frozen check proves against the committed pins of
+release 1.0, and the abstract is byte-equal to release 1.1's. The README names the commit of the release and the runs
+that judged it.
+
+Contents
+--------
+
+* The register slices of release 1.2's 37 high-duty clock gates measured before the change (``make gate-slices``,
+  run ``slices-1.2``): the operand and result digits 16 to 33 are read by decimal128 operations alone (0.562 of the
+  workload's cycles), the add path's coefficients by every operation but a finite multiply (0.880), and the
+  writeback decode fields by the writes of their half. The estimate was 0.61 mW.
+* The clock gates of ``dfu_unpack``, ``dfu_align``, ``dfu_bcd_add``, ``dfu_round`` and the writeback decode of
+  ``dfu_regfile`` split by format, class and half-enable: 13 more gates, each the project's gate cell with its test
+  enable on ``scan_en``. A held bank is masked by its stage's format bit or never read, and three RTL assertions
+  check that the masked digits were zero (Longspur-DFU Specification, section Clocks and modes).
+* Unit-bench checks of every split gate's clock edges, a held-window check, and the release comparison
+  ``make release-lockstep``, which runs release 1.2's RTL beside this one and compares every defined output in every
+  cycle; ``make equivalence-release`` runs the equivalence checker's sequential check against release 1.2's RTL.
+* Every input is buffered at its pin: ``s_axi_wdata[11]`` had a buffer 45 to 70 um away in every earlier layout, and
+  the views read its hold up to 8.5 ps better than the flat netlist. The trunk script also handles a root buffer
+  that branches at once.
+* Review rows R39 to R41, the hand-off views of release 1.3 in ``handoff/``, and the Integration Notes' section on
+  what changed for the top.
+
+Changes for the top level
+-------------------------
+
+* None in function, pins or outline.
+* The port classes are now held to their budgets with at least 40 ps of setup at SS and 8 ps of hold at FF, the
+  margins of sign-off. Release 1.2's row ``view-slack``, which compared each class with release 1.1, is closed by
+  this restatement and not by a change of the views: release 1.1's input hold was largely the over-delay that
+  release 1.2 took out with its hold cells, so holding the inputs to it worked against the hold-cell target. Every
+  class meets the restated target (Integration Notes, section Changes from release 1.2).
+* The clock arrival on ``clk`` that the views carry is about 10 ps earlier, and the scan chains have a new order.
+
+Sign-off
+--------
+
+The whole sign-off run ``signoff-1.3c`` on commit ``6a67693``, from a clean clone with an empty build folder, gave
+SIGNOFF PASS with 30 checks, the power goal met. Two earlier runs did not pass: ``signoff-1.3`` stopped at the
+floorplan check, where a netlist 1,000 cells larger missed the utilization window, and ``signoff-1.3b`` missed the
+hold goal by 0.2 ps on input paths, which the ECO rounds now time as sign-off does (run record "Sign-off of release
+1.3").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 (``signoff-1.3c``)
+     - Release 1.2 (``signoff-1.2b``)
+   * - Power, typical corner, workload
+     - 21.43 mW
+     - 21.88 mW
+   * - Setup, func, SS
+     - +73.5 ps
+     - +77.3 ps
+   * - Hold, FF
+     - +9.4 ps
+     - +10.3 ps
+   * - Clock insertion and skew, SS (project's clock check)
+     - 227.7 ps and 23.7 ps
+     - 220.7 ps and 15.6 ps
+   * - Static drop, VDD and VSS
+     - 1.40% and 1.27%
+     - 1.42% and 1.29%
+   * - Synthesized cells, starting utilization
+     - 37,977 (sign-off's count), 46.46%
+     - 38,052, 46.44%
+   * - Hold cells
+     - 775
+     - 827
+   * - Wire length
+     - 232,288 um
+     - 231,903 um
+
+Open items
+----------
+
+* **Equivalence with release 1.2 undecided:** the equivalence checker's sequential check of the outputs ended without
+  an answer (no relation found between the split banks and the released registers, and no way found to state it to
+  the checker), so ``make equivalence-release`` fails and stays out of CI. The release comparison by simulation
+  (``make release-lockstep``, 1.04 million results, no difference) and the review's own comparison stand in for it, and
+  are evidence, not a proof (Longspur-DFU Verification, section Release 1.3).
+* **Redundant logic:** the multiply term of the s4 sticky bit can never change it and stays, because the netlist
+  synthesized without it was 1,000 cells larger and missed the utilization window; its mutant could not be caught.
+* **Estimate against result:** the split saved 0.34 mW of the 0.61 mW that run ``slices-1.2`` estimated in the gates'
+  subtrees, because each new gate needs its own clock buffers to the same spread of registers, and the clock buffers
+  drew 0.20 mW more. The layouts differed by 0.23 mW with the tree builder's draw alone (runs ``r13-2`` and ``r13-8``).
+* **Hold cells:** 775 remain (366 on input paths, 196 on scan hops, 122 at macro inputs, 89 between stages), and
+  their number moved between 716 and 987 over the layouts of this release with the tree builder's draw.
+* **Flow against sign-off:** the flow reads hold on routed parasitics of its own, which put the aclk tree 3.5 ps
+  earlier at FF than sign-off's extraction, covered by a 4 ps aim on the paths from clk to aclk and not traced to its
+  cause.
+* **Unchanged from release 1.2:** typical-only macro views, the project's own bump positions, no on-chip variation in
+  the Liberty views, no ATPG, the two surviving mutants (the locked bench cannot change in this release), D = 8 not
+  built, the trunk width, and the unchecked parts of the port parity check that release 1.1 lists.
+
 Release 1.2
 ===========
 

@@ -218,6 +218,79 @@ produce: a product fills digits 0 to 31, and an addition whose window reaches di
 decimal64 and 3 in decimal128 (derived from the window rule and seen in 120,000 random model cases). The term is
 unchanged, so it survives whenever it is drawn.
 
+Release 1.3
+===========
+
+Release 1.3 clocks some datapath banks only for the operations that read them (Longspur-DFU Specification, section
+Clocks and modes), so a held bank keeps a stale value where release 1.2 loaded a new one. The outputs must not
+change in any cycle. What was run for it:
+
+- The locked bench passes all ten runs unchanged, with the same figures (add 1.0 per cycle, multiply latency 12,
+  check delay 2, 224 injection positions and 0 missed, 192 port positions).
+- Three RTL assertions check that the masked digits were zero where they are masked:
+  ``decimal64_operands_have_no_high_digits`` (dfu_unpack), ``decimal64_coefficients_have_no_high_digits``
+  (dfu_align) and ``decimal64_results_have_no_high_digits`` (dfu_round, the injector's flip included). Every bench
+  run checks them. The first was seen to fail, and the simulator to exit 1, in run ``workload`` on a copy of the RTL
+  whose decimal64 decode set one high digit bit, while the bench itself still passed, because the mask hid it.
+- The unit benches check every split gate's gated clock in every cycle: one edge when the stage ahead holds an
+  operation or write that reads the bank, none otherwise. Each of the 14 widened enables and each of the 14 gates
+  held shut was seen to fail them (add path, register file, rounder and the DPD bench, which holds ``dfu_unpack``).
+  The add path bench checks that a finite multiply leaves the window and what is derived from it held, and failed
+  on the release 1.2 RTL, which clocks them (1,991 errors). The rounder's bench drives a random window under a
+  finite multiply, and failed on a rounder that ORs the window into the product.
+- A bench that ran the release 1.2 RTL beside the release 1.3 RTL on the same random traffic, with the held banks
+  forced to random values or X at every core reset, compared every output, the BCD result register, the predicted
+  parities and the predicted and regenerated residues: 128 runs and 2.87 million results without a difference, and
+  16 runs on the synthesized netlist from all-unknown. It was seen to fail on three wrong edits. The review ran it
+  before the layout, and the project's release comparison below grew out of it.
+- The equivalence checker's sequential check of the outputs against the release 1.2 RTL (``make
+  equivalence-release``) and the release comparison by simulation (``make release-lockstep``) are described below.
+
+Equivalence with release 1.2
+----------------------------
+
+``make equivalence-release`` compares the synthesized netlist of the working tree with the RTL of release 1.2 (commit
+``8bbe4c4``, taken from git with that commit's file list) at every output port, in every cycle after both resets have
+been held for four clock cycles, with ``scan_en`` at 0. The equivalence checker runs in its reset mode, which pairs no
+registers and has no bound on the number of cycles, so a pass would claim equality in every cycle. The four register
+file macros are black boxes compared at their pins. Only a proof passes: a difference or no answer fails the target.
+
+On release 1.2 itself the check passes in 16 s. On a copy of ``dfu_unpack`` whose high digits were held and not
+masked it found the difference at ``res_data[0]`` in 62 s, and on the same copy with the mask it ended without an
+answer after 1,332 s. On the release 1.3 netlist (commit ``68a9197``) it ended without an answer after 1,376 s of its
+1,800 s budget::
+
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1373 s;
+   no-proof no relation between the registers was found
+   no trace: no run was found that reaches a case in which the designs part
+
+With registers related by name alone, 20,347 of 26,316 proof goals held. The rest rest on the split banks and their
+clock gates, which have no partner register in release 1.2. The relation that makes the designs equal is known: a
+decimal128 bank equals the released register while its stage holds a decimal128 operation, and the released register
+is 0 behind a decimal64 one; a coefficient bank equals the released register unless the stage holds a finite
+multiply, whose released window nobody reads; each decode field equals the released one whenever the half-enable that
+reads it is set. No way was found to state this relation to the checker, whose hint lines would not name a storage
+cell of either design. **The sequential equivalence of release 1.3 with release 1.2 is therefore undecided**, and
+``make equivalence-release`` fails; it is not part of CI. The release comparison below stands in for it by
+simulation, which is evidence and not a proof.
+
+Release comparison
+------------------
+
+``make release-lockstep`` takes release 1.2's RTL from git, prefixes its modules, and runs it beside the working
+tree's RTL in ``tests/release/dfu_release_tb.sv`` on the same constrained-random traffic. It compares every output in
+every cycle where the interface defines it (``res_*`` while ``res_valid``, ``chk_*`` while ``chk_valid``, the AXI
+readies, data and responses), fails on an unknown value on a defined output, and at every core reset fills the held
+banks of the new design with random values, or with X in one setting. Nine settings of four seeds each, 40,000 cycles a
+run, cover both formats, specials and NaN payloads, subnormal, overflow and clamped results, compares, multiplies at
+5% to 90% of issues, pair and half writebacks with reads in the other format, all twelve kinds of injection, and core
+and AXI resets in mid-traffic. On release 1.3 it passed 36 of 36 runs with 1,044,981 results and no difference, in
+64 s, and CI runs it. It failed on four wrong edits: the s10 mask removed (36 of 36 runs, first at ``chk_err``), the
+stage-3 multiply test without its class term (36 of 36, ``res_data``), the stage-2 test reduced to the opcode (36 of
+36) and the pair decode gate moved to even-only writes (9 of 9, ``chk_err``). A pair decode gate widened to every
+even write changes no output, because the store reads the field only for a pair, and the comparison cannot see it;
+the register file's unit bench fails on it.
+
 Unit benches and own checks
 ===========================
 
