@@ -374,7 +374,10 @@ Review of the release 1.3 changes
 =================================
 
 Release 1.3 splits the clock gates of the add path and the writeback decode by the format, class or half-enable of
-the operation that reads each bank (Longspur-DFU Specification, section Clocks and modes). The RTL change was read
+the operation that reads each bank (Longspur-DFU Specification, section Clocks and modes). The RTL changes after
+freeze because of release 1.2's power breakdown: its 37 add-path gates were open in 98% of the workload's cycles and
+their 3,206 registers' clock pins drew 3.63 mW, although decimal64 operations and finite multiplies read only part of
+each bank, and power missed its target by 0.08 mW. The RTL change was read
 before its layout by a separate review that had no part in writing it. The review ran every unit bench and bench run,
 a bench that ran the release 1.2 RTL beside the change on the same random traffic (128 runs, 2.87 million results,
 both formats, specials, subnormal, overflow and clamp results, compares, multiplies at up to 77% of issues, pair and
