@@ -48,7 +48,8 @@ The whole sign-off run ``signoff-1.3c`` on commit ``6a67693``, from a clean clon
 SIGNOFF PASS with 30 checks, the power goal met. Two earlier runs did not pass: ``signoff-1.3`` stopped at the
 floorplan check, where a netlist 1,000 cells larger missed the utilization window, and ``signoff-1.3b`` missed the
 hold goal by 0.2 ps on input paths, which the ECO rounds now time as sign-off does (run record "Sign-off of release
-1.3").
+1.3"). The release run ``release-1.3`` on commit ``362a6fb``, the release, repeated the recorded figures (25 of 25)
+and passed 31 checks with nothing open, so release 1.3 is signed off.
 
 .. list-table::
    :header-rows: 1

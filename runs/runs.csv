@@ -69,3 +69,5 @@ signoff-1.3b,2026-12-21,691bb5a,sign-off,73.5,0.0,7.8,1,0,6152.8,"SIGNOFF FAIL w
 r13-8,2026-12-21,c7e80ed,final layout,65.9,0.0,10.7,1,0,6154.3,"release 1.3 layout: ECO rounds read the constraints again on the extracted wires and aim 4 ps more hold from clk to aclk; 775 hold cells, 21.554 mW in the power breakdown; sign-off's slack check alone: setup +73.5 ps, hold +9.4 ps"
 signoff-1.3c,2026-12-21,6a67693,sign-off,73.5,0.0,9.4,1,0,6154.2,"SIGNOFF PASS with --record from a clean clone on the r13-8 layout: 30 checks passed, power 21.426 mW (goal at most 21.8), setup +73.5 ps at SS, hold +9.4 ps at FF, IR drop 1.40% and 1.27%; make signoff in 56 minutes"
 ci-1.3,2026-12-21,6a67693,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,407 s, beside run signoff-1.3c"
+ci-1.3b,2026-12-21,797893f,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,507 s, beside run release-1.3"
+release-1.3,2026-12-21,362a6fb,sign-off with the release bars,73.5,0.0,9.4,1,0,6154.2,"SIGNOFF PASS with --release on a clean clone: 31 checks passed (record 25 of 25, rebuilt 11 of 11, frozen 4 of 4, goals 14 of 14), nothing open; make signoff in 59 minutes"
