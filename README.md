@@ -33,14 +33,14 @@ folder.
 The clock gates of the add path, open in 98% of the workload's cycles, and of the writeback decode are split by the
 operations that read each register bank: the operand and result digits 16 to 33 are clocked for decimal128 operations
 alone and read as zero behind decimal64 ones, the add path's coefficients skip finite multiplies, and the decode
-fields load only on writes of their half (the specification's section Clocks and modes). The power fell from 21.88 mW
+fields load only on writes of their half (Longspur-DFU Specification, section Clocks and modes). The power fell from 21.88 mW
 to 21.43 mW in sign-off. Every input is now buffered at its pin, and the ECO rounds time the port budgets as sign-off
 does. The pins, pin order and outline are those of releases 1.0 to 1.2 (sign-off's frozen check, against the
 committed `flow/dfu_pins.def`), and the abstract is byte-equal to release 1.1's.
 
 **Open:** the equivalence checker could not decide the sequential equivalence of the outputs with release 1.2's RTL,
 so `make equivalence-release` fails; a comparison by simulation (`make release-lockstep`, 1.04 million results, no
-difference) stands in for it. `doc/release_notes.rst` lists this and every other open item.
+difference) stands in for it. The Longspur-DFU Release Notes list this and every other open item.
 
 ## Targets and measured results
 
@@ -78,10 +78,9 @@ The bench figures come from the whole sign-off run `signoff-1.3c`, which passed 
 (1,127 of 1,127 lines and 424 of 424 branches), gatesim, mutants (28 of 30 and 20 of 20, the same two survivors as
 every release since 1.0), rtl, equiv, frozen, rebuilt (the committed hand-off views and pins) and faults; lock had no
 locked copy to compare with in the clean clone, and `signoff lock` passes in the working tree. The runs and their
-records are in `runs/` (the sign-off runs in `runs/2026-12-21-signoff-1.3.rst`, the release run in
-`runs/2026-12-21-release-1.3.rst`, the layout work and release 1.2 against 1.3 in
-`runs/2026-12-21-release-1.3-layout.rst`), the verification in `doc/verification.rst`, and open items in
-`doc/release_notes.rst`.
+records are in `runs/` (the run records "Sign-off of release 1.3", "Release run of release 1.3" and, for the layout
+work and release 1.2 against 1.3, "Release 1.3: clock gates split by format and class"), the verification in the
+Longspur-DFU Verification document, and open items in the Longspur-DFU Release Notes.
 
 ## Building and testing
 
