@@ -8,6 +8,23 @@ endif
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 
+# speed grades (specification, Speed grades): the core period in ps that the functional SDC reads from the mode
+# variable CLK_PERIOD_PS, and each register file macro's power in mW at that clock. The one layout is closed at the
+# 1.08 GHz grade and signed off at both; synthesis keeps the 960 MHz target, which holds the starting utilization in
+# the floorplan's 46% window. GRADE picks the grade of the analyses that take one (bench period, power breakdown).
+GRADES = 1080 960
+CLK_PERIOD_PS_1080 = 925.926
+CLK_PERIOD_PS_960 = 1041.667
+MACRO_MW_1080 = 2.25
+MACRO_MW_960 = 2
+LAYOUT_GRADE ?= 1080
+SYNTH_GRADE ?= 960
+GRADE ?= $(LAYOUT_GRADE)
+CLK_PERIOD_PS := $(CLK_PERIOD_PS_$(LAYOUT_GRADE))
+SYNTH_CLK_PERIOD_PS := $(CLK_PERIOD_PS_$(SYNTH_GRADE))
+GRADE_PERIOD_NS = $(shell python3 -c 'print(round($(CLK_PERIOD_PS_$(GRADE)) / 1000, 6))')
+export CLK_PERIOD_PS
+
 # kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -84,19 +101,19 @@ $(MACRO_LIB): $(MACRO_LIB_SOURCE) scripts/macro_liberty.py
 synth: $(BUILD_DIR)/1_synth.v
 
 $(STAMPS)/1_synth: FORCE
-	@STAMP_SETTINGS="$(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(DESIGN_TOP)" $(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) \
+	@STAMP_SETTINGS="$(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(DESIGN_TOP) $(SYNTH_CLK_PERIOD_PS)" $(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) \
 	  tools/tools.mk $(MACRO_LIB_SOURCE) scripts/macro_liberty.py
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/1_synth $(MACRO_LIB)
 	@mkdir -p $(BUILD_DIR)/synth
-	SYNTH_OUT_DIR=$(BUILD_DIR)/synth $(LOGGED) $(LOGS)/1_synth.log $(synthesize)
+	CLK_PERIOD_PS=$(SYNTH_CLK_PERIOD_PS) SYNTH_OUT_DIR=$(BUILD_DIR)/synth $(LOGGED) $(LOGS)/1_synth.log $(synthesize)
 	cp $(BUILD_DIR)/synth/synth.v $@
 	@cat $(BUILD_DIR)/synth/synth_counts.txt
 
 # layout stages: each reads the database of the one before and writes its own database and DEF
 define stage
 $(STAMPS)/$(1): $(2) FORCE
-	@STAMP_SETTINGS="$(3) $(PNR_DONT_USE) $(SLOW_LIBS)" $(STAMP) $$@ $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/$(4) $(2) $(FUNC_SDC) tools/tools.mk $(MACRO_LIB) \
+	@STAMP_SETTINGS="$(3) $(PNR_DONT_USE) $(SLOW_LIBS) $(CLK_PERIOD_PS)" $(STAMP) $$@ $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/$(4) $(2) $(FUNC_SDC) tools/tools.mk $(MACRO_LIB) \
 	  $(STAGE_INPUTS_$(1))
 
 $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1) $(MACRO_LIB)
@@ -133,7 +150,7 @@ place: $(BUILD_DIR)/3_3_detail_place.odb
 timing-placed: $(REPORTS)/timing_placed.txt
 
 $(STAMPS)/timing_placed: $(BUILD_DIR)/3_3_detail_place.odb FORCE
-	@$(STAMP) $@ $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/timing.tcl $(BUILD_DIR)/3_3_detail_place.odb $(FUNC_SDC) $(SHIFT_SDC)
+	@STAMP_SETTINGS="$(CLK_PERIOD_PS)" $(STAMP) $@ $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/timing.tcl $(BUILD_DIR)/3_3_detail_place.odb $(FUNC_SDC) $(SHIFT_SDC)
 
 $(REPORTS)/timing_placed_%.summary: $(STAMPS)/timing_placed
 	@mkdir -p $(REPORTS)
@@ -311,7 +328,7 @@ export CLOCK_TRUNK_CELL CLOCK_TRUNK_BUFFERS CLOCK_TRUNK_WIDTH CLOCK_TRUNK_SPACIN
 
 define late_stage
 $(STAMPS)/$(1): $(2) $(5) FORCE
-	@STAMP_SETTINGS="$(3) $(6) $(PNR_DONT_USE) $(SLOW_LIBS) $(FAST_LIBS)" $(STAMP) $$@ $(FLOW_DIR)/corners.tcl \
+	@STAMP_SETTINGS="$(3) $(6) $(PNR_DONT_USE) $(SLOW_LIBS) $(FAST_LIBS) $(CLK_PERIOD_PS)" $(STAMP) $$@ $(FLOW_DIR)/corners.tcl \
 	  $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/hold_recover.tcl $(FLOW_DIR)/$(4) $(2) $(5) $(FUNC_SDC) \
 	  $(SHIFT_SDC) tools/tools.mk \
 	  $(LAYOUT_HOOKS) $(MACRO_LIB)
@@ -554,7 +571,7 @@ bench: $(foreach run,$(BENCH_RUNS),$(BUILD_DIR)/bench/$(run).log)
 
 $(BUILD_DIR)/bench/%.log: FORCE
 	@mkdir -p $(dir $@)
-	$(call simulate_rtl,dfu_tb,$(RTL_MODELS) $(RTL_FILES) tb/dfu_tb.sv,+test=$* +period_ns=1.041667) > $@ 2>&1 \
+	$(call simulate_rtl,dfu_tb,$(RTL_MODELS) $(RTL_FILES) tb/dfu_tb.sv,+test=$* +period_ns=$(GRADE_PERIOD_NS)) > $@ 2>&1 \
 	  || { tail -n 5 $@; exit 1; }
 	@tail -n 1 $@ | grep -qx 'BENCH PASS' || { tail -n 5 $@; exit 1; }
 	@echo "bench $*: BENCH PASS"
@@ -610,11 +627,10 @@ ci: docs
 	wait $$checks_pid; checks=$$?; \
 	cat $(CI_FUNCTION_LOG); \
 	test $$flow -eq 0 && test $$checks -eq 0
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_3_detail_place.def
+	for name in $(SIGNOFF_NAMES); do signoff run signoff/$$name.toml --early $(BUILD_DIR)/3_3_detail_place.def || exit 1; done
 
 # the whole sign-off from a clean checkout: every layout stage to GDS with its ECO stage, the hand-off views, the
 # command itself and the project's own checks on the final layout
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 # --record writes the run's figures to runs/signoff.csv, for a run whose figures are to be committed
 SIGNOFF_FLAGS ?=
 .PHONY: layout
@@ -623,36 +639,50 @@ layout:
 	  hold-cells $(BUILD_DIR)/frozen_pins.def
 	$(MAKE) scan-shift-final scan-capture slvt-share PLACED_DEF=$(BUILD_DIR)/final.def CHECKS_DIR=$(BUILD_DIR)/checks-final
 
+# both grades' configurations on the one layout, side by side; SIGNOFF_NAMES=dfu_1080 runs one. --record writes the
+# figures of each configuration under its own name, and two runs that write runs/signoff.csv at once could lose a row,
+# so a record run takes one configuration at a time
+SIGNOFF_NAMES ?= dfu dfu_1080
+SIGNOFF_SIDE_BY_SIDE = $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,$(words $(SIGNOFF_NAMES)))
+.PHONY: $(addprefix signoff-,$(SIGNOFF_NAMES))
 signoff: layout
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	@mkdir -p build/signoff
+	$(MAKE) -j $(SIGNOFF_SIDE_BY_SIDE) $(addprefix signoff-,$(SIGNOFF_NAMES))
+
+$(addprefix signoff-,$(SIGNOFF_NAMES)): signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1; \
+	  status=$$?; cat build/signoff/$*.log; exit $$status
 
 # power of a routed layout at the typical corner in mode func, with the activity of the bench's workload run on its
 # final netlist; POWER_LAYOUT_DIR points it at the final layout of another build folder
 POWER_LAYOUT_DIR ?= $(BUILD_DIR)
-POWER_DIR = $(BUILD_DIR)/power
+# each grade but the layout's has its own folder and reports, with the suffix _GRADE
+POWER_SUFFIX = $(if $(filter $(LAYOUT_GRADE),$(GRADE)),,_$(GRADE))
+POWER_DIR = $(BUILD_DIR)/power$(POWER_SUFFIX)
 POWER_ACTIVITY ?= $(POWER_DIR)/activity.saif
 POWER_SCOPE ?= dfu_tb/dut/core
 POWER_TEST ?= workload
-POWER_PERIOD_NS ?= 1.041667
-# each register file macro at the specification's figure (Longspur-DFU Specification, section Power grid)
-POWER_MACRO_MW ?= 2
+POWER_PERIOD_NS ?= $(GRADE_PERIOD_NS)
+# each register file macro at the specification's figure for the grade (Longspur-DFU Specification, sections Power grid
+# and Speed grades)
+POWER_MACRO_MW ?= $(MACRO_MW_$(GRADE))
 POWER_UNANNOTATED_PCT ?= 1
 TYPICAL_CELL_LIBS = $(foreach kind,SIMPLE AO OA INVBUF,$(foreach vt,LVT SLVT RVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_TT_nldm_2*.lib.gz))) \
   $(foreach vt,LVT SLVT RVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 .PHONY: power-breakdown
-power-breakdown: $(REPORTS)/power_breakdown.txt
+power-breakdown: $(REPORTS)/power_breakdown$(POWER_SUFFIX).txt
 
 # this tree's own final layout is built first, another folder's is taken as it stands
 POWER_LAYOUT_BUILT = $(if $(filter $(BUILD_DIR),$(POWER_LAYOUT_DIR)),$(BUILD_DIR)/final.def $(BUILD_DIR)/final.odb)
-$(STAMPS)/power_netlist $(STAMPS)/power_analysis: $(POWER_LAYOUT_BUILT)
+$(STAMPS)/power_netlist$(POWER_SUFFIX) $(STAMPS)/power_analysis$(POWER_SUFFIX): $(POWER_LAYOUT_BUILT)
 
-$(STAMPS)/power_netlist: FORCE
+$(STAMPS)/power_netlist$(POWER_SUFFIX): FORCE
 	@STAMP_SETTINGS="$(POWER_LAYOUT_DIR)" $(STAMP) $@ $(POWER_LAYOUT_DIR)/final.def scripts/def_netlist.tcl
 
-$(POWER_DIR)/$(DESIGN)_final.v: $(STAMPS)/power_netlist
+$(POWER_DIR)/$(DESIGN)_final.v: $(STAMPS)/power_netlist$(POWER_SUFFIX)
 	@mkdir -p $(POWER_DIR)
 	NETLIST_LEFS="$(TECH_LEF) $(CELL_LEFS)" NETLIST_DEF=$(POWER_LAYOUT_DIR)/final.def NETLIST_OUT=$@ \
-	  $(LOGGED) $(LOGS)/power_netlist.log $(call layout,scripts/def_netlist.tcl)
+	  $(LOGGED) $(LOGS)/power_netlist$(POWER_SUFFIX).log $(call layout,scripts/def_netlist.tcl)
 
 $(POWER_DIR)/simulation.f: $(POWER_DIR)/$(DESIGN)_final.v scripts/power_breakdown.py scripts/cell_models.py $(MACRO_MODELS)
 	python3 scripts/power_breakdown.py prepare --netlist $< --top $(DESIGN_TOP) --hold scan_en scan_in scan_out \
@@ -661,32 +691,32 @@ $(POWER_DIR)/simulation.f: $(POWER_DIR)/$(DESIGN)_final.v scripts/power_breakdow
 	  --filelist $@
 
 # the file list names the netlist and models by path, so their content goes into the stamp too
-$(STAMPS)/power_simulation: $(POWER_DIR)/simulation.f FORCE
+$(STAMPS)/power_simulation$(POWER_SUFFIX): $(POWER_DIR)/simulation.f FORCE
 	@STAMP_SETTINGS="$(POWER_TEST) $(POWER_PERIOD_NS) $(POWER_SCOPE)" $(STAMP) $@ $< $(shell cat $< 2>/dev/null) \
 	  $(MACRO_MODELS) tools/sim.mk
 
 # the bench must pass on the netlist, or its activity is not the workload's
-$(POWER_DIR)/simulation.log: $(STAMPS)/power_simulation
+$(POWER_DIR)/simulation.log: $(STAMPS)/power_simulation$(POWER_SUFFIX)
 	$(call simulate_trace,dfu_tb,$(POWER_DIR)/simulation.f,$(POWER_DIR)/activity.saif,$(subst /,.,$(POWER_SCOPE)),\
 	  +test=$(POWER_TEST) +period_ns=$(POWER_PERIOD_NS)) > $@ 2>&1 || { tail -n 5 $@; exit 1; }
 	@tail -n 1 $@ | grep -qx 'BENCH PASS' || { tail -n 5 $@; exit 1; }
 
 # POWER_ACTIVITY may name the activity of another run, so the analysis follows the content of the file it reads
-$(STAMPS)/power_analysis: $(POWER_DIR)/simulation.log $(MACRO_LIB) FORCE
-	@STAMP_SETTINGS="$(POWER_SCOPE) $(TYPICAL_CELL_LIBS)" $(STAMP) $@ $(POWER_ACTIVITY) $(POWER_LAYOUT_DIR)/final.odb \
+$(STAMPS)/power_analysis$(POWER_SUFFIX): $(POWER_DIR)/simulation.log $(MACRO_LIB) FORCE
+	@STAMP_SETTINGS="$(POWER_SCOPE) $(TYPICAL_CELL_LIBS) $(CLK_PERIOD_PS_$(GRADE))" $(STAMP) $@ $(POWER_ACTIVITY) $(POWER_LAYOUT_DIR)/final.odb \
 	  $(FLOW_DIR)/power_breakdown.tcl $(FLOW_DIR)/corners.tcl $(MACRO_LIB) $(FUNC_SDC)
 
-$(POWER_DIR)/tables/instances.tsv: $(STAMPS)/power_analysis
-	rm -f $(REPORTS)/power_breakdown.txt $(REPORTS)/power_gates.tsv
-	CORNERS=typical TYPICAL_LIBS="$(TYPICAL_CELL_LIBS) $(MACRO_LIB)" POWER_DB=$(POWER_LAYOUT_DIR)/final.odb \
+$(POWER_DIR)/tables/instances.tsv: $(STAMPS)/power_analysis$(POWER_SUFFIX)
+	rm -f $(REPORTS)/power_breakdown$(POWER_SUFFIX).txt $(REPORTS)/power_gates$(POWER_SUFFIX).tsv
+	CLK_PERIOD_PS=$(CLK_PERIOD_PS_$(GRADE)) CORNERS=typical TYPICAL_LIBS="$(TYPICAL_CELL_LIBS) $(MACRO_LIB)" POWER_DB=$(POWER_LAYOUT_DIR)/final.odb \
 	  POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SCOPE=$(POWER_SCOPE) POWER_TABLES=$(dir $@) \
-	  $(LOGGED) $(LOGS)/power_analysis.log $(call layout,$(FLOW_DIR)/power_breakdown.tcl)
+	  $(LOGGED) $(LOGS)/power_analysis$(POWER_SUFFIX).log $(call layout,$(FLOW_DIR)/power_breakdown.tcl)
 
-$(REPORTS)/power_breakdown.txt $(REPORTS)/power_gates.tsv &: $(POWER_DIR)/tables/instances.tsv scripts/power_breakdown.py
+$(REPORTS)/power_breakdown$(POWER_SUFFIX).txt $(REPORTS)/power_gates$(POWER_SUFFIX).tsv &: $(POWER_DIR)/tables/instances.tsv scripts/power_breakdown.py
 	@mkdir -p $(REPORTS)
 	python3 scripts/power_breakdown.py report --design $(DESIGN) --tables $(dir $<) --activity $(POWER_ACTIVITY) \
 	  --scope $(POWER_SCOPE) --macro-mw $(POWER_MACRO_MW) --unannotated-limit $(POWER_UNANNOTATED_PCT) \
-	  --output $(REPORTS)/power_breakdown.txt --gates $(REPORTS)/power_gates.tsv
+	  --output $(REPORTS)/power_breakdown$(POWER_SUFFIX).txt --gates $(REPORTS)/power_gates$(POWER_SUFFIX).tsv
 
 # enable duty of register slices of the gates that are open in most cycles, counted by a monitor beside the bench's
 # workload run on the RTL, and the clock power of each slice in the power tables of SLICE_POWER_DIR's final layout
@@ -701,7 +731,7 @@ gate-slices: $(REPORTS)/gate_slices.txt
 $(SLICE_DIR)/workload.log: FORCE
 	@mkdir -p $(dir $@)
 	$(call simulate_rtl,dfu_tb gate_slices_monitor,$(RTL_MODELS) $(RTL_FILES) tb/dfu_tb.sv $(SLICE_MONITOR),\
-	  +test=workload +period_ns=1.041667) > $@ 2>&1 || { tail -n 5 $@; exit 1; }
+	  +test=workload +period_ns=$(GRADE_PERIOD_NS)) > $@ 2>&1 || { tail -n 5 $@; exit 1; }
 
 $(REPORTS)/gate_slices.txt $(REPORTS)/gate_slices.tsv &: $(SLICE_DIR)/workload.log $(SLICE_POWER_DIR)/reports/power_gates.tsv \
   $(SLICE_TABLES)/instances.tsv scripts/gate_slices.py scripts/power_breakdown.py

@@ -1,8 +1,14 @@
 source /opt/signoff/sdc.tcl
 
-# clocks
-create_clock -name clk -period 1041.667 -waveform {0 520.833} [get_ports clk]
-create_clock -name aclk -period 2083.333 -waveform {0 1041.667} [get_ports aclk]
+# clocks: the core period in ps comes from the mode variable CLK_PERIOD_PS, 1041.667 for the 960 MHz grade and
+# 925.926 for the 1.08 GHz grade (specification, Speed grades); aclk is the core clock divided by two
+if {![info exists ::env(CLK_PERIOD_PS)] || ![string is double -strict $::env(CLK_PERIOD_PS)]} {
+  error "func.sdc: the mode variable CLK_PERIOD_PS (core period in ps) is not set to a number"
+}
+set clk_period $::env(CLK_PERIOD_PS)
+set aclk_period [expr {2.0 * $clk_period}]
+create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2.0}]] [get_ports clk]
+create_clock -name aclk -period $aclk_period -waveform [list 0 [expr {$aclk_period / 2.0}]] [get_ports aclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
