@@ -188,7 +188,7 @@ $(BUILD_DIR)/equivalence/pass: $(STAMPS)/equivalence
 
 # the ports of the working tree against those of a release's RTL, in every cycle after both resets, with the release's
 # files as its own design.json lists them
-RELEASE_GOLDEN ?= 8bbe4c4
+RELEASE_GOLDEN ?= 362a6fb
 RELEASE_DIR = $(BUILD_DIR)/release
 .PHONY: equivalence-release
 equivalence-release: $(BUILD_DIR)/1_synth.v $(MACRO_LIB)
@@ -206,7 +206,7 @@ equivalence-release: $(BUILD_DIR)/1_synth.v $(MACRO_LIB)
 # traffic that no longer reaches every case
 LOCKSTEP_DIR = $(BUILD_DIR)/release-lockstep
 LOCKSTEP_BENCH = tests/release/dfu_release_tb.sv
-LOCKSTEP_PREFIX = v12_
+LOCKSTEP_PREFIX = released_
 LOCKSTEP_CYCLES ?= 40000
 LOCKSTEP_SEEDS ?= 1 2 3 4
 LOCKSTEP_SETTINGS = mixed specials edges multiply-low multiply-high writeback halves resets resets-unknown

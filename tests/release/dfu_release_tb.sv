@@ -31,7 +31,7 @@ module dfu_release_tb;
   logic [31:0]  rdata [2];
   logic [11:0]  scan_out [2];
 
-  v12_dfu golden (.clk, .aclk, .rst_n, .s_axi_aresetn, .iss_valid, .iss_op, .iss_rm, .iss_src_a, .iss_src_b,
+  released_dfu golden (.clk, .aclk, .rst_n, .s_axi_aresetn, .iss_valid, .iss_op, .iss_rm, .iss_src_a, .iss_src_b,
     .iss_dst, .wb_en, .wb_tag, .wb_data, .res_valid(res_valid[0]), .res_tag(res_tag[0]), .res_data(res_data[0]),
     .res_flags(res_flags[0]), .chk_valid(chk_valid[0]), .chk_err(chk_err[0]), .chk_tag(chk_tag[0]),
     .s_axi_awaddr, .s_axi_awvalid, .s_axi_awready(awready[0]), .s_axi_wdata, .s_axi_wstrb, .s_axi_wvalid,
