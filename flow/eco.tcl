@@ -31,6 +31,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN)
 repair_hold $::env(HOLD_CROSSING_EXTRA)
+recover_power
 detailed_placement
 
 # In the first round, hold cells with slack to spare on the extracted wires, once the new cells stand where they will

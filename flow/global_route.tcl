@@ -17,6 +17,7 @@ detailed_placement
 source $::env(FLOW_DIR)/hold_recover.tcl
 recover_hold_cells $::env(HOLD_MARGIN) $::env(HOLD_RECOVERY_GUARD) $::env(HOLD_DELAY_CELLS) $::env(SETUP_MARGIN)
 detailed_placement
+recover_power
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repaired.rpt
