@@ -719,6 +719,9 @@ Clocks and modes
      - 2083.333 ps (480 MHz)
      - 10 ns
 
+The table gives the 960 MHz grade. In the 1.08 GHz grade the functional periods are 925.926 ps and 1851.852 ps
+(section Speed grades).
+
 ``aclk`` is a synchronous divide-by-two of the core clock, made at the core's clock tap, and every rising edge of
 ``aclk`` coincides with a rising edge of ``clk``. Both clocks are created on their own ports with aligned waveforms,
 and paths between them are ordinary timed paths with no synchronizer and no clock group. There are no asynchronous
@@ -767,8 +770,8 @@ class or format, or the registered half-enables of a writeback.
 A held bank keeps its last value. A decimal64 operand decodes digits 16 to 33 as zero and a decimal64 result leaves
 them zero, and assertions in the RTL check both, so the masks change no value. A multiply with a NaN or infinite
 operand clocks the add path's banks as before, because a NaN payload passes through them. Every output therefore
-carries the same value as in release 1.2 in every cycle, which the verification plan's sequential equivalence check
-covers.
+carries the same value as in release 1.2 in every cycle. The release comparison in simulation checks this (Longspur-DFU
+Verification, section Release comparison); the sequential equivalence proof against release 1.2 ended undecided.
 
 
 Scan
@@ -1084,6 +1087,77 @@ adds to the cells of the ones before, so a scripted round takes out or shrinks t
 aim without them. The block is to need fewer than 1,000 hold cells, counted as the cells that hold repair put in and
 the port buffers that it made into delay cells (release 1.1: 2,063 counted so).
 
+
+Speed grades
+------------
+
+The block is built in two speed grades from one layout. The 960 MHz grade is the one that the sections above describe.
+The 1.08 GHz grade serves a core that pairs the unit with DDR5-7200, whose memory controller runs at 1.8 GHz; the core
+clock is locked 3:5 to it. Function, ports, pins, pin order, outline and every latency and rate in cycles are the same
+in both grades: 12 cycles for every result, the check flag 2 cycles after its result, and one addition and one
+multiplication issued per cycle at D = 16. No pipeline stage is added for the faster grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Item
+     - 960 MHz grade
+     - 1.08 GHz grade
+     - Source
+   * - Core clock period (clk)
+     - 1041.667 ps
+     - 925.926 ps
+     - target
+   * - AXI4-Lite clock period (aclk, clk divided by two)
+     - 2083.333 ps
+     - 1851.852 ps
+     - target
+   * - Shift period, both clocks
+     - 10 ns
+     - 10 ns
+     - target
+   * - Setup and hold uncertainty
+     - 30 ps and 10 ps
+     - 30 ps and 10 ps
+     - target
+   * - Power at the typical corner, workload at the grade's clock
+     - at most 21.8 mW
+     - at most 24.4 mW
+     - target
+   * - Each register file macro
+     - 2 mW
+     - 2.25 mW
+     - 2 mW scaled by frequency
+   * - Setup slack at SS, hold slack at FF
+     - at least 40 ps and 8 ps
+     - at least 20 ps and 8 ps
+     - project margins
+
+Each mode has one SDC for both grades. The functional SDC takes the core period in ps from the mode variable
+``CLK_PERIOD_PS`` and derives ``aclk`` from it, and stops with an error when the variable is not set, so a grade is
+never timed at a default period. Sign-off runs under one configuration for each grade, each with its own design
+description, so that the testbench and the power workload run at the grade's period and each grade's figures are
+recorded under its own name. The layout is closed at 1.08 GHz and signed off under both configurations.
+
+The port budgets of the 1.08 GHz grade are those of the 960 MHz grade in ps (issue 470, writeback 570, result 520,
+check flag 420 and AXI4-Lite 830 ps), because the paths outside the block are mostly clock-to-output and wire across
+the core, which do not shrink with the clock. Scaled with the period they would give the top level 51.5 to 91.1 ps
+less for no gain inside the block. The time left inside the block for each interface is therefore 115.7 ps (clk) or
+231.5 ps (aclk) shorter than in the table of port budgets above.
+
+The power budget of the 1.08 GHz grade keeps the energy of an operation. Dynamic power scales with the clock and
+leakage does not, so with a leakage of L mW the 960 MHz budget maps to (21.8 - L) x 1080 / 960 + L. For L up to 1 mW
+(release 1.3 leaked 0.58 mW) that is at least 24.4 mW, so a layout that draws at most 24.4 mW at 1.08 GHz also
+draws at most 21.8 mW at 960 MHz. Scaling the whole 21.8 mW would give 24.5 mW, and a layout at that figure with
+release 1.3's leakage would draw 21.84 mW at 960 MHz, over that grade's budget. The macros' 2 mW each is scaled by
+frequency to 2.25 mW.
+
+The layout is also the 960 MHz block, so its starting utilization stays in the floorplan check's 46% window. The
+synthesis target is the 960 MHz period, which gives the netlist of release 1.3 (6,261.1 um2 synthesized, 46.46% of
+the frozen core). Synthesis at the 1.08 GHz period gave 6,289.5 um2, outside the window. The area that the faster
+grade needs goes into sizing, threshold voltage and buffering after synthesis, in the room that the 46% start leaves,
+and an RTL change that adds area must be paid for by area saved elsewhere.
 
 Known gaps
 ==========
