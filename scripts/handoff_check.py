@@ -594,6 +594,18 @@ def timing(report, args, views, libraries):
             stream.write(header + "\n".join(flat_lines) + "\n")
 
 
+def allow_entries(path):
+    # the [[allow]] lists of a sign-off configuration and of the files it includes, which paths from the project's
+    # root name
+    with open(path, "rb") as stream:
+        config = tomllib.load(stream)
+    entries = list(config.get("allow", []))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        entries += allow_entries(name)
+    return entries
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="folder of the LEF, Liberty and SDC views")
@@ -628,10 +640,8 @@ def main():
         report.fail(f"no {args.sta} on the path")
 
     try:
-        with open(args.signoff_config, "rb") as stream:
-            config = tomllib.load(stream)
-        allowed = {name for entry in config.get("allow", []) if entry.get("what") in ("unread_input", "constant_output")
-                   for name in entry.get("names", [])}
+        allowed = {name for entry in allow_entries(args.signoff_config)
+                   if entry.get("what") in ("unread_input", "constant_output") for name in entry.get("names", [])}
     except (OSError, tomllib.TOMLDecodeError) as error:
         report.fail(f"config: {error}")
         allowed = set()
