@@ -29,13 +29,14 @@ The GDS, the netlist and the SPEF are not committed: ``handoff/dfu.manifest`` gi
      - abstract: the die outline, the signal pins, VDD and VSS on their M9 straps, and obstructions over the whole die
        on M1 to M9
    * - dfu_func_slow.lib, dfu_func_fast.lib
-     - timing models of the functional mode (``scan_en`` at 0) at SS (0.63 V, 100 C) and FF
+     - timing models of the functional mode (``scan_en`` at 0) at SS (0.63 V, 100 C) and FF, for both speed grades
    * - dfu_shift_slow.lib, dfu_shift_fast.lib
      - timing models of scan shift (``scan_en`` free, both clocks at 100 MHz), so that the top can time its scan
        connections
-   * - dfu_func.sdc, dfu_shift.sdc
-     - the constraints of each mode as the layout was closed against them; they name internal register pins and so
-       serve with the netlist only
+   * - dfu_func_1080.sdc, dfu_func_960.sdc, dfu_shift.sdc
+     - the constraints of each mode as the layout was closed against them, those of the functional mode at the core
+       period of each speed grade (925.926 ps and 1,041.667 ps); they name internal register pins and so serve with
+       the netlist only
    * - dfu.v (manifest)
      - the final netlist without fill and tap cells
    * - dfu.spef (manifest)
@@ -46,7 +47,9 @@ The GDS, the netlist and the SPEF are not committed: ``handoff/dfu.manifest`` gi
      - the flat timing of the wrapper that the hand-off check compares the Liberty views with
 
 Each timing view was written in a session with that corner alone, from constraints without a driving cell on the
-inputs, so the top's own drivers are not counted twice. The clock pins carry the block's insertion delay as clock tree
+inputs, so the top's own drivers are not counted twice. A timing model holds delays and checks, not the period, so one
+functional view at each corner serves both speed grades. Written at either period from the layout of run ``r20-1``,
+the views differed only in the rounding of the minimum period arc of ``clk``, by less than 0.0001 ps. The clock pins carry the block's insertion delay as clock tree
 path arcs. The cell area is the die's, 14,035.291 um2, and the leakage is the block's own at that corner
 (1,074 uW at SS, 552 uW at FF, from the layout of release 1.2). Every pin is related to VDD and VSS.
 
@@ -56,9 +59,10 @@ and in hold.
 
 ``make handoff-check`` (which ``make signoff`` runs) reads the views as the top would. It holds the abstract to the
 die, to the pin edges and to the pin shapes of the DEF and the GDS, and times ``tests/handoff/dfu_wrapper.v``, a
-register of the top at every port, through each Liberty view against the flat netlist with its SPEF. The budgets are
-those of the Specification, and the view must come within 15 ps of the flat setup slack and 5 ps of the flat hold slack
-for each port class. On the final layout of release 1.2 every class agrees within 3.3 ps, the largest being the AXI
+register of the top at every port, through each Liberty view against the flat netlist with its SPEF, in the functional
+mode at the core period of each speed grade. The budgets are those of the Specification, and the view must come within
+15 ps of the flat setup slack and 5 ps of the flat hold slack for each port class. It also holds each grade's
+functional constraints to that grade's period. On the final layout of release 1.2 every class agrees within 3.3 ps, the largest being the AXI
 inputs' hold at SS, where the view is 3.3 ps more pessimistic (release 1.1 had the AXI inputs' setup 9.4 ps more
 pessimistic in the view at SS).
 

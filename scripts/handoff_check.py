@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Check the hand-off views as the core's top level reads them: the abstract against the interface's pin rules, the
-layout and the database, the timing views for completeness, and the timing views against the flat netlist in a
-wrapper that puts a top-level register at every port."""
+layout and the database, the constraints and timing views for completeness, and the timing views against the flat
+netlist in a wrapper that puts a top-level register at every port, in mode func at every speed grade's period."""
 import argparse
 import concurrent.futures
 import fnmatch
@@ -27,6 +27,7 @@ BLOCKED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYER = "M9"
 MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
+NO_GRADE = "-"
 CLOCKS = ["clk", "aclk"]
 EPSILON_UM = 0.0005
 
@@ -159,13 +160,50 @@ def clock_arrivals(library):
     return arrivals
 
 
-def held_ports(sdc_path):
+def read_sdc(sdc_path):
+    # the ports held by case analysis, and the period of each clock in ps
     held = set()
+    periods = {}
     with open(sdc_path) as stream:
         for line in stream:
             match = re.match(r"set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^}\]]+)\}?\]", line)
             if match:
                 held.update(match.group(1).split())
+            if line.startswith("create_clock"):
+                name = re.search(r"-name\s+(\S+)", line)
+                period = re.search(r"-period\s+(\S+)", line)
+                if not name or not period:
+                    raise ValueError(f"unparsed clock: {line.rstrip()}")
+                periods[name.group(1)] = float(period.group(1))
+    return held, periods
+
+
+def check_sdcs(report, args, grades):
+    # the functional constraints of each grade at its own period, and the ports that each mode holds
+    held = {}
+    func_held = []
+    for grade, period in grades:
+        label = f"{args.design}_func_{grade}.sdc"
+        try:
+            ports, periods = read_sdc(os.path.join(args.views, label))
+        except (OSError, ValueError) as error:
+            report.fail(f"{label}: cannot be read ({error})")
+            continue
+        func_held.append(ports)
+        wanted = {"clk": float(period), "aclk": 2 * float(period)}
+        report.check(periods.keys() == wanted.keys()
+                     and all(abs(periods[clock] - value) < 0.001 for clock, value in wanted.items()),
+                     f"{label}: clocks at the {grade} grade's period, "
+                     + ", ".join(f"{clock} {value:.3f} ps" for clock, value in sorted(periods.items(), reverse=True)))
+    if func_held:
+        held["func"] = set().union(*func_held)
+        report.check(all(ports == func_held[0] for ports in func_held),
+                     f"sdc func: every grade holds {', '.join(sorted(held['func'])) or 'no port'}")
+    label = f"{args.design}_shift.sdc"
+    try:
+        held["shift"], _ = read_sdc(os.path.join(args.views, label))
+    except (OSError, ValueError) as error:
+        report.fail(f"{label}: cannot be read ({error})")
     return held
 
 
@@ -443,7 +481,9 @@ def compare_pins(report, label, lef, other):
 # wrapper timing
 
 def run_timing(job):
-    environment = dict(os.environ, **job["environment"])
+    # the grade's period goes to the wrapper's constraints only from the job, never from the caller's environment
+    environment = {key: value for key, value in os.environ.items() if key != "CLK_PERIOD_PS"}
+    environment.update(job["environment"])
     start = time.time()
     with open(job["log"], "w") as log:
         try:
@@ -475,33 +515,44 @@ def read_flat_reference(path):
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.split()
-            if len(fields) != 7:
+            if len(fields) != 8:
                 raise ValueError(f"{path}: unparsed line {line.rstrip()}")
-            mode, corner, name, check, slack, timed, total = fields
-            figures.setdefault((mode, corner), {})[(name, check)] = (
+            mode, grade, corner, name, check, slack, timed, total = fields
+            figures.setdefault((mode, grade, corner), {})[(name, check)] = (
                 None if slack == "untimed" else float(slack), int(timed), int(total))
     return figures
 
 
-def timing(report, args, views, libraries):
+def timing_cases(grades):
+    # mode func at every grade's core period; shift runs its clocks at 100 MHz at every grade, so it is timed once
+    return [("func", grade, period) for grade, period in grades] + [("shift", NO_GRADE, None)]
+
+
+def case_name(mode, grade, corner, separator=" "):
+    return separator.join([mode, corner] if grade == NO_GRADE else [mode, grade, corner])
+
+
+def timing(report, args, views, libraries, grades):
     work = os.path.abspath(args.work)
     jobs = []
     arrivals = {}
-    for mode in MODES:
+    cases = timing_cases(grades)
+    for mode, grade, period in cases:
         for corner in CORNERS:
+            label = case_name(mode, grade, corner)
             library = libraries.get((mode, corner))
             if library is None:
-                report.fail(f"timing {mode} {corner}: no readable timing view")
+                report.fail(f"timing {label}: no readable timing view")
                 continue
             try:
                 arrivals[(mode, corner)] = clock_arrivals(library)
             except (KeyError, ValueError) as error:
-                report.fail(f"timing {mode} {corner}: {error}")
+                report.fail(f"timing {label}: {error}")
                 continue
             clock_text = " ".join(f"{clock} {value:.3f}" for clock, value in arrivals[(mode, corner)].items())
             kinds = ["view"] + (["flat"] if args.netlist else [])
             for kind in kinds:
-                name = f"{kind}_{mode}_{corner}"
+                name = f"{kind}_{case_name(mode, grade, corner, '_')}"
                 environment = {
                     "CELL_LIBS": " ".join(args.slow_libs if corner == "slow" else args.fast_libs),
                     "BLOCK_KIND": kind,
@@ -514,9 +565,12 @@ def timing(report, args, views, libraries):
                     "CLOCK_ARRIVALS": clock_text,
                     "RESULTS": os.path.join(work, f"{name}.txt"),
                 }
+                if period is not None:
+                    environment["CLK_PERIOD_PS"] = period
                 if os.path.exists(environment["RESULTS"]):
                     os.remove(environment["RESULTS"])
-                jobs.append({"name": name, "mode": mode, "corner": corner, "kind": kind, "environment": environment,
+                jobs.append({"name": name, "mode": mode, "grade": grade, "corner": corner, "kind": kind,
+                             "environment": environment,
                              "command": [args.sta, "-exit", "-no_init", "-threads", "1", os.path.abspath(args.timing_script)],
                              "log": os.path.join(work, f"{name}.log"), "timeout": args.timeout})
 
@@ -529,7 +583,7 @@ def timing(report, args, views, libraries):
                 report.fail(f"timing {job['name']}: sta ended with {status}, see {job['log']}")
                 continue
             try:
-                results[(job["kind"], job["mode"], job["corner"])] = read_results(job["environment"]["RESULTS"])
+                results[(job["kind"], job["mode"], job["grade"], job["corner"])] = read_results(job["environment"]["RESULTS"])
             except (OSError, ValueError) as error:
                 report.fail(f"timing {job['name']}: {error}")
 
@@ -545,19 +599,21 @@ def timing(report, args, views, libraries):
     lines = [
         f"# worst slack of each port class in ps, timing view against {flat_source}",
         f"# tolerance: setup {args.setup_tolerance:g} ps, hold {args.hold_tolerance:g} ps",
+        "# core period of each grade in mode func (ps): " + "; ".join(f"{grade} {period}" for grade, period in grades),
         "# clock arrivals from the views (ps): " + "; ".join(
             f"{mode} {corner} " + " ".join(f"{clock} {value:.1f}" for clock, value in clocks.items())
             for (mode, corner), clocks in arrivals.items()),
         "# sta run time (s): " + " ".join(f"{name} {value:.0f}" for name, value in sorted(seconds.items())),
-        f"{'mode':6} {'corner':6} {'class':10} {'check':5} {'view':>9} {'flat':>9} {'diff':>7} {'pins':>9} result",
+        f"{'mode':6} {'grade':5} {'corner':6} {'class':10} {'check':5} {'view':>9} {'flat':>9} {'diff':>7} {'pins':>9} result",
     ]
-    flat_lines = ["# mode corner class check slack timed pins"]
-    for mode in MODES:
+    flat_lines = ["# mode grade corner class check slack timed pins"]
+    for mode, grade, _ in cases:
         for corner in CORNERS:
-            view = results.get(("view", mode, corner))
-            flat = results.get(("flat", mode, corner))
+            label = case_name(mode, grade, corner)
+            view = results.get(("view", mode, grade, corner))
+            flat = results.get(("flat", mode, grade, corner))
             if view is None or flat is None:
-                report.fail(f"timing {mode} {corner}: {'view' if view is None else 'flat'} figures missing")
+                report.fail(f"timing {label}: {'view' if view is None else 'flat'} figures missing")
                 continue
             bad = []
             for key in sorted(set(view) | set(flat), key=lambda item: list(view).index(item) if item in view else 99):
@@ -578,12 +634,12 @@ def timing(report, args, views, libraries):
                 if not ok:
                     bad.append(f"{name} {check}")
                 show = lambda value: "untimed" if value is None else f"{value:.1f}"
-                lines.append(f"{mode:6} {corner:6} {name:10} {check:5} {show(view_slack):>9} {show(flat_slack):>9} "
+                lines.append(f"{mode:6} {grade:5} {corner:6} {name:10} {check:5} {show(view_slack):>9} {show(flat_slack):>9} "
                              f"{'' if diff is None else f'{diff:+.1f}':>7} {f'{view_timed}/{total}':>9} "
                              f"{'ok' if ok else 'OVER'}")
-                flat_lines.append(f"{mode} {corner} {name} {check} {show(flat_slack) if flat_slack is None else f'{flat_slack:.2f}'} "
-                                  f"{flat_timed} {total}")
-            report.check(not bad, f"timing {mode} {corner}: every port class within tolerance of the {flat_source}"
+                flat_lines.append(f"{mode} {grade} {corner} {name} {check} "
+                                  f"{show(flat_slack) if flat_slack is None else f'{flat_slack:.2f}'} {flat_timed} {total}")
+            report.check(not bad, f"timing {label}: every port class within tolerance of the {flat_source}"
                          + (f"; off: {', '.join(bad[:6])}" if bad else ""))
     with open(args.table, "w") as stream:
         stream.write("\n".join(lines) + "\n")
@@ -619,6 +675,8 @@ def main():
     parser.add_argument("--flat-reference", help="recorded flat figures, where no netlist is given")
     parser.add_argument("--flat-out", help="where to write the flat figures of this run")
     parser.add_argument("--flat-header", help="first line of that file")
+    parser.add_argument("--grades", nargs="+", required=True, metavar="GRADE=PERIOD",
+                        help="each speed grade with its core period in ps, for the constraints and mode func")
     parser.add_argument("--wrapper", required=True)
     parser.add_argument("--wrapper-sdc-dir", required=True)
     parser.add_argument("--timing-script", required=True)
@@ -636,6 +694,15 @@ def main():
     start = time.time()
     os.makedirs(args.work, exist_ok=True)
     report = Report()
+    # each period is kept as given, so that the wrapper's constraints read the same figure as the block's
+    grades = []
+    for text in args.grades:
+        grade, _, period = text.partition("=")
+        try:
+            float(period)
+        except ValueError:
+            parser.error(f"--grades wants GRADE=PERIOD, not {text}")
+        grades.append((grade, period))
     if shutil.which(args.sta) is None:
         report.fail(f"no {args.sta} on the path")
 
@@ -684,16 +751,11 @@ def main():
 
     libraries = {}
     if lef:
+        held = check_sdcs(report, args, grades)
         for mode in MODES:
-            sdc = os.path.join(args.views, f"{args.design}_{mode}.sdc")
-            try:
-                held = held_ports(sdc)
-            except OSError as error:
-                report.fail(f"sdc {mode}: cannot be read ({error})")
-                held = set()
             for corner in CORNERS:
                 path = os.path.join(args.views, f"{args.design}_{mode}_{corner}.lib")
-                library = check_liberty(report, path, mode, args.design, lef, allowed, held)
+                library = check_liberty(report, path, mode, args.design, lef, allowed, held.get(mode, set()))
                 if library is not None and library.children("cell"):
                     libraries[(mode, corner)] = library
             if (mode, "slow") in libraries and (mode, "fast") in libraries:
@@ -702,7 +764,7 @@ def main():
     if not args.netlist and not args.flat_reference:
         report.fail("timing: give the netlist and parasitics, or recorded flat figures")
     elif lef and shutil.which(args.sta):
-        timing(report, args, args.views, libraries)
+        timing(report, args, args.views, libraries, grades)
 
     elapsed = time.time() - start
     verdict = "PASS" if report.failed == 0 else "FAIL"

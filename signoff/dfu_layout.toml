@@ -49,9 +49,18 @@ reason = "the byte offset of a word address, the data bits and byte lanes that n
 committed = "handoff/dfu.lef"
 built = "build/dfu/handoff/dfu.lef"
 
+# the constraints file by file, because a pattern would also take up a view of an earlier name left in a build folder
 [[rebuilt]]
-committed = "handoff/dfu_*.sdc"
-built = "build/dfu/handoff/dfu_*.sdc"
+committed = "handoff/dfu_func_1080.sdc"
+built = "build/dfu/handoff/dfu_func_1080.sdc"
+
+[[rebuilt]]
+committed = "handoff/dfu_func_960.sdc"
+built = "build/dfu/handoff/dfu_func_960.sdc"
+
+[[rebuilt]]
+committed = "handoff/dfu_shift.sdc"
+built = "build/dfu/handoff/dfu_shift.sdc"
 
 [[rebuilt]]
 committed = "handoff/dfu_*.lib"

@@ -1,6 +1,11 @@
-# clocks at the wrapper's ports, aclk standing for the divide-by-two of clk with its rising edges aligned
-create_clock -name clk -period 1041.667 -waveform {0 520.833} [get_ports clk]
-create_clock -name aclk -period 2083.333 -waveform {0 1041.667} [get_ports aclk]
+# clocks at the wrapper's ports, at the grade's core period in ps from CLK_PERIOD_PS as in the block's constraints;
+# aclk stands for the divide-by-two of clk with its rising edges aligned
+if {![info exists ::env(CLK_PERIOD_PS)] || ![string is double -strict $::env(CLK_PERIOD_PS)]} {
+  error "wrapper_func.sdc: CLK_PERIOD_PS (core period in ps) is not set to a number"
+}
+set clk_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2.0}]] [get_ports clk]
+create_clock -name aclk -period [expr {2.0 * $clk_period}] -waveform [list 0 $clk_period] [get_ports aclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 set_propagated_clock [all_clocks]
