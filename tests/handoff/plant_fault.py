@@ -4,9 +4,12 @@
 lib-arc       the hold check of iss_valid removed from the functional slow-corner Liberty view
 lef-pin       iss_valid moved 1.08 um into the block, off the west edge
 lef-pin-edge  iss_valid moved 2.16 um north along the west edge, where only the layout and the database show it
+sdc-period    the functional constraints of the 1.08 GHz grade replaced by those of the 960 MHz grade, as if both
+              were written at one period
 """
 import argparse
 import re
+import shutil
 import sys
 
 PIN = "iss_valid"
@@ -55,7 +58,7 @@ def move_pin(path, dx, dy):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("fault", choices=["lib-arc", "lef-pin", "lef-pin-edge"])
+    parser.add_argument("fault", choices=["lib-arc", "lef-pin", "lef-pin-edge", "sdc-period"])
     parser.add_argument("views", help="folder of the views")
     parser.add_argument("--design", default="dfu")
     args = parser.parse_args()
@@ -63,6 +66,9 @@ def main():
         remove_hold(f"{args.views}/{args.design}_func_slow.lib")
     elif args.fault == "lef-pin":
         move_pin(f"{args.views}/{args.design}.lef", 1.08, 0.0)
+    elif args.fault == "sdc-period":
+        shutil.copyfile(f"{args.views}/{args.design}_func_960.sdc", f"{args.views}/{args.design}_func_1080.sdc")
+        print(f"plant_fault: copied {args.design}_func_960.sdc over {args.design}_func_1080.sdc in {args.views}")
     else:
         move_pin(f"{args.views}/{args.design}.lef", 0.0, 2.16)
 
