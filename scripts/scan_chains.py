@@ -11,8 +11,8 @@ import re
 import sys
 from pathlib import Path
 
-PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
-INVERTER = re.compile(r"^INV")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 LOCKUP = re.compile(r"^DLL")
 CLOCK_GATE = re.compile(r"^ICG")
