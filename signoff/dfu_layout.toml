@@ -90,6 +90,12 @@ build = "python3 tests/handoff/plant_fault.py lef-pin handoff"
 command = "make handoff-check-committed"
 says = "iss_valid at (1.080, 8.688) is off the west edge"
 
+[[fault]]
+name = "handoff_constraints_at_one_period"
+build = "python3 tests/handoff/plant_fault.py sdc-period handoff"
+command = "make handoff-check-committed"
+says = "dfu_func_1080.sdc: clocks at the 1080 grade's period, clk 1041.667 ps"
+
 [power]
 mode = "func"
 
