@@ -653,6 +653,21 @@ $(addprefix signoff-,$(SIGNOFF_NAMES)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1; \
 	  status=$$?; cat build/signoff/$*.log; exit $$status
 
+# setup endpoints of a sign-off run by unit and path class at one mode and corner, failing and under the margin (ps)
+PATH_CLASSES_RUN ?= build/signoff/dfu_1080
+PATH_CLASSES_MODE ?= func
+PATH_CLASSES_CORNER ?= SS
+PATH_CLASSES_MARGIN ?= 30
+PATH_CLASSES_NAME = $(notdir $(patsubst %/,%,$(PATH_CLASSES_RUN)))
+PATH_CLASSES_OUT = $(REPORTS)/path_classes_$(PATH_CLASSES_NAME).txt
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(REPORTS)
+	python3 scripts/path_classes.py $(PATH_CLASSES_RUN) --mode $(PATH_CLASSES_MODE) --corner $(PATH_CLASSES_CORNER) \
+	  --margin $(PATH_CLASSES_MARGIN) --list > $(PATH_CLASSES_OUT).next || { cat $(PATH_CLASSES_OUT).next; rm -f $(PATH_CLASSES_OUT).next; exit 1; }
+	mv $(PATH_CLASSES_OUT).next $(PATH_CLASSES_OUT)
+	@sed -n '/^endpoint list/q;p' $(PATH_CLASSES_OUT)
+
 # power of a routed layout at the typical corner in mode func, with the activity of the bench's workload run on its
 # final netlist; POWER_LAYOUT_DIR points it at the final layout of another build folder
 POWER_LAYOUT_DIR ?= $(BUILD_DIR)
