@@ -669,17 +669,20 @@ path-classes:
 	@sed -n '/^endpoint list/q;p' $(PATH_CLASSES_OUT)
 
 # the worst setup paths of a final layout in mode func at the grade's period, on the slow corner's wires as that
-# sign-off run extracted them, beside sign-off's slack at the same endpoints; WORST_PATHS_LAYOUT_DIR points it at the
-# final layout of another build folder
+# sign-off run extracted them: the path to each of the run's worst endpoints at SS, with sign-off's slack beside the
+# router's; WORST_PATHS_LAYOUT_DIR points it at the final layout of another build folder
 WORST_PATHS_COUNT ?= 20
 WORST_PATHS_LAYOUT_DIR ?= $(BUILD_DIR)
 WORST_PATHS_OUT = $(REPORTS)/worst_paths_$(PATH_CLASSES_NAME)
 .PHONY: worst-paths
 worst-paths: $(MACRO_LIB)
 	@mkdir -p $(REPORTS)
+	python3 scripts/path_classes.py $(PATH_CLASSES_RUN) --corner SS --endpoints $(WORST_PATHS_OUT).endpoints \
+	  --count $(WORST_PATHS_COUNT) > $(WORST_PATHS_OUT)_signoff.txt || { cat $(WORST_PATHS_OUT)_signoff.txt; exit 1; }
 	CORNERS=slow CLK_PERIOD_PS=$(CLK_PERIOD_PS_$(GRADE)) REPORT_DB=$(WORST_PATHS_LAYOUT_DIR)/final.odb \
-	  SPEF=$(PATH_CLASSES_RUN)/parasitics/SS.spef WORST_PATHS_COUNT=$(WORST_PATHS_COUNT) WORST_PATHS_OUT=$(WORST_PATHS_OUT) \
-	  $(LOGGED) $(LOGS)/worst_paths_$(PATH_CLASSES_NAME).log $(call layout,$(FLOW_DIR)/worst_paths.tcl)
+	  SPEF=$(PATH_CLASSES_RUN)/parasitics/SS.spef WORST_PATHS_ENDPOINTS=$(WORST_PATHS_OUT).endpoints \
+	  WORST_PATHS_OUT=$(WORST_PATHS_OUT) $(LOGGED) $(LOGS)/worst_paths_$(PATH_CLASSES_NAME).log \
+	  $(call layout,$(FLOW_DIR)/worst_paths.tcl)
 	python3 scripts/path_classes.py $(PATH_CLASSES_RUN) --corner SS --paths $(WORST_PATHS_OUT).tsv \
 	  > $(WORST_PATHS_OUT)_signoff.txt || { cat $(WORST_PATHS_OUT)_signoff.txt; exit 1; }
 	@cat $(WORST_PATHS_OUT).txt

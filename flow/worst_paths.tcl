@@ -8,16 +8,21 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-# the worst path to each endpoint, worst endpoints first; each path group gives its own count, so the count is taken
-# over all groups after sorting
-set count $::env(WORST_PATHS_COUNT)
+# the worst path to each of the endpoints that the list names, in its order
+set handle [open $::env(WORST_PATHS_ENDPOINTS)]
+set names [split [string trim [read $handle]] \n]
+close $handle
 set ends {}
-foreach end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1] {
-  lappend ends [list [get_property $end slack] $end]
-}
-set ends [lrange [lsort -real -index 0 $ends] 0 [expr {$count - 1}]]
-if {[llength $ends] < $count} {
-  error "worst_paths: [llength $ends] constrained setup paths found, $count asked for"
+foreach name $names {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "worst_paths: no pin $name"
+  }
+  set found [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1]
+  if {[llength $found] != 1} {
+    error "worst_paths: [llength $found] setup paths to $name"
+  }
+  lappend ends [list [get_property [lindex $found 0] slack] [lindex $found 0]]
 }
 
 proc ps {seconds} {
@@ -121,5 +126,9 @@ foreach row $rows {
 }
 close $file
 
-report_checks -path_delay max -to $endpoints -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
-  -format full_clock_expanded -fields {slew cap fanout input_pin} -digits 2 > $out.rpt
+set file [open $out.rpt w]
+close $file
+foreach endpoint $endpoints {
+  report_checks -path_delay max -to $endpoint -endpoint_path_count 1 -format full_clock_expanded \
+    -fields {slew cap fanout input_pin} -digits 2 >> $out.rpt
+}

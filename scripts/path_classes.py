@@ -115,6 +115,8 @@ def main():
                         help="instance pattern of a macro, besides the table's macro pins")
     parser.add_argument("--list", action="store_true", help="list each endpoint that a table counts")
     parser.add_argument("--paths", type=Path, help="worst-paths table of the router, set beside sign-off's slack")
+    parser.add_argument("--endpoints", type=Path, help="write the worst setup endpoints here, one a line, worst first")
+    parser.add_argument("--count", type=int, default=20, help="how many endpoints --endpoints writes")
     args = parser.parse_args()
 
     table = args.run / "timing" / args.mode / args.corner / "sta.tsv"
@@ -138,6 +140,11 @@ def main():
     setup.sort(key=lambda row: row["slack"])
     failing = [row for row in setup if row["slack"] < 0]
     worst = setup[0]
+    if args.endpoints:
+        if len(setup) < args.count:
+            print(f"path_classes: FAIL {len(setup)} setup endpoints, {args.count} asked for")
+            return 1
+        args.endpoints.write_text("".join(row["end"] + "\n" for row in setup[:args.count]))
     kinds = collections.Counter(row["check"] for row in setup)
 
     out = [f"setup at {args.mode} {args.corner} in {args.run.name}: {len(setup)} endpoints ("
@@ -163,16 +170,17 @@ def main():
         out.append("")
 
     if paths:
-        slack_at = {row["end"]: row["slack"] for row in setup}
+        signoff_at = {row["end"]: row for row in setup}
         out += ["worst paths of the router beside sign-off's slack at the same endpoint",
-                f"{'rank':<4} {'router ps':>9} {'sign-off':>9} {'diff':>6}  {'class':<14} endpoint"]
+                f"{'rank':<4} {'router ps':>9} {'sign-off':>9} {'diff':>6}  {'start':<5}  {'class':<14} endpoint"]
         for rank, slack, start, end in paths:
-            if end not in slack_at:
+            if end not in signoff_at:
                 print(f"path_classes: FAIL endpoint {end} of the worst-paths table is not in {table}")
                 return 1
-            row = {"start": start, "end": end}
-            out.append(f"{rank:<4} {slack:>9.2f} {slack_at[end]:>9.2f} {slack - slack_at[end]:>6.2f}  "
-                       f"{classify(row, is_macro, residue):<14} {end}")
+            signoff = signoff_at[end]
+            same = "same" if signoff["start"] == start else "other"
+            out.append(f"{rank:<4} {slack:>9.2f} {signoff['slack']:>9.2f} {slack - signoff['slack']:>6.2f}  {same:<5}  "
+                       f"{classify({'start': start, 'end': end}, is_macro, residue):<14} {end}")
         out.append("")
 
     if args.list:
