@@ -664,6 +664,41 @@ $(addprefix signoff-,$(SIGNOFF_NAMES)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1; \
 	  status=$$?; cat build/signoff/$*.log; exit $$status
 
+# setup endpoints of a sign-off run by unit and path class at one mode and corner, failing and under the margin (ps)
+PATH_CLASSES_RUN ?= build/signoff/dfu_1080
+PATH_CLASSES_MODE ?= func
+PATH_CLASSES_CORNER ?= SS
+PATH_CLASSES_MARGIN ?= 30
+PATH_CLASSES_NAME = $(notdir $(patsubst %/,%,$(PATH_CLASSES_RUN)))
+PATH_CLASSES_OUT = $(REPORTS)/path_classes_$(PATH_CLASSES_NAME).txt
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(REPORTS)
+	python3 scripts/path_classes.py $(PATH_CLASSES_RUN) --mode $(PATH_CLASSES_MODE) --corner $(PATH_CLASSES_CORNER) \
+	  --margin $(PATH_CLASSES_MARGIN) --list > $(PATH_CLASSES_OUT).next || { cat $(PATH_CLASSES_OUT).next; rm -f $(PATH_CLASSES_OUT).next; exit 1; }
+	mv $(PATH_CLASSES_OUT).next $(PATH_CLASSES_OUT)
+	@sed -n '/^endpoint list/q;p' $(PATH_CLASSES_OUT)
+
+# the worst setup paths of a final layout in mode func at the grade's period, on the slow corner's wires as that
+# sign-off run extracted them: the path to each of the run's worst endpoints at SS, with sign-off's slack beside the
+# router's; WORST_PATHS_LAYOUT_DIR points it at the final layout of another build folder
+WORST_PATHS_COUNT ?= 20
+WORST_PATHS_LAYOUT_DIR ?= $(BUILD_DIR)
+WORST_PATHS_OUT = $(REPORTS)/worst_paths_$(PATH_CLASSES_NAME)
+.PHONY: worst-paths
+worst-paths: $(MACRO_LIB)
+	@mkdir -p $(REPORTS)
+	python3 scripts/path_classes.py $(PATH_CLASSES_RUN) --corner SS --endpoints $(WORST_PATHS_OUT).endpoints \
+	  --count $(WORST_PATHS_COUNT) > $(WORST_PATHS_OUT)_signoff.txt || { cat $(WORST_PATHS_OUT)_signoff.txt; exit 1; }
+	CORNERS=slow CLK_PERIOD_PS=$(CLK_PERIOD_PS_$(GRADE)) REPORT_DB=$(WORST_PATHS_LAYOUT_DIR)/final.odb \
+	  SPEF=$(PATH_CLASSES_RUN)/parasitics/SS.spef WORST_PATHS_ENDPOINTS=$(WORST_PATHS_OUT).endpoints \
+	  WORST_PATHS_OUT=$(WORST_PATHS_OUT) $(LOGGED) $(LOGS)/worst_paths_$(PATH_CLASSES_NAME).log \
+	  $(call layout,$(FLOW_DIR)/worst_paths.tcl)
+	python3 scripts/path_classes.py $(PATH_CLASSES_RUN) --corner SS --paths $(WORST_PATHS_OUT).tsv \
+	  > $(WORST_PATHS_OUT)_signoff.txt || { cat $(WORST_PATHS_OUT)_signoff.txt; exit 1; }
+	@cat $(WORST_PATHS_OUT).txt
+	@sed -n '/^worst paths of the router/,$$p' $(WORST_PATHS_OUT)_signoff.txt
+
 # power of a routed layout at the typical corner in mode func, with the activity of the bench's workload run on its
 # final netlist; POWER_LAYOUT_DIR points it at the final layout of another build folder
 POWER_LAYOUT_DIR ?= $(BUILD_DIR)
