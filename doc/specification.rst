@@ -1081,7 +1081,10 @@ From release 1.2 the block keeps margins over these limits in sign-off: setup sl
 slack of at least 8 ps at FF, both held as goals, and every port class of the hand-off views keeps its budget with the
 same margins. The layout repairs aim at 40 ps of setup and 10 ps of hold in the flow's own timing, with 4 ps more of
 hold on the paths from clk to aclk in the ECO rounds, because sign-off's extraction puts the aclk tree about 3.5 ps
-later at FF than the router's. The ECO rounds read the constraints again on the extracted wires, so that the port
+later at FF than the router's (release 1.3; 0.8 to 2.6 ps on the first layout at 1.08 GHz). The difference lies in the
+extractors: sign-off's applies the extraction rules' coupling to wires on other layers beside a wire, which the
+router's leaves out, and M4 signal wires run beside and under the aclk root wire on M6 (run record "The aclk tree in
+the router's extraction and in sign-off's"). The ECO rounds read the constraints again on the extracted wires, so that the port
 budgets count from the same mean clock arrival as in sign-off. Hold repair inserts whole delay cells, and each repair
 adds to the cells of the ones before, so a scripted round takes out or shrinks the hold cells whose ends keep the hold
 aim without them. The block is to need fewer than 1,000 hold cells, counted as the cells that hold repair put in and
@@ -1153,11 +1156,12 @@ draws at most 21.8 mW at 960 MHz. Scaling the whole 21.8 mW would give 24.5 mW, 
 release 1.3's leakage would draw 21.84 mW at 960 MHz, over that grade's budget. The macros' 2 mW each is scaled by
 frequency to 2.25 mW.
 
-The layout is also the 960 MHz block, so its starting utilization stays in the floorplan check's 46% window. The
-synthesis target is the 960 MHz period, which gives the netlist of release 1.3 (6,261.1 um2 synthesized, 46.46% of
-the frozen core). Synthesis at the 1.08 GHz period gave 6,289.5 um2, outside the window. The area that the faster
-grade needs goes into sizing, threshold voltage and buffering after synthesis, in the room that the 46% start leaves,
-and an RTL change that adds area must be paid for by area saved elsewhere.
+The layout is also the 960 MHz block, so its starting utilization stays in the floorplan check's window of 46% with
+0.5 points either way. The synthesis target is the 960 MHz period, which gives the netlist of release 1.3: 6,280.1 um2
+of cells and macros as the floorplan counts them, 46.46% of the frozen core. Synthesis at the 1.08 GHz period gave
+6,308.5 um2 (46.67%), outside the window. The area that the faster grade needs goes into sizing, threshold voltage
+and buffering after synthesis, in the room that the 46% start leaves, and an RTL change that adds area must be paid
+for by area saved elsewhere.
 
 Known gaps
 ==========

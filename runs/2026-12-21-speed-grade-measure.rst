@@ -35,9 +35,10 @@ worst-paths target takes sign-off's 20 worst setup endpoints at SS and has the r
 sign-off's own SS extraction, at 925.926 ps, giving each path's cells, cell delay, wire delay, threshold mix and
 largest fanout.
 
-A synthesis at the 1.08 GHz target gave 38,260 cells and 6,289.5 um2 against 6,261.1 um2, with 13.2% SLVT cells, which
-leaves the floorplan's 46% window, so synthesis keeps the 960 MHz target. That synthesis is not one of the runs above
-and was not repeated for this record.
+Synthesis at the 1.08 GHz target (run ``syn1080``, ``make build/syn1080/2_1_floorplan.odb SYNTH_GRADE=1080``) gave
+38,260 cells with 13.2% SLVT and 6,308.5 um2 of cells and macros as the floorplan counts them, a starting utilization
+of 46.67%, outside the floorplan check's window of 46% with 0.5 points either way. At the 960 MHz target the netlist is
+release 1.3's, 37,981 cells, 6.3% SLVT and 6,280.1 um2 (46.46%), so synthesis keeps the 960 MHz target.
 
 Release 1.3 at 1.08 GHz
 -----------------------
