@@ -310,8 +310,8 @@ CLOCK_ALIGN_OFFSET ?= 0
 HOLD_MARGIN ?= 10
 # setup slack that the repairs aim for, in the flow's own timing, which read 8 ps under sign-off's on release 1.1
 SETUP_MARGIN ?= 40
-# share of the paths with slack beyond the setup margin that power recovery takes on, by threshold voltage alone; 0 skips it
-POWER_RECOVERY_PERCENT ?= 100
+# setup slack beyond the margin that an SLVT cell's output must keep to become LVT in the recovery of threshold voltage (ps)
+VT_RECOVERY_GUARD ?= 5
 # the specification's hold uncertainty, as the constraints set it
 HOLD_UNCERTAINTY ?= 10
 HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
@@ -325,13 +325,13 @@ HOLD_CROSSING_EXTRA ?= 4
 ROUTE_LAYER_ADJUSTMENT ?= 0.3
 FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export CLOCK_TRUNK_CELL CLOCK_TRUNK_BUFFERS CLOCK_TRUNK_WIDTH CLOCK_TRUNK_SPACING CLOCK_BUFFERS CLOCK_MAX_SKEW CLOCK_DELAY_CELL CLOCK_ALIGN_OFFSET HOLD_MARGIN HOLD_UNCERTAINTY HOLD_DELAY_CELLS \
-  HOLD_RECOVERY_GUARD HOLD_RECOVERY_GUARD_ROUTED HOLD_CROSSING_EXTRA SETUP_MARGIN POWER_RECOVERY_PERCENT \
+  HOLD_RECOVERY_GUARD HOLD_RECOVERY_GUARD_ROUTED HOLD_CROSSING_EXTRA SETUP_MARGIN VT_RECOVERY_GUARD \
   ROUTE_LAYER_ADJUSTMENT FILL_CELLS
 
 define late_stage
 $(STAMPS)/$(1): $(2) $(5) FORCE
 	@STAMP_SETTINGS="$(3) $(6) $(PNR_DONT_USE) $(SLOW_LIBS) $(FAST_LIBS) $(CLK_PERIOD_PS)" $(STAMP) $$@ $(FLOW_DIR)/corners.tcl \
-	  $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/hold_recover.tcl $(FLOW_DIR)/$(4) $(2) $(5) $(FUNC_SDC) \
+	  $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/hold_recover.tcl $(FLOW_DIR)/vt_recover.tcl $(FLOW_DIR)/$(4) $(2) $(5) $(FUNC_SDC) \
 	  $(SHIFT_SDC) tools/tools.mk \
 	  $(LAYOUT_HOOKS) $(MACRO_LIB)
 
@@ -344,14 +344,14 @@ endef
 
 $(eval $(call late_stage,4_1_clock_tree,$(BUILD_DIR)/3_3_detail_place.odb,$(CLOCK_TRUNK_CELL) $(CLOCK_TRUNK_BUFFERS) $(CLOCK_TRUNK_WIDTH) $(CLOCK_TRUNK_SPACING) $(CLOCK_BUFFERS) $(CLOCK_MAX_SKEW) $(CLOCK_DELAY_CELL) $(CLOCK_ALIGN_OFFSET),clock_tree.tcl,,slow))
 $(eval $(call late_stage,4_2_clock_repair,$(BUILD_DIR)/4_1_clock_tree.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(SETUP_MARGIN),cts_repair.tcl,,slow fast))
-$(eval $(call late_stage,5_1_global_route,$(BUILD_DIR)/4_2_clock_repair.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_RECOVERY_GUARD) $(SETUP_MARGIN) $(POWER_RECOVERY_PERCENT) $(ROUTE_LAYER_ADJUSTMENT),global_route.tcl,,slow fast))
+$(eval $(call late_stage,5_1_global_route,$(BUILD_DIR)/4_2_clock_repair.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_RECOVERY_GUARD) $(SETUP_MARGIN) $(VT_RECOVERY_GUARD) $(ROUTE_LAYER_ADJUSTMENT),global_route.tcl,,slow fast))
 $(eval $(call late_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb,$(FILL_CELLS),detail_route.tcl,,slow fast))
 FINAL_STAGE ?= 5_4_eco
 # two ECO rounds on the routed design: the first also recovers hold cells, the second repairs what its routing moved
 HOLD_RECOVERY_5_3_eco = 1
 HOLD_RECOVERY_5_4_eco = 0
-$(eval $(call late_stage,5_3_eco,$(BUILD_DIR)/5_2_detail_route.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_RECOVERY_GUARD_ROUTED) $(HOLD_CROSSING_EXTRA) $(SETUP_MARGIN) $(POWER_RECOVERY_PERCENT) $(FILL_CELLS) $(HOLD_RECOVERY_5_3_eco),eco.tcl,$(BUILD_DIR)/5_2_detail_route.spef,slow fast))
-$(eval $(call late_stage,5_4_eco,$(BUILD_DIR)/5_3_eco.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_CROSSING_EXTRA) $(SETUP_MARGIN) $(POWER_RECOVERY_PERCENT) $(FILL_CELLS) $(HOLD_RECOVERY_5_4_eco),eco.tcl,$(BUILD_DIR)/5_3_eco.spef,slow fast))
+$(eval $(call late_stage,5_3_eco,$(BUILD_DIR)/5_2_detail_route.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_RECOVERY_GUARD_ROUTED) $(HOLD_CROSSING_EXTRA) $(SETUP_MARGIN) $(VT_RECOVERY_GUARD) $(FILL_CELLS) $(HOLD_RECOVERY_5_3_eco),eco.tcl,$(BUILD_DIR)/5_2_detail_route.spef,slow fast))
+$(eval $(call late_stage,5_4_eco,$(BUILD_DIR)/5_3_eco.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_CROSSING_EXTRA) $(SETUP_MARGIN) $(VT_RECOVERY_GUARD) $(FILL_CELLS) $(HOLD_RECOVERY_5_4_eco),eco.tcl,$(BUILD_DIR)/5_3_eco.spef,slow fast))
 
 .PHONY: clock-tree clock-repair global-route detail-route eco final clock-check clock-check-routed timing-routed bumps gds
 clock-tree: $(BUILD_DIR)/4_1_clock_tree.odb

@@ -52,13 +52,3 @@ proc repair_hold {{crossing_extra 0}} {
   }
   set_mode func
 }
-
-# Power recovery by threshold voltage alone on the paths with slack beyond the setup margin. A swap keeps the cell's
-# footprint, so placement and pin access stay as they are. The repairs at the 1.08 GHz period leave about 15% of the
-# cells in SLVT, which leaks several times as much as LVT, while most of those paths end with slack to spare.
-proc recover_power {} {
-  if {$::env(POWER_RECOVERY_PERCENT) > 0} {
-    repair_timing -recover_power $::env(POWER_RECOVERY_PERCENT) -setup_margin $::env(SETUP_MARGIN) -match_cell_footprint \
-      -skip_pin_swap -skip_gate_cloning
-  }
-}

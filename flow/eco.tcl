@@ -18,11 +18,16 @@ foreach scene {slow fast shift_slow shift_fast} {
   puts [format "%s setup %.1f ps, hold %.1f ps" $scene [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
 }
 
-# cells as they stand before the repair
+# cells as they stand before the repair; an SLVT cell and its LVT twin share footprint and pins, so a swap between
+# them alone leaves the wires as they are
+proc cell_form {inst} {
+  regsub {_S?L$} [[$inst getMaster] getName] {} footprint
+  list $footprint [$inst getLocation] [$inst getOrient]
+}
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [cell_form $inst]
 }
 
 # one round of repair by sizes and buffers on the extracted wires
@@ -31,7 +36,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN)
 repair_hold $::env(HOLD_CROSSING_EXTRA)
-recover_power
+source $::env(FLOW_DIR)/vt_recover.tcl
+recover_threshold_voltage $::env(SETUP_MARGIN) $::env(VT_RECOVERY_GUARD)
 detailed_placement
 
 # In the first round, hold cells with slack to spare on the extracted wires, once the new cells stand where they will
@@ -57,7 +63,7 @@ foreach name $recovered {
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set now [cell_form $inst]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }

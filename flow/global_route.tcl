@@ -17,7 +17,9 @@ detailed_placement
 source $::env(FLOW_DIR)/hold_recover.tcl
 recover_hold_cells $::env(HOLD_MARGIN) $::env(HOLD_RECOVERY_GUARD) $::env(HOLD_DELAY_CELLS) $::env(SETUP_MARGIN)
 detailed_placement
-recover_power
+source $::env(FLOW_DIR)/vt_recover.tcl
+recover_threshold_voltage $::env(SETUP_MARGIN) $::env(VT_RECOVERY_GUARD)
+detailed_placement
 check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repaired.rpt
