@@ -423,3 +423,58 @@ R39 on.
      - low
      - The bench drives a random window under a finite multiply.
      - unit bench ``round``, seen to fail on that rounder
+
+Release 2.0: the 1.08 GHz speed grade
+=====================================
+
+The plan of the 1.08 GHz grade (Longspur-DFU Specification, section Speed grades) was reviewed once before its limits
+were locked, which gave G1 to G5 below. Each is held by a check that runs on release 2.0.
+
+Release 2.0 changes no RTL: the layout closed at 1.08 GHz with the netlist of release 1.3, so there was no RTL change
+for a review to read before the layout, and no row from R42 on. The release comparison bench runs the working tree
+beside release 1.3's RTL in CI, and the sequential equivalence check proves the synthesized netlist equal to release
+1.3's RTL at its ports from reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan's closure steps did not fit the 46% start: synthesis at the new period and register copies add
+       synthesized area, and release 1.3 already left the window once.
+     - high
+     - The starting utilization stays in the 46% window for both grades; synthesis keeps the 960 MHz target, and the
+       area of closure goes into sizing, threshold voltage and buffering after synthesis.
+     - the floorplan check at every layout of the grade (46.46% in r20-1 and r20-3; synthesis at the 1.08 GHz
+       target gave 46.67%, outside); the run records give starting and final utilization
+   * - G2
+     - Copied from 960 MHz, the grade's limits accepted D = 8, a multiply every 2 cycles and a check flag at 4 cycles,
+       which would halve the multiply throughput of the 960 MHz chip that takes the same layout.
+     - medium
+     - The grade's limits hold D at 16, the multiply interval at 1 and the check delay at 2.
+     - the goals of ``signoff/dfu_1080.toml`` on bench runs ``mul_stream`` and ``inject``
+   * - G3
+     - A power budget scaled with the clock counted leakage as if it scaled: a layout at 24.5 mW at 1.08 GHz would
+       draw 21.84 mW at 960 MHz, over that grade's budget.
+     - medium
+     - The budget is 24.4 mW, which keeps 21.8 mW at 960 MHz for up to 1 mW of leakage.
+     - sign-off's power check under both configurations
+   * - G4
+     - Mode variables do not set the testbench's clock, so under the grade's configuration the power workload would run
+       12.5% slow and the power check would fail.
+     - medium
+     - The grade has its own design description with the clocks at 1.08 GHz, and each configuration records its
+       figures under its own name.
+     - sign-off's power check under both configurations, with the workload's period in its report (0.92593 ns and
+       1.0417 ns)
+   * - G5
+     - Port budgets scaled with the period gave the top 51.5 to 91.1 ps less for no gain inside the block.
+     - low
+     - The grade keeps the 960 MHz budgets in ps.
+     - sign-off's sdc and slack checks under the grade's configuration; the Integration Notes' port-class table at
+       both grades

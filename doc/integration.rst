@@ -9,10 +9,10 @@ document, and the design targets in the Specification.
 Hand-off views
 ==============
 
-The views are those of release 1.2, which recovers power and area of release 1.1 with the same function, pins and
-outline. ``make layout`` writes them into ``build/dfu/handoff/`` from the final layout, and ``make handoff-update``
+The views are those of release 2.0, the block of release 1.3 closed again at the 1.08 GHz speed grade with the same
+function, pins and outline, one layout for both grades. ``make layout`` writes them into ``build/dfu/handoff/`` from the final layout, and ``make handoff-update``
 copies the text views into ``handoff/``, where they are committed. The views of an earlier release are those of its
-commit (release 1.1: ``9647c37``, release 1.0: ``802f1b4``). Each committed view begins with a line that says it is
+commit (release 1.3: ``362a6fb``, release 1.2: ``8bbe4c4``, release 1.1: ``9647c37``, release 1.0: ``802f1b4``). Each committed view begins with a line that says it is
 generated and by which target. Sign-off rebuilds every view and proves the committed ones equal to the rebuilt ones.
 The GDS, the netlist and the SPEF are not committed: ``handoff/dfu.manifest`` gives their size and SHA-256.
 
@@ -49,9 +49,9 @@ The GDS, the netlist and the SPEF are not committed: ``handoff/dfu.manifest`` gi
 Each timing view was written in a session with that corner alone, from constraints without a driving cell on the
 inputs, so the top's own drivers are not counted twice. A timing model holds delays and checks, not the period, so one
 functional view at each corner serves both speed grades. Written at either period from the layout of run ``r20-1``,
-the views differed only in the rounding of the minimum period arc of ``clk``, by less than 0.0001 ps. The clock pins carry the block's insertion delay as clock tree
-path arcs. The cell area is the die's, 14,035.291 um2, and the leakage is the block's own at that corner
-(1,074 uW at SS, 552 uW at FF, from the layout of release 1.2). Every pin is related to VDD and VSS.
+the views differed only in the rounding of the minimum period arc of ``clk``, by less than 0.0001 ps. The clock pins
+carry the block's insertion delay as clock tree path arcs. The cell area is the die's, 14,035.291 um2, and the leakage is the block's own at that corner
+(1,154 uW at SS, 560 uW at FF, from the layout of release 2.0). Every pin is related to VDD and VSS.
 
 The arcs carry no on-chip variation. The block was signed off with 5% on every cell and net, and a top must derate the
 block's cell as it derates its own: without that derate the output arcs read about 15 ps optimistic at SS, in setup
@@ -62,9 +62,8 @@ die, to the pin edges and to the pin shapes of the DEF and the GDS, and times ``
 register of the top at every port, through each Liberty view against the flat netlist with its SPEF, in the functional
 mode at the core period of each speed grade. The budgets are those of the Specification, and the view must come within
 15 ps of the flat setup slack and 5 ps of the flat hold slack for each port class. It also holds each grade's
-functional constraints to that grade's period. On the final layout of release 1.2 every class agrees within 3.3 ps, the largest being the AXI
-inputs' hold at SS, where the view is 3.3 ps more pessimistic (release 1.1 had the AXI inputs' setup 9.4 ps more
-pessimistic in the view at SS).
+functional constraints to that grade's period. On the final layout of release 2.0 every class agrees within 2.2 ps at
+both grades, the largest being the scan outputs' setup at SS, where the view is 2.2 ps more pessimistic.
 
 Outline and pins
 ================
@@ -78,11 +77,12 @@ each chain. The top should route each interface from its edge, because the port 
 Clocks
 ======
 
-``clk`` runs at 960 MHz and ``aclk`` at 480 MHz. ``aclk`` must be the divide-by-two of ``clk`` made at the core's
+``clk`` runs at 960 MHz and ``aclk`` at 480 MHz in the 960 MHz grade, and at 1.08 GHz and 540 MHz in the 1.08 GHz
+grade. ``aclk`` must be the divide-by-two of ``clk`` made at the core's
 clock tap, with its rising edges aligned to those of ``clk`` at the pins, because every path between the two domains
 is an ordinary timed path without a synchronizer. Inside the block a trunk takes ``clk`` from the corner to the core's
 centre, and a balanced tree covers the core from there. The small ``aclk`` tree along the south edge is delayed at its
-pin until its registers see the edge with the core's. The routed figures (insertion about 228 ps at SS, skew about
+pin until its registers see the edge with the core's. The routed figures (insertion about 225 ps at SS, skew about
 18 ps) are in the README. A top that balances its own registers against the block's should read the Liberty views with
 propagated clocks.
 
@@ -103,7 +103,8 @@ own M9 straps: VDD bumps on a 50 um square grid and VSS bumps on the same grid o
 16 um square pad, three straps of each net under every pad column. The sign-off drop was computed with feed points at
 those sites (``signoff/dfu_bumps.toml``, generated by ``make bumps``), so the top must place its bumps there, or the
 drop must be computed again. The block's own drop is given in the README, and the top's drop adds to it.
-Each register file macro is taken at 2 mW, an estimate because the kit's view of the macro is typical only. M9 is
+Each register file macro is taken at 2 mW at 960 MHz and 2.25 mW at 1.08 GHz, an estimate because the kit's view of
+the macro is typical only. M9 is
 covered by the abstract's obstruction apart from the supply straps, which are the pins.
 
 Scan
@@ -127,7 +128,7 @@ Timing budgets
 
 The port budgets of the Specification are met with the block's own constraints: issue inputs 470 ps and writeback
 inputs 570 ps before the ``clk`` edge, result outputs 520 ps and check outputs 420 ps after it, and the AXI4-Lite
-signals 830 ps each way against ``aclk``. Every port is driven and loaded as the constraints state (a
+signals 830 ps each way against ``aclk``, the same in both speed grades. Every port is driven and loaded as the constraints state (a
 ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load). Hold is met with a minimum input delay of 0 from the mean clock arrival
 of the block's registers, so the top needs no hold delay on its side. The top must keep its side of each budget.
 
@@ -232,6 +233,127 @@ buffer became an HB2xp67 delay cell behind two HB3xp67, 164 ps of data path at S
 check outputs lost hold because ``chk_valid``'s register sits on a leaf of the tree that arrives 5.5 ps earlier than in
 release 1.0, with a 2.7 ps shorter clock-to-output path. The mode shift changes alike. Every class keeps its budget
 with room: the smallest slack is 20.3 ps of hold at FF on the check outputs.
+
+Changes from release 1.3
+========================
+
+Release 2.0 is the block of release 1.3 closed again at the 1.08 GHz speed grade (Longspur-DFU Specification, section
+Speed grades), and the one layout serves both grades. Function, ports, pins, pin order, outline, the LEF (apart from
+its header) and every latency in cycles are unchanged, and the RTL is release 1.3's.
+
+Speed grades
+------------
+
+The core clock runs at 925.926 ps (1.08 GHz) and ``aclk`` at 1851.852 ps in the faster grade, and at 1041.667 ps and
+2083.333 ps in the 960 MHz grade. The port budgets are the same number of ps in both grades, so the time left inside
+the block for each interface is 115.7 ps shorter on ``clk`` and 231.5 ps shorter on ``aclk`` at 1.08 GHz. The
+functional constraints are handed off once for each grade, as ``dfu_func_1080.sdc`` and ``dfu_func_960.sdc``, which
+differ only in the two clock definitions. The Liberty views hold no period and serve both grades. The top must take the
+constraints of the grade that it builds and leave the block's budgets in ps as they are.
+
+Power
+-----
+
+Each register file macro is taken at 2.25 mW at 1.08 GHz (2 mW at 960 MHz). The block was closed with the faster
+grade's repairs, which left more SLVT cells than release 1.3, so a scripted step at global route and in the ECO rounds
+makes each SLVT cell with setup slack to spare LVT again (5.2% SLVT, release 1.3 2.7%). Sign-off's power figures of
+both grades are in the README.
+
+Clock
+-----
+
+The tree is built as in release 1.3. The insertion delay is 224.7 ps at SS and 146.9 ps at FF (release 1.3: 227.7 ps
+and 145.8 ps), and the skew 17.9 ps at SS and 14.0 ps at FF (23.7 ps and 19.6 ps). The views' clock arrival on ``clk``
+is 190.3 ps at SS and 125.4 ps at FF, 12.6 ps and 9.4 ps later than release 1.3's, because placement at the shorter
+period put the tree's leaves elsewhere, so a top that balanced its clock to release 1.3's views must take the new
+arrival. The scan chains keep their ports, lengths and lockup latches, and their order changed, so scan patterns must
+be taken from the new ``handoff/dfu_scan_chains.txt``.
+
+Port classes
+------------
+
+Each port class of the views keeps its budget with at least 20 ps of setup slack at SS at 1.08 GHz, 40 ps at 960 MHz,
+and 8 ps of hold slack at FF. Hold does not depend on the period, so one column serves both grades. The worst slack of
+each class through the views, in the hand-off check's wrapper, in mode func (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Port class
+     - Setup SS 1.3, 960 MHz
+     - Setup SS 2.0, 960 MHz
+     - Setup SS 2.0, 1.08 GHz
+     - Hold FF 1.3
+     - Hold FF 2.0
+     - Change of setup at 960 MHz, 2.0 against 1.3
+   * - issue
+     - 342.1
+     - 335.4
+     - 219.6
+     - 36.1
+     - 37.7
+     - -6.7
+   * - writeback
+     - 234.6
+     - 232.2
+     - 116.5
+     - 35.9
+     - 37.4
+     - -2.4
+   * - reset
+     - 364.6
+     - 355.0
+     - 239.3
+     - 37.4
+     - 42.4
+     - -9.6
+   * - AXI inputs
+     - 790.5
+     - 839.1
+     - 607.6
+     - 35.9
+     - 34.2
+     - +48.6
+   * - scan_in, scan_en
+     - 333.1
+     - 348.9
+     - 233.1
+     - 36.8
+     - 37.5
+     - +15.8
+   * - result
+     - 338.5
+     - 324.0
+     - 208.2
+     - 22.7
+     - 24.3
+     - -14.5
+   * - check
+     - 437.1
+     - 432.3
+     - 316.6
+     - 24.4
+     - 23.6
+     - -4.8
+   * - AXI outputs
+     - 1079.0
+     - 1077.4
+     - 845.9
+     - 21.4
+     - 21.7
+     - -1.6
+   * - scan_out
+     - 296.8
+     - 332.5
+     - 216.8
+     - 45.0
+     - 36.5
+     - +35.7
+
+The figures come from ``make handoff-check`` on the views of each release. The least setup slack at 1.08 GHz is
+116.5 ps (writeback) and the least hold slack 21.7 ps at FF (AXI outputs). At 960 MHz the result outputs lost 14.5 ps
+of setup against release 1.3 and the AXI inputs gained 48.6 ps, with the placement at the shorter period.
 
 Changes from release 1.2
 ========================
