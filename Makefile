@@ -634,7 +634,7 @@ ci: docs
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function \
 	  > $(CI_FUNCTION_LOG) 2>&1 & checks_pid=$$!; \
 	$(MAKE) model-test unit bench place check-placed equivalence check-floorplan scan-shift reset-x slvt-share \
-	  scan-capture handoff-check-committed release-lockstep; flow=$$?; \
+	  scan-capture handoff-check-committed release-lockstep equivalence-release; flow=$$?; \
 	wait $$checks_pid; checks=$$?; \
 	cat $(CI_FUNCTION_LOG); \
 	test $$flow -eq 0 && test $$checks -eq 0

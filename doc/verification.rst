@@ -271,7 +271,8 @@ is 0 behind a decimal64 one; a coefficient bank equals the released register unl
 multiply, whose released window nobody reads; each decode field equals the released one whenever the half-enable that
 reads it is set. No way was found to state this relation to the checker, whose hint lines would not name a storage
 cell of either design. **The sequential equivalence of release 1.3 with release 1.2 is therefore undecided**, and
-``make equivalence-release`` fails; it is not part of CI. The release comparison below stands in for it by
+``make equivalence-release RELEASE_GOLDEN=8bbe4c4`` fails. From release 2.0 the target compares with release 1.3 and
+CI runs it. The release comparison below stands in for it by
 simulation, which is evidence and not a proof.
 
 Release comparison
@@ -290,6 +291,23 @@ stage-3 multiply test without its class term (36 of 36, ``res_data``), the stage
 36) and the pair decode gate moved to even-only writes (9 of 9, ``chk_err``). A pair decode gate widened to every
 even write changes no output, because the store reads the field only for a pair, and the comparison cannot see it;
 the register file's unit bench fails on it.
+
+Release 2.0
+===========
+
+Release 2.0 closes the layout again at the 1.08 GHz speed grade and changes no RTL, model or bench. The synthesized
+netlist is release 1.3's, because synthesis keeps the 960 MHz target. What was run for it:
+
+- Sign-off runs the locked bench, coverage, mutants and gate-level simulation under both configurations, each with
+  its own design description, so that the bench runs at 1.041667 ns in one and at 0.925926 ns in the other. The grade's
+  locked limits hold D at 16, the multiply interval at 1 and the check delay at 2, so the bench's figures must be
+  those of 960 MHz.
+- ``make release-lockstep`` now runs release 1.3's RTL (commit ``362a6fb``) beside the working tree. On release 2.0
+  it passed 36 of 36 runs with 1,044,981 results and no difference.
+- ``make equivalence-release`` now compares with release 1.3's RTL. On the synthesized netlist of layout run
+  ``r20-1``, which is release 2.0's, it proved the outputs equal from reset in the checker's reset mode in 16 s.
+  Release 2.0 moves and copies no register, so no bounded check was needed and nothing stays undecided against
+  release 1.3, and CI runs the check. The comparison of release 1.3 with release 1.2 stays undecided, as below.
 
 Unit benches and own checks
 ===========================

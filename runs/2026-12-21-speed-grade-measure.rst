@@ -40,6 +40,11 @@ Synthesis at the 1.08 GHz target (run ``syn1080``, ``make build/syn1080/2_1_floo
 of 46.67%, outside the floorplan check's window of 46% with 0.5 points either way. At the 960 MHz target the netlist is
 release 1.3's, 37,981 cells, 6.3% SLVT and 6,280.1 um2 (46.46%), so synthesis keeps the 960 MHz target.
 
+The s4 sticky bit's multiply term (``~s3_finite_multiply &`` in ``dfu_align``), which can never change the bit, was
+decided again at this target (run ``nosticky-2.0``: the term removed in a copy of the tree, ``make
+build/nosticky/2_1_floorplan.odb``). Without it synthesis gave 39,004 cells (1,023 more), 4.9% SLVT and 6,333.8 um2,
+46.85% of the core, outside the window, as at release 1.3, so the term stays for the same measured reason.
+
 Release 1.3 at 1.08 GHz
 -----------------------
 
