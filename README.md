@@ -11,14 +11,15 @@ registers in four 64 x 64 register file macros and is hardened flat as one ASAP7
 
 ![Placement of dfu coloured by unit](doc/images/dfu_units.png)
 
-The picture shows the placement of release 1.3 (sign-off run `signoff-1.3c`, `make pictures`), with the cells coloured
-by unit. Operands enter at the west edge, where the issue and writeback ports feed the four register file macros in
-two columns, and flow east through unpack, align and the BCD adder to the rounder and pack at the east edge, where the
-result and check ports leave, with the port parity check beside pack. Multiplies branch north from the operand
-decoders into the multiple generator and the carry-save tree across the north band, and rejoin the rounder through the
-final adder, while the residue generators sit beside the wide registers that feed them. The clock tree, with its gates
-in orange, and the congestion map are `doc/images/dfu_clock_tree.png` and `doc/images/dfu_congestion.png`, beside
-those of releases 1.2 and 1.1 (`doc/images/dfu_1.2_*.png`, `doc/images/dfu_1.1_*.png`).
+The picture shows the placement of layout run `r20-3`, the candidate layout of release 2.0 at 1.08 GHz (`make
+pictures`), with the cells coloured by unit. Operands enter at the west edge, where the issue and writeback ports feed
+the four register file macros in two columns, and flow east through unpack, align and the BCD adder to the rounder and
+pack at the east edge, where the result and check ports leave, with the port parity check beside pack. Multiplies branch
+north from the operand decoders into the multiple generator and the carry-save tree across the north band, and rejoin
+the rounder through the final adder, while the residue generators sit beside the wide registers that feed them. The
+clock tree, with its gates in orange, and the congestion map are `doc/images/dfu_clock_tree.png` and
+`doc/images/dfu_congestion.png`, beside those of releases 1.3, 1.2 and 1.1 (`doc/images/dfu_1.3_*.png`,
+`doc/images/dfu_1.2_*.png`, `doc/images/dfu_1.1_*.png`).
 
 **Release 1.3 is commit `362a6fb`, signed off.** Its whole sign-off run `signoff-1.3c` (commit `6a67693`, `make
 signoff SIGNOFF_FLAGS=--record` from a clean clone with an empty build folder) gave SIGNOFF PASS with 30 checks, and
