@@ -71,3 +71,11 @@ signoff-1.3c,2026-12-21,6a67693,sign-off,73.5,0.0,9.4,1,0,6154.2,"SIGNOFF PASS w
 ci-1.3,2026-12-21,6a67693,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,407 s, beside run signoff-1.3c"
 ci-1.3b,2026-12-21,797893f,continuous integration,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,507 s, beside run release-1.3"
 release-1.3,2026-12-21,362a6fb,sign-off with the release bars,73.5,0.0,9.4,1,0,6154.2,"SIGNOFF PASS with --release on a clean clone: 31 checks passed (record 25 of 25, rebuilt 11 of 11, frozen 4 of 4, goals 14 of 14), nothing open; make signoff in 59 minutes"
+r20-1,2026-12-21,d407b28,final layout,29.8,0.0,10.8,0,0,6167.3,"first layout at 1.08 GHz (925.926 ps) on release 1.3's synthesis netlist: every setup repair from clock repair on ended short of its 40 ps margin, 6,284 SLVT cells (15.14%, release 1.3 1,126), 799 hold cells, 24.370 mW in the power breakdown at 1.08 GHz and 21.729 mW at 960 MHz, wire 232,904 um"
+q-r20-1-1080,2026-12-21,d407b28,sign-off timing and power at 1.08 GHz,34.9,0.0,10.0,,,,"signoff run --only timing,power of the 1.08 GHz configuration on r20-1: 9 checks passed, setup +34.885 ps at SS, hold +9.957 ps at FF, power 24.222 mW (budget 24.4)"
+q-r20-1-960,2026-12-21,d407b28,sign-off slack and power at 960 MHz,150.6,0.0,10.0,,,,"signoff run --only slack,power of the 960 MHz configuration on r20-1: 2 checks passed, setup +150.63 ps at SS, hold +9.957 ps at FF, power 21.597 mW (budget 21.8)"
+r20-2,2026-12-21,25455f1,layout (stopped),,,,,,,"the repair's own power recovery (repair_timing -recover_power 100 -match_cell_footprint) after the repairs at global route and in the ECO rounds: no swap at the 40 ps margin; its probe on r20-1's global-route database at a 10 ps margin made 34 swaps of 6,284 SLVT cells for 4.7 ps of setup; stopped unfinished"
+probe-r20-2,2026-12-21,d0a5e85 (working tree),global route,,,,,,,"the repair's power recovery with -verbose on r20-1's global-route database after one more global route: no cell changed at the 40 ps or the 10 ps margin, every setup step taken back; r20-2's 34 swaps at 10 ps not reproduced"
+r20-3,2026-12-21,d0a5e85,final layout,29.4,0.0,10.7,0,0,6167.3,"threshold voltage recovery by script after the repairs at global route and in both ECO rounds: 3,938 + 205 + 3 cells made LVT, 2,160 SLVT cells (5.20%), 800 hold cells, 24.242 mW in the power breakdown at 1.08 GHz and 21.612 mW at 960 MHz, wire 233,460 um; the candidate release 2.0 layout"
+q-r20-3-1080,2026-12-21,d0a5e85,sign-off timing and power at 1.08 GHz,34.2,0.0,10.0,,,,"signoff run --only timing,power of the 1.08 GHz configuration on r20-3: 9 checks passed, setup +34.242 ps at SS, hold +9.977 ps at FF, power 24.093 mW (budget 24.4)"
+q-r20-3-960,2026-12-21,d0a5e85,sign-off slack and power at 960 MHz,150.0,0.0,10.0,,,,"signoff run --only slack,power of the 960 MHz configuration on r20-3: 2 checks passed, setup +149.98 ps at SS, hold +9.977 ps at FF, power 21.479 mW (budget 21.8)"
