@@ -399,7 +399,7 @@ Not measured
 
 Only sign-off's timing and power checks ran on ``r20-3`` at 1.08 GHz, and its slack and power checks at 960 MHz. The
 rest of sign-off (the bench, equivalence, DRC, LVS, IR drop, antenna, goals and record checks among them) has not run on
-it, so the goals in the tables above are compared by hand and not checked. The hand-off views were not made again from
-``r20-3``. Path classes and worst paths were sorted for setup at SS at 1.08 GHz only, and the clock report covers SS and
-FF only. ``r20-2``'s layout was not finished, so it has no sign-off, power or layout figures, and the difference between
-its probe at 10 ps and ``probe-r20-2`` is open. No other seed or placement was tried for any run.
+it, so the goals in the tables above are compared by hand and not checked. Path classes and worst paths were sorted for
+setup at SS at 1.08 GHz only, and the clock report covers SS and FF only. ``r20-2``'s layout was not finished, so it has
+no sign-off, power or layout figures, and the difference between its probe at 10 ps and ``probe-r20-2`` is open. No
+other seed or placement was tried for any run.
