@@ -61,7 +61,7 @@ Closure runs
      - recovery by script
    * - SLVT cells made LVT at global route, ECO 1, ECO 2
      - none
-     - none at 40 ps; 34 in a probe at 10 ps
+     - none at 40 ps; 34 fewer SLVT cells in a probe at 10 ps without the footprint match
      - 3,938, 205, 3
    * - SLVT cells, final layout
      - 6,284 (15.14%)
@@ -100,8 +100,7 @@ Closure runs
      - not run
      - 800, 6,167.30 um2
 
-The figures of ``r20-2`` are those that run reported. It was stopped unfinished, and its 34 swaps were not repeated here
-(see below).
+``r20-2`` was stopped after its global-route stage, whose log shows the recovery's table with no cell changed.
 
 Why ``r20-1`` ended with 15% SLVT
 ---------------------------------
@@ -148,11 +147,13 @@ sizing, buffering and finishing steps. The probe's own counts before and after::
    before: SLVT 6284, slow setup 23.6 ps, fast hold 6.7 ps
    after margin 40: SLVT 6284, slow setup 23.6 ps, fast hold 6.7 ps
 
-At the 10 ps margin the probe started with no endpoint under the margin and again changed no cell, where ``r20-2``'s own
-probe at 10 ps made 34 swaps for 4.7 ps of setup. The difference between the two probes (the probe here routed the
-database again before timing it) was not traced, and the router's log gives no reason for the recovery's inaction. Even
-the 34 swaps at 10 ps, a margin the flow cannot spare, are 0.5% of the 6,284 SLVT cells, so the flow recovers threshold
-voltage by a script of its own instead.
+At the 10 ps margin this probe, with ``-match_cell_footprint`` as in the flow, started with no endpoint under the
+margin and again changed no cell. An earlier probe on the same database without ``-match_cell_footprint`` (``repair_timing
+-recover_power 100 -setup_margin 10``) took the SLVT cells from 6,284 to 6,250 and the setup slack at SS from 23.86 ps
+to 19.12 ps, and at 40 ps changed nothing; without the footprint match it may also have resized cells, which the ECO
+rounds would have to route again. The router's log gives no reason for the recovery's inaction with the footprint
+match. Even those 34 cells at 10 ps, a margin the flow cannot spare, are 0.5% of the 6,284 SLVT cells, so the flow
+recovers threshold voltage by a script of its own instead.
 
 What the script did
 -------------------
