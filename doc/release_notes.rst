@@ -2,6 +2,68 @@
 Longspur-DFU Release Notes
 ==========================
 
+Release 2.0
+===========
+
+Release 2.0 is the block of release 1.3 closed again at the 1.08 GHz speed grade, for a core whose clock is locked 3:5
+to the 1.8 GHz controller clock of DDR5-7200 (Longspur-DFU Specification, section Speed grades). One layout serves the
+1.08 GHz grade and the 960 MHz grade, and sign-off judges it under both configurations. Function, ports, pins, pin
+order, outline and every latency and rate in cycles are those of release 1.3, and the RTL is release 1.3's. The README
+names the commit of the release and the runs that judged it.
+
+Contents
+--------
+
+* ``signoff/dfu_1080.toml`` with the grade's locked limits and its own design description
+  (``designs/dfu_1080.json``, clocks at 1.08 GHz), beside ``signoff/dfu.toml``; both include the shared layout part
+  ``signoff/dfu_layout.toml``. One functional SDC takes the core period from the mode variable ``CLK_PERIOD_PS``, and
+  ``make signoff`` runs both configurations.
+* The measurement before any change (``measure-1.3-1080``): release 1.3's layout at 1.08 GHz missed setup by 42.25 ps
+  at 112 endpoints. ``make path-classes`` sorts sign-off's failing endpoints by unit and path class, and ``make
+  worst-paths`` gives the worst paths with their cells, wire and threshold voltage.
+* The layout closed at 925.926 ps with synthesis kept at the 960 MHz target, which gives release 1.3's netlist and
+  its 46.46% start; synthesis at 1.08 GHz gave 46.67%, outside the window. The repairs of the flow closed every
+  failing class without an RTL change, and ``flow/vt_recover.tcl`` makes LVT again each SLVT cell with setup slack to
+  spare, at global route and in the ECO rounds (SLVT 15.1% down to 5.2%).
+* The hand-off constraints of mode func for each grade (``dfu_func_1080.sdc``, ``dfu_func_960.sdc``), the hand-off
+  check at both grades, and the hand-off views of release 2.0.
+* ``make release-lockstep`` and ``make equivalence-release`` compare with release 1.3's RTL; the equivalence proof
+  passes in 16 s and CI runs it.
+* The review rows G1 to G5 of the grade's plan with the check that holds each, and the Integration Notes' section on
+  what changed for the top.
+
+Changes for the top level
+-------------------------
+
+* None in function, pins, outline or LEF.
+* The functional constraints come in one file for each grade. The port budgets are the same in ps at both grades.
+* Each register file macro counts 2.25 mW at 1.08 GHz.
+* The views' clock arrival on ``clk`` is 12.6 ps later at SS and 9.4 ps later at FF than release 1.3's, and the scan
+  chains have a new order (Integration Notes, section Changes from release 1.3).
+
+Sign-off
+--------
+
+@@SIGNOFF@@
+
+Open items
+----------
+
+* **Hold margin:** sign-off's hold slack at FF is +9.98 ps, 1.98 ps over the goal, as in earlier releases.
+* **Timing of the worst path:** the residue sum from ``u_align.s4_dropped`` into ``u_bcd_add.s5_drop_r9`` runs
+  through 17 full adders in series, all SLVT, and sets the worst setup slack of both grades (+34.24 ps at 1.08 GHz).
+  A faster grade would need it restructured.
+* **Redundant logic:** the multiply term of the s4 sticky bit stays: synthesized without it at this release's target,
+  the netlist was 1,023 cells larger and started at 46.85%, outside the window (run ``nosticky-2.0``).
+* **Flow against sign-off:** the flow reads the aclk tree 0.8 to 5.1 ps earlier at FF than sign-off's extraction,
+  which adds coupling to wires on other layers beside a wire that the router's extraction leaves out (run record "The
+  aclk tree in the router's extraction and in sign-off's"). The 4 ps aim on paths from clk to aclk stays; taking the
+  ECO rounds' parasitics from sign-off's extractor would remove it, and was not done.
+* **Sequential equivalence of release 1.3 with release 1.2** stays undecided, as release 1.3 lists.
+* **Unchanged from release 1.3:** typical-only macro views, the project's own bump positions, no on-chip variation in
+  the Liberty views, no ATPG, the two surviving mutants of the locked bench, D = 8 not built, the trunk width, and the
+  unchecked parts of the port parity check that release 1.1 lists.
+
 Release 1.3
 ===========
 

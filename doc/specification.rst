@@ -970,6 +970,7 @@ Power
 Power is signed off at the typical corner in mode ``func``, with the activity of the bench's workload run on the final
 netlist and each macro at 2 mW. Release 1.1 drew 22.31 mW and release 1.2 21.88 mW. The target is at most 21.8 mW at
 the same workload and corner, which sign-off holds as a goal on its power figure, and release 1.3 aims at 21.5 mW.
+The 1.08 GHz grade's budget is 24.4 mW, and release 2.0 aims at 24.2 mW (section Speed grades).
 The workload issues an operation in 98% of its cycles, alternating decimal64 and decimal128, and a decimal64 multiply
 in about 11%, so the banks split by format and class above are clocked in about half or nine tenths of the cycles.
 

@@ -2,16 +2,16 @@ run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_ar
 synth-1,2026-12-20,d33510f,synthesis,,,,,,6199.4,"37,526 cells with D = 16, 6,323 registers; area includes the four macros (917 um2)"
 place-1,2026-12-20,d33510f,detailed placement,53.6,0.0,6.5,,,6935,"func at the slow corner with ideal clocks; shift WNS +4888 ps; 41,590 instances with 1,826 taps; utilization 51.3%"
 cts-1,2026-12-20,5b50e56,clock tree,,,,,,,"clock check PASS: clk insertion 233.7 ps, skew 13.6 ps (slow), 156.1 and 12.1 ps (fast), estimated wires; the tree built with -clk_nets failed it (skew 127.7 ps, 212 misses)"
-route-1,2026-12-20,5b50e56,repair round on extracted wires,0.5,0.0,5.4,0,0,,"own timing after one repair round; hold is shift at FF; trunk rule written as taper"
+route-1,2026-12-20,5b50e56,repair round on extracted wires,0.5,0.0,5.4,0,0,,own timing after one repair round; hold is shift at FF; trunk rule written as taper
 signoff-full1,2026-12-20,5b50e56,sign-off,2.1,0.0,4.5,0,0,6263.4,"SIGNOFF FAIL on structure, crossings, mutants and record, none of them the layout's; drop 1.58%; 22.4 mW"
-route-2,2026-12-20,5b50e56,repair round on extracted wires,8.2,0.0,10.5,0,0,,"aclk aimed 15 ps after clk; repairs in both modes at both corners"
+route-2,2026-12-20,5b50e56,repair round on extracted wires,8.2,0.0,10.5,0,0,,aclk aimed 15 ps after clk; repairs in both modes at both corners
 signoff-round2,2026-12-20,5b50e56,sign-off (slack electrical clocks),8.8,0.0,10.0,,,,"SIGNOFF PARTIAL, 3 of 3 checks passed"
 route-3,2026-12-20,5b50e56,repair round on extracted wires,11.6,0.0,11.1,0,0,,"trunk rule 0.16 um wide at 0.072 um spacing, kept by the router; clk insertion 228.8 ps and skew 15.1 ps extracted"
 signoff-round3,2026-12-20,5b50e56,sign-off (layout and timing),8.6,0.0,10.6,0,0,6260.8,"SIGNOFF PARTIAL, 12 of 12 checks passed (slack electrical clocks placement grid macros routing drc lvs power ir equiv); drop 1.54%"
 route-4,2026-12-20,eaf81f3,repair round on extracted wires,38.7,0.0,11.0,0,0,,"AXI inputs into aclk logic at the port, aclk aligned with clk; clk insertion 239.2 ps and skew 21.2 ps at SS"
 signoff-full2,2026-12-20,eaf81f3,sign-off,47.5,0.0,9.4,0,0,6247.5,"SIGNOFF PASS, 28 checks passed; drop 1.45%; 22.4 mW; recorded in runs/signoff.csv"
 route-5,2026-12-20,50dee7c,repair round on extracted wires,,,,1,0,,"r3 over exponent, sign and class, injector control field; 1 track of overflow on one M2 gcell edge at global route, 0 violations after detailed routing; clk insertion 224.4 ps and skew 14.8 ps at SS; the own routed timing report was not rerun for this build, and the figures first entered here were a stale report of route-4 (sign-off figures in signoff-full3)"
-signoff-full3,2026-12-20,50dee7c,sign-off,53.3,0.0,11.0,0,0,6326.8,"SIGNOFF FAIL on record only: the new figure inject_control_cases was not yet in runs/signoff.csv; 28 checks passed; drop 1.56%; 22.8 mW"
+signoff-full3,2026-12-20,50dee7c,sign-off,53.3,0.0,11.0,0,0,6326.8,SIGNOFF FAIL on record only: the new figure inject_control_cases was not yet in runs/signoff.csv; 28 checks passed; drop 1.56%; 22.8 mW
 signoff-full4,2026-12-20,50dee7c,sign-off,53.3,0.0,11.0,0,0,6326.8,"SIGNOFF PASS, 28 checks passed; figures recorded in runs/signoff.csv; drop 1.56%; 22.8 mW"
 signoff-full5,2026-12-20,7c9f4fe,project checks before sign-off,,,,,,,"make signoff stopped at the floorplan check: starting utilization 46.61% of the fixed outline, outside the half-point band; the stored r9 of specials was then zeroed at the store instead of masking 264 coefficient bits (46.47%)"
 route-6,2026-12-20,8e4215b,repair round on extracted wires,33.3,0.0,10.3,5,0,,"storage term and decoded exponent residues; own routed timing after the ECO (hold at FF); 5 tracks of overflow on 5 gcell edges at global route, 0 violations after detailed routing; 3,478 hold buffers"
@@ -41,13 +41,13 @@ r12-fold-2,2026-12-20,4690976,sign-off (lock design frozen rebuilt),,,,,,,"lock 
 r12-int1,2026-12-20,a26b0b1,final layout,23.8,0.0,12.2,3,0,,"register file area, gates at their registers, hold recovery at global route; 1,373 hold cells; worst path u_round s9 to s10"
 r12-int2,2026-12-20,be95c50 (working tree),final layout,51.9,0.0,11.6,3,0,,"as r12-int1 with the chains stitched again by leaf net (310 leaf hops), repairs aim at 40 ps of setup; 1,330 hold cells"
 r12-int4,2026-12-20,be95c50 (working tree),detailed route,55.6,0.0,4.1,,0,,"as r12-int2 with a 15 ps skew limit on the tree: 1,590 hold cells at the detailed route, 771 on scan hops; ECO stage stopped on an unexported variable; not kept"
-r12-int8,2026-12-20,5ae5c57 (working tree),final layout,50.9,0.0,6.5,3,0,,"recovery also in the ECO stage with a 1 ps guard: 977 hold cells but hold 6.5 ps at FF after rerouting; useful skew 20 ps on the tree built the same tree"
+r12-int8,2026-12-20,5ae5c57 (working tree),final layout,50.9,0.0,6.5,3,0,,recovery also in the ECO stage with a 1 ps guard: 977 hold cells but hold 6.5 ps at FF after rerouting; useful skew 20 ps on the tree built the same tree
 r12-intA,2026-12-20,5ae5c57 (working tree),final layout,51.5,0.0,5.8,3,0,,"recovery also in the ECO stage with a 3 ps guard: 1,202 hold cells, hold 5.8 ps at FF (wb_data[63])"
 r12-intB,2026-12-20,5ae5c57 (working tree),final layout,52.0,0.0,8.5,3,0,,"recovery in the ECO stage alone, 3 ps guard: 1,268 hold cells, hold 8.5 ps at FF"
 r12-intC,2026-12-20,f870b68,final layout,50.9,0.0,11.1,3,0,,"recovery in the first of two ECO rounds, 1 ps guard: 1,015 hold cells"
 r12-intD,2026-12-20,f870b68,final layout,54.9,0.0,11.5,3,0,,"as r12-intC with LVT clock buffers: insertion 274.8 ps at SS, 1,091 hold cells, 22.134 mW in the power breakdown; not kept"
-r12-intE,2026-12-20,f870b68 (working tree),final layout,51.6,0.0,10.7,3,0,6120.1,"recovery in the first of two ECO rounds without guard: 982 hold cells; 22.119 mW in the power breakdown"
-r12-intF,2026-12-20,f870b68 (working tree),global route,,,,,,,"router's power recovery after the setup repair on global routes: no cell changed; not kept"
+r12-intE,2026-12-20,f870b68 (working tree),final layout,51.6,0.0,10.7,3,0,6120.1,recovery in the first of two ECO rounds without guard: 982 hold cells; 22.119 mW in the power breakdown
+r12-intF,2026-12-20,f870b68 (working tree),global route,,,,,,,router's power recovery after the setup repair on global routes: no cell changed; not kept
 r12-cand-1,2026-12-20,45ed249,final layout,51.6,0.0,10.7,3,0,6120.1,"release 1.2 candidate, equal to r12-intE: 982 hold cells, clock wire 9,376 um and 206 clock repeaters, 22.119 mW in the power breakdown (release 1.1: 22.450 mW)"
 signoff-1.2,2026-12-20,0aaf6d2,sign-off,58.1,0.0,8.9,3,0,6120.1,"SIGNOFF OPEN with --record from a clean clone: 29 checks passed, power goal open at 21.976 mW (target 21.8, release 1.1 22.310); make signoff in 53 minutes"
 r12-intG,2026-12-20,d7b78cc (working tree),final layout,70.9,0.0,9.7,1,0,6117.3,"gates of low enable duty (multiply, residue rows, generated-residue stage, AXI read) left where placement puts them, only the 37 add-path gates weighted and moved: 827 hold cells, 22.024 mW in the power breakdown"
@@ -60,7 +60,7 @@ slices-1.2,2026-12-21,4fd93df,register slices of release 1.2,,,,,,,"make gate-sl
 r13-1,2026-12-21,40699fd,final layout,79.1,0.0,10.6,3,0,6139.5,"gates split by format, class and half-enable: 21.504 mW in the power breakdown (release 1.2 22.024), 790 hold cells, insertion 230.2 ps and skew 22.3 ps at SS"
 r13-2,2026-12-21,40699fd (working tree),final layout,51.7,0.0,10.7,1,0,6137.4,"as r13-1 with the even-only decode gate near its enable: 21.320 mW, 909 hold cells, ungated clk tree 80 buffers instead of 98"
 r13-3,2026-12-21,4b97d41,final layout,75.0,0.0,10.7,2,0,6184.2,"as r13-2 with the multiply term of the s4 sticky removed: synthesis 1,000 cells and 54 um2 larger (46.85% starting utilization, outside the window), 21.312 mW, 987 hold cells; rejected"
-signoff-1.3,2026-12-21,9d77c38,sign-off,,,,,,,"make signoff SIGNOFF_FLAGS=--record from a clean clone stopped in make layout at the floorplan check: starting utilization 46.85% against 46% +- 0.5% (the r13-3 netlist); sign-off did not run"
+signoff-1.3,2026-12-21,9d77c38,sign-off,,,,,,,make signoff SIGNOFF_FLAGS=--record from a clean clone stopped in make layout at the floorplan check: starting utilization 46.85% against 46% +- 0.5% (the r13-3 netlist); sign-off did not run
 r13-4,2026-12-21,b18467d,final layout,51.7,0.0,10.7,1,0,6137.4,"make layout with the sticky term restored: layout equal to r13-2 byte for byte; hand-off check failed, the views' AXI input hold at SS 8.5 ps over the flat netlist (tolerance 5 ps), from s_axi_wdata[11]'s buffer 63.6 um from its pin"
 r13-5,2026-12-21,b269079,final layout,,,,,,,"a buffer added at the pin of s_axi_wdata[11] in detailed placement, removed again by the repair after the clock tree: hand-off check failed the same way (8.7 ps at SS, 5.1 ps at FF)"
 r13-6,2026-12-21,3b46f49,clock tree,,,,,,,"the far buffer taken out before buffer_ports, which buffered the input at its pin; the tree builder's root then branched at once and the trunk script stopped (no driver on the long net)"
@@ -74,8 +74,8 @@ release-1.3,2026-12-21,362a6fb,sign-off with the release bars,73.5,0.0,9.4,1,0,6
 r20-1,2026-12-21,d407b28,final layout,29.8,0.0,10.8,0,0,6167.3,"first layout at 1.08 GHz (925.926 ps) on release 1.3's synthesis netlist: every setup repair from clock repair on ended short of its 40 ps margin, 6,284 SLVT cells (15.14%, release 1.3 1,126), 799 hold cells, 24.370 mW in the power breakdown at 1.08 GHz and 21.729 mW at 960 MHz, wire 232,904 um"
 q-r20-1-1080,2026-12-21,d407b28,sign-off timing and power at 1.08 GHz,34.9,0.0,10.0,,,,"signoff run --only timing,power of the 1.08 GHz configuration on r20-1: 9 checks passed, setup +34.885 ps at SS, hold +9.957 ps at FF, power 24.222 mW (budget 24.4)"
 q-r20-1-960,2026-12-21,d407b28,sign-off slack and power at 960 MHz,150.6,0.0,10.0,,,,"signoff run --only slack,power of the 960 MHz configuration on r20-1: 2 checks passed, setup +150.63 ps at SS, hold +9.957 ps at FF, power 21.597 mW (budget 21.8)"
-r20-2,2026-12-21,25455f1,layout (stopped),,,,,,,"the repair's own power recovery (repair_timing -recover_power 100 -match_cell_footprint) after the repairs at global route and in the ECO rounds: no swap at the 40 ps margin; its probe on r20-1's global-route database at a 10 ps margin made 34 swaps of 6,284 SLVT cells for 4.7 ps of setup; stopped unfinished"
-probe-r20-2,2026-12-21,d0a5e85 (working tree),global route,,,,,,,"the repair's power recovery with -verbose on r20-1's global-route database after one more global route: no cell changed at the 40 ps or the 10 ps margin, every setup step taken back; r20-2's 34 swaps at 10 ps not reproduced"
+r20-2,2026-12-21,25455f1,layout (stopped),,,,,,,"the repair's own power recovery (repair_timing -recover_power 100 -match_cell_footprint) after the repairs at global route and in the ECO rounds: no cell changed at the 40 ps margin at global route; stopped unfinished. A probe on r20-1's global-route database without the footprint match took SLVT cells from 6,284 to 6,250 at a 10 ps margin for 4.7 ps of setup, none at 40 ps"
+probe-r20-2,2026-12-21,d0a5e85 (working tree),global route,,,,,,,"the repair's power recovery with -match_cell_footprint and -verbose on r20-1's global-route database after one more global route: no cell changed at the 40 ps or the 10 ps margin, every setup step taken back"
 r20-3,2026-12-21,d0a5e85,final layout,29.4,0.0,10.7,0,0,6167.3,"threshold voltage recovery by script after the repairs at global route and in both ECO rounds: 3,938 + 205 + 3 cells made LVT, 2,160 SLVT cells (5.20%), 800 hold cells, 24.242 mW in the power breakdown at 1.08 GHz and 21.612 mW at 960 MHz, wire 233,460 um; the candidate release 2.0 layout"
 q-r20-3-1080,2026-12-21,d0a5e85,sign-off timing and power at 1.08 GHz,34.2,0.0,10.0,,,,"signoff run --only timing,power of the 1.08 GHz configuration on r20-3: 9 checks passed, setup +34.242 ps at SS, hold +9.977 ps at FF, power 24.093 mW (budget 24.4)"
 q-r20-3-960,2026-12-21,d0a5e85,sign-off slack and power at 960 MHz,150.0,0.0,10.0,,,,"signoff run --only slack,power of the 960 MHz configuration on r20-3: 2 checks passed, setup +149.98 ps at SS, hold +9.977 ps at FF, power 21.479 mW (budget 21.8)"
