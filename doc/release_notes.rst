@@ -44,7 +44,57 @@ Changes for the top level
 Sign-off
 --------
 
-@@SIGNOFF@@
+The whole sign-off runs ``signoff-2.0-1080`` and ``signoff-2.0-960`` on commit ``08fdb70``, each from a clean clone
+with an empty build folder and ``--record``, gave SIGNOFF PASS with 30 checks under each configuration, every goal
+met (run record "Sign-off of release 2.0").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 2.0 at 1.08 GHz (``signoff-2.0-1080``)
+     - Release 2.0 at 960 MHz (``signoff-2.0-960``)
+     - Release 1.3 at 960 MHz (``signoff-1.3c``)
+   * - Setup, func, SS
+     - +34.2 ps (goal 20 ps)
+     - +150.0 ps (goal 40 ps)
+     - +73.5 ps
+   * - Hold, FF
+     - +10.0 ps
+     - +10.0 ps
+     - +9.4 ps
+   * - Power, typical corner, workload
+     - 24.09 mW (budget 24.4 mW)
+     - 21.48 mW (budget 21.8 mW)
+     - 21.43 mW
+   * - Static drop, VDD and VSS
+     - 1.68% and 1.43%
+     - 1.49% and 1.28%
+     - 1.40% and 1.27%
+   * - Clock insertion and skew, SS (project's clock check)
+     - 224.7 ps and 17.9 ps
+     - the same layout
+     - 227.7 ps and 23.7 ps
+   * - Synthesized cells, starting and final utilization
+     - 37,977 (sign-off's count), 46.46%, 53.0%
+     - the same layout
+     - 37,977, 46.46%, 52.9%
+   * - SLVT share, hold cells
+     - 5.20%, 800
+     - the same layout
+     - 2.73%, 775
+   * - Wire length
+     - 233,461 um
+     - the same layout
+     - 232,288 um
+
+The release 1.3 layout timed at 1.08 GHz missed setup by 42.25 ps (run ``measure-1.3-1080``), and the flow's repairs
+at the new period on the same netlist closed it (run record "Release 2.0: the layout at 1.08 GHz against release
+1.3"). At 960 MHz the layout draws 0.053 mW more than release 1.3 in sign-off. In the power breakdown at 1.08 GHz
+the register clock pins draw 0.083 mW more, because the repairs left 318 scan flip-flops at the strongest size against
+164, and the hold cells 0.062 mW more, while the clock buffers draw 0.046 mW less. Threshold voltage recovery took
+back 0.13 mW at 1.08 GHz of what the repairs had added (runs ``q-r20-1-1080`` and ``q-r20-3-1080``).
 
 Open items
 ----------

@@ -79,3 +79,9 @@ probe-r20-2,2026-12-21,d0a5e85 (working tree),global route,,,,,,,"the repair's p
 r20-3,2026-12-21,d0a5e85,final layout,29.4,0.0,10.7,0,0,6167.3,"threshold voltage recovery by script after the repairs at global route and in both ECO rounds: 3,938 + 205 + 3 cells made LVT, 2,160 SLVT cells (5.20%), 800 hold cells, 24.242 mW in the power breakdown at 1.08 GHz and 21.612 mW at 960 MHz, wire 233,460 um; the candidate release 2.0 layout"
 q-r20-3-1080,2026-12-21,d0a5e85,sign-off timing and power at 1.08 GHz,34.2,0.0,10.0,,,,"signoff run --only timing,power of the 1.08 GHz configuration on r20-3: 9 checks passed, setup +34.242 ps at SS, hold +9.977 ps at FF, power 24.093 mW (budget 24.4)"
 q-r20-3-960,2026-12-21,d0a5e85,sign-off slack and power at 960 MHz,150.0,0.0,10.0,,,,"signoff run --only slack,power of the 960 MHz configuration on r20-3: 2 checks passed, setup +149.98 ps at SS, hold +9.977 ps at FF, power 21.479 mW (budget 21.8)"
+measure-1.3-1080,2026-12-21,d407b28,sign-off timing at 1.08 GHz,-42.3,-1286,9.4,,,,"signoff run --only timing of the 1.08 GHz configuration on release 1.3's layout (r13d): setup -42.25 ps at SS at 112 endpoints, TNS -1.286 ns; every other timing check passed"
+syn1080,2026-12-21,d407b28,synthesis,,,,,,6308.5,"synthesis at the 1.08 GHz target: 38,260 cells, 13.2% SLVT, 6,308.5 um2 as the floorplan counts it, starting utilization 46.67%, outside the window; not used"
+nosticky-2.0,2026-12-21,d407b28 (copy),synthesis,,,,,,6333.8,"the s4 sticky's multiply term removed at the 960 MHz target: 39,004 cells (1,023 more), 46.85%, outside the window; the term stays"
+signoff-2.0-1080,2026-12-21,08fdb70,sign-off,34.2,0.0,10.0,0,0,6167.3,"make signoff SIGNOFF_NAMES=dfu_1080 SIGNOFF_FLAGS=--record, clean clone: SIGNOFF PASS, 30 checks, power 24.093 mW, IR 1.68%/1.43%, 86 min"
+signoff-2.0-960,2026-12-21,08fdb70,sign-off,150.0,0.0,10.0,0,0,6167.3,"make signoff SIGNOFF_NAMES=dfu SIGNOFF_FLAGS=--record, clean clone beside signoff-2.0-1080: SIGNOFF PASS, 30 checks, power 21.479 mW, IR 1.49%/1.28%, 94 min"
+ci-2.0,2026-12-21,f85a92f,CI,,,,,,,".ci/run on a clean clone with an empty HOME, beside the two record runs: passed in 1,606 s"
