@@ -427,8 +427,8 @@ R39 on.
 Release 2.0: the 1.08 GHz speed grade
 =====================================
 
-The plan of the 1.08 GHz grade (Longspur-DFU Specification, section Speed grades) was reviewed once before its limits
-were locked, which gave G1 to G5 below. Each is held by a check that runs on release 2.0.
+The plan of the 1.08 GHz grade (Longspur-DFU Specification, section Speed grades) was read once before its limits
+were locked, which gave the findings G1 to G5 below. Each is held by a check that runs on release 2.0.
 
 Release 2.0 changes no RTL: the layout closed at 1.08 GHz with the netlist of release 1.3, so there was no RTL change
 for a review to read before the layout, and no row from R42 on. The release comparison bench runs the working tree
@@ -473,7 +473,8 @@ beside release 1.3's RTL in CI, and the sequential equivalence check proves the 
      - sign-off's power check under both configurations, with the workload's period in its report (0.92593 ns and
        1.0417 ns)
    * - G5
-     - Port budgets scaled with the period gave the top 51.5 to 91.1 ps less for no gain inside the block.
+     - Port budgets scaled with the period gave the top 46.7 ps (check flag) to 92.2 ps (AXI4-Lite) less for no
+       gain inside the block.
      - low
      - The grade keeps the 960 MHz budgets in ps.
      - sign-off's sdc and slack checks under the grade's configuration; the Integration Notes' port-class table at

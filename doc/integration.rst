@@ -238,14 +238,14 @@ Changes from release 1.3
 ========================
 
 Release 2.0 is the block of release 1.3 closed again at the 1.08 GHz speed grade (Longspur-DFU Specification, section
-Speed grades), and the one layout serves both grades. Function, ports, pins, pin order, outline, the LEF (apart from
-its header) and every latency in cycles are unchanged, and the RTL is release 1.3's.
+Speed grades), and the one layout serves both grades. Function, ports, pins, pin order, outline, the LEF (byte for
+byte) and every latency in cycles are unchanged, and the RTL is release 1.3's.
 
 Speed grades
 ------------
 
 The core clock runs at 925.926 ps (1.08 GHz) and ``aclk`` at 1851.852 ps in the faster grade, and at 1041.667 ps and
-2083.333 ps in the 960 MHz grade. The port budgets are the same number of ps in both grades, so the time left inside
+2083.334 ps in the 960 MHz grade. The port budgets are the same number of ps in both grades, so the time left inside
 the block for each interface is 115.7 ps shorter on ``clk`` and 231.5 ps shorter on ``aclk`` at 1.08 GHz. The
 functional constraints are handed off once for each grade, as ``dfu_func_1080.sdc`` and ``dfu_func_960.sdc``, which
 differ only in the two clock definitions. The Liberty views hold no period and serve both grades. The top must take the
@@ -264,8 +264,8 @@ Clock
 
 The tree is built as in release 1.3. The insertion delay is 224.7 ps at SS and 146.9 ps at FF (release 1.3: 227.7 ps
 and 145.8 ps), and the skew 17.9 ps at SS and 14.0 ps at FF (23.7 ps and 19.6 ps). The views' clock arrival on ``clk``
-is 190.3 ps at SS and 125.4 ps at FF, 12.6 ps and 9.4 ps later than release 1.3's, because placement at the shorter
-period put the tree's leaves elsewhere, so a top that balanced its clock to release 1.3's views must take the new
+is 190.3 ps at SS and 125.4 ps at FF, 12.6 ps and 9.4 ps later than release 1.3's, while the routed insertion delay at
+SS fell by 3.0 ps; the cause was not traced. A top that balanced its clock to release 1.3's views must take the new
 arrival. The scan chains keep their ports, lengths and lockup latches, and their order changed, so scan patterns must
 be taken from the new ``handoff/dfu_scan_chains.txt``.
 

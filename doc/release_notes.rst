@@ -77,7 +77,7 @@ met (run record "Sign-off of release 2.0").
      - the same layout
      - 227.7 ps and 23.7 ps
    * - Synthesized cells, starting and final utilization
-     - 37,977 (sign-off's count), 46.46%, 53.0%
+     - 37,977 (sign-off's count), 46.46%, 52.9%
      - the same layout
      - 37,977, 46.46%, 52.9%
    * - SLVT share, hold cells
@@ -99,17 +99,22 @@ back 0.13 mW at 1.08 GHz of what the repairs had added (runs ``q-r20-1-1080`` an
 Open items
 ----------
 
-* **Hold margin:** sign-off's hold slack at FF is +9.98 ps, 1.98 ps over the goal, as in earlier releases.
+* **Hold margin:** sign-off's hold slack at FF is +9.98 ps, 1.98 ps over the goal (release 1.3: 1.4 ps, release 1.2:
+  2.3 ps).
 * **Timing of the worst path:** the residue sum from ``u_align.s4_dropped`` into ``u_bcd_add.s5_drop_r9`` runs
   through 17 full adders in series, all SLVT, and sets the worst setup slack of both grades (+34.24 ps at 1.08 GHz).
   A faster grade would need it restructured.
 * **Redundant logic:** the multiply term of the s4 sticky bit stays: synthesized without it at this release's target,
   the netlist was 1,023 cells larger and started at 46.85%, outside the window (run ``nosticky-2.0``).
-* **Flow against sign-off:** the flow reads the aclk tree 0.8 to 5.1 ps earlier at FF than sign-off's extraction,
-  which adds coupling to wires on other layers beside a wire that the router's extraction leaves out (run record "The
-  aclk tree in the router's extraction and in sign-off's"). The 4 ps aim on paths from clk to aclk stays; taking the
+* **Flow against sign-off:** sign-off's extraction adds coupling to wires on other layers beside a wire, which the
+  router's extraction leaves out, so the flow reads the aclk tree earlier at FF. On the paths from clk to aclk the
+  flow read hold 3.6 to 5.1 ps better than on sign-off's extraction on release 1.3's layout and 0.8 to 2.6 ps better on
+  ``r20-1``; release 2.0's own layout was not measured so (run record "The aclk tree in the router's extraction and in
+  sign-off's"). The 4 ps aim on paths from clk to aclk stays; taking the
   ECO rounds' parasitics from sign-off's extractor would remove it, and was not done.
 * **Sequential equivalence of release 1.3 with release 1.2** stays undecided, as release 1.3 lists.
+* **Port registers:** the project's clock check holds the port registers to 52 ps from their mean clock arrival, while
+  sign-off holds them to 46.3 ps at 1.08 GHz; both pass (sign-off 10.2 ps at SS).
 * **Unchanged from release 1.3:** typical-only macro views, the project's own bump positions, no on-chip variation in
   the Liberty views, no ATPG, the two surviving mutants of the locked bench, D = 8 not built, the trunk width, and the
   unchecked parts of the port parity check that release 1.1 lists.

@@ -970,7 +970,7 @@ Power
 Power is signed off at the typical corner in mode ``func``, with the activity of the bench's workload run on the final
 netlist and each macro at 2 mW. Release 1.1 drew 22.31 mW and release 1.2 21.88 mW. The target is at most 21.8 mW at
 the same workload and corner, which sign-off holds as a goal on its power figure, and release 1.3 aims at 21.5 mW.
-The 1.08 GHz grade's budget is 24.4 mW, and release 2.0 aims at 24.2 mW (section Speed grades).
+The 1.08 GHz grade's budget is 24.4 mW (section Speed grades), and release 2.0 aims at 24.2 mW.
 The workload issues an operation in 98% of its cycles, alternating decimal64 and decimal128, and a decimal64 multiply
 in about 11%, so the banks split by format and class above are clocked in about half or nine tenths of the cycles.
 
@@ -1082,8 +1082,8 @@ From release 1.2 the block keeps margins over these limits in sign-off: setup sl
 slack of at least 8 ps at FF, both held as goals, and every port class of the hand-off views keeps its budget with the
 same margins. The layout repairs aim at 40 ps of setup and 10 ps of hold in the flow's own timing, with 4 ps more of
 hold on the paths from clk to aclk in the ECO rounds, because sign-off's extraction puts the aclk tree about 3.5 ps
-later at FF than the router's (release 1.3; 0.8 to 2.6 ps on the first layout at 1.08 GHz). The difference lies in the
-extractors: sign-off's applies the extraction rules' coupling to wires on other layers beside a wire, which the
+later at FF than the router's on release 1.3's layout, and on the first layout at 1.08 GHz the flow read the hold of
+those paths 0.8 to 2.6 ps better than on sign-off's extraction. The difference lies in the extractors: sign-off's applies the extraction rules' coupling to wires on other layers beside a wire, which the
 router's leaves out, and M4 signal wires run beside and under the aclk root wire on M6 (run record "The aclk tree in
 the router's extraction and in sign-off's"). The ECO rounds read the constraints again on the extracted wires, so that the port
 budgets count from the same mean clock arrival as in sign-off. Hold repair inserts whole delay cells, and each repair
@@ -1114,7 +1114,7 @@ multiplication issued per cycle at D = 16. No pipeline stage is added for the fa
      - 925.926 ps
      - target
    * - AXI4-Lite clock period (aclk, clk divided by two)
-     - 2083.333 ps
+     - 2083.334 ps
      - 1851.852 ps
      - target
    * - Shift period, both clocks
@@ -1146,13 +1146,13 @@ recorded under its own name. The layout is closed at 1.08 GHz and signed off und
 
 The port budgets of the 1.08 GHz grade are those of the 960 MHz grade in ps (issue 470, writeback 570, result 520,
 check flag 420 and AXI4-Lite 830 ps), because the paths outside the block are mostly clock-to-output and wire across
-the core, which do not shrink with the clock. Scaled with the period they would give the top level 51.5 to 91.1 ps
-less for no gain inside the block. The time left inside the block for each interface is therefore 115.7 ps (clk) or
+the core, which do not shrink with the clock. Scaled with the period they would give the top level 46.7 ps (check
+flag) to 92.2 ps (AXI4-Lite) less for no gain inside the block. The time left inside the block for each interface is therefore 115.7 ps (clk) or
 231.5 ps (aclk) shorter than in the table of port budgets above.
 
 The power budget of the 1.08 GHz grade keeps the energy of an operation. Dynamic power scales with the clock and
 leakage does not, so with a leakage of L mW the 960 MHz budget maps to (21.8 - L) x 1080 / 960 + L. For L up to 1 mW
-(release 1.3 leaked 0.58 mW) that is at least 24.4 mW, so a layout that draws at most 24.4 mW at 1.08 GHz also
+(release 1.3 leaked 0.59 mW) that is at least 24.4 mW, so a layout that draws at most 24.4 mW at 1.08 GHz also
 draws at most 21.8 mW at 960 MHz. Scaling the whole 21.8 mW would give 24.5 mW, and a layout at that figure with
 release 1.3's leakage would draw 21.84 mW at 960 MHz, over that grade's budget. The macros' 2 mW each is scaled by
 frequency to 2.25 mW.

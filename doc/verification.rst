@@ -302,6 +302,9 @@ netlist is release 1.3's, because synthesis keeps the 960 MHz target. What was r
   its own design description, so that the bench runs at 1.041667 ns in one and at 0.925926 ns in the other. The grade's
   locked limits hold D at 16, the multiply interval at 1 and the check delay at 2, so the bench's figures must be
   those of 960 MHz.
+- The functional SDC stops with its own error when ``CLK_PERIOD_PS`` is unset or not a number, as seen by sourcing it
+  in the static timer with the variable unset and set to ``abc``, so no grade is timed at a default period. The
+  hand-off check's planted fault ``sdc-period`` (the 960 MHz constraints in place of the 1.08 GHz ones) fails it.
 - ``make release-lockstep`` now runs release 1.3's RTL (commit ``362a6fb``) beside the working tree. On release 2.0
   it passed 36 of 36 runs with 1,044,981 results and no difference.
 - ``make equivalence-release`` now compares with release 1.3's RTL. On the synthesized netlist of layout run
