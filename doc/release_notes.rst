@@ -46,7 +46,9 @@ Sign-off
 
 The whole sign-off runs ``signoff-2.0-1080`` and ``signoff-2.0-960`` on commit ``08fdb70``, each from a clean clone
 with an empty build folder and ``--record``, gave SIGNOFF PASS with 30 checks under each configuration, every goal
-met (run record "Sign-off of release 2.0").
+met (run record "Sign-off of release 2.0"). The release run ``release-2.0`` on commit ``096a048``, the release,
+repeated the recorded figures (24 of 24 and 25 of 25) and passed 31 checks under each configuration with nothing
+open, so release 2.0 is signed off at both grades (run record "Release run of release 2.0").
 
 .. list-table::
    :header-rows: 1
@@ -101,9 +103,10 @@ Open items
 
 * **Hold margin:** sign-off's hold slack at FF is +9.98 ps, 1.98 ps over the goal (release 1.3: 1.4 ps, release 1.2:
   2.3 ps).
-* **Timing of the worst path:** the residue sum from ``u_align.s4_dropped`` into ``u_bcd_add.s5_drop_r9`` runs
-  through 17 full adders in series, all SLVT, and sets the worst setup slack of both grades (+34.24 ps at 1.08 GHz).
-  A faster grade would need it restructured.
+* **Timing of the worst path:** the residue sum from ``u_align.s4_dropped`` into ``u_bcd_add.s5_drop_r9`` sets the
+  worst setup slack of both grades (+34.24 ps at 1.08 GHz). On release 2.0's layout its 32 cells are all SLVT
+  already, and on ``r20-1`` its worst path ran through 17 full adders in series, so a faster grade would need the sum
+  restructured.
 * **Redundant logic:** the multiply term of the s4 sticky bit stays: synthesized without it at this release's target,
   the netlist was 1,023 cells larger and started at 46.85%, outside the window (run ``nosticky-2.0``).
 * **Flow against sign-off:** sign-off's extraction adds coupling to wires on other layers beside a wire, which the

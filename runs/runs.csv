@@ -85,3 +85,5 @@ nosticky-2.0,2026-12-21,d407b28 (copy),synthesis,,,,,,6333.8,"the s4 sticky's mu
 signoff-2.0-1080,2026-12-21,08fdb70,sign-off,34.2,0.0,10.0,0,0,6167.3,"make signoff SIGNOFF_NAMES=dfu_1080 SIGNOFF_FLAGS=--record, clean clone: SIGNOFF PASS, 30 checks, power 24.093 mW, IR 1.68%/1.43%, 86 min"
 signoff-2.0-960,2026-12-21,08fdb70,sign-off,150.0,0.0,10.0,0,0,6167.3,"make signoff SIGNOFF_NAMES=dfu SIGNOFF_FLAGS=--record, clean clone beside signoff-2.0-1080: SIGNOFF PASS, 30 checks, power 21.479 mW, IR 1.49%/1.28%, 94 min"
 ci-2.0,2026-12-21,f85a92f,CI,,,,,,,".ci/run on a clean clone with an empty HOME, beside the two record runs: passed in 1,606 s"
+release-2.0,2026-12-21,096a048,sign-off (release),34.2,0.0,10.0,0,0,6167.3,"make signoff SIGNOFF_FLAGS=--release, clean clone, both configurations side by side: SIGNOFF PASS under dfu_1080 and dfu, 31 checks each, record 24 of 24 and 25 of 25, nothing open, 90 min"
+ci-2.0b,2026-12-21,9343077,CI,,,,,,,".ci/run on a clean clone with an empty HOME, beside release-2.0: passed in 1,637 s"
