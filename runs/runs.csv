@@ -87,3 +87,4 @@ signoff-2.0-960,2026-12-21,08fdb70,sign-off,150.0,0.0,10.0,0,0,6167.3,"make sign
 ci-2.0,2026-12-21,f85a92f,CI,,,,,,,".ci/run on a clean clone with an empty HOME, beside the two record runs: passed in 1,606 s"
 release-2.0,2026-12-21,096a048,sign-off (release),34.2,0.0,10.0,0,0,6167.3,"make signoff SIGNOFF_FLAGS=--release, clean clone, both configurations side by side: SIGNOFF PASS under dfu_1080 and dfu, 31 checks each, record 24 of 24 and 25 of 25, nothing open, 90 min"
 ci-2.0b,2026-12-21,9343077,CI,,,,,,,".ci/run on a clean clone with an empty HOME, beside release-2.0: passed in 1,637 s"
+ci-2.0c,2026-12-21,16fca07,CI,,,,,,,".ci/run on a clean clone with an empty HOME, alone, on the commit that names release 2.0: passed in 1,506 s"
