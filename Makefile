@@ -558,6 +558,23 @@ handoff-check-committed: $(MACRO_LIB)
 	  --flat-reference $(HANDOFF_COMMITTED)/$(DESIGN)_flat_slack.txt --work $(call handoff_work,$(HANDOFF_CHECK_DIR)-committed) \
 	  --table $(call handoff_work,$(HANDOFF_CHECK_DIR)-committed)/table.txt
 
+# the clock arrival of the timing views, split along the clock paths to the earliest and the latest register at each
+# corner. CLOCK_ARRIVAL_AGAINST names another layout's clock_arrival_slow.tsv and clock_arrival_fast.tsv to compare with.
+CLOCK_ARRIVAL_AGAINST ?=
+.PHONY: clock-arrival
+clock-arrival: $(REPORTS)/clock_arrival.txt
+
+$(REPORTS)/clock_arrival_%.tsv: $(BUILD_DIR)/final.odb $(HANDOFF_RAW_DIR)/$(DESIGN).spef $(BUILD_DIR)/handoff_view_func.sdc \
+  $(FLOW_DIR)/clock_arrival.tcl
+	@mkdir -p $(REPORTS)
+	REPORT_DB=$< CORNERS=$* VIEW_SDC=$(BUILD_DIR)/handoff_view_func.sdc CLOCK_ARRIVAL=$@ \
+	  $(LOGGED) $(LOGS)/clock_arrival_$*.log $(call layout,$(FLOW_DIR)/clock_arrival.tcl)
+
+$(REPORTS)/clock_arrival.txt: $(REPORTS)/clock_arrival_slow.tsv $(REPORTS)/clock_arrival_fast.tsv scripts/clock_arrival.py \
+  $(CLOCK_ARRIVAL_AGAINST)
+	python3 scripts/clock_arrival.py $(filter $(REPORTS)/%.tsv,$^) $(if $(CLOCK_ARRIVAL_AGAINST),--against $(CLOCK_ARRIVAL_AGAINST)) \
+	  --stages --output $@ > /dev/null
+
 # the wrapper follows the ports of the committed abstract
 handoff-wrapper:
 	python3 scripts/handoff_wrapper.py --lef $(HANDOFF_COMMITTED)/$(DESIGN).lef --output $(HANDOFF_WRAPPER) \
