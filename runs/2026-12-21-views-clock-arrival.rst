@@ -130,8 +130,9 @@ The tree builder, with the same settings, netlist and tool, made one more level 
 flow's trunk step takes the first buffer that branches as the root, moves it to the core's centre and lays the trunk
 in front of it. In release 2.0 that root is ``clkbuf_1_0__f_clk``, so the trunk starts at ``clkbuf_0_clk`` and that
 buffer stays at the pin. In release 1.3 the builder's first buffer branched at once, and the trunk started at the
-pin. The builder sees the constraints' BUFx4 at the pin and balances the tree against it, so the flow's clock check
-reads nearly the same tree. The views, written without the driver, keep the pin buffer's delay and lose the driver's.
+pin. The builder reads the functional constraints, with the BUFx4 at the pin, and gave latencies of 174.1 to 186.9 ps
+for release 1.3 and 172.4 to 185.2 ps for release 2.0, so the flow's clock check reads nearly the same tree. The
+views, written without the driver, keep the pin buffer's delay and lose the driver's.
 
 Run alone on the placed databases, the builder placed its first buffer near the pin with one load on release 1.3's
 placement at 925.926 ps, and on release 2.0's at both 925.926 ps and 1,041.667 ps. It branched at once only on release
