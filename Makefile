@@ -161,11 +161,17 @@ $(REPORTS)/timing_placed.txt: $(REPORTS)/timing_placed_func.summary $(REPORTS)/t
 	cat $^ > $@
 	@grep -v '^path' $@
 
-# the project's own check of the floorplan and scan targets on the placed design
+# the project's own check of the floorplan and scan targets on the placed design, and on the final layout, whose chains
+# also hold the spare flip-flops
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --netlist $(BUILD_DIR)/1_synth.v \
+  --lef $(TECH_LEF) $(CELL_LEFS) --record $(FLOORPLAN_RECORD) --flow $(FLOW_DIR) --chains $(SCAN_CHAINS) \
+  --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) --port-strip $(PORT_STRIP_WIDTH) --spares '$(SCAN_SPARES)'
+.PHONY: check-floorplan-final
 check-floorplan: $(BUILD_DIR)/3_3_detail_place.odb
-	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/3_3_detail_place.def --netlist $(BUILD_DIR)/1_synth.v \
-	  --lef $(TECH_LEF) $(CELL_LEFS) --record $(FLOORPLAN_RECORD) --flow $(FLOW_DIR) --chains $(SCAN_CHAINS) \
-	  --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) --port-strip $(PORT_STRIP_WIDTH)
+	$(CHECK_FLOORPLAN) --def $(BUILD_DIR)/3_3_detail_place.def
+
+check-floorplan-final: $(BUILD_DIR)/final.def
+	$(CHECK_FLOORPLAN) --def $<
 
 # equivalence of the synthesized netlist and the RTL
 equivalence: $(BUILD_DIR)/equivalence/pass
@@ -646,8 +652,8 @@ ci: docs
 SIGNOFF_FLAGS ?=
 .PHONY: layout
 layout:
-	$(MAKE) gds handoff handoff-check scan-chains timing-routed clock-check-routed check-floorplan reset-x \
-	  hold-cells $(BUILD_DIR)/frozen_pins.def
+	$(MAKE) gds handoff handoff-check scan-chains timing-routed clock-check-routed check-floorplan check-floorplan-final \
+	  reset-x hold-cells $(BUILD_DIR)/frozen_pins.def
 	$(MAKE) scan-shift-final scan-capture slvt-share PLACED_DEF=$(BUILD_DIR)/final.def CHECKS_DIR=$(BUILD_DIR)/checks-final
 
 # both grades' configurations on the one layout, side by side; SIGNOFF_NAMES=dfu_1080 runs one. --record writes the

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Floorplan and scan targets, checked on a placed DEF and the flow's layer settings."""
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -193,8 +194,11 @@ def check_outline(report, design, macros, args):
     aspect = width / height
     report.check("aspect ratio", abs(aspect - args.aspect) <= 0.02 * args.aspect,
                  f"{aspect:.3f} wide east-west, target {args.aspect}")
+    # the fill cells of a routed layout are left out, so that a final DEF reads like the placed one
     placed = 0.0
     for component in design["components"].values():
+        if component["master"].startswith("FILLER"):
+            continue
         size = macros.get(component["master"], {}).get("size", (0.0, 0.0))
         placed += size[0] * size[1]
     report.check("placed utilization", placed / (width * height) < 0.75,
@@ -298,7 +302,7 @@ def check_pins(report, design):
                  f"{', '.join(CORNER_PORTS)} within {CORNER_REACH_UM} um of the southwest corner {corner_far}")
 
 
-def check_chains(report, design, chains):
+def check_chains(report, design, chains, spares, head_clock):
     components = design["components"]
     loads = {}
     drivers = {}
@@ -361,18 +365,21 @@ def check_chains(report, design, chains):
                     found.append((inst, "SI", inversions))
                 elif pin == "D" and master(inst).startswith("DLL"):
                     found.append((inst, "D", inversions))
-                elif pin == "A" and master(inst).startswith(("BUF", "INV")):
+                elif pin == "A" and master(inst).startswith(("BUF", "HB", "INV")):
                     output = net_of.get((inst, "Y"))
                     if output:
                         frontier.append((output, inversions ^ master(inst).startswith("INV")))
         return found
 
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
+    spare_flops = {name for name in scan_flops if fnmatch.fnmatchcase(name.replace("\\", ""), spares)}
     plain_flops = [name for name, component in components.items() if re.match(r"DFF[HL]Q", component["master"])]
     report.check("scan flip-flops", bool(scan_flops) and not plain_flops,
-                 f"{len(scan_flops)} scan flip-flops, {len(plain_flops)} flip-flops left without scan {plain_flops[:3]}")
+                 f"{len(scan_flops)} scan flip-flops ({len(scan_flops) - len(spare_flops)} synthesized, "
+                 f"{len(spare_flops)} spare), {len(plain_flops)} flip-flops left without scan {plain_flops[:3]}")
 
     lengths = []
+    chain_spares = []
     visited = set()
     faults = []
     for chain in range(chains):
@@ -383,6 +390,7 @@ def check_chains(report, design, chains):
             continue
         net = port_net[start]
         length = 0
+        spare_count = 0
         previous_clock = None
         latch_pending = None
         for _ in range(len(scan_flops) + chains + 8):
@@ -411,19 +419,29 @@ def check_chains(report, design, chains):
                 faults.append(f"{inst} has no clock from a port")
             if previous_clock is not None and clock != previous_clock and latch_pending != previous_clock:
                 faults.append(f"chain {chain} passes from {previous_clock} to {clock} at {inst} without a lockup latch")
+            if clock == head_clock and previous_clock not in (None, head_clock):
+                faults.append(f"chain {chain} has {inst} of {head_clock} after {previous_clock} flops, outside its "
+                              f"{head_clock} head")
             latch_pending = None
             previous_clock = clock
             length += 1
+            spare_count += inst in spare_flops
             net = net_of.get((inst, "QN"))
             if net is None:
                 faults.append(f"{inst} drives no scan path")
                 break
         lengths.append(length)
+        chain_spares.append(spare_count)
     missing = scan_flops - visited
     report.check("scan chains", not faults and not missing,
-                 f"{chains} chains, {len(visited)} of {len(scan_flops)} scan flip-flops on them {faults[:3]}")
-    balanced = bool(lengths) and max(lengths) - min(lengths) <= 1
-    report.check("scan balance", balanced, f"lengths {min(lengths) if lengths else 0} to {max(lengths) if lengths else 0}")
+                 f"{chains} chains, {len(visited)} of {len(scan_flops)} scan flip-flops on them "
+                 f"({len(visited & spare_flops)} of {len(spare_flops)} spares) {faults[:3]}")
+    balanced = bool(lengths) and min(lengths) > 0 and max(lengths) - min(lengths) <= 1
+    synthesized = [length - spare for length, spare in zip(lengths, chain_spares)]
+    report.check("scan balance", balanced,
+                 f"lengths {min(lengths, default=0)} to {max(lengths, default=0)} with the spares, "
+                 f"{min(synthesized, default=0)} to {max(synthesized, default=0)} synthesized and "
+                 f"{min(chain_spares, default=0)} to {max(chain_spares, default=0)} spare flops a chain")
 
 
 def check_layers(report, design, flow_dir):
@@ -457,6 +475,8 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.46)
     parser.add_argument("--aspect", type=float, default=1.5)
     parser.add_argument("--port-strip", type=float, default=12.0)
+    parser.add_argument("--spares", default="spare_*", help="instance names of the spare flip-flops")
+    parser.add_argument("--head-clock", default="aclk", help="clock whose flops may only begin a chain")
     args = parser.parse_args()
 
     report = Report()
@@ -466,7 +486,7 @@ def main():
         core, record = check_outline(report, design, macros, args)
         check_macros(report, design, macros, core, record, args)
         check_pins(report, design)
-        check_chains(report, design, args.chains)
+        check_chains(report, design, args.chains, args.spares, args.head_clock)
         check_layers(report, design, args.flow)
     except (OSError, KeyError, ValueError, IndexError, TypeError) as error:
         report.check("inputs", False, f"could not be read: {error!r}")

@@ -14,13 +14,18 @@ RESET_KNOWN_CYCLE ?= 4
 # the specification's limit on SLVT cells, in percent of the standard cells
 SLVT_LIMIT ?= 35
 
+# instance names of the spare flip-flops, which hold no register of the synthesized netlist; their D is tied low
+SCAN_SPARES ?= spare_*
+SPARE_TIE ?= 0
+
 .PHONY: scan-shift scan-shift-final reset-x slvt-share
 
 # scan shift through every chain of the placed, stitched netlist
 scan-shift: $(BUILD_DIR)/3_3_detail_place.odb
 	@mkdir -p $(CHECKS_DIR)/scan
 	python3 scripts/scan_shift_check.py --def $(PLACED_DEF) --lef $(TECH_LEF) $(CELL_LEFS) --record $(SCAN_RECORD) \
-	  --chains $(SCAN_CHAINS) --kit $(CELL_MODEL_DIR) --macro-model $(MACRO_MODELS) --bench tests/scan/scan_shift_tb.sv \
+	  --chains $(SCAN_CHAINS) --spares '$(SCAN_SPARES)' --kit $(CELL_MODEL_DIR) --macro-model $(MACRO_MODELS) \
+	  --bench tests/scan/scan_shift_tb.sv \
 	  --work $(CHECKS_DIR)/scan --write-netlist "$(call layout,scripts/def_netlist.tcl)" \
 	  --filelist $(CHECKS_DIR)/scan/simulation.f \
 	  --simulate "$(call simulate,scan_shift_tb,$(CHECKS_DIR)/scan/simulation.f)"
@@ -29,8 +34,8 @@ scan-shift: $(BUILD_DIR)/3_3_detail_place.odb
 scan-shift-final: $(BUILD_DIR)/final.def
 	@mkdir -p $(CHECKS_DIR)/scan_final
 	python3 scripts/scan_shift_check.py --def $(BUILD_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEFS) \
-	  --record $(SCAN_ORDER_RECORD) --chains $(SCAN_CHAINS) --kit $(CELL_MODEL_DIR) --macro-model $(MACRO_MODELS) \
-	  --bench tests/scan/scan_shift_tb.sv --work $(CHECKS_DIR)/scan_final \
+	  --record $(SCAN_ORDER_RECORD) --chains $(SCAN_CHAINS) --spares '$(SCAN_SPARES)' --kit $(CELL_MODEL_DIR) \
+	  --macro-model $(MACRO_MODELS) --bench tests/scan/scan_shift_tb.sv --work $(CHECKS_DIR)/scan_final \
 	  --write-netlist "$(call layout,scripts/def_netlist.tcl)" --filelist $(CHECKS_DIR)/scan_final/simulation.f \
 	  --simulate "$(call simulate,scan_shift_tb,$(CHECKS_DIR)/scan_final/simulation.f)"
 
@@ -56,7 +61,8 @@ SCAN_DESCRIPTION ?= $(BUILD_DIR)/handoff/$(DESIGN)_scan_chains.txt
 SCAN_PATTERNS ?= 32
 SCAN_SEED ?= 1
 
-# chain or capture breaks one scan hop or one capture path in a copy of the netlist, so the check must fail
+# chain or capture breaks one scan hop or one capture path in a copy of the netlist, spare-data moves one spare's D
+# to its cluster's tie-high net and spare-clock cuts one spare's clock, so the check must fail
 SCAN_DAMAGE ?= none
 
 .PHONY: scan-chains scan-capture
@@ -65,7 +71,8 @@ scan-chains: $(SCAN_DESCRIPTION)
 
 $(SCAN_DESCRIPTION): $(BUILD_DIR)/final.def scripts/scan_chains.py
 	@mkdir -p $(dir $@)
-	python3 scripts/scan_chains.py --def $< --lef $(TECH_LEF) $(CELL_LEFS) --chains $(SCAN_CHAINS) --output $@
+	python3 scripts/scan_chains.py --def $< --lef $(TECH_LEF) $(CELL_LEFS) --chains $(SCAN_CHAINS) \
+	  --spares '$(SCAN_SPARES)' --output $@
 
 scan-capture: $(BUILD_DIR)/3_3_detail_place.odb $(BUILD_DIR)/1_synth.v
 	@mkdir -p $(CHECKS_DIR)/capture
@@ -73,7 +80,8 @@ scan-capture: $(BUILD_DIR)/3_3_detail_place.odb $(BUILD_DIR)/1_synth.v
 	  --reference $(BUILD_DIR)/1_synth.v --top $(DESIGN_TOP) --kit $(CELL_MODEL_DIR) --macro-model $(MACRO_MODELS) \
 	  --bench tests/scan/scan_capture_tb.sv --reference-bench tests/scan/scan_reference_tb.sv \
 	  --work $(CHECKS_DIR)/capture --write-netlist "$(call layout,scripts/def_netlist.tcl)" \
-	  --patterns $(SCAN_PATTERNS) --seed $(SCAN_SEED) --damage $(SCAN_DAMAGE) \
+	  --patterns $(SCAN_PATTERNS) --seed $(SCAN_SEED) --spares '$(SCAN_SPARES)' --spare-tie $(SPARE_TIE) \
+	  --damage $(SCAN_DAMAGE) \
 	  --filelist $(CHECKS_DIR)/capture/capture.f \
 	  --simulate "$(call simulate,scan_capture_tb,$(CHECKS_DIR)/capture/capture.f)" \
 	  --reference-filelist $(CHECKS_DIR)/capture/reference.f \

@@ -5,6 +5,8 @@ the next state of the synthesized netlist started from the same state.
 The chains are traced from the DEF. The synthesized netlist has no scan, so its flip-flops are replaced by a model
 whose state its own bench sets by instance name, in a simulation apart from the scanned netlist's. Both read the same
 patterns of state, inputs and macro read data, which is forced on the macros' outputs across the capture edge.
+Spare flip-flops of the layout are not in the synthesized netlist. Each is loaded with its tied value and must unload
+the inverse of it after a capture edge of its own clock.
 """
 import argparse
 import os
@@ -19,12 +21,12 @@ from pathlib import Path
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from cell_models import write_models  # noqa: E402
-from scan_chains import Design, TraceFailed, read_description, trace, write_description  # noqa: E402
+from scan_chains import SPARES, Design, TraceFailed, is_spare, read_description, trace, write_description  # noqa: E402
 
 REFERENCE_FLOP = re.compile(r"^(\s*)DFFHQNx\d+_ASAP7_75t_[A-Z]+(\s+)", re.M)
 MODULE_NAME = re.compile(r"^\s*module\s+(\w+)", re.M)
 INSTANCE = re.compile(r"^\s*\w+\s+\\?(\S+)\s*\(", re.M)
-DAMAGE = ["none", "chain", "capture"]
+DAMAGE = ["none", "chain", "capture", "spare-data", "spare-clock"]
 
 
 class CheckFailed(Exception):
@@ -75,7 +77,22 @@ def reconnect(text, name, pin, net):
 def damage(netlist, chains, kind):
     """Damages the netlist copy on purpose, so that the check can be seen to fail."""
     text = netlist.read_text()
-    if kind == "chain":
+    spares = [flop["instance"] for chain in chains for flop in chain["flops"] if flop["spare"]]
+    if kind.startswith("spare") and not spares:
+        raise CheckFailed(f"damage {kind} asked for, and the chains hold no spare flip-flop")
+    if kind == "spare-data":
+        # the spare's D moved from its cluster's tie-low net to the tie-high net beside it
+        flop = spares[len(spares) // 2]
+        high = flop.rsplit("_", 1)[0] + "_hi"
+        if not re.search(r"\b" + re.escape(high) + r"\b", text):
+            raise CheckFailed(f"no net {high} in the netlist to move the D of {flop} to")
+        note = f"spare {flop} now takes {high} as data, in place of {pin_net(text, flop, 'D')}"
+        text = reconnect(text, flop, "D", high)
+    elif kind == "spare-clock":
+        flop = spares[len(spares) // 2]
+        note = f"spare {flop} has its CLK cut from {pin_net(text, flop, 'CLK')} and tied to 0"
+        text = reconnect(text, flop, "CLK", "1'b0")
+    elif kind == "chain":
         # one hop cut, so that a flop in the middle of a chain takes the scan input of the flop before it
         chain = chains[len(chains) // 2]
         position = len(chain["flops"]) // 2
@@ -94,11 +111,14 @@ def damage(netlist, chains, kind):
     return note
 
 
-def reference_netlist(source, out, top, flops):
+def reference_netlist(source, out, top, flops, spares):
     text = Path(source).read_text()
     modules = MODULE_NAME.findall(text)
     if modules != [top]:
         raise CheckFailed(f"{source} holds modules {modules[:4]}, not {top} alone")
+    clashes = [name for name in INSTANCE.findall(text) if is_spare(name, spares)]
+    if clashes:
+        raise CheckFailed(f"{len(clashes)} instances of {source} are named as spares, such as {clashes[:3]}")
     text = re.sub(r"^(\s*module\s+)" + top + r"\b", r"\1" + top + "_reference", text, count=1, flags=re.M)
     text, count = REFERENCE_FLOP.subn(r"\1scan_capture_flop\2", text)
     if count != len(flops):
@@ -132,15 +152,18 @@ def write_includes(work, chains, macros, macro_output):
     dut = header + macro_tasks()
     (work / "scan_capture_dut.svh").write_text("\n".join(dut) + "\n")
 
+    # the spares are not in the synthesized netlist, and their bits are judged apart, so they read as 0 here
     reference = header + ["task automatic set_state();"]
-    reference += [f"  dut.{escaped(flop['instance'])}.state = load[{index}];" for index, flop in enumerate(flops)]
+    reference += [f"  dut.{escaped(flop['instance'])}.state = load[{index}];" for index, flop in enumerate(flops)
+                  if not flop["spare"]]
     reference += ["endtask", "", "task automatic read_state();"]
-    reference += [f"  expected[{index}] = dut.{escaped(flop['instance'])}.QN;" for index, flop in enumerate(flops)]
+    reference += [f"  expected[{index}] = 1'b0;" if flop["spare"] else
+                  f"  expected[{index}] = dut.{escaped(flop['instance'])}.QN;" for index, flop in enumerate(flops)]
     reference += ["endtask", ""] + macro_tasks()
     (work / "scan_capture_reference.svh").write_text("\n".join(reference) + "\n")
 
 
-def write_patterns(work, chains, macros, count, seed):
+def write_patterns(work, chains, macros, count, seed, spare_tie):
     """Random states, inputs and macro read data, and the scan input words that load each state."""
     generator = random.Random(seed)
     flops = sum(len(chain["flops"]) for chain in chains)
@@ -148,13 +171,21 @@ def write_patterns(work, chains, macros, count, seed):
     patterns = []
     lines = []
 
+    # each spare is loaded with the QN that its tie does not give, so that every capture must change it
+    spare_mask = 0
+    spare_load = 0
+    for index, flop in enumerate(flop for chain in chains for flop in chain["flops"]):
+        if flop["spare"]:
+            spare_mask |= 1 << index
+            spare_load |= spare_tie << index
+
     # aclk rises with every second rising edge of clk in operation, so the captures alternate between an edge of
     # both clocks and one of clk alone, where the aclk registers must hold
     for pattern in range(count):
         both_clocks = int(pattern % 2 == 0)
         inputs = generator.getrandbits(256)
         macro_data = generator.getrandbits(64 * len(macros))
-        load = generator.getrandbits(flops)
+        load = generator.getrandbits(flops) & ~spare_mask | spare_load
         patterns.append({"both_clocks": both_clocks, "load": load})
         lines.append(f"{both_clocks} {inputs:064x} {macro_data:0{16 * len(macros)}x} {load:0{(flops + 3) // 4}x}")
     (work / "patterns.txt").write_text("\n".join(lines) + "\n")
@@ -211,7 +242,7 @@ def read_results(path, kinds, count):
     return results
 
 
-def compare(chains, patterns, expected, observed):
+def compare(chains, patterns, expected, observed, spare_tie):
     """Counts and first mismatches of the unloaded words against the reference's next states."""
     flops = [flop for chain in chains for flop in chain["flops"]]
     width = len(flops)
@@ -220,20 +251,32 @@ def compare(chains, patterns, expected, observed):
     for chain in chains:
         offsets.append(total)
         total += len(chain["flops"])
-    on_aclk = sum(1 << index for index, flop in enumerate(flops) if flop["clock"] == "aclk")
-    counts = {"compared": 0, "capture": 0, "unknown": 0, "changed": 0, "aclk_changed": 0, "aclk_moved": 0}
+    spares = sum(1 << index for index, flop in enumerate(flops) if flop["spare"])
+    on_aclk = sum(1 << index for index, flop in enumerate(flops) if flop["clock"] == "aclk" and not flop["spare"])
+    spares_on_aclk = sum(1 << index for index, flop in enumerate(flops) if flop["clock"] == "aclk" and flop["spare"])
+    counts = {"compared": 0, "capture": 0, "unknown": 0, "changed": 0, "aclk_changed": 0, "aclk_moved": 0,
+              "spare_compared": 0, "spare_capture": 0, "spare_changed": 0}
     details = []
 
     def note(kind, pattern, index, want, got):
         if len(details) < 10:
             details.append(f"{kind} mismatch in pattern {pattern}: {flops[index]['instance']} expected {want}, "
-                           f"observed {got}")
+                           f"observed {got} at scan_out")
 
     for pattern, data in enumerate(patterns):
         if (pattern,) not in expected["expected"]:
             raise CheckFailed(f"no reference state for pattern {pattern}")
-        next_state, next_unknown = hex_bits(expected["expected"][(pattern,)], width)
-        counts["changed"] += bin((next_state ^ data["load"]) & ~next_unknown).count("1")
+        reference_state, next_unknown = hex_bits(expected["expected"][(pattern,)], width)
+        if (reference_state | next_unknown) & spares:
+            raise CheckFailed(f"the reference gave spare bits in pattern {pattern}, which it does not hold")
+
+        # a spare takes the inverse of its tie at the capture edge of its clock, and an aclk spare holds without one
+        captured = 0 if spare_tie else spares
+        if not data["both_clocks"]:
+            captured = captured & ~spares_on_aclk | data["load"] & spares_on_aclk
+        next_state = reference_state | captured
+        counts["spare_changed"] += bin((next_state ^ data["load"]) & spares).count("1")
+        counts["changed"] += bin((next_state ^ data["load"]) & ~next_unknown & ~spares).count("1")
         aclk_changed = bin((next_state ^ data["load"]) & on_aclk).count("1")
         counts["aclk_changed" if data["both_clocks"] else "aclk_moved"] += aclk_changed
 
@@ -248,13 +291,14 @@ def compare(chains, patterns, expected, observed):
                 position = length - 1 - shift
                 index = offset + position
                 want = (next_state >> index & 1) ^ chain["flops"][position]["unload"]
-                counts["compared"] += 1
+                spare = chain["flops"][position]["spare"]
+                counts["spare_compared" if spare else "compared"] += 1
                 if word_unknown >> chain["chain"] & 1 or next_unknown >> index & 1:
                     counts["unknown"] += 1
-                    note("unknown", pattern, index, want, "x")
+                    note("spare unknown" if spare else "unknown", pattern, index, want, "x")
                 elif (word >> chain["chain"] & 1) != want:
-                    counts["capture"] += 1
-                    note("capture", pattern, index, want, word >> chain["chain"] & 1)
+                    counts["spare_capture" if spare else "capture"] += 1
+                    note("spare capture" if spare else "capture", pattern, index, want, word >> chain["chain"] & 1)
     return counts, details
 
 
@@ -278,8 +322,11 @@ def main():
     parser.add_argument("--simulate-reference", required=True, help="simulate command of the synthesized netlist")
     parser.add_argument("--patterns", type=int, default=32)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares", default=SPARES, help="instance names of the spare flip-flops")
+    parser.add_argument("--spare-tie", type=int, choices=[0, 1], default=0, help="value tied to the spares' D")
     parser.add_argument("--damage", choices=DAMAGE, default="none",
-                        help="break one scan hop or one capture path in the netlist copy, to see the check fail")
+                        help="break one scan hop, one capture path or one spare in the netlist copy, to see the "
+                             "check fail")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
@@ -297,8 +344,9 @@ def main():
         # chains from the DEF, through the written description
         design = Design(args.def_file, args.lef)
         description = work / "scan_chains.txt"
-        write_description(trace(design, args.chains), description, args.def_file)
+        write_description(trace(design, args.chains, args.spares), description, args.def_file)
         chains = read_description(description)
+        spare_names = [flop["instance"] for chain in chains for flop in chain["flops"] if flop["spare"]]
         macro_masters = set()
         for model in args.macro_model:
             macro_masters.update(MODULE_NAME.findall(Path(model).read_text()))
@@ -316,13 +364,13 @@ def main():
         if args.damage != "none":
             print(f"damaged on purpose: {damage(netlist, chains, args.damage)}")
         reference = work / f"{args.top}_reference.v"
-        names = [flop["instance"] for chain in chains for flop in chain["flops"]]
-        reference_netlist(args.reference, reference, args.top, names)
+        names = [flop["instance"] for chain in chains for flop in chain["flops"] if not flop["spare"]]
+        reference_netlist(args.reference, reference, args.top, names, args.spares)
         missing = set(macros) - set(INSTANCE.findall(reference.read_text()))
         if missing:
             raise CheckFailed(f"macros {sorted(missing)} are not in {args.reference}")
         write_includes(work, chains, macros, args.macro_output)
-        patterns = write_patterns(work, chains, macros, args.patterns, args.seed)
+        patterns = write_patterns(work, chains, macros, args.patterns, args.seed, args.spare_tie)
 
         # models and file lists, one simulation for each netlist, which ran many times quicker than both in one
         message, passed = write_models(args.kit, [netlist, reference], work / "cell_models.v", work / "cell_models.f")
@@ -348,18 +396,27 @@ def main():
 
         expected = read_results(work / "expected.txt", ["expected"], args.patterns)
         observed = read_results(work / "observed.txt", ["unload"], args.patterns)
-        counts, details = compare(chains, patterns, expected, observed)
+        counts, details = compare(chains, patterns, expected, observed, args.spare_tie)
         for line in details:
             print(line)
-        figures = (f"{args.patterns} patterns on {len(chains)} chains of {len(names)} flip-flops, "
-                   f"{counts['compared']} captured bits compared, {counts['changed']} of them differ from the loaded "
-                   f"bit ({counts['aclk_changed']} on aclk), {counts['capture']} mismatches, {counts['unknown']} "
+        spares_on_aclk = sum(1 for chain in chains for flop in chain["flops"]
+                             if flop["spare"] and flop["clock"] == "aclk")
+        figures = (f"{args.patterns} patterns on {len(chains)} chains of {len(names)} synthesized and "
+                   f"{len(spare_names)} spare flip-flops ({spares_on_aclk} on aclk), "
+                   f"{counts['compared']} captured bits of synthesized flops compared, {counts['changed']} of them "
+                   f"differ from the loaded bit ({counts['aclk_changed']} on aclk), {counts['capture']} mismatches, "
+                   f"{counts['spare_compared']} spare bits compared against the tie, {counts['spare_changed']} of "
+                   f"them changed by the capture, {counts['spare_capture']} spare mismatches, {counts['unknown']} "
                    f"unknown, in {simulated - started:.0f} s ({simulated - prepared:.0f} s simulation)")
         faults = []
         if counts["compared"] != args.patterns * len(names):
             faults.append(f"{counts['compared']} bits compared")
+        if counts["spare_compared"] != args.patterns * len(spare_names):
+            faults.append(f"{counts['spare_compared']} spare bits compared")
         if counts["capture"] or counts["unknown"]:
             faults.append("unloaded values differ from the reference's next state")
+        if counts["spare_capture"]:
+            faults.append(f"spares did not capture the inverse of their tie {args.spare_tie} at QN")
         if counts["aclk_moved"]:
             faults.append(f"{counts['aclk_moved']} aclk flops of the reference changed without an aclk edge")
         if not counts["changed"] or not counts["aclk_changed"]:

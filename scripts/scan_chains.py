@@ -6,6 +6,7 @@ and lockup latches (Q to D) to its scan input port, so the order is the one in t
 record says.
 """
 import argparse
+import fnmatch
 import hashlib
 import re
 import sys
@@ -17,8 +18,11 @@ SCAN_FLOP = re.compile(r"^SDF[HL]")
 LOCKUP = re.compile(r"^DLL")
 CLOCK_GATE = re.compile(r"^ICG")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9]+_[A-Z0-9]*_?$")
-HEADERS = [("chain", "scan_in", "scan_out", "length", "lockups", "clocks"), ("lockup", "chain", "after", "clock"),
-           ("chain", "position", "instance", "register", "clock", "load", "unload")]
+SPARES = "spare_*"
+HEAD_CLOCK = "aclk"
+HEADERS = [("chain", "scan_in", "scan_out", "length", "synthesized", "spares", "lockups", "clocks"),
+           ("lockup", "chain", "after", "clock"),
+           ("chain", "position", "instance", "register", "clock", "load", "unload", "spare")]
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
@@ -156,21 +160,32 @@ class Design:
 
     def clock_root(self, inst, pin="CLK"):
         """The clock port that reaches a pin through the clock tree and clock gates, and its polarity."""
+        clock, inversions, _gates = self.clock_path(inst, pin)
+        return clock, inversions
+
+    def clock_path(self, inst, pin="CLK"):
+        """The clock port, the polarity and the clock gates on the way from the port to a pin."""
         inversions = 0
+        gates = []
         for _ in range(64):
             driver, inverted = self.source(inst, pin)
             inversions ^= inverted
             if driver is None:
-                return None, inversions
+                return None, inversions, gates
             if driver[0] == "PIN":
-                return driver[1], inversions
+                return driver[1], inversions, gates
             if not CLOCK_GATE.match(self.master(driver[0])):
-                return None, inversions
+                return None, inversions, gates
+            gates.append(driver[0])
             inst, pin = driver[0], "CLK"
-        return None, inversions
+        return None, inversions, gates
 
 
-def trace(design, chains):
+def is_spare(instance, pattern=SPARES):
+    return fnmatch.fnmatchcase(plain_name(instance), pattern)
+
+
+def trace(design, chains, spares=SPARES, head_clock=HEAD_CLOCK):
     faults = []
     described = []
     on_chain = set()
@@ -224,16 +239,27 @@ def trace(design, chains):
         flops = []
         lockups = []
         inversions = elements[0]["after"]
+        lockup_clock = None
         for element in elements[1:]:
             if element["kind"] == "flop":
                 inversions ^= 1
-                clock, edge = design.clock_root(element["name"])
+                clock, edge, gates = design.clock_path(element["name"])
                 if clock is None:
                     faults.append(f"chain {chain}: no clock port reaches {plain_name(element['name'])}")
+                previous = flops[-1]["clock"] if flops else None
+                if previous is not None and clock != previous and lockup_clock != previous:
+                    faults.append(f"chain {chain}: passes from {previous} to {clock} at "
+                                  f"{plain_name(element['name'])} without a lockup latch of {previous}")
+                if clock == head_clock and previous not in (None, head_clock):
+                    faults.append(f"chain {chain}: {plain_name(element['name'])} of {head_clock} follows flops of "
+                                  f"{previous}, outside the chain's {head_clock} head")
+                lockup_clock = None
                 flops.append({"instance": element["name"], "master": element["master"], "clock": clock,
-                              "falling": edge != bool(re.match(r"^SDFL", element["master"])), "load": inversions})
+                              "falling": edge != bool(re.match(r"^SDFL", element["master"])), "load": inversions,
+                              "spare": is_spare(element["name"], spares), "gates": gates})
             else:
                 clock, _edge = design.clock_root(element["name"])
+                lockup_clock = clock
                 lockups.append({"instance": element["name"], "after": len(flops) - 1, "clock": clock})
             inversions ^= element["after"]
         later = 0
@@ -246,6 +272,18 @@ def trace(design, chains):
                 flop_index -= 1
         described.append({"chain": chain, "scan_in": scan_in, "scan_out": scan_out, "flops": flops,
                           "lockups": lockups})
+
+    # a spare flip-flop captures its tie in every capture, so it must sit on an ungated clock with a driven D
+    for chain_description in described:
+        for flop in chain_description["flops"]:
+            if not flop["spare"]:
+                continue
+            name = plain_name(flop["instance"])
+            if flop["gates"]:
+                faults.append(f"spare {name} is clocked through the clock gate {plain_name(flop['gates'][0])}")
+            driver, _inverted = design.source(flop["instance"], "D")
+            if driver is None:
+                faults.append(f"spare {name} has an undriven D")
 
     missing = [inst for inst in scan_flops if inst not in on_chain]
     if missing:
@@ -275,15 +313,17 @@ def write_description(described, path, source):
     lines = [f"# generated by scripts/scan_chains.py (make scan-chains) from {Path(source).name} sha256 {digest}, "
              "do not edit",
              "# load: 1 where a flop's QN holds the inverse of the bit shifted in at the scan input",
-             "# unload: 1 where the scan output shows the inverse of the flop's QN", ""]
+             "# unload: 1 where the scan output shows the inverse of the flop's QN",
+             "# spare: 1 for a spare flip-flop, which holds no register of the design and captures its tied D", ""]
     rows = [list(HEADERS[0])]
     for chain in described:
         clocks = []
         for flop in chain["flops"]:
             if not clocks or clocks[-1] != flop["clock"]:
                 clocks.append(flop["clock"])
+        spares = sum(1 for flop in chain["flops"] if flop["spare"])
         rows.append([str(chain["chain"]), chain["scan_in"], chain["scan_out"], str(len(chain["flops"])),
-                     str(len(chain["lockups"])), ">".join(clocks)])
+                     str(len(chain["flops"]) - spares), str(spares), str(len(chain["lockups"])), ">".join(clocks)])
     lines += table(rows) + [""]
 
     rows = [list(HEADERS[1])]
@@ -296,8 +336,8 @@ def write_description(described, path, source):
     for chain in described:
         for position, flop in enumerate(chain["flops"]):
             rows.append([str(chain["chain"]), str(position), plain_name(flop["instance"]),
-                         register_name(flop["instance"]), flop["clock"], str(int(flop["load"])),
-                         str(int(flop["unload"]))])
+                         "-" if flop["spare"] else register_name(flop["instance"]), flop["clock"],
+                         str(int(flop["load"])), str(int(flop["unload"])), str(int(flop["spare"]))])
     lines += table(rows)
     Path(path).write_text("\n".join(lines) + "\n")
 
@@ -318,22 +358,29 @@ def read_description(path):
         if tuple(words) in HEADERS:
             part = tuple(words)
             continue
-        if part == HEADERS[0] and len(words) == 6:
+        if part == HEADERS[0] and len(words) == 8:
             chains[int(words[0])] = {"chain": int(words[0]), "scan_in": words[1], "scan_out": words[2],
-                                     "length": int(words[3]), "flops": [], "lockups": []}
+                                     "length": int(words[3]), "synthesized": int(words[4]), "spares": int(words[5]),
+                                     "flops": [], "lockups": []}
         elif part == HEADERS[1] and len(words) == 4:
             chains[int(words[1])]["lockups"].append({"instance": words[0], "after": int(words[2]), "clock": words[3]})
-        elif part == HEADERS[2] and len(words) == 7:
+        elif part == HEADERS[2] and len(words) == 8 and words[7] in ("0", "1"):
             flops = chains[int(words[0])]["flops"]
             if int(words[1]) != len(flops):
                 raise TraceFailed(f"{path} line {number}: position {words[1]} out of order")
             flops.append({"instance": words[2], "register": words[3], "clock": words[4], "load": int(words[5]),
-                          "unload": int(words[6])})
+                          "unload": int(words[6]), "spare": words[7] == "1"})
         else:
             raise TraceFailed(f"{path} line {number} not understood: {line.strip()[:80]}")
     for chain in chains.values():
         if len(chain["flops"]) != chain["length"]:
             raise TraceFailed(f"{path}: chain {chain['chain']} lists {len(chain['flops'])} of {chain['length']} flops")
+        spares = sum(1 for flop in chain["flops"] if flop["spare"])
+        if (chain["length"] - spares, spares) != (chain["synthesized"], chain["spares"]):
+            raise TraceFailed(f"{path}: chain {chain['chain']} counts {chain['synthesized']} synthesized and "
+                              f"{chain['spares']} spare flops, its positions {chain['length'] - spares} and {spares}")
+    if not chains:
+        raise TraceFailed(f"{path} describes no chains")
     return [chains[key] for key in sorted(chains)]
 
 
@@ -343,23 +390,27 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--output", required=True, help="description to write")
+    parser.add_argument("--spares", default=SPARES, help="instance names of the spare flip-flops")
     args = parser.parse_args()
     try:
         for path in [args.def_file, *args.lef]:
             if not Path(path).is_file():
                 raise TraceFailed(f"missing input {path}")
-        described = trace(Design(args.def_file, args.lef), args.chains)
+        described = trace(Design(args.def_file, args.lef), args.chains, args.spares)
         write_description(described, args.output, args.def_file)
         check = read_description(args.output)
-        if [len(chain["flops"]) for chain in check] != [len(chain["flops"]) for chain in described]:
+        if [[flop["spare"] for flop in chain["flops"]] for chain in check] != \
+                [[flop["spare"] for flop in chain["flops"]] for chain in described]:
             raise TraceFailed(f"{args.output} does not read back as written")
     except (TraceFailed, OSError, ValueError, KeyError) as error:
         print(f"scan chains: FAIL {error}")
         return 1
     lengths = [len(chain["flops"]) for chain in described]
+    spares = [sum(1 for flop in chain["flops"] if flop["spare"]) for chain in described]
     lockups = sum(len(chain["lockups"]) for chain in described)
     print(f"scan chains: {len(described)} chains of {min(lengths)} to {max(lengths)} flip-flops, {sum(lengths)} in "
-          f"all, {lockups} lockup latches, written to {args.output}")
+          f"all ({sum(lengths) - sum(spares)} synthesized, {sum(spares)} spare, {min(spares)} to {max(spares)} spares "
+          f"a chain), {lockups} lockup latches, written to {args.output}")
     return 0
 
 

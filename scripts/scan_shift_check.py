@@ -15,6 +15,7 @@ from pathlib import Path
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from cell_models import write_models  # noqa: E402
+from scan_chains import SPARES, Design, TraceFailed, trace  # noqa: E402
 
 RECORD_LINE = re.compile(r"^chain (\d+) length (\d+) lockups (\d+) first (\S+) last (\S+)$")
 RESULT_LINE = re.compile(r"^SCAN chain (\d+) length (\d+) first_known (-?\d+) parity (-?\d+) mismatches (\d+) "
@@ -69,6 +70,7 @@ def main():
     parser.add_argument("--write-netlist", required=True, help="command that runs the DEF-to-Verilog script")
     parser.add_argument("--filelist", required=True, help="file list that the simulate command reads")
     parser.add_argument("--simulate", required=True, help="simulate command, with the top and file list")
+    parser.add_argument("--spares", default=SPARES, help="instance names of the spare flip-flops")
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
@@ -80,6 +82,20 @@ def main():
             if not Path(path).is_file():
                 raise CheckFailed(f"missing input {path}")
         lengths = read_record(args.record, args.chains)
+
+        # the chains as the DEF connects them, spares counted in their lengths, against the record
+        traced = trace(Design(args.def_file, args.lef), args.chains, args.spares)
+        spares = {chain["chain"]: sum(1 for flop in chain["flops"] if flop["spare"]) for chain in traced}
+        for chain in traced:
+            length = len(chain["flops"])
+            print(f"chain {chain['chain']}: {length} flip-flops traced, {length - spares[chain['chain']]} "
+                  f"synthesized and {spares[chain['chain']]} spare")
+            if length != lengths[chain["chain"]]:
+                raise CheckFailed(f"chain {chain['chain']} traces {length} flip-flops in the DEF and the record "
+                                  f"gives {lengths[chain['chain']]}")
+        if max(lengths.values()) - min(lengths.values()) > 1:
+            raise CheckFailed(f"chain lengths {min(lengths.values())} to {max(lengths.values())} differ by more than "
+                              "one")
 
         # netlist of the placed DEF
         netlist = work / "dfu_stitched.v"
@@ -132,10 +148,12 @@ def main():
             if faults:
                 failed_runs.append(f"{run_name} chains {faults}")
         figures = (f"{args.chains} chains, lengths {min(lengths.values())} to {max(lengths.values())}, "
-                   f"{scan_flops} scan flip-flops, {inverted} inverting, runs {', '.join(name for name, _, _ in RUNS)}")
+                   f"{scan_flops} scan flip-flops ({scan_flops - sum(spares.values())} synthesized, "
+                   f"{sum(spares.values())} spare), {inverted} inverting, "
+                   f"runs {', '.join(name for name, _, _ in RUNS)}")
         if failed_runs:
             raise CheckFailed("; ".join(failed_runs))
-    except (CheckFailed, OSError, ValueError) as error:
+    except (CheckFailed, TraceFailed, OSError, ValueError, KeyError) as error:
         print(f"CHECK scan-shift FAIL {figures + ', ' if figures else ''}{error}")
         return 1
     print(f"CHECK scan-shift PASS {figures}, every chain returns its pattern after exactly its length")
