@@ -380,10 +380,17 @@ $(REPORTS)/timing_%_shift.txt: $(BUILD_DIR)/%.odb $(FLOW_DIR)/routed_timing.tcl
 timing-routed: $(REPORTS)/timing_$(FINAL_STAGE)_func.txt $(REPORTS)/timing_$(FINAL_STAGE)_shift.txt
 	@cat $^
 
-# the project's clock check: insertion and skew of the core clock, and port registers against the mean arrival
-CLOCK_CHECK_LIMITS ?= --insertion-limit 350 --skew-limit 80 --port-window 52
+# the project's clock check: insertion and skew of the core clock, and port registers against the mean arrival within
+# 5% of each grade's core period (Longspur-DFU Specification, section Clock tree), the tightest grade binding. The
+# spare flip-flops of the layout's DEF must be sinks of their own clocks.
+CLOCK_CHECK_LIMITS ?= --insertion-limit 350 --skew-limit 80 --port-window-percent 5
+CLOCK_CHECK_GRADES = $(foreach grade,$(GRADES),$(grade)=$(CLK_PERIOD_PS_$(grade)))
+CLOCK_CHECK_DEF_tree = $(BUILD_DIR)/4_1_clock_tree.def
+CLOCK_CHECK_DEF_routed = $(BUILD_DIR)/final.def
 clock-check: $(REPORTS)/clock_tree.txt
 clock-check-routed: $(REPORTS)/clock_routed.txt
+$(REPORTS)/clock_tree.txt: $(BUILD_DIR)/4_1_clock_tree.odb
+$(REPORTS)/clock_routed.txt: $(BUILD_DIR)/final.def
 
 $(REPORTS)/clock_tree_%.tsv: $(BUILD_DIR)/4_1_clock_tree.odb $(FLOW_DIR)/clock_report.tcl
 	@mkdir -p $(REPORTS)
@@ -397,7 +404,8 @@ $(REPORTS)/clock_routed_%.tsv: $(BUILD_DIR)/final.odb $(FLOW_DIR)/clock_report.t
 
 .PRECIOUS: $(REPORTS)/clock_tree_%.tsv $(REPORTS)/clock_routed_%.tsv
 $(REPORTS)/clock_%.txt: $(REPORTS)/clock_%_slow.tsv $(REPORTS)/clock_%_fast.tsv scripts/clock_check.py
-	python3 scripts/clock_check.py $(CLOCK_CHECK_LIMITS) --summary $@ $(filter %.tsv,$^)
+	python3 scripts/clock_check.py $(CLOCK_CHECK_LIMITS) --grades $(CLOCK_CHECK_GRADES) --def $(CLOCK_CHECK_DEF_$*) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) --spares '$(SCAN_SPARES)' --summary $@ --arrivals $(filter %.tsv,$^)
 
 # clock nets, repeaters, gates and wire of the tree, the global route and the final layout, by clock and by side of
 # the gates
