@@ -5,8 +5,8 @@ the next state of the synthesized netlist started from the same state.
 The chains are traced from the DEF. The synthesized netlist has no scan, so its flip-flops are replaced by a model
 whose state its own bench sets by instance name, in a simulation apart from the scanned netlist's. Both read the same
 patterns of state, inputs and macro read data, which is forced on the macros' outputs across the capture edge.
-Spare flip-flops of the layout are not in the synthesized netlist. Each is loaded with its tied value and must unload
-the inverse of it after a capture edge of its own clock.
+Spare flip-flops of the layout are not in the synthesized netlist. Each is loaded with both values over the patterns
+and must unload the inverse of its tied D after every capture edge of its own clock.
 """
 import argparse
 import os
@@ -163,7 +163,7 @@ def write_includes(work, chains, macros, macro_output):
     (work / "scan_capture_reference.svh").write_text("\n".join(reference) + "\n")
 
 
-def write_patterns(work, chains, macros, count, seed, spare_tie):
+def write_patterns(work, chains, macros, count, seed):
     """Random states, inputs and macro read data, and the scan input words that load each state."""
     generator = random.Random(seed)
     flops = sum(len(chain["flops"]) for chain in chains)
@@ -171,13 +171,10 @@ def write_patterns(work, chains, macros, count, seed, spare_tie):
     patterns = []
     lines = []
 
-    # each spare is loaded with the QN that its tie does not give, so that every capture must change it
-    spare_mask = 0
-    spare_load = 0
-    for index, flop in enumerate(flop for chain in chains for flop in chain["flops"]):
-        if flop["spare"]:
-            spare_mask |= 1 << index
-            spare_load |= spare_tie << index
+    # each spare is loaded with both values in turn, on edges of both clocks and of clk alone, and neighbouring spares
+    # differently: a capture from a loaded tie value shows the clock, one from the other value shows that D is the tie
+    spares = [index for index, flop in enumerate(flop for chain in chains for flop in chain["flops"]) if flop["spare"]]
+    spare_mask = sum(1 << index for index in spares)
 
     # aclk rises with every second rising edge of clk in operation, so the captures alternate between an edge of
     # both clocks and one of clk alone, where the aclk registers must hold
@@ -185,6 +182,7 @@ def write_patterns(work, chains, macros, count, seed, spare_tie):
         both_clocks = int(pattern % 2 == 0)
         inputs = generator.getrandbits(256)
         macro_data = generator.getrandbits(64 * len(macros))
+        spare_load = sum(((pattern >> 1 ^ number) & 1) << index for number, index in enumerate(spares))
         load = generator.getrandbits(flops) & ~spare_mask | spare_load
         patterns.append({"both_clocks": both_clocks, "load": load})
         lines.append(f"{both_clocks} {inputs:064x} {macro_data:0{16 * len(macros)}x} {load:0{(flops + 3) // 4}x}")
@@ -370,7 +368,7 @@ def main():
         if missing:
             raise CheckFailed(f"macros {sorted(missing)} are not in {args.reference}")
         write_includes(work, chains, macros, args.macro_output)
-        patterns = write_patterns(work, chains, macros, args.patterns, args.seed, args.spare_tie)
+        patterns = write_patterns(work, chains, macros, args.patterns, args.seed)
 
         # models and file lists, one simulation for each netlist, which ran many times quicker than both in one
         message, passed = write_models(args.kit, [netlist, reference], work / "cell_models.v", work / "cell_models.f")
