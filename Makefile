@@ -161,11 +161,17 @@ $(REPORTS)/timing_placed.txt: $(REPORTS)/timing_placed_func.summary $(REPORTS)/t
 	cat $^ > $@
 	@grep -v '^path' $@
 
-# the project's own check of the floorplan and scan targets on the placed design
+# the project's own check of the floorplan and scan targets on the placed design, and on the final layout, whose chains
+# also hold the spare flip-flops
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --netlist $(BUILD_DIR)/1_synth.v \
+  --lef $(TECH_LEF) $(CELL_LEFS) --record $(FLOORPLAN_RECORD) --flow $(FLOW_DIR) --chains $(SCAN_CHAINS) \
+  --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) --port-strip $(PORT_STRIP_WIDTH) --spares '$(SCAN_SPARES)'
+.PHONY: check-floorplan-final
 check-floorplan: $(BUILD_DIR)/3_3_detail_place.odb
-	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/3_3_detail_place.def --netlist $(BUILD_DIR)/1_synth.v \
-	  --lef $(TECH_LEF) $(CELL_LEFS) --record $(FLOORPLAN_RECORD) --flow $(FLOW_DIR) --chains $(SCAN_CHAINS) \
-	  --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) --port-strip $(PORT_STRIP_WIDTH)
+	$(CHECK_FLOORPLAN) --def $(BUILD_DIR)/3_3_detail_place.def
+
+check-floorplan-final: $(BUILD_DIR)/final.def
+	$(CHECK_FLOORPLAN) --def $<
 
 # equivalence of the synthesized netlist and the RTL
 equivalence: $(BUILD_DIR)/equivalence/pass
@@ -374,10 +380,17 @@ $(REPORTS)/timing_%_shift.txt: $(BUILD_DIR)/%.odb $(FLOW_DIR)/routed_timing.tcl
 timing-routed: $(REPORTS)/timing_$(FINAL_STAGE)_func.txt $(REPORTS)/timing_$(FINAL_STAGE)_shift.txt
 	@cat $^
 
-# the project's clock check: insertion and skew of the core clock, and port registers against the mean arrival
-CLOCK_CHECK_LIMITS ?= --insertion-limit 350 --skew-limit 80 --port-window 52
+# the project's clock check: insertion and skew of the core clock, and port registers against the mean arrival within
+# 5% of each grade's core period (Longspur-DFU Specification, section Clock tree), the tightest grade binding. The
+# spare flip-flops of the layout's DEF must be sinks of their own clocks.
+CLOCK_CHECK_LIMITS ?= --insertion-limit 350 --skew-limit 80 --port-window-percent 5
+CLOCK_CHECK_GRADES = $(foreach grade,$(GRADES),$(grade)=$(CLK_PERIOD_PS_$(grade)))
+CLOCK_CHECK_DEF_tree = $(BUILD_DIR)/4_1_clock_tree.def
+CLOCK_CHECK_DEF_routed = $(BUILD_DIR)/final.def
 clock-check: $(REPORTS)/clock_tree.txt
 clock-check-routed: $(REPORTS)/clock_routed.txt
+$(REPORTS)/clock_tree.txt: $(BUILD_DIR)/4_1_clock_tree.odb
+$(REPORTS)/clock_routed.txt: $(BUILD_DIR)/final.def
 
 $(REPORTS)/clock_tree_%.tsv: $(BUILD_DIR)/4_1_clock_tree.odb $(FLOW_DIR)/clock_report.tcl
 	@mkdir -p $(REPORTS)
@@ -391,7 +404,8 @@ $(REPORTS)/clock_routed_%.tsv: $(BUILD_DIR)/final.odb $(FLOW_DIR)/clock_report.t
 
 .PRECIOUS: $(REPORTS)/clock_tree_%.tsv $(REPORTS)/clock_routed_%.tsv
 $(REPORTS)/clock_%.txt: $(REPORTS)/clock_%_slow.tsv $(REPORTS)/clock_%_fast.tsv scripts/clock_check.py
-	python3 scripts/clock_check.py $(CLOCK_CHECK_LIMITS) --summary $@ $(filter %.tsv,$^)
+	python3 scripts/clock_check.py $(CLOCK_CHECK_LIMITS) --grades $(CLOCK_CHECK_GRADES) --def $(CLOCK_CHECK_DEF_$*) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) --spares '$(SCAN_SPARES)' --summary $@ --arrivals $(filter %.tsv,$^)
 
 # clock nets, repeaters, gates and wire of the tree, the global route and the final layout, by clock and by side of
 # the gates
@@ -663,8 +677,8 @@ ci: docs
 SIGNOFF_FLAGS ?=
 .PHONY: layout
 layout:
-	$(MAKE) gds handoff handoff-check scan-chains timing-routed clock-check-routed check-floorplan reset-x \
-	  hold-cells $(BUILD_DIR)/frozen_pins.def
+	$(MAKE) gds handoff handoff-check scan-chains timing-routed clock-check-routed check-floorplan check-floorplan-final \
+	  reset-x hold-cells $(BUILD_DIR)/frozen_pins.def
 	$(MAKE) scan-shift-final scan-capture slvt-share PLACED_DEF=$(BUILD_DIR)/final.def CHECKS_DIR=$(BUILD_DIR)/checks-final
 
 # both grades' configurations on the one layout, side by side; SIGNOFF_NAMES=dfu_1080 runs one. --record writes the
