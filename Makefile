@@ -130,6 +130,8 @@ NETLIST = $(BUILD_DIR)/1_synth.v
 FLOORPLAN_RECORD = $(BUILD_DIR)/floorplan.txt
 SCAN_RECORD = $(BUILD_DIR)/scan_chains.txt
 SCAN_ORDER_RECORD = $(BUILD_DIR)/scan_chains_ordered.txt
+# the chains of the final layout, with the spare flip-flops in them
+FINAL_SCAN_RECORD = $(BUILD_DIR)/scan_chains_spares.txt
 CLOCK_GATE_RECORD = $(BUILD_DIR)/clock_gates.txt
 export NETLIST FLOORPLAN_RECORD SCAN_RECORD SCAN_ORDER_RECORD CLOCK_GATE_RECORD
 
@@ -275,7 +277,7 @@ UNIT_MAP = $(UNIT_MAP_DIR)/unit_map.tsv
 CONGESTION_MAP = $(UNIT_MAP_DIR)/congestion_5_1.txt
 .PHONY: pictures unit-report
 pictures: doc/images/$(DESIGN)$(PICTURE_SUFFIX)_units.png doc/images/$(DESIGN)$(PICTURE_SUFFIX)_clock_tree.png \
-  doc/images/$(DESIGN)$(PICTURE_SUFFIX)_congestion.png
+  doc/images/$(DESIGN)$(PICTURE_SUFFIX)_congestion.png doc/images/$(DESIGN)$(PICTURE_SUFFIX)_spares.png
 unit-report: $(REPORTS)/unit_report.txt
 
 $(UNIT_MAP): $(BUILD_DIR)/final.def scripts/unit_map.py
@@ -293,6 +295,10 @@ doc/images/$(DESIGN)$(PICTURE_SUFFIX)_units.png: $(BUILD_DIR)/final.def $(UNIT_M
 
 doc/images/$(DESIGN)$(PICTURE_SUFFIX)_clock_tree.png: $(BUILD_DIR)/final.def $(UNIT_MAP) scripts/picture_units.py
 	$(PYTHON_EXE) scripts/picture_units.py clock --def $< --lef $(PICTURE_LEFS) --map $(UNIT_MAP) --output $@
+
+doc/images/$(DESIGN)$(PICTURE_SUFFIX)_spares.png: $(BUILD_DIR)/final.def $(UNIT_MAP) $(SPARE_TABLE) scripts/picture_units.py
+	$(PYTHON_EXE) scripts/picture_units.py spares --def $< --lef $(PICTURE_LEFS) --map $(UNIT_MAP) \
+	  --spares $(SPARE_TABLE) --output $@
 
 $(CONGESTION_MAP): $(BUILD_DIR)/5_1_global_route.odb flow/congestion_map.tcl
 	@mkdir -p $(UNIT_MAP_DIR)
@@ -339,12 +345,13 @@ $(STAMPS)/$(1): $(2) $(5) FORCE
 	@STAMP_SETTINGS="$(3) $(6) $(PNR_DONT_USE) $(SLOW_LIBS) $(FAST_LIBS) $(CLK_PERIOD_PS)" $(STAMP) $$@ $(FLOW_DIR)/corners.tcl \
 	  $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/hold_recover.tcl $(FLOW_DIR)/vt_recover.tcl $(FLOW_DIR)/$(4) $(2) $(5) $(FUNC_SDC) \
 	  $(SHIFT_SDC) tools/tools.mk \
-	  $(LAYOUT_HOOKS) $(MACRO_LIB)
+	  $(LAYOUT_HOOKS) $(MACRO_LIB) $(LATE_INPUTS_$(1))
 
 $(BUILD_DIR)/$(1).odb: $(STAMPS)/$(1) $(MACRO_LIB)
 	@mkdir -p $(REPORTS)
 	STAGE=$(1) CORNERS="$(6)" STAGE_DB=$(BUILD_DIR)/$(1).odb STAGE_DEF=$(BUILD_DIR)/$(1).def PREVIOUS_DB=$(2) \
-	  SPEF=$(5) REPORT_DIR=$(REPORTS) HOLD_RECOVERY=$(HOLD_RECOVERY_$(1)) $(LOGGED) $(LOGS)/$(1).log \
+	  SPEF=$(5) REPORT_DIR=$(REPORTS) HOLD_RECOVERY=$(HOLD_RECOVERY_$(1)) ECO_KEEP_CELLS=$(ECO_KEEP_CELLS_$(1)) \
+	  $(LOGGED) $(LOGS)/$(1).log \
 	  $(call layout,$(FLOW_DIR)/$(4))
 endef
 
@@ -352,12 +359,94 @@ $(eval $(call late_stage,4_1_clock_tree,$(BUILD_DIR)/3_3_detail_place.odb,$(CLOC
 $(eval $(call late_stage,4_2_clock_repair,$(BUILD_DIR)/4_1_clock_tree.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(SETUP_MARGIN),cts_repair.tcl,,slow fast))
 $(eval $(call late_stage,5_1_global_route,$(BUILD_DIR)/4_2_clock_repair.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_RECOVERY_GUARD) $(SETUP_MARGIN) $(VT_RECOVERY_GUARD) $(ROUTE_LAYER_ADJUSTMENT),global_route.tcl,,slow fast))
 $(eval $(call late_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb,$(FILL_CELLS),detail_route.tcl,,slow fast))
-FINAL_STAGE ?= 5_4_eco
+FINAL_STAGE ?= 6_2_eco
+# scripts that a late stage sources beside its own
+LATE_INPUTS_5_3_eco = $(FLOW_DIR)/reroute.tcl
+LATE_INPUTS_5_4_eco = $(FLOW_DIR)/reroute.tcl
+LATE_INPUTS_6_2_eco = $(FLOW_DIR)/reroute.tcl
 # two ECO rounds on the routed design: the first also recovers hold cells, the second repairs what its routing moved
 HOLD_RECOVERY_5_3_eco = 1
 HOLD_RECOVERY_5_4_eco = 0
 $(eval $(call late_stage,5_3_eco,$(BUILD_DIR)/5_2_detail_route.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_RECOVERY_GUARD_ROUTED) $(HOLD_CROSSING_EXTRA) $(SETUP_MARGIN) $(VT_RECOVERY_GUARD) $(FILL_CELLS) $(HOLD_RECOVERY_5_3_eco),eco.tcl,$(BUILD_DIR)/5_2_detail_route.spef,slow fast))
 $(eval $(call late_stage,5_4_eco,$(BUILD_DIR)/5_3_eco.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_CROSSING_EXTRA) $(SETUP_MARGIN) $(VT_RECOVERY_GUARD) $(FILL_CELLS) $(HOLD_RECOVERY_5_4_eco),eco.tcl,$(BUILD_DIR)/5_3_eco.spef,slow fast))
+
+# Spare cells (specification, Spare cells) go into release 2.0's routed database, the base stage, with every cell of
+# it locked: a plan of clusters from its DEF, then the spares placed, tied, clocked, stitched and routed, then ECO
+# rounds that keep every base cell as it stands.
+# The base is release 2.0's database as signed off, which the flow rebuilds byte for byte: a base DEF of other
+# content stops the build, because spares on another layout would not be release 2.0 with spares.
+BASE_STAGE = 5_4_eco
+BASE_DEF_SHA256 ?= 29acb3a87c63526e4d8a3a33bf47ce5b882a6a1b09724e8cfa9e853b90db89d9
+SPARE_PITCH ?= 15
+SPARE_REACH ?= 15
+SPARE_FIX_SHARE ?= 0.5
+# farthest a spare may stand from its cluster's point; farthest a spare flip-flop may stand from the nearest pin of an
+# ungated clock net before a clock buffer beside that pin drives it, and the cell; spare flip-flops on one clock net;
+# farthest a spare flip-flop may stand from the driver of the chain net it cuts before a buffer beside that driver
+# takes the chain (um)
+SPARE_PLACE_REACH ?= 5
+SPARE_CLOCK_REACH ?= 15
+SPARE_LEAF_LIMIT ?= 2
+SPARE_TAP_REACH ?= 3
+SPARE_TAP_CELL ?= BUFx2_ASAP7_75t_L
+SPARE_CLOCK_CELL ?= BUFx4_ASAP7_75t_SL
+# the spare flip-flops' clock arrival, with wires estimated from the placement, from this much before the earliest
+# register of their clock to this much after the latest (ps); the delay cell for an early spare, the stronger cells
+# for the buffer of a late one, and the rounds of the two
+SPARE_CLOCK_EARLY ?= 5
+SPARE_CLOCK_LATE ?= 30
+SPARE_CLOCK_DELAY_CELL ?= BUFx2_ASAP7_75t_L
+SPARE_CLOCK_CELLS ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+SPARE_CLOCK_ROUNDS ?= 6
+SPARE_PLAN = $(BUILD_DIR)/spare_plan.tsv
+SPARE_SCAN_RECORD = $(FINAL_SCAN_RECORD)
+export SPARE_PLAN SPARE_SCAN_RECORD SPARE_PLACE_REACH SPARE_CLOCK_REACH SPARE_LEAF_LIMIT SPARE_TAP_REACH SPARE_TAP_CELL \
+  SPARE_CLOCK_CELL SPARE_CLOCK_EARLY SPARE_CLOCK_LATE SPARE_CLOCK_DELAY_CELL SPARE_CLOCK_CELLS SPARE_CLOCK_ROUNDS
+
+$(STAMPS)/spare_plan: $(BUILD_DIR)/$(BASE_STAGE).odb FORCE
+	@STAMP_SETTINGS="$(SPARE_PITCH) $(SPARE_REACH) $(SPARE_FIX_SHARE)" $(STAMP) $@ $(BUILD_DIR)/$(BASE_STAGE).def \
+	  scripts/spare_plan.py scripts/unit_map.py
+
+$(SPARE_PLAN): $(STAMPS)/spare_plan
+	@echo "$(BASE_DEF_SHA256)  $(BUILD_DIR)/$(BASE_STAGE).def" | sha256sum --check --quiet || \
+	  { echo "spares: $(BUILD_DIR)/$(BASE_STAGE).def is not release 2.0's routed database"; exit 1; }
+	python3 scripts/spare_plan.py --def $(BUILD_DIR)/$(BASE_STAGE).def --lef $(PICTURE_LEFS) --pitch $(SPARE_PITCH) \
+	  --reach $(SPARE_REACH) --fix-share $(SPARE_FIX_SHARE) --output $@
+
+$(STAMPS)/6_1_spares: $(BUILD_DIR)/$(BASE_STAGE).odb $(SPARE_PLAN) FORCE
+	@STAMP_SETTINGS="$(SCAN_CHAINS) $(SPARE_PLACE_REACH) $(SPARE_CLOCK_REACH) $(SPARE_LEAF_LIMIT) $(SPARE_TAP_REACH) $(SPARE_TAP_CELL) $(SPARE_CLOCK_CELL) $(SPARE_CLOCK_EARLY) $(SPARE_CLOCK_LATE) $(SPARE_CLOCK_DELAY_CELL) $(SPARE_CLOCK_CELLS) $(SPARE_CLOCK_ROUNDS) $(CLK_PERIOD_PS) $(FILL_CELLS) $(PNR_DONT_USE) $(SLOW_LIBS)" $(STAMP) $@ \
+	  $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/layers.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/reroute.tcl \
+	  $(BUILD_DIR)/$(BASE_STAGE).odb $(SPARE_PLAN) $(FUNC_SDC) \
+	  tools/tools.mk $(LAYOUT_HOOKS) $(MACRO_LIB)
+
+$(BUILD_DIR)/6_1_spares.odb: $(STAMPS)/6_1_spares $(MACRO_LIB)
+	@mkdir -p $(REPORTS)
+	STAGE=6_1_spares CORNERS=slow STAGE_DB=$@ STAGE_DEF=$(BUILD_DIR)/6_1_spares.def \
+	  PREVIOUS_DB=$(BUILD_DIR)/$(BASE_STAGE).odb REPORT_DIR=$(REPORTS) \
+	  $(LOGGED) $(LOGS)/6_1_spares.log $(call layout,$(FLOW_DIR)/spares.tcl)
+
+.PHONY: spares spare-table
+spares: $(BUILD_DIR)/6_1_spares.odb
+
+# an ECO round on the layout with spares, which keeps every cell of it and only adds buffers
+HOLD_RECOVERY_6_2_eco = 0
+ECO_KEEP_CELLS_6_2_eco = 1
+$(eval $(call late_stage,6_2_eco,$(BUILD_DIR)/6_1_spares.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_CROSSING_EXTRA) $(SETUP_MARGIN) $(FILL_CELLS) $(HOLD_RECOVERY_6_2_eco) $(ECO_KEEP_CELLS_6_2_eco),eco.tcl,$(BUILD_DIR)/6_1_spares.spef,slow fast))
+
+# the spares as placed, and as they stand after the last ECO round, which may change none of them
+SPARE_TABLE_PLACED = $(BUILD_DIR)/spare_cells_placed.txt
+SPARE_TABLE = $(BUILD_DIR)/spare_cells.txt
+spare_table = python3 scripts/spare_cells.py table --def $(1) --lef $(TECH_LEF) $(CELL_LEFS) --chains $(SCAN_CHAINS) \
+  --reach $(SPARE_REACH) --synth-counts $(BUILD_DIR)/synth/synth_counts.txt --output $(2)
+spare-table: $(SPARE_TABLE)
+
+$(SPARE_TABLE_PLACED): $(BUILD_DIR)/6_1_spares.odb scripts/spare_cells.py scripts/scan_chains.py scripts/unit_map.py
+	$(call spare_table,$(BUILD_DIR)/6_1_spares.def,$@)
+
+$(SPARE_TABLE): $(BUILD_DIR)/$(FINAL_STAGE).odb $(SPARE_TABLE_PLACED)
+	$(call spare_table,$(BUILD_DIR)/$(FINAL_STAGE).def,$@.next)
+	python3 scripts/spare_cells.py compare $(SPARE_TABLE_PLACED) $@.next
+	mv $@.next $@
 
 .PHONY: clock-tree clock-repair global-route detail-route eco final clock-check clock-check-routed timing-routed bumps gds
 clock-tree: $(BUILD_DIR)/4_1_clock_tree.odb
@@ -434,7 +523,7 @@ $(REPORTS)/hold_cells.txt: $(BUILD_DIR)/final.def scripts/hold_cells.py scripts/
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 final: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINAL_STAGE).odb
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(FINAL_STAGE).odb $(SPARE_TABLE)
 	cp $< $@
 
 $(BUILD_DIR)/final.def: $(BUILD_DIR)/final.odb
@@ -528,9 +617,10 @@ $(HANDOFF_DIR)/$(DESIGN).manifest: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LARGE))
 	python3 scripts/handoff_manifest.py --header "$(HANDOFF_HEADER)" --target handoff --output $@ $(filter-out %.py,$^)
 
 # the committed copies; the check's flat figures go along, so that CI can time the committed views against them
-handoff-update: handoff scan-chains $(HANDOFF_CHECK_DIR)/flat_slack.txt
+handoff-update: handoff scan-chains $(HANDOFF_CHECK_DIR)/flat_slack.txt $(SPARE_TABLE)
 	@mkdir -p $(HANDOFF_COMMITTED)
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_TEXT) $(DESIGN).manifest) $(SCAN_DESCRIPTION) $(HANDOFF_COMMITTED)/
+	cp $(SPARE_TABLE) $(HANDOFF_COMMITTED)/$(DESIGN)_spare_cells.txt
 	cp $(HANDOFF_CHECK_DIR)/flat_slack.txt $(HANDOFF_COMMITTED)/$(DESIGN)_flat_slack.txt
 
 # the hand-off check, on the views as the top reads them. HANDOFF_FAULT=lib-arc, lef-pin, lef-pin-edge or sdc-period

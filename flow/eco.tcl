@@ -30,15 +30,50 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_form $inst]
 }
 
+# On a layout whose cells are frozen, every cell that stands keeps its cell and place: the round may only add
+# buffers, in free sites.
+set keep_cells [expr {[info exists ::env(ECO_KEEP_CELLS)] && $::env(ECO_KEEP_CELLS) eq "1"}]
+if {$keep_cells && $::env(HOLD_RECOVERY)} {
+  error "eco: a round that keeps every cell can take out no hold cell"
+}
+
 # one round of repair by sizes and buffers on the extracted wires
 remove_fillers
 global_route -start_incremental
+set kept {}
+if {$keep_cells} {
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+      dict set kept [$inst getName] [$inst getPlacementStatus]
+      $inst setDoNotTouch 1
+    }
+  }
+}
 repair_design
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN)
+if {$keep_cells} {
+  repair_timing -setup -sequence buffer -skip_last_gasp -setup_margin $::env(SETUP_MARGIN)
+} else {
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $::env(SETUP_MARGIN)
+}
 repair_hold $::env(HOLD_CROSSING_EXTRA)
-source $::env(FLOW_DIR)/vt_recover.tcl
-recover_threshold_voltage $::env(SETUP_MARGIN) $::env(VT_RECOVERY_GUARD)
+if {!$keep_cells} {
+  source $::env(FLOW_DIR)/vt_recover.tcl
+  recover_threshold_voltage $::env(SETUP_MARGIN) $::env(VT_RECOVERY_GUARD)
+}
+set locked {}
+foreach inst [expr {$keep_cells ? [$block getInsts] : {}}] {
+  if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend locked $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+dict for {name status} $kept {
+  [$block findInst $name] setDoNotTouch 0
+}
 
 # In the first round, hold cells with slack to spare on the extracted wires, once the new cells stand where they will
 # stay. The routing that follows moves the delay of a few ends by some ps, and the second round repairs those.
@@ -52,42 +87,18 @@ if {$::env(HOLD_RECOVERY)} {
 
 # every net at a cell that is new, resized or moved, or beside a hold cell taken out, loses its wires and is routed
 # again
+source $::env(FLOW_DIR)/reroute.tcl
 set touched {}
 foreach name $recovered {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
+  add_signal_nets touched [$block findInst $name]
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [cell_form $inst]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne [cell_form $inst]} {
+    add_signal_nets touched $inst
   }
 }
-set rewired 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
-  }
-}
-puts "eco: [dict size $touched] nets at changed cells, $rewired of them unrouted"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORT_DIR)/$::env(STAGE)_drc.rpt -verbose 1
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+route_again eco $touched
 
 write_db $::env(STAGE_DB)
 write_def $::env(STAGE_DEF)

@@ -30,11 +30,12 @@ scan-shift: $(BUILD_DIR)/3_3_detail_place.odb
 	  --filelist $(CHECKS_DIR)/scan/simulation.f \
 	  --simulate "$(call simulate,scan_shift_tb,$(CHECKS_DIR)/scan/simulation.f)"
 
-# the same on the final layout, whose chains were ordered again by leaf clock net after the clock tree
+# the same on the final layout, whose chains were ordered again by leaf clock net after the clock tree and took the
+# spare flip-flops
 scan-shift-final: $(BUILD_DIR)/final.def
 	@mkdir -p $(CHECKS_DIR)/scan_final
 	python3 scripts/scan_shift_check.py --def $(BUILD_DIR)/final.def --lef $(TECH_LEF) $(CELL_LEFS) \
-	  --record $(SCAN_ORDER_RECORD) --chains $(SCAN_CHAINS) --spares '$(SCAN_SPARES)' --kit $(CELL_MODEL_DIR) \
+	  --record $(FINAL_SCAN_RECORD) --chains $(SCAN_CHAINS) --spares '$(SCAN_SPARES)' --kit $(CELL_MODEL_DIR) \
 	  --macro-model $(MACRO_MODELS) --bench tests/scan/scan_shift_tb.sv --work $(CHECKS_DIR)/scan_final \
 	  --write-netlist "$(call layout,scripts/def_netlist.tcl)" --filelist $(CHECKS_DIR)/scan_final/simulation.f \
 	  --simulate "$(call simulate,scan_shift_tb,$(CHECKS_DIR)/scan_final/simulation.f)"

@@ -116,6 +116,9 @@ def main():
         drivers = sum(1 for (chain_kind, _) in chains if chain_kind == kind)
         print(f"  {kind:15s} {counted[kind]:5d} cells {area[kind]:7.1f} um2 behind {drivers} drivers")
     print("  masters: " + ", ".join(f"{master} {count}" for master, count in masters.most_common()))
+    spares = [design.insts[name]["master"] for name in design.insts if name.startswith("spare_")]
+    spare_area = sum(design.masters[master]["size"][0] * design.masters[master]["size"][1] for master in spares)
+    print(f"spare cells, not counted above: {len(spares)}, {spare_area:.1f} um2")
     if args.limit is not None:
         verdict = "PASS" if len(cells) < args.limit else "FAIL"
         print(f"CHECK hold-cells {verdict} {len(cells)} hold cells, fewer than {args.limit} required")

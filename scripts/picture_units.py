@@ -7,6 +7,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import spare_cells
 import unit_map
 
 COLORS = {
@@ -27,8 +28,16 @@ COLORS = {
     "clock": 0x000000,
     "hold": 0x8a8a8a,
     "scan": 0x6b6b00,
+    "spare": 0x00c060,
     "tap": 0xd8d8d8,
 }
+SPARE_COLORS = [
+    ("gates", 0x000000, "spare gates, LVT"),
+    ("adders", 0xe00000, "spare full adders and majority gates, SLVT"),
+    ("clk", 0x0050ff, "spare flip-flops on clk"),
+    ("aclk", 0xc000c0, "spare flip-flops on aclk"),
+    ("ties", 0x00b050, "tie cells"),
+]
 INK = 0x000000
 TEXT_HEIGHT = 2.3
 
@@ -325,9 +334,60 @@ def congestion(args):
     picture.save(args.output, args.width, (-2.0, -2.0, width + 40.0, height + 2.0))
 
 
+def spares(args):
+    design = unit_map.Design(args.def_path, args.lef, keep_segments=())
+    owners = unit_map.read_map(args.map)
+    unit_map.check_map(design, owners, args.map)
+    scale = 1.0 / design.dbu
+    picture = Picture(design.dbu)
+    try:
+        table = spare_cells.read_table(args.spares)
+    except spare_cells.SpareCheckFailed as error:
+        raise unit_map.MapError(str(error))
+
+    # units faint underneath, each spare as a mark of 1.2 um so that it shows at this scale
+    shapes = {key: picture.layer(COLORS[key], dither=5) for key in COLORS if key not in ("spare", "tap")}
+    marks = {key: picture.layer(color) for key, color, _ in SPARE_COLORS}
+    counts = {key: 0 for key, _, _ in SPARE_COLORS}
+    for name, inst in design.insts.items():
+        owner = owners[name]["unit"]
+        if owner in ("fill", "tap") or design.masters[inst["master"]]["class"].startswith("BLOCK"):
+            continue
+        bx0, by0, bx1, by1 = (value * scale for value in inst["box"])
+        if owner != "spare":
+            picture.box(shapes[owner], bx0, by0, bx1, by1)
+            continue
+        master = inst["master"]
+        if master.startswith("SDF"):
+            if name not in table:
+                raise unit_map.MapError(f"{name} is not in the spare table {args.spares}")
+            kind = table[name]["clock"]
+        elif master.startswith("TIE"):
+            kind = "ties"
+        elif master.startswith(("FA", "MAJ")):
+            kind = "adders"
+        else:
+            kind = "gates"
+        counts[kind] += 1
+        x, y = (bx0 + bx1) / 2, (by0 + by1) / 2
+        picture.box(marks[kind], x - 0.6, y - 0.6, x + 0.6, y + 0.6)
+    die_and_macros(picture, design)
+
+    width = (design.die[2] - design.die[0]) * scale
+    height = (design.die[3] - design.die[1]) * scale
+    entries = [(color, f"{label} {counts[key]}") for key, color, label in SPARE_COLORS]
+    bottom = legend(picture, entries, width + 3.0, height - 1.0)
+    entries = [(COLORS[key], unit_map.LABELS[key]) for key in COLORS if key not in ("spare", "tap", "clock", "hold",
+                                                                                    "scan")]
+    legend(picture, entries, width + 3.0, bottom - 3.0)
+    picture.save(args.output, args.width, (-2.0, -2.0, width + 62.0, height + 2.0))
+
+
 def main():
-    parser = argparse.ArgumentParser(description="pictures of the units, the clock tree and the congestion of a layout")
-    parser.add_argument("kind", choices=["placement", "clock", "congestion"])
+    parser = argparse.ArgumentParser(description="pictures of the units, the clock tree, the congestion and the spare "
+                                     "cells of a layout")
+    parser.add_argument("kind", choices=["placement", "clock", "congestion", "spares"])
+    parser.add_argument("--spares", help="spare table, for the spares picture")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--map", required=True, help="unit map, or for congestion the gcell dump")
@@ -339,7 +399,7 @@ def main():
         for path in [args.def_path, args.map, *args.lef]:
             if not Path(path).is_file():
                 raise unit_map.MapError(f"missing input {path}")
-        {"placement": placement, "clock": clock_tree, "congestion": congestion}[args.kind](args)
+        {"placement": placement, "clock": clock_tree, "congestion": congestion, "spares": spares}[args.kind](args)
     except unit_map.MapError as error:
         print(f"picture: FAIL: {error}", file=sys.stderr)
         return 1

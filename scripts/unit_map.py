@@ -23,6 +23,7 @@ UNITS = [
     ("clock", "clock tree"),
     ("hold", "hold buffers"),
     ("scan", "scan lockups and enable"),
+    ("spare", "spare cells"),
     ("tap", "tap cells"),
     ("fill", "fill cells"),
 ]
@@ -377,10 +378,12 @@ def assign_units(design):
     unit = {}
     rule = {}
 
-    # tap, fill and named cells
+    # tap, fill, spare and named cells
     for name, inst in design.insts.items():
         cell_class = design.masters[inst["master"]]["class"]
-        if cell_class == "CORE WELLTAP" or cell_class.endswith("ENDCAP"):
+        if name.startswith("spare_"):
+            unit[name], rule[name] = "spare", "name"
+        elif cell_class == "CORE WELLTAP" or cell_class.endswith("ENDCAP"):
             unit[name], rule[name] = "tap", "physical"
         elif cell_class == "CORE SPACER":
             unit[name], rule[name] = "fill", "physical"
@@ -423,7 +426,7 @@ def assign_units(design):
             raise MapError(f"no register matches the residue capture {pattern}")
 
     # combinational cells by the majority of the registers in whose data cone they lie
-    stop = set(sequential) | {name for name in unit if unit[name] in ("scan", "tap", "fill")}
+    stop = set(sequential) | {name for name in unit if unit[name] in ("scan", "spare", "tap", "fill")}
     votes = collections.defaultdict(collections.Counter)
     residue_sites = collections.defaultdict(collections.Counter)
     for name in sequential:
