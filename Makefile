@@ -196,7 +196,7 @@ $(BUILD_DIR)/equivalence/pass: $(STAMPS)/equivalence
 
 # the ports of the working tree against those of a release's RTL, in every cycle after both resets, with the release's
 # files as its own design.json lists them
-RELEASE_GOLDEN ?= 362a6fb
+RELEASE_GOLDEN ?= 096a048
 RELEASE_DIR = $(BUILD_DIR)/release
 .PHONY: equivalence-release
 equivalence-release: $(BUILD_DIR)/1_synth.v $(MACRO_LIB)
