@@ -626,19 +626,15 @@ pins-update: $(BUILD_DIR)/frozen_pins.def
 	cp $< $(FROZEN_PINS_DEF)
 
 # what continuous integration runs on every landing: the documents, the design through placement with its own checks,
-# sign-off's function checks and its early check, and the lock. The function checks spend most of their time
-# compiling the bench, so they run beside the flow, and each side's log is shown.
-CI_FUNCTION_LOG = build/signoff/function.log
-ci: docs
-	@mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function \
-	  > $(CI_FUNCTION_LOG) 2>&1 & checks_pid=$$!; \
-	$(MAKE) model-test unit bench place check-placed equivalence check-floorplan scan-shift reset-x slvt-share \
-	  scan-capture handoff-check-committed release-lockstep equivalence-release; flow=$$?; \
-	wait $$checks_pid; checks=$$?; \
-	cat $(CI_FUNCTION_LOG); \
-	test $$flow -eq 0 && test $$checks -eq 0
-	for name in $(SIGNOFF_NAMES); do signoff run signoff/$$name.toml --early $(BUILD_DIR)/3_3_detail_place.def || exit 1; done
+# sign-off's function checks and its early check under both grades, and the lock. The function checks spend most of
+# their time compiling the bench on three cores, so they start first and the rest runs beside them. make keeps going
+# after a failure and shows each target's output whole when it ends.
+CI_JOBS ?= 4
+CI_TARGETS = signoff-function docs place $(addprefix early-,$(SIGNOFF_NAMES)) model-test unit bench check-placed \
+  equivalence check-floorplan scan-shift reset-x slvt-share scan-capture handoff-check-committed release-lockstep \
+  equivalence-release
+ci:
+	$(MAKE) -k -j $(CI_JOBS) --output-sync=target $(CI_TARGETS)
 
 # the whole sign-off from a clean checkout: every layout stage to GDS with its ECO stage, the hand-off views, the
 # command itself and the project's own checks on the final layout
@@ -663,6 +659,13 @@ signoff: layout
 $(addprefix signoff-,$(SIGNOFF_NAMES)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1; \
 	  status=$$?; cat build/signoff/$*.log; exit $$status
+
+# sign-off's early check of the placed DEF under one configuration
+EARLY_JOBS ?= $(THREADS)
+.PHONY: $(addprefix early-,$(SIGNOFF_NAMES))
+$(addprefix early-,$(SIGNOFF_NAMES)): early-%: $(BUILD_DIR)/3_3_detail_place.odb
+	@mkdir -p build/signoff
+	signoff run signoff/$*.toml --early $(BUILD_DIR)/3_3_detail_place.def -j $(EARLY_JOBS) --out build/signoff/$*.early
 
 # setup endpoints of a sign-off run by unit and path class at one mode and corner, failing and under the margin (ps)
 PATH_CLASSES_RUN ?= build/signoff/dfu_1080
