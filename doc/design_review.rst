@@ -479,3 +479,125 @@ beside release 1.3's RTL in CI, and the sequential equivalence check proves the 
      - The grade keeps the 960 MHz budgets in ps.
      - sign-off's sdc and slack checks under the grade's configuration; the Integration Notes' port-class table at
        both grades
+
+Release 2.1: spare cells
+========================
+
+The plan of the spare cells (Longspur-DFU Specification, section Spare cells) was read once before its limits were
+set, which gave the findings S1 to S5. Each is held by a check that runs on release 2.1. The layout stage that adds the
+spares, its cluster plan, its ECO round and the check that follows it were then read before the first layout with
+spares was run, from the scripts and from release 2.0's layout, which gave R42 to R50. Their figures were worked from
+release 2.0's DEF by script, with delays from the kit's tables, and no layout or timing run; every fix was made before
+the first layout that was kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The capture check required the chained flip-flops to be exactly the synthesized netlist's 6,294, so 64
+       stitched spares would stop it, and the halved pitch puts several spares into some chains' stripes.
+     - high
+     - The scan checks count the spares apart, the chains take them so that their lengths still differ by one at
+       most, and the capture test requires every spare to capture its tied value, which proves its clock and data
+       pins.
+     - the capture test and the scan shift simulation on the final layout, and the floorplan check's chain balance
+       on the final DEF; the capture test seen to fail on a spare whose D was moved to its tie-high net
+   * - S2
+     - A ``clk`` spare standing in for an ``aclk`` register of the AXI slave would load twice in each ``aclk`` period,
+       and a ``clk`` spare in the ``aclk`` head of chain 10 or 11 would break the lockup rule.
+     - high
+     - Clusters among ``aclk`` registers get an ``aclk`` spare on an ungated ``aclk`` net, cut into the ``aclk`` head
+       of a chain ahead of its lockup latch.
+     - the scan trace, which fails on a spare after the lockup latch or on a gated clock; the clock check's count of
+       spare sinks by clock
+   * - S3
+     - Keeping repair off the spares needs dont_touch, and a dont_touch flip-flop stops the tree builder.
+     - medium
+     - Spare gates and tie cells are dont_touch; the spare flip-flops are placed fixed without it, and the step after
+       the last ECO round fails the build if a spare moved or changed cell.
+     - the spare table compared after the ECO round at every layout, seen to fail on a spare moved by one site
+   * - S4
+     - A new layout could lose the 1.08 GHz grade's 14 ps of setup over its goal.
+     - medium to high
+     - The spares go into release 2.0's routed database with every cell locked, on existing ungated clock nets, with
+       incremental routing.
+     - sign-off's frozen check from release 2.0's database, and slack under both configurations against release 2.0's
+   * - S5
+     - The mix left out full adders, from which the residue sums are built; a residue term built from two-input gates
+       would cost the rounder's paths about 47 ps more than one SLVT full adder.
+     - medium
+     - Clusters over the checker, the rounder and the residue generators hold SLVT full adders and majority gates.
+     - the spare table's cell and Vt columns
+   * - R42
+     - The stage hung each spare flip-flop on the ungated leaf with the nearest register, without a limit: 29 spares
+       landed on two small leaves, whose delay at SS grew by about 40 ps and moved 11 registers' clock by 35 to 43 ps.
+     - high
+     - At most two spares on one ungated net, the nets above the clock gates included; where none runs within 15 um
+       a clock buffer beside the nearest net's pin drives the spare. The first layout with that fix still gave 101.1
+       ps of ``clk`` skew at SS, from spares high in the tree and behind long clock wires, so the spares' clock
+       arrival is now held to the registers' by delay buffers for early spares and stronger buffers for late ones,
+       and the stage stops on a spare outside that window.
+     - the stage's own window check; the clock check's insertion and skew with the spares among the sinks; routed
+       timing after the ECO round
+   * - R43
+     - The stage was wired into nothing that is signed off: the final layout, the scan records and the frozen check
+       still followed release 2.0.
+     - high
+     - The ECO round after the spares is the final stage; the scan checks read the spares' record; the frozen check
+       starts from release 2.0's database and keeps its cells, logic and interface.
+     - ``make layout`` and sign-off's frozen check
+   * - R43a
+     - The first run of the rules showed that the frozen check counts each register in front of which a spare is
+       cut into a chain as a change of logic, because its scan input now comes from the spare.
+     - medium
+     - Those registers are listed under the frozen check's exceptions by name, with that reason.
+     - sign-off's frozen check
+   * - R44
+     - A change of the ECO round's script rebuilds release 2.0's own ECO stages, so the spares could go onto a layout
+       that is not release 2.0's.
+     - medium
+     - The build stops unless the base stage's DEF has release 2.0's checksum; the rebuilt base was compared byte for
+       byte.
+     - the checksum in the spare plan's rule, seen to fail on a wrong checksum
+   * - R45
+     - Most chain cuts load a functional net: one spare 24 um from the driver of a rounder flip-flop's output would
+       have cost its paths about 25 ps at SS.
+     - medium
+     - A spare more than 3 um from the driver of a functional net takes the chain through a buffer beside that
+       driver, so the functional path sees one pin and a short stub.
+     - routed timing after the ECO round and sign-off's slack under both configurations
+   * - R46
+     - The spare's clock followed the leading unit: a cluster among the error log's ``clk`` registers got an ``aclk``
+       spare.
+     - medium
+     - A cluster takes the clock of most flip-flops round its point, and one of each clock where the other has a
+       third of them.
+     - the spare table's clock column
+   * - R47
+     - Two cluster points fell into the channel between the register file macros, which has no rows; one was nearest
+       to no cell.
+     - low to medium
+     - Keep-outs closer than a row height are merged before points move out of them, a point nearest to no cell is
+       dropped, and the stage stops on a spare over 5 um from its point.
+     - the spare plan and the stage
+   * - R48
+     - The plan's settings were no input of its rule, so a changed pitch would reuse the old plan.
+     - low
+     - The plan stands behind a content stamp with its settings.
+     - the plan's rule
+   * - R49
+     - The share of spares counted against the placed cells, taps and clock included, and read 1.71%.
+     - low
+     - The share counts against the synthesized netlist's 37,977 standard cells.
+     - the spare table's header
+   * - R50
+     - An ECO round that keeps every cell could still take out hold cells and legalize with base cells free.
+     - low to medium
+     - Such a round refuses hold recovery, and every standing cell is locked around its legalization.
+     - the ECO round's own check

@@ -920,8 +920,8 @@ registers. Clock buffers may be SLVT.
      - 80 ps
      - the project's clock script
    * - Port registers from the mean clock arrival, every corner
-     - 52 ps (5% of the period)
-     - sign-off's clocks check
+     - 5% of the period: 52.1 ps at 960 MHz, 46.3 ps at 1.08 GHz
+     - sign-off's clocks check and the project's clock script
 
 The ``aclk`` tree is small and runs along the south edge.
 
@@ -1018,7 +1018,7 @@ for such views, about 240 ps. The operand select and the DPD decode then have (9
 Port budgets count from the mean clock arrival at the port registers. The table gives the time left inside the block for
 each interface, which is the period less the external delay and the setup uncertainty. An input path must fit the wire
 and buffers from the pin to the port register and the register's setup in it, and an output path the register's
-clock-to-output and the wire to the pin. In the worst case a port register's clock lies 52 ps from the mean arrival, and
+clock-to-output and the wire to the pin. In the worst case a port register's clock lies 5% of the period from the mean arrival (52.1 ps at 960 MHz), and
 the 5% derate applies to the path inside the block, so both come out of the time left.
 
 .. list-table:: Port budgets in func
@@ -1163,6 +1163,106 @@ of cells and macros as the floorplan counts them, 46.46% of the frozen core. Syn
 6,308.5 um2 (46.67%), outside the window. The area that the faster grade needs goes into sizing, threshold voltage
 and buffering after synthesis, in the room that the 46% start leaves, and an RTL change that adds area must be paid
 for by area saved elsewhere.
+
+Spare cells
+-----------
+
+From release 2.1 the base layers hold spare cells, so that a functional fix after hand-off can be made by changing
+metal and vias alone. The spares are added to release 2.0's routed database by a scripted stage with every cell of
+that database locked, so its placement, clock tree and most of its wiring stay as signed off, and both grades keep
+their margins. New spare gates go into free sites of the standard-cell rows (about 47% of the core is free), the spare
+flip-flops join existing ungated leaf nets of the clock tree without a new tree, and only the nets that a spare joins
+are routed again. An ECO round then repairs timing with new buffers alone. A step after it fails the build if a spare
+moved or changed cell.
+
+The spares stand in clusters. Every standard cell must lie within 15 um (Manhattan distance) of a spare, so that a
+fix reaches a spare gate with about the wire of a short local net. Clusters stand on a staggered grid, the points
+(i x px, j x py) with i + j even, whose farthest point lies max(px, py) from a cluster point. The standard-cell rows
+span 142.2 um by 94.8 um, so 10 columns of 14.22 um and 7 rows of 13.54 um keep every point within 14.22 um, and the
+cells of a cluster, spread over the free sites round its point, stay within the 15 um. Points over a register file
+macro or in its halo move to the nearest edge of the halo, and points nearer than a quarter pitch to another are
+merged. Where the logic of the units in which fixes are likeliest (the AXI registers and control, the checker and
+error log, the rounder and pack, the port parity check and the issue and port registers) covers at least half of the
+cell area within half the reach of a point of the grid of half the pitch, that point gets a cluster too, so the pitch
+is halved there. For release 2.0's layout this gives 44 clusters on the full grid and 19 on the half grid, 63 in all.
+
+Each cluster holds the kinds of cell that the control and check logic uses, at the drive and threshold voltage that
+the netlist uses most for each, and one scan flip-flop of the design's kind:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 14 18
+
+   * - Spare
+     - Cell
+     - Vt
+     - Per cluster
+   * - two-input NAND, NOR, AND, OR
+     - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - LVT
+     - one each
+   * - inverter, buffer
+     - INVx1, BUFx2
+     - LVT
+     - one each
+   * - XOR, XNOR
+     - XOR2x2, XNOR2x2
+     - LVT
+     - one each
+   * - AOI and OAI
+     - AOI21x1, OAI21x1
+     - LVT
+     - one each
+   * - scan flip-flop
+     - SDFHx1
+     - LVT
+     - one
+   * - full adder, majority gate
+     - FAx1, MAJx2
+     - SLVT
+     - one each, over the checker, rounder and residue generators
+   * - tie-low and tie-high cell
+     - TIELOx1, TIEHIx1
+     - LVT
+     - one each
+
+The residue sums are built from full adders, 17 in series on the worst path, and a metal-only change cannot change a
+cell's threshold voltage later, so the spare full adders and majority gates are SLVT: one more residue term on the
+rounder's paths costs about 24 ps at SS with an SLVT full adder and about twice that with an adder built from
+two-input gates. The clusters whose largest share of logic belongs to the checker, the rounder or the residue
+generators hold them. Each cluster's flip-flop takes the clock of most registers within its reach, and a cluster where
+the other clock has at least a third of them holds one flip-flop of each clock. For release 2.0's layout this gives 24
+clusters with full adders and majority gates, 62 clusters with one flip-flop and one with two (62 on ``clk``, 2 on
+``aclk``): 678 spare gates and 64 spare flip-flops, 742 cells or 1.95% of the 37,977 cells of the synthesized
+netlist, and 126 tie cells.
+
+Every spare input is tied to its cluster's tie-low cell and every output is left open. The spare gates and tie cells
+are dont_touch, so no repair resizes or removes them. A spare flip-flop is placed fixed but is not dont_touch, because
+a dont_touch flip-flop stops the clock tree builder. Its D is tied low and its SE is on the scan enable. Its clock pin
+joins the ungated net of its domain below the trunk whose nearest pin is nearest, with at most two spares on one net.
+Where no ungated net runs within 15 um, as over the multiplier, whose registers are all behind clock gates, a clock
+buffer beside the nearest pin of such a net drives the spare. The spare's clock must then arrive between 5 ps before
+the earliest register of its clock and 30 ps after the latest, as estimated from the placement at SS, so that the
+spares do not set the block's insertion delay or skew. A spare that arrives early gets delay buffers in front of its
+clock pin, and one that arrives late gets a stronger clock buffer.
+
+Each spare flip-flop is cut into a scan chain of its own clock, in front of the chain element whose scan input is
+nearest, an ``aclk`` spare in the ``aclk`` head of a chain, ahead of its lockup latch. The chains take the spares so
+that their lengths still differ by one at most. Where the cut net also feeds logic and the spare stands more than 3 um
+from the net's driver, a buffer beside the driver takes the chain to the spare, so that the functional path sees one
+more pin and a short stub. The capture test loads each spare flip-flop with both values and requires it to capture
+its tied 0, which proves its clock and data pins, and the scan checks list the spares apart from the synthesized
+flip-flops.
+
+A metal-only change takes a spare as follows. The cell layers and the placement stay, and only the signal layers M1
+to M7 and their vias change. An input of a spare gate is cut from its tie-low net at the spare's pin and wired to its
+new signal; its other inputs stay tied, and the cluster's tie-high cell gives a 1 where the change needs one. The
+spare's output is wired to its loads, and the cell that it replaces is left in place with its inputs tied in the same
+way. A spare flip-flop keeps its clock leaf, scan enable and place in its chain: only its D is cut from the tie and
+wired to the new data, and its QN, which already feeds the next element of the chain, also feeds the new logic, so
+the chains' order and length, and the hand-off's description of them, stay as they are. The spare table in the
+hand-off (``dfu_spare_cells.txt``) gives each spare's instance, cell, threshold voltage, clock, chain and position,
+cluster and place.
 
 Known gaps
 ==========
