@@ -31,6 +31,12 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc span {points} {
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}
+}
+
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
@@ -79,12 +85,16 @@ foreach net [$block getNets] {
     continue
   }
   set pins [list [center [$driver getInst]]]
+  set registers 0
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       lappend pins [center [$iterm getInst]]
+      if {[[[$iterm getInst] getMaster] isSequential]} {
+        incr registers
+      }
     }
   }
-  dict lappend leaves $root [list $net $pins]
+  dict lappend leaves $root [list $net $pins $registers]
 }
 foreach clock {clk aclk} {
   puts "spares: [llength [dict get $leaves $clock]] ungated nets of $clock below the trunk"
@@ -245,9 +255,11 @@ foreach cluster $clusters {
   }
 }
 
-# The flip-flops of a cluster take its clocks in the plan's order. Each goes on an ungated net of its clock, the one
-# whose nearest pin is nearest, with at most SPARE_LEAF_LIMIT spares on one net so that no net's delay moves its
-# registers far; the flip-flops nearest to a net choose first.
+# The flip-flops of a cluster take its clocks in the plan's order. Each goes on an ungated net of its clock, with at
+# most SPARE_LEAF_LIMIT spares on one net so that no net's delay moves its registers far; the flip-flops nearest to a
+# net choose first. A net that clocks registers itself comes first within reach, because a net that only feeds clock
+# gates and buffers arrives a gate or more early and the spare on it needs delay cells; otherwise the net whose
+# nearest pin is nearest.
 set flop_clocks {}
 foreach cluster $clusters {
   lassign $cluster cluster x y clocks
@@ -263,14 +275,18 @@ proc leaf_options {name} {
   upvar leaves leaves flop_clocks flop_clocks
   set here [center [[ord::get_db_block] findInst $name]]
   set options {}
+  set reach [expr {$::env(SPARE_CLOCK_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
   foreach leaf [dict get $leaves [dict get $flop_clocks $name]] {
-    lassign $leaf net pins
+    lassign $leaf net pins registers
     set nearest [lindex [lsort -integer -index 0 [lmap pin $pins {list [distance $here $pin] $pin}]] 0]
-    lappend options [list {*}$nearest $net]
+    set rank [expr {$registers && [lindex $nearest 0] <= $reach ? 0 : 1}]
+    lappend options [list {*}$nearest $net $rank]
   }
-  lsort -integer -index 0 $options
+  lsort -integer -index 3 [lsort -integer -index 0 $options]
 }
 set clock_buffers {}
+set spare_buffers {}
+set branches {}
 set order [lsort -integer -index 1 [lmap name [dict keys $flop_clocks] {
   list $name [lindex [leaf_options $name] 0 0]
 }]]
@@ -299,8 +315,37 @@ foreach entry $order {
     continue
   }
 
-  # Where no ungated net runs within reach, as over the multiplier, whose registers are all gated, a clock buffer
-  # beside the nearest net's pin drives the spare, so that net takes one buffer input and a short stub.
+  # A spare far from every ungated net first joins the branch of a spare clock buffer whose nearest pin lies within
+  # SPARE_SHARE_REACH, so that neighbouring spares over the multiplier share one buffer and most of its wire.
+  set here [center [$block findInst $name]]
+  set shared ""
+  set shared_gap ""
+  foreach {branch_name branch} $branches {
+    lassign $branch branch_net branch_buffer branch_pins
+    if {[llength $branch_pins] > $::env(SPARE_SHARE_LIMIT) || [span [list {*}$branch_pins $here]] > $::env(SPARE_SHARE_SPAN) * $dbu} {
+      continue
+    }
+    foreach branch_pin $branch_pins {
+      set branch_gap [distance $here $branch_pin]
+      if {$branch_gap <= $::env(SPARE_SHARE_REACH) * $dbu && $branch_gap < $gap && ($shared eq "" || $branch_gap < $shared_gap)} {
+        set shared $branch_name
+        set shared_gap $branch_gap
+      }
+    }
+  }
+  if {$shared ne ""} {
+    lassign [dict get $branches $shared] branch_net branch_buffer branch_pins
+    $clock_pin connect $branch_net
+    dict set branches $shared [list $branch_net $branch_buffer [list {*}$branch_pins $here]]
+    dict set spare_buffers $name $branch_buffer
+    puts [format "spares: %s on %s net %s through %s, shared, %.2f um from its nearest pin" $name \
+      [dict get $flop_clocks $name] [[[$branch_buffer findITerm A] getNet] getName] [$branch_buffer getName] \
+      [expr {double($shared_gap) / $dbu}]]
+    continue
+  }
+
+  # Where no ungated net or spare branch runs within reach, as over the multiplier, whose registers are all gated, a
+  # clock buffer beside the nearest net's pin drives the spare, so that net takes one buffer input and a short stub.
   set buffer [odb::dbInst_create $block [$db findMaster $::env(SPARE_CLOCK_CELL)] "clkbuf_$name"]
   $buffer setOrient R0
   $buffer setLocation {*}$pin
@@ -312,6 +357,8 @@ foreach entry $order {
   [$buffer findITerm Y] connect $branch
   $clock_pin connect $branch
   dict set touched [$branch getName] $branch
+  dict set spare_buffers $name $buffer
+  dict set branches [$branch getName] [list $branch $buffer [list $pin $here]]
   puts [format "spares: %s on %s net %s through %s, %.2f um from that net's nearest pin" $name \
     [dict get $flop_clocks $name] [$net getName] [$buffer getName] [expr {double($gap) / $dbu}]]
 }
@@ -365,7 +412,7 @@ for {set round 1} {$round <= $::env(SPARE_CLOCK_ROUNDS)} {incr round} {
       dict set touched [$branch getName] $branch
       incr changed
     } elseif {$arrival > $late} {
-      set buffer [$block findInst "clkbuf_$name"]
+      set buffer [expr {[dict exists $spare_buffers $name] ? [dict get $spare_buffers $name] : "NULL"}]
       set master [expr {$buffer eq "NULL" ? "" : [[$buffer getMaster] getName]}]
       if {[dict exists $stronger $master]} {
         $buffer swapMaster [$db findMaster [dict get $stronger $master]]
