@@ -32,8 +32,8 @@ COLORS = {
     "tap": 0xd8d8d8,
 }
 SPARE_COLORS = [
-    ("gates", 0x000000, "spare gates, LVT"),
-    ("adders", 0xe00000, "spare full adders and majority gates, SLVT"),
+    ("gates", 0x000000, "other spare gates, LVT"),
+    ("adders", 0xe00000, "spare adders and majority, SLVT"),
     ("clk", 0x0050ff, "spare flip-flops on clk"),
     ("aclk", 0xc000c0, "spare flip-flops on aclk"),
     ("ties", 0x00b050, "tie cells"),
