@@ -9,10 +9,10 @@ document, and the design targets in the Specification.
 Hand-off views
 ==============
 
-The views are those of release 2.0, the block of release 1.3 closed again at the 1.08 GHz speed grade with the same
+The views are those of release 2.1, release 2.0's layout with spare cells added to its base layers, with the same
 function, pins and outline, one layout for both grades. ``make layout`` writes them into ``build/dfu/handoff/`` from the final layout, and ``make handoff-update``
 copies the text views into ``handoff/``, where they are committed. The views of an earlier release are those of its
-commit (release 1.3: ``362a6fb``, release 1.2: ``8bbe4c4``, release 1.1: ``9647c37``, release 1.0: ``802f1b4``). Each committed view begins with a line that says it is
+commit (release 2.0: ``096a048``, release 1.3: ``362a6fb``, release 1.2: ``8bbe4c4``, release 1.1: ``9647c37``, release 1.0: ``802f1b4``). Each committed view begins with a line that says it is
 generated and by which target. Sign-off rebuilds every view and proves the committed ones equal to the rebuilt ones.
 The GDS, the netlist and the SPEF are not committed: ``handoff/dfu.manifest`` gives their size and SHA-256.
 
@@ -45,6 +45,8 @@ The GDS, the netlist and the SPEF are not committed: ``handoff/dfu.manifest`` gi
      - the scan chains, see Scan below
    * - dfu_flat_slack.txt
      - the flat timing of the wrapper that the hand-off check compares the Liberty views with
+   * - dfu_spare_cells.txt
+     - the spare cells, see Spare cells below
 
 Each timing view was written in a session with that corner alone, from constraints without a driving cell on the
 inputs, so the top's own drivers are not counted twice. A timing model holds delays and checks, not the period, so one
@@ -110,7 +112,8 @@ covered by the abstract's obstruction apart from the supply straps, which are th
 Scan
 ====
 
-The block has 12 scan chains between ``scan_in[i]`` and ``scan_out[i]``, of 524 or 525 flip-flops each, 6,294 in all.
+The block has 12 scan chains between ``scan_in[i]`` and ``scan_out[i]``, of 529 or 530 flip-flops each, 6,358 in all:
+the 6,294 flip-flops of the synthesized netlist and the 64 spare flip-flops.
 They are shifted with ``scan_en`` high at up to 100 MHz with both clocks running in phase. After the clock tree the
 ``clk`` registers were shared out again among the chains, leaf clock net by leaf clock net, so that a leaf net lies in
 one chain. Chains 10 and 11 begin with
@@ -118,10 +121,22 @@ one chain. Chains 10 and 11 begin with
 output, so every hop inverts.
 
 ``handoff/dfu_scan_chains.txt``, written by ``make scan-chains`` from the final layout, lists each chain's ports,
-length and lockup latches, and every flip-flop in shift order with its register, clock and the inversion on load and
-unload. The register file macros are in no chain. ``make scan-shift-final`` shifts a pattern through every chain of
+length, spares and lockup latches, and every flip-flop in shift order with its register, clock, the inversion on load
+and unload, and whether it is a spare. A spare flip-flop captures its tied 0 in every capture cycle, so a pattern
+expects 0 in it after capture, inverted as the unload column says. The register file macros are in no chain. ``make scan-shift-final`` shifts a pattern through every chain of
 the final layout, and ``make scan-capture`` loads, captures and unloads 32 random states and compares them with the
 synthesized netlist. No ATPG patterns exist (see the Verification document).
+
+Spare cells
+===========
+
+From release 2.1 the base layers hold 868 spare cells in 63 clusters (Longspur-DFU Specification, section Spare
+cells): 678 gates, 64 scan flip-flops and 126 tie cells, every standard cell within 13.9 um of a cluster. A later fix of
+the block can then change its metal and vias alone, and a top that has placed release 2.1 keeps its base layers.
+``handoff/dfu_spare_cells.txt``, written by ``make spare-table`` from the final layout, gives each spare's instance,
+cell, threshold voltage, clock, chain and position in it, cluster and place. The spares are in the netlist, the SPEF
+and the views like any other cell. Their gates have tied inputs and open outputs and never switch, and the spare
+flip-flops load their clock nets and capture 0.
 
 Timing budgets
 ==============
@@ -234,6 +249,150 @@ check outputs lost hold because ``chk_valid``'s register sits on a leaf of the t
 release 1.0, with a 2.7 ps shorter clock-to-output path. The mode shift changes alike. Every class keeps its budget
 with room: the smallest slack is 20.3 ps of hold at FF on the check outputs.
 
+Changes from release 2.0
+========================
+
+Release 2.1 is release 2.0's routed layout with 868 spare cells added to its base layers (section Spare cells), so that
+a later fix can be made in metal alone. Function, RTL, synthesized netlist, ports, pins, pin order, outline, the LEF
+(byte for byte) and every latency in cycles are those of release 2.0. Every cell of release 2.0 stands where it stood,
+with its cell and connections, as sign-off's frozen check proves against release 2.0's routed database. The scan input
+of 64 registers now comes from the spare flip-flop cut into the chain in front of each, and the ECO round after the
+spares added 98 hold buffers. Besides the spares, the spare stage added 13 clock buffers and 39 delay buffers on the
+spare flip-flops' clock pins and 33 buffers that take a chain to a spare, and no other cell changed. A top that has placed and routed release 2.0 needs no change of its
+floorplan or routing.
+
+Clock
+-----
+
+The spare flip-flops are clock sinks like the registers. Those over the multiplier, where no ungated clock net runs
+near, take their clock through a buffer from the nearest ungated net, and the latest of them sets the block's clock
+figures, while a spare on a net above the clock gates sets the earliest arrival. The project's clock check gives an
+insertion delay of 254.3 ps at SS and 163.2 ps at FF (release 2.0: 224.7 ps and 146.9 ps) and a skew of 46.0 ps at SS
+and 31.1 ps at FF (17.9 ps and 14.0 ps), from spare to spare at both corners. The registers of the design keep their
+arrival: the port registers' mean arrival and spread are those of release 2.0 within 1 ps.
+
+The clock arrival that the views carry on ``clk`` is the midpoint of the earliest and the latest register of the
+clock, read without the constraints' driver on the pin. It is 204.7 ps at SS and 132.4 ps at FF, 14.5 ps and 7.0 ps
+later than release 2.0's, because the latest sink is now ``spare_c59_dff`` (233.3 ps at SS, against 205.2 ps for
+release 2.0's latest register), while the earliest, ``spare_c50_dff``, arrives within 0.9 ps of release 2.0's
+earliest register. The port registers
+did not move, so the views' arrival no longer stands for them. A top that balances its clock to the views' arrival
+should take the mean arrival of the port registers instead, which the flow's clock check gives as 198.7 ps at SS and
+129.4 ps at FF with the constraints' BUFx4 driver on the pin (release 2.0: 198.2 ps and 129.1 ps). On ``aclk`` the
+views give 198.1 ps at SS and 125.1 ps at FF.
+
+Release 2.0's views carried an arrival 12.6 ps later at SS than release 1.3's, which release 2.0 left untraced. The
+tree builder put a BUFx16f at the ``clk`` pin with one load, so the trunk starts behind it. The views, written without
+the driver, keep that buffer's 15.9 ps, and its slower edge into the trunk costs 3.5 ps more, against a 2.9 ps faster
+root and a tree below the root 4.0 ps shorter over the extreme registers. With the constraints' BUFx4 on the pin the
+arrival is 0.5 ps earlier at SS than release 1.3's, and the views' clock pin capacitance fell from 9.41 fF to 2.96 fF,
+which the top's own driver sees (run record "The views' later clock arrival on clk at release 2.0").
+
+Scan
+----
+
+The chains keep their ports and lockup latches and now hold 529 or 530 flip-flops each, 64 of them spares, cut in
+front of the chain element whose scan input was nearest. ``handoff/dfu_scan_chains.txt`` marks each spare, and a
+spare captures 0 in every capture cycle. Scan patterns must be taken from the new file.
+
+Power
+-----
+
+Every spare flip-flop is clocked in every cycle, so the spares cost clock power, while the spare gates never switch.
+In the project's power breakdown at the typical corner with the workload's activity, the block draws 24.532 mW at
+1.08 GHz and 21.870 mW at 960 MHz, 0.290 mW and 0.258 mW more than release 2.0 (24.242 mW and 21.612 mW). At 1.08 GHz
+the spare flip-flops' clock pins take 0.086 mW, the clock and delay buffers in front of them 0.093 mW, and the clock
+wire with its pins 0.096 mW more; the leakage grows by 2.1 uW. Sign-off's power figures of both grades are in the
+README.
+
+Port classes
+------------
+
+Each port class of the views keeps its budget with at least 20 ps of setup slack at SS at 1.08 GHz, 40 ps at 960 MHz,
+and 8 ps of hold slack at FF. The worst slack of each class through the views, in the hand-off check's wrapper, in
+mode func (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12
+
+   * - Port class
+     - Setup SS 2.0, 1.08 GHz
+     - Setup SS 2.1, 1.08 GHz
+     - Setup SS 2.0, 960 MHz
+     - Setup SS 2.1, 960 MHz
+     - Hold FF 2.0
+     - Hold FF 2.1
+   * - issue
+     - 219.6
+     - 205.6
+     - 335.4
+     - 321.3
+     - 37.7
+     - 44.7
+   * - writeback
+     - 116.5
+     - 97.8
+     - 232.2
+     - 213.6
+     - 37.4
+     - 43.9
+   * - reset
+     - 239.3
+     - 224.8
+     - 355.0
+     - 340.5
+     - 42.4
+     - 49.4
+   * - AXI inputs
+     - 607.6
+     - 598.8
+     - 839.1
+     - 830.3
+     - 34.2
+     - 34.9
+   * - scan_in, scan_en
+     - 233.1
+     - 218.9
+     - 348.9
+     - 334.6
+     - 37.5
+     - 44.0
+   * - result
+     - 208.2
+     - 220.8
+     - 324.0
+     - 336.6
+     - 24.3
+     - 17.6
+   * - check
+     - 316.6
+     - 326.9
+     - 432.3
+     - 442.7
+     - 23.6
+     - 17.6
+   * - AXI outputs
+     - 845.9
+     - 845.1
+     - 1077.4
+     - 1076.5
+     - 21.7
+     - 21.7
+   * - scan_out
+     - 216.8
+     - 231.2
+     - 332.5
+     - 347.0
+     - 36.5
+     - 29.5
+
+The figures come from ``make handoff-check`` on the views of each release. The wrapper launches each input and
+captures each output at the views' clock arrival, so the 14.5 ps later arrival at SS (7.0 ps at FF) moves every input
+class's setup slack down and every output class's setup slack up by about that much, and the hold slack the other
+way. The registers inside the block did not move. The least setup slack at 1.08 GHz is 97.8 ps (writeback, release
+2.0 116.5 ps) and the least hold slack 17.6 ps at FF (result and check outputs, release 2.0 21.7 ps).
+
 Changes from release 1.3
 ========================
 
@@ -265,7 +424,7 @@ Clock
 The tree is built as in release 1.3. The insertion delay is 224.7 ps at SS and 146.9 ps at FF (release 1.3: 227.7 ps
 and 145.8 ps), and the skew 17.9 ps at SS and 14.0 ps at FF (23.7 ps and 19.6 ps). The views' clock arrival on ``clk``
 is 190.3 ps at SS and 125.4 ps at FF, 12.6 ps and 9.4 ps later than release 1.3's, while the routed insertion delay at
-SS fell by 3.0 ps; the cause was not traced. A top that balanced its clock to release 1.3's views must take the new
+SS fell by 3.0 ps, for the cause that the next release's section Clock gives. A top that balanced its clock to release 1.3's views must take the new
 arrival. The scan chains keep their ports, lengths and lockup latches, and their order changed, so scan patterns must
 be taken from the new ``handoff/dfu_scan_chains.txt``.
 

@@ -1239,9 +1239,14 @@ netlist, and 126 tie cells.
 Every spare input is tied to its cluster's tie-low cell and every output is left open. The spare gates and tie cells
 are dont_touch, so no repair resizes or removes them. A spare flip-flop is placed fixed but is not dont_touch, because
 a dont_touch flip-flop stops the clock tree builder. Its D is tied low and its SE is on the scan enable. Its clock pin
-joins the ungated net of its domain below the trunk whose nearest pin is nearest, with at most two spares on one net.
-Where no ungated net runs within 15 um, as over the multiplier, whose registers are all behind clock gates, a clock
-buffer beside the nearest pin of such a net drives the spare. The spare's clock must then arrive between 5 ps before
+joins an ungated net of its domain below the trunk, with at most two spares on one net. Within 15 um a net that
+clocks registers itself is taken first, because a net that feeds only clock gates and buffers arrives a gate or more
+early. Otherwise the net whose nearest pin is nearest is taken. Where no ungated net runs within 15 um, as over the
+multiplier, whose registers are all behind clock gates, a clock buffer beside the nearest pin of such a net drives the
+spare. A spare within 30 um of the branch of such a buffer joins that branch instead, up to three spares on a branch
+whose width plus height stays within 60 um, so that neighbouring spares share one buffer and most of its wire. Each
+spare flip-flop is clocked in every cycle, and its clock costs about 4.5 uW at 1.08 GHz with its share of buffers and
+wire, so these rules keep the spares within the power budget. The spare's clock must then arrive between 5 ps before
 the earliest register of its clock and 30 ps after the latest, as estimated from the placement at SS, so that the
 spares do not set the block's insertion delay or skew. A spare that arrives early gets delay buffers in front of its
 clock pin, and one that arrives late gets a stronger clock buffer.

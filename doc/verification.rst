@@ -312,6 +312,32 @@ netlist is release 1.3's, because synthesis keeps the 960 MHz target. What was r
   Release 2.0 moves and copies no register, so no bounded check was needed and nothing stays undecided against
   release 1.3, and CI runs the check. The comparison of release 1.3 with release 1.2 stays undecided, as below.
 
+Release 2.1
+===========
+
+Release 2.1 adds spare cells to release 2.0's layout and changes no RTL, model or bench, so the synthesized netlist is
+release 2.0's. What was run for it:
+
+- ``make release-lockstep`` now runs release 2.0's RTL (commit ``096a048``) beside the working tree, and ``make
+  equivalence-release`` compares with it. In CI run ``ci-21a`` the lockstep passed 36 of 36 runs with 1,044,981
+  results and no difference, and the equivalence check proved the outputs equal from reset in 17 s.
+- The spare flip-flops are in the chains of the final layout, and the scan checks count them apart from the 6,294
+  synthesized flip-flops. On layout ``s21-3`` ``make scan-shift-final`` shifted a pattern through all 12 chains
+  (529 or 530 flip-flops, 64 of them spares), and ``make scan-capture`` on the final DEF compared 201,408 captured
+  bits of synthesized flip-flops with the reference and 2,048 bits of spares with their tied 0, with no mismatch.
+  The capture check loads each spare with 0 and 1 in turn, so a spare whose D follows its own output also fails. It
+  was seen to fail on ``s21-3`` with one spare's D moved to its tie-high net (``SCAN_DAMAGE=spare-data``, 32 spare
+  mismatches), with one spare's clock cut (``SCAN_DAMAGE=spare-clock``, 140,208 unknown bits) and with one capture
+  path broken (``SCAN_DAMAGE=capture``, 5 mismatches).
+- The project's clock check counts the spare flip-flops among the sinks of their own clock, and fails when a spare in
+  the layout is missing from the arrivals or sits on the other clock. Its window for the port registers is now 5% of
+  each grade's period (46.3 ps at 1.08 GHz, 52.1 ps at 960 MHz); a planted arrival 48 ps from the mean, which the
+  earlier fixed 52 ps passed, fails it.
+- The spare table is written after the spare stage and again after the last ECO round, and the build stops when a
+  spare changed cell or place between them. The sign-off configuration's fault entry ``spare_moved`` moves one spare
+  by one site in a copy and requires that comparison to fail. The spare stage also stops unless the base layout has
+  release 2.0's checksum, which was seen to fail on a wrong checksum.
+
 Unit benches and own checks
 ===========================
 

@@ -88,3 +88,14 @@ ci-2.0,2026-12-21,f85a92f,CI,,,,,,,".ci/run on a clean clone with an empty HOME,
 release-2.0,2026-12-21,096a048,sign-off (release),34.2,0.0,10.0,0,0,6167.3,"make signoff SIGNOFF_FLAGS=--release, clean clone, both configurations side by side: SIGNOFF PASS under dfu_1080 and dfu, 31 checks each, record 24 of 24 and 25 of 25, nothing open, 90 min"
 ci-2.0b,2026-12-21,9343077,CI,,,,,,,".ci/run on a clean clone with an empty HOME, beside release-2.0: passed in 1,637 s"
 ci-2.0c,2026-12-21,16fca07,CI,,,,,,,".ci/run on a clean clone with an empty HOME, alone, on the commit that names release 2.0: passed in 1,506 s"
+s21-1,2026-12-21,aa354f7,final layout,29.6,0.0,10.7,0,0,,"spare stage on release 2.0's routed database (5_4_eco) and an ECO round that only adds buffers: 868 spares in 63 clusters, 22 clock and 44 delay buffers on the spare flip-flops, 33 chain buffers, 116 hold buffers (916 hold cells); clk skew 48.5 ps at SS; the first kept layout with spares"
+s21-2,2026-12-21,3a3b1c8,final layout,29.6,0.0,10.7,0,0,,"make layout in an empty build folder on a new machine: every DEF from 5_4_eco to 6_2_eco equal to s21-1's, in 12 min 41 s; 24.592 mW in the power breakdown at 1.08 GHz and 21.923 mW at 960 MHz, 0.350 and 0.311 mW over release 2.0's"
+r20-4,2026-12-21,096a048,final layout,29.4,0.0,10.7,0,0,,"release 2.0 built again for the cost figures of release 2.1: 24.242 mW and 21.612 mW in the power breakdown, 800 hold cells, wire 233,460 um"
+ci-21a,2026-12-21,e0d2d6c,CI,,,,,,,".ci/run on a clean clone with an empty HOME with the flow's targets run side by side, beside two sign-off runs and three layouts: passed in 1,735 s, of which sign-off's bench took 1,548 s"
+p21-hb,2026-12-21,3a3b1c8 (working tree),spare stage (stopped),,,,,,,"HB1xp67 delay cells for the early spares: the stage's clock trace stopped on the first one (driven by HB1xp67); dropped"
+p21-share4,2026-12-21,3a3b1c8 (working tree),spare stage (stopped),,,,,,,"far spares share a spare clock buffer's branch within 30 um, up to four a branch, buffers up to BUFx16f: four spares late, up to 269.6 ps against 266.8 ps"
+p21-share3,2026-12-21,3a3b1c8 (working tree),spare stage (stopped),,,,,,,"up to three spares a branch: three spares late, up to 270.2 ps"
+p21-span,2026-12-21,3a3b1c8 (working tree),ECO round after the spares,29.5,0.0,10.7,,,,"shared branches of at most 60 um span: 14 clock and 44 delay buffers, 24.554 mW at 1.08 GHz in the power breakdown, skew 45.7 ps at SS"
+s21-3,2026-12-21,1aea474,final layout,29.5,0.0,10.7,0,0,,"p21-span with a net that clocks registers taken first: 13 clock and 39 delay buffers, 98 hold buffers (898 hold cells), 24.532 mW and 21.870 mW in the power breakdown, clk insertion 254.3 ps and skew 46.0 ps at SS, wire 235,636 um; the candidate release 2.1 layout"
+p21-leaf3,2026-12-21,1aea474 (working tree),spare stage (stopped),,,,,,,"three spares a net and a window from 12 ps before the earliest register: one spare late"
+p21-late40,2026-12-21,1aea474 (working tree),ECO round after the spares,,,,,,,"window to 40 ps after the latest register: 24.522 mW, skew 50.4 ps at SS; dropped"

@@ -97,9 +97,10 @@ It runs the documents' parse, the reference model's self-test, the unit benches 
 synthesis and the flow through detailed placement, the check of constraints, macros and supplies on the placed design,
 the equivalence proof of the synthesized netlist against the RTL, and the project's own checks of the floorplan and
 scan targets, scan shift, scan capture, four-state reset, SLVT share, the hand-off views as committed at both speed
-grades, and the comparison and sequential equivalence proof with release 1.3. Beside the flow it runs the function
-checks of sign-off (lock, design, bench, coverage, mutants), then early sign-off on the placed DEF under both grades'
-configurations. The layout that CI builds through placement is the 1.08 GHz one.
+grades, and the comparison and sequential equivalence proof with release 2.0. The function checks of sign-off (lock,
+design, bench, coverage, mutants) start first, and the flow's targets run beside them four at a time, with early
+sign-off on the placed DEF under both grades' configurations as soon as placement ends. The layout that CI builds
+through placement is the 1.08 GHz one.
 
 `make signoff` builds every stage from a clean checkout to GDS, with its two ECO rounds, the hand-off views and the
 project's own clock, floorplan, hold cell, scan, hand-off, reset and SLVT checks on the final layout (`make layout`),
@@ -109,9 +110,10 @@ and then runs the whole sign-off under both configurations side by side, `signof
 from the final layout. Every stage writes its database and DEF and is redone only when the content of its inputs
 changes.
 
-`make release-lockstep` runs the RTL of release 1.3, taken from git, beside the working tree's on constrained-random
+`make release-lockstep` runs the RTL of release 2.0, taken from git, beside the working tree's on constrained-random
 traffic and compares every defined output in every cycle, and `make equivalence-release` proves the same comparison
-with the equivalence checker (CI runs both; against release 1.2 the proof for release 1.3 stays undecided).
+with the equivalence checker (CI runs both; `RELEASE_GOLDEN` names another release, and against release 1.2 the
+proof for release 1.3 stays undecided).
 `make gate-slices` counts, on the RTL in the workload, how often each register slice of the add path's clock gates is
 read, and estimates what clocking it alone would save from a power breakdown.
 
@@ -135,7 +137,7 @@ step, and their versions, are in [tools/README.rst](tools/README.rst).
 | `rtl/` | SystemVerilog of the unit, one module per file; `rtl/sim/` the simulation models of the macro and the clock gate cell |
 | `tb/` | the self-checking top-level testbench, equal to the locked one, and `tb/pending`, the list of open items |
 | `model/` | the reference model, its self-test and the vector generator |
-| `tests/cases/` | vector files written by the model; `tests/unit/` the unit benches; `tests/scan/` the benches of the scan and reset checks; `tests/handoff/` the wrapper of the hand-off check; `tests/release/` the comparison with release 1.3; `tests/power/` the monitor of the gate slices |
+| `tests/cases/` | vector files written by the model; `tests/unit/` the unit benches; `tests/scan/` the benches of the scan and reset checks; `tests/handoff/` the wrapper of the hand-off check; `tests/release/` the comparison with an earlier release; `tests/power/` the monitor of the gate slices |
 | `constraints/` | SDC of the modes func and shift; the functional one takes the core period from the mode variable `CLK_PERIOD_PS` |
 | `flow/` | the layout stages in OpenROAD's commands, and `dfu_pins.def`, the frozen pins and macros |
 | `scripts/` | the project's own checks and the flow's supporting scripts |
