@@ -254,12 +254,12 @@ Changes from release 2.0
 
 Release 2.1 is release 2.0's routed layout with 868 spare cells added to its base layers (section Spare cells), so that
 a later fix can be made in metal alone. Function, RTL, synthesized netlist, ports, pins, pin order, outline, the LEF
-(byte for byte) and every latency in cycles are those of release 2.0. Every cell of release 2.0 stands where it stood,
-with its cell and connections, as sign-off's frozen check proves against release 2.0's routed database. The scan input
-of 64 registers now comes from the spare flip-flop cut into the chain in front of each, and the ECO round after the
-spares added 98 hold buffers. Besides the spares, the spare stage added 13 clock buffers and 39 delay buffers on the
-spare flip-flops' clock pins and 33 buffers that take a chain to a spare, and no other cell changed. A top that has placed and routed release 2.0 needs no change of its
-floorplan or routing.
+(byte for byte) and every latency in cycles are those of release 2.0. Every cell of release 2.0 stands where it stood
+with its cell, as sign-off's frozen check proves against release 2.0's routed database, and keeps its connections but
+for the scan input of 64 registers, which now comes from the spare flip-flop cut into the chain in front of each.
+Besides the spares, the spare stage added 13 clock buffers and 39 delay buffers on the spare flip-flops' clock pins
+and 33 buffers that take a chain to a spare, and the ECO round after it added 98 hold buffers. A top that has placed
+and routed release 2.0 needs no change of its floorplan or routing.
 
 Clock
 -----
@@ -275,8 +275,7 @@ The clock arrival that the views carry on ``clk`` is the midpoint of the earlies
 clock, read without the constraints' driver on the pin. It is 204.7 ps at SS and 132.4 ps at FF, 14.5 ps and 7.0 ps
 later than release 2.0's, because the latest sink is now ``spare_c59_dff`` (233.3 ps at SS, against 205.2 ps for
 release 2.0's latest register), while the earliest, ``spare_c50_dff``, arrives within 0.9 ps of release 2.0's
-earliest register. The port registers
-did not move, so the views' arrival no longer stands for them. A top that balances its clock to the views' arrival
+earliest register. The port registers did not move, so the views' arrival no longer stands for them. A top that balances its clock to the views' arrival
 should take the mean arrival of the port registers instead, which the flow's clock check gives as 198.7 ps at SS and
 129.4 ps at FF with the constraints' BUFx4 driver on the pin (release 2.0: 198.2 ps and 129.1 ps). On ``aclk`` the
 views give 198.1 ps at SS and 125.1 ps at FF.
