@@ -111,9 +111,11 @@ flip-flops 0.086 mW. The tries that followed, each on ``s21-2``'s base:
      - fewer strong buffers, skew 50.4 ps
      - 24.522 mW; dropped for 10 uW
 
-A probe on ``p21-late40``'s database also counted the base flip-flops that the setup repair had left at SDFHx2 to x4
-and that could go back to SDFHx1 with 40 ps of setup slack left at their D and QN pins: 168 of 571. That would change
-release 2.0's cells and their wires, so it was not done.
+A probe on ``s21-3``'s database also counted the base flip-flops that the setup repair had left at SDFHx2 to x4 and
+that could go back to SDFHx1 with 40 ps of setup slack left at their D and QN pins: 170 of 571. Their clock pins draw
+4.5 uW in all in the power breakdown, because their clock gates seldom open, while the SDFHx4 flip-flops that draw
+1.7 uW each have no such slack. Going back would save almost nothing and change release 2.0's cells, so it was not
+done.
 
 Cost of the spares
 ------------------
@@ -191,5 +193,5 @@ Not checked
 
 * The incremental global route of the spare stage and the ECO round reports no congestion of its own; the figures
   above come from a fresh global route of each final placement, not from the router's state.
-* The base flip-flop downsizing was counted, not laid out or timed with its wires.
+* The base flip-flop downsizing was counted on the router's wires, not laid out.
 * The delay cell of the kit (``HB1xp67``) was not measured as a clock delay.
