@@ -99,3 +99,4 @@ p21-span,2026-12-21,3a3b1c8 (working tree),ECO round after the spares,29.5,0.0,1
 s21-3,2026-12-21,1aea474,final layout,29.5,0.0,10.7,0,0,,"p21-span with a net that clocks registers taken first: 13 clock and 39 delay buffers, 98 hold buffers (898 hold cells), 24.532 mW and 21.870 mW in the power breakdown, clk insertion 254.3 ps and skew 46.0 ps at SS, wire 235,636 um; the candidate release 2.1 layout"
 p21-leaf3,2026-12-21,1aea474 (working tree),spare stage (stopped),,,,,,,"three spares a net and a window from 12 ps before the earliest register: one spare late"
 p21-late40,2026-12-21,1aea474 (working tree),ECO round after the spares,,,,,,,"window to 40 ps after the latest register: 24.522 mW, skew 50.4 ps at SS; dropped"
+sig-s21-2-1080,2026-12-21,9651009,sign-off,34.4,0.0,10.0,0,0,6284,"make signoff SIGNOFF_NAMES=dfu_1080 SIGNOFF_FLAGS=--record on a clean clone with layout s21-2: SIGNOFF FAIL, goals 13 of 14: power 24.439 mW over the 24.4 mW budget; every other check passed (29), wire 235,880 um; its figures were not kept. Its 960 MHz twin was stopped for s21-3"
