@@ -488,7 +488,7 @@ set, which gave the findings S1 to S5. Each is held by a check that runs on rele
 spares, its cluster plan, its ECO round and the check that follows it were then read before the first layout with
 spares was run, from the scripts and from release 2.0's layout, which gave R42 to R50. Their figures were worked from
 release 2.0's DEF by script, with delays from the kit's tables, and no layout or timing run; every fix was made before
-the first layout that was kept.
+the first layout that was kept. R51 was found by sign-off on that layout.
 
 .. list-table::
    :header-rows: 1
@@ -601,3 +601,12 @@ the first layout that was kept.
      - low to medium
      - Such a round refuses hold recovery, and every standing cell is locked around its legalization.
      - the ECO round's own check
+   * - R51
+     - Every spare flip-flop is clocked in every cycle. On the first layout with spares (``s21-2``) the 22 clock buffers
+       of the far spares, each with its own wire of up to 90 um, and 44 delay buffers of spares on nets above the
+       clock gates took sign-off's power at 1.08 GHz to 24.439 mW, over the 24.4 mW budget.
+     - high
+     - A net that clocks registers itself is taken first within reach, and a far spare joins a nearby spare's clock
+       branch (up to three spares, 30 um reach, 60 um span). 13 clock and 39 delay buffers remain, and the spares cost
+       0.290 mW instead of 0.350 mW in the power breakdown.
+     - sign-off's power goal under both configurations; ``make power-breakdown`` at both grades
