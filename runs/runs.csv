@@ -100,3 +100,5 @@ s21-3,2026-12-21,1aea474,final layout,29.5,0.0,10.7,0,0,,"p21-span with a net th
 p21-leaf3,2026-12-21,1aea474 (working tree),spare stage (stopped),,,,,,,"three spares a net and a window from 12 ps before the earliest register: one spare late"
 p21-late40,2026-12-21,1aea474 (working tree),ECO round after the spares,,,,,,,"window to 40 ps after the latest register: 24.522 mW, skew 50.4 ps at SS; dropped"
 sig-s21-2-1080,2026-12-21,9651009,sign-off,34.4,0.0,10.0,0,0,6284,"make signoff SIGNOFF_NAMES=dfu_1080 SIGNOFF_FLAGS=--record on a clean clone with layout s21-2: SIGNOFF FAIL, goals 13 of 14: power 24.439 mW over the 24.4 mW budget; every other check passed (29), wire 235,880 um; its figures were not kept. Its 960 MHz twin was stopped for s21-3"
+rec-2.1-1080,2026-12-21,909e469,sign-off,34.4,0.0,10.0,0,0,6281.5,"make signoff SIGNOFF_NAMES=dfu_1080 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7, clean clone, layout s21-3: SIGNOFF PASS, 30 checks, power 24.379 mW (budget 24.4), wire 235,636 um, 134 min beside rec-2.1-960 and other runs"
+rec-2.1-960,2026-12-21,909e469,sign-off,150.2,0.0,10.0,0,0,6281.5,"make signoff SIGNOFF_NAMES=dfu SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7, clean clone beside rec-2.1-1080: SIGNOFF PASS, 30 checks, power 21.734 mW (budget 21.8), 137 min"
