@@ -53,7 +53,8 @@ inputs, so the top's own drivers are not counted twice. A timing model holds del
 functional view at each corner serves both speed grades. Written at either period from the layout of run ``r20-1``,
 the views differed only in the rounding of the minimum period arc of ``clk``, by less than 0.0001 ps. The clock pins
 carry the block's insertion delay as clock tree path arcs. The cell area is the die's, 14,035.291 um2, and the leakage is the block's own at that corner
-(1,154 uW at SS, 560 uW at FF, from the layout of release 2.0). Every pin is related to VDD and VSS.
+(1,169 uW at SS, 562 uW at FF, from the layout of release 2.1; release 2.0 1,154 uW and 560 uW). Every pin is related
+to VDD and VSS.
 
 The arcs carry no on-chip variation. The block was signed off with 5% on every cell and net, and a top must derate the
 block's cell as it derates its own: without that derate the output arcs read about 15 ps optimistic at SS, in setup
@@ -64,7 +65,7 @@ die, to the pin edges and to the pin shapes of the DEF and the GDS, and times ``
 register of the top at every port, through each Liberty view against the flat netlist with its SPEF, in the functional
 mode at the core period of each speed grade. The budgets are those of the Specification, and the view must come within
 15 ps of the flat setup slack and 5 ps of the flat hold slack for each port class. It also holds each grade's
-functional constraints to that grade's period. On the final layout of release 2.0 every class agrees within 2.2 ps at
+functional constraints to that grade's period. On the final layout of release 2.1 every class agrees within 2.2 ps at
 both grades, the largest being the scan outputs' setup at SS, where the view is 2.2 ps more pessimistic.
 
 Outline and pins
