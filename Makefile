@@ -753,14 +753,21 @@ pins-update: $(BUILD_DIR)/frozen_pins.def
 
 # what continuous integration runs on every landing: the documents, the design through placement with its own checks,
 # sign-off's function checks and its early check under both grades, and the lock. The function checks spend most of
-# their time compiling the bench on three cores, so they start first and the rest runs beside them. make keeps going
-# after a failure and shows each target's output whole when it ends.
+# their time compiling the bench on four cores and set CI's length, so they start first and the rest runs beside them
+# at a lower priority, so that it takes the cores that the compiler leaves. make keeps going after a failure and shows
+# each target's output whole when it ends.
 CI_JOBS ?= 4
-CI_TARGETS = signoff-function docs place $(addprefix early-,$(SIGNOFF_NAMES)) model-test unit bench check-placed \
-  equivalence check-floorplan scan-shift reset-x slvt-share scan-capture handoff-check-committed release-lockstep \
+CI_TARGETS = docs place $(addprefix early-,$(SIGNOFF_NAMES)) model-test unit bench check-placed equivalence \
+  check-floorplan scan-shift reset-x slvt-share scan-capture handoff-check-committed release-lockstep \
   equivalence-release
+CI_FUNCTION_LOG = build/signoff/function.log
 ci:
-	$(MAKE) -k -j $(CI_JOBS) --output-sync=target $(CI_TARGETS)
+	@mkdir -p build/signoff
+	$(MAKE) signoff-function > $(CI_FUNCTION_LOG) 2>&1 & checks=$$!; \
+	nice -n 10 $(MAKE) -k -j $(CI_JOBS) --output-sync=target $(CI_TARGETS); flow=$$?; \
+	wait $$checks; function=$$?; \
+	cat $(CI_FUNCTION_LOG); \
+	test $$flow -eq 0 && test $$function -eq 0
 
 # the whole sign-off from a clean checkout: every layout stage to GDS with its ECO stage, the hand-off views, the
 # command itself and the project's own checks on the final layout
