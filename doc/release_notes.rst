@@ -2,6 +2,125 @@
 Longspur-DFU Release Notes
 ==========================
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0's layout with spare cells in its base layers, so that a fix after hand-off can be made in
+metal and vias alone (Longspur-DFU Specification, section Spare cells). Function, RTL, synthesized netlist, ports, pins,
+pin order, outline, the LEF (byte for byte) and every latency and rate in cycles are those of release 2.0, and every
+cell of release 2.0 keeps its place, cell and connections but for the scan input of the 64 registers behind a spare
+flip-flop. The README names the commit of the release and the runs that judged it.
+
+Contents
+--------
+
+* The layout stage ``6_1_spares`` (``flow/spares.tcl``, with ``scripts/spare_plan.py`` for the cluster plan) on
+  release 2.0's routed database, held to its checksum: 868 spares in 63 clusters on a staggered grid of 14.2 um,
+  halved over the units where fixes are likeliest, every standard cell within 13.9 um of a cluster. Each cluster holds
+  two-input NAND, NOR, AND and OR, an inverter, a buffer, XOR, XNOR, AOI21 and OAI21, one scan flip-flop and its own
+  tie cells; 24 clusters over the checker, the rounder and the residue generators also hold an SLVT full adder and
+  majority gate. 678 gates and 64 flip-flops are 1.95% of the synthesized netlist's cells.
+* The spare flip-flops on ungated clock nets of their own domain, with their arrival held to the registers' window by
+  delay and clock buffers, and cut into the chains so that the chains still differ by one at most.
+* The ECO round ``6_2_eco``, which keeps every cell and only adds buffers, and a step after it that fails the build
+  when a spare moved or changed cell.
+* Sign-off's frozen check from release 2.0's database, with the spares and the 64 registers behind a spare flip-flop
+  as its listed exceptions.
+* ``handoff/dfu_spare_cells.txt``, the table of the spares (``make spare-table``), the chains' description with the
+  spares marked, and ``doc/images/dfu_spares.png``.
+* The scan checks count the spares apart and the capture check requires every spare to capture its tied 0. The
+  project's clock check holds the port registers to 5% of each grade's period and counts the spares among the sinks.
+* ``make clock-arrival``, which splits the views' clock arrival along the paths to the earliest and the latest
+  register, and the trace of release 2.0's later arrival (run record "The views' later clock arrival on clk at
+  release 2.0").
+* ``make release-lockstep`` and ``make equivalence-release`` compare with release 2.0's RTL.
+* CI runs the flow's targets four at a time beside sign-off's function checks, with the early check of both grades as
+  soon as placement ends.
+* The review rows S1 to S5 and R42 to R50 of the spare plan and its layout stage.
+
+Changes for the top level
+-------------------------
+
+* None in function, pins, outline or LEF. The netlist, SPEF, views and GDS hold the spares.
+* The views' clock arrival on ``clk`` is 14.5 ps later at SS and 7.0 ps later at FF than release 2.0's, because the
+  latest sink is now a spare flip-flop; the port registers' mean arrival moved by 0.5 ps. A top that balances its clock
+  to the views should take the port registers' arrival (Integration Notes, section Changes from release 2.0).
+* The scan chains hold 529 or 530 flip-flops, 64 of them spares, which capture 0.
+
+Sign-off
+--------
+
+The whole sign-off runs ``rec-2.1-1080`` and ``rec-2.1-960`` on commit ``909e469``, each from a clean clone with an
+empty build folder and ``--record``, gave SIGNOFF PASS with 30 checks under each configuration, every goal met (run
+record "Sign-off of release 2.1"). The release run ``release-2.1`` on commit ``1ff9bf5`` had not ended when this was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 2.1 at 1.08 GHz (``rec-2.1-1080``)
+     - Release 2.1 at 960 MHz (``rec-2.1-960``)
+     - Release 2.0 at 1.08 GHz (``signoff-2.0-1080``)
+   * - Setup, func, SS
+     - +34.4 ps (goal 20 ps)
+     - +150.2 ps (goal 40 ps)
+     - +34.2 ps
+   * - Hold, FF
+     - +10.0 ps
+     - +10.0 ps
+     - +10.0 ps
+   * - Power, typical corner, workload
+     - 24.38 mW (budget 24.4 mW)
+     - 21.73 mW (budget 21.8 mW)
+     - 24.09 mW
+   * - Static drop, VDD and VSS
+     - 1.70% and 1.43%
+     - 1.51% and 1.28%
+     - 1.68% and 1.43%
+   * - Clock insertion and skew, SS (project's clock check)
+     - 254.3 ps and 46.0 ps
+     - the same layout
+     - 224.7 ps and 17.9 ps
+   * - Cells without fill and taps, final utilization
+     - 42,555, 53.8% (53.1% without the spares)
+     - the same layout
+     - 41,504, 53.0%
+   * - SLVT share, hold cells
+     - 5.22%, 898
+     - the same layout
+     - 5.20%, 800
+   * - Wire length
+     - 235,636 um
+     - the same layout
+     - 233,461 um
+
+The first layout with spares (``s21-2``) failed sign-off's power goal at 1.08 GHz with 24.439 mW (run
+``sig-s21-2-1080``). Its spare flip-flops took their clocks through 22 buffers of their own and 44 delay buffers; in
+``s21-3`` far spares share buffers and a net that clocks registers is taken first, which saved 0.06 mW (run record
+"Release 2.1: spare cells on release 2.0's routed layout").
+
+Open items
+----------
+
+* **Clock of the spares:** the spare flip-flops set the block's insertion delay and skew (254.3 ps and 46.0 ps at SS,
+  against release 2.0's 224.7 ps and 17.9 ps), within the limits of 350 ps and 80 ps. Spares over the multiplier take
+  their clock through buffers over up to 90 um of wire, and spares on nets above the clock gates through up to three
+  delay buffers.
+* **Power:** the spares cost 0.290 mW at 1.08 GHz in the power breakdown, most of it the clock of the always-clocked
+  spare flip-flops. At 1.08 GHz sign-off's 24.38 mW leaves 0.021 mW of the 24.4 mW budget, and the clock slew at TT grew from 24.7 ps to 34.1 ps, at a spare (limit 60 ps). No other saving was found: the 170 base
+  flip-flops that could go back from SDFHx2 to x4 to SDFHx1 draw 4.5 uW in all, because their clock gates seldom open.
+* **Views' clock arrival:** the view writer takes the midpoint of the earliest and latest register, which the spares
+  now set, so the views' arrival no longer stands for the port registers.
+* **Use of a spare flip-flop:** a spare clocked from a net above the clock gates sits behind delay buffers, and a fix
+  that uses it must keep them; the chains keep every spare, so a spare taken by a fix stays in its chain and its
+  capture value changes from the tied 0 to the new logic's.
+* **Unchanged from release 2.0:** the hold margin of about 2 ps over the goal, the worst path through 32 SLVT cells,
+  the s4 sticky bit's redundant term, flow against sign-off extraction on the paths from clk to aclk, the undecided
+  sequential equivalence of release 1.3 with release 1.2, typical-only macro views, the project's own bump positions,
+  no on-chip variation in the Liberty views, no ATPG, the two surviving mutants of the locked bench, D = 8 not built,
+  the trunk width, and the unchecked parts of the port parity check.
+
 Release 2.0
 ===========
 
@@ -117,7 +236,8 @@ Open items
   ECO rounds' parasitics from sign-off's extractor would remove it, and was not done.
 * **Sequential equivalence of release 1.3 with release 1.2** stays undecided, as release 1.3 lists.
 * **Port registers:** the project's clock check holds the port registers to 52 ps from their mean clock arrival, while
-  sign-off holds them to 46.3 ps at 1.08 GHz; both pass (sign-off 10.2 ps at SS).
+  sign-off holds them to 46.3 ps at 1.08 GHz; both pass (sign-off 10.2 ps at SS). Release 2.1 takes the window from
+  each grade's period.
 * **Unchanged from release 1.3:** typical-only macro views, the project's own bump positions, no on-chip variation in
   the Liberty views, no ATPG, the two surviving mutants of the locked bench, D = 8 not built, the trunk width, and the
   unchecked parts of the port parity check that release 1.1 lists.

@@ -12,64 +12,75 @@ speed grades, 1.08 GHz and 960 MHz.
 
 ![Placement of dfu coloured by unit](doc/images/dfu_units.png)
 
-The picture shows the placement of release 2.0 (layout run `r20-3`, closed at 1.08 GHz, `make pictures`), with the
+The picture shows the placement of release 2.1 (layout run `s21-3`, closed at 1.08 GHz, `make pictures`), with the
 cells coloured by unit. Operands enter at the west edge, where the issue and writeback ports feed
 the four register file macros in two columns, and flow east through unpack, align and the BCD adder to the rounder and
 pack at the east edge, where the result and check ports leave, with the port parity check beside pack. Multiplies branch
 north from the operand decoders into the multiple generator and the carry-save tree across the north band, and rejoin
 the rounder through the final adder, while the residue generators sit beside the wide registers that feed them. The
-clock tree, with its gates in orange, and the congestion map are `doc/images/dfu_clock_tree.png` and
-`doc/images/dfu_congestion.png`, beside those of releases 1.3, 1.2 and 1.1 (`doc/images/dfu_1.3_*.png`,
-`doc/images/dfu_1.2_*.png`, `doc/images/dfu_1.1_*.png`).
+clock tree, with its gates in orange, the congestion map and the spare cells over the units are
+`doc/images/dfu_clock_tree.png`, `doc/images/dfu_congestion.png` and `doc/images/dfu_spares.png`, beside those of
+releases 2.0, 1.3, 1.2 and 1.1 (`doc/images/dfu_2.0_*.png`, `doc/images/dfu_1.3_*.png`, `doc/images/dfu_1.2_*.png`,
+`doc/images/dfu_1.1_*.png`).
 
-**Release 2.0 is commit `096a048`, signed off at both speed grades.** Its whole sign-off runs `signoff-2.0-1080`
-and `signoff-2.0-960` (commit `08fdb70`, `make signoff SIGNOFF_FLAGS=--record` from clean clones with empty build
-folders, one configuration each) gave SIGNOFF PASS with 30 checks under `signoff/dfu_1080.toml` and under
-`signoff/dfu.toml`, and its release run `release-2.0` (`make signoff SIGNOFF_FLAGS=--release` on commit `096a048`,
-which adds the recorded figures, both configurations) gave SIGNOFF PASS with 31 checks and nothing open under both.
-The commits after `08fdb70` change records, documents, the tools notes and the CI target only, so every one of them
-has that layout. Release 1.3 is commit `362a6fb` (runs `signoff-1.3c`, `release-1.3`, signed off at 960 MHz), release 1.2 is commit `8bbe4c4` (not signed
-off: its power target was missed), release 1.1 is commit `9647c37` (runs `signoff-1.1`, `release-1.1`) and release
-1.0 commit `802f1b4` (runs `signoff-full7`, `release-1.0`). A past release is rebuilt by checking out its commit and
-running `make signoff` in a clean build folder.
+**Release 2.1's candidate is commit `1ff9bf5`.** Its whole sign-off runs `rec-2.1-1080` and `rec-2.1-960` (commit
+`909e469`, `make signoff SIGNOFF_FLAGS=--record` from clean clones with empty build folders, one configuration each)
+gave SIGNOFF PASS with 30 checks under `signoff/dfu_1080.toml` and under `signoff/dfu.toml`. Its release run
+`release-2.1` (`make signoff SIGNOFF_FLAGS=--release` on commit `1ff9bf5`, which adds the recorded figures, both
+configurations) had not ended when this was written, so release 2.0 stays the signed-off release until it passes. The commits after `909e469` change records and documents
+only, so every one of them has that layout. Release 2.0 is commit `096a048` (runs `signoff-2.0-1080`,
+`signoff-2.0-960`, `release-2.0`, signed off at both grades), release 1.3 is commit `362a6fb` (runs `signoff-1.3c`,
+`release-1.3`, signed off at 960 MHz), release 1.2 is commit `8bbe4c4` (not signed off: its power target was
+missed), release 1.1 is commit `9647c37` (runs `signoff-1.1`, `release-1.1`) and release 1.0 commit `802f1b4` (runs
+`signoff-full7`, `release-1.0`). A past release is rebuilt by checking out its commit and running `make signoff` in a
+clean build folder.
 
-**Release 2.0 closes release 1.3 at the 1.08 GHz speed grade** (core clock 925.926 ps, locked 3:5 to the 1.8 GHz
-controller clock of DDR5-7200), with the same function, pins, outline, LEF and latencies in cycles, and the same RTL
-(Longspur-DFU Specification, section Speed grades). Release 1.3's layout missed setup at 1.08 GHz by 42.25 ps at 112
-endpoints. Synthesis keeps the 960 MHz target, whose netlist starts at 46.46% as the floorplan requires, and the
-flow's repairs at the new period closed every path class, after which a scripted step makes each SLVT cell with
-setup slack to spare LVT again. The same layout is the 960 MHz block: it meets every goal of that grade, with 21.48 mW
-against release 1.3's 21.43 mW. Each mode keeps one SDC, which takes the core period from a mode variable, and the
-hand-off carries the functional constraints of both grades.
+**Release 2.1 adds spare cells to release 2.0's base layers** (Longspur-DFU Specification, section Spare cells), so
+that a fix after hand-off can be made in metal and vias alone. A layout stage places 868 spares in 63 clusters on
+release 2.0's routed database with every cell locked: two-input gates, inverters, buffers, XOR, XNOR, AOI and OAI,
+SLVT full adders and majority gates over the checker, rounder and residue generators, one scan flip-flop a cluster,
+and tie cells, the gates and flip-flops 1.95% of the netlist's cells, every standard cell within 13.9 um of a cluster. The spare flip-flops are
+clocked from ungated nets of their own clock and cut into the scan chains. Sign-off's frozen check proves against
+release 2.0's database that no cell of release 2.0 moved or changed, and RTL, netlist, function, pins, outline and LEF
+are release 2.0's. Release 2.0 is release 1.3 closed at the 1.08 GHz grade (core clock 925.926 ps, locked 3:5 to the
+1.8 GHz controller clock of DDR5-7200), and the one layout serves both grades.
 
-**Open:** none against a target. The Longspur-DFU Release Notes list the weaknesses that stay (among them the 2 ps of
-hold margin over the goal, the worst path, a residue sum of 32 cells that are all SLVT already, and the undecided
-sequential equivalence of release 1.3 with release 1.2).
+**Open:** none against a target. The spares' clock takes the 1.08 GHz grade to 24.38 mW, 0.02 mW under its budget, and
+sets the block's clock insertion and skew (254.3 ps and 46.0 ps at SS). The Longspur-DFU Release Notes list these and
+the weaknesses that stay (among them the 2 ps of hold margin over the goal, the worst path, a residue sum of 32 cells
+that are all SLVT already, and the undecided sequential equivalence of release 1.3 with release 1.2).
 
 ## Targets and measured results
 
-| Target | Specification | Release 2.0 at 1.08 GHz | Release 2.0 at 960 MHz | Release 1.3 (960 MHz) | Run |
-|---|---|---|---|---|---|
-| Core clock, setup | 1.08 GHz (925.926 ps) or 960 MHz (1041.667 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted parasitics; kept with 20 ps (1.08 GHz) and 40 ps (960 MHz) | +34.2 ps at SS in func (+195.9 ps at TT, +227.0 ps at FF) | +150.0 ps at SS (+311.7 / +342.7 ps) | +73.5 ps | `signoff-2.0-1080`, `signoff-2.0-960` |
-| Hold | no negative slack at SS and FF, 10 ps uncertainty; kept with 8 ps at FF | +10.0 ps at FF, +28.7 ps at SS | the same | +9.4 ps at FF | same |
-| Power | at most 24.4 mW at 1.08 GHz (aim 24.2 mW) and 21.8 mW at 960 MHz, typical corner, the workload at the grade's clock | 24.09 mW | 21.48 mW | 21.43 mW | same |
-| Hold cells | fewer than 1,000 (hold repair's cells and the port buffers it made into delay cells) | 800 | same layout | 775 | `hold-cells` in the record runs |
-| Starting and final utilization | 46% at the start, 1.5:1 wide east-west | 46.46% (6,280.1 um2 in 142.236 x 95.040 um), 52.9% final | same layout | 46.46%, 52.9% | `check-floorplan`, sign-off's placement check |
-| Port classes of the views | every class keeps its budget with 20 ps (1.08 GHz) or 40 ps (960 MHz) of setup at SS and 8 ps of hold at FF | least setup 116.5 ps (writeback), least hold 21.7 ps at FF (AXI outputs) | least setup 232.2 ps (writeback) | 234.6 ps, 21.4 ps | `handoff-check` |
-| Clock insertion delay | at most 350 ps, every core clock sink | 224.7 ps at SS, 146.9 ps at FF | same layout | 227.7 / 145.8 ps | `clock-check-routed` |
-| Clock skew | at most 80 ps, every core clock sink | 17.9 ps at SS, 14.0 ps at FF | same layout | 23.7 / 19.6 ps | `clock-check-routed` |
-| Port registers from the mean clock arrival | at most 5% of the period in sign-off (46.3 ps at 1.08 GHz, 52.1 ps at 960 MHz) | 10.2 ps at SS in sign-off, 9.4 ps in the project's clock check | same layout | 12.9 ps (project's clock check) | record runs, `clock-check-routed` |
+| Target | Specification | Release 2.1 at 1.08 GHz | Release 2.1 at 960 MHz | Release 2.0 at 1.08 GHz | Run |
+| --- | --- | --- | --- | --- | --- |
+| Core clock, setup | 1.08 GHz (925.926 ps) or 960 MHz (1041.667 ps) at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted parasitics; kept with 20 ps (1.08 GHz) and 40 ps (960 MHz) | +34.4 ps at SS in func (+193.5 ps at TT, +226.0 ps at FF) | +150.2 ps at SS (+309.3 / +341.7 ps) | +34.2 ps | `rec-2.1-1080`, `rec-2.1-960` |
+| Hold | no negative slack at SS and FF, 10 ps uncertainty; kept with 8 ps at FF | +10.0 ps at FF, +28.7 ps at SS | the same | +10.0 ps at FF | same |
+| Power | at most 24.4 mW at 1.08 GHz and 21.8 mW at 960 MHz, typical corner, the workload at the grade's clock | 24.38 mW | 21.73 mW | 24.09 mW | same |
+| Hold cells | fewer than 1,000 (hold repair's cells and the port buffers it made into delay cells), spares apart | 898 | same layout | 800 | `hold-cells` in the record runs |
+| Spare cells | about 2% of the cells, every standard cell within 15 um of a cluster | 868 in 63 clusters: 678 gates and 64 flip-flops (1.95% of 37,977 cells) and 126 tie cells, 101.2 um2; farthest cell 13.9 um | same layout | none | `spare-table` |
+| Starting and final utilization | 46% at the start, 1.5:1 wide east-west | 46.46% (6,280.1 um2 in 142.236 x 95.040 um), 53.8% final (53.1% without the spares) | same layout | 46.46%, 53.0% | `check-floorplan`, `check-floorplan-final` |
+| Port classes of the views | every class keeps its budget with 20 ps (1.08 GHz) or 40 ps (960 MHz) of setup at SS and 8 ps of hold at FF | least setup 97.8 ps (writeback), least hold 17.6 ps at FF (result and check outputs) | least setup 213.6 ps (writeback) | 116.5 ps, 21.7 ps | `handoff-check` |
+| Clock insertion delay | at most 350 ps, every core clock sink | 254.3 ps at SS, 163.2 ps at FF, at spare flip-flops | same layout | 224.7 / 146.9 ps | `clock-check-routed` |
+| Clock skew | at most 80 ps, every core clock sink | 46.0 ps at SS, 31.1 ps at FF, from spare to spare | same layout | 17.9 / 14.0 ps | `clock-check-routed` |
+| Port registers from the mean clock arrival | at most 5% of the period (46.3 ps at 1.08 GHz, 52.1 ps at 960 MHz) | 10.5 ps at SS in sign-off, 10.0 ps in the project's clock check | same layout | 10.2 ps in sign-off | record runs, `clock-check-routed` |
 | Add, subtract, compare throughput | 1 per cycle | 1.0 (`add_per_cycle`) | 1.0 | 1.0 | bench `workload` at each grade's period |
 | Multiply | D from 8 to 16, one every 16/D cycles; D = 16 and one every cycle in the 1.08 GHz grade's limits | D = 16, one every cycle | same | same | bench `mul_stream` |
 | Multiply latency | at most 12 cycles | 12 | 12 | 12 | bench `mul_stream` |
 | Check flag after its result | at most 2 cycles in the 1.08 GHz grade's limits, 4 in the 960 MHz grade's | 2 | 2 | 2 | bench `inject` |
 | Injection | every coefficient and exponent bit flagged | 224 bit positions, 0 missed; also the sign and class bits (6) and every bit of the result port register (192 positions), 0 missed | same | same | bench `inject` |
-| Static IR drop | at most 3% per rail, fed at the bump sites | 1.68% (11.7 mV) on VDD and 1.43% on VSS | 1.49% / 1.28% | 1.40% / 1.27% | record runs |
-| SLVT share | at most 35% of cells | 5.20% of the final cells | same layout | 2.73% | `slvt-share` |
-| Die area | the outline frozen at RTL freeze, 14,035.0 to 14,035.6 um2 | 14,035.3 um2, pins and outline of release 1.0 (frozen check), LEF unchanged | same layout | same | record runs |
+| Static IR drop | at most 3% per rail, fed at the bump sites | 1.70% (11.9 mV) on VDD and 1.43% on VSS | 1.51% / 1.28% | 1.68% / 1.43% | record runs |
+| SLVT share | at most 35% of cells | 5.22% of the final cells | same layout | 5.20% | `slvt-share` |
+| Die area | the outline frozen at RTL freeze, 14,035.0 to 14,035.6 um2 | 14,035.3 um2; pins, outline and every cell of release 2.0 kept (frozen check), LEF unchanged | same layout | same | record runs |
 | Signal layers | M1 to M7, M8 and M9 power | signals on M2 to M7 | same layout | same | record runs |
-| Routing and decks | no overflow, DRC and LVS clean | no overflow at global route after repair, 0 router violations, drc and lvs passed | same layout | 1 track of overflow at global route, cleared | record runs |
+| Routing and decks | no overflow, DRC and LVS clean | 0 router violations after the spares' routing, no overflow in a global route of the final placement, drc and lvs passed | same layout | same | record runs |
 | Synthesized cells | at most 114,000 (1.5 x the locked 76,000) | 37,981 (sign-off counts 37,977) | same netlist | same | record runs |
+
+The spares cost 0.29 mW at 1.08 GHz, nearly all of it the clock of the 64 spare flip-flops, which run in every
+cycle. The first layout with spares (`s21-2`) failed sign-off's power goal with 24.439 mW (run `sig-s21-2-1080`);
+sharing the far spares' clock buffers and taking nets that clock registers first brought it to 24.38 mW (run records
+"Release 2.1: spare cells on release 2.0's routed layout" and "Sign-off of release 2.1"). The spares' own clocks set
+the insertion delay and skew, while the registers' clocks stay within 1 ps of release 2.0's.
 
 Release 1.3's layout at 1.08 GHz (run `measure-1.3-1080`) missed setup by 42.25 ps: 34 residue sums, 69 paths from
 unit to unit and 9 from stage to stage, and no port or macro path (run record "Speed grade 1.08 GHz: timing and power
@@ -79,12 +90,12 @@ SLVT and drew 24.22 mW. Recovering threshold voltage by slack (`r20-3`) left 4,1
 target gave 46.67% at the start, outside the window, and the s4 sticky bit's redundant multiply term stays, because
 the netlist without it starts at 46.85%.
 
-The bench figures come from the whole sign-off runs `signoff-2.0-1080` and `signoff-2.0-960`, which passed design,
+The bench figures come from the whole sign-off runs `rec-2.1-1080` and `rec-2.1-960`, which passed design,
 bench (10 runs each, at 0.925926 ns and 1.041667 ns), coverage (1,127 of 1,127 lines and 424 of 424 branches),
 gatesim, mutants (28 of 30 and 20 of 20, the same two survivors as every release since 1.0), rtl, equiv, frozen,
 rebuilt (the committed hand-off views and pins) and faults under each configuration; lock had no locked copy to compare
 with in the clean clones, and `signoff lock` passes in the working tree. The runs and their records are in `runs/`
-(the run records "Sign-off of release 2.0" and "Release run of release 2.0"), the verification in the Longspur-DFU
+(the run records "Sign-off of release 2.1" and "Release run of release 2.1"), the verification in the Longspur-DFU
 Verification document, and open items in the Longspur-DFU Release Notes.
 
 ## Building and testing
@@ -102,7 +113,7 @@ design, bench, coverage, mutants) start first, and the flow's targets run beside
 sign-off on the placed DEF under both grades' configurations as soon as placement ends. The layout that CI builds
 through placement is the 1.08 GHz one.
 
-`make signoff` builds every stage from a clean checkout to GDS, with its two ECO rounds, the hand-off views and the
+`make signoff` builds every stage from a clean checkout to GDS, with its ECO rounds and the spare stage, the hand-off views and the
 project's own clock, floorplan, hold cell, scan, hand-off, reset and SLVT checks on the final layout (`make layout`),
 and then runs the whole sign-off under both configurations side by side, `signoff/dfu_1080.toml` and
 `signoff/dfu.toml` (`SIGNOFF_NAMES` picks one; a `--record` run takes them one after the other). `make handoff-update` copies the text views into
@@ -123,7 +134,9 @@ corner with extracted wires and writes the power by group (`reports/power_breakd
 folder, and `GRADE=960` analyses it at the 960 MHz grade's clock, into `power_960/` and
 `reports/power_breakdown_960.txt`. `make hold-cells` counts the hold cells of the final
 layout by class, and `make path-classes` and `make worst-paths` sort a sign-off run's setup endpoints by unit and path
-class and give the worst paths with their cells, wire and threshold voltage.
+class and give the worst paths with their cells, wire and threshold voltage. `make spare-table` writes the table of the
+spare cells, and `make clock-arrival` splits the views' clock arrival along the paths to the earliest and the latest
+register.
 
 The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed off), the ASAP7
 platform of the OpenROAD flow scripts in `$FLOW_HOME`, OpenROAD for the pictures, KLayout's Python module for the GDS,
