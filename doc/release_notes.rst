@@ -52,7 +52,9 @@ Sign-off
 
 The whole sign-off runs ``rec-2.1-1080`` and ``rec-2.1-960`` on commit ``909e469``, each from a clean clone with an
 empty build folder and ``--record``, gave SIGNOFF PASS with 30 checks under each configuration, every goal met (run
-record "Sign-off of release 2.1"). The release run ``release-2.1`` on commit ``1ff9bf5`` had not ended when this was written.
+record "Sign-off of release 2.1"). The release run ``release-2.1`` on commit ``1ff9bf5``, the release,
+repeated the recorded figures (24 of 24 and 25 of 25) and passed 31 checks under each configuration with nothing
+open, so release 2.1 is signed off at both grades (run record "Release run of release 2.1").
 
 .. list-table::
    :header-rows: 1

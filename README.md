@@ -23,12 +23,12 @@ clock tree, with its gates in orange, the congestion map and the spare cells ove
 releases 2.0, 1.3, 1.2 and 1.1 (`doc/images/dfu_2.0_*.png`, `doc/images/dfu_1.3_*.png`, `doc/images/dfu_1.2_*.png`,
 `doc/images/dfu_1.1_*.png`).
 
-**Release 2.1's candidate is commit `1ff9bf5`.** Its whole sign-off runs `rec-2.1-1080` and `rec-2.1-960` (commit
-`909e469`, `make signoff SIGNOFF_FLAGS=--record` from clean clones with empty build folders, one configuration each)
-gave SIGNOFF PASS with 30 checks under `signoff/dfu_1080.toml` and under `signoff/dfu.toml`. Its release run
-`release-2.1` (`make signoff SIGNOFF_FLAGS=--release` on commit `1ff9bf5`, which adds the recorded figures, both
-configurations) had not ended when this was written, so release 2.0 stays the signed-off release until it passes. The commits after `909e469` change records and documents
-only, so every one of them has that layout. Release 2.0 is commit `096a048` (runs `signoff-2.0-1080`,
+**Release 2.1 is commit `1ff9bf5`, signed off at both speed grades.** Its whole sign-off runs `rec-2.1-1080` and
+`rec-2.1-960` (commit `909e469`, `make signoff SIGNOFF_FLAGS=--record` from clean clones with empty build folders,
+one configuration each) gave SIGNOFF PASS with 30 checks under `signoff/dfu_1080.toml` and under `signoff/dfu.toml`,
+and its release run `release-2.1` (`make signoff SIGNOFF_FLAGS=--release` on commit `1ff9bf5`, which adds the
+recorded figures, both configurations) gave SIGNOFF PASS with 31 checks and nothing open under both (record 24 of 24 and 25 of 25). The commits after
+`909e469` change records, documents, the tools notes and the CI target only, so every one of them has that layout. Release 2.0 is commit `096a048` (runs `signoff-2.0-1080`,
 `signoff-2.0-960`, `release-2.0`, signed off at both grades), release 1.3 is commit `362a6fb` (runs `signoff-1.3c`,
 `release-1.3`, signed off at 960 MHz), release 1.2 is commit `8bbe4c4` (not signed off: its power target was
 missed), release 1.1 is commit `9647c37` (runs `signoff-1.1`, `release-1.1`) and release 1.0 commit `802f1b4` (runs
