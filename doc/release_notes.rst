@@ -112,6 +112,10 @@ Open items
 * **Power:** the spares cost 0.290 mW at 1.08 GHz in the power breakdown, most of it the clock of the always-clocked
   spare flip-flops. At 1.08 GHz sign-off's 24.38 mW leaves 0.021 mW of the 24.4 mW budget, and the clock slew at TT grew from 24.7 ps to 34.1 ps, at a spare (limit 60 ps). No other saving was found: the 170 base
   flip-flops that could go back from SDFHx2 to x4 to SDFHx1 draw 4.5 uW in all, because their clock gates seldom open.
+* **CI time:** CI took 1,735 s, 2,112 s and 1,877 s in runs ``ci-21a``, ``ci-21b`` and ``ci-21c``, each beside
+  sign-off runs, against the aim of 20 minutes and the bar of 25. The project's own targets and both early checks now
+  run beside sign-off's function checks and ended after 8 minutes in ``ci-21c``; sign-off's compile of the bench took
+  25 to 32 minutes of each run and sets CI's length. No run of CI alone on the machine was made for release 2.1.
 * **Views' clock arrival:** the view writer takes the midpoint of the earliest and latest register, which the spares
   now set, so the views' arrival no longer stands for the port registers.
 * **Use of a spare flip-flop:** a spare clocked from a net above the clock gates sits behind delay buffers, and a fix
