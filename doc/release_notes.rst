@@ -115,7 +115,9 @@ Open items
 * **CI time:** CI took 1,735 s, 2,112 s and 1,877 s in runs ``ci-21a``, ``ci-21b`` and ``ci-21c``, each beside
   sign-off runs, against the aim of 20 minutes and the bar of 25. The project's own targets and both early checks now
   run beside sign-off's function checks and ended after 8 minutes in ``ci-21c``; sign-off's compile of the bench took
-  25 to 32 minutes of each run and sets CI's length. No run of CI alone on the machine was made for release 2.1.
+  25 to 32 minutes of each run and sets CI's length. Alone on the machine (``ci-21d``) CI took 1,761 s, 26.5 minutes
+  of it in that compile, so the 25-minute bar is missed by the sign-off command's own bench build, which the project
+  does not set.
 * **Views' clock arrival:** the view writer takes the midpoint of the earliest and latest register, which the spares
   now set, so the views' arrival no longer stands for the port registers.
 * **Use of a spare flip-flop:** a spare clocked from a net above the clock gates sits behind delay buffers, and a fix

@@ -105,3 +105,4 @@ rec-2.1-960,2026-12-21,909e469,sign-off,150.2,0.0,10.0,0,0,6281.5,"make signoff 
 ci-21b,2026-12-21,1ff9bf5,CI,,,,,,,".ci/run on a clean clone with an empty HOME, beside release-2.1: passed in 2,112 s; sign-off's bench compile took 32 min beside the release run's two configurations"
 release-2.1,2026-12-21,1ff9bf5,sign-off (release),34.4,0.0,10.0,0,0,6281.5,"make signoff SIGNOFF_FLAGS=--release, clean clone, both configurations side by side: SIGNOFF PASS under dfu_1080 and dfu, 31 checks each, record 24 of 24 and 25 of 25, nothing open, 137 min"
 ci-21c,2026-12-21,3f16424,CI,,,,,,,".ci/run on a clean clone with an empty HOME, beside the last 17 minutes of release-2.1, with the flow's targets at a lower priority: passed in 1,877 s; the project's own targets and both early checks ended after 8 minutes, and sign-off's function checks took the whole run, 28 minutes of it compiling the bench"
+ci-21d,2026-12-21,3d70ff1,CI,,,,,,,".ci/run on a clean clone with an empty HOME, alone on the machine: passed in 1,761 s, of which sign-off's compile of the bench took 26.5 minutes (18:31:39 to 18:58:10) and the bench, coverage and mutants the rest; over the 25-minute bar"
