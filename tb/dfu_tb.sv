@@ -2422,7 +2422,7 @@ module dfu_tb;
     for (int port = 0; port < 2; port++) begin
       boundary = 0;
       for (int mode = 0; mode < 3; mode++) core_reset_arm(mode, x, boundary, port);
-      if (!boundary) fail("no arm was accepted in the first aclk cycle of a core reset, so that case went untested");
+      if (!boundary) fail("no arm was presented in the first aclk cycle of a core reset and held off, so that case went untested");
     end
 
     // a one-cycle reset over multiplies
@@ -2505,9 +2505,10 @@ module dfu_tb;
   endtask
 
   // an arm write and a core reset of cycles r to r + 8: mode 0 starts the reset on an aclk edge and mode 1 in mid aclk
-  // cycle, with the write presented so that the readies may accept it at the end of the first aclk cycle that
-  // overlaps the reset; mode 2 presents it in mid-reset. Either way the arm is carried out exactly once, on the next
-  // decimal64 result after the reset.
+  // cycle, with the write presented so that the readies would accept it at the end of the first aclk cycle that
+  // overlaps the reset; mode 2 presents it in mid-reset. No transfer is accepted while the core domain is in reset, so
+  // the write is held off until after it, and the arm is carried out exactly once, on the next decimal64 result after
+  // the reset.
   task automatic core_reset_arm(int mode, logic [127:0] x, inout int boundary, input bit port = 0);
     longint r, e, edge_cycle;
 
@@ -2536,14 +2537,15 @@ module dfu_tb;
       end
     join
 
-    // the write's acceptance: the first overlapping aclk cycle ends with cycle r + 1 (mode 0) or r (mode 1)
+    // the first overlapping aclk cycle ends with cycle r + 1 (mode 0) or r (mode 1); the write must wait for the end
+    // of the reset
     edge_cycle = mode == 0 ? r + 1 : r;
-    if (mode < 2 && wacc == edge_cycle) boundary++;
-    else if (wacc <= e)
-      fail($sformatf("arm write accepted in cycle %0d of a core reset from cycle %0d to %0d", wacc, r, e));
+    if (wacc <= e)
+      fail($sformatf("arm write accepted in cycle %0d, before the end of a core reset from cycle %0d to %0d", wacc, r, e));
+    else if (mode < 2) boundary++;
     $display("core reset from cycle %0d to %0d, mode %0d%s: arm accepted in cycle %0d%s", r, e, mode,
              port ? ", port bit" : "", wacc,
-             mode < 2 && wacc == edge_cycle ? ", the first aclk cycle of the reset" : "");
+             mode < 2 ? $sformatf(", presented for the end of cycle %0d, the first aclk cycle of the reset", edge_cycle) : "");
 
     // one injection, on the first decimal64 result after the reset
     expect_injection_after_reset(x, "after an arm across a core reset: ", port);
