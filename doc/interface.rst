@@ -95,9 +95,9 @@ Issue
      - destination tag, returned on res_tag and chk_tag
 
 Every cycle in which ``iss_valid`` is high presents one issue with its fields. There is no ready. An issue is always
-taken unless the core domain is in reset, and a new issue of any kind may follow in every cycle. An issue with a
-reserved opcode (1011 or any code with bit 2 set) or a reserved rounding direction is discarded. It gives no result and
-no check flag, and it sets STATUS.illegal.
+taken unless the core domain is in reset, and a new issue of any kind may follow in every cycle. An issue in cycle t
+with a reserved opcode (1011 or any code with bit 2 set) or a reserved rounding direction is discarded. It gives no
+result and no check flag, and it sets STATUS.illegal at the clock edge that ends cycle t + 2.
 
 
 Writeback
@@ -238,8 +238,9 @@ the result's tag. Every result has exactly one check flag, except across a core 
 when checking is enabled and the result's regenerated residues differ from the predicted ones, or the parities of
 ``res_data`` differ from those predicted for it. For a result predicted to be an infinity or a NaN, which includes every
 compare with a NaN or an infinity operand, only r3 among the residues is compared. The parities are compared for every
-result and cover every bit of ``res_data``. ``chk_err`` is 0 for every result while checking is disabled. ``chk_err``
-and ``chk_tag`` are meaningful only while ``chk_valid`` is high.
+result and cover every bit of ``res_data``. ``chk_err`` is 0 for every result while checking is disabled. A flagged
+result is recorded in STATUS, ERROR_COUNT and ERROR_LOG at the clock edge that ends the cycle of its check flag (t + 14
+for an issue in cycle t). ``chk_err`` and ``chk_tag`` are meaningful only while ``chk_valid`` is high.
 
 
 AXI4-Lite
@@ -342,8 +343,9 @@ AXI4-Lite
 
 The slave has no ``prot`` signals. A write is accepted at an aclk edge at which ``s_axi_awvalid``, ``s_axi_wvalid``,
 ``s_axi_awready`` and ``s_axi_wready`` are all high. The slave raises ``s_axi_awready`` and ``s_axi_wready`` together
-for one aclk cycle, in the aclk cycle after the one in which it sees both valids high with no write response pending and
-neither domain in reset, so an unhindered write is accepted at the end of its second aclk cycle. ``s_axi_bvalid`` rises
+for one aclk cycle, in the aclk cycle after the one in which it sees both valids high with no write response pending (a
+response that completes at the end of that cycle counts as none) and neither domain in reset, so an unhindered write is
+accepted at the end of its second aclk cycle. ``s_axi_bvalid`` rises
 in the aclk cycle after the acceptance and holds until ``s_axi_bready`` is high at an aclk edge. A read is accepted at
 an aclk edge at which ``s_axi_arvalid`` and ``s_axi_arready`` are high. ``s_axi_arready`` is high whenever no read
 response is pending and neither domain is in reset, also before ``s_axi_arvalid`` rises, so an unhindered read is
@@ -381,7 +383,9 @@ Scan
      - scan chain outputs
 
 Both clocks run at 100 MHz in phase during shift. ``scan_out`` is tied to 0 in the RTL, and the 12 chains are stitched
-in the layout. The chains invert, so the polarity at ``scan_out`` depends on the number of flops in each chain.
+in the layout. The chains invert, so the polarity at ``scan_out`` depends on the number of flops in each chain. After
+a scan shift both resets must be applied, and every register's content and residues are undefined until it is written
+again.
 
 
 Port timing
@@ -507,7 +511,7 @@ address reaches the register of its word. Any other word reads 0 and ignores wri
      - inject_armed
      - RO
      - 0
-     - an injection is armed and not yet applied
+     - an injection is armed
    * - 3
      - log_valid
      - RO
@@ -650,8 +654,8 @@ on the result port in DPD and is seen by the check: the residue comparison sees 
 and the port parity comparison a port register bit. A coefficient
 bit that makes a digit code above 9, or an exponent bit that leaves the format's exponent range, gives a port value that
 is not a meaningful number. STATUS.inject_armed rises when the arm reaches the core domain, within 4 core cycles of the
-accepting edge, and falls when the injection is applied, which for a port register bit is the rounding stage that
-chooses its result. An index beyond the field's width still uses up the arm on that
+accepting edge, and falls at the clock edge after the rounding stage that chooses its result (the edge that ends cycle
+t + 11 for an issue in cycle t), for every field. An index beyond the field's width still uses up the arm on that
 result.
 
 The core-domain registers (STATUS, ERROR_COUNT, ERROR_LOG) are read as they stand just before the aclk edge that
@@ -688,8 +692,9 @@ Requests that meet
    * - Two writebacks to one register
      - Applied in order. The later one wins, and the distance of 3 cycles counts from it.
    * - An arm accepted while an injection is armed
-     - No further effect, and one injection is made. An arm accepted fewer than 4 core cycles before the armed
-       injection is applied may either be absorbed or arm one more injection.
+     - No further effect, and one injection is made. An arm accepted fewer than 4 core cycles before the rounding
+       stage that applies the armed injection, or at it, may instead arm one more injection, and an arm accepted after
+       it arms one more.
    * - A write to INJECT while an injection is armed
      - The injection uses the INJECT value in force at its rounding stage, under the 4-cycle rule above.
    * - CTRL.check_enable changed while results are in flight
@@ -698,7 +703,9 @@ Requests that meet
    * - A clear while results are being flagged
      - A result flagged 4 or more core cycles after the edge that accepted the clear is recorded after the clear (set
        error and log_valid, count 1, and the log holds it). For a result flagged earlier the order is free, and it is
-       either cleared or kept as the first error after the clear.
+       either cleared or kept as the first error after the clear. A reserved issue that sets STATUS.illegal 4 or more
+       core cycles after the edge that accepted the clear leaves it set after the clear, and one that sets it earlier
+       leaves it either set or cleared.
    * - A flagged result while ERROR_LOG already holds an error
      - ERROR_LOG keeps the first error, ERROR_COUNT increments up to 65535 and stays there.
    * - An arm and a clear in one write
@@ -742,7 +749,8 @@ in which ``rst_n`` is first sampled high again. The AXI domain is in reset likew
    * - Arm or clear accepted before the reset and not yet carried out, or accepted in the first aclk cycle that
        overlaps the reset
      - Carried out once, never lost and never repeated. A request that reaches the core domain while it is in reset
-       waits there and is carried out in cycle e + 1 (an arm then arms the injector after the reset has disarmed it).
+       waits there and is carried out at the clock edge that ends cycle e + 1 (an arm then arms the injector after
+       the reset has disarmed it).
        No reset makes up a request.
    * - First cycle after the reset (e + 1)
      - An issue or a writeback presented in cycle e + 1 is taken, and the result of such an issue leaves in cycle

@@ -661,7 +661,8 @@ bit 1), 3 positions in each format. A control injection takes the next add, subt
 format whether it is finite, an infinity or a NaN, so that a false special and a flipped special are both exercised.
 An index above 2 inverts nothing but still uses up the arm. After a class flip the port carries the encoding of the
 flipped class from the register's flops: a finite value from its exponent and coefficient, an infinity with every
-trailing bit 0, and for class codes 2 and 3 a quiet NaN with its payload from the coefficient.
+trailing bit 0, and for class codes 2 and 3 a quiet NaN with its payload from the coefficient. An infinity's
+coefficient flops hold 0, and a NaN's hold its payload with a leading digit of 0.
 
 The port field names bit n of the encoded result, the bit that leaves on ``res_data[n]``: 64 positions for decimal64
 and 128 for decimal128. Like a control injection it takes the next add, subtract or multiply result of the chosen
