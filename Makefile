@@ -73,6 +73,43 @@ include tools/tools.mk
 CHECKS_DIR ?= $(BUILD_DIR)/checks
 include scripts/checks.mk
 
+# Release 2.2 is an ECO of release 2.1. Its RTL and unit bench change is one patch, which make applies to a copy of the
+# sources; release 2.1's own sources and scripts stay as they are, so that the flow still rebuilds its routed database,
+# on which the layout change is made. make eco-TARGET runs a target on the copy in a build folder of its own, for
+# example eco-synth, eco-bench, eco-unit or eco-equivalence.
+ECO_PATCH = eco/$(DESIGN)-2.2.patch
+ECO_DIR = build/$(DESIGN)_eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_SOURCES = design.json designs rtl tests/unit
+ECO_DESIGNS = $(ECO_DIR)/design.json $(ECO_DIR)/designs/$(DESIGN)_1080.json
+ECO_RTL_FILES = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))')
+.PHONY: eco-source
+
+$(ECO_DIR)/stamps/source: FORCE
+	@$(STAMP) $@ $(ECO_PATCH) scripts/eco_design.py $(shell find $(ECO_SOURCES) -type f)
+
+$(ECO_DESIGNS) &: $(ECO_DIR)/stamps/source
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r --parents $(ECO_SOURCES) $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch -i $(CURDIR)/$(ECO_PATCH)
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json --prefix $(ECO_SRC) --output $(ECO_DIR)/design.json
+	python3 scripts/eco_design.py $(ECO_SRC)/designs/$(DESIGN)_1080.json --prefix $(ECO_SRC) \
+	  --output $(ECO_DIR)/designs/$(DESIGN)_1080.json
+
+eco-source: $(ECO_DESIGNS)
+
+eco_make = $(MAKE) BUILD_DIR=$(ECO_DIR) UNIT_SRC=$(ECO_SRC)/tests/unit RTL_FILES="$(ECO_RTL_FILES)"
+
+# the patched netlist once, for the targets of the copy that read it side by side
+$(ECO_DIR)/1_synth.v: $(ECO_DESIGNS) FORCE
+	$(eco_make) synth
+
+eco-equivalence eco-reset-x: $(ECO_DIR)/1_synth.v
+
+eco-%: $(ECO_DESIGNS) FORCE
+	$(eco_make) $*
+
 export DESIGN_TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SYNTH_LIBS SYNTH_DONT_USE SYNTH_EFFORT RTL_FILES FUNC_SDC \
   SHIFT_SDC SLOW_LIBS FAST_LIBS PNR_DONT_USE CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT PORT_STRIP_WIDTH PORT_BUFFER_REACH MACRO_HALO_X MACRO_HALO_Y \
   SCAN_CHAINS PLACE_DENSITY CLOCK_GATE_NET_WEIGHT CLOCK_GATE_SPAN CLOCK_GATE_MIN_SINKS CLOCK_GATE_LOW_DUTY EQ_WALL_SECONDS \
@@ -359,7 +396,7 @@ $(eval $(call late_stage,4_1_clock_tree,$(BUILD_DIR)/3_3_detail_place.odb,$(CLOC
 $(eval $(call late_stage,4_2_clock_repair,$(BUILD_DIR)/4_1_clock_tree.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(SETUP_MARGIN),cts_repair.tcl,,slow fast))
 $(eval $(call late_stage,5_1_global_route,$(BUILD_DIR)/4_2_clock_repair.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_RECOVERY_GUARD) $(SETUP_MARGIN) $(VT_RECOVERY_GUARD) $(ROUTE_LAYER_ADJUSTMENT),global_route.tcl,,slow fast))
 $(eval $(call late_stage,5_2_detail_route,$(BUILD_DIR)/5_1_global_route.odb,$(FILL_CELLS),detail_route.tcl,,slow fast))
-FINAL_STAGE ?= 6_2_eco
+FINAL_STAGE ?= 7_1_ready_mask
 # scripts that a late stage sources beside its own
 LATE_INPUTS_5_3_eco = $(FLOW_DIR)/reroute.tcl
 LATE_INPUTS_5_4_eco = $(FLOW_DIR)/reroute.tcl
@@ -437,6 +474,27 @@ spares: $(BUILD_DIR)/6_1_spares.odb
 HOLD_RECOVERY_6_2_eco = 0
 ECO_KEEP_CELLS_6_2_eco = 1
 $(eval $(call late_stage,6_2_eco,$(BUILD_DIR)/6_1_spares.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_CROSSING_EXTRA) $(SETUP_MARGIN) $(FILL_CELLS) $(HOLD_RECOVERY_6_2_eco) $(ECO_KEEP_CELLS_6_2_eco),eco.tcl,$(BUILD_DIR)/6_1_spares.spef,slow fast))
+
+# Release 2.2 masks the AXI readies with a copy of the core reset (Longspur-DFU Specification, section AXI4-Lite
+# slave), a change of metal and vias alone on release 2.1's routed database: a spare flip-flop and two spare NOR2
+# gates are wired in and nothing else moves. The start is release 2.1's routed database as signed off, which the
+# flow rebuilds byte for byte, and a start of other content stops the build.
+RELEASE_STAGE = 6_2_eco
+# the latch's instance as synthesis names it from the patched RTL
+READY_MASK_LATCH = u_axi_regs.u_reset_latch.u_latch
+RELEASE_DEF_SHA256 ?= d855b7543311023d4a1c9d8461857b6cb0590538f9f1e01ae68449c0797b0c34
+$(STAMPS)/7_1_ready_mask: $(BUILD_DIR)/$(RELEASE_STAGE).odb FORCE
+	@STAMP_SETTINGS="$(PNR_DONT_USE) $(SLOW_LIBS) $(READY_MASK_LATCH) $(FILL_CELLS)" $(STAMP) $@ $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/layers.tcl \
+	  $(FLOW_DIR)/ready_mask.tcl $(FLOW_DIR)/reroute.tcl $(BUILD_DIR)/$(RELEASE_STAGE).odb tools/tools.mk $(LAYOUT_HOOKS) \
+	  $(MACRO_LIB)
+
+$(BUILD_DIR)/7_1_ready_mask.odb: $(STAMPS)/7_1_ready_mask $(MACRO_LIB)
+	@echo "$(RELEASE_DEF_SHA256)  $(BUILD_DIR)/$(RELEASE_STAGE).def" | sha256sum --check --quiet || \
+	  { echo "ready mask: $(BUILD_DIR)/$(RELEASE_STAGE).def is not release 2.1's routed database"; exit 1; }
+	@mkdir -p $(REPORTS)
+	STAGE=7_1_ready_mask CORNERS=slow STAGE_DB=$@ STAGE_DEF=$(BUILD_DIR)/7_1_ready_mask.def READY_MASK_LATCH=$(READY_MASK_LATCH) \
+	  PREVIOUS_DB=$(BUILD_DIR)/$(RELEASE_STAGE).odb REPORT_DIR=$(REPORTS) \
+	  $(LOGGED) $(LOGS)/7_1_ready_mask.log $(call layout,$(FLOW_DIR)/ready_mask.tcl)
 
 # the spares as placed, and as they stand after the last ECO round, which may change none of them
 SPARE_TABLE_PLACED = $(BUILD_DIR)/spare_cells_placed.txt
@@ -716,6 +774,7 @@ $(BUILD_DIR)/bench/%.log: FORCE
 # the RTL authors' unit benches, with their own vector files
 UNIT_BENCHES = dpd regfile axi_regs addpath mul round checker port_check
 UNIT_DIR = $(BUILD_DIR)/unit
+UNIT_SRC ?= tests/unit
 UNIT_VECTORS = $(UNIT_DIR)/vectors/round_vectors.hex
 UNIT_VECTORS_addpath = $(UNIT_DIR)/vectors/addpath.txt
 unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench).log)
@@ -725,14 +784,14 @@ unit-vectors:
 	python3 tests/unit/dfu_addpath_vectors.py $(UNIT_VECTORS_addpath)
 
 $(UNIT_DIR)/%.log: FORCE | unit-vectors
-	$(call simulate_unit,dfu_$*_tb,tests/unit $(UNIT_DIR)/vectors,$(RTL_MODELS) $(RTL_FILES) tests/unit/dfu_$*_tb.sv,\
+	$(call simulate_unit,dfu_$*_tb,$(UNIT_SRC) $(UNIT_DIR)/vectors,$(RTL_MODELS) $(RTL_FILES) $(UNIT_SRC)/dfu_$*_tb.sv,\
 	  +vectors=$(or $(UNIT_VECTORS_$*),$(UNIT_VECTORS))) > $@ 2>&1 || { tail -n 5 $@; exit 1; }
 	@grep -qx 'UNIT PASS' $@ && ! grep -q 'UNIT FAIL' $@ || { tail -n 5 $@; exit 1; }
 	@echo "unit $*: UNIT PASS"
 
 # sign-off's function checks, and its early check of the placed design
 SIGNOFF_JOBS ?= 12
-signoff-function:
+signoff-function: $(ECO_DESIGNS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # the documents parse as reStructuredText
@@ -757,8 +816,8 @@ pins-update: $(BUILD_DIR)/frozen_pins.def
 # at a lower priority, so that it takes the cores that the compiler leaves. make keeps going after a failure and shows
 # each target's output whole when it ends.
 CI_JOBS ?= 4
-CI_TARGETS = docs place $(addprefix early-,$(SIGNOFF_NAMES)) model-test unit bench check-placed equivalence \
-  check-floorplan scan-shift reset-x slvt-share scan-capture handoff-check-committed release-lockstep \
+CI_TARGETS = docs place $(addprefix early-,$(SIGNOFF_NAMES)) model-test eco-unit eco-bench check-placed equivalence \
+  eco-equivalence check-floorplan scan-shift eco-reset-x slvt-share scan-capture handoff-check-committed release-lockstep \
   equivalence-release
 CI_FUNCTION_LOG = build/signoff/function.log
 ci:
@@ -775,6 +834,7 @@ ci:
 SIGNOFF_FLAGS ?=
 .PHONY: layout
 layout:
+	$(MAKE) eco-synth
 	$(MAKE) gds handoff handoff-check scan-chains timing-routed clock-check-routed check-floorplan check-floorplan-final \
 	  reset-x hold-cells $(BUILD_DIR)/frozen_pins.def
 	$(MAKE) scan-shift-final scan-capture slvt-share PLACED_DEF=$(BUILD_DIR)/final.def CHECKS_DIR=$(BUILD_DIR)/checks-final
@@ -796,7 +856,7 @@ $(addprefix signoff-,$(SIGNOFF_NAMES)): signoff-%:
 # sign-off's early check of the placed DEF under one configuration
 EARLY_JOBS ?= $(THREADS)
 .PHONY: $(addprefix early-,$(SIGNOFF_NAMES))
-$(addprefix early-,$(SIGNOFF_NAMES)): early-%: $(BUILD_DIR)/3_3_detail_place.odb
+$(addprefix early-,$(SIGNOFF_NAMES)): early-%: $(BUILD_DIR)/3_3_detail_place.odb $(ECO_DESIGNS)
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml --early $(BUILD_DIR)/3_3_detail_place.def -j $(EARLY_JOBS) --out build/signoff/$*.early
 

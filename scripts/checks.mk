@@ -4,7 +4,7 @@ include tools/sim.mk
 CHECKS_DIR ?= build/checks
 CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS ?= rtl/sim/fakeregfile_64x64.sv
-RTL_MODELS ?= rtl/sim/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS)
+RTL_MODELS ?= rtl/sim/ICGx1_ASAP7_75t_L.sv rtl/sim/DHLx1_ASAP7_75t_L.sv $(MACRO_MODELS)
 PLACED_DEF ?= $(BUILD_DIR)/3_3_detail_place.def
 
 # the ready and response outputs are 0 in every cycle of an AXI reset and from the second aclk cycle of a core reset

@@ -16,7 +16,7 @@ import scan_chains
 import unit_map
 
 SPARE = re.compile(r"^spare_(c\d+)_(\w+)$")
-COLUMNS = ["instance", "cell", "vt", "clock", "chain", "position", "cluster", "x_um", "y_um"]
+COLUMNS = ["instance", "cell", "vt", "clock", "chain", "position", "cluster", "x_um", "y_um", "use"]
 
 
 class SpareCheckFailed(Exception):
@@ -50,6 +50,11 @@ def write_table(args):
         for index, flop in enumerate(chain["flops"]):
             position[scan_chains.plain_name(flop["instance"])] = (chain["chain"], index, flop["clock"])
 
+    spare_inputs = collections.defaultdict(list)
+    for (inst, pin), net in chains.net_of.items():
+        if inst.startswith("spare_") and pin not in ("CLK", "SE", "SI") and chains.direction(inst, pin) == "INPUT":
+            spare_inputs[scan_chains.plain_name(inst)].append(net)
+
     rows = []
     kinds = collections.Counter()
     clusters = set()
@@ -71,8 +76,14 @@ def write_table(args):
             kinds["tie cells"] += 1
         else:
             kinds["gates"] += 1
+        # a spare is in use once an input other than its clock and scan pins leaves the cluster's tie nets
+        use = "-"
+        if not kind.startswith("tie"):
+            ties = {f"spare_{cluster}_lo", f"spare_{cluster}_hi"}
+            use = "used" if any(net not in ties for net in spare_inputs[name]) else "free"
+            kinds["used"] += use == "used"
         rows.append([name, master, threshold(master), clock, str(chain), str(index), cluster,
-                     f"{box[0] / dbu:.3f}", f"{box[1] / dbu:.3f}"])
+                     f"{box[0] / dbu:.3f}", f"{box[1] / dbu:.3f}", use])
 
     # the farthest standard cell of the design from the nearest spare, in buckets of the reach
     reach = args.reach
@@ -117,7 +128,7 @@ def write_table(args):
         f"# {len(spares)} spare cells in {len(clusters)} clusters: {kinds['gates']} gates, {kinds['flip-flops']} "
         f"flip-flops, {kinds['tie cells']} tie cells; gates and flip-flops {100 * spare_logic / design_cells:.2f}% of "
         f"the synthesized netlist's {design_cells} standard cells",
-        f"# farthest standard cell from a spare: {worst:.2f} um ({worst_name})",
+        f"# farthest standard cell from a spare: {worst:.2f} um ({worst_name}); {kinds['used']} spares in use",
         "\t".join(COLUMNS),
     ]
     lines += ["\t".join(row) for row in rows]

@@ -1,6 +1,6 @@
 # Sign-off of the 960 MHz grade: the locked limits, the bump positions and the layout part shared with the 1.08 GHz grade
 include = ["signoff/dfu.limits.toml", "signoff/dfu_bumps.toml", "signoff/dfu_layout.toml"]
-design = "design.json"
+design = "build/dfu_eco/design.json"
 patience = 3
 # aclk is a divide-by-two of clk made at the core's clock tap, rising edges aligned
 related_clocks = [["aclk", "clk"]]

@@ -1,7 +1,7 @@
 # Sign-off of the 1.08 GHz grade on the same layout: the grade's locked limits, the bump positions and the layout part
 # shared with the 960 MHz grade; the bench and power workload run at the grade's period from its own design description
 include = ["signoff/dfu_1080.limits.toml", "signoff/dfu_bumps.toml", "signoff/dfu_layout.toml"]
-design = "designs/dfu_1080.json"
+design = "build/dfu_eco/designs/dfu_1080.json"
 patience = 3
 # aclk is a divide-by-two of clk made at the core's clock tap, rising edges aligned
 related_clocks = [["aclk", "clk"]]

@@ -3,38 +3,27 @@
 # beside their own locked limits, modes and goals (specification, Speed grades).
 
 [files]
-synth = "build/dfu/1_synth.v"
+synth = "build/dfu_eco/1_synth.v"
 def = "build/dfu/final.def"
 gds = "build/dfu/final.gds"
 
-# Spare cells go into release 2.0's routed database, which make rebuilds as the flow's stage 5_4_eco: every cell of it
-# keeps its place and logic, and the interface stays. The committed pins file holds the interface to release 1.0's
-# (rebuilt below).
+# Release 2.2 is a change on release 2.1's routed database, which make rebuilds as the flow's stage 6_2_eco: no cell of
+# it moves, changes or goes, the latch that masks the AXI readies is the one cell added, and the interface stays. Its
+# synthesized netlist is that of the patched RTL. The committed pins file holds the interface to release 1.0's (rebuilt
+# below).
 [frozen]
-start = "build/dfu/5_4_eco.def"
-keep = ["ports", "placement", "logic", "pins", "pin_order", "outline"]
-# the spares, and the registers in front of which a spare flip-flop is cut into a chain, whose scan input now comes
-# from that spare
-except = ["spare_*",
-  "u_align.s3_left_low[9]", "u_align.s3_right_high[69]", "u_align.s4_left[124]", "u_axi_regs.error_count[12]",
-  "u_axi_regs.s_axi_rdata[16]", "u_axi_regs.s_axi_rdata[31]", "u_bcd_add.s5_drop_r9[1]",
-  "u_bcd_add.s5_sum_high[104]", "u_bcd_add.s5_sum_low[94]", "u_bcd_add.s7_window[100]", "u_bcd_add.s7_window[117]",
-  "u_bcd_add.s7_window[42]", "u_bcd_add.s7_window[78]", "u_bcd_add.s8_chk_zero", "u_bcd_add.s8_pref_exp[5]",
-  "u_bcd_add.s8_window[135]", "u_bcd_add.s8_window[136]", "u_checker.chk_tag[4]", "u_checker.s11_high_r9[2]",
-  "u_checker.s3_b_low_r9[2]", "u_checker.s3_b_ok", "u_checker.valid[2]", "u_issue.chain_valid[3]",
-  "u_issue.chain_valid[7]", "u_issue.chain_valid[9]", "u_mul_final.s7_high_sum[7][1]",
-  "u_mul_multiples.s3_times1[61]", "u_mul_multiples.s3_times3[35]", "u_mul_multiples.s3_times3[9]",
-  "u_mul_multiples.s3_times4[58]", "u_mul_tree.g_s4_row[0].bank[25]", "u_mul_tree.g_s4_row[0].bank[63]",
-  "u_mul_tree.g_s4_row[0].bank[81]", "u_mul_tree.g_s4_row[0].bank[89]", "u_mul_tree.g_s5_row[0].bank[117]",
-  "u_pack.res_data[100]", "u_pack.res_data[13]", "u_pack.res_data[40]", "u_pack.res_flags[3]", "u_pack.res_flags[4]",
-  "u_regfile.decode_even_trailing[31]", "u_regfile.decode_odd_trailing[38]", "u_regfile.decode_pair_middle[0]",
-  "u_regfile.decode_pair_middle[58]", "u_regfile.decode_row[4]", "u_regfile.g_residue[123].r3[1]",
-  "u_regfile.g_residue[23].r9[3]", "u_regfile.g_residue[39].r9[1]", "u_regfile.g_residue[51].pair",
-  "u_regfile.g_residue[72].r9[3]", "u_regfile.res_a_ok", "u_regfile.store_even_r9[2]", "u_round.s10_coef_high[38]",
-  "u_round.s10_coef_high[43]", "u_round.s10_coef_low[53]", "u_round.s10_coef_low[63]", "u_round.s10_fmt",
-  "u_round.s9_drop_mask[25]", "u_round.s9_left_shift[1]", "u_round.s9_shift[1]", "u_unpack.s2_a_coef_low[31]",
-  "u_unpack.s2_a_coef_low[42]", "u_unpack.s2_b_coef_low[54]", "wb_data_q[109]"]
-reason = "the spare cells are new in release 2.1 and stand apart from the logic, inputs tied and outputs open; each spare flip-flop is cut into a scan chain, so the register after it takes its scan input from the spare, which in functional mode, with scan_en low, changes nothing; the top level has placed the block by the interface of release 1.0, which every later release keeps"
+start = "build/dfu/6_2_eco.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+reason = "release 2.2 masks the AXI readies through a core reset with one latch and two spare NOR2 gates of release 2.1, wired in on its routed database; the top level has placed the block by the interface of release 1.0, which every later release keeps"
+
+# the change's own bounds: nothing of release 2.1 moves or is resized
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -55,8 +44,8 @@ reason = "every AXI4-Lite response is OKAY, as the interface document states"
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from aclk flops to clk flops, as the specification's scan section states"
+names = ["scan_lockup_*", "u_axi_regs.u_reset_latch.u_latch"]
+reason = "lockup latches where a scan chain passes from aclk flops to clk flops, as the specification's scan section states, and the latch that passes rst_n to the AXI readies while aclk is high (specification, AXI4-Lite slave)"
 
 [[allow]]
 what = "unread_input"
