@@ -475,10 +475,10 @@ HOLD_RECOVERY_6_2_eco = 0
 ECO_KEEP_CELLS_6_2_eco = 1
 $(eval $(call late_stage,6_2_eco,$(BUILD_DIR)/6_1_spares.odb,$(HOLD_MARGIN) $(HOLD_UNCERTAINTY) $(HOLD_DELAY_CELLS) $(HOLD_CROSSING_EXTRA) $(SETUP_MARGIN) $(FILL_CELLS) $(HOLD_RECOVERY_6_2_eco) $(ECO_KEEP_CELLS_6_2_eco),eco.tcl,$(BUILD_DIR)/6_1_spares.spef,slow fast))
 
-# Release 2.2 masks the AXI readies with a copy of the core reset (Longspur-DFU Specification, section AXI4-Lite
-# slave), a change of metal and vias alone on release 2.1's routed database: a spare flip-flop and two spare NOR2
-# gates are wired in and nothing else moves. The start is release 2.1's routed database as signed off, which the
-# flow rebuilds byte for byte, and a start of other content stops the build.
+# Release 2.2 masks the AXI readies with a latch on rst_n (Longspur-DFU Specification, section Resets), a change on
+# release 2.1's routed database: the latch goes into a run of fill cells, two spare NOR2 gates are wired in, and no
+# cell of release 2.1 moves. The start is release 2.1's routed database as signed off, which the flow rebuilds byte
+# for byte, and a start of other content stops the build.
 RELEASE_STAGE = 6_2_eco
 # the latch's instance as synthesis names it from the patched RTL
 READY_MASK_LATCH = u_axi_regs.u_reset_latch.u_latch
@@ -696,7 +696,7 @@ HANDOFF_WRAPPER = tests/handoff/$(DESIGN)_wrapper.v
 HANDOFF_CHECK = scripts/handoff_check.py --design $(DESIGN) --die $(HANDOFF_DIE) --signoff-config $(SIGNOFF_CONFIG) \
   --grades $(foreach grade,$(GRADES),$(grade)=$(CLK_PERIOD_PS_$(grade))) \
   --wrapper $(HANDOFF_WRAPPER) --wrapper-sdc-dir tests/handoff --timing-script tests/handoff/wrapper_timing.tcl \
-  --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --jobs $(THREADS)
+  --slow-libs $(SLOW_LIBS) --fast-libs $(FAST_LIBS) --jobs $(THREADS) --borrowing reset
 # a damaged copy of the views goes into a folder of its own, beside the work of the clean check
 handoff_work = $(if $(HANDOFF_FAULT),$(1)/fault-$(HANDOFF_FAULT),$(1))
 handoff_views = $(if $(HANDOFF_FAULT),$(2)/fault-$(HANDOFF_FAULT)/views,$(1))

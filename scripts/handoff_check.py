@@ -599,6 +599,9 @@ def timing(report, args, views, libraries, grades):
     lines = [
         f"# worst slack of each port class in ps, timing view against {flat_source}",
         f"# tolerance: setup {args.setup_tolerance:g} ps, hold {args.hold_tolerance:g} ps",
+        *([f"# setup not compared for {', '.join(args.borrowing)}: a latch on it borrows time in the flat netlist, "
+           "where the timer reports 0, while the view checks the latch against its closing edge"]
+          if args.borrowing else []),
         "# core period of each grade in mode func (ps): " + "; ".join(f"{grade} {period}" for grade, period in grades),
         "# clock arrivals from the views (ps): " + "; ".join(
             f"{mode} {corner} " + " ".join(f"{clock} {value:.1f}" for clock, value in clocks.items())
@@ -628,6 +631,11 @@ def timing(report, args, views, libraries, grades):
                     # every class has timed ports, so a class without a path means a lost arc or a broken run
                     ok = False
                     diff = None
+                elif check == "setup" and name in args.borrowing:
+                    # the flat timer reports 0 at a latch input that borrows, while the view checks that input against
+                    # the latch's closing edge, so the two are not compared; the view must keep its margin
+                    diff = None
+                    ok = flat_slack == 0 and view_slack >= 0 and view_timed == flat_timed
                 else:
                     diff = view_slack - flat_slack
                     ok = abs(diff) <= tolerance and view_timed == flat_timed
@@ -636,7 +644,7 @@ def timing(report, args, views, libraries, grades):
                 show = lambda value: "untimed" if value is None else f"{value:.1f}"
                 lines.append(f"{mode:6} {grade:5} {corner:6} {name:10} {check:5} {show(view_slack):>9} {show(flat_slack):>9} "
                              f"{'' if diff is None else f'{diff:+.1f}':>7} {f'{view_timed}/{total}':>9} "
-                             f"{'ok' if ok else 'OVER'}")
+                             f"{('borrow' if diff is None and view_slack is not None else 'ok') if ok else 'OVER'}")
                 flat_lines.append(f"{mode} {grade} {corner} {name} {check} "
                                   f"{show(flat_slack) if flat_slack is None else f'{flat_slack:.2f}'} {flat_timed} {total}")
             report.check(not bad, f"timing {label}: every port class within tolerance of the {flat_source}"
@@ -685,6 +693,8 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--setup-tolerance", type=float, default=15.0)
     parser.add_argument("--hold-tolerance", type=float, default=5.0)
+    parser.add_argument("--borrowing", nargs="*", default=[],
+                        help="port classes whose setup runs into a latch that borrows time in the flat netlist")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--work", required=True)

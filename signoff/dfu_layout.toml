@@ -45,7 +45,7 @@ reason = "every AXI4-Lite response is OKAY, as the interface document states"
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*", "u_axi_regs.u_reset_latch.u_latch"]
-reason = "lockup latches where a scan chain passes from aclk flops to clk flops, as the specification's scan section states, and the latch that passes rst_n to the AXI readies while aclk is high (specification, AXI4-Lite slave)"
+reason = "lockup latches where a scan chain passes from aclk flops to clk flops, as the specification's scan section states, and the latch that passes rst_n to the AXI readies while aclk is high (specification, section Resets)"
 
 [[allow]]
 what = "unread_input"

@@ -12,6 +12,8 @@ read_verilog $::env(WRAPPER)
 link_design $::env(WRAPPER_TOP)
 if {$flat} {
   read_spef -path u_dfu $::env(BLOCK_SPEF)
+  # as in the views, without the arc through the open rst_n latch
+  set_disable_timing -from D -to Q [get_cells -hierarchical -filter "ref_name == DHLx1_ASAP7_75t_L"]
 }
 
 # the top's registers are ideal, so that their clock latency alone sets each budget
