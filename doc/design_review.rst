@@ -196,11 +196,11 @@ requirements and the plan, which gave R17 to R24.
      - The AXI reset table allowed a transfer in a reset cycle that the design never accepts, and the core reset's
        boundary cycle accepts an AXI transfer while the core domain is in reset.
      - low
-     - The AXI reset row was corrected. The core reset case was not adopted: the AXI slave is reset only by
-       ``s_axi_aresetn``, so the logic behind the port is not in reset, and a request accepted in that cycle is
-       carried out after the core reset. Lowering the ready outputs in the same cycle would take them off their
-       registers, with about 212 ps left after the 830 ps budget.
-     - testbench run ``core_reset``, arm accepted in the first aclk cycle of the reset
+     - The AXI reset row was corrected. The readies are masked by a latch that passes ``rst_n`` while aclk is high,
+       so they are 0 at every aclk edge that ends a cycle of a core reset (Longspur-DFU Specification, section
+       Resets). A register loaded at the clk edge in mid aclk cycle would leave 66 ps after the 830 ps budget at
+       1.08 GHz.
+     - testbench run ``core_reset``, arm presented in the first aclk cycle of the reset; unit bench ``axi_regs``
 
 Review of the signed-off design
 ===============================

@@ -744,10 +744,9 @@ in which ``rst_n`` is first sampled high again. The AXI domain is in reset likew
    * - CTRL
      - Keeps its value.
    * - AXI port
-     - Accepts no transfer while the core is in reset, apart from the first aclk cycle described below. A response
-       already pending completes normally.
-   * - Arm or clear accepted before the reset and not yet carried out, or accepted in the first aclk cycle that
-       overlaps the reset
+     - Accepts no transfer at an aclk edge that ends any of the cycles r to e. A transfer presented then waits and is
+       accepted by the ordinary handshake after the reset. A response already pending completes normally.
+   * - Arm or clear accepted before the reset and not yet carried out
      - Carried out once, never lost and never repeated. A request that reaches the core domain while it is in reset
        waits there and is carried out at the clock edge that ends cycle e + 1 (an arm then arms the injector after
        the reset has disarmed it).
@@ -788,11 +787,11 @@ Both resets together have the effects of each. For an arm, the AXI reset's cance
 waits in the core domain for a core reset to end is dropped when an AXI reset overlaps it. A clear that waits so is
 dropped as well, which changes nothing, because the core reset has cleared the same state. The ready and response-valid
 registers take ``s_axi_aresetn`` as it is sampled, so they are 0 in every cycle of an AXI reset and no transfer is
-accepted in it. A core reset reaches them through its registered value, one core cycle late: in the first aclk cycle
-that overlaps a core reset the readies may still be high, and a handshake at the end of that cycle is carried out, its
-arm or clear applied after the reset. A read presented in the first aclk cycle after an AXI reset is accepted in that
-cycle, and a write at the end of its second aclk cycle, as without a reset. After a core reset that ends on an aclk
-edge, the readies rise one aclk cycle later.
+accepted in it. The readies are also 0 at every aclk edge that ends a cycle of a core reset, whether the reset begins
+at an aclk edge or at the clk edge in mid aclk cycle. In the second case they fall within the first half of that aclk
+cycle, as soon as ``rst_n`` is low at the pin. A read presented in the first aclk cycle after an AXI reset is accepted
+in that cycle, and a write at the end of its second aclk cycle, as without a reset. After a core reset that ends on an
+aclk edge, the readies rise one aclk cycle later.
 
 .. list-table:: Outputs in reset
    :header-rows: 1
@@ -803,7 +802,7 @@ edge, the readies rise one aclk cycle later.
    * - res_valid, chk_valid
      - 0 from the second cycle of a core reset until results of new issues arrive
    * - s_axi_awready, s_axi_wready, s_axi_arready
-     - 0 in every cycle of an AXI reset, and from the second aclk cycle of a core reset until it ends
+     - 0 in every cycle of an AXI reset, and at every aclk edge that ends a cycle of a core reset
    * - s_axi_bvalid, s_axi_rvalid
      - 0 in every cycle of an AXI reset
    * - scan_out

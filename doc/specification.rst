@@ -694,10 +694,21 @@ while the rest of the core domain runs on undisturbed. The arm and clear request
 and a reset of either domain alone never fires one. A core reset loses none, and an AXI reset loses only an arm, which
 it cancels on purpose. When both resets overlap, a clear that waits in the core domain is dropped as well, which changes
 nothing, because the core reset has cleared the same state. No port accepts a transfer while the logic behind it is in
-reset. The AXI slave itself is reset only by ``s_axi_aresetn``. Its readies also fall for a core reset, one aclk cycle
-late at most, so that requests are held off while the core domain is in reset, and a request accepted in that first aclk
-cycle is carried out after the core reset. The cycle-level behaviour, and the first cycle after each reset, are given in
-the Longspur-DFU Interface document, section Resets.
+reset. The AXI slave itself is reset only by ``s_axi_aresetn``, and its readies are masked for a core reset, so that
+no transfer is accepted at an aclk edge that ends a cycle of it and requests wait for the ordinary handshake after it.
+The cycle-level behaviour, and the first cycle after each reset, are given in the Longspur-DFU Interface document,
+section Resets.
+
+A core reset can begin at the clk edge in mid aclk cycle, and the readies must then be low at the aclk edge one clk
+period later. A register loaded at that mid edge would leave one clk period less the 830 ps AXI output budget for its
+path to the pins, 66 ps at 1.08 GHz, where a register, a gate and the port buffer take about 170 ps. The mask is
+therefore a latch (``dfu_latch``, the kit's DHLx1 behind a wrapper) that passes the inverted ``rst_n`` from the pin
+while aclk is high and holds it from the mid edge, so at each aclk edge it holds ``rst_n`` as sampled at the clk edge
+that began the cycle which that aclk edge ends. ``rst_n`` reaches the latch within its 470 ps input budget, inside the
+open half, so the path borrows time through the latch and meets the AXI output budget at the next aclk edge. A change
+of ``rst_n`` launched at the mid edge meets a closed latch and reaches the readies only after the next aclk edge, so
+the readies never change at the mid edge. The ready registers themselves are still cleared from the registered core
+reset at aclk edges, which sets when they rise after the reset.
 
 
 Clocks and modes
