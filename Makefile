@@ -101,14 +101,13 @@ eco-source: $(ECO_DESIGNS)
 
 eco_make = $(MAKE) BUILD_DIR=$(ECO_DIR) UNIT_SRC=$(ECO_SRC)/tests/unit RTL_FILES="$(ECO_RTL_FILES)"
 
-# the patched netlist once, for the targets of the copy that read it side by side
-$(ECO_DIR)/1_synth.v: $(ECO_DESIGNS) FORCE
-	$(eco_make) synth
-
-eco-equivalence eco-reset-x: $(ECO_DIR)/1_synth.v
-
 eco-%: $(ECO_DESIGNS) FORCE
 	$(eco_make) $*
+
+# the copy's checks in continuous integration, in one make so that targets that share a stage do not run it twice
+.PHONY: eco-ci
+eco-ci: $(ECO_DESIGNS)
+	$(eco_make) unit bench equivalence reset-x
 
 export DESIGN_TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEFS SYNTH_LIBS SYNTH_DONT_USE SYNTH_EFFORT RTL_FILES FUNC_SDC \
   SHIFT_SDC SLOW_LIBS FAST_LIBS PNR_DONT_USE CORE_UTILIZATION CORE_ASPECT CORE_WIDTH CORE_HEIGHT PORT_STRIP_WIDTH PORT_BUFFER_REACH MACRO_HALO_X MACRO_HALO_Y \
@@ -811,17 +810,19 @@ pins-update: $(BUILD_DIR)/frozen_pins.def
 	cp $< $(FROZEN_PINS_DEF)
 
 # what continuous integration runs on every landing: the documents, the design through placement with its own checks,
-# sign-off's function checks and its early check under both grades, and the lock. The function checks spend most of
+# the patched copy's unit benches, bench, equivalence proof and reset check, sign-off's function checks and its early
+# check under both grades, and the lock. The function checks spend most of
 # their time compiling the bench on four cores and set CI's length, so they start first and the rest runs beside them
 # at a lower priority, so that it takes the cores that the compiler leaves. make keeps going after a failure and shows
 # each target's output whole when it ends.
 CI_JOBS ?= 4
-CI_TARGETS = docs place $(addprefix early-,$(SIGNOFF_NAMES)) model-test eco-unit eco-bench check-placed equivalence \
-  eco-equivalence check-floorplan scan-shift eco-reset-x slvt-share scan-capture handoff-check-committed release-lockstep \
+CI_TARGETS = docs place $(addprefix early-,$(SIGNOFF_NAMES)) model-test eco-ci check-placed equivalence \
+  check-floorplan scan-shift slvt-share scan-capture handoff-check-committed release-lockstep \
   equivalence-release
 CI_FUNCTION_LOG = build/signoff/function.log
 ci:
 	@mkdir -p build/signoff
+	$(MAKE) eco-source
 	$(MAKE) signoff-function > $(CI_FUNCTION_LOG) 2>&1 & checks=$$!; \
 	nice -n 10 $(MAKE) -k -j $(CI_JOBS) --output-sync=target $(CI_TARGETS); flow=$$?; \
 	wait $$checks; function=$$?; \
