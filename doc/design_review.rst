@@ -610,3 +610,63 @@ the first layout that was kept. R51 was found by sign-off on that layout.
        branch (up to three spares, 30 um reach, 60 um span). 13 clock and 39 delay buffers remain, and the spares cost
        0.290 mW instead of 0.350 mW in the power breakdown.
      - sign-off's power goal under both configurations; ``make power-breakdown`` at both grades
+
+Release 2.2: the AXI readies in a core reset
+============================================
+
+R52 was found on the first layout of the change. The change as laid out was then read from the requirements, the
+documents and the patch alone, with short simulations of the AXI register unit and the timing reports of that layout,
+which gave R53 to R56. Each failing case was worked through with figures from the layout or the simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R52
+     - A copy of the core reset register beside the AXI pins, loaded at the clk edge in mid aclk cycle, must reach the
+       readies within one clk period less the 830 ps output budget, 65.9 ps at 1.08 GHz after the setup uncertainty.
+       On release 2.1's layout its clock-to-output (83.1 ps), the masking NOR2 (28.8 ps) and two buffers (61.3 ps)
+       missed setup by 134.0 ps at SS.
+     - high
+     - The mask is a latch open while aclk is high, which takes ``rst_n`` within its input budget and holds it from
+       the mid edge, so the path has an aclk period less both budgets. The unit bench fails a ready that changes at
+       a mid-cycle clk edge.
+     - sign-off's output setup at the readies under both configurations; unit bench ``axi_regs``
+   * - R53
+     - ``rst_n`` is launched at the edge that opens the latch, so it always arrives while the latch is open and the
+       timer reads the latch input at slack 0 at every corner and in both modes. The setup goal of 20 ps (1.08 GHz)
+       and 40 ps (960 MHz) then fails, although the path keeps its margin at the readies.
+     - high
+     - None that keeps a latch. A register at a later edge would meet R52 again. The goal stays in the pending list
+       with the cause, and the path's margin is read at the readies.
+     - ``signoff/pending``; sign-off's slack items under both configurations
+   * - R54
+     - The views leave out the path through the open latch, so a top that delivers ``rst_n`` after its 470 ps budget,
+       or loads a ready beyond its 830 ps budget, passes against the views and sees a ready fall after the next aclk
+       edge in silicon, where the master and the accept logic disagree and the master waits for a response that never
+       comes.
+     - medium
+     - The Integration Notes give the pin-to-pin allowance (521.9 ps at 1.08 GHz, 753.3 ps at 960 MHz) and require
+       both budgets. A view with the path as an arc would be launched at every clk edge by the top, and read -133 ps.
+     - the hand-off check, which times the flat netlist without the same path and does not compare the reset class's
+       setup
+   * - R55
+     - A core reset that ends at the clk edge in mid aclk cycle leaves the ready registers cleared until the aclk edge
+       that ends cycle e + 1, so a read presented in cycle e + 1 is accepted one aclk cycle later than the Interface
+       stated. This predates the change.
+     - low
+     - The Interface states where the ready registers load again after a core reset in both phases. The locked
+       testbench accepts either acceptance.
+     - testbench run ``core_reset``; unit bench ``axi_regs``
+   * - R56
+     - Sentences that the change made false: every output straight from a register, the ready outputs as registers,
+       each reset registered at its port, every output as in release 1.2, the setup goal without exception, and a port
+       budget table without the path from ``rst_n`` to the readies.
+     - low
+     - Each is corrected in the Interface and the Specification.
+     - the documents

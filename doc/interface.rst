@@ -5,9 +5,10 @@ Longspur-DFU Interface
 Longspur-DFU connects to the core through an issue port and a writeback bus on its west edge and a result port and a
 check port on its east edge, all on the core clock ``clk``. Its control registers are reached through an AXI4-Lite
 slave on ``aclk`` on the south edge, beside the scan ports. Every input on ``clk`` is registered at the port before it
-drives any logic, and every output comes straight from a register. The AXI4-Lite inputs reach their ``aclk`` registers
-through the handshake's next-state logic, because the protocol needs the present cycle's valids and readies, and they
-are timed against ``aclk``.
+drives any logic, and every output comes straight from a register, except the AXI4-Lite readies, which ``rst_n`` masks
+through a latch (section Resets). The AXI4-Lite inputs reach their ``aclk`` registers through the handshake's
+next-state logic, because the protocol needs the present cycle's valids and readies, and they are timed against
+``aclk``.
 
 Cycles are numbered on ``clk``. A signal presented "in cycle t" is sampled by the rising ``clk`` edge that ends cycle
 t. The function of each operation is defined in the Longspur-DFU Specification.
@@ -348,10 +349,10 @@ response that completes at the end of that cycle counts as none) and neither dom
 accepted at the end of its second aclk cycle. ``s_axi_bvalid`` rises
 in the aclk cycle after the acceptance and holds until ``s_axi_bready`` is high at an aclk edge. A read is accepted at
 an aclk edge at which ``s_axi_arvalid`` and ``s_axi_arready`` are high. ``s_axi_arready`` is high whenever no read
-response is pending and neither domain is in reset, also before ``s_axi_arvalid`` rises, so an unhindered read is
-accepted at the end of its first aclk cycle. ``s_axi_rvalid`` rises in the aclk cycle after the acceptance with the data
-and holds until ``s_axi_rready`` is high at an aclk edge. The ready outputs are registers, so the master must hold its
-valids until the handshake, as AXI4-Lite requires. Every response is OKAY.
+response is pending and no reset holds it low (section Resets), also before ``s_axi_arvalid`` rises, so an unhindered
+read is accepted at the end of its first aclk cycle. ``s_axi_rvalid`` rises in the aclk cycle after the acceptance with
+the data and holds until ``s_axi_rready`` is high at an aclk edge. The readies come from registers, masked by a core
+reset, so the master must hold its valids until the handshake, as AXI4-Lite requires. Every response is OKAY.
 
 
 Scan
@@ -753,7 +754,8 @@ in which ``rst_n`` is first sampled high again. The AXI domain is in reset likew
        No reset makes up a request.
    * - First cycle after the reset (e + 1)
      - An issue or a writeback presented in cycle e + 1 is taken, and the result of such an issue leaves in cycle
-       e + 13. An AXI transfer presented then is accepted by the ordinary handshake (see below).
+       e + 13. An AXI transfer presented then waits for the readies, which rise at the first aclk edge that ends a
+       cycle after the reset (see below).
 
 .. list-table:: AXI reset alone (s_axi_aresetn)
    :header-rows: 1
@@ -790,8 +792,10 @@ registers take ``s_axi_aresetn`` as it is sampled, so they are 0 in every cycle 
 accepted in it. The readies are also 0 at every aclk edge that ends a cycle of a core reset, whether the reset begins
 at an aclk edge or at the clk edge in mid aclk cycle. In the second case they fall within the first half of that aclk
 cycle, as soon as ``rst_n`` is low at the pin. A read presented in the first aclk cycle after an AXI reset is accepted
-in that cycle, and a write at the end of its second aclk cycle, as without a reset. After a core reset that ends on an
-aclk edge, the readies rise one aclk cycle later.
+in that cycle, and a write at the end of its second aclk cycle, as without a reset. After a core reset the ready
+registers load again at the first aclk edge that ends a cycle after the reset, which is the edge that ends cycle e + 1
+if the reset ends in mid aclk cycle and the edge that ends cycle e + 2 if it ends on an aclk edge. A read or a write
+that waits through the reset, or is presented in cycle e + 1, is accepted at the next aclk edge after that one.
 
 .. list-table:: Outputs in reset
    :header-rows: 1

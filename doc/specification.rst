@@ -682,7 +682,8 @@ INJECT, so an injection that survived the reset would corrupt a bit that nobody 
 Resets
 ======
 
-Each domain has its own synchronous, active-low reset, registered at its port. The core domain (``rst_n`` on ``clk``)
+Each domain has its own synchronous, active-low reset, registered at its port, and ``rst_n`` also reaches the AXI
+readies through a latch (below). The core domain (``rst_n`` on ``clk``)
 is in reset from the cycle after ``rst_n`` is first sampled low up to and including the cycle in which it is first
 sampled high again, and the AXI domain (``s_axi_aresetn`` on ``aclk``) likewise.
 
@@ -782,7 +783,8 @@ class or format, or the registered half-enables of a writeback.
 A held bank keeps its last value. A decimal64 operand decodes digits 16 to 33 as zero and a decimal64 result leaves
 them zero, and assertions in the RTL check both, so the masks change no value. A multiply with a NaN or infinite
 operand clocks the add path's banks as before, because a NaN payload passes through them. Every output therefore
-carries the same value as in release 1.2 in every cycle. The release comparison in simulation checks this (Longspur-DFU
+carries the same value as in release 1.2 in every cycle, apart from the AXI readies in a core reset, which release 2.2
+masks (section Resets). The release comparison in simulation checks this for the RTL of release 2.1 (Longspur-DFU
 Verification, section Release comparison); the sequential equivalence proof against release 1.2 ended undecided.
 
 
@@ -1072,6 +1074,11 @@ the 5% derate applies to the path inside the block, so both come out of the time
      - 470
      - 541.7
      - pin to first register, setup
+   * - rst_n to s_axi_awready, s_axi_wready, s_axi_arready
+     - clk to aclk
+     - 470 and 830
+     - 753.3 (521.9 at 1.08 GHz)
+     - pin through the rst_n latch to pin
    * - scan_out
      - clk
      - 420
@@ -1092,7 +1099,10 @@ above).
 
 From release 1.2 the block keeps margins over these limits in sign-off: setup slack of at least 40 ps at SS and hold
 slack of at least 8 ps at FF, both held as goals, and every port class of the hand-off views keeps its budget with the
-same margins. The layout repairs aim at 40 ps of setup and 10 ps of hold in the flow's own timing, with 4 ps more of
+same margins. The rst_n latch of release 2.2 is the exception to the setup goal. ``rst_n`` reaches it while it is
+open, so the path borrows time through it and the timer reads the latch input at 0, and the path's margin is read at
+the AXI readies instead. The hand-off views check ``rst_n`` against the falling aclk edge that closes the latch and
+leave out the path through it (Longspur-DFU Integration Notes, section Resets). The layout repairs aim at 40 ps of setup and 10 ps of hold in the flow's own timing, with 4 ps more of
 hold on the paths from clk to aclk in the ECO rounds, because sign-off's extraction puts the aclk tree about 3.5 ps
 later at FF than the router's on release 1.3's layout, and on the first layout at 1.08 GHz the flow read the hold of
 those paths 0.8 to 2.6 ps better than on sign-off's extraction. The difference lies in the extractors: sign-off's applies the extraction rules' coupling to wires on other layers beside a wire, which the
