@@ -5,7 +5,8 @@ set -eu
 stamp=$1
 shift
 mkdir -p "$(dirname "$stamp")"
-next="$stamp.next"
+# a name of its own for each call, because two makes may check one stamp at once
+next="$stamp.next.$$"
 {
   for file in "$@"; do
     if [ ! -f "$file" ]; then
