@@ -9,10 +9,11 @@ document, and the design targets in the Specification.
 Hand-off views
 ==============
 
-The views are those of release 2.1, release 2.0's layout with spare cells added to its base layers, with the same
-function, pins and outline, one layout for both grades. ``make layout`` writes them into ``build/dfu/handoff/`` from the final layout, and ``make handoff-update``
-copies the text views into ``handoff/``, where they are committed. The views of an earlier release are those of its
-commit (release 2.0: ``096a048``, release 1.3: ``362a6fb``, release 1.2: ``8bbe4c4``, release 1.1: ``9647c37``, release 1.0: ``802f1b4``). Each committed view begins with a line that says it is
+The views are those of release 2.2, release 2.1's layout with the latch that masks the AXI readies in a core reset
+and two of its spare gates wired in, with the same pins, outline and abstract, one layout for both grades. ``make
+layout`` writes them into ``build/dfu/handoff/`` from the final layout, and ``make handoff-update`` copies the text
+views into ``handoff/``, where they are committed. The views of an earlier release are those of its commit (release
+2.1: ``1ff9bf5``, release 2.0: ``096a048``, release 1.3: ``362a6fb``, release 1.2: ``8bbe4c4``, release 1.1: ``9647c37``, release 1.0: ``802f1b4``). Each committed view begins with a line that says it is
 generated and by which target. Sign-off rebuilds every view and proves the committed ones equal to the rebuilt ones.
 The GDS, the netlist and the SPEF are not committed: ``handoff/dfu.manifest`` gives their size and SHA-256.
 
@@ -53,7 +54,8 @@ inputs, so the top's own drivers are not counted twice. A timing model holds del
 functional view at each corner serves both speed grades. Written at either period from the layout of run ``r20-1``,
 the views differed only in the rounding of the minimum period arc of ``clk``, by less than 0.0001 ps. The clock pins
 carry the block's insertion delay as clock tree path arcs. The cell area is the die's, 14,035.291 um2, and the leakage is the block's own at that corner
-(1,169 uW at SS, 562 uW at FF, from the layout of release 2.1; release 2.0 1,154 uW and 560 uW). Every pin is related
+(1,169 uW at SS, 562 uW at FF, from the layout of release 2.2, the same as release 2.1's to the uW; release 2.0
+1,154 uW and 560 uW). Every pin is related
 to VDD and VSS.
 
 The arcs carry no on-chip variation. The block was signed off with 5% on every cell and net, and a top must derate the
@@ -65,8 +67,12 @@ die, to the pin edges and to the pin shapes of the DEF and the GDS, and times ``
 register of the top at every port, through each Liberty view against the flat netlist with its SPEF, in the functional
 mode at the core period of each speed grade. The budgets are those of the Specification, and the view must come within
 15 ps of the flat setup slack and 5 ps of the flat hold slack for each port class. It also holds each grade's
-functional constraints to that grade's period. On the final layout of release 2.1 every class agrees within 2.2 ps at
-both grades, the largest being the scan outputs' setup at SS, where the view is 2.2 ps more pessimistic.
+functional constraints to that grade's period. The flat netlist is timed without the path through the open rst_n
+latch, as the views are (section Resets), and the flat timer reads that latch's input at 0 while it borrows time, so the
+setup of the reset class is not compared and its view must keep a margin of its own. On the final layout of release
+2.2 every other class agrees within 2.2 ps at both grades, the largest being the scan outputs' setup at SS, where the
+view is 2.2 ps more pessimistic, and the view gives the reset class 111.8 ps of setup at SS at 1.08 GHz (227.5 ps at
+960 MHz), set by ``rst_n`` against the falling aclk edge that closes the latch.
 
 Outline and pins
 ================
@@ -81,13 +87,56 @@ Clocks
 ======
 
 ``clk`` runs at 960 MHz and ``aclk`` at 480 MHz in the 960 MHz grade, and at 1.08 GHz and 540 MHz in the 1.08 GHz
-grade. ``aclk`` must be the divide-by-two of ``clk`` made at the core's
-clock tap, with its rising edges aligned to those of ``clk`` at the pins, because every path between the two domains
-is an ordinary timed path without a synchronizer. Inside the block a trunk takes ``clk`` from the corner to the core's
+grade. ``aclk`` must be the divide-by-two of ``clk`` made at the core's clock tap, with its rising edges aligned to
+those of ``clk`` at the pins within the offsets given below, because every path between the two domains is an ordinary
+timed path without a synchronizer. Inside the block a trunk takes ``clk`` from the corner to the core's
 centre, and a balanced tree covers the core from there. The small ``aclk`` tree along the south edge is delayed at its
-pin until its registers see the edge with the core's. The routed figures (insertion about 225 ps at SS, skew about
-18 ps) are in the README. A top that balances its own registers against the block's should read the Liberty views with
-propagated clocks.
+pin until its registers see the edge with the core's. The routed insertion delay and skew are given in the README. A
+top that balances its own registers against the block's should read the Liberty views with propagated clocks.
+
+The Liberty views carry no arc between the two clock pins, so the top cannot see how far the aclk edge may stand from
+the clk edge. The block allows the offsets below, read from the worst setup and hold slack of the paths between the
+two clocks in sign-off of release 2.2 (runs ``rec-2.2-1080`` and ``rec-2.2-960``), at both corners. A late aclk edge
+takes time from the hold of the paths from clk to aclk and from the setup of those from aclk to clk, and an early one
+the reverse. The allowance is the least of these slacks, so it leaves no margin of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Worst slack between the clocks, mode func (ps)
+     - 1.08 GHz, SS
+     - 1.08 GHz, FF
+     - 960 MHz, SS
+     - 960 MHz, FF
+   * - Hold, clk to aclk
+     - 33.5
+     - 16.3
+     - 33.5
+     - 16.3
+   * - Setup, aclk to clk
+     - 85.5
+     - 465.2
+     - 201.2
+     - 580.9
+   * - Setup, clk to aclk
+     - 589.1
+     - 714.0
+     - 704.8
+     - 829.7
+   * - Hold, aclk to clk
+     - 50.8
+     - 12.0
+     - 50.8
+     - 12.0
+
+The aclk edge may therefore stand at most 16.3 ps after the clk edge at the pins (hold from
+``u_axi_regs.error_log[16]`` to ``u_axi_regs.s_axi_rdata[16]`` at FF) and at most 12.0 ps before it (hold from
+``u_axi_regs.inject_index[4]`` to ``u_axi_regs.inj_index[4]`` at FF), at both grades. Mode shift gives the same hold
+figures. The figures were read with sign-off's own timing sessions of those runs, run again with the paths between the
+registers of the two clocks reported (run record "Release 2.2: the AXI readies masked through a core reset").
+A top that uses the whole allowance leaves these paths 0 ps of hold slack over the 10 ps hold uncertainty, below the
+block's own hold goal of 8 ps.
 
 Resets
 ======
@@ -96,6 +145,17 @@ Resets
 and active low. They need no order between them, and either can be asserted alone in mid-traffic with the outcome the
 Interface document gives. Each must be held low for at least two edges of its own clock so that its registered copy is
 seen.
+
+``rst_n`` also reaches a latch on ``aclk`` that is open while aclk is high and masks the AXI readies, so that no
+transfer is accepted at an aclk edge that ends a cycle of a core reset (Specification, section Resets). When a core
+reset begins at the clk edge in mid aclk cycle, the readies at the next aclk edge follow ``rst_n`` through the open
+latch, a path from the ``rst_n`` pin to the ready pins that must fit in one aclk period less both budgets, 521.9 ps at
+1.08 GHz and 753.3 ps at 960 MHz. A Liberty view cannot hold that path, because its delay follows the arrival of
+``rst_n``, so the views leave it out: they check ``rst_n`` against the falling aclk edge that closes the latch and give
+the readies from the rising aclk edge. The block's sign-off times the path with ``rst_n`` at its 470 ps input budget and
+the readies at their 830 ps output budget, so the top must keep both budgets to have it. A top that delivers ``rst_n``
+later than its budget but still before the latch closes passes against the views and can see a ready fall too late at
+the next aclk edge.
 
 Power
 =====
@@ -135,9 +195,10 @@ From release 2.1 the base layers hold 868 spare cells in 63 clusters (Longspur-D
 cells): 678 gates, 64 scan flip-flops and 126 tie cells, every standard cell within 13.9 um of a cluster. A later fix of
 the block can then change its metal and vias alone, and a top that has placed release 2.1 keeps its base layers.
 ``handoff/dfu_spare_cells.txt``, written by ``make spare-table`` from the final layout, gives each spare's instance,
-cell, threshold voltage, clock, chain and position in it, cluster and place. The spares are in the netlist, the SPEF
-and the views like any other cell. Their gates have tied inputs and open outputs and never switch, and the spare
-flip-flops load their clock nets and capture 0.
+cell, threshold voltage, clock, chain and position in it, cluster and place, and whether it is in use. The spares are
+in the netlist, the SPEF and the views like any other cell. Their free gates have tied inputs and open outputs and
+never switch, and the spare flip-flops load their clock nets and capture 0. Release 2.2 uses two of them,
+``spare_c07_nor2`` and ``spare_c09_nor2``, to mask the AXI readies, so 866 spares remain free.
 
 Timing budgets
 ==============

@@ -1289,7 +1289,8 @@ way. A spare flip-flop keeps its clock leaf, scan enable and place in its chain:
 wired to the new data, and its QN, which already feeds the next element of the chain, also feeds the new logic, so
 the chains' order and length, and the hand-off's description of them, stay as they are. The spare table in the
 hand-off (``dfu_spare_cells.txt``) gives each spare's instance, cell, threshold voltage, clock, chain and position,
-cluster and place.
+cluster and place, and marks a spare as used once an input other than its clock and scan pins leaves the cluster's
+tie nets.
 
 Known gaps
 ==========

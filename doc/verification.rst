@@ -338,6 +338,32 @@ release 2.0's. What was run for it:
   by one site in a copy and requires that comparison to fail. The spare stage also stops unless the base layout has
   release 2.0's checksum, which was seen to fail on a wrong checksum.
 
+Release 2.2
+===========
+
+Release 2.2 changes the RTL of the AXI registers and their unit bench by the patch ``eco/dfu-2.2.patch``, which make
+applies to a copy of the sources in ``build/dfu_eco`` (Longspur-DFU Specification, section Resets), and takes the
+locked testbench whose ``core_reset`` run holds off an arm presented in the first aclk cycle of a core reset. What was
+run for it:
+
+- The locked testbench, all ten runs under the simulator on the patched RTL (``make eco-bench``), passed. Its
+  ``core_reset`` run failed on release 2.1's RTL with 6 errors ("arm write accepted in cycle 536, before the end of a
+  core reset from cycle 535 to 543").
+- The AXI register unit bench now fails a ready that is high at an aclk edge ending a core reset cycle, a transfer
+  accepted then, and a ready that changes at the clk edge in mid aclk cycle, and it runs a read of STATUS and an arm
+  into a core reset that begins at an aclk edge and one that begins between two. The read must return the cleared
+  status and the arm must be carried out once after the reset. It passes on the patched RTL (``make eco-unit``), and
+  was seen to fail on the patched RTL with the mask taken out (20 misses) and with the readies masked by the
+  registered core reset in place of the latch (5 misses, each a ready that changed at the mid edge).
+- ``make eco-equivalence`` proved the patched RTL's synthesized netlist, with its latch, equal to the patched RTL, and
+  ``make eco-reset-x`` found no control output unknown after reset in either.
+- The hand-off check times the flat netlist without the path through the open latch, as the views have it, and does
+  not compare the reset class's setup, which the flat timer reads at 0 while the latch borrows (Longspur-DFU
+  Integration Notes, section Hand-off views). Every other class agreed within 2.2 ps.
+
+``make release-lockstep`` and ``make equivalence-release`` still compare the RTL in ``rtl/``, release 2.1's, with
+release 2.0's; the patched RTL differs from it at the readies in a core reset, and no comparison of the two was run.
+
 Unit benches and own checks
 ===========================
 
