@@ -2,6 +2,111 @@
 Longspur-DFU Release Notes
 ==========================
 
+Release 2.2
+===========
+
+Release 2.2 mends the AXI4-Lite port of release 2.1, which accepted a transfer in the aclk cycle in which a core reset
+began, while the status registers and the injector behind it were in reset. No transfer is now accepted at an aclk edge
+that ends a cycle of a core reset, whichever clk edge the reset begins at (Longspur-DFU Specification, section
+Resets). The change is an ECO on release 2.1's routed database: one latch is added in the place of fill cells, two
+spare NOR2 gates of release 2.1 are wired in, and no cell of release 2.1 moves or changes. Function otherwise, ports,
+pins, pin order, outline, the LEF (byte for byte) and every latency and rate in cycles are those of release 2.1. The
+README names the commit of the release and the runs that judged it.
+
+Contents
+--------
+
+* ``eco/dfu-2.2.patch``, which make applies to a copy of the sources in ``build/dfu_eco``: in ``dfu_axi_regs`` a latch
+  (``dfu_latch``, the kit's DHLx1 behind a wrapper) passes the inverted ``rst_n`` while aclk is high and holds it from
+  the clk edge in mid aclk cycle, and masks the readies and the accept logic; the AXI register unit bench checks every
+  aclk edge of a core reset and both phases of its start. ``make eco-TARGET`` runs a target on the copy, and ``make
+  ci`` runs its unit benches, bench, equivalence proof and reset check.
+* The layout stage ``7_1_ready_mask`` (``flow/ready_mask.tcl``) on release 2.1's routed database, held to its checksum:
+  the latch in a run of fill cells beside the ready registers, on their aclk net, ``spare_c07_nor2`` and
+  ``spare_c09_nor2`` in the place of the inverters after the ready registers, and nine nets routed again.
+* Sign-off reads the patched RTL and its synthesized netlist, and its frozen check starts from release 2.1's routed
+  database, with no cell moved or resized as goals of the change. The spare table marks the spares in use.
+* Timing views without the arc through the open latch, and a hand-off check that compares the classes alike.
+* The review rows R52 to R56.
+
+Changes for the top level
+-------------------------
+
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 at every aclk edge that ends a cycle of a core reset.
+  When the reset begins in mid aclk cycle they fall within the first half of that aclk cycle, as soon as ``rst_n`` is
+  low at the pin, so they follow ``rst_n`` through the latch within one aclk period less the two budgets (521.9 ps at
+  1.08 GHz). The views leave that path out, and the top must keep ``rst_n`` within its 470 ps input budget and the
+  readies within their 830 ps output budget (Integration Notes, section Resets).
+* The Integration Notes give the offset of the aclk edge from the clk edge at the pins that the block allows.
+* Netlist, SPEF, views and GDS hold the latch. The LEF is unchanged.
+
+Sign-off
+--------
+
+The whole sign-off runs ``rec-2.2-1080`` and ``rec-2.2-960`` on commit ``d4c3c9e``, each from a clean clone with an
+empty build folder and ``--record``, gave SIGNOFF OPEN under each configuration: 29 checks passed, frozen among them
+(one cell added, none moved, resized or removed), and the goals stayed open on ``setup_slack_ns`` alone, which the
+latch input reads at 0 (run record "Release 2.2: the AXI readies masked through a core reset"). Release 2.2 is
+therefore not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 2.2 at 1.08 GHz (``rec-2.2-1080``)
+     - Release 2.2 at 960 MHz (``rec-2.2-960``)
+     - Release 2.1 at 1.08 GHz (``rec-2.1-1080``)
+   * - Setup, func, SS
+     - 0 at the latch input (goal 20 ps), +34.4 ps at every other endpoint, +163.8 ps from the latch to the readies
+     - 0 at the latch input (goal 40 ps), +150.2 ps at every other endpoint
+     - +34.4 ps
+   * - Hold, FF
+     - +9.5 ps
+     - +9.5 ps
+     - +10.0 ps
+   * - Power, typical corner, workload
+     - 24.380 mW (budget 24.4 mW)
+     - 21.735 mW (budget 21.8 mW)
+     - 24.379 mW
+   * - Static drop, VDD and VSS
+     - 1.70% and 1.43%
+     - 1.51% and 1.28%
+     - 1.70% and 1.43%
+   * - Clock insertion and skew, SS (project's clock check)
+     - 254.3 ps and 46.0 ps
+     - the same layout
+     - 254.3 ps and 46.0 ps
+   * - Cells without fill and taps, final utilization
+     - 42,556, 53.8%
+     - the same layout
+     - 42,555, 53.8%
+   * - SLVT share, hold cells
+     - 5.22%, 898
+     - the same layout
+     - 5.22%, 898
+   * - Wire length
+     - 235,768 um
+     - the same layout
+     - 235,636 um
+
+Open items
+----------
+
+* **Setup goal:** sign-off reads the latch input at slack 0 at every corner and in both modes, because ``rst_n``
+  reaches it while it is open and the path borrows time through it, so ``setup_slack_ns`` misses its goals of 20 ps
+  and 40 ps and stands in ``tb/pending``. No mask with a latch avoids this, and a register at the mid edge misses the
+  AXI output budget (R52, R53). The path's own margin is read at the readies, and every other endpoint keeps release
+  2.1's setup.
+* **Views:** the timing views cannot hold the path through the open latch, whose delay follows the arrival of
+  ``rst_n``; a top that breaks the ``rst_n`` or AXI budget can pass against the views and still miss that path (R54).
+* **Sign-off not passed:** with the setup goal open, neither configuration gives SIGNOFF PASS, so release 2.2 is not
+  signed off; release 2.1 stays the last release signed off at both grades.
+* **Metal only:** the change adds one cell to the base layers, because the spares hold no latch. Two inverters of
+  release 2.1 (``_40005_``, ``_40006_``) stay in place with their outputs open and their inputs tied.
+* **Unchanged from release 2.1:** the power margin at 1.08 GHz, the clock of the spares, CI's length, the views' clock
+  arrival, the use of a spare flip-flop, and the weaknesses of release 2.0 listed below.
+
 Release 2.1
 ===========
 

@@ -106,3 +106,11 @@ ci-21b,2026-12-21,1ff9bf5,CI,,,,,,,".ci/run on a clean clone with an empty HOME,
 release-2.1,2026-12-21,1ff9bf5,sign-off (release),34.4,0.0,10.0,0,0,6281.5,"make signoff SIGNOFF_FLAGS=--release, clean clone, both configurations side by side: SIGNOFF PASS under dfu_1080 and dfu, 31 checks each, record 24 of 24 and 25 of 25, nothing open, 137 min"
 ci-21c,2026-12-21,3f16424,CI,,,,,,,".ci/run on a clean clone with an empty HOME, beside the last 17 minutes of release-2.1, with the flow's targets at a lower priority: passed in 1,877 s; the project's own targets and both early checks ended after 8 minutes, and sign-off's function checks took the whole run, 28 minutes of it compiling the bench"
 ci-21d,2026-12-21,3d70ff1,CI,,,,,,,".ci/run on a clean clone with an empty HOME, alone on the machine: passed in 1,761 s, of which sign-off's compile of the bench took 26.5 minutes (18:31:39 to 18:58:10) and the bench, coverage and mutants the rest; over the 25-minute bar"
+rm-1,2026-12-22,3361729 (working tree),ECO stage 7_1 on release 2.1 (register mask),-134.0,-358.0,10.7,0,0,,"a copy of the core reset register on spare_c09_dff and two spare NOR2 gates masking the AXI readies, router's extraction at 1.08 GHz: setup -134.0 ps at SS and -44.9 ps at FF on the paths from the copy to the ready pins, one clk period less the 830 ps budget; dropped for the latch"
+s22-1,2026-12-22,d88e37a,ECO stage 7_1_ready_mask on release 2.1,0.0,0.0,10.7,0,0,,"release 2.2's layout: the rst_n latch in eight fill cells' place and spare_c07_nor2, spare_c09_nor2 wired in, 9 nets routed again, 0 router violations; router's extraction at 1.08 GHz: latch input 0.0 ps (borrowing 743.7 of 936.3 ps), the readies +129.1 ps, every other endpoint from +29.5 ps at SS, hold +10.7 ps at FF; 898 hold cells, 53.8% final utilization, SLVT 5.22%, clock 254.3 / 46.0 ps at SS as release 2.1"
+sig-s22-p1,2026-12-22,d88e37a (working tree),sign-off (slack electrical clocks),0.0,0.0,9.5,,,,"signoff run --only slack,electrical,clocks on the first routing of s22-1: all passed, setup_slack_ns=0 at the latch input in every mode and corner, output_setup 163.8 ps from the latch to s_axi_wready at SS, hold 9.5 ps at FF"
+sig-s22-p2,2026-12-22,090f3ca (working tree),sign-off (13 checks),,,,0,0,,"signoff run signoff/dfu_1080.toml --only lock,rebuilt,placement,size,structure,grid,macros,crossings,frozen,routing,exceptions,constrained,sdc on s22-1: all 13 passed, frozen 5 of 5 against release 2.1's routed database"
+ci-22a,2026-12-22,49bb7cb,CI,,,,,,,".ci/run on a clean clone with an empty HOME beside both record runs: failed in 1,309 s, because CI's flow make and its function checks ran the stamp of the patched copy at once; the function checks passed (bench 14 of 14, coverage, mutants)"
+ci-22b,2026-12-22,4624971,CI,,,,,,,".ci/run on a clean clone with an empty HOME, beside both record runs: passed in 1,233 s"
+rec-2.2-1080,2026-12-22,d4c3c9e,sign-off,0.0,0.0,9.5,0,0,6281.7,"make signoff SIGNOFF_NAMES=dfu_1080 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7, clean clone, layout s22-1 rebuilt from scratch: SIGNOFF OPEN, 29 passed, goals open on setup_slack_ns (0 at the rst_n latch input, which borrows; every other endpoint +34.4 ps at SS), latch to s_axi_wready +163.8 ps at SS, hold +9.5 ps at FF, power 24.380 mW (budget 24.4), IR 1.70% / 1.43%, frozen: 1 cell added, none moved, resized or removed, 9 nets rerouted, wire 235,768 um, 73 min from clone to verdict beside rec-2.2-960 and CI"
+rec-2.2-960,2026-12-22,d4c3c9e,sign-off,0.0,0.0,9.5,0,0,6281.7,"make signoff SIGNOFF_NAMES=dfu SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7, clean clone beside rec-2.2-1080: SIGNOFF OPEN, 29 passed, goals open on setup_slack_ns (0 at the latch input; every other endpoint +150.2 ps at SS), hold +9.5 ps at FF, power 21.735 mW (budget 21.8), IR 1.51% / 1.28%, 72 min from clone to verdict"
