@@ -1290,7 +1290,8 @@ wired to the new data, and its QN, which already feeds the next element of the c
 the chains' order and length, and the hand-off's description of them, stay as they are. The spare table in the
 hand-off (``dfu_spare_cells.txt``) gives each spare's instance, cell, threshold voltage, clock, chain and position,
 cluster and place, and marks a spare as used once an input other than its clock and scan pins leaves the cluster's
-tie nets.
+tie nets. Release 2.2 took two NOR2 spares so for the mask of the AXI readies (section Resets), and added the latch of
+that mask in the room of fill cells, because the spares hold no latch.
 
 Known gaps
 ==========

@@ -7,8 +7,8 @@ of 12 cycles. Every result is checked by a mod-3 residue of its exponent, sign a
 by a mod-9 residue of its coefficient, both predicted from the operands, and every encoded result by one parity bit
 for each declet and field, predicted from the result before encoding. The check flag reaches the recovery unit
 2 cycles after the result. The unit keeps its own copy of the 128 floating-point
-registers in four 64 x 64 register file macros and is hardened flat as one ASAP7 macro, one layout signed off in two
-speed grades, 1.08 GHz and 960 MHz.
+registers in four 64 x 64 register file macros and is hardened flat as one ASAP7 macro, one layout for two speed
+grades, 1.08 GHz and 960 MHz.
 
 ![Placement of dfu coloured by unit](doc/images/dfu_units.png)
 
