@@ -1102,16 +1102,19 @@ slack of at least 8 ps at FF, both held as goals, and every port class of the ha
 same margins. The rst_n latch of release 2.2 is the exception to the setup goal. ``rst_n`` reaches it while it is
 open, so the path borrows time through it and the timer reads the latch input at 0, and the path's margin is read at
 the AXI readies instead. The hand-off views check ``rst_n`` against the falling aclk edge that closes the latch and
-leave out the path through it (Longspur-DFU Integration Notes, section Resets). The layout repairs aim at 40 ps of setup and 10 ps of hold in the flow's own timing, with 4 ps more of
-hold on the paths from clk to aclk in the ECO rounds, because sign-off's extraction puts the aclk tree about 3.5 ps
-later at FF than the router's on release 1.3's layout, and on the first layout at 1.08 GHz the flow read the hold of
-those paths 0.8 to 2.6 ps better than on sign-off's extraction. The difference lies in the extractors: sign-off's applies the extraction rules' coupling to wires on other layers beside a wire, which the
-router's leaves out, and M4 signal wires run beside and under the aclk root wire on M6 (run record "The aclk tree in
-the router's extraction and in sign-off's"). The ECO rounds read the constraints again on the extracted wires, so that the port
-budgets count from the same mean clock arrival as in sign-off. Hold repair inserts whole delay cells, and each repair
-adds to the cells of the ones before, so a scripted round takes out or shrinks the hold cells whose ends keep the hold
-aim without them. The block is to need fewer than 1,000 hold cells, counted as the cells that hold repair put in and
-the port buffers that it made into delay cells (release 1.1: 2,063 counted so).
+leave out the path through it (Longspur-DFU Integration Notes, section Resets).
+
+The layout repairs aim at 40 ps of setup and 10 ps of hold in the flow's own timing, with 4 ps more of hold on the paths
+from clk to aclk in the ECO rounds, because sign-off's extraction puts the aclk tree about 3.5 ps later at FF than the
+router's on release 1.3's layout, and on the first layout at 1.08 GHz the flow read the hold of those paths 0.8 to 2.6
+ps better than on sign-off's extraction. The difference lies in the extractors: sign-off's applies the extraction rules'
+coupling to wires on other layers beside a wire, which the router's leaves out, and M4 signal wires run beside and under
+the aclk root wire on M6 (run record "The aclk tree in the router's extraction and in sign-off's"). The ECO rounds read
+the constraints again on the extracted wires, so that the port budgets count from the same mean clock arrival as in
+sign-off. Hold repair inserts whole delay cells, and each repair adds to the cells of the ones before, so a scripted
+round takes out or shrinks the hold cells whose ends keep the hold aim without them. The block is to need fewer than
+1,000 hold cells, counted as the cells that hold repair put in and the port buffers that it made into delay cells
+(release 1.1: 2,063 counted so).
 
 
 Speed grades

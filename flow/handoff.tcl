@@ -27,7 +27,7 @@ if {$::env(HANDOFF_PART) eq "views"} {
   # A timing model keeps the edge arcs of the latch that passes rst_n to the AXI readies and loses the one through it
   # while it is open, whose delay would follow rst_n's arrival. Without it, rst_n is checked against the falling aclk
   # edge that closes the latch and the readies follow the rising edge; the path through the open latch is timed in the
-  # block with the rst_n and AXI budgets (Longspur-DFU Integration Notes, section Clocks).
+  # block with the rst_n and AXI budgets (Longspur-DFU Integration Notes, section Resets).
   set_disable_timing -from D -to Q [get_cells -hierarchical -filter "ref_name == DHLx1_ASAP7_75t_L"]
   write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name $design $::env(VIEW)
 
