@@ -142,9 +142,10 @@ requirements and the plan, which gave R17 to R24.
      - During a core reset alone the AXI slave accepts an arm and returns OKAY. If the core copy of the toggle
        followed during the reset, the event would be masked and the arm lost.
      - medium
-     - Already handled: the readies are held low from the second aclk cycle of a core reset, and the core copies of
-       the toggles hold while the core is in reset, so an arm accepted at the boundary is carried out after it.
-     - testbench run ``core_reset``, arm accepted in the first aclk cycle of the reset
+     - Already handled: the core copies of the toggles hold while the core is in reset, so an arm accepted before the
+       reset and not yet carried out is carried out after it. From release 2.2 no arm is accepted at an aclk edge that
+       ends a cycle of the reset (R24).
+     - testbench run ``core_reset``, arms accepted before the reset and presented in its first aclk cycle
    * - R17
      - An arm is accepted as a core reset begins and waits in the core domain for it to end, and an AXI reset
        overlaps. The core reset's rule carries the arm out after it, the AXI reset's rule cancels it, and one reading

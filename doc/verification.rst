@@ -127,8 +127,8 @@ fails the run. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
        accepted request awaits it.
    * - core_reset
      - rst_n alone in mid-traffic with a pending request, then an issue and an AXI access in the first cycle after it;
-       an arm accepted in the first aclk cycle of the reset (reset starting on and between aclk edges) and one
-       presented during it, each carried out exactly once after the reset; a core reset of a single cycle over
+       an arm presented for the first aclk cycle of the reset (reset starting on and between aclk edges), which must
+       be held off until the reset ends, and one presented during it, each carried out exactly once after the reset; a core reset of a single cycle over
        back-to-back decimal64 multiplies, with an arm accepted in the cycle before it, whose injection must land on the
        first result issued after the reset and not on a discarded multiply; a port injection armed across a core reset,
        and a core reset 10, 11 and 12 cycles after the issue of a result that carries a port flip (discarded with its
