@@ -46,7 +46,9 @@ Sign-off
 The whole sign-off runs ``rec-2.2-1080`` and ``rec-2.2-960`` on commit ``d4c3c9e``, each from a clean clone with an
 empty build folder and ``--record``, gave SIGNOFF OPEN under each configuration: 29 checks passed, frozen among them
 (one cell added, none moved, resized or removed), and the goals stayed open on ``setup_slack_ns`` alone, which the
-latch input reads at 0 (run record "Release 2.2: the AXI readies masked through a core reset"). Release 2.2 is
+latch input reads at 0 (run record "Release 2.2: the AXI readies masked through a core reset"). The run ``sig-2.2``
+on commit ``d7155f3``, both configurations side by side from a clean clone, repeated the recorded figures (record 24
+of 24 and 25 of 25) and gave SIGNOFF OPEN with 30 checks passed under each, the same goal open. Release 2.2 is
 therefore not signed off.
 
 .. list-table::
@@ -104,8 +106,10 @@ Open items
   signed off; release 2.1 stays the last release signed off at both grades.
 * **Metal only:** the change adds one cell to the base layers, because the spares hold no latch. Two inverters of
   release 2.1 (``_40005_``, ``_40006_``) stay in place with their outputs open and their inputs tied.
-* **Unchanged from release 2.1:** the power margin at 1.08 GHz, the clock of the spares, CI's length, the views' clock
-  arrival, the use of a spare flip-flop, and the weaknesses of release 2.0 listed below.
+* **CI time:** 1,233 s and 1,320 s in runs ``ci-22b`` and ``ci-22c``, each beside a sign-off run, under the 25-minute
+  bar and over the 20-minute aim; sign-off's own compile of the bench still sets most of it.
+* **Unchanged from release 2.1:** the power margin at 1.08 GHz (now 0.020 mW), the clock of the spares, the views'
+  clock arrival, the use of a spare flip-flop, and the weaknesses of release 2.0 listed below.
 
 Release 2.1
 ===========

@@ -1,7 +1,8 @@
 Release 2.2: the AXI readies masked through a core reset
 =========================================================
 
-Runs ``rm-1``, ``s22-1``, ``sig-s22-p1``, ``sig-s22-p2``, ``rec-2.2-1080`` and ``rec-2.2-960`` of the table. Release
+Runs ``rm-1``, ``s22-1``, ``sig-s22-p1``, ``sig-s22-p2``, ``rec-2.2-1080``, ``rec-2.2-960`` and ``sig-2.2`` of the
+table. Release
 2.1 cleared the AXI ready registers from the registered core reset at aclk edges only. In the aclk cycle in which a
 core reset began, the readies kept the value loaded before it, so one handshake completed at an aclk edge that ended a
 cycle of the reset: at the second reset cycle when the reset began at an aclk edge, at the first when it began at the
@@ -119,7 +120,10 @@ the layout rebuilt from scratch in 8 minutes of them)::
    SIGNOFF OPEN dfu_1080 (not signed off): 29 passed; open: goals; not applicable: lock, antenna, levels, record
 
 The 960 MHz configuration ended the same way (``fail setup_slack_ns: 0 (at least 0.04)``). Lock had no locked copy in
-the clean clones, and ``signoff lock`` passes in the working tree.
+the clean clones, and ``signoff lock`` passes in the working tree. Run ``sig-2.2`` on commit ``d7155f3``, ``make
+signoff`` with both configurations side by side from a clean clone, compared the figures with the recorded ones
+(``PASS record 24 of 24 items`` and ``25 of 25``) and gave SIGNOFF OPEN with 30 checks passed under each and the same
+goal open. CI passed on that commit in 1,320 s (run ``ci-22c``).
 
 =========================================  ======================  ======================  ======================
 Figure                                     Release 2.1, 1.08 GHz   Release 2.2, 1.08 GHz   Release 2.2, 960 MHz

@@ -114,3 +114,5 @@ ci-22a,2026-12-22,49bb7cb,CI,,,,,,,".ci/run on a clean clone with an empty HOME 
 ci-22b,2026-12-22,4624971,CI,,,,,,,".ci/run on a clean clone with an empty HOME, beside both record runs: passed in 1,233 s"
 rec-2.2-1080,2026-12-22,d4c3c9e,sign-off,0.0,0.0,9.5,0,0,6281.7,"make signoff SIGNOFF_NAMES=dfu_1080 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7, clean clone, layout s22-1 rebuilt from scratch: SIGNOFF OPEN, 29 passed, goals open on setup_slack_ns (0 at the rst_n latch input, which borrows; every other endpoint +34.4 ps at SS), latch to s_axi_wready +163.8 ps at SS, hold +9.5 ps at FF, power 24.380 mW (budget 24.4), IR 1.70% / 1.43%, frozen: 1 cell added, none moved, resized or removed, 9 nets rerouted, wire 235,768 um, 73 min from clone to verdict beside rec-2.2-960 and CI"
 rec-2.2-960,2026-12-22,d4c3c9e,sign-off,0.0,0.0,9.5,0,0,6281.7,"make signoff SIGNOFF_NAMES=dfu SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7, clean clone beside rec-2.2-1080: SIGNOFF OPEN, 29 passed, goals open on setup_slack_ns (0 at the latch input; every other endpoint +150.2 ps at SS), hold +9.5 ps at FF, power 21.735 mW (budget 21.8), IR 1.51% / 1.28%, 72 min from clone to verdict"
+ci-22c,2026-12-22,d7155f3,CI,,,,,,,".ci/run on a clean clone with an empty HOME, beside sig-2.2: passed in 1,320 s"
+sig-2.2,2026-12-22,d7155f3,sign-off,0.0,0.0,9.5,0,0,6281.7,"make signoff SIGNOFF_JOBS=7, clean clone, both configurations side by side on the layout rebuilt from scratch: SIGNOFF OPEN under dfu_1080 and dfu, 30 passed each, record 24 of 24 and 25 of 25 against rec-2.2-*, open: goals on setup_slack_ns alone (tb/pending), 75 min from clone to verdict"

@@ -26,7 +26,9 @@ releases 2.0, 1.3, 1.2 and 1.1 (`doc/images/dfu_2.0_*.png`, `doc/images/dfu_1.3_
 **Release 2.2 is not signed off.** Its whole sign-off runs `rec-2.2-1080` and `rec-2.2-960` (commit `d4c3c9e`,
 `make signoff SIGNOFF_FLAGS=--record` from clean clones with empty build folders, one configuration each) gave SIGNOFF
 OPEN under `signoff/dfu_1080.toml` and `signoff/dfu.toml`: 29 checks passed, and the goals stayed open on the setup
-margin alone, which `tb/pending` lists. The commits after `d4c3c9e` change CI's make targets, the stamp script, a
+margin alone, which `tb/pending` lists. The whole sign-off run `sig-2.2` (commit `d7155f3`, `make signoff`, both
+configurations side by side from a clean clone) repeated the recorded figures (record 24 of 24 and 25 of 25) and
+ended the same way, SIGNOFF OPEN with 30 checks passed under each. The commits after `d4c3c9e` change CI's make targets, the stamp script, a
 comment of the view script, records, documents, pictures and the tools notes only, so every one of them has that
 layout. Release 2.1 is commit
 `1ff9bf5` (runs `rec-2.1-1080`, `rec-2.1-960`, `release-2.1`), the last release signed off at both grades; release
