@@ -76,8 +76,12 @@ module dfu_release_tb;
   int seen [string];
   logic [11:0] last_araddr;
 
-  always #0.5208335 clk = ~clk;
-  always @(posedge clk) aclk <= ~aclk;
+  // aclk toggles in the same step as clk, so that at a shared edge the aclk registers sample the clk registers as
+  // they were before it, as in the chip; an aclk assigned nonblocking would see the values that edge loads
+  always #0.5208335 begin
+    clk = ~clk;
+    if (clk) aclk = ~aclk;
+  end
 
   task automatic differs(input string name, input string values);
     output_errors++;
