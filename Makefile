@@ -264,12 +264,23 @@ LOCKSTEP_halves = +writeback_rate=90 +pair_rate=10 +cross_rate=50 +mul_rate=60
 LOCKSTEP_resets = +reset_rate=20 +axi_reset_rate=20 +writeback_rate=60
 LOCKSTEP_resets-unknown = +reset_rate=20 +axi_reset_rate=20 +writeback_rate=60 +fill_unknown=1
 LOCKSTEP_RUNS = $(foreach setting,$(LOCKSTEP_SETTINGS),$(foreach seed,$(LOCKSTEP_SEEDS),$(setting)-$(seed)))
-.PHONY: release-lockstep
+
+# the reference is a release's commit, or with checkout the checkout's own rtl/ and design.json; the settings named in
+# LOCKSTEP_NO_CORE_RESET run without core resets in the traffic, and those in LOCKSTEP_READY_MASK with +ready_mask=1
+LOCKSTEP_REFERENCE ?= $(RELEASE_GOLDEN)
+LOCKSTEP_NO_CORE_RESET ?=
+LOCKSTEP_READY_MASK ?=
+LOCKSTEP_MASKED_RUNS = $(foreach setting,$(LOCKSTEP_READY_MASK),$(foreach seed,$(LOCKSTEP_SEEDS),$(setting)-$(seed)))
+lockstep_plusargs = $(LOCKSTEP_$(1)) $(if $(filter $(1),$(LOCKSTEP_NO_CORE_RESET)),+reset_rate=0) \
+  $(if $(filter $(1),$(LOCKSTEP_READY_MASK)),+ready_mask=1)
+lockstep_reference = $(if $(filter checkout,$(LOCKSTEP_REFERENCE)),cp -r rtl design.json $(1),\
+  git archive $(LOCKSTEP_REFERENCE) rtl design.json | tar -x -C $(1))
+.PHONY: release-lockstep eco-release-lockstep
 
 $(LOCKSTEP_DIR)/golden.f: FORCE
 	rm -rf $(LOCKSTEP_DIR)/golden
 	@mkdir -p $(LOCKSTEP_DIR)/golden
-	git archive $(RELEASE_GOLDEN) rtl design.json | tar -x -C $(LOCKSTEP_DIR)/golden
+	$(call lockstep_reference,$(LOCKSTEP_DIR)/golden)
 	python3 scripts/prefix_modules.py --design $(LOCKSTEP_DIR)/golden/design.json --prefix $(LOCKSTEP_PREFIX) \
 	  --out $(LOCKSTEP_DIR)/golden/prefixed --list $@
 
@@ -277,7 +288,7 @@ define lockstep_run
 $(LOCKSTEP_DIR)/$(1)-$(2).log: $(LOCKSTEP_DIR)/golden.f FORCE
 	rm -f $$@
 	$$(call simulate_rtl,dfu_release_tb,$(RTL_MODELS) $$$$(cat $(LOCKSTEP_DIR)/golden.f) $(RTL_FILES) $(LOCKSTEP_BENCH),\
-	  +seed=$(2) +cycles=$(LOCKSTEP_CYCLES) $(LOCKSTEP_$(1))) > $$@.part 2>&1 || { tail -n 5 $$@.part; exit 1; }
+	  +seed=$(2) +cycles=$(LOCKSTEP_CYCLES) $(call lockstep_plusargs,$(1))) > $$@.part 2>&1 || { tail -n 5 $$@.part; exit 1; }
 	mv $$@.part $$@
 	@grep -qx 'RELEASE PASS' $$@ && ! grep -q 'RELEASE FAIL' $$@ || { grep -m 5 MISMATCH $$@; tail -n 3 $$@; exit 1; }
 endef
@@ -285,7 +296,15 @@ $(foreach setting,$(LOCKSTEP_SETTINGS),$(foreach seed,$(LOCKSTEP_SEEDS),$(eval $
 
 release-lockstep: $(foreach run,$(LOCKSTEP_RUNS),$(LOCKSTEP_DIR)/$(run).log)
 	python3 scripts/lockstep_summary.py --dir $(LOCKSTEP_DIR) --cycles $(LOCKSTEP_CYCLES) --runs $(LOCKSTEP_RUNS) \
-	  --table $(LOCKSTEP_DIR)/summary.txt
+	  --masked $(LOCKSTEP_MASKED_RUNS) --table $(LOCKSTEP_DIR)/summary.txt
+
+# Release 2.2's patched copy beside release 2.1's RTL, which is the checkout's unpatched rtl/. Every setting but the
+# two reset settings has core resets at 2 in 1,000 cycles by default, where the readies differ by design, so those run
+# without them and must agree everywhere; the reset settings run with the ready mask.
+ECO_LOCKSTEP_MASKED = resets resets-unknown
+eco-release-lockstep: $(ECO_DESIGNS)
+	$(eco_make) release-lockstep LOCKSTEP_REFERENCE=checkout LOCKSTEP_READY_MASK="$(ECO_LOCKSTEP_MASKED)" \
+	  LOCKSTEP_NO_CORE_RESET="$(filter-out $(ECO_LOCKSTEP_MASKED),$(LOCKSTEP_SETTINGS))"
 
 # early sign-off on the placed DEF
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml

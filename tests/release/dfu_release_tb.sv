@@ -59,6 +59,7 @@ module dfu_release_tb;
   int reset_rate = 2;
   int axi_reset_rate = 1;
   int fill_unknown = 0;
+  int ready_mask = 0;
 
   int cycle = 0;
   int traffic_cycles = 0;
@@ -73,6 +74,8 @@ module dfu_release_tb;
   int core_resets = 0;
   int axi_resets = 0;
   int fills = 0;
+  int masked_readies = 0;
+  int refusing_cycles = 0;
   int seen [string];
   logic [11:0] last_araddr;
 
@@ -103,10 +106,33 @@ module dfu_release_tb;
     else if ($isunknown(dut_bit)) unknown(name, "");
   endtask
 
+  // With +ready_mask=1 the working tree's ready may be 0 where the release's is 1, in an aclk cycle whose closing edge
+  // ends a core reset cycle and so must refuse transfers, and nowhere else.
+  logic refusing = 1'b0;
+  logic rst_n_before = 1'b1;
+  string reset_start = "";
+
+  task automatic compare_ready(input string name, input logic golden_bit, input logic dut_bit);
+    if (ready_mask && refusing && golden_bit === 1'b1 && dut_bit === 1'b0) begin
+      masked_readies++;
+      seen[{"masked ready, reset from ", reset_start}]++;
+    end else begin
+      compare_bit(name, golden_bit, dut_bit);
+    end
+  endtask
+
   // outputs on the falling edge, after both resets have settled
   always @(negedge clk) begin
     cycle++;
+
+    // The core domain is in reset in a cycle when rst_n was low in the one before, and the aclk edge that closes an
+    // aclk cycle ends its second clk cycle. In the first half (aclk high) that is rst_n now, in the second half rst_n
+    // as it was in the first.
+    refusing = aclk ? !rst_n : !rst_n_before;
+    rst_n_before = rst_n;
+
     if (cycle > 3) begin
+      refusing_cycles += int'(refusing && aclk);
       compare_bit("res_valid", res_valid[0], res_valid[1]);
       if (res_valid[0] === 1'b1 || res_valid[1] === 1'b1) begin
         results++;
@@ -126,9 +152,9 @@ module dfu_release_tb;
         if ($isunknown({chk_err[1], chk_tag[1]})) unknown("chk", $sformatf("%b %h", chk_err[1], chk_tag[1]));
       end
 
-      compare_bit("s_axi_awready", awready[0], awready[1]);
-      compare_bit("s_axi_wready", wready[0], wready[1]);
-      compare_bit("s_axi_arready", arready[0], arready[1]);
+      compare_ready("s_axi_awready", awready[0], awready[1]);
+      compare_ready("s_axi_wready", wready[0], wready[1]);
+      compare_ready("s_axi_arready", arready[0], arready[1]);
       compare_bit("s_axi_bvalid", bvalid[0], bvalid[1]);
       compare_bit("s_axi_rvalid", rvalid[0], rvalid[1]);
       if (rvalid[0] === 1'b1 || rvalid[1] === 1'b1) begin
@@ -304,6 +330,7 @@ module dfu_release_tb;
 
   // core ports on clk
   logic in_reset = 1'b0;
+  logic axi_busy = 1'b0;
   logic [1:0] last_wb_en = 2'b00;
   logic [6:0] last_wb_tag;
   initial begin
@@ -318,6 +345,7 @@ module dfu_release_tb;
     void'($value$plusargs("reset_rate=%d", reset_rate));
     void'($value$plusargs("axi_reset_rate=%d", axi_reset_rate));
     void'($value$plusargs("fill_unknown=%d", fill_unknown));
+    void'($value$plusargs("ready_mask=%d", ready_mask));
     process::self().srandom(seed);
     rst_n = 1'b0;
     iss_valid = 1'b0;
@@ -348,9 +376,28 @@ module dfu_release_tb;
         fork
           begin
             in_reset = 1'b1;
+
+            // With the ready mask the AXI master presents nothing new from here on, and the reset waits for the
+            // request in flight and its response, so that no handshake falls where only one design refuses it.
+            if (ready_mask) begin
+              wait (!axi_busy);
+              repeat ($urandom_range(3)) begin
+                @(posedge clk);
+                #0.1;
+              end
+              reset_start = aclk ? "mid aclk cycle" : "an aclk edge";
+              seen[{"core reset from ", reset_start}]++;
+            end
+
             rst_n = 1'b0;
             repeat (1 + $urandom_range(6)) @(posedge clk);
             #0.1 rst_n = 1'b1;
+
+            // nothing new is presented before the core domain has left the reset
+            if (ready_mask) begin
+              @(posedge clk);
+              #0.1;
+            end
             in_reset = 1'b0;
           end
         join_none
@@ -404,6 +451,9 @@ module dfu_release_tb;
     $display("release seed %0d: %0d cycles, %0d results, %0d checks (%0d flagged), %0d reads, %0d internal compares, %0d core resets (%0d fills), %0d AXI resets",
              seed, traffic_cycles, results, checks, flagged, reads, internal_checks, core_resets, fills, axi_resets);
     $display("%0d output differences, %0d internal differences, %0d unknowns", output_errors, internal_errors, unknowns);
+    if (ready_mask)
+      $display("ready mask: %0d ready compares low in the working tree alone, in %0d aclk cycles that refuse transfers",
+               masked_readies, refusing_cycles);
     if (output_errors == 0 && internal_errors == 0 && unknowns == 0 && results > 0 && checks > 0) begin
       $display("RELEASE PASS");
     end else begin
@@ -427,6 +477,7 @@ module dfu_release_tb;
     forever begin
       @(posedge aclk);
       #0.1;
+      axi_busy = 1'b0;
       if ($urandom_range(999) < axi_reset_rate) begin
         axi_resets++;
         seen["AXI reset"]++;
@@ -438,6 +489,8 @@ module dfu_release_tb;
         #0.1 s_axi_aresetn = 1'b1;
         continue;
       end
+      if (ready_mask && in_reset) continue;
+      axi_busy = 1'b1;
       case ($urandom_range(9))
         0, 1: begin
           // injector: coefficient bits of either format, some exponent, control and port bits
