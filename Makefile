@@ -829,15 +829,15 @@ pins-update: $(BUILD_DIR)/frozen_pins.def
 	cp $< $(FROZEN_PINS_DEF)
 
 # what continuous integration runs on every landing: the documents, the design through placement with its own checks,
-# the patched copy's unit benches, bench, equivalence proof and reset check, sign-off's function checks and its early
-# check under both grades, and the lock. The function checks spend most of
+# the patched copy's unit benches, bench, equivalence proof, reset check and comparison with release 2.1's RTL,
+# sign-off's function checks and its early check under both grades, and the lock. The function checks spend most of
 # their time compiling the bench on four cores and set CI's length, so they start first and the rest runs beside them
 # at a lower priority, so that it takes the cores that the compiler leaves. make keeps going after a failure and shows
 # each target's output whole when it ends.
 CI_JOBS ?= 4
 CI_TARGETS = docs place $(addprefix early-,$(SIGNOFF_NAMES)) model-test eco-ci check-placed equivalence \
   check-floorplan scan-shift slvt-share scan-capture handoff-check-committed release-lockstep \
-  equivalence-release
+  eco-release-lockstep equivalence-release
 CI_FUNCTION_LOG = build/signoff/function.log
 ci:
 	@mkdir -p build/signoff

@@ -122,7 +122,8 @@ Release 2.2's RTL is release 2.1's with the patch `eco/dfu-2.2.patch`, which mak
 `build/dfu_eco`, and `make eco-TARGET` runs a target on that copy (for example `eco-synth`, `eco-bench`, `eco-unit`
 or `eco-equivalence`); `rtl/` stays release 2.1's, from which the flow rebuilds the routed database that the change is
 made on. `make ci` runs the documents' parse, the reference model's self-test, the unit benches, the testbench, the
-equivalence proof of the synthesized netlist against the RTL and the four-state reset check on the patched copy,
+equivalence proof of the synthesized netlist against the RTL, the four-state reset check and the comparison with
+release 2.1's RTL on the patched copy,
 release 2.1's synthesis and flow through detailed placement, the check of constraints, macros and supplies on the
 placed design, its equivalence proof, and the project's own checks of the floorplan and scan targets, scan shift,
 scan capture, SLVT share, the hand-off views as committed at both speed grades, and the comparison and sequential
@@ -143,7 +144,9 @@ changes.
 `make release-lockstep` runs the RTL of release 2.0, taken from git, beside the working tree's on constrained-random
 traffic and compares every defined output in every cycle, and `make equivalence-release` proves the same comparison
 with the equivalence checker (CI runs both; `RELEASE_GOLDEN` names another release, and against release 1.2 the
-proof for release 1.3 stays undecided).
+proof for release 1.3 stays undecided). `make eco-release-lockstep` runs the same bench on the patched copy beside
+release 2.1's RTL, copied from the checkout's `rtl/`, where the readies may differ only in the aclk cycles that a core
+reset refuses (CI runs it as well).
 `make gate-slices` counts, on the RTL in the workload, how often each register slice of the add path's clock gates is
 read, and estimates what clocking it alone would save from a power breakdown.
 
