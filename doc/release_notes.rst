@@ -20,7 +20,8 @@ Contents
   (``dfu_latch``, the kit's DHLx1 behind a wrapper) passes the inverted ``rst_n`` while aclk is high and holds it from
   the clk edge in mid aclk cycle, and masks the readies and the accept logic; the AXI register unit bench checks every
   aclk edge of a core reset and both phases of its start. ``make eco-TARGET`` runs a target on the copy, and ``make
-  ci`` runs its unit benches, bench, equivalence proof and reset check.
+  ci`` runs its unit benches, bench, equivalence proof and reset check, and ``make eco-release-lockstep``, which
+  compares it with release 2.1's RTL in the release lockstep bench (Longspur-DFU Verification, section Release 2.2).
 * The layout stage ``7_1_ready_mask`` (``flow/ready_mask.tcl``) on release 2.1's routed database, held to its checksum:
   the latch in a run of fill cells beside the ready registers, on their aclk net, ``spare_c07_nor2`` and
   ``spare_c09_nor2`` in the place of the inverters after the ready registers, and nine nets routed again.

@@ -361,8 +361,58 @@ run for it:
   not compare the reset class's setup, which the flat timer reads at 0 while the latch borrows (Longspur-DFU
   Integration Notes, section Hand-off views). Every other class agreed within 2.2 ps.
 
-``make release-lockstep`` and ``make equivalence-release`` still compare the RTL in ``rtl/``, release 2.1's, with
-release 2.0's; the patched RTL differs from it at the readies in a core reset, and no comparison of the two was run.
+``make release-lockstep`` and ``make equivalence-release`` still compare release 2.1's RTL in ``rtl/`` with release
+2.0's. ``make eco-release-lockstep`` runs the release comparison below with the patched copy as the working tree and
+release 2.1's RTL, copied from ``rtl/``, as the reference. The seven traffic settings run without core resets, which
+their default rate of 2 in 1,000 cycles would otherwise put in every run, and must agree at every output in every
+cycle. The two reset settings run with the bench option ``+ready_mask=1``. It presents no new AXI request from the
+moment a core reset is drawn until the cycle after ``rst_n`` rises, and begins the reset 0 to 3 clk cycles after the
+last response, on an aclk edge or in mid aclk cycle. The patched readies may then be 0 where release 2.1's are 1 in an
+aclk cycle whose closing edge ends a core reset cycle, and nowhere else. In a clean clone of commit ``f1d4ef8`` the
+target passed 36 of 36 runs of 40,000 cycles on four seeds with 1,075,065 results and no other difference. The
+allowance was used in 9,464 ready compares over 5,330 core resets, 4,384 of them after resets that began on an aclk
+edge and 5,080 after resets in mid aclk cycle, and the summary fails a masked run that never uses it.
+
+The option leaves uncompared a transfer presented in the first aclk cycle of a core reset, which release 2.1 accepts
+and release 2.2 holds off (the locked testbench's ``core_reset`` run and the AXI register unit bench check it), and the
+seven traffic settings hold no core reset. The AXI traffic does not follow the bench's seed, so those seven present
+the same AXI transfers in all 28 of their runs. Readies held low one aclk cycle past the window cannot be seen at the
+ports, because the ready registers are 0 in that cycle in both designs. The table gives the bad inputs, each run with
+the bench and settings of commit ``f1d4ef8`` on a scratch copy of the patched RTL, or on release 2.1's RTL itself.
+
+.. list-table:: Bad inputs of ``make eco-release-lockstep``
+   :header-rows: 1
+   :widths: 46 16 38
+
+   * - Working tree
+     - Runs failed
+     - First difference
+   * - ``rst_n`` latch open while aclk is low
+     - 8 of 36
+     - ``s_axi_arready 1 / 0`` in cycle 222 of resets-1
+   * - readies held low two aclk cycles past the window
+     - 36 of 36
+     - ``s_axi_arready 1 / 0`` in cycle 9
+   * - ready registers not cleared by the core reset
+     - 8 of 36
+     - ``s_axi_arready 0 / 1`` in cycle 163 of resets-1
+   * - INJECT fields ``field`` and ``fmt`` swapped in the read data
+     - 36 of 36
+     - ``s_axi_rdata 00000117 / 00000217`` in cycle 97
+   * - ``res_flags`` bit 0 tied to 0
+     - 36 of 36
+     - ``res_flags 00001 / 00000`` in cycle 89
+   * - readies held low one aclk cycle past the window
+     - none
+     - none
+   * - release 2.1's RTL
+     - none, and the summary failed
+     - the allowance never used in the 8 reset runs
+
+Since commit ``51e4e90`` the lockstep bench toggles aclk in the same step as clk. It assigned aclk nonblocking
+before, so the aclk registers of both designs sampled the clk registers after a shared edge, and release 2.1's ready
+registers saw the core reset one clk cycle early, which hid the difference at a reset that begins on an aclk edge. On
+that commit ``make release-lockstep`` passed 36 of 36 runs with 1,044,981 results and no difference.
 
 Unit benches and own checks
 ===========================
