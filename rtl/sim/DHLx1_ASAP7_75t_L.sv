@@ -4,10 +4,11 @@ module DHLx1_ASAP7_75t_L (
   output logic Q
 );
 
-  // transparent while the clock is high
+  // Transparent while the clock is high. Q is assigned nonblocking, so that registers on the edge that opens the
+  // latch still sample the value that it held, as in the chip, whatever order the simulator runs the processes in.
   always_latch begin
     if (CLK) begin
-      Q = D;
+      Q <= D;
     end
   end
 
