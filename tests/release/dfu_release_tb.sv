@@ -60,6 +60,7 @@ module dfu_release_tb;
   int axi_reset_rate = 1;
   int fill_unknown = 0;
   int ready_mask = 0;
+  int axi_seed = 1;
 
   int cycle = 0;
   int traffic_cycles = 0;
@@ -472,6 +473,10 @@ module dfu_release_tb;
     s_axi_bready = 1'b1;
     s_axi_rready = 1'b1;
     s_axi_wstrb = 4'hf;
+
+    // the AXI traffic takes its own stream of the seed, so that each seed also varies the transfers
+    void'($value$plusargs("seed=%d", axi_seed));
+    process::self().srandom(axi_seed + 32'h0000_a5a5);
     repeat (4) @(posedge aclk);
     #0.1 s_axi_aresetn = 1'b1;
     forever begin
@@ -510,7 +515,7 @@ module dfu_release_tb;
         2, 3: write(12'h014, 32'h1);
         4: write(12'h014, 32'h2);
         5: write(12'h000, $urandom_range(7) == 0 ? 32'h0 : 32'h1);
-        6, 7, 8: read(12'h004 + 12'(4 * $urandom_range(3)));
+        6, 7, 8: read(12'(4 * $urandom_range(6)));
         default: ;
       endcase
     end
