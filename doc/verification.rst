@@ -368,17 +368,18 @@ their default rate of 2 in 1,000 cycles would otherwise put in every run, and mu
 cycle. The two reset settings run with the bench option ``+ready_mask=1``. It presents no new AXI request from the
 moment a core reset is drawn until the cycle after ``rst_n`` rises, and begins the reset 0 to 3 clk cycles after the
 last response, on an aclk edge or in mid aclk cycle. The patched readies may then be 0 where release 2.1's are 1 in an
-aclk cycle whose closing edge ends a core reset cycle, and nowhere else. In a clean clone of commit ``f1d4ef8`` the
-target passed 36 of 36 runs of 40,000 cycles on four seeds with 1,075,065 results and no other difference. The
-allowance was used in 9,464 ready compares over 5,330 core resets, 4,384 of them after resets that began on an aclk
-edge and 5,080 after resets in mid aclk cycle, and the summary fails a masked run that never uses it.
+aclk cycle whose closing edge ends a core reset cycle, and nowhere else. The AXI traffic takes its own stream of the
+seed and reads every word from CTRL to the first unmapped one. On commit ``a2a1e7d`` the target passed 36 of 36 runs
+of 40,000 cycles on four seeds with 1,074,727 results and no other difference. The allowance was used in 9,532 ready
+compares over 5,332 core resets, 4,496 of them after resets that began on an aclk edge and 5,036 after resets in mid
+aclk cycle, and the summary fails a masked run that never uses it.
 
 The option leaves uncompared a transfer presented in the first aclk cycle of a core reset, which release 2.1 accepts
 and release 2.2 holds off (the locked testbench's ``core_reset`` run and the AXI register unit bench check it), and the
-seven traffic settings hold no core reset. The AXI traffic does not follow the bench's seed, so those seven present
-the same AXI transfers in all 28 of their runs. Readies held low one aclk cycle past the window cannot be seen at the
+seven traffic settings hold no core reset. Readies held low one aclk cycle past the window cannot be seen at the
 ports, because the ready registers are 0 in that cycle in both designs. The table gives the bad inputs, each run with
-the bench and settings of commit ``f1d4ef8`` on a scratch copy of the patched RTL, or on release 2.1's RTL itself.
+the bench and settings of commit ``f1d4ef8``, before the AXI traffic followed the seed, on a scratch copy of the
+patched RTL, or on release 2.1's RTL itself.
 
 .. list-table:: Bad inputs of ``make eco-release-lockstep``
    :header-rows: 1
@@ -412,7 +413,8 @@ the bench and settings of commit ``f1d4ef8`` on a scratch copy of the patched RT
 Since commit ``51e4e90`` the lockstep bench toggles aclk in the same step as clk. It assigned aclk nonblocking
 before, so the aclk registers of both designs sampled the clk registers after a shared edge, and release 2.1's ready
 registers saw the core reset one clk cycle early, which hid the difference at a reset that begins on an aclk edge. On
-that commit ``make release-lockstep`` passed 36 of 36 runs with 1,044,981 results and no difference.
+that commit ``make release-lockstep`` passed 36 of 36 runs with 1,044,981 results and no difference, and again on
+``a2a1e7d`` with the seeded AXI traffic.
 
 Unit benches and own checks
 ===========================
