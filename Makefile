@@ -880,6 +880,19 @@ $(addprefix early-,$(SIGNOFF_NAMES)): early-%: $(BUILD_DIR)/3_3_detail_place.odb
 	@mkdir -p build/signoff
 	signoff run signoff/$*.toml --early $(BUILD_DIR)/3_3_detail_place.def -j $(EARLY_JOBS) --out build/signoff/$*.early
 
+# what a register at the arready port buffer, loaded at every clk edge, would read in the timing sessions of a sign-off
+# run of the 1.08 GHz grade (mode func, SS setup and FF hold), clocked from leaves at three depths of the tree and with
+# the present or an SLVT port buffer; the leaves are those of release 2.2's layout
+WHATIF_RUN ?= build/signoff/dfu_1080
+WHATIF_LEAVES ?= clknet_leaf_72_clk clknet_leaf_42_clk clknet_leaf_8_clk
+WHATIF_BUFFERS ?= keep BUFx2_ASAP7_75t_SL
+.PHONY: ready-register-whatif
+ready-register-whatif:
+	@mkdir -p $(REPORTS)
+	scripts/ready_register_whatif.sh $(WHATIF_RUN) "$(WHATIF_LEAVES)" "$(WHATIF_BUFFERS)" > $(REPORTS)/ready_register_whatif.txt.next
+	mv $(REPORTS)/ready_register_whatif.txt.next $(REPORTS)/ready_register_whatif.txt
+	@cat $(REPORTS)/ready_register_whatif.txt
+
 # setup endpoints of a sign-off run by unit and path class at one mode and corner, failing and under the margin (ps)
 PATH_CLASSES_RUN ?= build/signoff/dfu_1080
 PATH_CLASSES_MODE ?= func
