@@ -617,7 +617,7 @@ Release 2.2: the AXI readies in a core reset
 
 R52 was found on the first layout of the change. The change as laid out was then read from the requirements, the
 documents and the patch alone, with short simulations of the AXI register unit and the timing reports of that layout,
-which gave R53 to R56. Each failing case was worked through with figures from the layout or the simulator.
+which gave R53 to R56. R57 was found while the patched RTL was compared with release 2.1's. Each failing case was worked through with figures from the layout or the simulator.
 
 .. list-table::
    :header-rows: 1
@@ -643,9 +643,11 @@ which gave R53 to R56. Each failing case was worked through with figures from th
        timer reads the latch input at slack 0 at every corner and in both modes. The setup goal of 20 ps (1.08 GHz)
        and 40 ps (960 MHz) then fails, although the path keeps its margin at the readies.
      - high
-     - None that keeps a latch. A register at a later edge would meet R52 again. The goal stays in the pending list
-       with the cause, and the path's margin is read at the readies.
-     - ``signoff/pending``; sign-off's slack items under both configurations
+     - None that keeps a latch. A register at a later edge would meet R52 again, and an SLVT register at the port
+       buffer on an earlier clock leaf reads +19.7 ps of setup at SS and +10.6 ps of hold at FF at best, changes the
+       readies at the mid edge and was not laid out. The goal stays in the pending list with the cause, and the
+       path's margin is read at the readies.
+     - ``tb/pending``; sign-off's slack items under both configurations; ``make ready-register-whatif``
    * - R54
      - The views leave out the path through the open latch, so a top that delivers ``rst_n`` after its 470 ps budget,
        or loads a ready beyond its 830 ps budget, passes against the views and sees a ready fall after the next aclk
@@ -671,3 +673,11 @@ which gave R53 to R56. Each failing case was worked through with figures from th
      - low
      - Each is corrected in the Interface and the Specification.
      - the documents
+   * - R57
+     - The latch's simulation model assigned its output blocking, so at the aclk edge that opens the latch a simulator
+       that ran the latch before the aclk registers gave the accept logic the new ``rst_n``. In a small model of the
+       latch and one register, Verilator did so and the simulator used here did not. Sign-off's own model of the cell
+       assigns nonblocking.
+     - low
+     - The model assigns nonblocking, so that the registers sample the value that the latch held.
+     - unit benches and the testbench on the patched copy; ``make eco-release-lockstep``

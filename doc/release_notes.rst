@@ -49,8 +49,9 @@ empty build folder and ``--record``, gave SIGNOFF OPEN under each configuration:
 (one cell added, none moved, resized or removed), and the goals stayed open on ``setup_slack_ns`` alone, which the
 latch input reads at 0 (run record "Release 2.2: the AXI readies masked through a core reset"). The run ``sig-2.2``
 on commit ``d7155f3``, both configurations side by side from a clean clone, repeated the recorded figures (record 24
-of 24 and 25 of 25) and gave SIGNOFF OPEN with 30 checks passed under each, the same goal open. Release 2.2 is
-therefore not signed off.
+of 24 and 25 of 25) and gave SIGNOFF OPEN with 30 checks passed under each, the same goal open. On a replaced
+machine, run ``sig-2.2b`` on commit ``6b7b20c`` rebuilt the layout from scratch and repeated them again under sign-off
+1.6d (31 checks passed under each, lock among them). Release 2.2 is therefore not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -99,8 +100,10 @@ Open items
 * **Setup goal:** sign-off reads the latch input at slack 0 at every corner and in both modes, because ``rst_n``
   reaches it while it is open and the path borrows time through it, so ``setup_slack_ns`` misses its goals of 20 ps
   and 40 ps and stands in ``tb/pending``. No mask with a latch avoids this, and a register at the mid edge misses the
-  AXI output budget (R52, R53). The path's own margin is read at the readies, and every other endpoint keeps release
-  2.1's setup.
+  AXI output budget (R52, R53). An SLVT register at the port buffer on an earlier clock leaf, timed in sign-off's
+  sessions but not laid out, reads +19.7 ps of setup at SS and +10.6 ps of hold at FF at best and changes the readies
+  at the mid edge (run record "Release 2.2: the AXI readies masked through a core reset"). The path's own margin is
+  read at the readies, and every other endpoint keeps release 2.1's setup.
 * **Views:** the timing views cannot hold the path through the open latch, whose delay follows the arrival of
   ``rst_n``; a top that breaks the ``rst_n`` or AXI budget can pass against the views and still miss that path (R54).
 * **Sign-off not passed:** with the setup goal open, neither configuration gives SIGNOFF PASS, so release 2.2 is not

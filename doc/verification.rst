@@ -346,7 +346,9 @@ applies to a copy of the sources in ``build/dfu_eco`` (Longspur-DFU Specificatio
 locked testbench whose ``core_reset`` run holds off an arm presented in the first aclk cycle of a core reset. What was
 run for it:
 
-- The locked testbench, all ten runs under the simulator on the patched RTL (``make eco-bench``), passed. Its
+- The locked testbench, all ten runs under the simulator on the patched RTL (``make eco-bench``), passed, and again
+  with the latch's simulation model assigning nonblocking (design review R57) on commit ``a2a1e7d``, as did the eight
+  unit benches. Its
   ``core_reset`` run failed on release 2.1's RTL with 6 errors ("arm write accepted in cycle 536, before the end of a
   core reset from cycle 535 to 543").
 - The AXI register unit bench now fails a ready that is high at an aclk edge ending a core reset cycle, a transfer

@@ -1,9 +1,8 @@
 Release 2.2: the AXI readies masked through a core reset
 =========================================================
 
-Runs ``rm-1``, ``s22-1``, ``sig-s22-p1``, ``sig-s22-p2``, ``rec-2.2-1080``, ``rec-2.2-960`` and ``sig-2.2`` of the
-table. Release
-2.1 cleared the AXI ready registers from the registered core reset at aclk edges only. In the aclk cycle in which a
+Runs ``rm-1``, ``s22-1``, ``sig-s22-p1``, ``sig-s22-p2``, ``rec-2.2-1080``, ``rec-2.2-960``, ``sig-2.2``,
+``whatif-reg`` and ``sig-2.2b`` of the table. Release 2.1 cleared the AXI ready registers from the registered core reset at aclk edges only. In the aclk cycle in which a
 core reset began, the readies kept the value loaded before it, so one handshake completed at an aclk edge that ended a
 cycle of the reset: at the second reset cycle when the reset began at an aclk edge, at the first when it began at the
 clk edge in mid aclk cycle. The locked testbench's ``core_reset`` run now holds an arm off in that cycle, and failed on
@@ -169,11 +168,56 @@ A late aclk edge takes from the first two rows, an early one from the last two, 
 (hold from ``u_axi_regs.error_log[16]`` to ``u_axi_regs.s_axi_rdata[16]`` at FF) and 12.0 ps early (hold from
 ``u_axi_regs.inject_index[4]`` to ``u_axi_regs.inj_index[4]`` at FF). Mode shift gave the same hold figures at 1.08 GHz.
 
+A register at the pins
+----------------------
+
+A third arrangement keeps a register, but the fastest the kit has, at the port buffer, on an earlier clock leaf.
+``make ready-register-whatif`` reads the timing sessions of run ``sig-2.2b`` (mode func at 1.08 GHz, SS setup and FF
+hold) again, puts an SLVT DFFHQNx1 loaded at every clk edge in the place of the mask gate in front of the
+``s_axi_arready`` port buffer, on the net that now feeds the buffer, clocks it from a leaf at three depths of the tree,
+and times it with the present LVT port buffer and with an SLVT one. The new clock pin gets no wire of its own (ps):
+
+==========================  ===============  ============  =============  ===========  ============
+Clock leaf                  Arrival SS / FF  Setup SS LVT  Setup SS SLVT  Hold FF LVT  Hold FF SLVT
+==========================  ===============  ============  =============  ===========  ============
+``clknet_leaf_72_clk``      220.5 / 123.2    -21.6         -15.5          +31.1        +29.3
+``clknet_leaf_42_clk``      186.5 / 104.9    +13.7         +19.7          +12.4        +10.6
+``clknet_leaf_8_clk``       160.3 / 90.8     +37.3         +43.4          -0.9         -2.7
+==========================  ===============  ============  =============  ===========  ============
+
+LVT and SLVT name the port buffer. The register's clock to output takes 49 to 52 ps and the port buffer 29.5 or 35.6 ps at SS. The clk budgets refer to
+a register whose clock arrives at 215.4 ps at SS, so the third leaf is 55 ps early, beyond the 46.3 ps window of the
+port registers. Each picosecond of early clock gains about 0.9 ps of setup at SS and costs about 0.5 ps of hold at FF.
+With the SLVT buffer the 20 ps setup goal and the 8 ps hold goal hold together only for a clock between about 0.3 and
+5 ps earlier than the second leaf, with the clock wire to the register still to pay. This register would also make the
+readies change at the clk edge in mid aclk cycle, where the requirements give a port on a divided clock that clock or
+its phase at the boundary, and loading it at the aclk edges as well needs the AXI valids in one clk period, against
+their 830 ps budget, or a second gate in front of the buffer. It was therefore not laid out, and the latch stays.
+
+Sign-off on a new machine
+-------------------------
+
+On a replaced machine the flow rebuilt release 2.1's routed database byte for byte again (``6_2_eco.def`` SHA-256
+``d855b754...``) and release 2.2's layout from it. Run ``sig-2.2b``, ``make signoff SIGNOFF_JOBS=5`` in the working
+tree at commit ``6b7b20c`` with the locked files copied in, both configurations side by side under sign-off 1.6d, gave
+SIGNOFF OPEN with 31 checks passed under each (lock among them), record 24 of 24 and 25 of 25, and the same goal open
+at 0: every figure of the record runs repeated.
+
+Comparison with release 2.1's RTL
+---------------------------------
+
+``make eco-release-lockstep`` runs the release lockstep bench with the patched copy beside release 2.1's RTL. The
+seven traffic settings ran without core resets and agreed at every output in every cycle; the two reset settings ran
+with the readies allowed to be 0 in the aclk cycles that a core reset refuses, and nowhere else. On commit ``a2a1e7d``
+it passed 36 of 36 runs with 1,074,727 results, and the allowance was used 9,532 times (Longspur-DFU Verification,
+section Release 2.2). The work on it found the lockstep bench's aclk assigned nonblocking, which let release 2.1's
+ready registers see the core reset one clk cycle early, and the latch's own simulation model assigned blocking, which
+leaves the order of the latch and the aclk registers to the simulator; both are mended. The locked testbench (10 runs)
+and the unit benches passed on the patched copy with the mended model.
+
 Not checked
 -----------
 
-* No layout was run with a register mask in SLVT cells and an early clock, which would have to close a path of the
-  register and its port buffer in 65.9 ps plus at most 46.3 ps of early clock, with the hold of the same path at FF
-  against it.
-* The patched RTL was not compared in simulation with release 2.1's, from which it differs at the readies in a core
-  reset.
+* A transfer presented in the first aclk cycle of a core reset is not compared with release 2.1, where the two differ
+  by design; the locked testbench's ``core_reset`` run and the AXI register unit bench check it.
+* The register at the pins was timed in sign-off's sessions with a clock pin that has no wire, and was not laid out.

@@ -28,9 +28,10 @@ releases 2.0, 1.3, 1.2 and 1.1 (`doc/images/dfu_2.0_*.png`, `doc/images/dfu_1.3_
 OPEN under `signoff/dfu_1080.toml` and `signoff/dfu.toml`: 29 checks passed, and the goals stayed open on the setup
 margin alone, which `tb/pending` lists. The whole sign-off run `sig-2.2` (commit `d7155f3`, `make signoff`, both
 configurations side by side from a clean clone) repeated the recorded figures (record 24 of 24 and 25 of 25) and
-ended the same way, SIGNOFF OPEN with 30 checks passed under each. The commits after `d4c3c9e` change CI's make targets, the stamp script, a
-comment of the view script, records, documents, pictures and the tools notes only, so every one of them has that
-layout. Release 2.1 is commit
+ended the same way, SIGNOFF OPEN with 30 checks passed under each, and so did run `sig-2.2b` (commit `6b7b20c`) on a
+replaced machine, with 31 checks passed under each. The commits after `d4c3c9e` change CI's make targets, the stamp
+script, a comment of the view script, the simulation model of the latch, the lockstep bench and its targets, a what-if
+script, records, documents, pictures and the tools notes only, so every one of them has that layout. Release 2.1 is commit
 `1ff9bf5` (runs `rec-2.1-1080`, `rec-2.1-960`, `release-2.1`), the last release signed off at both grades; release
 2.0 is commit `096a048` (runs `signoff-2.0-1080`, `signoff-2.0-960`, `release-2.0`, signed off at both grades), release
 1.3 is commit `362a6fb` (runs `signoff-1.3c`, `release-1.3`, signed off at 960 MHz), release 1.2 is commit `8bbe4c4`
@@ -51,7 +52,9 @@ its base layers, and release 2.0 is release 1.3 closed at the 1.08 GHz grade (co
 
 **Open:** the setup goal under both configurations. Sign-off reads the latch's input at slack 0, because `rst_n`
 reaches it while it is open and the path borrows time through it, which every such latch reads; the path's margin is
-read at the AXI readies instead. The timing views cannot hold the path through the open latch, so the top must keep the
+read at the AXI readies instead. A register at the pins in its place, timed in sign-off's sessions
+(`make ready-register-whatif`), meets the setup and hold goals together only within about 5 ps of clock and would
+change the readies in mid aclk cycle, so it was not laid out. The timing views cannot hold the path through the open latch, so the top must keep the
 `rst_n` and AXI budgets (Longspur-DFU Integration Notes, section Resets). The Longspur-DFU Release Notes list these and
 the weaknesses that stay from release 2.1 and 2.0 (among them the 2 ps of hold margin over the goal, 0.02 mW of power
 margin at 1.08 GHz, the worst path, a residue sum of 32 cells that are all SLVT already, and the undecided sequential
