@@ -110,8 +110,9 @@ Open items
   signed off; release 2.1 stays the last release signed off at both grades.
 * **Metal only:** the change adds one cell to the base layers, because the spares hold no latch. Two inverters of
   release 2.1 (``_40005_``, ``_40006_``) stay in place with their outputs open and their inputs tied.
-* **CI time:** 1,233 s and 1,320 s in runs ``ci-22b`` and ``ci-22c``, each beside a sign-off run, under the 25-minute
-  bar and over the 20-minute aim; sign-off's own compile of the bench still sets most of it.
+* **CI time:** 1,233 s and 1,320 s in runs ``ci-22b`` and ``ci-22c``, each beside a sign-off run, and 1,043 s in run
+  ``ci-22d`` with the comparison with release 2.1's RTL added, alone on the machine; sign-off's own compile of the
+  bench still sets most of it.
 * **Unchanged from release 2.1:** the power margin at 1.08 GHz (now 0.020 mW), the clock of the spares, the views'
   clock arrival, the use of a spare flip-flop, and the weaknesses of release 2.0 listed below.
 
