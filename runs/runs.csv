@@ -119,3 +119,4 @@ sig-2.2,2026-12-22,d7155f3,sign-off,0.0,0.0,9.5,0,0,6281.7,"make signoff SIGNOFF
 sig-2.2b,2026-12-22,6b7b20c,sign-off,0.0,0.0,9.5,0,0,6281.7,"make signoff SIGNOFF_JOBS=5 in the working tree on a replaced machine, the layout rebuilt from scratch (release 2.1's routed DEF byte for byte), both configurations side by side under sign-off 1.6d: SIGNOFF OPEN under dfu_1080 and dfu, 31 passed each, record 24 of 24 and 25 of 25, goals open on setup_slack_ns (0 at the latch input)"
 whatif-reg,2026-12-22,2fee3f7,what-if on sig-2.2b,19.7,,10.6,,,,"make ready-register-whatif: an SLVT register at the s_axi_arready port buffer, loaded at every clk edge, in sign-off's own timing sessions at 1.08 GHz; best leaf clknet_leaf_42_clk with an SLVT port buffer: setup +19.7 ps at SS, hold +10.6 ps at FF; the goals of 20 and 8 ps hold together only within about 5 ps of clock, and the readies would change at the mid clk edge; not laid out"
 ci-22d,2026-12-22,de5ddb4,CI,,,,,,,".ci/run on a clean clone with an empty HOME, with eco-release-lockstep in it (36 of 36 runs, 1,074,727 results, 9,532 ready compares masked): passed in 1,043 s"
+ci-22e,2026-12-22,9f5c6b4,CI,,,,,,,".ci/run on a clean clone with an empty HOME: passed in 1,047 s"
